@@ -1,0 +1,138 @@
+Fustian-SOVA design review
+==========================
+
+The architecture was reviewed against the requirements before any design work, by working concrete cases through it and recomputing its budgets.
+Every finding below was shown with a failing case, and the architecture was changed for each.
+A second review of the specification's rules found five more cases (S1 to S5), which are settled in the Fustian-SOVA specification.
+Bench runs are named by their plusarg (``+test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - serious
+     - With the predecessors numbered 2s and 2s + 1, position 0 held the oldest bit u(k - 6) instead of u(k).
+       The latency grew to W + 13, each bit was paired with the LLRs of a step six earlier, a pass of N steps gave N - 6 outputs, and the decided bit kept reliability 7.
+     - Newest bit in the least significant bit of the state.
+       Positions 0 to 5 follow from the state number and are not stored.
+       The decision enters at position 6 with its scaled difference as reliability, and W counts every position.
+     - ``+test=workload`` and ``+test=corner``, bit-exact against the model at both rates.
+       ``+test=corner`` checks that position 6 carries its step's delta, and ``+test=passes`` that N steps give N outputs.
+   * - R2
+     - serious
+     - The search ran every cycle while the last column advanced only with a step.
+       After one idle cycle the index of one step selected the column of another for the next three outputs.
+     - Every stage carries its own valid, which enables its registers and its clock gate, so the search and the array advance together.
+     - ``+test=gaps``, random input gaps of 1 to 12 cycles with random ``ext_ready`` and ``mac_ready``, bit-exact.
+   * - R3
+     - serious
+     - Outputs left only when later steps arrived.
+       A pause inside a packet (802.11ah MCS0 brings 12 bits every 40 us, 7,680 cycles at 192 MHz) held the last W - 1 steps past W + 12, and a short timeout would have restarted the trellis mid-packet.
+     - Each step leaves by its deadline.
+       A step whose window is incomplete drains with the newest row at its read edge, and a terminated tail reads from one of two drain registers.
+     - ``+test=pauses``, pauses of 1 to 12 cycles and of thousands, every step's latency measured.
+       Every run prints its worst latency, which sign-off holds to W + 12.
+   * - R4
+     - serious
+     - With synchronous resets and clock gates enabled only by a step, no gated flip-flop saw an edge in reset, and pointers and valids left reset unknown.
+     - Gates open while their domain's reset is asserted.
+       Pointers and valids sit in ungated flip-flops, and the reset's minimum length is stated and derived.
+     - The four-state reset simulation (no unknown control output after reset).
+       ``+test=resets``, each reset at its minimum length from a random start, alone and together, in mid-traffic and in each cycle of a configuration transfer.
+   * - R5
+     - serious
+     - ``rst_n`` alone cleared the ``clk`` copy of the settings while the APB registers kept rate 2/3.
+       The next pass ran at the reset values, because the ``pclk`` side saw no reason to send again.
+     - A configured flag in ``clk``, cleared by reset and returned as status.
+       The ``pclk`` side sends the settings again when it sees it fall, and ``llr_ready`` waits for the load.
+     - ``+test=resets``, ``rst_n`` alone in each phase of the handshake without a later APB write, then a pass checked at the written rate and scale.
+   * - R6
+     - serious
+     - A single load point between passes either gave the new scale to the last steps of the ending pass or the old rate to the first step of the new one, and never loaded under back-to-back passes.
+     - The settings travel with the pass, and each user loads its copy when the pass's first step reaches it.
+     - ``+test=config``, rate and scale changed between back-to-back passes, bit-exact.
+   * - R7
+     - serious
+     - On IHP at the slow corner, add, compare and select in series took about 5.33 ns derated against 5.05 ns.
+       Magnitude, scaling and saturation in the same cycle took about 7.4 ns.
+     - Decision on the sign of the metric difference plus the registered branch-metric difference, with both candidate sums in parallel.
+       Scaling and saturation in the next stage.
+     - Placed timing at the slow corner on both kits with scan flip-flops, gates, OCV and uncertainty.
+       The ACS loop path is shown in the run record.
+   * - R8
+     - serious
+     - On IHP, two levels of a binary search in one cycle took about 5.4 ns derated, 5.7 ns with the wire to the column's quarters.
+     - Three stages of 4:1 nodes, each node with its six compares in parallel.
+     - The same placed timing run, with the search path in the run record.
+   * - R9
+     - minor
+     - Buffers sized to the steps in flight gave 23/25 of the rate, because a credit returns only after the output transfer.
+     - Buffer depth of the credit round trip (specification, section Flow control).
+     - ``+test=workload`` at one step a cycle, with the measured information rate held by sign-off to one bit a cycle.
+   * - R10
+     - minor
+     - Back-pressure on an output dropped ``llr_ready``, and the idle timeout then ended a pass inside a block.
+     - The idle counter counts only cycles with ``llr_ready`` high and ``llr_valid`` low.
+     - ``+test=timeout``, ``ext_ready`` held low beyond the timeout inside a pass, and the pass goes on.
+   * - R11
+     - minor
+     - A single tail register lost the previous pass's tail when a short pass, or a pause early in the next pass, needed it.
+     - Two drain registers, and ``llr_ready`` low while both are busy.
+     - ``+test=passes``, a pass shorter than W after a long one, and a pause in the first steps of a pass while the previous tail drains.
+   * - R12
+     - minor
+     - ``scan_en`` held at 0 in ``func`` and at 1 in ``shift`` never changed in any mode, so the change from shift to capture was never timed.
+     - Only ``test_mode`` is held in ``shift``, and ``scan_en`` is timed as an input.
+     - Sign-off timing in ``shift``, with its constraint checks.
+   * - R13
+     - minor
+     - The area estimate left about 5.6 um2 for each instance other than a flip-flop on IHP, less than an inverter.
+     - Estimates of about 715,000 um2 on IHP and 5,750 um2 on ASAP7 at W = 16 with every position stored, replaced by synthesis.
+     - The first synthesis on both kits, with counts and areas in the run table.
+   * - R14
+     - minor
+     - The shuffle counts were wrong.
+       Natural order sends 128 nets a column across the middle cut, not 256, and a rotated order adds full-height decision nets and hot spots.
+     - Natural order as the baseline and the rotated order as the comparison.
+     - Global-route congestion of both orders on IHP, in the run table.
+   * - R15
+     - minor
+     - On ASAP7, M8 runs along the M1 rails, so only M9 taps them.
+       At a 35 um pitch the rail and stack dropped about 21 mV, over 3%.
+     - M9 pitch of at most 25 um for each net, a via stack at every rail crossing, counted as blockage.
+     - Sign-off static IR drop on ASAP7.
+   * - S1
+     - serious
+     - A step drained at depth 0 to 5 from an unterminated row left with reliability 7, although its bit came from the number of a state that was only the current best.
+     - Positions 0 to 5 carry reliability 7 only in the terminated row and 0 in any other.
+     - ``+test=pauses`` and ``+test=timeout``, bit-exact against the model, which drains at every depth.
+   * - S2
+     - serious
+     - Decisions and deltas reached the array one cycle before the search index of the same step, so a drain at its read edge paired the row of one step with the best state of another.
+     - Decisions and deltas are delayed one more cycle, so the whole array agrees with the index after every edge.
+       A drain uses the newest row at its read edge, and no separate last-column register exists.
+     - ``+test=gaps`` and ``+test=pauses``, bit-exact.
+   * - S3
+     - serious
+     - Each user loaded its own copy of the settings when the first step reached it, the rate at acceptance, the scale three edges later and the timeout in pass control.
+       A load from the crossing between those edges gave one pass the old rate and the new scale.
+     - Rate, scale and timeout are sampled together at the acceptance of a pass's first step and travel with it.
+     - ``+test=config``, all three settings changed between back-to-back passes and during a pass.
+   * - S4
+     - serious
+     - ``ext_last`` and ``mac_last`` were to mark the end of every pass, but a pass ended by the timeout is known only T cycles after its last step, when that step's outputs have long left.
+       The receivers then had no way to find where a timed-out pass ended.
+     - ``ext_last`` and ``mac_last`` copy ``llr_last`` only, and ``ext_first`` and ``mac_first`` mark the first step of every pass.
+     - ``+test=timeout`` and ``+test=passes``, flags checked on every output.
+   * - S5
+     - serious
+     - A ``clk`` reset during a status transfer cleared the held status while the ``pclk`` side was capturing it, so ``STATUS`` could read a mix of old and cleared fields.
+     - The held status has no reset and loads only while the request and the synchronized acknowledge are both low.
+       The ``clk`` reset clears only the request, and ``pclk`` captures one cycle after it first sees the request.
+     - ``+test=resets``, ``rst_n`` in each cycle of a status transfer with ``STATUS`` read back, and the crossing check of sign-off.

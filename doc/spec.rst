@@ -1,0 +1,626 @@
+Fustian-SOVA specification
+==========================
+
+Fustian-SOVA is a 64-state soft-output Viterbi decoder for the IEEE 802.11 convolutional code.
+It sits behind the iterative MIMO demapper of a radio.
+Each clock cycle it accepts the two coded-bit LLRs of one trellis step, decodes with a register-exchange survivor memory and the Hagenauer reliability update, and returns a 5-bit extrinsic LLR pair to the demapper and a 4-bit information-bit LLR to the MAC.
+Every rule below is bit-exact, and the Python reference model in ``model/`` follows it.
+
+One RTL, with the top module ``sova``, is implemented as one flat block in each of two kits.
+There is no hardened partition, because a partition edge through the state shuffle would cost more ports than it saves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - kit and slow corner
+     - ``clk``
+     - ``pclk``
+     - scan shift
+     - planned instances
+   * - ``sova_asap7``
+     - ASAP7, SS 0.63 V 100 C
+     - 960 MHz (1.041666 ns)
+     - 100 MHz
+     - 100 MHz
+     - 45,000
+   * - ``sova_ihp``
+     - IHP SG13G2, slow 1.08 V 125 C
+     - 192 MHz (5.208333 ns)
+     - 40 MHz
+     - 50 MHz
+     - 29,000
+
+The ports, their timing and the APB registers are specified in the document Fustian-SOVA ports and registers.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - contents
+   * - input stage
+     - ``llr_input``
+     - port register, erasure and puncture masking, first-step marker, settings of the pass
+   * - branch metrics
+     - ``branch_metric``
+     - the two branch-metric magnitudes of a step and the pass's scale, registered
+   * - ACS array
+     - ``acs_array``, 64 ``acs_unit``
+     - 10-bit modulo path metrics, decision and signed difference, then scaling and saturation to 3 bits
+   * - best-state search
+     - ``best_state``
+     - modulo-maximum tournament of 4:1 nodes in three stages
+   * - register-exchange array
+     - ``rea_array``, ``rea_column``
+     - W - 6 stored columns of 64 states, each entry a hard bit and a 3-bit reliability
+   * - row select
+     - ``row_select``
+     - 64:1 row select, position select, two drain registers
+   * - LLR store
+     - ``llr_store``
+     - masked input LLRs of every step in flight, read when the step is output
+   * - output stage
+     - ``output_stage``
+     - re-encoding by min-sum over the taps, extrinsic subtraction and saturation, MAC LLR
+   * - output buffers
+     - ``stream_fifo`` (ext, mac)
+     - one buffer per output stream, credit return to the input
+   * - pass control
+     - ``pass_control``
+     - pass state, read schedule and deadlines, drain-register control, idle timeout, credits
+   * - APB registers
+     - ``apb_regs``
+     - APB4 slave in the ``pclk`` domain
+   * - configuration crossing
+     - ``config_sync``
+     - handshake transfer of the settings into ``clk`` and of the status back
+   * - wrappers
+     - ``clock_gate``, ``sync_cell``, ``reset_sync``
+     - kit cells in ``rtl/asap7/`` and ``rtl/ihp/``, behavioural models elsewhere
+
+Code and trellis
+----------------
+
+The code has constraint length K = 7 and the generators 133 (A) and 171 (B) octal.
+With u(k) the information bit of step k, the coded bits are
+
+.. math::
+
+   a(k) = u(k) \oplus u(k-2) \oplus u(k-3) \oplus u(k-5) \oplus u(k-6)
+
+   b(k) = u(k) \oplus u(k-1) \oplus u(k-2) \oplus u(k-3) \oplus u(k-6)
+
+so the taps (as delays) are {0, 2, 3, 5, 6} for A and {0, 1, 2, 3, 6} for B.
+
+The state after step k holds the last six information bits with the newest in the least significant bit.
+Bit i of the state is u(k - i) for i = 0 to 5, and state s goes to (2s + u) mod 64.
+State s' has two predecessors, p0 = s' >> 1 and p1 = (s' >> 1) + 32.
+They differ only in their bit 5, which is the oldest bit u(k - 6), and the decision of s' names that bit.
+The input bit of every branch into s' is s' & 1.
+
+The branch from p0 into s' carries the coded bits
+
+.. math::
+
+   c_a = s'_0 \oplus s'_2 \oplus s'_3 \oplus s'_5, \qquad c_b = s'_0 \oplus s'_1 \oplus s'_2 \oplus s'_3
+
+where s'_i is bit i of s', since u(k - j) is bit j of s' for j = 0 to 5 and u(k - 6) is 0 on this branch.
+Both generators tap u(k - 6), so the branch from p1 carries the complements of both bits.
+
+Window
+------
+
+The window has W positions for each state.
+W is the package parameter ``WINDOW``, 16 by default and legal from 12 to 24.
+After step n, position j of a state's row holds the decided bit of step n - j.
+Positions 0 to 5 are the bits of the state number and need no storage.
+Positions 6 to W - 1 are stored, W - 6 columns in all.
+The chosen W is stated under Sizing.
+
+Arithmetic
+----------
+
+Input LLRs and masking
+^^^^^^^^^^^^^^^^^^^^^^
+
+An input LLR is a 5-bit two's complement number, positive when coded bit 0 is the more likely.
+The code -16 is taken as -15, so every masked LLR lies in -15 to 15.
+An LLR whose erasure flag is set is taken as 0.
+At rate 2/3 (``CTRL.RATE`` = 1) the B LLR of every odd step of a pass is punctured and taken as 0.
+Steps are counted from 0 at the first step of the pass.
+At rate 1/2 nothing is punctured.
+These masked values feed both the branch metrics and the extrinsic subtraction.
+
+Branch metrics
+^^^^^^^^^^^^^^
+
+With La and Lb the masked LLRs of a step, the branch from p0 into s' has the metric
+
+.. math::
+
+   bm = (c_a \; ? \; -L_a : L_a) + (c_b \; ? \; -L_b : L_b)
+
+in the range -30 to 30, and the branch from p1 has -bm.
+Only four values occur (La + Lb, La - Lb and their negatives), so ``branch_metric`` registers the two magnitudes, and each ACS unit takes its own sign pattern from its state number.
+
+Path metrics and the initial offset
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Path metrics are 10-bit unsigned numbers, and all arithmetic on them is modulo 1024.
+Larger is better.
+At the first step of a pass the old metrics are replaced by the initial metrics before the step is computed.
+State 0 starts at 0 and every other state at 896, which is -128 modulo 1024.
+
+The width follows from the largest metric difference that must be read correctly.
+Every state after step n can be reached from every state after step n - 6 along exactly one path, and a branch metric lies in -30 to 30.
+From step 6 of a pass on, the best metric therefore grows by at most 180 in six steps, and no metric falls more than 180 below the best of six steps earlier, so the spread of the 64 metrics is at most 360.
+Before step 6 the spread is at most the initial 128 plus 60 for each step, which is 428 after five steps.
+The ACS difference d adds at most 60 to the spread of the previous step, so its magnitude is at most 488.
+Differences of metrics modulo 1024 read as signed 10-bit numbers are exact within -512 to 511, so 10 bits suffice and 9 bits would not.
+The offset of 128 is the largest power of two that keeps d within this range.
+
+Add-compare-select
+^^^^^^^^^^^^^^^^^^
+
+For state s' with predecessor metrics pm[p0] and pm[p1], all modulo 1024:
+
+.. math::
+
+   M_0 = pm[p_0] + bm, \qquad M_1 = pm[p_1] - bm
+
+   d = (M_0 - M_1) \;\mathrm{mod}\; 1024 \text{ read as signed 10-bit} = (pm[p_0] - pm[p_1]) + 2\,bm
+
+The decision is dec = 1 when d < 0, else 0, so a tie takes p0.
+The new metric is pm'[s'] = M1 when dec = 1, else M0.
+The decision is taken on the sign of the metric difference plus the registered 2 bm, while both candidate sums are formed in parallel.
+The loop from the metric register back to itself therefore holds only the compare, the select and the load of the initial metrics.
+
+Difference scaling and saturation
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The reliability of a decision is
+
+.. math::
+
+   \delta = \min\left(7, \; \lfloor |d| \cdot SCALE / 16 \rfloor\right)
+
+with SCALE the 4-bit field of the pass (0 to 15, reset value 4).
+The product is at most 488 x 15 = 7,320 and fits in 13 bits.
+It is computed in the cycle after the decision.
+
+Register exchange and reliability update
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+With dec and delta of state s' at step k, the row of s' after step k is formed as follows.
+
+* Position 6 takes bit = dec and reliability = delta, because the survivor and its competitor always disagree there.
+* Position j from 7 to W - 1 takes the bit and the reliability of position j - 1 of the chosen predecessor (p1 when dec = 1, else p0).
+  Where bit j - 1 of p0 differs from bit j - 1 of p1, the reliability is lowered to min(reliability, delta).
+* Positions 0 to 5 follow from the state number.
+
+Stored columns are never cleared.
+Entries older than the pass may stand in them, and the output selection never reads them.
+
+Best-state search
+^^^^^^^^^^^^^^^^^
+
+The best state after step n is the modulo maximum of pm'.
+Metric a beats metric b when (a - b) mod 1024, read as signed, is greater than 0.
+Ties go to the lower state number.
+The search is a tournament of 4:1 nodes in three stages (64 to 16, 16 to 4, 4 to 1), each node making its six pairwise compares in parallel.
+The order is transitive because the spread stays below 512, so the tournament finds the same state as a full scan.
+
+Output selection
+----------------
+
+Each step leaves exactly once, from one row at one position.
+Let a_k be the acceptance edge of step k, the clock edge at which ``llr_valid`` and ``llr_ready`` were both high.
+With D = W + 3, the newest usable step for step k is
+
+.. math::
+
+   n_k = \max\{\, j \text{ in the same pass} : j \le k + W - 1, \; a_j \le a_k + D \,\}
+
+and the depth of step k is d_k = n_k - k, from 0 to W - 1.
+
+The row is the terminated row when the pass ended with ``llr_last`` at step m and n_k = m.
+That is the row of state 0 after step m.
+Otherwise the row is that of the best state after step n_k.
+The bit and the reliability are those of position d_k of the row.
+For d_k below 6 the bit is bit d_k of the state number.
+Its reliability is then 7 in the terminated row and 0 in any other row, because an unterminated state number is a guess.
+
+In normal operation every later step of the window arrives in time and d_k = W - 1.
+This holds while no more than four idle cycles fall between a_k and a_{k+W-1}, since D - (W - 1) = 4.
+A step whose window is not complete by its deadline drains.
+It leaves from the newest row in the array at its read edge, with less depth and never more latency.
+The trellis goes on, and later steps are unaffected.
+
+Pass control reads step k at the edge
+
+.. math::
+
+   R_k = \min(a_{k+W-1} + 6, \; a_k + W + 9)
+
+where the first term exists only when step k + W - 1 belongs to the same pass.
+The row of step j is in the array and agrees with the search index after edge a_j + 5, so the row of n_k is the newest one at edge R_k.
+
+Drain registers
+^^^^^^^^^^^^^^^
+
+A pass that ends with ``llr_last`` at step m leaves its last steps reading the terminated row after the next pass has started to overwrite the array.
+The terminated row is therefore copied into one of two drain registers while step m is in the array, and the remaining steps of the pass read from it.
+A drain register is busy from the copy until the last read, at most a_m + W + 9.
+While both drain registers hold steps still to be read, ``llr_ready`` is low.
+A pass ended by the idle timeout needs no drain register, as shown under Idle timeout.
+
+Output stage
+------------
+
+For the step being output, with bit u_k and reliability r_k, the output stage keeps the bits and reliabilities of the six previous output steps of the pass.
+At the first step of every pass this history is cleared to bit 0 with reliability 7, which is the known start in state 0.
+
+* Coded bit c_a is the exclusive-or of the bits over taps A, where tap 0 is u_k and tap j is the output bit of step k - j.
+  Its reliability rel_a is the minimum of the reliabilities over the same taps.
+  c_b and rel_b are formed in the same way over taps B.
+* The a-posteriori value of coded bit x is app_x = (c_x ? -2 : 2) x rel_x, in the range -14 to 14.
+* The extrinsic value is ext_x = clamp(app_x - L_x, -15, 15) as 5-bit two's complement, with L_x the masked input LLR of step k.
+  An erased input has L_x = 0 and returns app_x.
+  When b was punctured by the rate, ext_b = 0.
+* The MAC LLR is mac_llr = (u_k ? -r_k : r_k) as 4-bit two's complement, in the range -7 to 7.
+* ``ext_last`` and ``mac_last`` carry the step's own ``llr_last``.
+  ``ext_first`` and ``mac_first`` are 1 on the first step of a pass.
+
+While ``ext_valid`` is low every other ``ext_`` output is 0, and the same holds for the ``mac_`` outputs.
+
+Passes
+------
+
+A pass is one code block.
+It starts with the first step accepted while no pass is open, and it ends in one of two ways:
+
+* with a step that carries ``llr_last``, taken as a terminated trellis ending in state 0;
+* when the idle counter reaches the timeout T, which leaves from the best state.
+
+The next pass may start with a step accepted in the following cycle.
+
+Settings of a pass
+^^^^^^^^^^^^^^^^^^
+
+The rate, the scale and the timeout are sampled together from the ``clk``-side configuration when the first step of a pass is accepted.
+They travel with the first-step marker to their users, so one pass never mixes settings.
+An APB write therefore takes effect at the first pass whose first step is accepted after the ``clk`` side has loaded it.
+
+Idle timeout
+^^^^^^^^^^^^
+
+The idle counter is cleared by every accepted step.
+It counts each cycle in which a pass is open, ``llr_ready`` is high and ``llr_valid`` is low, so back-pressure from the outputs never ends a pass.
+The pass ends at the edge at which the counter reaches T.
+T = 0 disables the timeout, and the legal values are 0 and 64 to 65,535.
+A write of 1 to 63 is stored as 64.
+
+The minimum of 64 keeps every step of a timed-out pass out of the array before the next pass can start.
+The last read of a pass whose last step m was accepted at edge a_m comes at a_m + W + 9 at the latest.
+The timeout ends the pass at a_m + T or later, and 64 > W + 10 for every legal W.
+No step of the pass is then left to read, so no drain register is needed.
+
+``llr_last`` and the timeout never meet in one cycle, because ``llr_last`` acts only with a transfer and the counter only counts cycles without one.
+
+Flow control
+------------
+
+Each output stream has its own buffer of DEPTH entries, with DEPTH = 32 for W up to 19 and 64 above.
+A credit is taken when a step is accepted and returned when both outputs of that step have transferred.
+The outputs therefore never stall the trellis, whose pipeline has no enable from the output side.
+
+``llr_ready`` is a register.
+It is high when the ``clk`` side is configured, out of reset, holds a free credit and has a drain register free.
+
+The depth covers the credit round trip at full rate.
+A credit is taken at edge a and the step is presented after edge a + W + 8.
+It transfers at edge a + W + 9 when both outputs are ready, and the returned credit passes the free-credit count and the ``llr_ready`` register before it can be taken again.
+With the margin of the credit path, W + 13 steps hold credits at once, which is 32 at W = 19.
+Above W = 19 the next power of two, 64, is used.
+
+Pipeline and latency
+--------------------
+
+Every stage carries its own valid bit in an ungated flip-flop.
+The valid enables the stage's registers and clock gate, so the search index and the array always come from the same step.
+Step k is accepted at edge a and read at edge R, as given under Output selection.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - stage
+     - unit
+   * - a
+     - s0, port values registered without an enable, valid = ``llr_valid`` and ``llr_ready``, first-step marker, step parity
+     - ``llr_input``
+   * - a + 1
+     - s1, branch metrics registered, masked LLRs written into the LLR store
+     - ``branch_metric``, ``llr_store``
+   * - a + 2
+     - s2, pm', dec and signed d (the first step uses the initial metrics)
+     - ``acs_unit`` stage 1
+   * - a + 3
+     - s3, delta, dec delayed, search stage 1 (16 nodes over pm')
+     - ``acs_unit`` stage 2, ``best_state``
+   * - a + 4
+     - s4, dec and delta delayed again, search stage 2
+     - ``acs_array``, ``best_state``
+   * - a + 5
+     - s5, register-exchange update of step k, search index of step k
+     - ``rea_array``, ``best_state``
+   * - R
+     - row register, 64:1 select of the whole row from the live best row, the live row of state 0 or a drain register
+     - ``row_select``
+   * - R + 1
+     - bit and reliability at the step's depth
+     - ``row_select``
+   * - R + 2
+     - output stage register (extrinsic pair, MAC LLR, flags)
+     - ``output_stage``
+   * - R + 3
+     - buffer entry written and presented at the ports
+     - ``stream_fifo``
+
+The output of step k is presented after edge P_k = R_k + 3 when the buffers were empty.
+Its latency P_k - a_k is therefore at most W + 12, which is the specification's bound, and W + 8 at full rate.
+At W = 16 these are 28 and 24 cycles.
+The bound holds while both outputs are ready.
+
+In the cycle before edge R pass control raises a registered read request.
+It carries the depth n_k - k, the source (live best row, live row of state 0, drain register 0 or drain register 1) and whether positions 0 to 5 carry reliability 7 or 0.
+Pass control also orders the drain-register copies.
+It learns nothing from the core, whose stage latencies are fixed by the table.
+
+Throughput
+----------
+
+The decoder takes one information bit per cycle within a pass.
+Across back-to-back passes it does so while every pass is longer than W + 9 steps.
+A pass's drain register is then free before the next pass ends, because it is busy until a_m + W + 9 at most, so ``llr_ready`` never falls for want of one.
+Shorter passes can hold ``llr_ready`` low for a few cycles while both drain registers are busy.
+The rates are 960 Mbit/s on ASAP7 and 192 Mbit/s on IHP.
+That is enough for three passes at the peak rate of each product in the iterating modes.
+
+Clocks
+------
+
+``clk`` runs the whole decoder.
+``pclk`` runs the APB registers and the ``pclk`` half of each crossing, and is asynchronous to ``clk``.
+Both are ports and are timed under their own names in the modes ``func`` and ``shift``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - ASAP7
+     - IHP
+     - setup and hold uncertainty
+   * - ``clk`` in ``func``
+     - 960 MHz
+     - 192 MHz
+     - 31 and 8 ps (ASAP7), 156 and 50 ps (IHP)
+   * - ``pclk`` in ``func``
+     - 100 MHz
+     - 40 MHz
+     - as ``clk``
+   * - both in ``shift``
+     - 100 MHz
+     - 50 MHz
+     - as ``clk``
+
+Hold is also checked at the fast corner.
+
+Resets
+------
+
+``rst_n`` belongs to ``clk`` and ``presetn`` to ``pclk``.
+Both are asynchronous at the pins and active low.
+Each passes a two-flop synchronizer (``reset_sync``) in its own clock, so both its assertion and its release are synchronous.
+``test_mode`` = 1 holds both synchronized resets inactive.
+
+Every flip-flop has a synchronous reset or none.
+Data registers have none, while valids, pointers, counters and handshake flags have one.
+While a domain's synchronized reset is asserted, every clock gate of that domain is open, so the gated registers see clock edges.
+
+Either reset may be asserted alone.
+
+* ``rst_n`` alone drives ``llr_ready`` low, clears the trellis pipeline, the buffers and the pass state, and clears the configured flag.
+  Both output valids fall.
+  ``llr_ready`` stays low after the reset until the ``clk`` side has loaded the settings again.
+  The ``pclk`` side sees ``STATUS.CONFIGURED`` fall through a level synchronizer and sends the current settings without another APB write.
+* ``presetn`` alone drives ``pready`` low and returns the APB registers to their reset values.
+  These are sent to the ``clk`` side as a new configuration, which passes that start after the load will use.
+
+Each reset must be asserted for at least 8 cycles of its own clock while that clock runs.
+The synchronizer delays both edges of the pin alike, and the sampling of the asynchronous pin can cost one cycle, so the synchronized reset lasts at least seven cycles.
+Three of them are needed.
+The first edge clears every valid, pointer, counter and handshake flag while the clock gates are open.
+The next two flush the domain's handshake synchronizers, which have no reset, so that they hold the other side's level in the first cycle out of reset.
+The remaining cycles are margin for a reset pin driven from another clock.
+
+No port accepts a transfer while the logic behind it is in reset.
+
+Clock-domain crossings
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - crossing
+     - direction
+     - method
+   * - configuration (rate, scale, timeout)
+     - ``pclk`` to ``clk``
+     - four-phase request and acknowledge
+   * - status (passes, timed out, busy, configured)
+     - ``clk`` to ``pclk``
+     - four-phase request and acknowledge
+   * - configured flag
+     - ``clk`` to ``pclk``
+     - level
+   * - ``rst_n``, ``presetn``
+     - pin to own clock
+     - ``reset_sync``
+
+Every synchronizer is two ``sync_cell`` flip-flops without reset.
+Only handshake signals and the configured level cross, and the data of a transfer is held stable from before the request until after the acknowledge.
+
+The configuration is held in a ``pclk`` register loaded when a transfer starts.
+An APB write during a transfer changes the APB register at once and starts another transfer when the current one has finished.
+
+The status data is held without reset on the ``clk`` side.
+It is loaded only while the status request and the synchronized acknowledge are both low.
+A ``clk`` reset clears only the request, so a transfer in flight never sees its data change.
+The ``pclk`` side captures the data one cycle after it first sees the synchronized request high.
+
+Clock gating and idle power
+---------------------------
+
+The registers of the ACS array, the search, the register-exchange array, the row select, the LLR store and the output stage are clocked through ``clock_gate`` cells.
+There is one gate for each group of 32 to 64 flip-flops.
+A gate is enabled by its stage valid or by the domain's synchronized reset, and ``test_mode`` is its test enable.
+No input port reaches a gate enable in the cycle it arrives.
+
+Once the last step of a packet has left, no gate opens.
+Only the clock tree above the gates, pass control, the APB registers and the synchronizers then switch.
+Idle power with the clock running must stay at or below 15% of full-load standard-cell power, where full load uses the activity of the sustained workload run.
+
+Scan
+----
+
+The design is full scan with 9 chains, 8 in ``clk`` and 1 in ``pclk``, so that no chain changes clock.
+The ports ``scan_in[8:0]``, ``scan_out[8:0]``, ``scan_en`` and ``test_mode`` stand in the RTL, with ``scan_out`` tied low there.
+Flip-flops are swapped for scan flip-flops after the floorplan and stitched by location after the first global placement.
+
+In ``func``, ``scan_en`` and ``test_mode`` are held at 0.
+In ``shift`` only ``test_mode`` is held, at 1, and ``scan_en`` is timed as an input, so the change from shift to capture is checked.
+Both clocks then run at the shift frequency, the clock gates pass the clock through their test enable, and the synchronized resets are held inactive.
+
+Floorplan
+---------
+
+The outline is a rectangle 1.4 times as wide as it is tall, at a starting utilization of 52%, because the state shuffle is bound by wiring.
+Data flows from west to east.
+
+.. list-table::
+   :header-rows: 1
+
+   * - band
+     - contents
+     - reason
+   * - west
+     - ``llr_input``, ``branch_metric``, ``pass_control``
+     - next to the LLR pins on the west edge
+   * - ACS column
+     - 64 ``acs_unit`` stacked north to south, ``best_state`` beside them
+     - the search reads 640 metric bits and sends only a 6-bit index east
+   * - register-exchange array
+     - W - 6 column slices from west to east, states north to south
+     - each decision and delta runs east along its own row
+   * - east
+     - ``row_select``, ``output_stage``, both ``stream_fifo``
+     - next to the output pins on the east edge
+   * - south edge
+     - ``llr_store``
+     - written at the west, read at the east
+   * - north edge
+     - ``apb_regs``, ``config_sync``
+     - next to the APB and clock pins
+
+Pins are placed on the sides the table gives, with APB, ``clk``, ``pclk`` and the resets on the north edge and the test ports on the south edge.
+
+The states stand in natural order, state 0 at the north.
+The two successors of state s, 2s and 2s + 1, are then adjacent rows.
+Rows in the north half (s' = 0 to 31) read p0 from states 0 to 15 and p1 from states 32 to 47.
+Rows in the south half read p0 from states 16 to 31 and p1 from states 48 to 63.
+Only states 16 to 47 therefore send anything across the middle cut, and each of them feeds two adjacent rows on the far side.
+A row entry is a bit and a 3-bit reliability, so 32 x 4 = 128 nets cross the cut for each column that is read by the next one.
+Positions 6 to W - 2 are read, so W - 7 columns cross.
+The ACS metrics add 32 x 10 = 320 nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - W
+     - nets across the middle cut
+   * - 12
+     - 960
+   * - 16
+     - 1,472
+   * - 24
+     - 2,496
+
+On IHP these run on Metal2 and Metal4, whose 0.48 um pitch gives about 5,800 vertical tracks over a core 1,390 um wide.
+The shuffle takes about 25% of them at W = 16.
+On ASAP7 the share is far smaller.
+A rotated state order for each column is tried at global route as the comparison.
+
+First estimates at W = 16 with every position stored came to about 7,500 flip-flops, about 715,000 um2 of cells on IHP (core about 1,390 x 990 um) and 5,750 um2 on ASAP7 (core about 124 x 89 um).
+The first synthesis replaces them (see Sizing).
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - kit
+     - signal layers
+     - grid
+     - static IR limit per rail
+   * - ASAP7
+     - M1 to M7
+     - M1 rails, M8 and M9 straps, stacked vias
+     - 3%
+   * - IHP
+     - Metal1 to Metal5
+     - Metal1 rails, TopMetal1 and TopMetal2 straps
+     - 2%
+
+On ASAP7, M8 runs along the M1 rails, so only M9 crosses them.
+Each rail is tapped by a via stack at every M9 strap of its net.
+A rail carries about 1.5 uA per um at full load.
+The drop between two taps grows with the square of their distance, and with the stack it reaches 3% (18.9 mV at 0.63 V) near a 30 um pitch.
+A 35 um pitch would give about 21 mV.
+The M9 pitch of each net is therefore at most 25 um, which gives about (25/30)^2, or 0.7, of the drop at the limit.
+The stacks are counted as routing blockage on M2 to M7.
+The IR limit is the block's share, since the chip grid's drop above the M9 pins adds to it.
+
+On IHP, TopMetal2 lines wider than 5 um that run side by side for more than 50 um are kept 5 um apart, as the kit's rule TM2.bR requires.
+This holds for the straps and the rings alike, and it is measured on the final layout.
+
+Sizing
+------
+
+W is set once for both kits after the first synthesis on both.
+The chosen W is the legal value whose instance counts come nearest the plans of 45,000 (ASAP7) and 29,000 (IHP), judged by the larger of the two relative errors.
+Timing, the drain rule and the buffer depth all follow from W through the rules above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ASAP7
+     - IHP
+   * - W
+     - to be set from the first synthesis
+     - to be set from the first synthesis
+   * - instances at that W
+     - to be set from the first synthesis
+     - to be set from the first synthesis
+   * - die outline
+     - to be set from the first synthesis
+     - to be set from the first synthesis
+   * - core outline
+     - to be set from the first synthesis
+     - to be set from the first synthesis

@@ -145,4 +145,4 @@ Hand-off views
      - the block's constraints in ``func`` and ``shift``
 
 The SDC defines ``clk`` and ``pclk`` at the ports and gives the port budgets of the document Fustian-SOVA ports and registers.
-The only timing exceptions are on the two-flop synchronizers and the asynchronous reset pins, each with its reason in the SDC.
+The only timing exceptions are on the first stages of the two-flop synchronizers, the held configuration and status words, and the asynchronous reset pins, each bounded to one period of the receiving clock with its reason in the SDC.

@@ -185,14 +185,14 @@ The neighbours abut the block, so every port is driven by a mid-size buffer (``B
    * - ``scan_in``
      - in
      - 9
-     - shift clock
-     - unused
+     - ``clk`` (0 to 7), ``pclk`` (8)
+     - 40%
      - chain inputs, 40% of the shift period in ``shift``
    * - ``scan_out``
      - out
      - 9
-     - shift clock
-     - unused
+     - ``clk`` (0 to 7), ``pclk`` (8)
+     - 45%
      - chain outputs, 45% of the shift period in ``shift``, tied low in RTL
 
 Chains 0 to 7 shift on ``clk`` and chain 8 on ``pclk``.
@@ -200,7 +200,8 @@ Chains 0 to 7 shift on ``clk`` and chain 8 on ``pclk``.
 Timing at the ports
 -------------------
 
-Every stream and APB output is driven by a flip-flop, and every input is captured by one.
+Every stream and APB output comes from flip-flops, through at most one gate that forces it low in reset or while its valid is low.
+Every input ends at flip-flops in the cycle it arrives.
 No path runs from an input port to an output port, because the budgets leave too little of the period for it (15% on the streams, none on APB).
 ``ext_ready`` and ``mac_ready`` reach only the buffer read pointers and the credit return, and no stream input reaches a clock-gate enable in the cycle it arrives.
 
@@ -271,13 +272,13 @@ Bits not listed read as 0 and ignore writes.
      -
      -
      - [17]
-     - ``BUSY``, a pass is open
+     - ``BUSY``, a pass is open or an accepted step has not left on both outputs
    * -
      -
      -
      -
      - [18]
-     - ``CONFIGURED``, the ``clk`` side holds settings
+     - ``CONFIGURED``, the ``clk`` side holds settings (follows the ``clk`` side, see below)
    * - 0x010
      - ``INFO``
      - RO
@@ -301,9 +302,10 @@ Such a write changes nothing and such a read returns 0.
 Every write to ``CTRL``, ``SCALE`` or ``TIMEOUT`` is sent to the ``clk`` side as one set of all three settings.
 The settings are used from the first pass whose first step is accepted after the ``clk`` side has loaded them (specification, section Settings of a pass).
 
-``STATUS`` is a copy of the ``clk`` side's status, refreshed by the status crossing after every change.
-All its fields come from one transfer.
-After ``rst_n`` the copy shows ``PASSES`` = 0 and ``CONFIGURED`` = 0 once the first status transfer has completed.
+``PASSES``, ``TIMED_OUT`` and ``BUSY`` are a copy of the ``clk`` side's status, refreshed without pause by the status crossing, and all three come from one transfer.
+``presetn`` clears this copy, and ``rst_n`` clears the ``clk`` side's fields, which the next transfer brings over.
+``CONFIGURED`` is the ``clk`` side's configured flag through a level synchronizer and has no reset of its own.
+It reads 0 after ``rst_n`` until the settings are loaded again, and keeps its value through ``presetn`` alone.
 
 Where requests meet
 -------------------
@@ -338,12 +340,13 @@ Where requests meet
        The trellis never stalls, the idle counter does not count while ``llr_ready`` is low, and no data is lost or reordered.
        The latency bound holds again once both outputs are ready.
    * - ``rst_n`` during a stream transfer
-     - ``llr_ready``, ``ext_valid`` and ``mac_valid`` fall at the first edge of the synchronized reset, two or three cycles after the pin.
+     - ``llr_ready`` falls when the synchronized reset rises, two or three cycles after the pin, and ``ext_valid`` and ``mac_valid`` fall at the next edge.
        Steps accepted before that and not yet transferred are dropped, and the open pass ends without ``ext_last``.
    * - ``rst_n`` during a configuration transfer
-     - The ``clk`` side clears its copy of the settings and its handshake flags.
-       The ``pclk`` side completes the handshake, sees ``CONFIGURED`` = 0 and sends the current settings again without another APB write.
-       ``llr_ready`` rises only after they are loaded.
+     - The ``clk`` side clears its configured flag and its acknowledge.
+       After the reset it loads the word of the transfer in flight if the request is still high.
+       The ``pclk`` side, seeing ``CONFIGURED`` = 0, then sends the current settings again without another APB write.
+       ``llr_ready`` rises only after a load.
    * - ``presetn`` during a configuration transfer
      - The APB registers return to their reset values and the handshake restarts.
        The reset values are then sent, and the ``clk`` side may load the earlier values first.
@@ -352,7 +355,7 @@ Where requests meet
      - Only the status request is cleared.
        The held status data does not change while the ``pclk`` side may still capture it.
    * - ``presetn`` during a status transfer
-     - ``STATUS`` reads 0 until the next transfer completes, and the ``clk`` side waits for the acknowledge to fall before it starts one.
+     - ``PASSES``, ``TIMED_OUT`` and ``BUSY`` read 0 until the next transfer completes, and the ``clk`` side waits for the acknowledge to fall before it starts one.
    * - APB access during ``presetn``
      - ``pready`` is low and no access completes.
    * - APB read of ``STATUS`` while a status transfer completes

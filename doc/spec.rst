@@ -248,14 +248,18 @@ Pass control reads step k at the edge
 
 where the first term exists only when step k + W - 1 belongs to the same pass.
 The row of step j is in the array and agrees with the search index after edge a_j + 5, so the row of n_k is the newest one at edge R_k.
+Reads go one a cycle in step order.
+
+The steps of a pass ended by ``llr_last`` at step m that are still unread when step m reaches the array are read earlier.
+They take the terminated row at consecutive edges from a_m + 6 on, which is never later than their R_k.
 
 Drain registers
 ^^^^^^^^^^^^^^^
 
 A pass that ends with ``llr_last`` at step m leaves its last steps reading the terminated row after the next pass has started to overwrite the array.
 The terminated row is therefore copied into one of two drain registers while step m is in the array, and the remaining steps of the pass read from it.
-A drain register is busy from the copy until the last read, at most a_m + W + 9.
-While both drain registers hold steps still to be read, ``llr_ready`` is low.
+A drain register is taken when the step with ``llr_last`` is accepted and freed when step m has been read, at edge a_m + W + 9 at the latest.
+While both drain registers hold steps still to be read, ``llr_ready`` is low, so a third pass cannot end before one of them is free.
 A pass ended by the idle timeout needs no drain register, as shown under Idle timeout.
 
 Output stage
@@ -323,8 +327,10 @@ It is high when the ``clk`` side is configured, out of reset, holds a free credi
 
 The depth covers the credit round trip at full rate.
 A credit is taken at edge a and the step is presented after edge a + W + 8.
-It transfers at edge a + W + 9 when both outputs are ready, and the returned credit passes the free-credit count and the ``llr_ready`` register before it can be taken again.
-With the margin of the credit path, W + 13 steps hold credits at once, which is 32 at W = 19.
+It transfers at edge a + W + 9 when both outputs are ready.
+The transfer is registered at that edge, enters the free-credit count and the ``llr_ready`` register at edge a + W + 10, and lets a step be accepted at edge a + W + 11.
+At one step a cycle, W + 11 steps therefore hold credits at once.
+The rule DEPTH >= W + 13 keeps two entries of margin, and 32 entries meet it up to W = 19.
 Above W = 19 the next power of two, 64, is used.
 
 Pipeline and latency
@@ -371,8 +377,8 @@ Step k is accepted at edge a and read at edge R, as given under Output selection
      - buffer entry written and presented at the ports
      - ``stream_fifo``
 
-The output of step k is presented after edge P_k = R_k + 3 when the buffers were empty.
-Its latency P_k - a_k is therefore at most W + 12, which is the specification's bound, and W + 8 at full rate.
+The output of step k is presented after the edge three cycles after its read edge when the buffers were empty.
+Its latency is therefore at most R_k + 3 - a_k = W + 12, which is the specification's bound, and W + 8 at full rate.
 At W = 16 these are 28 and 24 cycles.
 The bound holds while both outputs are ready.
 
@@ -447,6 +453,7 @@ Three of them are needed.
 The first edge clears every valid, pointer, counter and handshake flag while the clock gates are open.
 The next two flush the domain's handshake synchronizers, which have no reset, so that they hold the other side's level in the first cycle out of reset.
 The remaining cycles are margin for a reset pin driven from another clock.
+For ``presetn`` they also let the ``clk`` side finish with a configuration request that the reset has dropped, which takes less than one ``pclk`` cycle because ``clk`` is the faster clock, before a new transfer can start.
 
 No port accepts a transfer while the logic behind it is in reset.
 
@@ -462,7 +469,7 @@ Clock-domain crossings
    * - configuration (rate, scale, timeout)
      - ``pclk`` to ``clk``
      - four-phase request and acknowledge
-   * - status (passes, timed out, busy, configured)
+   * - status (passes, timed out, busy)
      - ``clk`` to ``pclk``
      - four-phase request and acknowledge
    * - configured flag
@@ -478,10 +485,13 @@ Only handshake signals and the configured level cross, and the data of a transfe
 The configuration is held in a ``pclk`` register loaded when a transfer starts.
 An APB write during a transfer changes the APB register at once and starts another transfer when the current one has finished.
 
+Status transfers follow one another without pause, so the ``pclk`` copy is refreshed every few ``pclk`` cycles.
 The status data is held without reset on the ``clk`` side.
-It is loaded only while the status request and the synchronized acknowledge are both low.
-A ``clk`` reset clears only the request, so a transfer in flight never sees its data change.
-The ``pclk`` side captures the data one cycle after it first sees the synchronized request high.
+It is loaded only while the status request and the synchronized acknowledge are both low, and a ``clk`` reset clears only the request.
+The ``pclk`` side acknowledges when it first sees the synchronized request high and captures the data one ``pclk`` cycle later.
+The ``clk`` side stops loading at most three ``clk`` cycles after that acknowledge, even when a reset has just cleared the request, so the captured word is always whole.
+This needs a ``pclk`` period longer than three ``clk`` periods and the path between them, which both kits meet with a ratio of 9.6 (ASAP7) and 4.8 (IHP).
+The configured flag is not part of the status word and crosses on its own level synchronizer.
 
 Clock gating and idle power
 ---------------------------

@@ -106,11 +106,11 @@ The block has one supply pair, VDD and VSS, with no power switch and no second d
      - static IR share of the block
    * - ASAP7
      - M1 to M7
-     - M9 straps, at most 25 um apart for each net
+     - M9 straps, 20 um apart for each net
      - 3%
    * - IHP
      - Metal1 to Metal5
-     - TopMetal2 straps
+     - TopMetal1 and TopMetal2 straps
      - 2%
 
 The chip connects its grid to the block's top straps across the whole block, because the block's IR share assumes a tap at every strap.

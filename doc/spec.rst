@@ -47,7 +47,7 @@ Units
      - port register, erasure and puncture masking, first-step marker, settings of the pass
    * - branch metrics
      - ``branch_metric``
-     - the two branch-metric magnitudes of a step and the pass's scale, registered
+     - La + Lb and La - Lb of a step and the pass's scale, registered
    * - ACS array
      - ``acs_array``, 64 ``acs_unit``
      - 10-bit modulo path metrics, decision and signed difference, then scaling and saturation to 3 bits
@@ -145,7 +145,7 @@ With La and Lb the masked LLRs of a step, the branch from p0 into s' has the met
    bm = (c_a \; ? \; -L_a : L_a) + (c_b \; ? \; -L_b : L_b)
 
 in the range -30 to 30, and the branch from p1 has -bm.
-Only four values occur (La + Lb, La - Lb and their negatives), so ``branch_metric`` registers the two magnitudes, and each ACS unit takes its own sign pattern from its state number.
+Only four values occur (La + Lb, La - Lb and their negatives), so ``branch_metric`` registers La + Lb and La - Lb, and each ACS unit takes its own choice and sign from its state number.
 
 Path metrics and the initial offset
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -189,8 +189,8 @@ The reliability of a decision is
    \delta = \min\left(7, \; \lfloor |d| \cdot SCALE / 16 \rfloor\right)
 
 with SCALE the 4-bit field of the pass (0 to 15, reset value 4).
-The product is at most 488 x 15 = 7,320 and fits in 13 bits.
 It is computed in the cycle after the decision.
+For SCALE of 1 or more every |d| of 128 or more saturates, so only the low seven bits of |d| enter the product.
 
 Register exchange and reliability update
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -603,11 +603,13 @@ A rail carries about 1.5 uA per um at full load.
 The drop between two taps grows with the square of their distance, and with the stack it reaches 3% (18.9 mV at 0.63 V) near a 30 um pitch.
 A 35 um pitch would give about 21 mV.
 The M9 pitch of each net is therefore at most 25 um, which gives about (25/30)^2, or 0.7, of the drop at the limit.
+The grid uses 1.6 um straps on M8 and M9 at 20 um for each net.
 The stacks are counted as routing blockage on M2 to M7.
 The IR limit is the block's share, since the chip grid's drop above the M9 pins adds to it.
 
 On IHP, TopMetal2 lines wider than 5 um that run side by side for more than 50 um are kept 5 um apart, as the kit's rule TM2.bR requires.
 This holds for the straps and the rings alike, and it is measured on the final layout.
+The grid uses 2.2 um TopMetal1 straps and 6.0 um TopMetal2 straps at 75.6 um for each net, so neighbouring TopMetal2 straps are 31.8 um apart.
 
 Sizing
 ------

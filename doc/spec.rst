@@ -176,7 +176,7 @@ For state s' with predecessor metrics pm[p0] and pm[p1], all modulo 1024:
 
 The decision is dec = 1 when d < 0, else 0, so a tie takes p0.
 The new metric is pm'[s'] = M1 when dec = 1, else M0.
-The decision is taken on the sign of the metric difference plus the registered 2 bm, while both candidate sums are formed in parallel.
+The sign of (pm[p0] - pm[p1]) + 2 bm is formed from the registered branch values in parallel with both candidate sums, and selects one of them.
 The loop from the metric register back to itself therefore holds only the compare, the select and the load of the initial metrics.
 
 Difference scaling and saturation
@@ -248,7 +248,7 @@ Pass control reads step k at the edge
 
 where the first term exists only when step k + W - 1 belongs to the same pass.
 The row of step j is in the array and agrees with the search index after edge a_j + 5, so the row of n_k is the newest one at edge R_k.
-Reads go one a cycle in step order.
+At most one step is read in each cycle, in step order.
 
 The steps of a pass ended by ``llr_last`` at step m that are still unread when step m reaches the array are read earlier.
 They take the terminated row at consecutive edges from a_m + 6 on, which is never later than their R_k.
@@ -308,7 +308,7 @@ The pass ends at the edge at which the counter reaches T.
 T = 0 disables the timeout, and the legal values are 0 and 64 to 65,535.
 A write of 1 to 63 is stored as 64.
 
-The minimum of 64 keeps every step of a timed-out pass out of the array before the next pass can start.
+The minimum of 64 makes sure that every step of a timed-out pass has been read before the next pass can start.
 The last read of a pass whose last step m was accepted at edge a_m comes at a_m + W + 9 at the latest.
 The timeout ends the pass at a_m + T or later, and 64 > W + 10 for every legal W.
 No step of the pass is then left to read, so no drain register is needed.
@@ -322,7 +322,7 @@ Each output stream has its own buffer of DEPTH entries, with DEPTH = 32 for W up
 A credit is taken when a step is accepted and returned when both outputs of that step have transferred.
 The outputs therefore never stall the trellis, whose pipeline has no enable from the output side.
 
-``llr_ready`` is a register.
+``llr_ready`` comes from a register.
 It is high when the ``clk`` side is configured, out of reset, holds a free credit and has a drain register free.
 
 The depth covers the credit round trip at full rate.
@@ -377,8 +377,8 @@ Step k is accepted at edge a and read at edge R, as given under Output selection
      - buffer entry written and presented at the ports
      - ``stream_fifo``
 
-The output of step k is presented after the edge three cycles after its read edge when the buffers were empty.
-Its latency is therefore at most R_k + 3 - a_k = W + 12, which is the specification's bound, and W + 8 at full rate.
+The outputs of step k are presented after edge R_k + 3 when the buffers were empty, or earlier for the tail of a terminated pass.
+Since R_k is at most a_k + W + 9, the latency is at most W + 12, which is the specification's bound, and W + 8 at full rate.
 At W = 16 these are 28 and 24 cycles.
 The bound holds while both outputs are ready.
 

@@ -1,0 +1,20 @@
+# tool commands, included by the Makefile
+
+THREADS ?= 8
+
+# synthesis
+SYNTH_EFFORT ?= medium
+SYNTH = gatesyn --run-record $(1)/record.json tools/synth.tcl
+SYNTH_VERSION = gatesyn --version
+
+# place and route, on OpenROAD scripts
+LAYOUT = laypnr -exit -no_splash -threads $(THREADS) -log $(1)
+LAYOUT_VERSION = laypnr -version
+
+# pictures, from the DEF
+VIEW = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS) -log $(1)
+
+# gate-level results of synthesis for the equivalence check
+SYNTH_STAGES = $(1)/stages
+
+export SYNTH_EFFORT THREADS

@@ -1,0 +1,81 @@
+{
+  "top": "sova",
+  "files": [
+    "rtl/sova_pkg.sv",
+    "rtl/asap7/clock_gate.sv",
+    "rtl/sync_cell.sv",
+    "rtl/reset_sync.sv",
+    "rtl/llr_input.sv",
+    "rtl/branch_metric.sv",
+    "rtl/acs_unit.sv",
+    "rtl/acs_array.sv",
+    "rtl/best_state.sv",
+    "rtl/rea_column.sv",
+    "rtl/rea_array.sv",
+    "rtl/row_select.sv",
+    "rtl/llr_store.sv",
+    "rtl/output_stage.sv",
+    "rtl/stream_fifo.sv",
+    "rtl/pass_control.sv",
+    "rtl/apb_regs.sv",
+    "rtl/config_sync.sv",
+    "rtl/sova.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.041666,
+      "target_ns": 1.041666
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "sova_tb",
+    "files": [
+      "tb/sova_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/sova_model.py",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/asap7.mk",
+    "sdc": [
+      "constraints/asap7/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -18,3 +18,6 @@ VIEW = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS) -
 SYNTH_STAGES = $(1)/stages
 
 export SYNTH_EFFORT THREADS
+
+# four-state simulation of RTL with cell models, no timing: seed, top
+SIM4 = poppy sim -nospecify --threads 1 --seed $(1) --top $(2)

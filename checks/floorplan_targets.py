@@ -66,7 +66,7 @@ def read_lef(paths):
                 continue
             if words[0] == "SITE" and master is None and len(words) == 2:
                 site = words[1]
-            elif words[0] == "MACRO":
+            elif words[0] == "MACRO" and len(words) == 2:
                 master = {"area": 0.0, "class": ["CORE"], "pins": {}}
                 masters[words[1]] = master
             elif words[0] == "END" and len(words) == 2:

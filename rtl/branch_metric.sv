@@ -21,7 +21,7 @@ module branch_metric
   logic signed [BRANCH_WIDTH-1:0] difference;
   logic [SCALE_WIDTH-1:0]  scale;
 
-  // the two metric magnitudes, the others are their negatives
+  // La + Lb and La - Lb, the other two branch metrics are their negatives
   assign sum = BRANCH_WIDTH'(step_llr_a) + BRANCH_WIDTH'(step_llr_b);
   assign difference = BRANCH_WIDTH'(step_llr_a) - BRANCH_WIDTH'(step_llr_b);
 

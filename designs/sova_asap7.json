@@ -57,7 +57,16 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=gaps +seed=1",
+      "+test=pauses +seed=2",
+      "+test=directed",
+      "+test=extremes +seed=3",
+      "+test=settings +seed=4",
+      "+test=timeout",
+      "+test=drain +seed=5",
+      "+test=reset_clk +seed=6",
+      "+test=reset_apb +seed=7"
     ]
   },
   "spec": "doc/spec.rst",

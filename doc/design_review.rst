@@ -22,8 +22,8 @@ Bench runs are named by their plusarg (``+test=NAME``).
      - Newest bit in the least significant bit of the state.
        Positions 0 to 5 follow from the state number and are not stored.
        The decision enters at position 6 with its scaled difference as reliability, and W counts every position.
-     - ``+test=workload`` and ``+test=corner``, bit-exact against the model at both rates.
-       ``+test=corner`` checks that position 6 carries its step's delta, and ``+test=passes`` that N steps give N outputs.
+     - ``+test=workload`` and ``+test=gaps``, bit-exact against the model at both rates.
+       ``+test=directed`` checks that position 6 carries its step's delta, and every run checks that each pass of N steps gives N outputs on each stream.
    * - R2
      - serious
      - The search ran every cycle while the last column advanced only with a step.
@@ -36,27 +36,28 @@ Bench runs are named by their plusarg (``+test=NAME``).
        A pause inside a packet (802.11ah MCS0 brings 12 bits every 40 us, 7,680 cycles at 192 MHz) held the last W - 1 steps past W + 12, and a short timeout would have restarted the trellis mid-packet.
      - Each step leaves by its deadline.
        A step whose window is incomplete drains with the newest row at its read edge, and a terminated tail reads from one of two drain registers.
-     - ``+test=pauses``, pauses of 1 to 12 cycles and of thousands, every step's latency measured.
+     - ``+test=pauses``, pauses of 1 to 12 cycles and of thousands, every step's latency checked.
        Every run prints its worst latency, which sign-off holds to W + 12.
    * - R4
      - serious
      - With synchronous resets and clock gates enabled only by a step, no gated flip-flop saw an edge in reset, and pointers and valids left reset unknown.
      - Gates open while their domain's reset is asserted.
        Pointers and valids sit in ungated flip-flops, and the reset's minimum length is stated and derived.
-     - The four-state reset simulation (no unknown control output after reset).
-       ``+test=resets``, each reset at its minimum length from a random start, alone and together, in mid-traffic and in each cycle of a configuration transfer.
+     - The four-state reset simulation, in which no control output is unknown after either reset at its minimum length.
+       ``+test=reset_clk`` and ``+test=reset_apb``, each reset at its minimum length alone and together, in mid-traffic and in each cycle of a configuration transfer, with an APB access in the first cycle after it.
+       Sign-off repeats every run on the netlists from random start states.
    * - R5
      - serious
      - ``rst_n`` alone cleared the ``clk`` copy of the settings while the APB registers kept rate 2/3.
        The next pass ran at the reset values, because the ``pclk`` side saw no reason to send again.
      - A configured flag in ``clk``, cleared by reset and returned as status.
        The ``pclk`` side sends the settings again when it sees it fall, and ``llr_ready`` waits for the load.
-     - ``+test=resets``, ``rst_n`` alone in each phase of the handshake without a later APB write, then a pass checked at the written rate and scale.
+     - ``+test=reset_clk``, ``rst_n`` alone in every ``clk`` cycle of a transfer without a later APB write, then a pass checked at the written rate and scale.
    * - R6
      - serious
      - A single load point between passes either gave the new scale to the last steps of the ending pass or the old rate to the first step of the new one, and never loaded under back-to-back passes.
      - The settings travel with the pass, and each user loads its copy when the pass's first step reaches it.
-     - ``+test=config``, rate and scale changed between back-to-back passes, bit-exact.
+     - ``+test=settings`` and ``+test=workload``, settings changed just after each pass starts and between back-to-back passes, bit-exact.
    * - R7
      - serious
      - On IHP at the slow corner, add, compare and select in series took about 5.33 ns derated against 5.05 ns.
@@ -79,12 +80,12 @@ Bench runs are named by their plusarg (``+test=NAME``).
      - minor
      - Back-pressure on an output dropped ``llr_ready``, and the idle timeout then ended a pass inside a block.
      - The idle counter counts only cycles with ``llr_ready`` high and ``llr_valid`` low.
-     - ``+test=timeout``, ``ext_ready`` held low beyond the timeout inside a pass, and the pass goes on.
+     - ``+test=timeout``, outputs held low past the timeout inside a pass with the input idle, and the pass goes on.
    * - R11
      - minor
      - A single tail register lost the previous pass's tail when a short pass, or a pause early in the next pass, needed it.
      - Two drain registers, and ``llr_ready`` low while both are busy.
-     - ``+test=passes``, a pass shorter than W after a long one, and a pause in the first steps of a pass while the previous tail drains.
+     - ``+test=drain``, short passes after long ones, single-step passes back to back, and pauses in the first steps of a pass while the previous tail drains.
    * - R12
      - minor
      - ``scan_en`` held at 0 in ``func`` and at 1 in ``shift`` never changed in any mode, so the change from shift to capture was never timed.
@@ -111,28 +112,33 @@ Bench runs are named by their plusarg (``+test=NAME``).
      - serious
      - A step drained at depth 0 to 5 from an unterminated row left with reliability 7, although its bit came from the number of a state that was only the current best.
      - Positions 0 to 5 carry reliability 7 only in the terminated row and 0 in any other.
-     - ``+test=pauses`` and ``+test=timeout``, bit-exact against the model, which drains at every depth.
+     - ``+test=directed``, steps that leave from positions 0 to 5 with reliability 0, and terminated ends with 7.
+       ``+test=pauses``, bit-exact against the model, which drains at every depth.
    * - S2
      - serious
      - Decisions and deltas reached the array one cycle before the search index of the same step, so a drain at its read edge paired the row of one step with the best state of another.
      - Decisions and deltas are delayed one more cycle, so the whole array agrees with the index after every edge.
        A drain uses the newest row at its read edge, and no separate last-column register exists.
-     - ``+test=gaps`` and ``+test=pauses``, bit-exact.
+     - ``+test=directed``, the newest step exactly at the deadline and one cycle after it.
+       ``+test=gaps`` and ``+test=pauses``, bit-exact.
    * - S3
      - serious
      - Each user loaded its own copy of the settings when the first step reached it, the rate at acceptance, the scale three edges later and the timeout in pass control.
        A load from the crossing between those edges gave one pass the old rate and the new scale.
      - Rate, scale and timeout are sampled together at the acceptance of a pass's first step and travel with it.
-     - ``+test=config``, all three settings changed between back-to-back passes and during a pass.
+     - ``+test=settings``, an update just after each pass starts, and a write and its reversal inside a pass.
+       ``+test=timeout``, the next pass's settings landing while a pass times out.
    * - S4
      - serious
      - ``ext_last`` and ``mac_last`` were to mark the end of every pass, but a pass ended by the timeout is known only T cycles after its last step, when that step's outputs have long left.
        The receivers then had no way to find where a timed-out pass ended.
      - ``ext_last`` and ``mac_last`` copy ``llr_last`` only, and ``ext_first`` and ``mac_first`` mark the first step of every pass.
-     - ``+test=timeout`` and ``+test=passes``, flags checked on every output.
+     - ``+test=timeout``, framing after a timed-out pass.
+       Every run checks ``ext_first``, ``ext_last``, ``mac_first`` and ``mac_last`` on every output.
    * - S5
      - serious
      - A ``clk`` reset during a status transfer cleared the held status while the ``pclk`` side was capturing it, so ``STATUS`` could read a mix of old and cleared fields.
      - The held status has no reset and loads only while the request and the synchronized acknowledge are both low.
        The ``clk`` reset clears only the request, and ``pclk`` captures one cycle after it first sees the request.
-     - ``+test=resets``, ``rst_n`` in each cycle of a status transfer with ``STATUS`` read back, and the crossing check of sign-off.
+     - ``+test=reset_clk``, ``rst_n`` in every ``clk`` cycle of a configuration transfer while status transfers run, with ``STATUS`` read back after.
+       The clock-domain crossing check of sign-off.

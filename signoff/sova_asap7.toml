@@ -1,0 +1,73 @@
+include = "signoff/sova_asap7.limits.toml"
+design = "designs/sova_asap7.json"
+
+# layout stage that the layout and logic checks read; -D layout=3_scan judges the placed design
+[vars]
+layout = "6_final"
+
+[files]
+synth = "build/asap7/synth/netlist.v"
+def = "build/asap7/$layout.def"
+gds = "build/asap7/$layout.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/asap7/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/asap7/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops become scan flops after the floorplan and are stitched by location after global placement, so the scan ports drive nothing before layout"
+
+# handshake flags, each into a two-flop sync_cell of the other clock
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_sync.config_request$*", "u_config_sync.status_acknowledge$*"]
+to = ["u_config_sync.u_config_request_sync.first_stage*", "u_config_sync.u_status_acknowledge_sync.first_stage*"]
+reason = "4-phase request and acknowledge between pclk and clk, each flag held until the other side answers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_sync.config_acknowledge$*", "u_config_sync.status_request$*", "u_config_sync.config_valid$*"]
+to = ["u_config_sync.u_config_acknowledge_sync.first_stage*", "u_config_sync.u_status_request_sync.first_stage*", "u_config_sync.u_configured_sync.first_stage*"]
+reason = "4-phase acknowledge and request from clk to pclk, and the configured level, which changes only at a clk reset or a loaded configuration"
+
+# words held in the sending domain while the handshake runs
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_sync.config_hold*"]
+reason = "the configuration word is loaded in pclk at transfer start and held until the acknowledge returns; clk loads it only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_sync.status_hold*"]
+reason = "the status word is loaded in clk only while request and synchronized acknowledge are low, so it is still while pclk captures it a cycle after the synchronized request"
+
+# resets, asynchronous at the pins
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "each reset pin enters only the two-flop reset_sync of its own clock, which takes both edges synchronously"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "test_mode holds both synchronized resets released in shift, so the pins reach no register but their synchronizers' first stages"
+
+# inputs that the specification leaves unused
+[[allow]]
+what = "unread_input"
+names = ["pprot"]
+reason = "the specification ignores pprot"
+
+[[allow]]
+what = "unread_input"
+names = ["pwdata[16]", "pwdata[17]", "pwdata[18]", "pwdata[19]", "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]", "pstrb[2]", "pstrb[3]"]
+reason = "no writable register field lies above bit 15, so the upper write bytes and their strobes are never stored"

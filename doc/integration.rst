@@ -39,13 +39,13 @@ Resets
 ------
 
 ``rst_n`` and ``presetn`` are independent, asynchronous at the pins and active low.
-Each must be held low for at least 8 cycles of its own clock while that clock runs.
+Each must be held low for the minimum length given in the Fustian-SOVA specification, section Resets, while its own clock runs.
 They may be asserted and released in any order, and either may be asserted alone.
 ``test_mode`` must be 0 in functional use, since it holds both resets released inside the block.
 
 A typical bring-up is as follows.
 
-1. Start ``clk`` and ``pclk`` and hold both resets for at least 8 cycles of each clock.
+1. Start ``clk`` and ``pclk`` and hold both resets for their minimum length.
 2. Release the resets.
 3. Write ``CTRL``, ``SCALE`` and ``TIMEOUT``.
 4. Start the stream when ``llr_ready`` is high (``STATUS.CONFIGURED`` = 1 shows the same).

@@ -207,7 +207,7 @@ No path runs from an input port to an output port, because the budgets leave too
 
 A stream transfers at a rising edge of ``clk`` at which its valid and ready are both high.
 ``llr_a``, ``llr_b``, the erase flags and ``llr_last`` are read only at such an edge.
-``llr_ready`` can fall without a transfer, when credits run out, when both drain registers are busy, in reset and until the settings are loaded.
+``llr_ready`` is low while the credits are used up, while both drain registers are busy, in reset, and after a ``clk`` reset until the settings are loaded.
 Once ``ext_valid`` or ``mac_valid`` is high, it stays high with its data unchanged until its transfer.
 While ``ext_valid`` is low every ``ext_`` data and flag output is 0, and the same holds for ``mac_``.
 Each output stream keeps the order of the input steps, and every accepted step gives exactly one extrinsic pair and one MAC LLR.
@@ -218,9 +218,8 @@ An APB transfer completes in its access phase without wait states, because ``pre
 Latency
 ^^^^^^^
 
-With both outputs ready and the buffers empty, step k's outputs are presented W + 8 cycles after its acceptance edge when the input runs at full rate, and at most W + 12 cycles after it in any case.
-The rules are given in the specification, sections Output selection and Pipeline and latency.
-While an output is held back the bound does not apply, because the step waits in the buffer.
+The latency of every step, from its acceptance edge to the presentation of its outputs, and its bound are given in the specification, sections Output selection and Pipeline and latency.
+The bound applies while both outputs are ready, because a step that is held back waits in the buffer.
 
 Registers
 ---------

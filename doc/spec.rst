@@ -190,7 +190,7 @@ The reliability of a decision is
 
 with SCALE the 4-bit field of the pass (0 to 15, reset value 4).
 It is computed in the cycle after the decision.
-For SCALE of 1 or more every |d| of 128 or more saturates, so only the low seven bits of |d| enter the product.
+For SCALE of 1 or more every magnitude of d of 128 or more saturates, so only the low seven bits of the magnitude enter the product.
 
 Register exchange and reliability update
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -306,7 +306,7 @@ The idle counter is cleared by every accepted step.
 It counts each cycle in which a pass is open, ``llr_ready`` is high and ``llr_valid`` is low, so back-pressure from the outputs never ends a pass.
 The pass ends at the edge at which the counter reaches T.
 T = 0 disables the timeout, and the legal values are 0 and 64 to 65,535.
-A write of 1 to 63 is stored as 64.
+The register raises a write of 1 to 63 to 64 (Fustian-SOVA ports and registers, section Registers).
 
 The minimum of 64 makes sure that every step of a timed-out pass has been read before the next pass can start.
 The last read of a pass whose last step m was accepted at edge a_m comes at a_m + W + 9 at the latest.

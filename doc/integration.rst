@@ -48,7 +48,8 @@ A typical bring-up is as follows.
 1. Start ``clk`` and ``pclk`` and hold both resets for their minimum length.
 2. Release the resets.
 3. Write ``CTRL``, ``SCALE`` and ``TIMEOUT``.
-4. Start the stream when ``llr_ready`` is high (``STATUS.CONFIGURED`` = 1 shows the same).
+4. Wait until the settings have been loaded on the ``clk`` side, which takes at most the time given in the document Fustian-SOVA ports and registers, section Registers.
+5. Start the stream when ``llr_ready`` is high.
 
 After ``rst_n`` alone, nothing needs writing again, because the ``pclk`` side sends its settings to the ``clk`` side by itself.
 After ``presetn`` alone, the registers hold their reset values, which are also sent to the ``clk`` side, so software must write its settings again before the next pass.

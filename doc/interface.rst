@@ -300,6 +300,9 @@ Such a write changes nothing and such a read returns 0.
 
 Every write to ``CTRL``, ``SCALE`` or ``TIMEOUT`` is sent to the ``clk`` side as one set of all three settings.
 The settings are used from the first pass whose first step is accepted after the ``clk`` side has loaded them (specification, section Settings of a pass).
+The load comes at most 8 ``pclk`` cycles plus 12 ``clk`` cycles after the edge that ends the write's access phase.
+Without a transfer in flight it comes within 2 ``pclk`` cycles plus 4 ``clk`` cycles.
+The longer bound covers a transfer that started at that edge with the earlier values, which must finish its four phases before the next one starts.
 
 ``PASSES``, ``TIMED_OUT`` and ``BUSY`` are a copy of the ``clk`` side's status, refreshed without pause by the status crossing, and all three come from one transfer.
 ``presetn`` clears this copy, and ``rst_n`` clears the ``clk`` side's fields, which the next transfer brings over.

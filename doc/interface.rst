@@ -360,6 +360,11 @@ Where requests meet
      - ``PASSES``, ``TIMED_OUT`` and ``BUSY`` read 0 until the next transfer completes, and the ``clk`` side waits for the acknowledge to fall before it starts one.
    * - APB access during ``presetn``
      - ``pready`` is low and no access completes.
+   * - APB access in the first cycle after ``presetn`` ends
+     - It completes without wait states.
+       The response registers are loaded during reset as well, so a setup phase in that cycle gets a correct response.
+   * - step offered in the first cycle after ``rst_n`` ends
+     - It waits, because ``llr_ready`` stays low until the settings have been loaded again.
    * - APB read of ``STATUS`` while a status transfer completes
      - The read returns either the previous or the new copy, whole.
        The order is free.

@@ -287,7 +287,7 @@ Passes
 A pass is one code block.
 It starts with the first step accepted while no pass is open, and it ends in one of two ways:
 
-* with a step that carries ``llr_last``, taken as a terminated trellis ending in state 0;
+* with a step that carries ``llr_last``, taken as a terminated trellis ending in state 0
 * when the idle counter reaches the timeout T, which leaves from the best state.
 
 The next pass may start with a step accepted in the following cycle.

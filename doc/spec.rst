@@ -80,7 +80,7 @@ Units
      - handshake transfer of the settings into ``clk`` and of the status back
    * - wrappers
      - ``clock_gate``, ``sync_cell``, ``reset_sync``
-     - kit cells in ``rtl/asap7/`` and ``rtl/ihp/``, behavioural models elsewhere
+     - the kit's integrated clock gate (``ICGx1_ASAP7_75t_R``, ``sg13g2_slgcp_1``), two-flop synchronizer, reset synchronizer
 
 Code and trellis
 ----------------
@@ -288,7 +288,7 @@ A pass is one code block.
 It starts with the first step accepted while no pass is open, and it ends in one of two ways:
 
 * with a step that carries ``llr_last``, taken as a terminated trellis ending in state 0
-* when the idle counter reaches the timeout T, which leaves from the best state.
+* when the idle counter reaches the timeout T, and its last steps then leave from the best state's row
 
 The next pass may start with a step accepted in the following cycle.
 

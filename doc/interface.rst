@@ -328,7 +328,7 @@ Where requests meet
        Of several writes during one transfer, only the last values are sent, so the ``clk`` side can skip intermediate settings but never sees them out of order.
    * - writes to two settings in separate APB accesses
      - They can reach the ``clk`` side in separate transfers, and a pass that starts between the loads uses the new first value and the old second one.
-       To change several settings for one pass, write them while no pass starts (``llr_valid`` held low) and wait a few ``pclk`` and ``clk`` cycles before the next step.
+       To change several settings for one pass, write them while no pass starts (``llr_valid`` held low) and offer the next step only after the load bound given under Registers.
    * - ``llr_last`` and the idle timeout in one cycle
      - Cannot meet.
        ``llr_last`` acts only with a transfer, and the idle counter counts only cycles without one.

@@ -39,9 +39,7 @@ set_dont_touch $gates
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
 
-# netlists: flat for layout, hierarchical for the unit map
 write_netlist -flat -paths $out/netlist.v
-write_netlist $out/netlist_hier.v
 
 report_cell_usage -flat
 report_wns

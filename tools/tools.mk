@@ -4,12 +4,15 @@ THREADS ?= 8
 
 # synthesis
 SYNTH_EFFORT ?= medium
-SYNTH = gatesyn --run-record $(1)/record.json tools/synth.tcl
+SYNTH = gatesyn tools/synth.tcl
 SYNTH_VERSION = gatesyn --version
 
 # place and route, on OpenROAD scripts
 LAYOUT = laypnr -exit -no_splash -threads $(THREADS) -log $(1)
 LAYOUT_VERSION = laypnr -version
+
+# messages by which the layout tool drops a constraint that names nothing
+LAYOUT_UNMATCHED = grep -E 'STA-0349|STA-0471|STA-0473|STA-3294' $(1)
 
 # pictures, from the DEF
 VIEW = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS) -log $(1)

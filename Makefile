@@ -1,0 +1,112 @@
+FLOW_HOME ?= /opt/orfs/flow
+KITS := asap7 ihp
+STAGES := synth floorplan place scan detail image
+UTILIZATION := 0.52
+ASPECT := 1.4
+PLACE_DENSITY := 0.65
+SCAN_CHAINS := clk 8 pclk 1
+IMAGE_WIDTH := 480
+SIGNOFF_HELPERS := /opt/signoff
+
+include tools/tools.mk
+
+.PHONY: ci-flow images FORCE $(foreach kit,$(KITS),$(addsuffix -$(kit),$(STAGES)))
+.DELETE_ON_ERROR:
+
+# the flow through global placement and scan stitching, one kit after the other; it fails on an
+# unconstrained endpoint, a constraint that matches nothing or an unconnected supply
+ci-flow: scan-asap7 scan-ihp
+	@for kit in $(KITS); do cat build/$$kit/1_floorplan.checks build/$$kit/2_place.checks | sed "s/^/$$kit: /"; done \
+	  | tee build/ci-flow.checks
+	@test ! -s build/ci-flow.checks
+
+images: image-asap7 image-ihp
+
+$(foreach kit,$(KITS),$(addsuffix -$(kit),$(STAGES))):
+	$(MAKE) --no-print-directory KIT=$(lastword $(subst -, ,$@)) $(firstword $(subst -, ,$@))
+
+ifdef KIT
+include flow/$(KIT).mk
+
+B := build/$(KIT)
+DESIGN_JSON ?= designs/sova_$(KIT).json
+ifeq ($(wildcard $(DESIGN_JSON)),)
+$(error no design file $(DESIGN_JSON))
+endif
+design = $(shell python3 flow/design.py $(DESIGN_JSON) $(1))
+TOP := $(call design,top)
+RTL := $(call design,files)
+INCLUDES := $(call design,includes)
+DEFINES := $(call design,defines)
+SDC := $(firstword $(call design,sdc))
+
+export FLOW_BUILD := $(B)
+export TOP SDC PLACE_DENSITY SCAN_CHAINS
+export NETLIST := $(B)/synth/netlist.v
+
+.PHONY: synth floorplan place scan detail image
+
+synth: $(B)/synth/netlist.v
+floorplan: $(B)/1_floorplan.odb
+place: $(B)/2_place.odb
+scan: $(B)/3_scan.odb
+detail: $(B)/4_detail.odb
+image: doc/layout_$(KIT).png
+
+# A stage runs again when the content of its inputs or settings changes, not their dates: its
+# .inputs file holds their hashes and is rewritten only when one differs.
+define inputs
+$(B)/$(1).inputs: $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2); echo '$(3)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+# synthesis
+$(eval $(call inputs,synth,$(RTL) $(SDC) tools/synth.tcl tools/tools.mk flow/$(KIT).mk,$(TOP) $(DEFINES) $(INCLUDES)))
+$(B)/synth/netlist.v: $(B)/synth.inputs
+	rm -rf $(B)/synth
+	mkdir -p $(B)/synth
+	SYNTH_OUT=$(B)/synth SYNTH_TOP='$(TOP)' SYNTH_FILES='$(RTL)' SYNTH_INCLUDES='$(INCLUDES)' \
+	  SYNTH_DEFINES='$(DEFINES)' SYNTH_SDC=$(SDC) SYNTH_SDC_DIR=$(SIGNOFF_HELPERS) \
+	  $(call SYNTH,$(B)/synth) > $(B)/synth/synth.log 2>&1 || { tail -20 $(B)/synth/synth.log; exit 1; }
+	grep -E "FLOW-040|clock gates kept" $(B)/synth/synth.log
+
+# floorplan: outline, scan flops, rows, taps, pins, power grid
+FLOORPLAN_SCRIPTS := flow/floorplan.py flow/pins.py flow/netlist.py flow/setup.tcl flow/floorplan.tcl \
+  flow/scan_swap.tcl $(PDN_SCRIPT) $(wildcard $(TRACKS))
+$(eval $(call inputs,floorplan,$(B)/synth/netlist.v $(SDC) $(FLOORPLAN_SCRIPTS),$(UTILIZATION) $(ASPECT)))
+$(B)/1_floorplan.odb: $(B)/floorplan.inputs
+	python3 flow/floorplan.py --netlist $(NETLIST) --lef $(TECH_LEF) $(CELL_LEFS) --site $(SITE) \
+	  --utilization $(UTILIZATION) --aspect $(ASPECT) --margin $(CORE_MARGIN) \
+	  --json $(B)/floorplan.json --tcl $(B)/floorplan.tcl
+	python3 flow/pins.py --netlist $(NETLIST) --floorplan $(B)/floorplan.json --tech-lef $(TECH_LEF) \
+	  --horizontal $(PIN_LAYER_HORIZONTAL) --vertical $(PIN_LAYER_VERTICAL) --tcl $(B)/pins.tcl
+	$(call LAYOUT,$(B)/1_floorplan.log) flow/floorplan.tcl > /dev/null
+
+# global placement in the bands of the data flow
+PLACE_SCRIPTS := flow/bands.py flow/netlist.py flow/setup.tcl flow/place.tcl
+$(eval $(call inputs,place,$(B)/1_floorplan.odb $(PLACE_SCRIPTS),$(PLACE_DENSITY)))
+$(B)/2_place.odb: $(B)/place.inputs
+	python3 flow/bands.py --netlist $(NETLIST) \
+	  --lef $(TECH_LEF) $(CELL_LEFS) --floorplan $(B)/floorplan.json --json $(B)/bands.json --tcl $(B)/bands.tcl
+	STAGE_INPUT=$(B)/1_floorplan.odb $(call LAYOUT,$(B)/2_place.log) flow/place.tcl > /dev/null
+	$(call LAYOUT_UNMATCHED,$(B)/2_place.log) | sed 's/^/constraint that matches nothing: /' >> $(B)/2_place.checks || true
+
+# scan chains stitched by location
+$(eval $(call inputs,scan,$(B)/2_place.odb flow/setup.tcl flow/scan_stitch.tcl,$(SCAN_CHAINS)))
+$(B)/3_scan.odb: $(B)/scan.inputs
+	STAGE_INPUT=$(B)/2_place.odb $(call LAYOUT,$(B)/3_scan.log) flow/scan_stitch.tcl > /dev/null
+
+# detailed placement and repair at the slow corner
+$(eval $(call inputs,detail,$(B)/3_scan.odb flow/setup.tcl flow/detail.tcl,))
+$(B)/4_detail.odb: $(B)/detail.inputs
+	STAGE_INPUT=$(B)/3_scan.odb $(call LAYOUT,$(B)/4_detail.log) flow/detail.tcl > /dev/null
+
+# picture of the latest placement
+$(eval $(call inputs,image,$(B)/4_detail.def flow/image.tcl,$(IMAGE_LAYERS) $(IMAGE_WIDTH)))
+$(B)/4_detail.def: $(B)/4_detail.odb
+doc/layout_$(KIT).png: $(B)/image.inputs
+	IMAGE_DEF=$(B)/4_detail.def IMAGE=$@ IMAGE_WIDTH=$(IMAGE_WIDTH) $(call VIEW,$(B)/image.log) flow/image.tcl > /dev/null
+
+endif

@@ -1,0 +1,214 @@
+"""Placement regions from the data flow, found from the instance names of the synthesized netlist.
+
+Data flows west to east: the input band, the ACS column with the best-state search beside it, the
+register-exchange columns in order, and the output band. The LLR store runs along the south edge and
+the APB side along the north edge. In the ACS column and in every register-exchange column the states
+stand in natural order from north to south, in tiles of eight states, so that a state's two successors
+are neighbours and only the middle of the shuffle crosses the die.
+"""
+
+import argparse
+import collections
+import fnmatch
+import json
+import re
+
+import netlist
+
+# unit bands by the first part of the instance name; first match wins
+BANDS = [
+    ("north", ["u_apb_regs", "u_config_sync*", "u_pclk_reset*", "u_preset*"]),
+    ("south", ["u_llr_store"]),
+    ("west", ["u_llr_input", "u_branch_metric", "u_pass_control"]),
+    ("acs", ["u_acs_array"]),
+    ("best", ["u_best_state"]),
+    ("rea", ["u_rea_array"]),
+    ("east", ["u_row_select", "u_output_stage", "u_*fifo*"]),
+]
+MIDDLE = ["west", "acs", "best", "rea", "east"]
+
+# no band narrower than this share of the core, so that small units still get rows to spread in
+LEAST_WIDTH = 0.03
+TILE_STATES = 8
+STATES = 64
+
+# a net with more pins than this (clocks, enables, broadcast decisions) says nothing about place
+LOCAL_FANOUT = 12
+
+STATE_NAME = re.compile(r"\.(?:unit|row)\[(\d+)\]\.")
+COLUMN_NAME = re.compile(r"^u_rea_array\.slice\[(\d+)\]\.")
+
+
+def band_of(name):
+    unit = name.split(".")[0] if "." in name else ""
+    for band, patterns in BANDS:
+        if any(fnmatch.fnmatchcase(unit, pattern) for pattern in patterns):
+            return band
+    return None
+
+
+def connections(netlist_path):
+    """Nets of every instance, from the pin lines of the flat netlist."""
+    pins = collections.defaultdict(list)
+    current = None
+    pin = re.compile(r"^\s*\.\w+\((.*)\),?\s*$")
+    with open(netlist_path) as handle:
+        for line in handle:
+            match = netlist.INSTANCE.match(line)
+            if match and match.group(1) not in ("module",):
+                current = match.group(2).lstrip("\\")
+                continue
+            if current is None:
+                continue
+            if line.strip() == ");":
+                current = None
+                continue
+            match = pin.match(line)
+            if match:
+                pins[current].append(match.group(1).strip())
+    return pins
+
+
+def spread_labels(members, labels, pins):
+    """Tile of each unlabelled cell from the labelled cells that share its local nets."""
+    net_members = collections.defaultdict(list)
+    for name in members:
+        for net in pins.get(name, []):
+            net_members[net].append(name)
+    local = {net: names for net, names in net_members.items() if len(names) <= LOCAL_FANOUT}
+    for _ in range(6):
+        changed = False
+        for name in members:
+            if name in labels:
+                continue
+            votes = collections.Counter()
+            for net in pins.get(name, []):
+                for other in local.get(net, []):
+                    if other in labels:
+                        votes[labels[other]] += 1
+            if votes:
+                labels[name] = votes.most_common(1)[0][0]
+                changed = True
+        if not changed:
+            break
+    return labels
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--floorplan", required=True)
+    parser.add_argument("--json", required=True)
+    parser.add_argument("--tcl", required=True)
+    args = parser.parse_args()
+
+    with open(args.floorplan) as handle:
+        plan = json.load(handle)
+    x0, y0, x1, y1 = plan["core"]
+    sizes = netlist.cell_sizes(args.lef)
+    cells = netlist.instances(args.netlist)
+    area = {name: sizes[cell][0] * sizes[cell][1] for cell, name in cells}
+
+    # members and area of each band, the register-exchange array by column
+    members = collections.defaultdict(list)
+    for _, name in cells:
+        band = band_of(name)
+        if band == "rea":
+            match = COLUMN_NAME.match(name)
+            band = f"rea{int(match.group(1))}" if match else "rea"
+        if band:
+            members[band].append(name)
+    columns = sorted((band for band in members if re.fullmatch(r"rea\d+", band)), key=lambda band: int(band[3:]))
+    band_area = {band: sum(area[name] for name in names) for band, names in members.items()}
+    total = sum(area.values())
+    core_area = (x1 - x0) * (y1 - y0)
+
+    # north and south strips across the whole width, by their share of the cell area
+    boxes = {}
+    heights = {}
+    for band in ("north", "south"):
+        share = band_area.get(band, 0) / total
+        heights[band] = (y1 - y0) * max(LEAST_WIDTH, share) if band in members else 0.0
+    north_height, south_height = heights["north"], heights["south"]
+    middle_low = y0 + south_height
+    middle_high = y1 - north_height
+    if "south" in members:
+        boxes["south"] = (x0, y0, x1, middle_low)
+    if "north" in members:
+        boxes["north"] = (x0, middle_high, x1, y1)
+
+    # middle bands from west to east, each as wide as its share of the remaining area
+    order = [band for band in MIDDLE if band != "rea" and band in members]
+    order = order[:order.index("east")] + columns + order[order.index("east"):] if "east" in order else order + columns
+    middle_area = sum(band_area[band] for band in order)
+    shares = {band: max(LEAST_WIDTH, band_area[band] / middle_area) for band in order}
+    x = x0
+    for band in order:
+        width = (x1 - x0) * shares[band] / sum(shares.values())
+        boxes[band] = (x, middle_low, x + width, middle_high)
+        x += width
+
+    # tiles of eight states in the ACS column and in each register-exchange column
+    pins = connections(args.netlist)
+    regions = {}
+    labels = {}
+    tile_height = (middle_high - middle_low) / (STATES // TILE_STATES)
+    for band in order + ["north", "south"]:
+        if band not in boxes:
+            continue
+        if band != "acs" and band not in columns:
+            regions[band] = boxes[band]
+            labels.update((name, band) for name in members[band])
+            continue
+        tiles = {}
+        for name in members[band]:
+            match = STATE_NAME.search(name)
+            if match:
+                tiles[name] = int(match.group(1)) // TILE_STATES
+        spread_labels(members[band], tiles, pins)
+        labels.update((name, f"{band}_{tile}") for name, tile in tiles.items())
+        bx0, _, bx1, _ = boxes[band]
+        for tile in range(STATES // TILE_STATES):
+            top = middle_high - tile * tile_height
+            regions[f"{band}_{tile}"] = (bx0, top - tile_height, bx1, top)
+
+    # the placer keeps cells of no region out of every region, so the rest join the region of their neighbours
+    everyone = [name for _, name in cells]
+    spread_labels(everyone, labels, pins)
+    largest = collections.Counter(labels.values()).most_common(1)[0][0]
+    loose = [name for name in everyone if name not in labels]
+    labels.update((name, largest) for name in loose)
+    regions = {name: {"box": box, "members": []} for name, box in regions.items()}
+    for name in everyone:
+        regions[labels[name]]["members"].append(name)
+
+    placed = sum(len(members[band]) for band in boxes)
+    summary = {
+        "cells": len(cells),
+        "by_name": placed,
+        "by_neighbours": len(cells) - placed - len(loose),
+        "loose": len(loose),
+        "bands": {band: {"box": [round(value, 3) for value in boxes[band]],
+                         "cells": len(members[band]),
+                         "area_um2": round(band_area[band], 2)} for band in boxes},
+    }
+    with open(args.json, "w") as handle:
+        json.dump(summary, handle, indent=2)
+        handle.write("\n")
+
+    with open(args.tcl, "w") as handle:
+        handle.write(f"# generated by flow/bands.py: {len(cells)} cells in {len(regions)} regions\n")
+        for region, content in regions.items():
+            if not content["members"]:
+                continue
+            box = " ".join(f"{value:.3f}" for value in content["box"])
+            names = " ".join("{%s}" % name for name in content["members"])
+            handle.write(f"set region_box({region}) {{{box}}}\n")
+            handle.write(f"set region_members({region}) [list {names}]\n")
+    print(json.dumps({key: summary[key] for key in ("cells", "by_name", "by_neighbours", "loose")}))
+    print(" ".join(f"{band}:{summary['bands'][band]['box'][2] - summary['bands'][band]['box'][0]:.1f}" for band in order))
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,38 @@
+# IHP SG13G2 settings for synthesis and layout
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+
+export SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+export FAST_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+export TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+export CELL_LEFS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+export RC_SETTINGS := $(PLATFORM_DIR)/setRC.tcl
+export TRACKS := flow/tracks_ihp.tcl
+
+# the kit's clock gates come only from the wrappers
+export SYNTH_DONT_USE := sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_sdf* sg13g2_dfrbp_2 sg13g2_dfrbpq_2
+export LAYOUT_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dfrbpq_2
+export SYNTH_LEF := 1
+export CLOCK_GATE_CELLS := sg13g2_slgcp*
+
+export SCAN_FLOP_FROM := sg13g2_dfrbp(q?)_([12])
+export SCAN_FLOP_TO := sg13g2_sdfrbp\1_\2
+export SCAN_ENABLE_PIN := SCE
+export SCAN_IN_PIN := SCD
+export SCAN_OUT_PIN := Q
+
+export SITE := CoreSite
+export TAP_CELL :=
+export TAP_DISTANCE := 0
+export CORE_MARGIN := 10.08
+export PIN_LAYER_HORIZONTAL := Metal3
+export PIN_LAYER_VERTICAL := Metal2
+export SIGNAL_LAYERS := Metal2-Metal5
+export CLOCK_LAYERS := Metal2-Metal5
+export PDN_SCRIPT := flow/pdn_ihp.tcl
+export TIE_HIGH := sg13g2_tiehi L_HI
+export TIE_LOW := sg13g2_tielo L_LO
+export TIME_UNIT_NS := 1
+
+# picture: pins and the top straps
+export IMAGE_LAYERS := Metal2 Metal3 TopMetal2

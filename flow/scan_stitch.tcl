@@ -1,0 +1,218 @@
+source flow/setup.tcl
+set block [ord::get_db_block]
+set scan_in_pin $::env(SCAN_IN_PIN)
+set scan_out_pin $::env(SCAN_OUT_PIN)
+
+# clock port behind a clock pin, through clock gates, buffers and inverters
+proc clock_source {net} {
+  global clock_of
+  if {[info exists clock_of($net)]} {
+    return $clock_of($net)
+  }
+  set source ""
+  foreach bterm [$net getBTerms] {
+    set source [$bterm getName]
+  }
+  if {$source eq ""} {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set inputs {}
+      foreach pin [$inst getITerms] {
+        if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+          lappend inputs $pin
+        }
+      }
+      # a clock gate passes its clock pin, a buffer or inverter its only input
+      set clock_pin [$inst findITerm CLK]
+      if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL"} {
+        set source [clock_source [$clock_pin getNet]]
+      } elseif {[llength $inputs] == 1} {
+        set source [clock_source [[lindex $inputs 0] getNet]]
+      }
+    }
+  }
+  set clock_of($net) $source
+  return $source
+}
+
+proc output_net {inst} {
+  global block scan_out_pin
+  set pin [$inst findITerm $scan_out_pin]
+  set net [$pin getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "scan_[$inst getName]"]
+    $pin connect $net
+  }
+  return $net
+}
+
+# scan flops by clock domain
+set flops {}
+foreach inst [$block getInsts] {
+  if {[$inst findITerm $scan_in_pin] eq "NULL"} {
+    continue
+  }
+  set clock [clock_source [[$inst findITerm CLK] getNet]]
+  if {$clock eq ""} {
+    error "no clock port found for [$inst getName]"
+  }
+  dict lappend flops $clock $inst
+}
+
+# a synchronizer's first stage is fed straight from another domain or from a port
+proc first_stage {inst clock} {
+  set net [[$inst findITerm D] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  if {[llength [$net getBTerms]] > 0} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      set clock_pin [$driver findITerm CLK]
+      if {$clock_pin ne "NULL" && [$driver findITerm $::scan_in_pin] ne "NULL"} {
+        if {[clock_source [$clock_pin getNet]] ne $clock} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+# chains for each clock and the ports they use, in the order of the ports from west to east
+set plan {}
+set next_port 0
+foreach {clock count} $::env(SCAN_CHAINS) {
+  dict set plan $clock [list $next_port $count]
+  incr next_port $count
+}
+
+proc location {inst} {
+  lassign [$inst getLocation] x y
+  return [list $x $y]
+}
+
+# Flops of a domain are cut into vertical stripes of equal count, one chain each. A chain starts at the
+# south edge, climbs the west half of its stripe and comes down the east half, row band by row band.
+proc order_stripe {insts band_height} {
+  set items {}
+  foreach inst $insts {
+    lassign [location $inst] x y
+    lappend items [list $inst $x $y]
+  }
+  set items [lsort -real -index 1 $items]
+  set half [expr {[llength $items] / 2}]
+  set west [lrange $items 0 [expr {$half - 1}]]
+  set east [lrange $items $half end]
+  set keyed {}
+  foreach item $west {
+    lassign $item inst x y
+    set band [expr {int($y / $band_height)}]
+    lappend keyed [list $inst $band [expr {$band % 2 ? -$x : $x}]]
+  }
+  foreach item $east {
+    lassign $item inst x y
+    set band [expr {int($y / $band_height)}]
+    lappend keyed [list $inst [expr {1000000 - $band}] [expr {$band % 2 ? $x : -$x}]]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 1 [lsort -real -index 2 $keyed]] {
+    lappend ordered [lindex $item 0]
+  }
+  return $ordered
+}
+
+set site [[lindex [$block getRows] 0] getSite]
+set band_height [expr {4 * [$site getHeight]}]
+set report [open $build/scan_chains.txt w]
+puts $report [format "%-6s %-6s %7s  %s" chain clock flops "first / last"]
+set chain_total 0
+foreach clock [dict keys $plan] {
+  lassign [dict get $plan $clock] first_port count
+  if {![dict exists $flops $clock]} {
+    error "no scan flops on clock $clock"
+  }
+  set domain [dict get $flops $clock]
+  set sorted {}
+  foreach inst $domain {
+    lappend sorted [list $inst {*}[location $inst]]
+  }
+  set sorted [lsort -real -index 1 $sorted]
+  set size [expr {double([llength $sorted]) / $count}]
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set stripe {}
+    foreach item [lrange $sorted [expr {round($chain * $size)}] [expr {round(($chain + 1) * $size) - 1}]] {
+      lappend stripe [lindex $item 0]
+    }
+    set ordered [order_stripe $stripe $band_height]
+
+    # never end on a synchronizer's first stage, so that the scan output is no crossing
+    for {set index [expr {[llength $ordered] - 1}]} {$index > 0} {incr index -1} {
+      if {![first_stage [lindex $ordered $index] $clock]} {
+        break
+      }
+    }
+    set last [lindex $ordered $index]
+    set ordered [concat [lreplace $ordered $index $index] [list $last]]
+
+    # stitch: port, each flop's output to the next scan input, port
+    set port [expr {$first_port + $chain}]
+    set in_port [$block findBTerm "scan_in\[$port\]"]
+    set out_port [$block findBTerm "scan_out\[$port\]"]
+    set in_net [$in_port getNet]
+    if {$in_net eq "NULL"} {
+      set in_net [odb::dbNet_create $block "scan_in_$port"]
+      $in_port connect $in_net
+    }
+    set previous $in_net
+    foreach inst $ordered {
+      [$inst findITerm $scan_in_pin] connect $previous
+      set previous [output_net $inst]
+    }
+
+    # the output port leaves its tie cell, which goes once it drives nothing
+    set tie_net [$out_port getNet]
+    $out_port disconnect
+    $out_port connect $previous
+    if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0} {
+      set loads 0
+      foreach iterm [$tie_net getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr loads
+        }
+      }
+      if {$loads == 0} {
+        foreach iterm [$tie_net getITerms] {
+          odb::dbInst_destroy [$iterm getInst]
+        }
+        odb::dbNet_destroy $tie_net
+      }
+    }
+    puts $report [format "%-6d %-6s %7d  %s / %s" $port $clock [llength $ordered] \
+      [[lindex $ordered 0] getName] [[lindex $ordered end] getName]]
+    incr chain_total [llength $ordered]
+  }
+}
+close $report
+
+set scan_flops 0
+dict for {clock insts} $flops {
+  incr scan_flops [llength $insts]
+  if {![dict exists $plan $clock]} {
+    error "scan flops on clock $clock have no chain"
+  }
+}
+if {$chain_total != $scan_flops} {
+  error "$chain_total flops in chains, $scan_flops scan flops"
+}
+puts "scan chains: $chain_total flops"
+
+estimate_parasitics -placement
+report_stage 3_scan
+save_stage 3_scan

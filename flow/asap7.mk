@@ -40,6 +40,7 @@ export PIN_LAYER_VERTICAL := M5
 export SIGNAL_LAYERS := M2-M7
 export CLOCK_LAYERS := M4-M7
 export PDN_SCRIPT := flow/pdn_asap7.tcl
+export PORT_BUFFER := BUFx4_ASAP7_75t_R
 export TIE_HIGH := TIEHIx1_ASAP7_75t_R H
 export TIE_LOW := TIELOx1_ASAP7_75t_R L
 

@@ -1,6 +1,10 @@
 source flow/setup.tcl
 
-# a buffer at every port that switches, then slew, capacitance and fanout
+# a buffer at every port that switches; the test ports are held by case analysis here, which
+# buffer_ports passes over
+foreach port {scan_en test_mode} {
+  insert_buffer -buffer_cell $::env(PORT_BUFFER) -net $port -buffer_name ${port}_port -net_name ${port}_buffered
+}
 buffer_ports
 estimate_parasitics -placement
 repair_design

@@ -30,6 +30,7 @@ export PIN_LAYER_VERTICAL := Metal2
 export SIGNAL_LAYERS := Metal2-Metal5
 export CLOCK_LAYERS := Metal2-Metal5
 export PDN_SCRIPT := flow/pdn_ihp.tcl
+export PORT_BUFFER := sg13g2_buf_4
 export TIE_HIGH := sg13g2_tiehi L_HI
 export TIE_LOW := sg13g2_tielo L_LO
 export TIME_UNIT_NS := 1

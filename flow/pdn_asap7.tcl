@@ -10,11 +10,11 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 # M9 taps every rail by a via stack, so each net repeats within 25 um
 add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 20.0 -offset 5.0
 
-# M8 runs along the rails and would cut off the other net's rails beneath it, so each strap is
-# narrow and centred on a rail of its own net (78 rows a pitch, 39 between the nets)
-add_pdn_stripe -grid core -layer M8 -width 0.16 -pitch 21.06 -spacing 10.37 -offset 5.40 -starts_with GROUND
+# M8 runs along the rails, so it ties the M9 straps together and taps no rail. A strap over a rail
+# would cut that rail off from M9, and vias along a whole rail would block M2 to M7, so each strap is
+# narrow and lies in the gap between two rails (78 rows a pitch, 39 between the nets).
+add_pdn_stripe -grid core -layer M8 -width 0.08 -pitch 21.06 -spacing 10.45 -offset 5.535 -starts_with GROUND
 
 # wider cut pitches keep the V6 and V8 spacing
-add_pdn_connect -grid core -layers {M1 M8}
 add_pdn_connect -grid core -layers {M1 M9} -cut_pitch 0.114
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114

@@ -62,25 +62,35 @@ foreach inst [$block getInsts] {
   dict lappend flops $clock $inst
 }
 
-# a synchronizer's first stage is fed straight from another domain or from a port
+# a synchronizer's first stage is fed from another domain or from a port, through buffers and
+# inverters at most
 proc first_stage {inst clock} {
   set net [[$inst findITerm D] getNet]
-  if {$net eq "NULL"} {
-    return 0
-  }
-  if {[llength [$net getBTerms]] > 0} {
-    return 1
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
+  for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} {
+      return 1
+    }
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
       set driver [$iterm getInst]
       set clock_pin [$driver findITerm CLK]
-      if {$clock_pin ne "NULL" && [$driver findITerm $::scan_in_pin] ne "NULL"} {
-        if {[clock_source [$clock_pin getNet]] ne $clock} {
-          return 1
+      if {$clock_pin ne "NULL"} {
+        return [expr {[clock_source [$clock_pin getNet]] ne $clock}]
+      }
+      set inputs {}
+      foreach pin [$driver getITerms] {
+        if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+          lappend inputs $pin
         }
       }
+      if {[llength $inputs] == 1} {
+        set next [[lindex $inputs 0] getNet]
+      }
     }
+    set net $next
   }
   return 0
 }
@@ -198,6 +208,18 @@ foreach clock [dict keys $plan] {
       [[lindex $ordered 0] getName] [[lindex $ordered end] getName]]
     incr chain_total [llength $ordered]
   }
+}
+set first_stages {}
+dict for {clock insts} $flops {
+  foreach inst $insts {
+    if {[first_stage $inst $clock]} {
+      lappend first_stages [$inst getName]
+    }
+  }
+}
+puts $report "\nfed from a port or another clock, never a chain end: [llength $first_stages]"
+foreach name [lsort $first_stages] {
+  puts $report "  $name"
 }
 close $report
 

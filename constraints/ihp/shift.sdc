@@ -69,12 +69,16 @@ set_max_delay -ignore_clock_latency 20.0 -from $status_words -to [get_clocks pcl
 # the word is stable whenever pclk captures it, so no hold relation applies
 set_false_path -hold -from $status_words -to [get_clocks pclk]
 
-# resets
-# rst_n is asynchronous at the pin and reaches only the first flop of the clk reset synchronizer, so it gets a bound of one shift period in place of a port budget
+# resets, with the budgets of their interfaces so that every endpoint has a clock
+set_input_delay {*}$clk_arrival -max 8.0 [get_ports rst_n]
+set_input_delay {*}$clk_arrival -min 0 [get_ports rst_n]
+set_input_delay {*}$pclk_arrival -max 8.0 [get_ports presetn]
+set_input_delay {*}$pclk_arrival -min 0 [get_ports presetn]
+# rst_n is asynchronous at the pin and reaches only the first flop of the clk reset synchronizer, so that path is bounded to one shift period and not timed as a transfer
 set_max_delay -ignore_clock_latency 20.0 -from [get_ports rst_n]
 # an asynchronous pin has no hold relation to clk
 set_false_path -hold -from [get_ports rst_n]
-# presetn is asynchronous at the pin and reaches only the first flop of the pclk reset synchronizer, so it gets a bound of one shift period
+# presetn is asynchronous at the pin and reaches only the first flop of the pclk reset synchronizer, so that path is bounded to one shift period and not timed as a transfer
 set_max_delay -ignore_clock_latency 20.0 -from [get_ports presetn]
 # an asynchronous pin has no hold relation to pclk
 set_false_path -hold -from [get_ports presetn]

@@ -1,0 +1,109 @@
+# times in ps, loads in fF
+# layout only: the func constraints with test_mode and scan_en free, so that shift paths and the change to capture get repaired at the func clock
+
+# main clock, 960 MHz
+create_clock -name clk -period 1041.666 [get_ports clk]
+set_clock_uncertainty -setup 31 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# apb clock, 100 MHz, asynchronous to clk
+create_clock -name pclk -period 10000 [get_ports pclk]
+set_clock_uncertainty -setup 31 [get_clocks pclk]
+set_clock_uncertainty -hold 8 [get_clocks pclk]
+
+# on-chip variation
+set_timing_derate -early -cell_delay -net_delay 0.95
+set_timing_derate -late -cell_delay -net_delay 1.05
+
+# abutting neighbours
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set clk_arrival [at_mean_arrival clk]
+set pclk_arrival [at_mean_arrival pclk]
+
+# test inputs free, timed as stream inputs
+set_input_delay {*}$clk_arrival -max 417 [get_ports {test_mode scan_en}]
+set_input_delay {*}$clk_arrival -min 0 [get_ports {test_mode scan_en}]
+
+# llr stream in
+set llr_inputs [get_ports {llr_valid llr_a[*] llr_b[*] llr_erase_a llr_erase_b llr_last}]
+set_input_delay {*}$clk_arrival -max 417 $llr_inputs
+set_input_delay {*}$clk_arrival -min 0 $llr_inputs
+set_output_delay {*}$clk_arrival -max 469 [get_ports llr_ready]
+set_output_delay {*}$clk_arrival -min 0 [get_ports llr_ready]
+
+# extrinsic out
+set ext_outputs [get_ports {ext_valid ext_a[*] ext_b[*] ext_last ext_first}]
+set_output_delay {*}$clk_arrival -max 469 $ext_outputs
+set_output_delay {*}$clk_arrival -min 0 $ext_outputs
+set_input_delay {*}$clk_arrival -max 417 [get_ports ext_ready]
+set_input_delay {*}$clk_arrival -min 0 [get_ports ext_ready]
+
+# mac out
+set mac_outputs [get_ports {mac_valid mac_llr[*] mac_last mac_first}]
+set_output_delay {*}$clk_arrival -max 469 $mac_outputs
+set_output_delay {*}$clk_arrival -min 0 $mac_outputs
+set_input_delay {*}$clk_arrival -max 417 [get_ports mac_ready]
+set_input_delay {*}$clk_arrival -min 0 [get_ports mac_ready]
+
+# scan chains 0 to 7, clk
+set clk_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set clk_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay {*}$clk_arrival -max 417 $clk_scan_in
+set_input_delay {*}$clk_arrival -min 0 $clk_scan_in
+set_output_delay {*}$clk_arrival -max 469 $clk_scan_out
+set_output_delay {*}$clk_arrival -min 0 $clk_scan_out
+
+# apb
+set apb_inputs [get_ports {paddr[*] psel penable pwrite pwdata[*] pstrb[*] pprot[*]}]
+set apb_outputs [get_ports {prdata[*] pready pslverr}]
+set_input_delay {*}$pclk_arrival -max 5000 $apb_inputs
+set_input_delay {*}$pclk_arrival -min 0 $apb_inputs
+set_output_delay {*}$pclk_arrival -max 5000 $apb_outputs
+set_output_delay {*}$pclk_arrival -min 0 $apb_outputs
+
+# scan chain 8, pclk
+set_input_delay {*}$pclk_arrival -max 4000 [get_ports {scan_in[8]}]
+set_input_delay {*}$pclk_arrival -min 0 [get_ports {scan_in[8]}]
+set_output_delay {*}$pclk_arrival -max 4500 [get_ports {scan_out[8]}]
+set_output_delay {*}$pclk_arrival -min 0 [get_ports {scan_out[8]}]
+
+# configuration and status crossings, synchronizer first stages
+set clk_first_stages [get_cells -hierarchical {*u_config_request_sync*first_stage* *u_status_acknowledge_sync*first_stage*}]
+set pclk_first_stages [get_cells -hierarchical {*u_config_acknowledge_sync*first_stage* *u_configured_sync*first_stage* *u_status_request_sync*first_stage*}]
+# the handshake flags from pclk enter two-flop synchronizers of clk, so they get a bound of one clk period in place of a period relation
+set_max_delay -ignore_clock_latency 1041.666 -from [get_clocks pclk] -to $clk_first_stages
+# the clocks are asynchronous, so there is no hold relation and the synchronizer resolves the sampled edge
+set_false_path -hold -from [get_clocks pclk] -to $clk_first_stages
+# the handshake flags and the configured level from clk enter two-flop synchronizers of pclk, so they get a bound of one pclk period
+set_max_delay -ignore_clock_latency 10000 -from [get_clocks clk] -to $pclk_first_stages
+# the clocks are asynchronous, so there is no hold relation
+set_false_path -hold -from [get_clocks clk] -to $pclk_first_stages
+
+# configuration and status crossings, held data
+set config_words [get_cells -hierarchical *u_config_sync*config_hold*]
+set status_words [get_cells -hierarchical *u_config_sync*status_hold*]
+# the configuration word is held in pclk from the start of a transfer and loaded in clk only after the synchronized request, so one clk period bounds it
+set_max_delay -ignore_clock_latency 1041.666 -from $config_words -to [get_clocks clk]
+# the word is stable whenever clk loads it, so no hold relation applies
+set_false_path -hold -from $config_words -to [get_clocks clk]
+# the status word is held in clk while the request is high and captured in pclk a cycle after the synchronized request, so one pclk period bounds it
+set_max_delay -ignore_clock_latency 10000 -from $status_words -to [get_clocks pclk]
+# the word is stable whenever pclk captures it, so no hold relation applies
+set_false_path -hold -from $status_words -to [get_clocks pclk]
+
+# resets, with the budgets of their interfaces so that every endpoint has a clock
+set_input_delay {*}$clk_arrival -max 417 [get_ports rst_n]
+set_input_delay {*}$clk_arrival -min 0 [get_ports rst_n]
+set_input_delay {*}$pclk_arrival -max 5000 [get_ports presetn]
+set_input_delay {*}$pclk_arrival -min 0 [get_ports presetn]
+# rst_n is asynchronous at the pin and reaches only the first flop of the clk reset synchronizer, so that path is bounded to one clk period and not timed as a transfer
+set_max_delay -ignore_clock_latency 1041.666 -from [get_ports rst_n]
+# an asynchronous pin has no hold relation to clk
+set_false_path -hold -from [get_ports rst_n]
+# presetn is asynchronous at the pin and reaches only the first flop of the pclk reset synchronizer, so that path is bounded to one pclk period and not timed as a transfer
+set_max_delay -ignore_clock_latency 10000 -from [get_ports presetn]
+# an asynchronous pin has no hold relation to pclk
+set_false_path -hold -from [get_ports presetn]

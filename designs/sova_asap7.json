@@ -76,7 +76,7 @@
   "flow": {
     "config": "flow/asap7.mk",
     "sdc": [
-      "constraints/asap7/func.sdc"
+      "constraints/asap7/flow.sdc"
     ]
   },
   "goal": {

@@ -76,7 +76,7 @@
   "flow": {
     "config": "flow/ihp.mk",
     "sdc": [
-      "constraints/ihp/func.sdc"
+      "constraints/ihp/flow.sdc"
     ]
   },
   "goal": {

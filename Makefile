@@ -28,7 +28,8 @@ $(foreach kit,$(KITS),$(addsuffix -$(kit),$(STAGES))):
 ifdef KIT
 include flow/$(KIT).mk
 
-B := build/$(KIT)
+BUILD ?= build
+B := $(BUILD)/$(KIT)
 DESIGN_JSON ?= designs/sova_$(KIT).json
 ifeq ($(wildcard $(DESIGN_JSON)),)
 $(error no design file $(DESIGN_JSON))
@@ -38,7 +39,7 @@ TOP := $(call design,top)
 RTL := $(call design,files)
 INCLUDES := $(call design,includes)
 DEFINES := $(call design,defines)
-SDC := $(firstword $(call design,sdc))
+SDC ?= $(firstword $(call design,sdc))
 
 export FLOW_BUILD := $(B)
 export TOP SDC PLACE_DENSITY SCAN_CHAINS

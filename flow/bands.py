@@ -35,6 +35,10 @@ STATES = 64
 # a net with more pins than this (clocks, enables, broadcast decisions) says nothing about place
 LOCAL_FANOUT = 12
 
+# units whose registers stand in their band while their logic goes where its nets lead
+BY_NEIGHBOURS = ["u_row_select"]
+REGISTER = re.compile(r"^(DFF|SDF|sg13g2_s?dfrbp)")
+
 STATE_NAME = re.compile(r"\.(?:unit|row)\[(\d+)\]\.")
 COLUMN_NAME = re.compile(r"^u_rea_array\.slice\[(\d+)\]\.")
 
@@ -109,38 +113,69 @@ def main():
     sizes = netlist.cell_sizes(args.lef)
     cells = netlist.instances(args.netlist)
     area = {name: sizes[cell][0] * sizes[cell][1] for cell, name in cells}
+    pins = connections(args.netlist)
 
-    # members and area of each band, the register-exchange array by column
+    # band of each cell by its unit, the register-exchange array by column
     members = collections.defaultdict(list)
-    for _, name in cells:
+    for cell, name in cells:
+        if name.split(".")[0] in BY_NEIGHBOURS and not REGISTER.match(cell):
+            continue
         band = band_of(name)
         if band == "rea":
             match = COLUMN_NAME.match(name)
-            band = f"rea{int(match.group(1))}" if match else "rea"
+            band = f"rea{int(match.group(1))}" if match else None
         if band:
             members[band].append(name)
     columns = sorted((band for band in members if re.fullmatch(r"rea\d+", band)), key=lambda band: int(band[3:]))
-    band_area = {band: sum(area[name] for name in names) for band, names in members.items()}
+    order = [band for band in MIDDLE if band in members and band != "rea"]
+    if "east" in order:
+        order[order.index("east"):order.index("east")] = columns
+    else:
+        order += columns
+
+    # tiles of eight states in the ACS column and in each register-exchange column, by the state in
+    # the name and then by the nets that a cell shares with its state's cells
+    labels = {}
+    for band, names in members.items():
+        if band != "acs" and band not in columns:
+            labels.update((name, band) for name in names)
+            continue
+        tiles = {}
+        for name in names:
+            match = STATE_NAME.search(name)
+            if match:
+                tiles[name] = int(match.group(1)) // TILE_STATES
+        spread_labels(names, tiles, pins)
+        labels.update((name, f"{band}_{tile}") for name, tile in tiles.items())
+
+    # The placer keeps cells of no region out of every region, so the rest join the region of their
+    # neighbours. The row select's logic goes this way too, into the columns whose bits it selects, so
+    # that only the selected bits run east to its registers.
+    everyone = [name for _, name in cells]
+    by_name = len(labels)
+    spread_labels(everyone, labels, pins)
+    largest = collections.Counter(labels.values()).most_common(1)[0][0]
+    loose = [name for name in everyone if name not in labels]
+    labels.update((name, largest) for name in loose)
+    band_area = collections.Counter()
+    for name, label in labels.items():
+        band_area[label.split("_")[0]] += area[name]
     total = sum(area.values())
-    core_area = (x1 - x0) * (y1 - y0)
 
     # north and south strips across the whole width, by their share of the cell area
     boxes = {}
     heights = {}
     for band in ("north", "south"):
-        share = band_area.get(band, 0) / total
+        share = band_area[band] / total
         heights[band] = (y1 - y0) * max(LEAST_WIDTH, share) if band in members else 0.0
-    north_height, south_height = heights["north"], heights["south"]
-    middle_low = y0 + south_height
-    middle_high = y1 - north_height
+    middle_low = y0 + heights["south"]
+    middle_high = y1 - heights["north"]
     if "south" in members:
         boxes["south"] = (x0, y0, x1, middle_low)
     if "north" in members:
         boxes["north"] = (x0, middle_high, x1, y1)
 
     # middle bands from west to east, each as wide as its share of the remaining area
-    order = [band for band in MIDDLE if band != "rea" and band in members]
-    order = order[:order.index("east")] + columns + order[order.index("east"):] if "east" in order else order + columns
     middle_area = sum(band_area[band] for band in order)
     shares = {band: max(LEAST_WIDTH, band_area[band] / middle_area) for band in order}
     x = x0
@@ -149,49 +184,25 @@ def main():
         boxes[band] = (x, middle_low, x + width, middle_high)
         x += width
 
-    # tiles of eight states in the ACS column and in each register-exchange column
-    pins = connections(args.netlist)
     regions = {}
-    labels = {}
     tile_height = (middle_high - middle_low) / (STATES // TILE_STATES)
-    for band in order + ["north", "south"]:
-        if band not in boxes:
-            continue
+    for band, box in boxes.items():
         if band != "acs" and band not in columns:
-            regions[band] = boxes[band]
-            labels.update((name, band) for name in members[band])
+            regions[band] = {"box": box, "members": []}
             continue
-        tiles = {}
-        for name in members[band]:
-            match = STATE_NAME.search(name)
-            if match:
-                tiles[name] = int(match.group(1)) // TILE_STATES
-        spread_labels(members[band], tiles, pins)
-        labels.update((name, f"{band}_{tile}") for name, tile in tiles.items())
-        bx0, _, bx1, _ = boxes[band]
         for tile in range(STATES // TILE_STATES):
             top = middle_high - tile * tile_height
-            regions[f"{band}_{tile}"] = (bx0, top - tile_height, bx1, top)
-
-    # the placer keeps cells of no region out of every region, so the rest join the region of their neighbours
-    everyone = [name for _, name in cells]
-    spread_labels(everyone, labels, pins)
-    largest = collections.Counter(labels.values()).most_common(1)[0][0]
-    loose = [name for name in everyone if name not in labels]
-    labels.update((name, largest) for name in loose)
-    regions = {name: {"box": box, "members": []} for name, box in regions.items()}
+            regions[f"{band}_{tile}"] = {"box": (box[0], top - tile_height, box[2], top), "members": []}
     for name in everyone:
         regions[labels[name]]["members"].append(name)
 
-    placed = sum(len(members[band]) for band in boxes)
     summary = {
         "cells": len(cells),
-        "by_name": placed,
-        "by_neighbours": len(cells) - placed - len(loose),
+        "by_name": by_name,
+        "by_neighbours": len(cells) - by_name - len(loose),
         "loose": len(loose),
-        "bands": {band: {"box": [round(value, 3) for value in boxes[band]],
-                         "cells": len(members[band]),
-                         "area_um2": round(band_area[band], 2)} for band in boxes},
+        "bands": {band: {"box": [round(value, 3) for value in box],
+                         "area_um2": round(band_area[band], 2)} for band, box in boxes.items()},
     }
     with open(args.json, "w") as handle:
         json.dump(summary, handle, indent=2)
@@ -207,7 +218,7 @@ def main():
             handle.write(f"set region_box({region}) {{{box}}}\n")
             handle.write(f"set region_members({region}) [list {names}]\n")
     print(json.dumps({key: summary[key] for key in ("cells", "by_name", "by_neighbours", "loose")}))
-    print(" ".join(f"{band}:{summary['bands'][band]['box'][2] - summary['bands'][band]['box'][0]:.1f}" for band in order))
+    print(" ".join(f"{band}:{boxes[band][2] - boxes[band][0]:.1f}" for band in order))
 
 
 if __name__ == "__main__":

@@ -80,6 +80,7 @@ $(eval $(call inputs,floorplan,$(B)/synth/netlist.v $(SDC) $(FLOORPLAN_SCRIPTS),
 $(B)/1_floorplan.odb: $(B)/floorplan.inputs
 	python3 flow/floorplan.py --netlist $(NETLIST) --lef $(TECH_LEF) $(CELL_LEFS) --site $(SITE) \
 	  --utilization $(UTILIZATION) --aspect $(ASPECT) --margin $(CORE_MARGIN) \
+	  --scan-from '$(SCAN_FLOP_FROM)' --scan-to '$(SCAN_FLOP_TO)' \
 	  --json $(B)/floorplan.json --tcl $(B)/floorplan.tcl
 	python3 flow/pins.py --netlist $(NETLIST) --floorplan $(B)/floorplan.json --tech-lef $(TECH_LEF) \
 	  --horizontal $(PIN_LAYER_HORIZONTAL) --vertical $(PIN_LAYER_VERTICAL) --tcl $(B)/pins.tcl
@@ -104,10 +105,14 @@ $(eval $(call inputs,detail,$(B)/3_scan.odb flow/setup.tcl flow/detail.tcl,))
 $(B)/4_detail.odb: $(B)/detail.inputs
 	STAGE_INPUT=$(B)/3_scan.odb $(call LAYOUT,$(B)/4_detail.log) flow/detail.tcl > /dev/null
 
+# each stage's DEF and netlist come with its database
+$(foreach stage,1_floorplan 2_place 3_scan 4_detail,$(eval $(B)/$(stage).def $(B)/$(stage).v: $(B)/$(stage).odb))
+
 # picture of the latest placement
 $(eval $(call inputs,image,$(B)/4_detail.def flow/image.tcl,$(IMAGE_LAYERS) $(IMAGE_WIDTH)))
-$(B)/4_detail.def: $(B)/4_detail.odb
 doc/layout_$(KIT).png: $(B)/image.inputs
 	IMAGE_DEF=$(B)/4_detail.def IMAGE=$@ IMAGE_WIDTH=$(IMAGE_WIDTH) $(call VIEW,$(B)/image.log) flow/image.tcl > /dev/null
 
 endif
+
+-include checks/checks.mk

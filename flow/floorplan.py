@@ -1,8 +1,13 @@
-"""Outline of the block from the synthesized cell area: a 1.4:1 core at the starting utilization."""
+"""Outline of the block from the synthesized cell area: a 1.4:1 core at the starting utilization.
+
+Flops are counted at the area of the scan twins that replace them after the floorplan, so that the
+placement starts at the stated utilization.
+"""
 
 import argparse
 import json
 import math
+import re
 
 import netlist
 
@@ -19,6 +24,8 @@ def main():
     parser.add_argument("--utilization", type=float, required=True)
     parser.add_argument("--aspect", type=float, required=True, help="width over height")
     parser.add_argument("--margin", type=float, required=True)
+    parser.add_argument("--scan-from", required=True, help="pattern of the flops that get a scan twin")
+    parser.add_argument("--scan-to", required=True, help="name of the twin, with the pattern's groups")
     parser.add_argument("--json", required=True)
     parser.add_argument("--tcl", required=True)
     args = parser.parse_args()
@@ -29,7 +36,13 @@ def main():
     missing = sorted({cell for cell, _ in cells if cell not in sizes})
     if missing:
         raise SystemExit(f"cells without a LEF size: {missing[:10]}")
-    cell_area = sum(sizes[cell][0] * sizes[cell][1] for cell, _ in cells)
+    scan_from = re.compile(f"^{args.scan_from}$")
+    placed = [scan_from.sub(args.scan_to, cell) for cell, _ in cells]
+    missing = sorted({cell for cell in placed if cell not in sizes})
+    if missing:
+        raise SystemExit(f"scan twins without a LEF size: {missing[:10]}")
+    synthesized_area = sum(sizes[cell][0] * sizes[cell][1] for cell, _ in cells)
+    cell_area = sum(sizes[cell][0] * sizes[cell][1] for cell in placed)
 
     # core from the area, then whole rows and sites
     core_area = cell_area / args.utilization
@@ -47,6 +60,7 @@ def main():
 
     plan = {
         "cells": len(cells),
+        "synthesized_area_um2": round(synthesized_area, 3),
         "cell_area_um2": round(cell_area, 3),
         "utilization": round(cell_area / (core_width * core_height), 4),
         "aspect": round(core_width / core_height, 4),

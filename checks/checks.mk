@@ -2,20 +2,23 @@
 
 .PHONY: xcheck xcheck-doctored check-floorplan check-floorplan-doctored
 
-# four-state reset simulation on the ASAP7 wrappers, with the kit's clock gate model
-XCHECK_RTL = $(shell python3 flow/design.py designs/sova_asap7.json files)
-XCHECK_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+# four-state reset simulation on each kit's wrappers, with the kit's cell models
+PDK_ROOT ?= /opt/pdk
+XCHECK_MODELS_asap7 = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+XCHECK_MODELS_ihp = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/,sg13g2_udp.v sg13g2_stdcell.v)
+xcheck_files = $(shell python3 flow/design.py designs/sova_$(1).json files) $(XCHECK_MODELS_$(1)) tb/reset_xcheck.sv
+
 xcheck:
 	mkdir -p build/checks
-	$(call SIM4,1,reset_xcheck) $(XCHECK_RTL) $(XCHECK_MODELS) tb/reset_xcheck.sv > build/checks/xcheck.log 2>&1 \
-	  || { tail -20 build/checks/xcheck.log; exit 1; }
-	grep -q "XCHECK PASS" build/checks/xcheck.log
-	tail -1 build/checks/xcheck.log
+	$(foreach kit,asap7 ihp,$(call SIM4,1,reset_xcheck) $(call xcheck_files,$(kit)) > build/checks/xcheck_$(kit).log 2>&1 \
+	  || { tail -20 build/checks/xcheck_$(kit).log; exit 1; }; \
+	  grep -q "XCHECK PASS" build/checks/xcheck_$(kit).log || exit 1; \
+	  echo "$(kit): $$(tail -1 build/checks/xcheck_$(kit).log)";)
 
 # the same check must fail when it judges the outputs before reset has acted
 xcheck-doctored:
 	mkdir -p build/checks
-	! $(call SIM4,1,reset_xcheck) +check_in_reset $(XCHECK_RTL) $(XCHECK_MODELS) tb/reset_xcheck.sv > build/checks/xcheck_doctored.log 2>&1
+	! $(call SIM4,1,reset_xcheck) +check_in_reset $(call xcheck_files,asap7) > build/checks/xcheck_doctored.log 2>&1
 	grep -m 2 "unknown clk control output" build/checks/xcheck_doctored.log
 
 ifdef KIT

@@ -12,7 +12,7 @@ set_clock_uncertainty -hold 8 [get_clocks pclk]
 set_timing_derate -early -cell_delay -net_delay 0.95
 set_timing_derate -late -cell_delay -net_delay 1.05
 
-# clock gates open and synchronized resets released; scan_en stays free, so the change between shift and capture is timed
+# clock gates open and synchronized resets released, with scan_en free so that the change between shift and capture is timed
 set_case_analysis 1 [get_ports test_mode]
 
 # abutting neighbours

@@ -3,9 +3,9 @@ KITS := asap7 ihp
 STAGES := synth floorplan place scan detail image
 UTILIZATION := 0.52
 ASPECT := 1.4
-PLACE_DENSITY := 0.65
+PLACE_DENSITY := 0.60
 SCAN_CHAINS := clk 8 pclk 1
-IMAGE_WIDTH := 480
+IMAGE_WIDTH := 600
 SIGNOFF_HELPERS := /opt/signoff
 
 include tools/tools.mk

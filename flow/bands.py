@@ -28,7 +28,7 @@ BANDS = [
 MIDDLE = ["west", "acs", "best", "rea", "east"]
 
 # no band narrower than this share of the core, so that small units still get rows to spread in
-LEAST_WIDTH = 0.03
+LEAST_WIDTH = 0.015
 TILE_STATES = 8
 STATES = 64
 

@@ -7,6 +7,7 @@ PLACE_DENSITY := 0.60
 SCAN_CHAINS := clk 8 pclk 1
 IMAGE_WIDTH := 600
 SIGNOFF_HELPERS := /opt/signoff
+BUILD ?= build
 
 include tools/tools.mk
 
@@ -16,9 +17,9 @@ include tools/tools.mk
 # the flow through global placement and scan stitching, one kit after the other; it fails on an
 # unconstrained endpoint, a constraint that matches nothing or an unconnected supply
 ci-flow: scan-asap7 scan-ihp
-	@for kit in $(KITS); do cat build/$$kit/1_floorplan.checks build/$$kit/2_place.checks | sed "s/^/$$kit: /"; done \
-	  | tee build/ci-flow.checks
-	@test ! -s build/ci-flow.checks
+	@for kit in $(KITS); do cat $(BUILD)/$$kit/1_floorplan.checks $(BUILD)/$$kit/2_place.checks | sed "s/^/$$kit: /"; done \
+	  | tee $(BUILD)/ci-flow.checks
+	@test ! -s $(BUILD)/ci-flow.checks
 
 images: image-asap7 image-ihp
 
@@ -28,7 +29,6 @@ $(foreach kit,$(KITS),$(addsuffix -$(kit),$(STAGES))):
 ifdef KIT
 include flow/$(KIT).mk
 
-BUILD ?= build
 B := $(BUILD)/$(KIT)
 DESIGN_JSON ?= designs/sova_$(KIT).json
 ifeq ($(wildcard $(DESIGN_JSON)),)

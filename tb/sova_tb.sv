@@ -1,0 +1,1716 @@
+`timescale 1ns / 1ps
+
+module sova_tb;
+
+  // run options
+  string test_name = "workload";
+  bit verbose = 1'b0;
+  int unsigned seed = 1;
+  real period_ns = 1.041666;
+  real pclk_ns = 10.0;
+
+  // clocks and resets
+  logic clk = 1'b0;
+  logic pclk = 1'b0;
+  logic rst_n = 1'b0;
+  logic presetn = 1'b0;
+
+  // llr stream
+  logic llr_valid = 1'b0;
+  logic llr_ready;
+  logic [4:0] llr_a = '0;
+  logic [4:0] llr_b = '0;
+  logic llr_erase_a = 1'b0;
+  logic llr_erase_b = 1'b0;
+  logic llr_last = 1'b0;
+
+  // output streams
+  logic ext_valid;
+  logic ext_ready = 1'b1;
+  logic [4:0] ext_a;
+  logic [4:0] ext_b;
+  logic ext_last;
+  logic ext_first;
+  logic mac_valid;
+  logic mac_ready = 1'b1;
+  logic [3:0] mac_llr;
+  logic mac_last;
+  logic mac_first;
+
+  // apb
+  logic [11:0] paddr = '0;
+  logic psel = 1'b0;
+  logic penable = 1'b0;
+  logic pwrite = 1'b0;
+  logic [31:0] pwdata = '0;
+  logic [3:0] pstrb = '0;
+  logic [2:0] pprot = '0;
+  logic [31:0] prdata;
+  logic pready;
+  logic pslverr;
+
+  // test ports
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [8:0] scan_in = '0;
+  logic [8:0] scan_out;
+
+  sova dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .llr_valid(llr_valid),
+    .llr_ready(llr_ready),
+    .llr_a(llr_a),
+    .llr_b(llr_b),
+    .llr_erase_a(llr_erase_a),
+    .llr_erase_b(llr_erase_b),
+    .llr_last(llr_last),
+    .ext_valid(ext_valid),
+    .ext_ready(ext_ready),
+    .ext_a(ext_a),
+    .ext_b(ext_b),
+    .ext_last(ext_last),
+    .ext_first(ext_first),
+    .mac_valid(mac_valid),
+    .mac_ready(mac_ready),
+    .mac_llr(mac_llr),
+    .mac_last(mac_last),
+    .mac_first(mac_first),
+    .pclk(pclk),
+    .presetn(presetn),
+    .paddr(paddr),
+    .psel(psel),
+    .penable(penable),
+    .pwrite(pwrite),
+    .pwdata(pwdata),
+    .pstrb(pstrb),
+    .pprot(pprot),
+    .prdata(prdata),
+    .pready(pready),
+    .pslverr(pslverr),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // register map
+  localparam logic [11:0] ADDR_CTRL = 12'h000;
+  localparam logic [11:0] ADDR_SCALE = 12'h004;
+  localparam logic [11:0] ADDR_TIMEOUT = 12'h008;
+  localparam logic [11:0] ADDR_STATUS = 12'h00C;
+  localparam logic [11:0] ADDR_INFO = 12'h010;
+
+  // checks and their groups
+  int errors = 0;
+  int checks[string];
+  int failures[string];
+
+  function automatic void check(string group, bit condition, string message);
+    if (!checks.exists(group)) begin
+      checks[group] = 0;
+      failures[group] = 0;
+    end
+    checks[group]++;
+    if (!condition) begin
+      failures[group]++;
+      errors++;
+      if (errors <= 40) $display("ERROR %0t %s: %s", $time, group, message);
+    end
+  endfunction
+
+  // case data, one entry per step line of every file
+  int case_window = 0;
+  string file_names[$];
+  int file_base[$];
+  int file_passes[$];
+  int pass_line[$];
+  int pass_length[$];
+  int pass_file[$];
+  bit c_first[$];
+  bit c_rate[$];
+  logic [3:0] c_scale[$];
+  logic [15:0] c_timeout[$];
+  logic [4:0] c_a[$];
+  logic [4:0] c_b[$];
+  bit c_ea[$];
+  bit c_eb[$];
+  bit c_last[$];
+  bit c_end[$];
+  logic [4:0] c_ma[$];
+  logic [4:0] c_mb[$];
+  logic [5:0] c_best[$];
+  logic [63:0] c_bbits[$];
+  logic [63:0] c_brels[$];
+  logic [63:0] c_tbits[$];
+  logic [63:0] c_trels[$];
+  bit c_bit[$];
+  logic [2:0] c_rel[$];
+  logic [4:0] c_xa[$];
+  logic [4:0] c_xb[$];
+  logic [3:0] c_mac[$];
+
+  task automatic load_file(string name);
+    int fd;
+    string line;
+    int count;
+    int window;
+    int steps;
+    int passes;
+    logic [63:0] f[24];
+    fd = $fopen({"tests/cases/", name, ".txt"}, "r");
+    if (fd == 0) begin
+      check("case data", 0, {"cannot open tests/cases/", name, ".txt"});
+      return;
+    end
+    void'($fgets(line, fd));
+    void'($fgets(line, fd));
+    void'($fgets(line, fd));
+    count = $sscanf(line, "%h %h %h", window, steps, passes);
+    check("case data", count == 3, {name, ": header unreadable"});
+    if (case_window == 0) case_window = window;
+    check("case data", window == case_window, {name, ": window differs between files"});
+    file_names.push_back(name);
+    file_base.push_back(c_first.size());
+    file_passes.push_back(pass_line.size());
+    for (int i = 0; i < steps; i++) begin
+      void'($fgets(line, fd));
+      count = $sscanf(line, "%h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h",
+                      f[0], f[1], f[2], f[3], f[4], f[5], f[6], f[7], f[8], f[9], f[10], f[11], f[12], f[13],
+                      f[14], f[15], f[16], f[17], f[18], f[19], f[20], f[21], f[22], f[23]);
+      if (count != 24) begin
+        check("case data", 0, $sformatf("%s: step line %0d unreadable", name, i));
+        break;
+      end
+      if (f[0][0]) begin
+        pass_line.push_back(c_first.size());
+        pass_length.push_back(0);
+        pass_file.push_back(file_names.size() - 1);
+      end
+      pass_length[pass_length.size() - 1]++;
+      c_first.push_back(f[0][0]);
+      c_rate.push_back(f[1][0]);
+      c_scale.push_back(f[2][3:0]);
+      c_timeout.push_back(f[3][15:0]);
+      c_a.push_back(f[4][4:0]);
+      c_b.push_back(f[5][4:0]);
+      c_ea.push_back(f[6][0]);
+      c_eb.push_back(f[7][0]);
+      c_last.push_back(f[8][0]);
+      c_end.push_back(f[9][0]);
+      c_ma.push_back(f[10][4:0]);
+      c_mb.push_back(f[11][4:0]);
+      c_best.push_back(f[12][5:0]);
+      c_bbits.push_back(f[13]);
+      c_brels.push_back(f[14]);
+      c_tbits.push_back(f[15]);
+      c_trels.push_back(f[16]);
+      c_bit.push_back(f[17][0]);
+      c_rel.push_back(f[18][2:0]);
+      c_xa.push_back(f[19][4:0]);
+      c_xb.push_back(f[20][4:0]);
+      c_mac.push_back(f[21][3:0]);
+    end
+    $fclose(fd);
+  endtask
+
+  function automatic int case_passes(string name);
+    foreach (file_names[i]) begin
+      if (file_names[i] == name) return ((i + 1 < file_names.size()) ? file_passes[i + 1] : pass_line.size()) - file_passes[i];
+    end
+    return 0;
+  endfunction
+
+  function automatic int case_pass(string name, int number);
+    foreach (file_names[i]) begin
+      if (file_names[i] == name) return file_passes[i] + number;
+    end
+    check("case data", 0, {"no case file ", name});
+    return 0;
+  endfunction
+
+  // accepted steps and passes as the bench sees them
+  class step_record;
+    int line;
+    int pass_id;
+    int index;
+    longint accept;
+    logic [4:0] a;
+    logic [4:0] b;
+    bit ea;
+    bit eb;
+    bit last;
+    bit known;
+    bit dropped;
+    bit tail;
+    int depth;
+    bit terminal;
+    longint read_edge;
+    logic [4:0] x_a;
+    logic [4:0] x_b;
+    logic [3:0] x_mac;
+    bit x_last;
+    bit x_first;
+    bit x_bit;
+    logic [2:0] x_rel;
+    longint ext_at;
+    longint mac_at;
+    bit ext_done;
+    bit mac_done;
+  endclass
+
+  class pass_record;
+    int first;
+    int count;
+    bit open;
+    bit terminated;
+    bit timed_out;
+    bit rate;
+    logic [3:0] scale;
+    int timeout;
+    int idle;
+    logic [6:1] history_bits;
+    logic [20:0] history_rels;
+    int computed;
+    int off_nominal;
+  endclass
+
+  step_record steps[$];
+  pass_record passes[$];
+  int window = 16;
+  int depth = 32;
+  int passes_ended = 0;
+  bit last_timed_out = 1'b0;
+  int ext_next = 0;
+  int mac_next = 0;
+  int retired = 0;
+  int flushed = 0;
+  longint ext_free_at = 0;
+  longint mac_free_at = 0;
+  int worst_latency = 0;
+  int latency_checked = 0;
+
+  // configuration as the bench knows it
+  bit reg_rate = 1'b0;
+  logic [3:0] reg_scale = 4'd4;
+  logic [15:0] reg_timeout = 16'd0;
+  bit prev_rate = 1'b0;
+  logic [3:0] prev_scale = 4'd4;
+  logic [15:0] prev_timeout = 16'd0;
+  realtime change_start = 0.0;
+  realtime change_end = 0.0;
+  int info_value = -1;
+  bit reload_pending = 1'b0;
+  longint drain_taken[$];
+  longint drain_freed[$];
+
+  function automatic realtime settle_time();
+    return 12.0 * pclk_ns + 12.0 * period_ns;
+  endfunction
+
+  function automatic void config_change_begins();
+    if ($realtime > change_end) begin
+      prev_rate = reg_rate;
+      prev_scale = reg_scale;
+      prev_timeout = reg_timeout;
+      change_start = $realtime;
+    end
+    change_end = $realtime + settle_time();
+  endfunction
+
+  // cycle counters and synchronized reset replicas
+  longint cycle = 0;
+  longint pcycle = 0;
+  logic clk_sync1 = 1'b1;
+  logic clk_sync2 = 1'b1;
+  logic pclk_sync1 = 1'b1;
+  logic pclk_sync2 = 1'b1;
+  logic [3:0] clk_reset_history = '0;
+  logic [3:0] pclk_reset_history = '0;
+  bit clk_started = 1'b0;
+  bit pclk_started = 1'b0;
+
+  // llr driver plan
+  class item;
+    int line;
+    int gap;
+    bit last;
+  endclass
+
+  item plan[$];
+  item current;
+  bit presenting = 1'b0;
+  int wait_cycles = 0;
+  bit hold = 1'b0;
+  int plan_rate = 0;
+
+  // ready patterns: 0 always, 1 random, 2 held low
+  int ext_mode = 0;
+  int mac_mode = 0;
+  int ready_percent = 70;
+
+  // throughput window
+  longint first_accept = -1;
+  longint last_accept = -1;
+  int accepted = 0;
+  bit measure = 1'b0;
+  longint measure_first = -1;
+  longint measure_last = -1;
+  int measure_steps = 0;
+
+  // masking and output stage
+  function automatic int signed_value(logic [4:0] value);
+    return value[4] ? int'(value) - 32 : int'(value);
+  endfunction
+
+  function automatic int masked(logic [4:0] value, bit erase, bit punctured);
+    int result;
+    if (erase || punctured) return 0;
+    result = signed_value(value);
+    if (result == -16) result = -15;
+    return result;
+  endfunction
+
+  function automatic int clamp(int value, int low, int high);
+    if (value < low) return low;
+    if (value > high) return high;
+    return value;
+  endfunction
+
+  function automatic int min_rel(int a, int b);
+    return (a < b) ? a : b;
+  endfunction
+
+  function automatic void compute_expected(int id);
+    step_record s;
+    pass_record p;
+    int n;
+    int d;
+    int line_n;
+    bit term;
+    logic [5:0] state;
+    bit u;
+    int r;
+    bit ca;
+    bit cb;
+    int rel_a;
+    int rel_b;
+    int la;
+    int lb;
+    bit punctured;
+    s = steps[id];
+    p = passes[s.pass_id];
+    check("output order", s.index == p.computed, $sformatf("step %0d of pass %0d computed out of order", s.index, s.pass_id));
+
+    // selection (newest usable step)
+    n = s.index;
+    for (int j = s.index + 1; j <= s.index + window - 1 && j < p.count; j++) begin
+      if (steps[p.first + j].accept <= s.accept + window + 3) n = j;
+      else break;
+    end
+    d = n - s.index;
+    line_n = steps[p.first + n].line;
+    term = p.terminated && !p.open && (n == p.count - 1);
+    state = term ? 6'd0 : c_best[line_n];
+    if (d < 6) begin
+      u = state[d];
+      r = term ? 7 : 0;
+    end else if (term) begin
+      u = c_tbits[line_n][d - 6];
+      r = int'(c_trels[line_n][3 * (d - 6) +: 3]);
+    end else begin
+      u = c_bbits[line_n][d - 6];
+      r = int'(c_brels[line_n][3 * (d - 6) +: 3]);
+    end
+    s.depth = d;
+    s.terminal = term;
+    s.x_bit = u;
+    s.x_rel = r[2:0];
+
+    // read edge; the unread tail of a terminated pass goes at consecutive edges from a_m + 6
+    s.read_edge = read_edge_of(p, s.index);
+    s.tail = 1'b0;
+    if (p.terminated && !p.open) begin
+      longint tail_start = steps[p.first + p.count - 1].accept + 6;
+      int unread = p.count - 1;
+      while (unread > 0 && read_edge_of(p, unread - 1) >= tail_start) unread--;
+      if (s.index >= unread) begin
+        s.read_edge = tail_start + (s.index - unread);
+        s.tail = 1'b1;
+      end
+    end
+
+    // output stage
+    if (s.index == 0) begin
+      p.history_bits = '0;
+      p.history_rels = {7{3'd7}};
+    end
+    ca = u ^ p.history_bits[2] ^ p.history_bits[3] ^ p.history_bits[5] ^ p.history_bits[6];
+    cb = u ^ p.history_bits[1] ^ p.history_bits[2] ^ p.history_bits[3] ^ p.history_bits[6];
+    rel_a = r;
+    rel_b = r;
+    rel_a = min_rel(rel_a, int'(p.history_rels[3 * 2 +: 3]));
+    rel_a = min_rel(rel_a, int'(p.history_rels[3 * 3 +: 3]));
+    rel_a = min_rel(rel_a, int'(p.history_rels[3 * 5 +: 3]));
+    rel_a = min_rel(rel_a, int'(p.history_rels[3 * 6 +: 3]));
+    rel_b = min_rel(rel_b, int'(p.history_rels[3 * 1 +: 3]));
+    rel_b = min_rel(rel_b, int'(p.history_rels[3 * 2 +: 3]));
+    rel_b = min_rel(rel_b, int'(p.history_rels[3 * 3 +: 3]));
+    rel_b = min_rel(rel_b, int'(p.history_rels[3 * 6 +: 3]));
+    punctured = p.rate && s.index[0];
+    la = masked(s.a, s.ea, 1'b0);
+    lb = masked(s.b, s.eb, punctured);
+    check("model agreement", la == signed_value(c_ma[s.line]) && lb == signed_value(c_mb[s.line]),
+          $sformatf("line %0d masked llrs %0d %0d, model %0d %0d", s.line, la, lb,
+                    signed_value(c_ma[s.line]), signed_value(c_mb[s.line])));
+    s.x_a = 5'(clamp((ca ? -2 : 2) * rel_a - la, -15, 15));
+    s.x_b = punctured ? 5'd0 : 5'(clamp((cb ? -2 : 2) * rel_b - lb, -15, 15));
+    s.x_mac = u ? 4'(-r) : 4'(r);
+    s.x_last = s.last;
+    s.x_first = (s.index == 0);
+    p.history_bits = {p.history_bits[5:1], u};
+    p.history_rels = {p.history_rels[17:3], 3'(r), 3'd0};
+    p.computed++;
+    s.known = 1'b1;
+
+    // nominal timing must agree with the model's own selection
+    // (the output stage also needs the six steps before it on the nominal path)
+    if (s.index == 0) p.off_nominal = -100;
+    if (n == s.index + window - 1 || (!p.open && n == p.count - 1 && pass_length[pass_of_line(s.line)] == p.count)) begin
+      check("model agreement", s.x_bit == c_bit[s.line] && s.x_rel == c_rel[s.line] && s.x_mac == c_mac[s.line]
+                               && ((s.x_a == c_xa[s.line] && s.x_b == c_xb[s.line]) || s.index - p.off_nominal <= 6),
+            $sformatf("line %0d (step %0d, depth %0d, pass of %0d) gives bit %0d rel %0d ext %0d %0d mac %0d, model nominal bit %0d rel %0d ext %0d %0d mac %0d",
+                      s.line, s.index, d, p.count, s.x_bit, s.x_rel, signed_value(s.x_a), signed_value(s.x_b),
+                      signed_value({s.x_mac[3], s.x_mac}), c_bit[s.line], c_rel[s.line], signed_value(c_xa[s.line]),
+                      signed_value(c_xb[s.line]), signed_value({c_mac[s.line][3], c_mac[s.line]})));
+    end else begin
+      p.off_nominal = s.index;
+    end
+  endfunction
+
+  function automatic longint read_edge_of(pass_record p, int index);
+    longint read_at;
+    read_at = steps[p.first + index].accept + window + 9;
+    if (index + window - 1 < p.count && steps[p.first + index + window - 1].accept + 6 < read_at)
+      read_at = steps[p.first + index + window - 1].accept + 6;
+    return read_at;
+  endfunction
+
+  function automatic int pass_of_line(int line);
+    int low = 0;
+    int high = pass_line.size() - 1;
+    while (low < high) begin
+      int middle = (low + high + 1) / 2;
+      if (pass_line[middle] <= line) low = middle;
+      else high = middle - 1;
+    end
+    return low;
+  endfunction
+
+  // acceptance of one step
+  function automatic void accept_step(item it);
+    step_record s;
+    pass_record p;
+    bit new_pass;
+    int busy;
+    s = new();
+    s.line = it.line;
+    s.accept = cycle;
+    s.a = llr_a;
+    s.b = llr_b;
+    s.ea = llr_erase_a;
+    s.eb = llr_erase_b;
+    s.last = llr_last;
+    s.ext_at = -1;
+    s.mac_at = -1;
+    new_pass = (passes.size() == 0) || !passes[passes.size() - 1].open;
+    if (new_pass) begin
+      p = new();
+      p.first = steps.size();
+      p.count = 0;
+      p.open = 1'b1;
+      if (reload_pending || $realtime > change_end) begin
+        reload_pending = 1'b0;
+        p.rate = reg_rate;
+        p.scale = reg_scale;
+        p.timeout = reg_timeout;
+      end else if ($realtime < change_start) begin
+        p.rate = prev_rate;
+        p.scale = prev_scale;
+        p.timeout = prev_timeout;
+      end else begin
+        check("test plan", 0, $sformatf("pass starts at line %0d while a configuration transfer may be in flight", it.line));
+        p.rate = reg_rate;
+        p.scale = reg_scale;
+        p.timeout = reg_timeout;
+      end
+      check("test plan", c_first[it.line], $sformatf("new pass starts at line %0d, which is no first step", it.line));
+      check("test plan", p.rate == c_rate[it.line] && p.scale == c_scale[it.line],
+            $sformatf("pass at line %0d runs rate %0d scale %0d, model data has rate %0d scale %0d", it.line,
+                      p.rate, p.scale, c_rate[it.line], c_scale[it.line]));
+      passes.push_back(p);
+      if (verbose) $display("%0t pass %0d starts at line %0d, rate %0d scale %0d timeout %0d", $time, passes.size() - 1,
+                            it.line, p.rate, p.scale, p.timeout);
+    end else begin
+      p = passes[passes.size() - 1];
+      check("test plan", !c_first[it.line] && steps[steps.size() - 1].line == it.line - 1,
+            $sformatf("line %0d does not continue the open pass", it.line));
+    end
+    busy = 0;
+    foreach (drain_taken[i]) begin
+      if (drain_taken[i] <= cycle - 2 && drain_freed[i] >= cycle + 2) busy++;
+    end
+    check("drain", busy < 2, $sformatf("step accepted at line %0d while both drain registers are busy", it.line));
+    s.pass_id = passes.size() - 1;
+    s.index = p.count;
+    p.count++;
+    p.idle = 0;
+    steps.push_back(s);
+    accepted++;
+    check("credits", steps.size() - retired - flushed <= depth,
+          $sformatf("step accepted with %0d steps holding credits", steps.size() - retired - flushed - 1));
+    if (s.last) begin
+      p.open = 1'b0;
+      p.terminated = 1'b1;
+      begin
+        longint tail_start = cycle + 6;
+        int unread = p.count - 1;
+        while (unread > 0 && read_edge_of(p, unread - 1) >= tail_start) unread--;
+        drain_taken.push_back(cycle);
+        drain_freed.push_back(tail_start + (p.count - 1 - unread));
+        if (drain_taken.size() > 4) begin
+          void'(drain_taken.pop_front());
+          void'(drain_freed.pop_front());
+        end
+      end
+      passes_ended++;
+      last_timed_out = 1'b0;
+    end
+    if (first_accept < 0) first_accept = cycle;
+    last_accept = cycle;
+    if (measure) begin
+      if (measure_first < 0) measure_first = cycle;
+      measure_last = cycle;
+      measure_steps++;
+    end
+  endfunction
+
+  // one output stream at one sample
+  function automatic void check_stream(bit is_ext, bit valid, bit ready, bit first_seen);
+    step_record s;
+    int id;
+    string name;
+    string group;
+    longint presented;
+    longint free_at;
+    name = is_ext ? "ext stream" : "mac stream";
+    id = is_ext ? ext_next : mac_next;
+    if (!valid) return;
+    if (id >= steps.size()) begin
+      check(name, 0, "output presented with no step outstanding");
+      return;
+    end
+    s = steps[id];
+    if (!s.known) compute_expected(id);
+    presented = cycle - 1;
+    free_at = is_ext ? ext_free_at : mac_free_at;
+    if (first_seen) begin
+      if (is_ext) s.ext_at = presented;
+      else s.mac_at = presented;
+      begin
+        check(s.tail ? "read edge tail" : "read edge", presented == ((s.read_edge + 3 > free_at) ? s.read_edge + 3 : free_at),
+              $sformatf("%s step %0d of pass %0d presented %0d cycles after acceptance, expected %0d", name, s.index,
+                        s.pass_id, presented - s.accept,
+                        ((s.read_edge + 3 > free_at) ? s.read_edge + 3 : free_at) - s.accept));
+      end
+      if (free_at <= s.accept + window + 12) begin
+        check("latency", presented - s.accept <= window + 12,
+              $sformatf("%s step %0d of pass %0d latency %0d", name, s.index, s.pass_id, presented - s.accept));
+        if (presented - s.accept > worst_latency) worst_latency = int'(presented - s.accept);
+        latency_checked++;
+      end
+    end
+    if (s.terminal) group = "select terminated";
+    else if (s.depth == window - 1) group = "select normal";
+    else if (s.depth >= 6) group = "select drained";
+    else group = "select guessed";
+    if (is_ext) begin
+      check(group, ext_a == s.x_a && ext_b == s.x_b && ext_last == s.x_last && ext_first == s.x_first,
+            $sformatf("pass %0d step %0d (line %0d, depth %0d): ext %0d %0d last %0d first %0d, expected %0d %0d last %0d first %0d",
+                      s.pass_id, s.index, s.line, s.depth, signed_value(ext_a), signed_value(ext_b), ext_last, ext_first,
+                      signed_value(s.x_a), signed_value(s.x_b), s.x_last, s.x_first));
+    end else begin
+      check(group, mac_llr == s.x_mac && mac_last == s.x_last && mac_first == s.x_first,
+            $sformatf("pass %0d step %0d (line %0d, depth %0d): mac %0d last %0d first %0d, expected %0d last %0d first %0d",
+                      s.pass_id, s.index, s.line, s.depth, signed_value({mac_llr[3], mac_llr}), mac_last, mac_first,
+                      signed_value({s.x_mac[3], s.x_mac}), s.x_last, s.x_first));
+    end
+    if (ready) begin
+      if (is_ext) begin
+        s.ext_done = 1'b1;
+        ext_next++;
+        ext_free_at = cycle;
+      end else begin
+        s.mac_done = 1'b1;
+        mac_next++;
+        mac_free_at = cycle;
+      end
+      if (s.ext_done && s.mac_done) retired++;
+    end
+  endfunction
+
+  // clk domain: monitors, pass model and llr driver. Inputs are driven and outputs sampled at the falling
+  // edge, which stands for the rising edge that follows, so no result depends on the order in which the
+  // simulator runs processes at a rising edge.
+  bit ext_stalled = 1'b0;
+  bit mac_stalled = 1'b0;
+  bit accepted_before = 1'b0;
+  logic [4:0] ext_a_held = '0;
+  logic [4:0] ext_b_held = '0;
+  logic [3:0] mac_held = '0;
+  logic ext_last_held = 1'b0;
+  logic ext_first_held = 1'b0;
+  logic mac_last_held = 1'b0;
+  logic mac_first_held = 1'b0;
+
+  always @(negedge clk) begin
+    bit reset_now;
+    bit accept_now;
+    cycle++;
+    reset_now = !clk_sync2;
+    clk_reset_history = {clk_reset_history[2:0], reset_now};
+    if (reset_now) clk_started = 1'b1;
+    clk_sync2 = clk_sync1;
+    clk_sync1 = rst_n;
+
+    // driver, whose plan a clk reset discards
+    if (accepted_before) presenting = 1'b0;
+    if (reset_now && !clk_reset_history[1]) begin
+      plan.delete();
+      presenting = 1'b0;
+      wait_cycles = 0;
+    end
+    if (!presenting && wait_cycles == 0 && !hold && plan.size() > 0) begin
+      current = plan.pop_front();
+      wait_cycles = current.gap;
+      presenting = (wait_cycles == 0);
+    end else if (!presenting && wait_cycles > 0) begin
+      wait_cycles--;
+      presenting = (wait_cycles == 0);
+    end
+    if (presenting) begin
+      llr_valid = 1'b1;
+      llr_a = c_a[current.line];
+      llr_b = c_b[current.line];
+      llr_erase_a = c_ea[current.line];
+      llr_erase_b = c_eb[current.line];
+      llr_last = current.last;
+      // masked inputs carry random values, which the design must ignore
+      if (c_ea[current.line]) llr_a = 5'($urandom);
+      if (c_eb[current.line] || (c_rate[current.line] && plan_rate_odd(current.line))) llr_b = 5'($urandom);
+    end else begin
+      llr_valid = 1'b0;
+      llr_a = 5'($urandom);
+      llr_b = 5'($urandom);
+      llr_erase_a = 1'($urandom);
+      llr_erase_b = 1'($urandom);
+      llr_last = 1'($urandom);
+    end
+    ext_ready = ready_value(ext_mode);
+    mac_ready = ready_value(mac_mode);
+    scan_in = 9'($urandom);
+    accepted_before = 1'b0;
+
+    if (clk_started) begin
+      // every output in every cycle
+      check("scan outputs", scan_out == '0, "scan_out is not 0 in functional mode");
+      if (!ext_valid) check("idle outputs", ext_a == '0 && ext_b == '0 && !ext_last && !ext_first, "ext data not 0 while ext_valid is low");
+      if (!mac_valid) check("idle outputs", mac_llr == '0 && !mac_last && !mac_first, "mac data not 0 while mac_valid is low");
+      if (clk_reset_history[2:1] == 2'b11) begin
+        check("clk reset", !llr_ready, "llr_ready high in reset");
+        check("clk reset", !ext_valid && !mac_valid, "output valid high in reset");
+      end
+      if (ext_stalled) check("ext stream", ext_valid && ext_a == ext_a_held && ext_b == ext_b_held && ext_last == ext_last_held
+                             && ext_first == ext_first_held, "ext output changed before its transfer");
+      if (mac_stalled) check("mac stream", mac_valid && mac_llr == mac_held && mac_last == mac_last_held
+                             && mac_first == mac_first_held, "mac output changed before its transfer");
+
+      // outputs
+      check_stream(1'b1, ext_valid, ext_ready, !ext_stalled);
+      check_stream(1'b0, mac_valid, mac_ready, !mac_stalled);
+      ext_stalled = ext_valid && !ext_ready;
+      mac_stalled = mac_valid && !mac_ready;
+      ext_a_held = ext_a;
+      ext_b_held = ext_b;
+      ext_last_held = ext_last;
+      ext_first_held = ext_first;
+      mac_held = mac_llr;
+      mac_last_held = mac_last;
+      mac_first_held = mac_first;
+
+      // acceptance and the idle counter
+      accept_now = llr_valid && llr_ready && !reset_now;
+      if (accept_now) begin
+        accept_step(current);
+        accepted_before = 1'b1;
+      end else if (passes.size() > 0 && passes[passes.size() - 1].open && !reset_now) begin
+        pass_record p;
+        p = passes[passes.size() - 1];
+        if (llr_ready && !llr_valid) p.idle++;
+        if (p.timeout != 0 && p.idle == p.timeout) begin
+          p.open = 1'b0;
+          p.timed_out = 1'b1;
+          passes_ended++;
+          last_timed_out = 1'b1;
+        end
+      end
+      if (llr_valid && llr_ready && reset_now) accepted_before = 1'b1;
+
+      // clk reset flushes every step in flight
+      if (reset_now) begin
+        if (passes.size() > 0) passes[passes.size() - 1].open = 1'b0;
+        for (int i = (ext_next < mac_next ? ext_next : mac_next); i < steps.size(); i++) begin
+          if (!(steps[i].ext_done && steps[i].mac_done)) begin
+            steps[i].dropped = 1'b1;
+            flushed++;
+          end
+        end
+        ext_next = steps.size();
+        mac_next = steps.size();
+        for (int i = 0; i < passes.size(); i++) passes[i].computed = passes[i].count;
+        passes_ended = 0;
+        last_timed_out = 1'b0;
+        ext_stalled = 1'b0;
+        mac_stalled = 1'b0;
+      end
+    end
+  end
+
+  // odd step of its pass in the case file
+  function automatic bit plan_rate_odd(int line);
+    return ((line - pass_line[pass_of_line(line)]) % 2) == 1;
+  endfunction
+
+  function automatic bit ready_value(int mode);
+    if (mode == 0) return 1'b1;
+    if (mode == 2) return 1'b0;
+    return ($urandom_range(99, 0) < ready_percent);
+  endfunction
+
+  // pclk domain: reset replica and pready, sampled at the falling edge as above
+  always @(negedge pclk) begin
+    bit reset_now;
+    pcycle++;
+    reset_now = !pclk_sync2;
+    pclk_reset_history = {pclk_reset_history[2:0], reset_now};
+    if (reset_now) pclk_started = 1'b1;
+    pclk_sync2 = pclk_sync1;
+    pclk_sync1 = presetn;
+    if (pclk_started) begin
+      if (pclk_reset_history[1:0] == 2'b11) check("pclk reset", !pready, "pready high in reset");
+      if (pclk_reset_history[2:0] == 3'b000) check("apb", pready, "pready low out of reset");
+    end
+    if (verbose && psel) $display("%0t apb %03h sel %0d enable %0d write %0d data %08h strobes %b ready %0d error %0d read %08h",
+                                  $time, paddr, psel, penable, pwrite, pwdata, pstrb, pready, pslverr, prdata);
+  end
+
+  // clocks
+  initial begin
+    if ($value$plusargs("period_ns=%f", period_ns)) begin
+    end
+    if (!$value$plusargs("pclk_ns=%f", pclk_ns)) pclk_ns = (period_ns < 2.5) ? 10.0 : 25.0;
+    #(0.3 * period_ns);
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    #(0.01);
+    #(0.71 * pclk_ns);
+    forever #(pclk_ns / 2.0) pclk = ~pclk;
+  end
+
+  // apb master
+  function automatic bit apb_error(logic [11:0] addr, bit write);
+    if (addr[1:0] != 2'b00) return 1'b1;
+    if (addr > ADDR_INFO) return 1'b1;
+    if (write && (addr == ADDR_STATUS || addr == ADDR_INFO)) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic apb_access(bit write, logic [11:0] addr, logic [31:0] data, logic [3:0] strb,
+                            output logic [31:0] rdata, output bit error, input int start_wait = -1);
+    int waited;
+    bit started_clean;
+    if (start_wait < 0) repeat ($urandom_range(2, 1)) @(negedge pclk);
+    else if (start_wait == 0) @(negedge pclk);
+    else repeat (start_wait) @(negedge pclk);
+    started_clean = (pclk_reset_history == 4'b0000) && presetn;
+    psel = 1'b1;
+    penable = 1'b0;
+    paddr = addr;
+    pwrite = write;
+    pwdata = write ? data : 32'($urandom);
+    pstrb = write ? strb : 4'd0;
+    pprot = 3'($urandom);
+    @(negedge pclk);
+    penable = 1'b1;
+    waited = 0;
+    while (!pready && waited < 64) begin
+      @(negedge pclk);
+      waited++;
+    end
+    check("apb", pready, $sformatf("access to %03h never completed", addr));
+    if (started_clean && pclk_reset_history == 4'b0000)
+      check("apb", waited == 0, $sformatf("access to %03h took %0d wait states", addr, waited));
+    rdata = prdata;
+    error = pslverr;
+    @(negedge pclk);
+    psel = 1'b0;
+    penable = 1'b0;
+    paddr = 12'($urandom);
+    pwrite = 1'($urandom);
+    pwdata = 32'($urandom);
+    pstrb = 4'($urandom);
+  endtask
+
+  function automatic logic [31:0] register_value(logic [11:0] addr);
+    case (addr)
+      ADDR_CTRL: return {31'd0, reg_rate};
+      ADDR_SCALE: return {28'd0, reg_scale};
+      ADDR_TIMEOUT: return {16'd0, reg_timeout};
+      ADDR_INFO: return 32'(info_value);
+      default: return 32'd0;
+    endcase
+  endfunction
+
+  task automatic apb_write(logic [11:0] addr, logic [31:0] data, logic [3:0] strb = 4'hf, int start_wait = -1);
+    logic [31:0] rdata;
+    bit error;
+    bit expect_error;
+    logic [15:0] timeout;
+    expect_error = apb_error(addr, 1'b1);
+    if (!expect_error && addr != ADDR_INFO) config_change_begins();
+    apb_access(1'b1, addr, data, strb, rdata, error, start_wait);
+    if (verbose) $display("%0t apb write %03h %08h strobes %b", $time, addr, data, strb);
+    check("apb", error == expect_error, $sformatf("write %03h: pslverr %0d, expected %0d", addr, error, expect_error));
+    if (!expect_error) begin
+      case (addr)
+        ADDR_CTRL: if (strb[0]) reg_rate = data[0];
+        ADDR_SCALE: if (strb[0]) reg_scale = data[3:0];
+        ADDR_TIMEOUT: begin
+          timeout = reg_timeout;
+          if (strb[0]) timeout[7:0] = data[7:0];
+          if (strb[1]) timeout[15:8] = data[15:8];
+          if (timeout != 0 && timeout < 64) timeout = 16'd64;
+          reg_timeout = timeout;
+        end
+        default: ;
+      endcase
+      config_change_begins();
+    end
+  endtask
+
+  task automatic apb_read(logic [11:0] addr, output logic [31:0] rdata, input int start_wait = -1);
+    bit error;
+    bit expect_error;
+    expect_error = apb_error(addr, 1'b0);
+    apb_access(1'b0, addr, 32'd0, 4'd0, rdata, error, start_wait);
+    check("apb", error == expect_error, $sformatf("read %03h: pslverr %0d, expected %0d", addr, error, expect_error));
+    if (expect_error) check("apb", rdata == 32'd0, $sformatf("read %03h with error returned %08h", addr, rdata));
+    else if (addr != ADDR_STATUS && !(addr == ADDR_INFO && info_value < 0))
+      check("apb", rdata == register_value(addr), $sformatf("read %03h returned %08h, expected %08h", addr, rdata,
+                                                               register_value(addr)));
+  endtask
+
+  task automatic read_info();
+    logic [31:0] value;
+    apb_read(ADDR_INFO, value);
+    info_value = int'(value);
+    window = int'(value[7:0]);
+    depth = int'(value[15:8]);
+    check("apb", window >= 12 && window <= 24 && value[31:16] == 16'd0, $sformatf("INFO %08h", value));
+    check("apb", depth == ((window > 19) ? 64 : 32), $sformatf("INFO depth %0d for window %0d", depth, window));
+    check("case data", window == case_window,
+          $sformatf("design window %0d, case data window %0d (run model/gen_cases.py --window %0d)", window,
+                    case_window, window));
+  endtask
+
+  task automatic set_pass_settings(int pass_number, int start_wait = -1);
+    int line = pass_line[pass_number];
+    if (reg_rate != c_rate[line]) apb_write(ADDR_CTRL, {31'($urandom) << 1, c_rate[line]}, 4'hf, start_wait);
+    if (reg_scale != c_scale[line]) apb_write(ADDR_SCALE, {28'($urandom) << 4, c_scale[line]} & 32'h0000_000f, 4'hf, start_wait);
+  endtask
+
+  task automatic check_status(bit busy);
+    logic [31:0] value;
+
+    // the status crossing refreshes its copy within a few cycles of both clocks
+    repeat (8) @(posedge pclk);
+    wait_clk(16);
+    apb_read(ADDR_STATUS, value);
+    check("status", value[15:0] == 16'(passes_ended), $sformatf("STATUS.PASSES %0d, expected %0d", value[15:0], passes_ended));
+    check("status", value[16] == last_timed_out, $sformatf("STATUS.TIMED_OUT %0d, expected %0d", value[16], last_timed_out));
+    check("status", value[17] == busy, $sformatf("STATUS.BUSY %0d, expected %0d", value[17], busy));
+    check("status", value[18] == 1'b1, "STATUS.CONFIGURED is 0");
+    check("status", value[31:19] == '0, $sformatf("STATUS upper bits %08h", value));
+  endtask
+
+  // waiting
+  task automatic wait_clk(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_settled();
+    while ($realtime <= change_end) @(posedge clk);
+    @(posedge clk);
+  endtask
+
+  task automatic wait_plan(int limit = 200000);
+    int waited = 0;
+    while ((plan.size() > 0 || presenting || wait_cycles > 0) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    check("watchdog", waited < limit, "llr driver stuck");
+  endtask
+
+  task automatic wait_outputs(int limit = 20000);
+    int waited = 0;
+    wait_plan();
+    while ((ext_next < steps.size() || mac_next < steps.size()) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    check("watchdog", waited < limit, $sformatf("outputs missing: ext %0d mac %0d of %0d steps", ext_next, mac_next,
+                                               steps.size()));
+  endtask
+
+  task automatic wait_pass_closed(int limit = 200000);
+    int waited = 0;
+    while (passes.size() > 0 && passes[passes.size() - 1].open && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    check("watchdog", waited < limit, "pass never closed");
+  endtask
+
+  // plans: gap before each step from a pattern
+  function automatic int gap_of(int pattern, int index);
+    case (pattern)
+      0: return 0;
+      1: return ($urandom_range(99, 0) < 30) ? $urandom_range(12, 1) : 0;
+      2: return ($urandom_range(99, 0) < 8) ? $urandom_range(12, 1) : 0;
+      default: return 0;
+    endcase
+  endfunction
+
+  task automatic plan_pass(int pass_number, int pattern, int first_gap = 0, int length = -1);
+    int line = pass_line[pass_number];
+    int count = (length < 0) ? pass_length[pass_number] : length;
+    for (int i = 0; i < count; i++) begin
+      item it = new();
+      it.line = line + i;
+      it.gap = (i == 0) ? first_gap : gap_of(pattern, i);
+      it.last = c_last[line + i] && (length < 0);
+      plan.push_back(it);
+    end
+  endtask
+
+  task automatic plan_gap_at(int index_from_end, int gap);
+    plan[plan.size() - 1 - index_from_end].gap = gap;
+  endtask
+
+  // resets at their minimum length, asynchronous to both clocks
+  task automatic pulse_rst_n(int length = 8, bit reload = 1'b1);
+    @(posedge clk);
+    #(period_ns * 0.37);
+    rst_n = 1'b0;
+    reload_pending = reload;
+    repeat (length) @(posedge clk);
+    #(period_ns * 0.29);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_presetn(int length = 8);
+    @(posedge pclk);
+    #(pclk_ns * 0.41);
+    presetn = 1'b0;
+    config_change_begins();
+    change_end = 1.0e12;
+    reg_rate = 1'b0;
+    reg_scale = 4'd4;
+    reg_timeout = 16'd0;
+    repeat (length) @(posedge pclk);
+    #(pclk_ns * 0.33);
+    presetn = 1'b1;
+    change_end = $realtime + settle_time();
+  endtask
+
+  // both resets within one clk cycle, each released after its own minimum
+  task automatic pulse_both(bit reload);
+    @(posedge pclk);
+    @(posedge clk);
+    #(period_ns * 0.37);
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    reload_pending = reload;
+    config_change_begins();
+    change_end = 1.0e12;
+    reg_rate = 1'b0;
+    reg_scale = 4'd4;
+    reg_timeout = 16'd0;
+    fork
+      begin
+        repeat (8) @(posedge clk);
+        #(period_ns * 0.29);
+        rst_n = 1'b1;
+      end
+      begin
+        repeat (8) @(posedge pclk);
+        #(pclk_ns * 0.33);
+        presetn = 1'b1;
+        change_end = $realtime + settle_time();
+      end
+    join
+  endtask
+
+  // start of every run: both resets at minimum length from the start state
+  task automatic start_up();
+    logic [31:0] value;
+    fork
+      begin
+        repeat (8) @(posedge clk);
+        #(period_ns * 0.29);
+        rst_n = 1'b1;
+      end
+      begin
+        repeat (8) @(posedge pclk);
+        #(pclk_ns * 0.33);
+        presetn = 1'b1;
+      end
+    join
+    change_end = $realtime + settle_time();
+    read_info();
+    apb_read(ADDR_CTRL, value);
+    apb_read(ADDR_SCALE, value);
+    apb_read(ADDR_TIMEOUT, value);
+    wait_settled();
+    wait_clk(4);
+    check("clk reset", llr_ready, "llr_ready low after start-up");
+  endtask
+
+  // plans over any lines of one pass
+  task automatic plan_lines(int first_line, int count, int pattern, int first_gap, bit allow_last = 1'b1);
+    for (int i = 0; i < count; i++) begin
+      item it = new();
+      it.line = first_line + i;
+      it.gap = (i == 0) ? first_gap : gap_of(pattern, i);
+      it.last = c_last[first_line + i] && allow_last;
+      plan.push_back(it);
+    end
+  endtask
+
+  // settings for the next pass, written while the current one runs
+  task automatic settings_after_start(int pass_number, int started);
+    while (passes.size() < started) @(posedge clk);
+    set_pass_settings(pass_number, 0);
+  endtask
+
+  task automatic run_passes(string name, int first, int count, int pattern, int gap_between = 0);
+    int base = case_pass(name, 0);
+    for (int i = first; i < first + count; i++) begin
+      set_pass_settings(base + i);
+      wait_settled();
+      if (c_timeout[pass_line[base + i]] != 0) begin
+        if (reg_timeout == 0) begin
+          apb_write(ADDR_TIMEOUT, 32'd64);
+          wait_settled();
+        end
+      end else if (reg_timeout != 0) begin
+        apb_write(ADDR_TIMEOUT, 32'd0);
+        wait_settled();
+      end
+      plan_pass(base + i, pattern, gap_between);
+      wait_plan();
+      if (c_timeout[pass_line[base + i]] != 0) wait_pass_closed();
+    end
+  endtask
+
+  task automatic print_figure_ns(string name);
+    $display("FIGURE %s %0d", name, longint'($realtime));
+  endtask
+
+  // sustained workload: back-to-back passes at both rates, outputs ready
+  task automatic test_workload();
+    int base = case_pass("sustained", 0);
+    int started = passes.size();
+    real mbps;
+    set_pass_settings(base);
+    wait_settled();
+    measure = 1'b1;
+    print_figure_ns("load_from_ns");
+    for (int i = 0; i < 6; i++) plan_pass(base + i, 0);
+    fork
+      for (int i = 1; i < 6; i++) settings_after_start(base + i, started + i);
+    join_none
+    wait_plan();
+    measure = 1'b0;
+    wait_outputs();
+    print_figure_ns("load_to_ns");
+    check("throughput", measure_steps == measure_last - measure_first + 1,
+          $sformatf("%0d steps took %0d cycles", measure_steps, measure_last - measure_first + 1));
+    mbps = real'(measure_steps) * 1000.0 / (real'(measure_last - measure_first + 1) * period_ns);
+    $display("FIGURE info_mbps %0.4f", mbps);
+    $display("FIGURE window %0d", window);
+    $display("FIGURE bench_steps %0d", measure_steps);
+    print_figure_ns("idle_from_ns");
+    wait_clk(2000);
+    print_figure_ns("idle_to_ns");
+    check_status(1'b0);
+  endtask
+
+  // random llr_valid gaps with random ext_ready and mac_ready
+  task automatic test_gaps();
+    int base = case_pass("sustained", 0);
+    int started;
+    ext_mode = 1;
+    mac_mode = 1;
+    ready_percent = 70;
+    run_passes("random", 0, 6, 1);
+    run_passes("extreme", 0, 5, 1);
+    ready_percent = 40;
+    run_passes("erased", 0, 2, 1);
+    ready_percent = 85;
+    set_pass_settings(base);
+    wait_settled();
+    started = passes.size();
+    for (int i = 0; i < 6; i++) plan_pass(base + i, 2);
+    fork
+      for (int i = 1; i < 6; i++) settings_after_start(base + i, started + i);
+    join_none
+    wait_plan();
+    wait_outputs();
+    ext_mode = 0;
+    mac_mode = 0;
+    check_status(1'b0);
+  endtask
+
+  // pauses of 1 to 12 cycles and of thousands, every latency checked
+  task automatic test_pauses();
+    int base = case_pass("pauses", 0);
+    logic [31:0] value;
+    set_pass_settings(base);
+    wait_settled();
+    plan_pass(base, 1);
+    plan[50].gap = 3000;
+    plan[51].gap = 4;
+    plan[52 + window].gap = 5;
+    plan[80].gap = 2 * window;
+    fork
+      begin
+        while (plan.size() > 100) @(posedge clk);
+        wait_clk(500);
+        check_status(1'b1);
+      end
+    join_none
+    wait_plan();
+    wait_outputs();
+    set_pass_settings(base + 1);
+    wait_settled();
+    plan_pass(base + 1, 0);
+    plan[2].gap = 1500;
+    plan[4].gap = 7;
+    plan[39].gap = 2500;
+    wait_plan();
+    set_pass_settings(base + 2);
+    wait_settled();
+    plan_pass(base + 2, 2);
+    for (int i = 10; i < 190; i += 17) plan[i].gap = 4 + (i % 3);
+    plan[120].gap = 6000;
+    wait_plan();
+    wait_outputs();
+    check_status(1'b0);
+  endtask
+
+  // decision reliability at position 6, guesses, terminated rows and the read edge
+  task automatic test_directed();
+    int base = case_pass("pauses", 0);
+    int line;
+    int count;
+    set_pass_settings(base + 2);
+    wait_settled();
+
+    // groups of 7: the first step of each leaves from position 6
+    line = pass_line[base + 2];
+    for (int i = 0; i < 196; i += 7) plan_lines(line + i, 7, 0, (i == 0) ? 0 : window + 10);
+    plan_lines(line + 196, 4, 0, window + 10);
+    wait_plan();
+    wait_outputs();
+
+    // groups of 3 leave from positions 0 to 5 with reliability 0, the end with 7
+    for (int i = 0; i < 198; i += 3) plan_lines(line + i, 3, 0, (i == 0) ? 0 : window + 6);
+    plan_lines(line + 198, 2, 0, window + 6);
+    wait_plan();
+    wait_outputs();
+
+    // newest step exactly at the deadline and one cycle after it
+    count = 0;
+    for (int i = 0; i < 200; i += count) begin
+      int run = 1 + (i / 7) % (window - 1);
+      int gap = window + 2 - run + ((i / 3) % 2);
+      count = (i + run + 1 <= 200) ? run + 1 : 200 - i;
+      plan_lines(line + i, count, 0, (i == 0) ? 0 : gap);
+    end
+    wait_plan();
+    wait_outputs();
+
+    // short terminated passes: positions 0 to 5 with reliability 7
+    base = case_pass("short_after_long", 0);
+    for (int i = 1; i <= 4; i++) begin
+      set_pass_settings(base + i);
+      wait_settled();
+      plan_pass(base + i, 0);
+      wait_plan();
+    end
+    wait_outputs();
+    check_status(1'b0);
+  endtask
+
+  // extreme llrs, all erased input, search ties
+  task automatic test_extremes();
+    run_passes("extreme", 0, 5, 0);
+    run_passes("erased", 0, 2, 0);
+    run_passes("ties", 0, case_passes("ties"), 0);
+    run_passes("extreme", 0, 2, 2, 3);
+    run_passes("ties", 0, case_passes("ties"), 1, 2);
+    check_status(1'b0);
+  endtask
+
+  // register access rules and settings per pass
+  task automatic test_settings();
+    int base = case_pass("settings", 0);
+    int count;
+    int last;
+    int started;
+    logic [31:0] value;
+
+    // registers
+    apb_write(ADDR_SCALE, 32'hffff_fff9, 4'b0001);
+    apb_read(ADDR_SCALE, value);
+    apb_write(ADDR_SCALE, 32'h0000_0003, 4'b1110);
+    apb_read(ADDR_SCALE, value);
+    apb_write(ADDR_CTRL, 32'hffff_ffff, 4'b0001);
+    apb_read(ADDR_CTRL, value);
+    apb_write(ADDR_CTRL, 32'h0000_0000, 4'b1110);
+    apb_read(ADDR_CTRL, value);
+    apb_write(ADDR_TIMEOUT, 32'h0001_0005);
+    apb_read(ADDR_TIMEOUT, value);
+    apb_write(ADDR_TIMEOUT, 32'h0000_3f3f);
+    apb_read(ADDR_TIMEOUT, value);
+    apb_write(ADDR_TIMEOUT, 32'h0000_0000, 4'b0010);
+    apb_read(ADDR_TIMEOUT, value);
+    apb_write(ADDR_TIMEOUT, 32'h0000_1200, 4'b0010);
+    apb_read(ADDR_TIMEOUT, value);
+    apb_write(ADDR_TIMEOUT, 32'h0000_00ff, 4'b0001);
+    apb_read(ADDR_TIMEOUT, value);
+    apb_write(ADDR_TIMEOUT, 32'h0000_0001);
+    apb_read(ADDR_TIMEOUT, value);
+    apb_write(ADDR_TIMEOUT, 32'h0000_003f);
+    apb_read(ADDR_TIMEOUT, value);
+    apb_write(ADDR_TIMEOUT, 32'h0000_0000);
+    apb_read(ADDR_TIMEOUT, value);
+    apb_write(ADDR_STATUS, 32'hffff_ffff);
+    apb_write(ADDR_INFO, 32'hffff_ffff);
+    apb_read(ADDR_INFO, value);
+    apb_write(ADDR_SCALE | 12'h001, 32'h0000_000b);
+    apb_write(ADDR_CTRL | 12'h002, 32'h0000_0001);
+    apb_write(ADDR_TIMEOUT | 12'h003, 32'h0000_0100);
+    apb_read(ADDR_SCALE | 12'h002, value);
+    apb_write(12'h014, 32'h0000_0001);
+    apb_write(12'h100, 32'h0000_0001);
+    apb_write(12'hffc, 32'h0000_0001);
+    apb_read(12'h014, value);
+    apb_read(12'h800, value);
+    apb_read(12'hffc, value);
+    apb_read(ADDR_CTRL, value);
+    apb_read(ADDR_SCALE, value);
+    apb_read(ADDR_TIMEOUT, value);
+    apb_read(ADDR_STATUS, value);
+    check("status", value[18] && !value[17] && value[15:0] == 0, $sformatf("STATUS %08h before any pass", value));
+
+    // an update just after each pass starts belongs to the next pass
+    set_pass_settings(base);
+    wait_settled();
+    count = case_passes("settings");
+    for (int i = 0; i < count; i++) begin
+      int started = passes.size();
+      plan_pass(base + i, (i % 2) ? 1 : 0);
+      if (i < count - 1) settings_after_start(base + i + 1, started + 1);
+      wait_plan();
+    end
+    wait_outputs();
+
+    // a write and its reversal inside a pass leave the next pass unchanged
+    last = base + count - 1;
+    started = passes.size();
+    plan_pass(last, 0);
+    while (passes.size() <= started) @(posedge clk);
+    apb_write(ADDR_SCALE, 32'd0, 4'hf, 0);
+    apb_write(ADDR_SCALE, 32'(c_scale[pass_line[last]]), 4'hf, 0);
+    wait_plan();
+    wait_settled();
+    plan_pass(last, 0);
+    wait_plan();
+    wait_outputs();
+    check_status(1'b0);
+  endtask
+
+  // timeout against back-pressure and framing after a timed-out pass
+  task automatic test_timeout();
+    int base = case_pass("timeout", 0);
+    int line = pass_line[base];
+    int outstanding;
+    int low_cycles;
+    int started;
+    int at;
+    logic [31:0] value;
+    set_pass_settings(base);
+    apb_write(ADDR_TIMEOUT, 32'd5);
+    apb_read(ADDR_TIMEOUT, value);
+    wait_settled();
+
+    // gap of T - 1 inside the pass
+    plan_lines(line, 40, 0, 0);
+    plan_lines(line + 40, 20, 0, 63);
+    wait_plan();
+
+    // settings of the next pass, loaded long before this pass times out
+    fork
+      begin
+        set_pass_settings(base + 1, 0);
+        apb_write(ADDR_TIMEOUT, 32'd0, 4'hf, 0);
+      end
+    join_none
+
+    // outputs held low past the timeout, with the input idle
+    ext_mode = 2;
+    mac_mode = 2;
+    wait_clk(2);
+    outstanding = steps.size() - retired - flushed;
+    plan_lines(line + 60, depth - outstanding, 0, 0);
+    wait_clk(40);
+    check("credits", plan.size() == 0 && !presenting && steps.size() - retired - flushed == depth,
+          $sformatf("%0d steps hold credits with the outputs stopped, depth %0d", steps.size() - retired - flushed, depth));
+    wait_plan();
+    low_cycles = 0;
+    repeat (300) begin
+      @(posedge clk);
+      if (!llr_ready) low_cycles++;
+    end
+    check("credits", low_cycles >= 295, $sformatf("llr_ready low in %0d of 300 cycles with every credit taken", low_cycles));
+    ext_mode = 0;
+    mac_mode = 0;
+    wait_clk(8);
+    plan_lines(line + 60 + depth - outstanding, pass_length[base] - 60 - depth + outstanding, 0, 0);
+    wait_plan();
+    check("timeout", passes[passes.size() - 1].open && passes[passes.size() - 1].count == pass_length[base],
+          "pass did not stay open across back-pressure");
+
+    // next step in the first cycle after the timeout
+    plan_pass(base + 1, 0, 64);
+    wait_plan();
+    check("timeout", passes.size() >= 2 && passes[passes.size() - 2].timed_out, "pass did not end by the timeout");
+
+    // a timeout of 300, a gap of 299 inside the pass and the next pass after exactly 300
+    set_pass_settings(base + 2);
+    apb_write(ADDR_TIMEOUT, 32'd300);
+    wait_settled();
+    started = passes.size();
+    at = plan.size();
+    plan_pass(base + 2, 0);
+    plan[at + 5].gap = 299;
+    plan_pass(base + 3, 0, 300);
+    settings_after_start(base + 3, started + 1);
+    apb_write(ADDR_TIMEOUT, 32'd0, 4'hf, 0);
+    wait_plan();
+    check("timeout", passes.size() >= 2 && passes[passes.size() - 2].timed_out && passes[passes.size() - 2].count == 10,
+          "pass of 10 steps did not end by the timeout of 300");
+
+    // status after a timed-out pass
+    apb_write(ADDR_TIMEOUT, 32'd64);
+    wait_settled();
+    plan_lines(pass_line[base + 3], 20, 0, 0, 1'b0);
+    wait_plan();
+    wait_pass_closed();
+    wait_outputs();
+    check_status(1'b0);
+  endtask
+
+  // short passes after long ones, pauses while a tail drains
+  task automatic test_drain();
+    int base = case_pass("short_after_long", 0);
+    int count = case_passes("short_after_long");
+    int low_cycles;
+    int at;
+    int started;
+
+    // the file back to back, settings written inside the long passes
+    set_pass_settings(base);
+    wait_settled();
+    started = passes.size();
+    for (int i = 0; i < count; i++) plan_pass(base + i, 0);
+    fork
+      for (int i = 1; i < count; i++) begin
+        if (c_rate[pass_line[base + i]] != c_rate[pass_line[base + i - 1]]
+            || c_scale[pass_line[base + i]] != c_scale[pass_line[base + i - 1]])
+          settings_after_start(base + i, started + i);
+      end
+    join_none
+    wait_plan();
+    wait_outputs();
+
+    // pauses in the first steps of a pass while the previous tail drains
+    set_pass_settings(base);
+    wait_settled();
+    for (int pause = 1; pause <= 2 * window; pause += 5) begin
+      plan_pass(base + 1, 0);
+      at = plan.size();
+      plan_pass(base + 3, 0);
+      plan[at + 1 + (pause % 3)].gap = pause;
+    end
+    at = plan.size();
+    plan_pass(base, 0);
+    plan_pass(base + 3, 0);
+    plan[at + pass_length[base] + 1].gap = 9;
+    plan_pass(base + 4, 1);
+    wait_plan();
+    wait_outputs();
+
+    // single-step passes back to back need both drain registers
+    for (int i = 0; i < 12; i++) plan_pass(base + 2, 0);
+    low_cycles = 0;
+    while (plan.size() > 0 || presenting) begin
+      @(posedge clk);
+      if (!llr_ready) low_cycles++;
+    end
+    check("drain", low_cycles > 0, "llr_ready never fell with both drain registers busy");
+    wait_outputs();
+
+    // short passes with gaps and random outputs
+    ext_mode = 1;
+    mac_mode = 1;
+    for (int i = 0; i < 6; i++) plan_pass(base + 1 + (i % 4), 1);
+    wait_plan();
+    wait_outputs();
+    ext_mode = 0;
+    mac_mode = 0;
+    check_status(1'b0);
+  endtask
+
+  // clk reset alone: mid-traffic and in each cycle of a configuration transfer
+  task automatic reset_clk_with_plan(int pass_number, bit reload, int length = -1);
+    fork
+      pulse_rst_n(8, reload);
+      begin
+        wait (clk_reset_history[0]);
+        @(posedge clk);
+        plan_pass(pass_number, 0, 0, length);
+      end
+      begin
+        logic [31:0] value;
+        @(posedge rst_n);
+        apb_read(ADDR_SCALE, value, 0);
+      end
+    join
+  endtask
+
+  task automatic test_reset_clk();
+    int sustained = case_pass("sustained", 0);
+    int base = case_pass("settings", 0);
+    int limit;
+    int target;
+
+    // mid-traffic, outputs random
+    set_pass_settings(sustained + 1);
+    wait_settled();
+    ext_mode = 1;
+    mac_mode = 1;
+    plan_pass(sustained + 1, 2);
+    wait_clk(150);
+    reset_clk_with_plan(sustained + 1, 1'b1);
+    wait_clk(100);
+    reset_clk_with_plan(sustained + 1, 1'b1);
+    wait_plan();
+    wait_outputs();
+    ext_mode = 0;
+    mac_mode = 0;
+    check_status(1'b0);
+
+    // one write in flight, rst_n at every clk cycle of its transfer
+    set_pass_settings(base + 3);
+    wait_settled();
+    limit = int'(12.0 * pclk_ns / period_ns) + 12;
+    for (int i = 0; i <= limit; i++) begin
+      target = (i % 2 == 0) ? base + 1 : base + 3;
+      apb_write(ADDR_SCALE, 32'(c_scale[pass_line[target]]));
+      wait_clk(i);
+      reset_clk_with_plan(target, 1'b1, 40);
+      wait_plan();
+      wait_outputs();
+    end
+
+    // the last pass in full
+    reset_clk_with_plan(target, 1'b1);
+    wait_plan();
+    wait_outputs();
+    check_status(1'b0);
+  endtask
+
+  // pclk reset alone, and both resets together
+  task automatic test_reset_apb();
+    int sustained = case_pass("sustained", 0);
+    int base = case_pass("settings", 0);
+    logic [31:0] value;
+
+    // presetn mid-traffic: the running pass keeps its settings
+    set_pass_settings(sustained + 1);
+    wait_settled();
+    plan_pass(sustained + 1, 2);
+    wait_clk(100);
+    fork
+      pulse_presetn(8);
+      begin
+        @(posedge presetn);
+        apb_read(ADDR_SCALE, value, 0);
+        apb_read(ADDR_CTRL, value, 0);
+      end
+    join
+    wait_plan();
+    wait_settled();
+    plan_pass(base, 0);
+    wait_plan();
+    wait_outputs();
+
+    // presetn in each pclk cycle of a transfer
+    for (int i = 0; i <= 12; i++) begin
+      apb_write(ADDR_SCALE, 32'd9);
+      fork
+        begin
+          repeat (i) @(posedge pclk);
+          pulse_presetn(8);
+        end
+        begin
+          @(posedge presetn);
+          apb_read(ADDR_SCALE, value, 0);
+        end
+      join
+      wait_settled();
+      plan_pass(base, i % 3);
+      wait_plan();
+    end
+    wait_outputs();
+
+    // both together mid-traffic, the next pass at the reset values
+    set_pass_settings(sustained + 1);
+    wait_settled();
+    plan_pass(sustained + 1, 0);
+    wait_clk(120);
+    fork
+      pulse_both(1'b1);
+      begin
+        wait (clk_reset_history[0]);
+        @(posedge clk);
+        plan_pass(base, 0);
+      end
+      begin
+        @(posedge presetn);
+        apb_read(ADDR_SCALE, value, 0);
+      end
+    join
+    wait_plan();
+    wait_outputs();
+
+    // both together in each pclk cycle of a transfer
+    for (int i = 0; i <= 12; i++) begin
+      apb_write(ADDR_SCALE, 32'd9);
+      fork
+        begin
+          repeat (i) @(posedge pclk);
+          pulse_both(1'b0);
+        end
+        begin
+          @(posedge presetn);
+          apb_read(ADDR_SCALE, value, 0);
+        end
+      join
+      wait_settled();
+      plan_pass(base, 0);
+      wait_plan();
+    end
+    wait_outputs();
+    wait_settled();
+    check_status(1'b0);
+  endtask
+
+  task automatic run_test(string name);
+    case (name)
+      "workload": test_workload();
+      "gaps": test_gaps();
+      "pauses": test_pauses();
+      "directed": test_directed();
+      "extremes": test_extremes();
+      "settings": test_settings();
+      "timeout": test_timeout();
+      "drain": test_drain();
+      "reset_clk": test_reset_clk();
+      "reset_apb": test_reset_apb();
+      default: check("test plan", 0, {"unknown test ", name});
+    endcase
+  endtask
+
+  // main
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    verbose = $test$plusargs("verbose");
+    void'($urandom(seed));
+    load_file("sustained");
+    load_file("random");
+    load_file("pauses");
+    load_file("settings");
+    load_file("short_after_long");
+    load_file("extreme");
+    load_file("erased");
+    load_file("ties");
+    load_file("timeout");
+    wait_clk(1);
+    start_up();
+    run_test(test_name);
+    wait_outputs();
+    finish_run();
+  end
+
+  // watchdog
+  initial begin
+    longint limit;
+    if (!$value$plusargs("limit_cycles=%d", limit)) limit = 400000;
+    wait (cycle >= limit);
+    check("watchdog", 0, $sformatf("run exceeded %0d cycles", limit));
+    finish_run();
+  end
+
+  task automatic finish_run();
+    string names[$];
+    foreach (checks[group]) names.push_back(group);
+    check("steps", ext_next == steps.size() && mac_next == steps.size(),
+          $sformatf("%0d steps accepted, %0d ext and %0d mac outputs", steps.size(), ext_next, mac_next));
+    $display("FIGURE latency_cycles %0d", worst_latency);
+    foreach (names[i]) $display("check %s: %0d checked, %0d failed", names[i], checks[names[i]], failures[names[i]]);
+    $display("run %s: %0d steps in %0d passes, %0d flushed by reset, %0d latencies checked", test_name, steps.size(),
+             passes.size(), flushed, latency_checked);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish(0);
+  endtask
+
+endmodule

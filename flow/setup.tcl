@@ -28,7 +28,8 @@ if {[info exists ::env(STAGE_INPUT)]} {
 proc save_stage {name} {
   write_db $::build/$name.odb
   write_def $::build/$name.def
-  write_verilog $::build/$name.v
+  # the netlist leaves out taps, which have no function, for simulation and equivalence
+  write_verilog -remove_cells $::env(TAP_CELL) $::build/$name.v
   puts "saved $name"
 }
 

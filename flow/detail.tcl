@@ -1,11 +1,24 @@
 source flow/setup.tcl
 
-# a buffer at every port that switches; the test ports are held by case analysis here, which
-# buffer_ports passes over
-foreach port {scan_en test_mode} {
-  insert_buffer -buffer_cell $::env(PORT_BUFFER) -net $port -buffer_name ${port}_port -net_name ${port}_buffered
-}
+# a buffer at every port that switches; buffer_ports passes over inputs that a mode holds by case
+# analysis, such as the test ports, so those that still drive several pins get one here
 buffer_ports
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+foreach port [[ord::get_db_block] getBTerms] {
+  set net [$port getNet]
+  if {[$port getIoType] ne "INPUT" || [$port getName] in $clock_ports || $net eq "NULL"} {
+    continue
+  }
+  if {[llength [$net getITerms]] > 1} {
+    set name [$port getName]
+    insert_buffer -buffer_cell $::env(PORT_BUFFER) -net $name -buffer_name ${name}_port -net_name ${name}_buffered
+  }
+}
 estimate_parasitics -placement
 repair_design
 detailed_placement

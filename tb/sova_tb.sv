@@ -945,7 +945,8 @@ module sova_tb;
     logic [31:0] value;
 
     // the status crossing refreshes its copy within a few cycles of both clocks
-    repeat (8) @(posedge pclk);
+    if (!busy) wait_outputs();
+    repeat (12) @(posedge pclk);
     wait_clk(16);
     apb_read(ADDR_STATUS, value);
     check("status", value[15:0] == 16'(passes_ended), $sformatf("STATUS.PASSES %0d, expected %0d", value[15:0], passes_ended));
@@ -1162,7 +1163,7 @@ module sova_tb;
     mbps = real'(measure_steps) * 1000.0 / (real'(measure_last - measure_first + 1) * period_ns);
     $display("FIGURE info_mbps %0.4f", mbps);
     $display("FIGURE window %0d", window);
-    $display("FIGURE bench_steps %0d", measure_steps);
+    $display("FIGURE steps %0d", measure_steps);
     print_figure_ns("idle_from_ns");
     wait_clk(2000);
     print_figure_ns("idle_to_ns");

@@ -1,10 +1,7 @@
-"""Placement regions from the data flow, found from the instance names of the synthesized netlist.
+"""Placement regions of the data flow, with members found by instance name and by shared nets.
 
-Data flows west to east: the input band, the ACS column with the best-state search beside it, the
-register-exchange columns in order, and the output band. The LLR store runs along the south edge and
-the APB side along the north edge. In the ACS column and in every register-exchange column the states
-stand in natural order from north to south, in tiles of eight states, so that a state's two successors
-are neighbours and only the middle of the shuffle crosses the die.
+States stand in natural order from north to south in the ACS column and in every register-exchange
+column, so that a state's two successors are neighbours and only the middle of the shuffle crosses.
 """
 
 import argparse
@@ -15,9 +12,9 @@ import re
 
 import netlist
 
-# unit bands by the first part of the instance name; first match wins
+# bands by the first part of the instance name, first match wins; the data flows west to east
 BANDS = [
-    ("north", ["u_apb_regs", "u_config_sync*", "u_pclk_reset*", "u_preset*"]),
+    ("north", ["u_apb_regs", "u_config_sync", "u_pclk_reset"]),
     ("south", ["u_llr_store"]),
     ("west", ["u_llr_input", "u_branch_metric", "u_pass_control"]),
     ("acs", ["u_acs_array"]),

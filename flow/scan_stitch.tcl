@@ -124,15 +124,15 @@ proc order_stripe {insts band_height} {
   foreach item $west {
     lassign $item inst x y
     set band [expr {int($y / $band_height)}]
-    lappend keyed [list $inst $band [expr {$band % 2 ? -$x : $x}]]
+    lappend keyed [list $inst 0 $band [expr {$band % 2 ? -$x : $x}]]
   }
   foreach item $east {
     lassign $item inst x y
     set band [expr {int($y / $band_height)}]
-    lappend keyed [list $inst [expr {1000000 - $band}] [expr {$band % 2 ? $x : -$x}]]
+    lappend keyed [list $inst 1 [expr {-$band}] [expr {$band % 2 ? $x : -$x}]]
   }
   set ordered {}
-  foreach item [lsort -integer -index 1 [lsort -real -index 2 $keyed]] {
+  foreach item [lsort -integer -index 1 [lsort -integer -index 2 [lsort -real -index 3 $keyed]]] {
     lappend ordered [lindex $item 0]
   }
   return $ordered

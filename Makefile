@@ -115,4 +115,5 @@ doc/layout_$(KIT).png: $(B)/image.inputs
 
 endif
 
+include tools/equiv.mk
 -include checks/checks.mk

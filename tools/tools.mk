@@ -6,6 +6,7 @@ THREADS ?= 8
 SYNTH_EFFORT ?= medium
 SYNTH = gatesyn tools/synth.tcl
 SYNTH_VERSION = gatesyn --version
+SYNTH_SUMMARY = grep -E 'FLOW-040|clock gates kept' $(1)
 
 # place and route, on OpenROAD scripts
 LAYOUT = laypnr -exit -no_splash -threads $(THREADS) -log $(1)

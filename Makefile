@@ -71,7 +71,7 @@ $(B)/synth/netlist.v: $(B)/synth.inputs
 	SYNTH_OUT=$(B)/synth SYNTH_TOP='$(TOP)' SYNTH_FILES='$(RTL)' SYNTH_INCLUDES='$(INCLUDES)' \
 	  SYNTH_DEFINES='$(DEFINES)' SYNTH_SDC=$(SDC) SYNTH_SDC_DIR=$(SIGNOFF_HELPERS) \
 	  $(call SYNTH,$(B)/synth) > $(B)/synth/synth.log 2>&1 || { tail -20 $(B)/synth/synth.log; exit 1; }
-	grep -E "FLOW-040|clock gates kept" $(B)/synth/synth.log
+	$(call SYNTH_SUMMARY,$(B)/synth/synth.log)
 
 # floorplan: outline, scan flops, rows, taps, pins, power grid
 FLOORPLAN_SCRIPTS := flow/floorplan.py flow/pins.py flow/netlist.py flow/setup.tcl flow/floorplan.tcl \

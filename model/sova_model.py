@@ -5,7 +5,7 @@ METRIC_MODULUS = 1024
 INITIAL_OFFSET = 896
 TAPS_A = (0, 2, 3, 5, 6)
 TAPS_B = (0, 1, 2, 3, 6)
-DEFAULT_WINDOW = 16
+DEFAULT_WINDOW = 12
 
 
 def to_signed(value, width):

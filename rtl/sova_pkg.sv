@@ -1,7 +1,7 @@
 package sova_pkg;
 
   // window and trellis
-  parameter int WINDOW = 16;
+  parameter int WINDOW = 12;
   parameter int STORED = WINDOW - 6;
   parameter int STATES = 64;
   parameter int STATE_WIDTH = 6;

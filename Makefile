@@ -73,10 +73,13 @@ $(B)/synth/netlist.v: $(B)/synth.inputs
 	  $(call SYNTH,$(B)/synth) > $(B)/synth/synth.log 2>&1 || { tail -20 $(B)/synth/synth.log; exit 1; }
 	$(call SYNTH_SUMMARY,$(B)/synth/synth.log)
 
+# every layout stage reads the constraints and the kit's settings
+LAYOUT_INPUTS := $(SDC) flow/$(KIT).mk flow/setup.tcl
+
 # floorplan: outline, scan flops, rows, taps, pins, power grid
-FLOORPLAN_SCRIPTS := flow/floorplan.py flow/pins.py flow/netlist.py flow/setup.tcl flow/floorplan.tcl \
-  flow/scan_swap.tcl $(PDN_SCRIPT) $(wildcard $(TRACKS))
-$(eval $(call inputs,floorplan,$(B)/synth/netlist.v $(SDC) $(FLOORPLAN_SCRIPTS),$(UTILIZATION) $(ASPECT)))
+FLOORPLAN_SCRIPTS := flow/floorplan.py flow/pins.py flow/netlist.py flow/floorplan.tcl flow/scan_swap.tcl \
+  $(PDN_SCRIPT) $(wildcard $(TRACKS))
+$(eval $(call inputs,floorplan,$(B)/synth/netlist.v $(LAYOUT_INPUTS) $(FLOORPLAN_SCRIPTS),$(UTILIZATION) $(ASPECT)))
 $(B)/1_floorplan.odb: $(B)/floorplan.inputs
 	python3 flow/floorplan.py --netlist $(NETLIST) --lef $(TECH_LEF) $(CELL_LEFS) --site $(SITE) \
 	  --utilization $(UTILIZATION) --aspect $(ASPECT) --margin $(CORE_MARGIN) \
@@ -87,8 +90,8 @@ $(B)/1_floorplan.odb: $(B)/floorplan.inputs
 	$(call LAYOUT,$(B)/1_floorplan.log) flow/floorplan.tcl > /dev/null
 
 # global placement in the bands of the data flow
-PLACE_SCRIPTS := flow/bands.py flow/netlist.py flow/setup.tcl flow/place.tcl
-$(eval $(call inputs,place,$(B)/1_floorplan.odb $(PLACE_SCRIPTS),$(PLACE_DENSITY)))
+PLACE_SCRIPTS := flow/bands.py flow/netlist.py flow/place.tcl
+$(eval $(call inputs,place,$(B)/1_floorplan.odb $(LAYOUT_INPUTS) $(PLACE_SCRIPTS),$(PLACE_DENSITY)))
 $(B)/2_place.odb: $(B)/place.inputs
 	python3 flow/bands.py --netlist $(NETLIST) \
 	  --lef $(TECH_LEF) $(CELL_LEFS) --floorplan $(B)/floorplan.json --json $(B)/bands.json --tcl $(B)/bands.tcl
@@ -96,12 +99,12 @@ $(B)/2_place.odb: $(B)/place.inputs
 	$(call LAYOUT_UNMATCHED,$(B)/2_place.log) | sed 's/^/constraint that matches nothing: /' >> $(B)/2_place.checks || true
 
 # scan chains stitched by location
-$(eval $(call inputs,scan,$(B)/2_place.odb flow/setup.tcl flow/scan_stitch.tcl,$(SCAN_CHAINS)))
+$(eval $(call inputs,scan,$(B)/2_place.odb $(LAYOUT_INPUTS) flow/scan_stitch.tcl,$(SCAN_CHAINS)))
 $(B)/3_scan.odb: $(B)/scan.inputs
 	STAGE_INPUT=$(B)/2_place.odb $(call LAYOUT,$(B)/3_scan.log) flow/scan_stitch.tcl > /dev/null
 
 # detailed placement and repair at the slow corner
-$(eval $(call inputs,detail,$(B)/3_scan.odb flow/setup.tcl flow/detail.tcl,))
+$(eval $(call inputs,detail,$(B)/3_scan.odb $(LAYOUT_INPUTS) flow/detail.tcl,))
 $(B)/4_detail.odb: $(B)/detail.inputs
 	STAGE_INPUT=$(B)/3_scan.odb $(call LAYOUT,$(B)/4_detail.log) flow/detail.tcl > /dev/null
 

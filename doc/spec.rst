@@ -258,7 +258,8 @@ Drain registers
 
 A pass that ends with ``llr_last`` at step m leaves its last steps reading the terminated row after the next pass has started to overwrite the array.
 The terminated row is therefore copied into one of two drain registers while step m is in the array, and the remaining steps of the pass read from it.
-A drain register is taken when the step with ``llr_last`` is accepted and freed when step m has been read, at edge a_m + W + 9 at the latest.
+A drain register is taken when the step with ``llr_last`` is accepted and freed at the edge that schedules the read of step m, one edge before its read edge and so at a_m + W + 8 at the latest.
+``llr_ready`` can therefore rise two edges before step m is read, and a step accepted then may end a third pass. This is safe because that pass copies its row into the freed register no earlier than six edges after its own last step is accepted.
 While both drain registers hold steps still to be read, ``llr_ready`` is low, so a third pass cannot end before one of them is free.
 A pass ended by the idle timeout needs no drain register, as shown under Idle timeout.
 

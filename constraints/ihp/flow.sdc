@@ -1,5 +1,5 @@
 # times in ns, loads in pF
-# layout only: the func constraints with test_mode and scan_en free, so that shift paths and the change to capture get repaired at the func clock
+# layout only: the func constraints with scan_en free, so that shift paths and the change to capture get setup and hold repair at the func clocks
 
 # main clock, 192 MHz
 create_clock -name clk -period 5.208333 [get_ports clk]
@@ -15,6 +15,9 @@ set_clock_uncertainty -hold 0.050 [get_clocks pclk]
 set_timing_derate -early -cell_delay -net_delay 0.95
 set_timing_derate -late -cell_delay -net_delay 1.05
 
+# test_mode is held in every sign-off mode (0 in func, 1 in shift) and never changes in use, so layout holds it at 0 and keeps it off the clk and pclk paths
+set_case_analysis 0 [get_ports test_mode]
+
 # abutting neighbours
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
@@ -23,9 +26,14 @@ source /opt/signoff/sdc.tcl
 set clk_arrival [at_mean_arrival clk]
 set pclk_arrival [at_mean_arrival pclk]
 
-# test inputs free, timed as stream inputs
-set_input_delay {*}$clk_arrival -max 2.084 [get_ports {test_mode scan_en}]
-set_input_delay {*}$clk_arrival -min 0 [get_ports {test_mode scan_en}]
+# scan enable, to the flops of both clocks, 40% of each period
+set_input_delay {*}$clk_arrival -max 2.084 [get_ports scan_en]
+set_input_delay {*}$clk_arrival -min 0 [get_ports scan_en]
+set_input_delay {*}$pclk_arrival -max 10.0 [get_ports scan_en] -add_delay
+set_input_delay {*}$pclk_arrival -min 0 [get_ports scan_en] -add_delay
+# each domain samples scan_en against its own clock, so its clk delay into pclk flops and its pclk delay into clk flops time no transfer
+set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks pclk]
+set_false_path -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk]
 
 # llr stream in
 set llr_inputs [get_ports {llr_valid llr_a[*] llr_b[*] llr_erase_a llr_erase_b llr_last}]

@@ -115,7 +115,7 @@ Window
 ------
 
 The window has W positions for each state.
-W is the package parameter ``WINDOW``, 16 by default and legal from 12 to 24.
+W is the package parameter ``WINDOW``, set to 12 and legal from 12 to 24.
 After step n, position j of a state's row holds the decided bit of step n - j.
 Positions 0 to 5 are the bits of the state number and need no storage.
 Positions 6 to W - 1 are stored, W - 6 columns in all.
@@ -380,7 +380,7 @@ Step k is accepted at edge a and read at edge R, as given under Output selection
 
 The outputs of step k are presented after edge R_k + 3 when the buffers were empty, or earlier for the tail of a terminated pass.
 Since R_k is at most a_k + W + 9, the latency is at most W + 12, which is the specification's bound, and W + 8 at full rate.
-At W = 16 these are 28 and 24 cycles.
+At W = 12 these are 24 and 20 cycles.
 The bound holds while both outputs are ready.
 
 In the cycle before edge R pass control raises a registered read request.
@@ -572,7 +572,7 @@ The ACS metrics add 32 x 10 = 320 nets.
      - 2,496
 
 On IHP these run on Metal2 and Metal4, whose 0.48 um pitch gives about 5,800 vertical tracks over a core 1,390 um wide.
-The shuffle takes about 25% of them at W = 16.
+The shuffle takes about 17% of them at W = 12 and about 25% at W = 16.
 On ASAP7 the share is far smaller.
 A rotated state order for each column is tried at global route as the comparison.
 
@@ -626,14 +626,18 @@ Timing, the drain rule and the buffer depth all follow from W through the rules 
      - ASAP7
      - IHP
    * - W
-     - to be set from the first synthesis
-     - to be set from the first synthesis
-   * - instances at that W
-     - to be set from the first synthesis
-     - to be set from the first synthesis
+     - 12
+     - 12
+   * - instances at that W, first synthesis
+     - 30,298
+     - 41,779
    * - die outline
-     - to be set from the first synthesis
-     - to be set from the first synthesis
+     - 115.938 x 84.240 um
+     - 1,379.520 x 990.360 um
    * - core outline
-     - to be set from the first synthesis
-     - to be set from the first synthesis
+     - 111.618 x 79.920 um
+     - 1,356.480 x 967.680 um
+Both counts grow with W, and ASAP7 lies below its plan while IHP lies above it at every legal W, so the smallest window wins.
+At W = 12 neither kit is near its plan: ASAP7 is 33% below and IHP 44% above.
+The counts for every W tried are in the run record on window sizing.
+The outlines are those of the current floorplan, which sizes the core from the synthesized area at 52% utilization, and they are fixed at RTL freeze.

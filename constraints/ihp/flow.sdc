@@ -1,5 +1,5 @@
 # times in ns, loads in pF
-# layout only: the func constraints with scan_en free, so that shift paths and the change to capture get setup and hold repair at the func clocks
+# layout only: the func constraints with scan_en free, so that shift paths and the change to capture get setup and hold repair
 
 # main clock, 192 MHz
 create_clock -name clk -period 5.208333 [get_ports clk]
@@ -15,7 +15,7 @@ set_clock_uncertainty -hold 0.050 [get_clocks pclk]
 set_timing_derate -early -cell_delay -net_delay 0.95
 set_timing_derate -late -cell_delay -net_delay 1.05
 
-# test_mode is held in every sign-off mode (0 in func, 1 in shift) and never changes in use, so layout holds it at 0 and keeps it off the clk and pclk paths
+# test mode off, so clock gates follow their enables and the synchronized resets act
 set_case_analysis 0 [get_ports test_mode]
 
 # abutting neighbours
@@ -26,13 +26,14 @@ source /opt/signoff/sdc.tcl
 set clk_arrival [at_mean_arrival clk]
 set pclk_arrival [at_mean_arrival pclk]
 
-# scan enable, to the flops of both clocks, 40% of each period
+# scan enable free, timed against the clock of each flop that it reaches
 set_input_delay {*}$clk_arrival -max 2.084 [get_ports scan_en]
 set_input_delay {*}$clk_arrival -min 0 [get_ports scan_en]
 set_input_delay {*}$pclk_arrival -max 10.0 [get_ports scan_en] -add_delay
 set_input_delay {*}$pclk_arrival -min 0 [get_ports scan_en] -add_delay
-# each domain samples scan_en against its own clock, so its clk delay into pclk flops and its pclk delay into clk flops time no transfer
+# scan_en follows the tester clock of each domain, so a delay given against one clock is not timed into the other clock's flops
 set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks pclk]
+# as above, from the pclk delay into the clk flops
 set_false_path -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk]
 
 # llr stream in

@@ -1,6 +1,6 @@
 FLOW_HOME ?= /opt/orfs/flow
 KITS := asap7 ihp
-STAGES := synth floorplan place scan detail image
+STAGES := synth floorplan place scan detail cts groute route final gds image
 UTILIZATION := 0.52
 ASPECT := 1.4
 PLACE_DENSITY := 0.60
@@ -11,7 +11,7 @@ BUILD ?= build
 
 include tools/tools.mk
 
-.PHONY: ci-flow images FORCE $(foreach kit,$(KITS),$(addsuffix -$(kit),$(STAGES)))
+.PHONY: ci-flow images signoff views FORCE $(foreach kit,$(KITS),$(addsuffix -$(kit),$(STAGES) views))
 .DELETE_ON_ERROR:
 
 # the flow through global placement and scan stitching, one kit after the other; it fails on an
@@ -23,11 +23,27 @@ ci-flow: scan-asap7 scan-ihp
 
 images: image-asap7 image-ihp
 
-$(foreach kit,$(KITS),$(addsuffix -$(kit),$(STAGES))):
+# every level from its sources to GDS, then the sign-off of each, one level at a time since a whole
+# run takes most of the memory; a failing level does not stop the next, and the target fails after both
+SIGNOFF_OUT ?= $(BUILD)/signoff_full
+signoff:
+	@failed=""; for kit in $(KITS); do \
+	  $(MAKE) --no-print-directory KIT=$$kit gds || { failed="$$failed $$kit:flow"; continue; }; \
+	  signoff run -j $(THREADS) signoff/sova_$$kit.toml --out $(SIGNOFF_OUT)/$$kit || failed="$$failed $$kit:signoff"; \
+	done; \
+	for kit in $(KITS); do $(MAKE) --no-print-directory KIT=$$kit check-floorplan PLACED_DEF=$(BUILD)/$$kit/8_final.def || failed="$$failed $$kit:floorplan"; done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+views: views-asap7 views-ihp
+
+$(foreach kit,$(KITS),$(addsuffix -$(kit),$(STAGES) views)):
 	$(MAKE) --no-print-directory KIT=$(lastword $(subst -, ,$@)) $(firstword $(subst -, ,$@))
 
 ifdef KIT
 include flow/$(KIT).mk
+
+# the stages from the clock tree on hash the settings that they use, not the whole file
+include flow/$(KIT)_route.mk
 
 B := $(BUILD)/$(KIT)
 DESIGN_JSON ?= designs/sova_$(KIT).json
@@ -45,13 +61,18 @@ export FLOW_BUILD := $(B)
 export TOP SDC PLACE_DENSITY SCAN_CHAINS
 export NETLIST := $(B)/synth/netlist.v
 
-.PHONY: synth floorplan place scan detail image
+.PHONY: synth floorplan place scan detail cts groute route final gds image views
 
 synth: $(B)/synth/netlist.v
 floorplan: $(B)/1_floorplan.odb
 place: $(B)/2_place.odb
 scan: $(B)/3_scan.odb
 detail: $(B)/4_detail.odb
+cts: $(B)/5_cts.odb
+groute: $(B)/6_groute.odb
+route: $(B)/7_route.odb
+final: $(B)/8_final.odb
+gds: $(B)/8_final.gds
 image: doc/layout_$(KIT).png
 
 # A stage runs again when the content of its inputs or settings changes, not their dates: its
@@ -108,13 +129,43 @@ $(eval $(call inputs,detail,$(B)/3_scan.odb $(LAYOUT_INPUTS) flow/detail.tcl,))
 $(B)/4_detail.odb: $(B)/detail.inputs
 	STAGE_INPUT=$(B)/3_scan.odb $(call LAYOUT,$(B)/4_detail.log) flow/detail.tcl > /dev/null
 
-# each stage's DEF and netlist come with its database
-$(foreach stage,1_floorplan 2_place 3_scan 4_detail,$(eval $(B)/$(stage).def $(B)/$(stage).v: $(B)/$(stage).odb))
+# clock tree through the clock gates, then setup and hold repair; from here on both corners are loaded,
+# and the stages after it read the constraints on the built tree
+TREE_CORNERS := STAGE_CORNERS='slow fast'
+ON_TREE := $(TREE_CORNERS) CLOCK_TREE_BUILT=1
+$(eval $(call inputs,cts,$(B)/4_detail.odb $(LAYOUT_INPUTS) flow/cts.tcl,$(CTS_MAX_SLEW) $(CTS_MAX_SKEW) $(CTS_CLUSTER_SIZE) $(CLOCK_WIRE_LAYER) $(HOLD_MARGIN)))
+$(B)/5_cts.odb: $(B)/cts.inputs
+	STAGE_INPUT=$(B)/4_detail.odb $(TREE_CORNERS) $(call LAYOUT,$(B)/5_cts.log) flow/cts.tcl > /dev/null
 
-# picture of the latest placement
-$(eval $(call inputs,image,$(B)/4_detail.def flow/image.tcl,$(IMAGE_LAYERS) $(IMAGE_WIDTH)))
+# global route, repair on its wires, antennas
+$(eval $(call inputs,groute,$(B)/5_cts.odb $(LAYOUT_INPUTS) flow/groute.tcl,$(ROUTING_ADJUSTMENTS) $(HOLD_MARGIN) $(DIODE_CELL)))
+$(B)/6_groute.odb: $(B)/groute.inputs
+	STAGE_INPUT=$(B)/5_cts.odb $(ON_TREE) $(call LAYOUT,$(B)/6_groute.log) flow/groute.tcl > /dev/null
+
+# fill and detailed route
+$(eval $(call inputs,route,$(B)/6_groute.odb $(LAYOUT_INPUTS) flow/route.tcl,$(FILL_CELLS)))
+$(B)/7_route.odb: $(B)/route.inputs
+	STAGE_INPUT=$(B)/6_groute.odb $(ON_TREE) $(call LAYOUT,$(B)/7_route.log) flow/route.tcl > /dev/null
+
+# final database, DEF and netlist, checks and extracted timing at both corners
+$(eval $(call inputs,final,$(B)/7_route.odb $(LAYOUT_INPUTS) flow/final.tcl,$(RCX_RULES)))
+$(B)/8_final.odb: $(B)/final.inputs
+	STAGE_INPUT=$(B)/7_route.odb $(ON_TREE) $(call LAYOUT,$(B)/8_final.log) flow/final.tcl > /dev/null
+
+# each stage's DEF and netlist come with its database
+$(foreach stage,1_floorplan 2_place 3_scan 4_detail 5_cts 6_groute 7_route 8_final,$(eval $(B)/$(stage).def $(B)/$(stage).v: $(B)/$(stage).odb))
+
+# layout stream, from the final DEF with the cells' own layouts
+$(eval $(call inputs,gds,$(B)/8_final.def flow/gds.py $(KLAYOUT_TECH) $(CELL_GDS),))
+$(B)/8_final.gds: $(B)/gds.inputs
+	klayout -b -r flow/gds.py -rd tech=$(KLAYOUT_TECH) -rd map='$(KLAYOUT_MAP)' -rd lefs='$(TECH_LEF) $(CELL_LEFS)' \
+	  -rd cells='$(CELL_GDS)' -rd def=$(B)/8_final.def -rd out=$@ > $(B)/8_final.gds.log 2>&1 || { tail -5 $(B)/8_final.gds.log; exit 1; }
+	tail -1 $(B)/8_final.gds.log
+
+# picture of the routed layout
+$(eval $(call inputs,image,$(B)/8_final.def flow/image.tcl,$(IMAGE_LAYERS) $(IMAGE_WIDTH)))
 doc/layout_$(KIT).png: $(B)/image.inputs
-	IMAGE_DEF=$(B)/4_detail.def IMAGE=$@ IMAGE_WIDTH=$(IMAGE_WIDTH) $(call VIEW,$(B)/image.log) flow/image.tcl > /dev/null
+	IMAGE_DEF=$(B)/8_final.def IMAGE=$@ IMAGE_WIDTH=$(IMAGE_WIDTH) $(call VIEW,$(B)/image.log) flow/image.tcl > /dev/null
 
 endif
 

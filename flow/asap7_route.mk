@@ -1,0 +1,24 @@
+# ASAP7 settings from the clock tree to the layout stream
+
+# clock tree: slew at the register pins under the typical corner's limit of 60 ps even at the slow
+# corner, registers within the port spread, and clock wires priced on M5, where they are routed
+export CTS_MAX_SLEW := 50
+export CTS_MAX_SKEW := 40
+export CTS_CLUSTER_SIZE :=
+export CLOCK_WIRE_LAYER := M5
+export HOLD_MARGIN := 5
+
+# global routing capacity kept back on each layer
+export ROUTING_ADJUSTMENTS := M2 0.05 M3 0.1 M4 0.1 M5 0.1 M6 0.1 M7 0.1
+
+# the kit has no antenna rules
+export DIODE_CELL :=
+export FILL_CELLS := FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R \
+  DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R
+export RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+
+# layout stream and views
+export KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+export KLAYOUT_MAP :=
+export CELL_GDS := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+export TYPICAL_LIBS := $(call lib_files,TT)

@@ -1,0 +1,24 @@
+# IHP SG13G2 settings from the clock tree to the layout stream
+
+# clock tree: slew at the register pins under the typical corner's limit of 150 ps even at the slow
+# corner, registers within the port spread, and clusters of 8, since the library's fanout limit of 8
+# binds the tree too
+export CTS_MAX_SLEW := 0.14
+export CTS_MAX_SKEW := 0.15
+export CTS_CLUSTER_SIZE := 8
+export CLOCK_WIRE_LAYER :=
+export HOLD_MARGIN := 0.03
+
+# global routing capacity kept back on each layer
+export ROUTING_ADJUSTMENTS := Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.15
+
+# fill cells only, since decap cells break M1.b
+export DIODE_CELL := sg13g2_antennanp
+export FILL_CELLS := sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+
+# layout stream and views
+export KLAYOUT_TECH := $(PLATFORM_DIR)/sg13g2.lyt
+export KLAYOUT_MAP := $(PLATFORM_DIR)/sg13g2.map
+export CELL_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
+export TYPICAL_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib

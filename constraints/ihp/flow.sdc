@@ -15,7 +15,7 @@ set_clock_uncertainty -hold 0.050 [get_clocks pclk]
 set_timing_derate -early -cell_delay -net_delay 0.95
 set_timing_derate -late -cell_delay -net_delay 1.05
 
-# test mode off, so clock gates follow their enables and the synchronized resets act
+# test_mode is held in every sign-off mode (0 in func, 1 in shift), so layout holds it at 0, which keeps the clock gates on their enables, the synchronized resets acting and no test_mode path to pready or llr_ready
 set_case_analysis 0 [get_ports test_mode]
 
 # abutting neighbours

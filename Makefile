@@ -159,8 +159,30 @@ $(foreach stage,1_floorplan 2_place 3_scan 4_detail 5_cts 6_groute 7_route 8_fin
 $(eval $(call inputs,gds,$(B)/8_final.def flow/gds.py $(KLAYOUT_TECH) $(CELL_GDS),))
 $(B)/8_final.gds: $(B)/gds.inputs
 	klayout -b -r flow/gds.py -rd tech=$(KLAYOUT_TECH) -rd map='$(KLAYOUT_MAP)' -rd lefs='$(TECH_LEF) $(CELL_LEFS)' \
-	  -rd cells='$(CELL_GDS)' -rd def=$(B)/8_final.def -rd out=$@ > $(B)/8_final.gds.log 2>&1 || { tail -5 $(B)/8_final.gds.log; exit 1; }
+	  -rd cells='$(CELL_GDS)' -rd layout_def=$(B)/8_final.def -rd out=$@ > $(B)/8_final.gds.log 2>&1 || { tail -5 $(B)/8_final.gds.log; exit 1; }
 	tail -1 $(B)/8_final.gds.log
+
+# hand-off views: layout, abstract, a timing model for each sign-off corner, netlist, parasitics and
+# the constraints of the main mode, without set_driving_cell
+V := $(B)/views
+VIEW_LIBS_slow = $(SLOW_LIBS)
+VIEW_LIBS_typical = $(TYPICAL_LIBS)
+VIEW_LIBS_fast = $(FAST_LIBS)
+$(V)/$(TOP).sdc: constraints/$(KIT)/func.sdc
+	mkdir -p $(@D)
+	grep -v set_driving_cell $< > $@
+$(V)/$(TOP)_%.lib: $(B)/8_final.odb $(V)/$(TOP).sdc flow/views.tcl
+	VIEW_LIBS='$(VIEW_LIBS_$*)' VIEW_INPUT=$(B)/8_final.odb VIEW_SDC=$(V)/$(TOP).sdc VIEW_SPEF=$(B)/8_final.spef \
+	  VIEW_NAME=$(TOP)_$(KIT)_$* VIEW_LIB=$@ VIEW_LEF=$(if $(filter slow,$*),$(V)/$(TOP).lef) \
+	  $(call LAYOUT,$(V)/$*.log) flow/views.tcl > /dev/null
+$(V)/$(TOP).lef: $(V)/$(TOP)_slow.lib
+$(V)/$(TOP).gds: $(B)/8_final.gds
+	cp $< $@
+$(V)/$(TOP).v $(V)/$(TOP).spef: $(V)/$(TOP).%: $(B)/8_final.odb
+	mkdir -p $(@D)
+	cp $(B)/8_final.$* $@
+views: $(addprefix $(V)/$(TOP)_,slow.lib typical.lib fast.lib) $(addprefix $(V)/$(TOP),.lef .gds .v .spef .sdc)
+	ls -l $(V)
 
 # picture of the routed layout
 $(eval $(call inputs,image,$(B)/8_final.def flow/image.tcl,$(IMAGE_LAYERS) $(IMAGE_WIDTH)))

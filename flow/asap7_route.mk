@@ -9,12 +9,13 @@ export CLOCK_WIRE_LAYER := M5
 export HOLD_MARGIN := 5
 
 # global routing capacity kept back on each layer
-export ROUTING_ADJUSTMENTS := M2 0.05 M3 0.1 M4 0.1 M5 0.1 M6 0.1 M7 0.1
+export ROUTING_ADJUSTMENTS := M2 0.0 M3 0.05 M4 0.1 M5 0.1 M6 0.1 M7 0.1
 
 # the kit has no antenna rules
 export DIODE_CELL :=
-export FILL_CELLS := FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R \
-  DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R
+# fill and decap of each flavour, since a row's gaps take the implant of their neighbours
+export FILL_CELLS := $(foreach vt,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) \
+  DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
 export RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 
 # layout stream and views

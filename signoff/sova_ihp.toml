@@ -3,7 +3,7 @@ design = "designs/sova_ihp.json"
 
 # layout stage that the layout and logic checks read; -D layout=3_scan judges the placed design
 [vars]
-layout = "6_final"
+layout = "8_final"
 
 [files]
 synth = "build/ihp/synth/netlist.v"

@@ -184,10 +184,12 @@ $(V)/$(TOP).v $(V)/$(TOP).spef: $(V)/$(TOP).%: $(B)/8_final.odb
 views: $(addprefix $(V)/$(TOP)_,slow.lib typical.lib fast.lib) $(addprefix $(V)/$(TOP),.lef .gds .v .spef .sdc)
 	ls -l $(V)
 
-# picture of the routed layout
-$(eval $(call inputs,image,$(B)/8_final.def flow/image.tcl,$(IMAGE_LAYERS) $(IMAGE_WIDTH)))
+# picture of the routed layout, written again with a palette of its most frequent colours to stay small
+$(eval $(call inputs,image,$(B)/8_final.def flow/image.tcl flow/png_palette.py,$(ROUTED_IMAGE_LAYERS) $(IMAGE_WIDTH)))
 doc/layout_$(KIT).png: $(B)/image.inputs
-	IMAGE_DEF=$(B)/8_final.def IMAGE=$@ IMAGE_WIDTH=$(IMAGE_WIDTH) $(call VIEW,$(B)/image.log) flow/image.tcl > /dev/null
+	IMAGE_DEF=$(B)/8_final.def IMAGE=$(B)/layout.png IMAGE_WIDTH=$(IMAGE_WIDTH) IMAGE_LAYERS='$(ROUTED_IMAGE_LAYERS)' \
+	  $(call VIEW,$(B)/image.log) flow/image.tcl > /dev/null
+	python3 flow/png_palette.py $(B)/layout.png $@
 
 endif
 

@@ -23,3 +23,6 @@ export KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 export KLAYOUT_MAP :=
 export CELL_GDS := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 export TYPICAL_LIBS := $(call lib_files,TT)
+
+# picture of the routed layout: the two top signal layers and the top straps
+export ROUTED_IMAGE_LAYERS := M6 M7 M9

@@ -22,3 +22,6 @@ export KLAYOUT_TECH := $(PLATFORM_DIR)/sg13g2.lyt
 export KLAYOUT_MAP := $(PLATFORM_DIR)/sg13g2.map
 export CELL_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
 export TYPICAL_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+
+# picture of the routed layout: the two top signal layers and the top straps
+export ROUTED_IMAGE_LAYERS := Metal4 Metal5 TopMetal2

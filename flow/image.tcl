@@ -4,7 +4,7 @@ foreach lef $::env(CELL_LEFS) {
 }
 read_def $::env(IMAGE_DEF)
 
-# cells and pins, with the top straps of the grid and no signal routing
+# cells and pins, with the layers that the kit names and no others
 set options {}
 foreach layer [[ord::get_db_tech] getLayers] {
   if {[$layer getType] eq "ROUTING" && [lsearch $::env(IMAGE_LAYERS) [$layer getName]] < 0} {

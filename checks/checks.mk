@@ -39,3 +39,108 @@ check-floorplan-doctored: $(PLACED_DEF)
 	grep -q "^FAIL chain 0:" build/checks/doctored_$(KIT).log
 	grep "^FAIL" build/checks/doctored_$(KIT).log
 endif
+
+.PHONY: project-checks project-checks-doctored
+
+# the project's own sign-off scripts on both kits
+project-checks:
+	$(MAKE) --no-print-directory KIT=asap7 check-scan-shift check-vt-mix check-idle-power
+	$(MAKE) --no-print-directory KIT=ihp check-scan-shift check-tm2-spacing check-idle-power
+
+# each of them must fail on its planted fault
+project-checks-doctored:
+	$(MAKE) --no-print-directory KIT=asap7 check-scan-shift-doctored check-vt-mix-doctored check-idle-power-doctored
+	$(MAKE) --no-print-directory KIT=ihp check-scan-shift-doctored check-tm2-spacing-doctored check-idle-power-doctored
+
+ifdef KIT
+.PHONY: check-scan-shift check-scan-shift-doctored check-vt-mix check-vt-mix-doctored
+.PHONY: check-idle-power check-idle-power-doctored check-tm2-spacing check-tm2-spacing-doctored
+
+# The checks read the final layout (the stage that the sign-off configuration names) once it exists, else
+# the placed one. They name no prerequisite, so that they never start a layout stage, and fail when a file
+# is missing.
+FINAL_STAGE := $(shell sed -n 's/^layout *= *"\(.*\)"/\1/p' signoff/sova_$(KIT).toml)
+CHECK_STAGE ?= $(if $(wildcard $(B)/$(FINAL_STAGE).v),$(FINAL_STAGE),4_detail)
+CHECK_WORK := $(BUILD)/checks/$(KIT)
+CHECK_THREADS ?= 4
+TYPICAL_LIBS_asap7 = $(call lib_files,TT)
+TYPICAL_LIBS_ihp = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+TYPICAL_CORNER_asap7 := TT 0.7 V 25 C
+TYPICAL_CORNER_ihp := typ 1.2 V 25 C
+CELL_MODELS = python3 checks/cell_models.py --liberty $(TYPICAL_LIBS_$(KIT)) --netlist $(1) --output $(2)
+
+# scan shift through every chain, test_mode and scan_en high, both clocks at the shift period
+SCAN_SHIFT = python3 checks/scan_shift.py --chains $(B)/scan_chains.txt --sdc constraints/$(KIT)/shift.sdc \
+  --time-unit-ns $(TIME_UNIT_NS) $(if $(filter QN,$(SCAN_OUT_PIN)),--inverting) --jobs $(CHECK_THREADS)
+
+check-scan-shift:
+	mkdir -p $(CHECK_WORK)
+	$(call CELL_MODELS,$(B)/$(CHECK_STAGE).v,$(CHECK_WORK)/cells.v)
+	$(SCAN_SHIFT) --netlist $(B)/$(CHECK_STAGE).v --models $(CHECK_WORK)/cells.v --work $(CHECK_WORK)/scan_shift \
+	  > $(CHECK_WORK)/scan_shift.log; status=$$?; cat $(CHECK_WORK)/scan_shift.log; exit $$status
+
+# chains 1 and 2 with their scan inputs crossed at the first flop
+check-scan-shift-doctored:
+	mkdir -p $(CHECK_WORK)
+	python3 checks/doctor_inputs.py crossed-chains $(B)/$(CHECK_STAGE).v $(CHECK_WORK)/crossed_chains.v \
+	  --chains $(B)/scan_chains.txt --scan-in-pin $(SCAN_IN_PIN)
+	$(call CELL_MODELS,$(CHECK_WORK)/crossed_chains.v,$(CHECK_WORK)/cells_crossed.v)
+	! $(SCAN_SHIFT) --netlist $(CHECK_WORK)/crossed_chains.v --models $(CHECK_WORK)/cells_crossed.v \
+	  --work $(CHECK_WORK)/scan_shift_doctored > $(CHECK_WORK)/scan_shift_doctored.log
+	grep -q "^FAIL chain 1 " $(CHECK_WORK)/scan_shift_doctored.log
+	grep -q "^FAIL chain 2 " $(CHECK_WORK)/scan_shift_doctored.log
+	grep "^FAIL\|FIGURE scan_chains_failing" $(CHECK_WORK)/scan_shift_doctored.log
+
+# ASAP7 Vt mix by cell count
+check-vt-mix:
+	@test $(KIT) = asap7 || { echo "the Vt mix applies to ASAP7 only"; exit 1; }
+	mkdir -p $(CHECK_WORK)
+	python3 checks/vt_mix.py --netlist $(B)/$(CHECK_STAGE).v > $(CHECK_WORK)/vt_mix.log; status=$$?; cat $(CHECK_WORK)/vt_mix.log; exit $$status
+
+# the most used RVT cells turned into SLVT
+check-vt-mix-doctored:
+	@test $(KIT) = asap7 || { echo "the Vt mix applies to ASAP7 only"; exit 1; }
+	mkdir -p $(CHECK_WORK)
+	python3 checks/doctor_inputs.py slvt $(B)/$(CHECK_STAGE).v $(CHECK_WORK)/slvt.v
+	! python3 checks/vt_mix.py --netlist $(CHECK_WORK)/slvt.v > $(CHECK_WORK)/vt_mix_doctored.log
+	grep "^FAIL SLVT" $(CHECK_WORK)/vt_mix_doctored.log
+
+# IHP TopMetal2 spacing of wide lines, on the DEF and, for the final layout, on the GDS
+TM2_SPACING = $(PYTHON_EXE) checks/tm2_spacing.py --lef $(TECH_LEF) $(CELL_LEFS) --map $(PLATFORM_DIR)/sg13g2.map
+
+check-tm2-spacing:
+	@test $(KIT) = ihp || { echo "TopMetal2 spacing applies to IHP only"; exit 1; }
+	mkdir -p $(CHECK_WORK)
+	$(TM2_SPACING) --def $(B)/$(CHECK_STAGE).def > $(CHECK_WORK)/tm2_spacing.log; status=$$?; cat $(CHECK_WORK)/tm2_spacing.log; exit $$status
+	$(if $(filter $(FINAL_STAGE),$(CHECK_STAGE)),$(TM2_SPACING) --gds $(B)/$(CHECK_STAGE).gds > $(CHECK_WORK)/tm2_spacing_gds.log; \
+	  status=$$?; cat $(CHECK_WORK)/tm2_spacing_gds.log; exit $$status)
+
+# a second strap 4 um beside the first TopMetal2 strap
+check-tm2-spacing-doctored:
+	@test $(KIT) = ihp || { echo "TopMetal2 spacing applies to IHP only"; exit 1; }
+	mkdir -p $(CHECK_WORK)
+	python3 checks/doctor_inputs.py close-strap $(B)/$(CHECK_STAGE).def $(CHECK_WORK)/close_strap.def
+	! $(TM2_SPACING) --def $(CHECK_WORK)/close_strap.def > $(CHECK_WORK)/tm2_spacing_doctored.log
+	grep "^FAIL TM2.bR" $(CHECK_WORK)/tm2_spacing_doctored.log
+	$(if $(filter $(FINAL_STAGE),$(CHECK_STAGE)),$(PYTHON_EXE) checks/doctor_inputs.py close-strap-gds $(B)/$(CHECK_STAGE).gds \
+	  $(CHECK_WORK)/close_strap.gds && ! $(TM2_SPACING) --gds $(CHECK_WORK)/close_strap.gds > $(CHECK_WORK)/tm2_spacing_gds_doctored.log \
+	  && grep "^FAIL TM2.bR" $(CHECK_WORK)/tm2_spacing_gds_doctored.log)
+
+# idle against full-load power, from the workload run on the netlist, at the typical corner
+IDLE_POWER = python3 checks/idle_power.py --design designs/sova_$(KIT).json --netlist $(B)/$(CHECK_STAGE).v \
+  --models $(CHECK_WORK)/cells.v --def $(B)/$(CHECK_STAGE).def $(addprefix --spef ,$(wildcard $(B)/$(CHECK_STAGE).spef)) \
+  --lef $(TECH_LEF) $(CELL_LEFS) --liberty $(TYPICAL_LIBS_$(KIT)) --corner "$(TYPICAL_CORNER_$(KIT))" \
+  --sdc constraints/$(KIT)/func.sdc --rc $(RC_SETTINGS) --work $(CHECK_WORK)/idle_power --jobs $(CHECK_THREADS)
+
+check-idle-power:
+	mkdir -p $(CHECK_WORK)
+	$(call CELL_MODELS,$(B)/$(CHECK_STAGE).v,$(CHECK_WORK)/cells.v)
+	$(IDLE_POWER) > $(CHECK_WORK)/idle_power.log; status=$$?; cat $(CHECK_WORK)/idle_power.log; exit $$status
+
+# the load window taken as the idle one; the activity of the last run is used again
+check-idle-power-doctored:
+	mkdir -p $(CHECK_WORK)
+	$(call CELL_MODELS,$(B)/$(CHECK_STAGE).v,$(CHECK_WORK)/cells.v)
+	! $(IDLE_POWER) --reuse --idle load_from_ns load_to_ns > $(CHECK_WORK)/idle_power_doctored.log
+	grep "^FAIL idle power" $(CHECK_WORK)/idle_power_doctored.log
+endif

@@ -1,0 +1,92 @@
+#!/usr/bin/env python3
+"""Copies of a netlist or DEF with one planted fault each, for the scan, Vt and TopMetal2 checks to catch."""
+
+import argparse
+import re
+import sys
+
+
+def instance_span(text, name):
+    match = re.search(r"^\s*\S+\s+" + re.escape("\\" + name) + r"\s+\(.*?\);", text, re.M | re.S)
+    if not match:
+        sys.exit(f"no instance {name}")
+    return match
+
+
+def crossed_chains(arguments):
+    """The first flops of chains 1 and 2 take each other's scan input."""
+    text = open(arguments.source).read()
+    firsts = {}
+    for line in open(arguments.chains).read().splitlines()[1:]:
+        words = line.split()
+        if len(words) >= 6 and words[0].isdigit():
+            firsts[int(words[0])] = words[3].replace("\\", "")
+    spans = [instance_span(text, firsts[chain]) for chain in (1, 2)]
+    pin = re.compile(r"\." + arguments.scan_in_pin + r"\(([^()]*)\)")
+    nets = [pin.search(span.group(0)).group(1) for span in spans]
+    edited = [pin.sub(f".{arguments.scan_in_pin}({other})", span.group(0), count=1) for span, other in zip(spans, reversed(nets))]
+    for span, new in sorted(zip(spans, edited), key=lambda item: -item[0].start()):
+        text = text[:span.start()] + new + text[span.end():]
+    open(arguments.target, "w").write(text)
+
+
+def slvt_netlist(arguments):
+    """The most used RVT inverters, AO32 gates and scan flops turned into SLVT."""
+    text = open(arguments.source).read()
+    text, count = re.subn(r"^(\s*(?:INVx1|AO32x1|SDFHx1))_ASAP7_75t_R\b", r"\1_ASAP7_75t_SL", text, flags=re.M)
+    if count == 0:
+        sys.exit("no RVT cell to turn into SLVT")
+    open(arguments.target, "w").write(text)
+
+
+def close_strap(arguments):
+    """A second TopMetal2 strap 4 um beside the first one, over its whole length."""
+    text = open(arguments.source).read()
+    match = re.search(r"(ROUTED|NEW) TopMetal2 (\d+) \+ SHAPE STRIPE \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    if not match:
+        sys.exit("no TopMetal2 stripe")
+    width, x1, y1, x2, y2 = (int(value) for value in match.groups()[1:])
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    offset = width + 4 * units
+    if y1 == y2:
+        added = f"\n      NEW TopMetal2 {width} + SHAPE STRIPE ( {x1} {y1 - offset} ) ( {x2} {y2 - offset} )"
+    else:
+        added = f"\n      NEW TopMetal2 {width} + SHAPE STRIPE ( {x1 - offset} {y1} ) ( {x2 - offset} {y2} )"
+    text = text[:match.end()] + added + text[match.end():]
+    open(arguments.target, "w").write(text)
+
+
+def close_strap_gds(arguments):
+    """The same on the GDS: a copy of the first TopMetal2 polygon 4 um beside it."""
+    import klayout.db as db
+    layout = db.Layout()
+    layout.read(arguments.source)
+    top = layout.top_cells()[0]
+    index = layout.find_layer(*(int(part) for part in arguments.layer.split("/")))
+    metal = db.Region(top.begin_shapes_rec(index))
+    metal.merge()
+    first = next(iter(metal.each())).bbox()
+    gap = int(round(4.0 / layout.dbu))
+    if first.width() > first.height():
+        moved = first.moved(0, -(first.height() + gap))
+    else:
+        moved = first.moved(-(first.width() + gap), 0)
+    top.shapes(index).insert(moved)
+    layout.write(arguments.target)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("fault", choices=["crossed-chains", "slvt", "close-strap", "close-strap-gds"])
+    parser.add_argument("source")
+    parser.add_argument("target")
+    parser.add_argument("--chains")
+    parser.add_argument("--scan-in-pin")
+    parser.add_argument("--layer", default="134/0")
+    arguments = parser.parse_args()
+    faults = {"crossed-chains": crossed_chains, "slvt": slvt_netlist, "close-strap": close_strap, "close-strap-gds": close_strap_gds}
+    faults[arguments.fault](arguments)
+
+
+if __name__ == "__main__":
+    main()

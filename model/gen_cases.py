@@ -26,8 +26,29 @@ def information_bits(generator, length, terminated):
     return [generator.getrandbits(1) for _ in range(length)]
 
 
-def channel_pass(generator, length, rate, scale, terminated, sigma, gain=3.0, erasure=0.02):
-    bits = information_bits(generator, length, terminated)
+def de_bruijn(order=6):
+    # every order-bit word appears once in a cycle of 2**order bits, so the encoder visits every state
+    sequence = []
+    word = [0] * (order + 1)
+
+    def extend(position, period):
+        if position > order:
+            if order % period == 0:
+                sequence.extend(word[1:period + 1])
+            return
+        word[position] = word[position - period]
+        extend(position + 1, period)
+        for value in range(word[position - period] + 1, 2):
+            word[position] = value
+            extend(position + 1, position)
+
+    extend(1, 1)
+    return sequence
+
+
+def channel_pass(generator, length, rate, scale, terminated, sigma, gain=3.0, erasure=0.02, bits=None):
+    if bits is None:
+        bits = information_bits(generator, length, terminated)
     steps = []
     for index, coded in enumerate(sova_model.encode(bits)):
         values = []
@@ -53,6 +74,16 @@ def random_pass(generator, length, rate, scale, terminated, erasure=0.1):
             1 if generator.random() < erasure else 0,
         ))
     return make_pass(steps, rate, scale, terminated)
+
+
+def start_state_pass(generator, state, first_bit, length, scale, low=12, high=15):
+    # a codeword from encoder start state `state` with strong LLRs, so the path from that offset state wins
+    bits = [first_bit] + information_bits(generator, length - 1, True)
+    steps = []
+    for coded in sova_model.encode(bits, state):
+        values = [-generator.randint(low, high) if coded_bit else generator.randint(low, high) for coded_bit in coded]
+        steps.append((values[0], values[1], 0, 0))
+    return make_pass(steps, 0, scale, True)
 
 
 def constant_pass(steps, rate, scale, terminated=True):
@@ -143,6 +174,21 @@ def case_timeout(generator):
     ]
 
 
+def case_start_states(generator):
+    return [start_state_pass(generator, state, first_bit, 14, 1)
+            for _ in range(2) for state in range(64) for first_bit in (0, 1)]
+
+
+def case_all_states(generator):
+    sequence = de_bruijn()
+    passes = []
+    for index in range(12):
+        bits = [sequence[(17 * index + i) % 64] for i in range(94)] + [0] * 6
+        scale, sigma = ((2, 0.8), (3, 1.0))[index % 2]
+        passes.append(channel_pass(generator, len(bits), 0, scale, True, sigma, bits=bits))
+    return passes
+
+
 CASES = {
     "sustained": (case_sustained, 101),
     "random": (case_random, 202),
@@ -153,6 +199,8 @@ CASES = {
     "erased": (case_erased, 707),
     "ties": (case_ties, 808),
     "timeout": (case_timeout, 909),
+    "start_states": (case_start_states, 1010),
+    "all_states": (case_all_states, 1111),
 }
 
 

@@ -19,8 +19,9 @@ def clamp(value, low, high):
     return max(low, min(high, value))
 
 
-def encode(bits):
-    history = [0] * 7
+def encode(bits, state=0):
+    # state is the encoder's start state, bit i = u(-1 - i) as in the trellis
+    history = [(state >> i) & 1 for i in range(6)] + [0]
     coded = []
     for bit in bits:
         history = [bit] + history[:6]

@@ -1265,6 +1265,10 @@ module sova_tb;
     wait_plan();
     wait_outputs();
 
+    // the encoder through all 64 states while reliabilities stay below 7
+    run_passes("all_states", 0, case_passes("all_states"), 0);
+    wait_outputs();
+
     // short terminated passes: positions 0 to 5 with reliability 7
     base = case_pass("short_after_long", 0);
     for (int i = 1; i <= 4; i++) begin
@@ -1284,6 +1288,9 @@ module sova_tb;
     run_passes("ties", 0, case_passes("ties"), 0);
     run_passes("extreme", 0, 2, 2, 3);
     run_passes("ties", 0, case_passes("ties"), 1, 2);
+
+    // every encoder start state and first bit, so the first-step sums of every state reach the outputs
+    run_passes("start_states", 0, case_passes("start_states"), 0);
     check_status(1'b0);
   endtask
 
@@ -1684,6 +1691,8 @@ module sova_tb;
     load_file("erased");
     load_file("ties");
     load_file("timeout");
+    load_file("start_states");
+    load_file("all_states");
     wait_clk(1);
     start_up();
     run_test(test_name);

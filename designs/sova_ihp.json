@@ -65,8 +65,8 @@
       "+test=settings +seed=4",
       "+test=timeout",
       "+test=drain +seed=5",
-      "+test=reset_clk +seed=6",
-      "+test=reset_apb +seed=7"
+      "+test=reset_clk +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
+      "+test=reset_apb +seed=7 +verilator+rand+reset+2 +verilator+seed+7"
     ]
   },
   "spec": "doc/spec.rst",

@@ -31,10 +31,10 @@ set_input_delay {*}$clk_arrival -max 2.084 [get_ports scan_en]
 set_input_delay {*}$clk_arrival -min 0 [get_ports scan_en]
 set_input_delay {*}$pclk_arrival -max 10.0 [get_ports scan_en] -add_delay
 set_input_delay {*}$pclk_arrival -min 0 [get_ports scan_en] -add_delay
-# scan_en follows the tester clock of each domain, so a delay given against one clock is not timed into the other clock's flops
-set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks pclk]
+# scan_en follows the tester clock of each domain, so a delay given against one clock is not timed for setup into the other clock's flops, where the func periods give no real relation; hold stays, since the shift mode checks it with both clocks at one period
+set_false_path -setup -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks pclk]
 # as above, from the pclk delay into the clk flops
-set_false_path -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk]
+set_false_path -setup -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk]
 
 # llr stream in
 set llr_inputs [get_ports {llr_valid llr_a[*] llr_b[*] llr_erase_a llr_erase_b llr_last}]

@@ -34,9 +34,12 @@ signoff:
 	for kit in $(KITS); do $(MAKE) --no-print-directory KIT=$$kit check-floorplan PLACED_DEF=$(BUILD)/$$kit/8_final.def || failed="$$failed $$kit:floorplan"; done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
+# hand-off views of both kits; a kit's own target is handoff, since views names this one
 views: views-asap7 views-ihp
+$(addprefix views-,$(KITS)):
+	$(MAKE) --no-print-directory KIT=$(lastword $(subst -, ,$@)) handoff
 
-$(foreach kit,$(KITS),$(addsuffix -$(kit),$(STAGES) views)):
+$(foreach kit,$(KITS),$(addsuffix -$(kit),$(STAGES))):
 	$(MAKE) --no-print-directory KIT=$(lastword $(subst -, ,$@)) $(firstword $(subst -, ,$@))
 
 ifdef KIT
@@ -55,13 +58,17 @@ TOP := $(call design,top)
 RTL := $(call design,files)
 INCLUDES := $(call design,includes)
 DEFINES := $(call design,defines)
-SDC ?= $(firstword $(call design,sdc))
+# a trial may name its own constraints on the command line; one in the environment, as a make of the
+# other kit exports it, is not taken
+ifneq ($(origin SDC),command line)
+SDC := $(firstword $(call design,sdc))
+endif
 
 export FLOW_BUILD := $(B)
 export TOP SDC PLACE_DENSITY SCAN_CHAINS
 export NETLIST := $(B)/synth/netlist.v
 
-.PHONY: synth floorplan place scan detail cts groute route final gds image views
+.PHONY: synth floorplan place scan detail cts groute route final gds image handoff
 
 synth: $(B)/synth/netlist.v
 floorplan: $(B)/1_floorplan.odb
@@ -181,7 +188,7 @@ $(V)/$(TOP).gds: $(B)/8_final.gds
 $(V)/$(TOP).v $(V)/$(TOP).spef: $(V)/$(TOP).%: $(B)/8_final.odb
 	mkdir -p $(@D)
 	cp $(B)/8_final.$* $@
-views: $(addprefix $(V)/$(TOP)_,slow.lib typical.lib fast.lib) $(addprefix $(V)/$(TOP),.lef .gds .v .spef .sdc)
+handoff: $(addprefix $(V)/$(TOP)_,slow.lib typical.lib fast.lib) $(addprefix $(V)/$(TOP),.lef .gds .v .spef .sdc)
 	ls -l $(V)
 
 # picture of the routed layout, written again with a palette of its most frequent colours to stay small

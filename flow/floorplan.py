@@ -1,4 +1,5 @@
-"""Outline of the block from the synthesized cell area: a 1.4:1 core at the starting utilization.
+"""Outline of the block from the synthesized cell area: a 1.4:1 die whose core holds the cells at the
+starting utilization.
 
 Flops are counted at the area of the scan twins that replace them after the floorplan, so that the
 placement starts at the stated utilization.
@@ -44,18 +45,22 @@ def main():
     synthesized_area = sum(sizes[cell][0] * sizes[cell][1] for cell, _ in cells)
     cell_area = sum(sizes[cell][0] * sizes[cell][1] for cell in placed)
 
-    # core from the area, then whole rows and sites
-    core_area = cell_area / args.utilization
-    height = math.sqrt(core_area / args.aspect)
-    rows = max(2, round(height / row_height))
-    sites = max(2, round(core_area / (rows * row_height) / site_width))
-    core_width = sites * site_width
-    core_height = rows * row_height
-
     # margin in whole rows, so that rails and tracks stay in step at the die edge
     margin = math.ceil(args.margin / row_height) * row_height
     margin_x = snap(margin, site_width)
-    die = [0.0, 0.0, round(core_width + 2 * margin_x, 4), round(core_height + 2 * margin, 4)]
+
+    # die at the aspect ratio, core inside the margins at the utilization, then whole rows and sites
+    core_area = cell_area / args.utilization
+    linear = 2 * args.aspect * margin + 2 * margin_x
+    constant = 4 * margin * margin_x - core_area
+    die_height = (linear + math.sqrt(linear * linear - 4 * args.aspect * constant)) / (2 * args.aspect)
+    rows = max(2, round((die_height - 2 * margin) / row_height))
+    core_height = rows * row_height
+    die_height = core_height + 2 * margin
+    sites = max(2, round((args.aspect * die_height - 2 * margin_x) / site_width))
+    core_width = sites * site_width
+
+    die = [0.0, 0.0, round(core_width + 2 * margin_x, 4), round(die_height, 4)]
     core = [round(margin_x, 4), round(margin, 4), round(margin_x + core_width, 4), round(margin + core_height, 4)]
 
     plan = {
@@ -63,7 +68,7 @@ def main():
         "synthesized_area_um2": round(synthesized_area, 3),
         "cell_area_um2": round(cell_area, 3),
         "utilization": round(cell_area / (core_width * core_height), 4),
-        "aspect": round(core_width / core_height, 4),
+        "aspect": round(die[2] / die[3], 4),
         "rows": rows,
         "sites": sites,
         "site": args.site,

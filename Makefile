@@ -119,9 +119,10 @@ $(B)/1_floorplan.odb: $(B)/floorplan.inputs
 
 # global placement in the bands of the data flow
 PLACE_SCRIPTS := flow/bands.py flow/netlist.py flow/place.tcl
-$(eval $(call inputs,place,$(B)/1_floorplan.odb $(LAYOUT_INPUTS) $(PLACE_SCRIPTS),$(PLACE_DENSITY)))
+# STATE_ORDER=rotated on the command line places the rotated order of the comparison run
+$(eval $(call inputs,place,$(B)/1_floorplan.odb $(LAYOUT_INPUTS) $(PLACE_SCRIPTS),$(PLACE_DENSITY)$(if $(STATE_ORDER), $(STATE_ORDER))))
 $(B)/2_place.odb: $(B)/place.inputs
-	python3 flow/bands.py --netlist $(NETLIST) \
+	python3 flow/bands.py --netlist $(NETLIST) $(if $(STATE_ORDER),--state-order $(STATE_ORDER)) \
 	  --lef $(TECH_LEF) $(CELL_LEFS) --floorplan $(B)/floorplan.json --json $(B)/bands.json --tcl $(B)/bands.tcl
 	STAGE_INPUT=$(B)/1_floorplan.odb $(call LAYOUT,$(B)/2_place.log) flow/place.tcl > /dev/null
 	$(call LAYOUT_UNMATCHED,$(B)/2_place.log) | sed 's/^/constraint that matches nothing: /' >> $(B)/2_place.checks || true

@@ -2,6 +2,8 @@
 
 States stand in natural order from north to south in the ACS column and in every register-exchange
 column, so that a state's two successors are neighbours and only the middle of the shuffle crosses.
+The rotated order, kept for comparison, puts state s of column c in the row of s rotated right by c
+bits, so that one predecessor of each row lies in the same row of the column to its west.
 """
 
 import argparse
@@ -28,6 +30,7 @@ MIDDLE = ["west", "acs", "best", "rea", "east"]
 LEAST_WIDTH = 0.015
 TILE_STATES = 8
 STATES = 64
+STATE_BITS = 6
 
 # a net with more pins than this (clocks, enables, broadcast decisions) says nothing about place
 LOCAL_FANOUT = 12
@@ -38,6 +41,14 @@ REGISTER = re.compile(r"^(DFF|SDF|sg13g2_s?dfrbp)")
 
 STATE_NAME = re.compile(r"\.(?:unit|row)\[(\d+)\]\.")
 COLUMN_NAME = re.compile(r"^u_rea_array\.slice\[(\d+)\]\.")
+
+
+def row_of(state, column, order):
+    """Row of a state in a register-exchange column, counted from the north."""
+    if order == "natural":
+        return state
+    shift = column % STATE_BITS
+    return ((state >> shift) | (state << (STATE_BITS - shift))) & (STATES - 1)
 
 
 def band_of(name):
@@ -102,6 +113,7 @@ def main():
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--json", required=True)
     parser.add_argument("--tcl", required=True)
+    parser.add_argument("--state-order", choices=["natural", "rotated"], default="natural")
     args = parser.parse_args()
 
     with open(args.floorplan) as handle:
@@ -138,10 +150,12 @@ def main():
             labels.update((name, band) for name in names)
             continue
         tiles = {}
+        column = int(band[3:]) if band in columns else 0
+        state_order = args.state_order if band in columns else "natural"
         for name in names:
             match = STATE_NAME.search(name)
             if match:
-                tiles[name] = int(match.group(1)) // TILE_STATES
+                tiles[name] = row_of(int(match.group(1)), column, state_order) // TILE_STATES
         spread_labels(names, tiles, pins)
         labels.update((name, f"{band}_{tile}") for name, tile in tiles.items())
 

@@ -142,5 +142,5 @@ check-idle-power-doctored:
 	mkdir -p $(CHECK_WORK)
 	$(call CELL_MODELS,$(B)/$(CHECK_STAGE).v,$(CHECK_WORK)/cells.v)
 	! $(IDLE_POWER) --reuse --idle load_from_ns load_to_ns > $(CHECK_WORK)/idle_power_doctored.log
-	grep "^FAIL idle power" $(CHECK_WORK)/idle_power_doctored.log
+	grep "^FAIL idle power [0-9.]* % of full load" $(CHECK_WORK)/idle_power_doctored.log
 endif

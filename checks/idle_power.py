@@ -5,10 +5,14 @@ import argparse
 import json
 import os
 import re
+import shutil
 import subprocess
 import sys
 
 LIMIT_PCT = 15.0
+
+# pins whose activity comes from the simulation; a netlist that differs from the layout shows here
+ANNOTATED_MIN_PCT = 95.0
 GROUPS = ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total")
 
 
@@ -146,11 +150,14 @@ def read_power(log_path):
         if not match:
             raise Unreadable(f"{log_path}: no {group} row in the power report")
         groups[group] = [float(value) for value in match.groups()]
-    annotation = re.findall(r"^.*(?:[Aa]nnotated|[Uu]nannotated|vcd|VCD).*$", text, re.M)
     error = re.search(r"^\[ERROR.*$", text, re.M)
     if error:
         raise Unreadable(f"{log_path}: {error.group(0)}")
-    return groups, annotation
+    annotated = re.search(r"^vcd\s+(\d+)\s*$", text, re.M)
+    unannotated = re.search(r"^unannotated\s+(\d+)\s*$", text, re.M)
+    if not annotated or not unannotated:
+        raise Unreadable(f"{log_path}: no annotation counts")
+    return groups, (int(annotated.group(1)), int(unannotated.group(1)))
 
 
 def main():
@@ -176,9 +183,26 @@ def main():
 
     os.makedirs(arguments.work, exist_ok=True)
     try:
-        for path in arguments.lef + arguments.liberty + [arguments.sdc, arguments.rc, arguments.def_file] + ([arguments.spef] if arguments.spef else []):
+        for path in arguments.lef + arguments.liberty + [arguments.sdc, arguments.rc]:
             need(path)
         design = json.load(open(need(arguments.design)))
+        # The layout may be rewritten while the run goes on, so the netlist, DEF and SPEF are copied first and
+        # the copies are read together.
+        originals = {name: getattr(arguments, name) for name in ("netlist", "def_file", "spef")}
+        if not arguments.reuse:
+            inputs = os.path.join(arguments.work, "inputs")
+            os.makedirs(inputs, exist_ok=True)
+            for name in ("netlist", "def_file", "spef"):
+                path = getattr(arguments, name)
+                if path:
+                    copy = os.path.join(inputs, os.path.basename(path))
+                    shutil.copyfile(need(path), copy)
+                    setattr(arguments, name, copy)
+        else:
+            for name in ("netlist", "def_file", "spef"):
+                path = getattr(arguments, name)
+                if path:
+                    setattr(arguments, name, need(os.path.join(arguments.work, "inputs", os.path.basename(path))))
         if arguments.reuse:
             vcd = need(os.path.join(arguments.work, "activity.vcd"))
             figures, passed, failing, run_log = read_run(os.path.join(arguments.work, "run.log"), 0)
@@ -202,9 +226,9 @@ def main():
         print(f"FAIL idle power: {error}")
         return 1
 
-    source = f"SPEF {arguments.spef}" if arguments.spef else "placement estimate"
-    print(f"activity: {arguments.run} of the bench on {arguments.netlist} in Verilator, zero delay, VCD of every net of the netlist")
-    print(f"power: OpenROAD report_power on {arguments.def_file} at the typical corner {arguments.corner}, parasitics from the {source},"
+    source = f"SPEF {originals['spef']}" if arguments.spef else "placement estimate"
+    print(f"activity: {arguments.run} of the bench on {originals['netlist']} in Verilator, zero delay, VCD of every net of the netlist")
+    print(f"power: OpenROAD report_power on {originals['def_file']} at the typical corner {arguments.corner}, parasitics from the {source},"
           f" constraints {arguments.sdc}")
     shown = f"check groups failing: {', '.join(failing)}" if failing else "every check group passes"
     print(f"{'pass' if passed else 'FAIL'} workload run on the netlist, {shown} ({run_log})")
@@ -216,8 +240,12 @@ def main():
         print(f"{name} {first:g} to {last:g} ns: standard cells {cells * 1e3:.4f} mW (sequential {groups['Sequential'][3] * 1e3:.4f},"
               f" combinational {groups['Combinational'][3] * 1e3:.4f}, clock {groups['Clock'][3] * 1e3:.4f},"
               f" leakage {sum(groups[group][2] for group in ('Sequential', 'Combinational', 'Clock')) * 1e3:.4f})")
-        for line in annotation:
-            print(f"  {line.strip()}")
+        annotated, unannotated = annotation
+        annotated_pct = 100.0 * annotated / max(1, annotated + unannotated)
+        covered = annotated_pct >= ANNOTATED_MIN_PCT
+        passed = passed and covered
+        print(f"{'pass' if covered else 'FAIL'} {name} activity: {annotated} of {annotated + unannotated} pins from the VCD ({annotated_pct:.1f} %),"
+              f" at least {ANNOTATED_MIN_PCT:g} %")
     if totals["load"] <= 0:
         print("FAIL idle power: no full-load power")
         return 1

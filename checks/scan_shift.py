@@ -107,20 +107,23 @@ def judge(chain, sent, seen, inverting):
     """Whether the chain gives back its pattern after exactly its flop count, with the polarity its flops set."""
     flops = chain["flops"]
     invert = flops % 2 if inverting else 0
+    own = sent[chain["index"]]
     compared = range(flops - 1, len(seen))
-    errors = [cycle for cycle in compared if seen[cycle] != sent[cycle - flops + 1] ^ invert]
+    errors = [cycle for cycle in compared if seen[cycle] != own[cycle - flops + 1] ^ invert]
     if not errors:
         return True, f"{flops} flops, pattern back {'inverted' if invert else 'true'} after {flops} cycles, {len(compared)} bits compared"
-    found = None
+    return False, f"{flops} flops listed, {len(errors)} of {len(compared)} bits wrong from cycle {errors[0]}, {found(sent, seen, chain['index'])}"
+
+
+def found(sent, seen, index):
+    """Which pattern the output shows instead, and after how many stages, for the report."""
     for length in range(1, len(seen) - 64):
-        for polarity in (0, 1):
-            if all(seen[cycle] == sent[cycle - length + 1] ^ polarity for cycle in range(length - 1, len(seen))):
-                found = (length, polarity)
-                break
-        if found:
-            break
-    shown = f"it shifts like {found[0]} stages{' inverted' if found[1] else ''}" if found else "the pattern never comes back"
-    return False, f"{flops} flops listed, {len(errors)} of {len(compared)} bits wrong from cycle {errors[0]}, {shown}"
+        for source in [index] + [other for other in range(len(sent)) if other != index]:
+            for polarity in (0, 1):
+                if all(seen[cycle] == sent[source][cycle - length + 1] ^ polarity for cycle in range(length - 1, len(seen))):
+                    whose = "its pattern" if source == index else f"the pattern of chain {source}"
+                    return f"it gives back {whose}{' inverted' if polarity else ''} after {length} cycles"
+    return "no pattern comes back"
 
 
 def main():
@@ -187,7 +190,7 @@ def main():
             print(f"FAIL chain {chain['index']}: no output read")
             failing += 1
             continue
-        good, text = judge(chain, sent[chain["index"]], bits, arguments.inverting)
+        good, text = judge(chain, sent, bits, arguments.inverting)
         failing += not good
         print(f"{'pass' if good else 'FAIL'} chain {chain['index']} ({chain['clock']}): {text}")
     print(f"FIGURE scan_chains {len(chains)}")

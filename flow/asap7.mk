@@ -30,6 +30,8 @@ export SCAN_FLOP_TO := SDFHx\1_ASAP7_75t_\2
 export SCAN_ENABLE_PIN := SE
 export SCAN_IN_PIN := SI
 export SCAN_OUT_PIN := QN
+# gate that holds each scan output at 0 outside test: cell, chain end, test_mode, output
+export SCAN_OUT_GATE := AND2x2_ASAP7_75t_R A B Y
 
 export SITE := asap7sc7p5t
 export TAP_CELL := TAPCELL_ASAP7_75t_R

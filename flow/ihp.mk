@@ -20,6 +20,8 @@ export SCAN_FLOP_TO := sg13g2_sdfrbp\1_\2
 export SCAN_ENABLE_PIN := SCE
 export SCAN_IN_PIN := SCD
 export SCAN_OUT_PIN := Q
+# gate that holds each scan output at 0 outside test: cell, chain end, test_mode, output
+export SCAN_OUT_GATE := sg13g2_and2_1 A B X
 
 export SITE := CoreSite
 export TAP_CELL :=

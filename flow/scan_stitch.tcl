@@ -138,6 +138,10 @@ proc order_stripe {insts band_height} {
   return $ordered
 }
 
+lassign $::env(SCAN_OUT_GATE) gate_name gate_data_pin gate_enable_pin gate_output_pin
+set gate_master [[ord::get_db] findMaster $gate_name]
+set test_mode_net [[$block findBTerm test_mode] getNet]
+
 set site [[lindex [$block getRows] 0] getSite]
 set band_height [expr {4 * [$site getHeight]}]
 set report [open $build/scan_chains.txt w]
@@ -186,10 +190,21 @@ foreach clock [dict keys $plan] {
       set previous [output_net $inst]
     }
 
+    # The RTL ties the scan output low, and the bench holds it to 0 outside test, so the chain's end
+    # reaches the port through an AND with test_mode.
+    set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$port"]
+    lassign [location [lindex $ordered end]] x y
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    [$gate findITerm $gate_data_pin] connect $previous
+    [$gate findITerm $gate_enable_pin] connect $test_mode_net
+    set gated_net [odb::dbNet_create $block "scan_out_gated_$port"]
+    [$gate findITerm $gate_output_pin] connect $gated_net
+
     # the output port leaves its tie cell, which goes once it drives nothing
     set tie_net [$out_port getNet]
     $out_port disconnect
-    $out_port connect $previous
+    $out_port connect $gated_net
     if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0} {
       set loads 0
       foreach iterm [$tie_net getITerms] {
@@ -234,6 +249,10 @@ if {$chain_total != $scan_flops} {
   error "$chain_total flops in chains, $scan_flops scan flops"
 }
 puts "scan chains: $chain_total flops"
+
+# the output gates join the supplies and the rows
+connect_supplies
+detailed_placement
 
 estimate_parasitics -placement
 report_stage 3_scan

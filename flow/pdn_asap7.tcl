@@ -15,6 +15,7 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 20.0 -offset 5.0
 # narrow and lies in the gap between two rails (78 rows a pitch, 39 between the nets).
 add_pdn_stripe -grid core -layer M8 -width 0.08 -pitch 21.06 -spacing 10.45 -offset 5.535 -starts_with GROUND
 
-# wider cut pitches keep the V6 and V8 spacing
-add_pdn_connect -grid core -layers {M1 M9} -cut_pitch 0.114
+# Wider cut pitches keep the V6 and V8 spacing. At most four cuts across an M9 strap keep the stack's
+# landing pads under the 0.64 um that M7 allows across its direction (M7.W.2).
+add_pdn_connect -grid core -layers {M1 M9} -cut_pitch 0.114 -max_columns 4
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114

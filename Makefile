@@ -24,14 +24,16 @@ ci-flow: scan-asap7 scan-ihp
 images: image-asap7 image-ihp
 
 # every level from its sources to GDS, then the sign-off of each, one level at a time since a whole
-# run takes most of the memory; a failing level does not stop the next, and the target fails after both
+# run takes most of the memory, the floorplan targets and the project's own checks; a failure does
+# not stop the rest, and the target fails at the end
 SIGNOFF_OUT ?= $(BUILD)/signoff_full
 signoff:
 	@failed=""; for kit in $(KITS); do \
 	  $(MAKE) --no-print-directory KIT=$$kit gds || { failed="$$failed $$kit:flow"; continue; }; \
 	  signoff run -j $(THREADS) signoff/sova_$$kit.toml --out $(SIGNOFF_OUT)/$$kit || failed="$$failed $$kit:signoff"; \
+	  $(MAKE) --no-print-directory KIT=$$kit check-floorplan || failed="$$failed $$kit:floorplan"; \
 	done; \
-	for kit in $(KITS); do $(MAKE) --no-print-directory KIT=$$kit check-floorplan PLACED_DEF=$(BUILD)/$$kit/8_final.def || failed="$$failed $$kit:floorplan"; done; \
+	$(MAKE) --no-print-directory project-checks || failed="$$failed project-checks"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 # hand-off views of both kits; a kit's own target is handoff, since views names this one

@@ -5,7 +5,8 @@ One row for each run that decided something, newest last. Setup is at the slow c
 fast corner; overflow counts gcell edges over the adjusted capacity at global routing, DRC the
 router's markers after detailed routing. Records: ``sizing.rst`` (window),
 ``layout_constraints.rst`` (test inputs in the layout constraints), ``layout_to_gds.rst`` (first
-layout to GDS), ``signoff_asap7.rst`` and ``signoff_ihp.rst`` (first whole sign-off).
+layout to GDS), ``signoff_asap7.rst`` and ``signoff_ihp.rst`` (first whole sign-off),
+``state_order_ihp.rst`` (state order) and ``critical_paths.rst`` (critical paths after placement).
 
 .. list-table::
    :header-rows: 1
@@ -73,3 +74,93 @@ layout to GDS), ``signoff_asap7.rst`` and ``signoff_ihp.rst`` (first whole sign-
      - 2
      - 0
      - 749,931 um2
+   * - state order natural, global route of 4_detail
+     - IHP
+     - global route, no repair
+     - +0.036 ns
+     - 0
+     -
+     - 1
+     -
+     - 727,065 um2
+   * - state order rotated, global route of 4_detail
+     - IHP
+     - global route, no repair
+     - -1.221 ns
+     - -14.19 ns
+     -
+     - 113
+     -
+     - 734,328 um2
+   * - state order natural, global route of 4_detail
+     - ASAP7
+     - global route, no repair
+     - +38.1 ps
+     - 0
+     -
+     - 0
+     -
+     - 4,845 um2
+   * - state order rotated, global route of 4_detail
+     - ASAP7
+     - global route, no repair
+     - +44.4 ps
+     - 0
+     -
+     - 5
+     -
+     - 4,853 um2
+   * - state order natural
+     - IHP
+     - 6_groute
+     - +0.21 ns
+     - 0
+     - +0.06 ns
+     - 1
+     -
+     - 748,164 um2
+   * - state order rotated
+     - IHP
+     - 6_groute
+     - -0.23 ns
+     - -1.11 ns
+     - +0.06 ns
+     - 90
+     -
+     - 749,993 um2
+   * - state order natural
+     - ASAP7
+     - 6_groute
+     - +16.5 ps
+     - 0
+     - +8.8 ps
+     - 0
+     -
+     - 4,932 um2
+   * - state order rotated
+     - ASAP7
+     - 6_groute
+     - +14.7 ps
+     - 0
+     - +6.0 ps
+     - 1
+     -
+     - 4,974 um2
+   * - critical paths, die at 1.4:1
+     - ASAP7
+     - 4_detail
+     - +50.2 ps
+     - 0
+     -
+     -
+     -
+     - 4,833 um2
+   * - critical paths, die at 1.4:1
+     - IHP
+     - 4_detail
+     - +0.175 ns
+     - 0
+     -
+     -
+     -
+     - 726,326 um2

@@ -125,7 +125,7 @@ them above 0.23 ns.
 The clocks are ideal at this stage, so the clock gates are in the netlist but their delay and the
 skew between gated groups are not yet in the paths. The ACS loop was therefore also reported on
 the clock-tree database built from the same placement (``5_cts``, propagated clocks, slow corner),
-and on the earlier placement of the first layout to GDS.
+and on the previous detailed placement of each kit.
 
 .. list-table:: ACS loop slack on other databases
    :header-rows: 1
@@ -135,7 +135,7 @@ and on the earlier placement of the first layout to GDS.
      - share of the period kept
      - IHP
      - share of the period kept
-   * - ``4_detail``, first layout to GDS
+   * - ``4_detail``, previous build
      - +51.9 ps
      - 4.98%
      - +0.201 ns

@@ -42,15 +42,19 @@ endif
 
 .PHONY: project-checks project-checks-doctored
 
-# the project's own sign-off scripts on both kits
+# the project's own sign-off scripts on both kits, every one of them run even after a failure
 project-checks:
-	$(MAKE) --no-print-directory KIT=asap7 check-scan-shift check-vt-mix check-idle-power
-	$(MAKE) --no-print-directory KIT=ihp check-scan-shift check-tm2-spacing check-idle-power
+	status=0; \
+	$(MAKE) -k --no-print-directory KIT=asap7 check-scan-shift check-vt-mix check-idle-power || status=1; \
+	$(MAKE) -k --no-print-directory KIT=ihp check-scan-shift check-tm2-spacing check-idle-power || status=1; \
+	exit $$status
 
 # each of them must fail on its planted fault
 project-checks-doctored:
-	$(MAKE) --no-print-directory KIT=asap7 check-scan-shift-doctored check-vt-mix-doctored check-idle-power-doctored
-	$(MAKE) --no-print-directory KIT=ihp check-scan-shift-doctored check-tm2-spacing-doctored check-idle-power-doctored
+	status=0; \
+	$(MAKE) -k --no-print-directory KIT=asap7 check-scan-shift-doctored check-vt-mix-doctored check-idle-power-doctored || status=1; \
+	$(MAKE) -k --no-print-directory KIT=ihp check-scan-shift-doctored check-tm2-spacing-doctored check-idle-power-doctored || status=1; \
+	exit $$status
 
 ifdef KIT
 .PHONY: check-scan-shift check-scan-shift-doctored check-vt-mix check-vt-mix-doctored
@@ -106,6 +110,7 @@ check-vt-mix-doctored:
 	grep "^FAIL SLVT" $(CHECK_WORK)/vt_mix_doctored.log
 
 # IHP TopMetal2 spacing of wide lines, on the DEF and, for the final layout, on the GDS
+PYTHON_EXE ?= python3
 TM2_SPACING = $(PYTHON_EXE) checks/tm2_spacing.py --lef $(TECH_LEF) $(CELL_LEFS) --map $(PLATFORM_DIR)/sg13g2.map
 
 check-tm2-spacing:

@@ -309,6 +309,27 @@ def clock_root(instance, design, masters, pin_nets):
     return None
 
 
+def reaches_port(net, port, design, masters, pin_nets, levels=3):
+    """A chain's end reaches its scan output directly, or through a few gates such as the test_mode gate and port buffers."""
+    connections = design["nets"].get(net, [])
+    if any(instance == "PIN" and pin == port for instance, pin in connections):
+        return True
+    if levels == 0:
+        return False
+    for instance, pin in connections:
+        if instance == "PIN":
+            continue
+        pins = masters[design["components"][instance]["master"]]["pins"]
+        if "CLK" in pins or pins.get(pin) == "OUTPUT":
+            continue
+        for output, direction in pins.items():
+            if direction == "OUTPUT":
+                following = pin_nets.get((instance, output))
+                if following and reaches_port(following, port, design, masters, pin_nets, levels - 1):
+                    return True
+    return False
+
+
 def check_scan(design, masters, kit, report):
     layers = KITS[kit]
     pin_nets = {}
@@ -341,7 +362,7 @@ def check_scan(design, masters, kit, report):
         ended = False
         for _ in range(len(scan_flops) + 1):
             nexts = [flop for flop in followers.get(net, []) if flop not in visited]
-            if any(instance == "PIN" and pin == port_out for instance, pin in design["nets"].get(net, [])):
+            if reaches_port(net, port_out, design, masters, pin_nets):
                 ended = True
             if not nexts:
                 break

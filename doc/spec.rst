@@ -512,6 +512,8 @@ Scan
 The design is full scan with 9 chains, 8 in ``clk`` and 1 in ``pclk``, so that no chain changes clock.
 The ports ``scan_in[8:0]``, ``scan_out[8:0]``, ``scan_en`` and ``test_mode`` stand in the RTL, with ``scan_out`` tied low there.
 Flip-flops are swapped for scan flip-flops after the floorplan and stitched by location after the first global placement.
+Each chain ends at its ``scan_out`` through an AND gate with ``test_mode``, so the scan outputs stay at 0 outside test, as the RTL ties them.
+No chain ends on the first stage of a synchronizer.
 
 In ``func``, ``scan_en`` and ``test_mode`` are held at 0.
 In ``shift`` only ``test_mode`` is held, at 1, and ``scan_en`` is timed as an input, so the change from shift to capture is checked.

@@ -141,6 +141,12 @@ proc order_stripe {insts band_height} {
 lassign $::env(SCAN_OUT_GATE) gate_name gate_data_pin gate_enable_pin gate_output_pin
 set gate_master [[ord::get_db] findMaster $gate_name]
 set test_mode_net [[$block findBTerm test_mode] getNet]
+set buffer_master [[ord::get_db] findMaster $::env(PORT_BUFFER)]
+foreach mterm [$buffer_master getMTerms] {
+  if {[$mterm getSigType] eq "SIGNAL"} {
+    set [expr {[$mterm getIoType] eq "INPUT" ? "buffer_input_pin" : "buffer_output_pin"}] [$mterm getName]
+  }
+}
 
 set site [[lindex [$block getRows] 0] getSite]
 set band_height [expr {4 * [$site getHeight]}]
@@ -191,20 +197,29 @@ foreach clock [dict keys $plan] {
     }
 
     # The RTL ties the scan output low, and the bench holds it to 0 outside test, so the chain's end
-    # reaches the port through an AND with test_mode.
-    set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$port"]
+    # reaches the port through an AND with test_mode and a port buffer. Both are kept from repair,
+    # and the buffer is placed here, since buffer_ports passes over an output that a mode holds.
     lassign [location [lindex $ordered end]] x y
+    set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$port"]
     $gate setLocation $x $y
     $gate setPlacementStatus PLACED
     [$gate findITerm $gate_data_pin] connect $previous
     [$gate findITerm $gate_enable_pin] connect $test_mode_net
     set gated_net [odb::dbNet_create $block "scan_out_gated_$port"]
     [$gate findITerm $gate_output_pin] connect $gated_net
+    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$port"]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm $buffer_input_pin] connect $gated_net
+    set buffered_net [odb::dbNet_create $block "scan_out_buffered_$port"]
+    [$buffer findITerm $buffer_output_pin] connect $buffered_net
+    $gate setDoNotTouch 1
+    $buffer setDoNotTouch 1
 
     # the output port leaves its tie cell, which goes once it drives nothing
     set tie_net [$out_port getNet]
     $out_port disconnect
-    $out_port connect $gated_net
+    $out_port connect $buffered_net
     if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0} {
       set loads 0
       foreach iterm [$tie_net getITerms] {

@@ -143,12 +143,12 @@ $(B)/4_detail.odb: $(B)/detail.inputs
 # and the stages after it read the constraints on the built tree
 TREE_CORNERS := STAGE_CORNERS='slow fast'
 ON_TREE := $(TREE_CORNERS) CLOCK_TREE_BUILT=1
-$(eval $(call inputs,cts,$(B)/4_detail.odb $(LAYOUT_INPUTS) flow/cts.tcl,$(CTS_MAX_SLEW) $(CTS_MAX_SKEW) $(CTS_CLUSTER_SIZE) $(CLOCK_WIRE_LAYER) $(HOLD_MARGIN)))
+$(eval $(call inputs,cts,$(B)/4_detail.odb $(LAYOUT_INPUTS) flow/cts.tcl,$(CTS_MAX_SLEW) $(CTS_MAX_SKEW) $(CTS_CLUSTER_SIZE) $(CLOCK_WIRE_LAYER) $(HOLD_MARGIN) $(CAPACITANCE_FACTORS)))
 $(B)/5_cts.odb: $(B)/cts.inputs
 	STAGE_INPUT=$(B)/4_detail.odb $(TREE_CORNERS) $(call LAYOUT,$(B)/5_cts.log) flow/cts.tcl > /dev/null
 
 # global route, repair on its wires, antennas
-$(eval $(call inputs,groute,$(B)/5_cts.odb $(LAYOUT_INPUTS) flow/groute.tcl,$(ROUTING_ADJUSTMENTS) $(HOLD_MARGIN) $(DIODE_CELL)))
+$(eval $(call inputs,groute,$(B)/5_cts.odb $(LAYOUT_INPUTS) flow/groute.tcl,$(ROUTING_ADJUSTMENTS) $(HOLD_MARGIN) $(SETUP_MARGIN) $(CAPACITANCE_FACTORS) $(DIODE_CELL)))
 $(B)/6_groute.odb: $(B)/groute.inputs
 	STAGE_INPUT=$(B)/5_cts.odb $(ON_TREE) $(call LAYOUT,$(B)/6_groute.log) flow/groute.tcl > /dev/null
 

@@ -8,6 +8,10 @@ export CTS_CLUSTER_SIZE :=
 export CLOCK_WIRE_LAYER := M5
 export HOLD_MARGIN := 5
 
+# one set of wire values serves every corner
+export CAPACITANCE_FACTORS :=
+export SETUP_MARGIN := 0
+
 # global routing capacity kept back on each layer
 export ROUTING_ADJUSTMENTS := M2 0.0 M3 0.05 M4 0.1 M5 0.1 M6 0.1 M7 0.1
 

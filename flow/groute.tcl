@@ -10,7 +10,7 @@ global_route -congestion_report_file $build/6_groute.congestion.rpt -congestion_
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental

@@ -9,13 +9,19 @@ export CTS_CLUSTER_SIZE := 8
 export CLOCK_WIRE_LAYER :=
 export HOLD_MARGIN := 0.03
 
+# sign-off reads the slow corner with 1.12 times the nominal capacitance and the fast one with 0.88,
+# and global routing keeps 0.15 ns in hand for what detailed routing adds
+export CAPACITANCE_FACTORS := slow 1.12 fast 0.88
+export SETUP_MARGIN := 0.15
+
 # global routing capacity kept back on each layer
 export ROUTING_ADJUSTMENTS := Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.15
 
 # fill cells only, since decap cells break M1.b
 export DIODE_CELL := sg13g2_antennanp
 export FILL_CELLS := sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
-export RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+# extraction rules that sign-off reads, nominal only
+export RCX_RULES := $(PLATFORM_DIR)/IHP_rcx_patterns.rules
 
 # layout stream and views
 export KLAYOUT_TECH := $(PLATFORM_DIR)/sg13g2.lyt

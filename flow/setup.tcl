@@ -27,14 +27,25 @@ if {[info exists ::env(STAGE_INPUT)]} {
   link_design $::env(TOP)
 }
 
-# the platform's wire values, given to each corner by name
+# The platform's wire values, given to each corner by name. Where sign-off reads the corners with
+# more and less capacitance than nominal (IHP: 1.12 and 0.88 times), the estimates take the same factors.
 if {[llength $corners] > 1} {
   set rc_file [open $::env(RC_SETTINGS)]
   foreach line [split [read $rc_file] "\n"] {
-    if {[regexp {^\s*set_(layer|wire)_rc\s} $line]} {
-      foreach corner $corners {
-        eval "$line -corner $corner"
+    if {![regexp {^\s*set_(layer|wire)_rc\s} $line]} {
+      continue
+    }
+    foreach corner $corners {
+      set factor 1.0
+      if {[dict exists $::env(CAPACITANCE_FACTORS) $corner]} {
+        set factor [dict get $::env(CAPACITANCE_FACTORS) $corner]
       }
+      set words [split [string trim $line]]
+      set index [lsearch $words -capacitance]
+      if {$index >= 0} {
+        lset words [expr {$index + 1}] [expr {[lindex $words [expr {$index + 1}]] * $factor}]
+      }
+      {*}$words -corner $corner
     }
   }
   close $rc_file

@@ -1,0 +1,76 @@
+Whole sign-off of sova_asap7
+============================
+
+``signoff run signoff/sova_asap7.toml --out build/signoff_full/asap7`` was run whole on the first
+final layout (``8_final``, W = 12), in 27 minutes at eight threads. The verdict was SIGNOFF FAIL.
+Most groups failed only because their rows in ``signoff/pending`` no longer failed. The items that
+failed on their own are below.
+
+.. code-block:: text
+
+   fail hold/shift/SS: -0.029962 ns (at least 0), scan_en to u_branch_metric.branch_first[1]$_DFF_P_/SE;
+        40 of 15767 endpoints miss, by 0.5851 ns in all
+   fail hold/shift/TT: -0.020379 ns ... 40 of 15767 endpoints miss
+   fail hold/shift/FF: -0.016528 ns ... 46 of 15767 endpoints miss
+   fail rule/M7.W.2: 693 of 'Max. horizontal width of M7 : 640nm' at (67.16, 28.08) ...
+   fail rule/V1.S.3: 17 of 'Min. corner-to-corner spacing between two V1 instances ... : 30nm'
+   fail final/test=workload: ... ERROR 3000 scan outputs: scan_out is not 0 in functional mode
+        (gatesim on the final netlist, all ten runs; power and ir stop on the same run)
+   fail bench_info_mbps: 960 (at least 960), 959.9969 Mbit/s in the bench's window
+   figures: setup_slack_ns=0.016325 hold_slack_ns=-0.029962
+
+Diagnosis and fixes
+-------------------
+
+Shift hold. The shift constraints time ``scan_en`` against both clocks, so its delay against
+``pclk`` (mean arrival 90 ps) is also checked into ``clk`` flops, whose tree arrives at 218 ps.
+The layout constraints had a full false path between the clocks on ``scan_en``, so hold repair never
+saw these paths. They now cut setup only, and hold repair pads them. The ``--only slack,electrical,drc``
+run on the rebuilt layout passed every slack item (setup +49.1 ps, hold +8.1 ps).
+
+M7.W.2. The rail stacks from M1 to M9 had a via array across the whole 1.6 um M9 strap, so each
+stack left an M7 pad 1.51 um wide. The stacks now have at most four cuts across the strap, and the
+rule is clean.
+
+V1.S.3. A stack's V1 and a signal V1 that the router puts on a cell pin next to the rail stand
+closer than 30 nm corner to corner. The router's rules do not hold this spacing. Blocking V1 for
+the router along every rail under the straps gave 287 cut shorts at pins that have no other way in.
+Blocking V1 only 40 nm around each stack's cuts routed clean and left 1 marker in the 36 windows
+checked, against 7 before: (7.34, 2.72), at the first stack of the lowest rails.
+
+Scan outputs. The bench holds every ``scan_out`` to 0 outside test, as the RTL ties them, while the
+final netlist drives them from the chain ends. Each chain now ends in an AND with ``test_mode`` and
+a port buffer, both kept from repair. Without the buffer the electrical check found the 9 scan
+outputs driven by logic with no buffer (``port_buffers``), because ``buffer_ports`` passes over an
+output that a mode holds constant.
+
+Rate goal. The bench measures 959.9969 Mbit/s over its window against at least 960. This is the
+bench's own figure and does not change with the layout.
+
+.. list-table:: Before and after, slow corner setup and worst hold over the modes
+   :header-rows: 1
+
+   * - layout
+     - setup
+     - hold
+     - M7.W.2
+     - V1.S.3
+     - port_buffers
+   * - first 8_final
+     - +16.3 ps
+     - -30.0 ps (shift)
+     - 693
+     - 17
+     - not reached
+   * - scan_en hold repaired, stacks of four cuts, AND at the scan outputs
+     - +49.1 ps
+     - +8.1 ps
+     - 0
+     - 7
+     - 9 ports
+   * - port buffers and V1 kept around the stacks
+     - see the second whole run
+     -
+     - 0
+     - 1
+     -

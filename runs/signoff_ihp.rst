@@ -1,0 +1,59 @@
+Whole sign-off of sova_ihp
+==========================
+
+``signoff run signoff/sova_ihp.toml --out build/signoff_full/ihp`` was run whole on the final layout
+(``8_final``, W = 12, with the scan outputs behind an AND with ``test_mode`` and a port buffer), in
+41 minutes at eight threads. The verdict was SIGNOFF FAIL. Every group but slack failed only because
+its row in ``signoff/pending`` no longer failed: DRC with the main and the extra rules, LVS,
+antennas, the grid, power (48.2 mW) and IR drop, the gate-level bench on the final netlist and the
+equivalence checks all passed. The one item that failed on its own:
+
+.. code-block:: text
+
+   fail setup/func/slow_1p08V_125C: -0.21185 ns (at least 0),
+        u_llr_store.read_pointer[1]$_DFFE_PP_/Q to u_llr_store.store_llr_a[3]$_DFFE_PP_/D;
+        17 of 10544 endpoints miss, by 1.498 ns in all
+   figures: setup_slack_ns=-0.21185 hold_slack_ns=0.050145 power_mw=48.17
+
+.. code-block:: text
+
+        1   85.0739    1.5335    1.2886    4.2543 v u_llr_store._1698_/Y (sg13g2_nand4_1)
+        1   45.7696    1.3217    1.5129    5.7672 ^ u_llr_store._1709_/Y (sg13g2_nor4_1)
+
+Diagnosis
+---------
+
+The LLR store's read select gathers the stored LLRs from along the south edge, and two weak gates
+of the select drove 85 fF and 46 fF of routed wire with edges of 1.5 and 1.3 ns. The flow had
+extracted this layout at +0.00 ns with the platform's ``rcx_patterns.rules`` at nominal
+capacitance. Sign-off extracts with ``IHP_rcx_patterns.rules`` and reads the slow corner with
+1.12 times its capacitance (0.88 at the fast corner), so the flow's estimates and repairs were
+about 12% light on every wire.
+
+Fix
+---
+
+The flow now gives each corner sign-off's capacitance factor in its estimates (slow 1.12, fast
+0.88), extracts with the rules that sign-off reads, and keeps 0.15 ns in hand in the setup repair
+at global routing. ``signoff run --only slack,electrical`` on that layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - setup at slow
+     - hold
+     - failing endpoints
+     - cell area
+   * - first 8_final
+     - -0.212 ns
+     - +0.050 ns
+     - 17
+     - 749,095 um2
+   * - corner capacitance and setup margin
+     - +0.074 ns
+     - +0.066 ns
+     - 0
+     - 774,607 um2
+
+The repair at global routing added 1,531 buffers, and cell area rose by 3.4%.

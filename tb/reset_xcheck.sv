@@ -105,9 +105,16 @@ module reset_xcheck;
     end
   end
 
-  // each reset at its minimum length from an unknown start
+  // each reset at its minimum length from an unknown start; rst_n with presetn also spans one clk edge
+  // after the fourth pclk edge
   initial begin
-    repeat (RESET_CYCLES) @(posedge clk);
+    fork
+      repeat (RESET_CYCLES) @(posedge clk);
+      begin
+        repeat (4) @(posedge pclk);
+        @(posedge clk);
+      end
+    join
     rst_n <= 1;
     @(posedge clk);
     clk_checking = 1;

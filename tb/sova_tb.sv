@@ -329,6 +329,8 @@ module sova_tb;
   logic [3:0] pclk_reset_history = '0;
   bit clk_started = 1'b0;
   bit pclk_started = 1'b0;
+  bit both_in_reset = 1'b0;
+  bit both_held = 1'b0;
 
   // llr driver plan
   class item;
@@ -730,6 +732,11 @@ module sova_tb;
         check("clk reset", !llr_ready, "llr_ready high in reset");
         check("clk reset", !ext_valid && !mac_valid, "output valid high in reset");
       end
+
+      // with both resets, the clk side can load only the reset values, which are sent after presetn ends
+      if (both_in_reset && clk_reset_history[2:1] == 2'b11) both_held = 1'b1;
+      if (!both_in_reset) both_held = 1'b0;
+      if (both_held) check("both resets", !llr_ready, "llr_ready high before presetn ended");
       if (ext_stalled) check("ext stream", ext_valid && ext_a == ext_a_held && ext_b == ext_b_held && ext_last == ext_last_held
                              && ext_first == ext_first_held, "ext output changed before its transfer");
       if (mac_stalled) check("mac stream", mac_valid && mac_llr == mac_held && mac_last == mac_last_held
@@ -1060,34 +1067,43 @@ module sova_tb;
     reg_rate = 1'b0;
     reg_scale = 4'd4;
     reg_timeout = 16'd0;
+    both_in_reset = 1'b1;
     fork
-      begin
-        repeat (8) @(posedge clk);
-        #(period_ns * 0.29);
-        rst_n = 1'b1;
-      end
+      release_rst_n_with_presetn();
       begin
         repeat (8) @(posedge pclk);
         #(pclk_ns * 0.33);
         presetn = 1'b1;
+        both_in_reset = 1'b0;
         change_end = $realtime + settle_time();
       end
     join
   endtask
 
+  // rst_n with presetn: 8 clk cycles, and one clk cycle after the fourth pclk edge
+  task automatic release_rst_n_with_presetn();
+    fork
+      repeat (8) @(posedge clk);
+      begin
+        repeat (4) @(posedge pclk);
+        @(posedge clk);
+      end
+    join
+    #(period_ns * 0.29);
+    rst_n = 1'b1;
+  endtask
+
   // start of every run: both resets at minimum length from the start state
   task automatic start_up();
     logic [31:0] value;
+    both_in_reset = 1'b1;
     fork
-      begin
-        repeat (8) @(posedge clk);
-        #(period_ns * 0.29);
-        rst_n = 1'b1;
-      end
+      release_rst_n_with_presetn();
       begin
         repeat (8) @(posedge pclk);
         #(pclk_ns * 0.33);
         presetn = 1'b1;
+        both_in_reset = 1'b0;
       end
     join
     change_end = $realtime + settle_time();
@@ -1526,11 +1542,25 @@ module sova_tb;
       end
       begin
         logic [31:0] value;
+        int held;
+        held = passes_ended;
         @(posedge rst_n);
         apb_read(ADDR_SCALE, value, 0);
+        apb_read(ADDR_STATUS, value, 0);
+        check_status_held(value, held);
       end
     join
   endtask
+
+  // STATUS just after rst_n is a word that the clk side held: the count before the reset (or the one
+  // before it, which the crossing may still show) or the cleared count. A zero-delay simulation cannot
+  // show a capture that takes bits of two words, only a word that was never held.
+  function automatic void check_status_held(logic [31:0] value, int held);
+    bit known;
+    known = (value[15:0] == 16'(held)) || (value[15:0] == 16'(held - 1)) || (value[15:0] == 16'd0 && !value[16]);
+    check("status after reset", known, $sformatf("STATUS %08h after rst_n, the clk side held %0d passes or 0", value, held));
+    check("status after reset", value[31:19] == '0, $sformatf("STATUS upper bits %08h", value));
+  endfunction
 
   task automatic test_reset_clk();
     int sustained = case_pass("sustained", 0);

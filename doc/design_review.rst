@@ -45,6 +45,7 @@ Bench runs are named by their plusarg (``+test=NAME``).
        Pointers and valids sit in ungated flip-flops, and the reset's minimum length is stated and derived.
      - The four-state reset simulation, in which no control output is unknown after either reset at its minimum length.
        ``+test=reset_clk`` and ``+test=reset_apb``, each reset at its minimum length alone and together, in mid-traffic and in each cycle of a configuration transfer, with an APB access in the first cycle after it.
+       Together, ``rst_n`` is held to the first ``clk`` edge after the fourth ``pclk`` edge of ``presetn``, and ``llr_ready`` is checked low until ``presetn`` ends, which fails from a random start with ``rst_n`` at 8 cycles.
        Sign-off repeats every run on the netlists from random start states.
    * - R5
      - serious
@@ -139,6 +140,8 @@ Bench runs are named by their plusarg (``+test=NAME``).
      - serious
      - A ``clk`` reset during a status transfer cleared the held status while the ``pclk`` side was capturing it, so ``STATUS`` could read a mix of old and cleared fields.
      - The held status has no reset and loads only while the request and the synchronized acknowledge are both low.
-       The ``clk`` reset clears only the request, and ``pclk`` captures one cycle after it first sees the request.
-     - ``+test=reset_clk``, ``rst_n`` in every ``clk`` cycle of a configuration transfer while status transfers run, with ``STATUS`` read back after.
+       The ``clk`` reset clears only the request, and ``pclk`` captures one cycle after it raises the acknowledge, so the last load comes at least one ``pclk`` period less three ``clk`` periods before the capture.
+       This holds for a ``clk`` reset of any length, so the 8-cycle minimum stands.
+     - ``+test=reset_clk``, ``rst_n`` at 8 cycles in every ``clk`` cycle of a configuration transfer while status transfers run, with ``STATUS`` read in the first ``pclk`` cycle after each reset and checked against the words the ``clk`` side held.
+       A zero-delay simulation cannot show a capture that takes bits of two words, so the margin rests on the derivation in the specification (section Clock-domain crossings).
        The clock-domain crossing check of sign-off.

@@ -215,6 +215,14 @@ Each output stream keeps the order of the input steps, and every accepted step g
 An APB transfer completes in its access phase without wait states, because ``pready`` is 1 except in reset.
 ``prdata`` and ``pslverr`` are registered at the edge that ends the setup phase and stay valid through the access phase.
 
+Reset lengths
+^^^^^^^^^^^^^
+
+``rst_n`` is held low for at least 8 rising edges of ``clk``, and ``presetn`` for at least 8 rising edges of ``pclk``, while the clock runs.
+When ``presetn`` falls while ``rst_n`` is low, as at power-up, ``rst_n`` also stays low at the first ``clk`` edge after the fourth ``pclk`` edge at which ``presetn`` is low.
+That is 4 ``pclk`` cycles plus 1 ``clk`` cycle from the fall of ``presetn``, met by 40 ``clk`` cycles on ASAP7 and 21 on IHP.
+The specification derives both lengths (section Resets) and shows that neither reset alone can change a word while the other side captures it (section Clock-domain crossings).
+
 Latency
 ^^^^^^^
 
@@ -355,7 +363,11 @@ Where requests meet
        Passes that start after the last load use the reset values.
    * - ``rst_n`` during a status transfer
      - Only the status request is cleared.
-       The held status data does not change while the ``pclk`` side may still capture it.
+       The ``pclk`` side may still capture the held word, which is then the word from before the reset or one loaded after it, and always whole.
+       The word is held from the acknowledge until the capture whatever the reset's length.
+   * - both resets together
+     - With ``rst_n`` held to its length with ``presetn``, ``llr_ready`` stays low until ``presetn`` has ended and the reset values have been loaded.
+       The first pass after both resets uses the reset values.
    * - ``presetn`` during a status transfer
      - ``PASSES``, ``TIMED_OUT`` and ``BUSY`` read 0 until the next transfer completes, and the ``clk`` side waits for the acknowledge to fall before it starts one.
    * - APB access during ``presetn``

@@ -448,13 +448,23 @@ Either reset may be asserted alone.
 * ``presetn`` alone drives ``pready`` low and returns the APB registers to their reset values.
   These are sent to the ``clk`` side as a new configuration, which passes that start after the load will use.
 
-Each reset must be asserted for at least 8 cycles of its own clock while that clock runs.
+Each reset must be asserted for at least 8 cycles of its own clock while that clock runs, that is, the pin is low at 8 rising edges of that clock.
 The synchronizer delays both edges of the pin alike, and the sampling of the asynchronous pin can cost one cycle, so the synchronized reset lasts at least seven cycles.
 Three of them are needed.
 The first edge clears every valid, pointer, counter and handshake flag while the clock gates are open.
 The next two flush the domain's handshake synchronizers, which have no reset, so that they hold the other side's level in the first cycle out of reset.
 The remaining cycles are margin for a reset pin driven from another clock.
-For ``presetn`` they also let the ``clk`` side finish with a configuration request that the reset has dropped, which takes less than one ``pclk`` cycle because ``clk`` is the faster clock, before a new transfer can start.
+Neither reset alone needs more, because every transfer that it interrupts is safe at any length (section Clock-domain crossings).
+
+When ``presetn`` is asserted while ``rst_n`` is low, as at power-up, ``rst_n`` must also stay low at the first ``clk`` edge after the fourth ``pclk`` edge at which ``presetn`` is low.
+Both resets together therefore take at least 8 ``clk`` cycles and at least 4 ``pclk`` cycles plus 1 ``clk`` cycle, counted from the fall of ``presetn``.
+A ``rst_n`` held for 40 ``clk`` cycles from that fall meets it on ASAP7, and one held for 21 meets it on IHP.
+The ``pclk`` side clears its configuration request at the fourth ``pclk`` edge at the latest, which is two synchronizer edges, one more when the first stage misses the fall, and the edge that applies the reset.
+The ``clk`` synchronizer of the request then shows it low after at most three ``clk`` edges, and the ``clk`` side still acts on the old level at the third.
+The release of ``rst_n`` also passes two flip-flops, so a pin that is low at the first of those edges keeps the synchronized reset applied through the third.
+With a shorter ``rst_n`` the ``clk`` side leaves reset while the request of a dropped transfer, or a random one at power-up, is still high.
+It would then load a word that the reset has dropped or that was never written and raise ``llr_ready`` before ``presetn`` has ended.
+With the rule it loads only the reset values, which the ``pclk`` side sends after its reset, so the first pass after both resets always uses them.
 
 No port accepts a transfer while the logic behind it is in reset.
 
@@ -492,6 +502,16 @@ It is loaded only while the status request and the synchronized acknowledge are 
 The ``pclk`` side acknowledges when it first sees the synchronized request high and captures the data one ``pclk`` cycle later.
 The ``clk`` side stops loading at most three ``clk`` cycles after that acknowledge, even when a reset has just cleared the request, so the captured word is always whole.
 This needs a ``pclk`` period longer than three ``clk`` periods and the path between them, which both kits meet with a ratio of 9.6 (ASAP7) and 4.8 (IHP).
+The last load then comes at least 6.9 ns (ASAP7) or 9.4 ns (IHP) before the capture, less that path.
+A ``clk`` reset changes neither the acknowledge, nor its synchronizer, nor the load condition, which has no reset term.
+The margin therefore holds for a ``clk`` reset of any length, and a longer ``rst_n`` would not stop the loads, which go on during the reset.
+When the ``clk`` side loads a word after a reset has cleared the request while the ``pclk`` side still answers the earlier request, that word is the one captured, and it is whole.
+
+The configuration crossing is safe against ``presetn`` in the same way.
+The ``clk`` side loads the held configuration at its fourth edge after the request rises at the latest, which falls within the same ``pclk`` cycle on both kits.
+A ``pclk`` reset can clear the request no earlier than the next ``pclk`` edge, and the holding register loads only while the request is low, so it changes no earlier than the edge after that.
+A ``presetn`` of any length therefore never changes the word while the ``clk`` side captures it.
+This needs four ``clk`` periods and the path to fit in two ``pclk`` periods.
 The configured flag is not part of the status word and crosses on its own level synchronizer.
 
 Clock gating and idle power
@@ -639,6 +659,7 @@ Timing, the drain rule and the buffer depth all follow from W through the rules 
    * - core outline
      - 111.618 x 79.920 um
      - 1,356.480 x 967.680 um
+
 Both counts grow with W, and ASAP7 lies below its plan while IHP lies above it at every legal W, so the smallest window wins.
 At W = 12 neither kit is near its plan: ASAP7 is 33% below and IHP 44% above.
 The counts for every W tried are in the run record on window sizing.

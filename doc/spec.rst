@@ -654,13 +654,21 @@ Timing, the drain rule and the buffer depth all follow from W through the rules 
      - 30,298
      - 41,779
    * - die outline
-     - 115.938 x 84.240 um
-     - 1,379.520 x 990.360 um
+     - 116.802 x 83.430 um (1.400:1)
+     - 1,381.440 x 986.580 um (1.400:1)
    * - core outline
-     - 111.618 x 79.920 um
-     - 1,356.480 x 967.680 um
+     - 112.482 x 79.110 um
+     - 1,358.400 x 963.900 um
 
 Both counts grow with W, and ASAP7 lies below its plan while IHP lies above it at every legal W, so the smallest window wins.
 At W = 12 neither kit is near its plan: ASAP7 is 33% below and IHP 44% above.
 The counts for every W tried are in the run record on window sizing.
-The outlines are those of the current floorplan, which sizes the core from the synthesized area at 52% utilization, and they are fixed at RTL freeze.
+The floorplan sizes the die at 1.4:1 and the core inside its margins from the synthesized area at 52% utilization (52.1% on both kits).
+These outlines are fixed with the RTL freeze below.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 7ac6c98, which set W = 12.
+The first layouts to GDS and the first whole sign-off runs of both kits called for no RTL change, only changes to the constraints and the layout scripts.
+A later RTL change needs a reason from a sign-off report, a review finding or a failing test, and the same review as the plan.

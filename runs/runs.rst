@@ -164,3 +164,30 @@ layout to GDS), ``signoff_asap7.rst`` and ``signoff_ihp.rst`` (first whole sign-
      -
      -
      - 726,326 um2
+   * - scan outputs gated, stacks of four cuts, scan_en hold (whole sign-off 1 was on the layout before)
+     - ASAP7
+     - 8_final (GDS)
+     - +19.7 ps (sign-off +28.4 ps)
+     - 0
+     - +8.2 ps (sign-off +8.0 ps)
+     - 0
+     - 0
+     - 4,937 um2
+   * - corner capacitance, 0.15 ns setup margin at global routing
+     - IHP
+     - 8_final (GDS)
+     - +0.33 ns nominal (sign-off +0.074 ns)
+     - 0
+     - +0.06 ns (sign-off +0.066 ns)
+     - 1
+     - 0
+     - 774,607 um2
+   * - M9 straps in VDD and VSS pairs
+     - ASAP7
+     - 8_final (GDS)
+     - +28.0 ps (sign-off +37.4 ps)
+     - 0
+     - +9.3 ps (sign-off +9.2 ps)
+     - 0
+     - 0
+     - 4,957 um2

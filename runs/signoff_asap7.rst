@@ -47,6 +47,31 @@ output that a mode holds constant.
 Rate goal. The bench measures 959.9969 Mbit/s over its window against at least 960. This is the
 bench's own figure and does not change with the layout.
 
+Second whole run
+----------------
+
+The second whole run (21 minutes), on the layout with the scan-output buffers and the V1 keep-out,
+passed slack (setup +28.4 ps, hold +8.0 ps), the gate-level bench on the final netlist, power
+(8.70 mW), LVS, crossings and every other check but two. The rest of its failures were rows of
+``signoff/pending`` that no longer failed.
+
+.. code-block:: text
+
+   fail drop/VDD: 3.4073 % (at most 3), 23.9 mV at clkbuf_leaf_33_clk (2.754, 14.85)
+   fail rule/V1.S.3: 1 of 'Min. corner-to-corner spacing between two V1 instances ...' at (7.34, 2.72)
+
+IR drop. The worst points lay at both core edges, at x = 2.75 um and 110.4 um. The VDD straps stood
+at 17.2 um to 97.2 um, so the rails at the edges ran 14 and 17 um to their net's strap from one
+side. The straps now stand in VDD and VSS pairs 3.6 um apart, every 20 um, placed so that no edge
+rail runs over 7.3 um. ``--only power,ir,drc,slack,electrical,routing`` on that layout gave 2.36 %
+(16.5 mV), setup +37.4 ps and hold +9.2 ps, with power, slack, electrical and routing passing.
+
+V1.S.3 moves with the grid: 4 markers in the 36 of 108 windows that the deck checked on that
+layout, each inside a strap next to a stack's V1. The router's own check, which does not know the
+rule, reports none, and why the router still comes that close was not found in the time. The fix
+that would follow is an M2 end cap of 5 nm on the stacks' V1 landing pads, which lifts the rule,
+and it stays open.
+
 .. list-table:: Before and after, slow corner setup and worst hold over the modes
    :header-rows: 1
 
@@ -68,9 +93,15 @@ bench's own figure and does not change with the layout.
      - 0
      - 7
      - 9 ports
-   * - port buffers and V1 kept around the stacks
-     - see the second whole run
-     -
+   * - port buffers and V1 kept around the stacks (second whole run)
+     - +28.4 ps
+     - +8.0 ps
      - 0
      - 1
-     -
+     - 0
+   * - straps in VDD and VSS pairs
+     - +37.4 ps
+     - +9.2 ps
+     - 0
+     - 4
+     - 0

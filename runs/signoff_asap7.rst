@@ -44,8 +44,11 @@ a port buffer, both kept from repair. Without the buffer the electrical check fo
 outputs driven by logic with no buffer (``port_buffers``), because ``buffer_ports`` passes over an
 output that a mode holds constant.
 
-Rate goal. The bench measures 959.9969 Mbit/s over its window against at least 960. This is the
-bench's own figure and does not change with the layout.
+Rate goal. The bench measures 959.9969 Mbit/s over its window against at least 960. The sign-off
+command runs the bench with ``+period_ns=1.04167``, rounded from the specification's 1.041666 ns,
+and one step per cycle at that period is 959.9969 Mbit/s. The bench's own throughput check, that
+every cycle of the sustained workload accepts a step, passes. The row stays open as a fault of
+the command and does not change with the layout.
 
 Second whole run
 ----------------

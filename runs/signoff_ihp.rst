@@ -57,3 +57,17 @@ at global routing. ``signoff run --only slack,electrical`` on that layout:
      - 774,607 um2
 
 The repair at global routing added 1,531 buffers, and cell area rose by 3.4%.
+
+Second whole run
+----------------
+
+The whole run on the rebuilt layout (36 minutes) passed every check on its own: setup +0.074 ns and
+hold +0.066 ns in both modes at every corner, DRC with the main and the extra rules, LVS, antennas,
+the grid, power (51.1 mW) and IR drop, the gate-level bench and equivalence. Its verdict was still
+SIGNOFF FAIL, because the run read ``signoff/pending`` as it stood when it began, with 22 rows that
+no longer fail, and ``record`` stays open until a whole run passes. Those rows are now removed.
+
+.. code-block:: text
+
+   figures: cell_area_um2=7.7461e+05 wire_length_um=3.0917e+06 power_mw=51.11 period_ns=5.2083
+            setup_slack_ns=0.073609 hold_slack_ns=0.065798 timed_endpoints=26436

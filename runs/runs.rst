@@ -173,7 +173,7 @@ layout to GDS), ``signoff_asap7.rst`` and ``signoff_ihp.rst`` (first whole sign-
      - 0
      - 0
      - 4,937 um2
-   * - corner capacitance, 0.15 ns setup margin at global routing
+   * - corner capacitance, 0.15 ns setup margin at global routing (whole sign-off 2: every check passes)
      - IHP
      - 8_final (GDS)
      - +0.33 ns nominal (sign-off +0.074 ns)
@@ -182,7 +182,7 @@ layout to GDS), ``signoff_asap7.rst`` and ``signoff_ihp.rst`` (first whole sign-
      - 1
      - 0
      - 774,607 um2
-   * - M9 straps in VDD and VSS pairs
+   * - M9 straps in VDD and VSS pairs (whole sign-off 3: OPEN on V1.S.3 and the bench rate)
      - ASAP7
      - 8_final (GDS)
      - +28.0 ps (sign-off +37.4 ps)

@@ -75,6 +75,15 @@ rule, reports none, and why the router still comes that close was not found in t
 that would follow is an M2 end cap of 5 nm on the stacks' V1 landing pads, which lifts the rule,
 and it stays open.
 
+Third whole run
+---------------
+
+The third whole run (25 minutes), on the layout with the paired straps, gave SIGNOFF OPEN: 25
+groups passed, among them slack (setup +37.4 ps, hold +9.2 ps), IR drop (2.36 %), power (8.76 mW),
+LVS, the gate-level bench and equivalence. Three items stand open under their rows in
+``signoff/pending``: V1.S.3 with 4 markers in the 36 windows checked, the bench's rate figure of
+959.9969 Mbit/s, and the record of a passing run.
+
 .. list-table:: Before and after, slow corner setup and worst hold over the modes
    :header-rows: 1
 

@@ -78,7 +78,7 @@ and it stays open.
 Third whole run
 ---------------
 
-The third whole run (25 minutes), on the layout with the paired straps, gave SIGNOFF OPEN: 25
+The third whole run (23 minutes), on the layout with the paired straps, gave SIGNOFF OPEN: 25
 groups passed, among them slack (setup +37.4 ps, hold +9.2 ps), IR drop (2.36 %), power (8.76 mW),
 LVS, the gate-level bench and equivalence. Three items stand open under their rows in
 ``signoff/pending``: V1.S.3 with 4 markers in the 36 windows checked, the bench's rate figure of

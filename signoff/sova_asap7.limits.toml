@@ -12,10 +12,12 @@ top_layer = "M7"
 top_supply_layer = "M9"
 
 # main clock, 960 MHz at SS 0.63 V 100 C
+# 1.0416 ns, because the bench is given the period to six digits, and
+# 1.041666 ns would reach it as 1.04167 ns, just under 960 MHz
 [[timing.clock]]
 name = ["clk"]
 modes = ["func"]
-period_ns = 1.041666
+period_ns = 1.0416
 uncertainty_ns = [0.008, 0.031]
 
 # apb clock, 100 MHz, asynchronous to clk
@@ -83,3 +85,8 @@ min = 960.0
 figure = "latency_margin_cycles"
 value = "bench_window + 12 - bench_max_latency_cycles"
 min = 0
+
+# die outline at rtl freeze, 116.802 x 83.430 um (1.4:1 at 52% starting utilization)
+[[goal]]
+figure = "die_area_um2"
+max = 9745.0

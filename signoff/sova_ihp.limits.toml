@@ -83,3 +83,8 @@ min = 192.0
 figure = "latency_margin_cycles"
 value = "bench_window + 12 - bench_max_latency_cycles"
 min = 0
+
+# die outline at rtl freeze, 1,381.440 x 986.580 um (1.4:1 at 52% starting utilization)
+[[goal]]
+figure = "die_area_um2"
+max = 1362902.0

@@ -21,6 +21,8 @@ export DIODE_CELL :=
 export FILL_CELLS := $(foreach vt,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) \
   DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
 export RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+# rail stacks moved clear of the cells' own V1 cuts, and V1 blocked around them, before detailed routing
+export STACK_SCRIPT := flow/stacks_asap7.tcl
 
 # layout stream and views
 export KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt

@@ -15,9 +15,6 @@ source $build/pins.tcl
 
 source $::env(PDN_SCRIPT)
 pdngen
-if {[info procs after_grid] ne ""} {
-  after_grid
-}
 
 # each supply one connected grid, for the make target that runs in CI
 set checks [open $build/1_floorplan.checks w]

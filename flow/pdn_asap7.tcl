@@ -19,41 +19,6 @@ add_pdn_stripe -grid core -layer M8 -width 0.08 -pitch 21.06 -spacing 10.45 -off
 
 # Wider cut pitches keep the V6 and V8 spacing. At most four cuts across an M9 strap keep the stack's
 # landing pads under the 0.64 um that M7 allows across its direction (M7.W.2).
+# Before detailed routing, flow/stacks_asap7.tcl moves each stack's M1-M2 via clear of the cells.
 add_pdn_connect -grid core -layers {M1 M9} -cut_pitch 0.114 -max_columns 4
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
-
-# The router puts no V1 within the corner spacing of a rail stack's V1, which V1.S.3 asks and the
-# router's rules do not know, so V1 is blocked just around the stacks' cuts once the grid stands.
-proc after_grid {} {
-  set block [ord::get_db_block]
-  set keep [expr {round(0.04 * [$block getDbUnitsPerMicron])}]
-  set cut [[ord::get_db_tech] findLayer V1]
-  set count 0
-  foreach name {VDD VSS} {
-    foreach wire [[$block findNet $name] getSWires] {
-      foreach shape [$wire getWires] {
-        if {![$shape isVia]} {
-          continue
-        }
-        set cuts {}
-        foreach box [$shape getViaBoxes] {
-          if {[$box getTechLayer] eq $cut} {
-            lappend cuts [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-          }
-        }
-        if {$cuts eq ""} {
-          continue
-        }
-        set xs [lmap {x0 y0 x1 y1} $cuts {list $x0 $x1}]
-        set ys [lmap {x0 y0 x1 y1} $cuts {list $y0 $y1}]
-        set xs [concat {*}$xs]
-        set ys [concat {*}$ys]
-        odb::dbObstruction_create $block $cut [expr {[tcl::mathfunc::min {*}$xs] - $keep}] \
-          [expr {[tcl::mathfunc::min {*}$ys] - $keep}] [expr {[tcl::mathfunc::max {*}$xs] + $keep}] \
-          [expr {[tcl::mathfunc::max {*}$ys] + $keep}]
-        incr count
-      }
-    }
-  }
-  puts "V1 blocked around $count rail stacks"
-}

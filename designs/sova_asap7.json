@@ -25,8 +25,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 1.041666,
-      "target_ns": 1.041666
+      "period_ns": 1.0416,
+      "target_ns": 1.0416
     },
     {
       "port": "pclk",

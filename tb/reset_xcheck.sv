@@ -2,7 +2,7 @@
 
 module reset_xcheck;
 
-  localparam real CLK_PERIOD = 1.041666;
+  localparam real CLK_PERIOD = 1.0416;
   localparam real PCLK_PERIOD = 10.0;
   localparam int RESET_CYCLES = 8;
   localparam int STEPS = 40;

@@ -6,7 +6,7 @@ module sova_tb;
   string test_name = "workload";
   bit verbose = 1'b0;
   int unsigned seed = 1;
-  real period_ns = 1.041666;
+  real period_ns = 1.0416;
   real pclk_ns = 10.0;
 
   // clocks and resets

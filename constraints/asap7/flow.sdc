@@ -2,7 +2,7 @@
 # layout only: the func constraints with scan_en free, so that shift paths and the change to capture get setup and hold repair
 
 # main clock, 960 MHz
-create_clock -name clk -period 1041.666 [get_ports clk]
+create_clock -name clk -period 1041.6 [get_ports clk]
 set_clock_uncertainty -setup 31 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -83,7 +83,7 @@ set_output_delay {*}$pclk_arrival -min 0 [get_ports {scan_out[8]}]
 set clk_first_stages [get_cells -hierarchical {*u_config_request_sync*first_stage* *u_status_acknowledge_sync*first_stage*}]
 set pclk_first_stages [get_cells -hierarchical {*u_config_acknowledge_sync*first_stage* *u_configured_sync*first_stage* *u_status_request_sync*first_stage*}]
 # the handshake flags from pclk enter two-flop synchronizers of clk, so they get a bound of one clk period in place of a period relation
-set_max_delay -ignore_clock_latency 1041.666 -from [get_clocks pclk] -to $clk_first_stages
+set_max_delay -ignore_clock_latency 1041.6 -from [get_clocks pclk] -to $clk_first_stages
 # the clocks are asynchronous, so there is no hold relation and the synchronizer resolves the sampled edge
 set_false_path -hold -from [get_clocks pclk] -to $clk_first_stages
 # the handshake flags and the configured level from clk enter two-flop synchronizers of pclk, so they get a bound of one pclk period
@@ -95,7 +95,7 @@ set_false_path -hold -from [get_clocks clk] -to $pclk_first_stages
 set config_words [get_cells -hierarchical *u_config_sync*config_hold*]
 set status_words [get_cells -hierarchical *u_config_sync*status_hold*]
 # the configuration word is held in pclk from the start of a transfer and loaded in clk only after the synchronized request, so one clk period bounds it
-set_max_delay -ignore_clock_latency 1041.666 -from $config_words -to [get_clocks clk]
+set_max_delay -ignore_clock_latency 1041.6 -from $config_words -to [get_clocks clk]
 # the word is stable whenever clk loads it, so no hold relation applies
 set_false_path -hold -from $config_words -to [get_clocks clk]
 # the status word is held in clk while the request is high and captured in pclk a cycle after the synchronized request, so one pclk period bounds it
@@ -109,7 +109,7 @@ set_input_delay {*}$clk_arrival -min 0 [get_ports rst_n]
 set_input_delay {*}$pclk_arrival -max 5000 [get_ports presetn]
 set_input_delay {*}$pclk_arrival -min 0 [get_ports presetn]
 # rst_n is asynchronous at the pin and reaches only the first flop of the clk reset synchronizer, so that path is bounded to one clk period and not timed as a transfer
-set_max_delay -ignore_clock_latency 1041.666 -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency 1041.6 -from [get_ports rst_n]
 # an asynchronous pin has no hold relation to clk
 set_false_path -hold -from [get_ports rst_n]
 # presetn is asynchronous at the pin and reaches only the first flop of the pclk reset synchronizer, so that path is bounded to one pclk period and not timed as a transfer

@@ -1,8 +1,6 @@
 FLOW_HOME ?= /opt/orfs/flow
 KITS := asap7 ihp
 STAGES := synth floorplan place scan detail cts groute route final gds image
-UTILIZATION := 0.52
-ASPECT := 1.4
 PLACE_DENSITY := 0.60
 SCAN_CHAINS := clk 8 pclk 1
 IMAGE_WIDTH := 600
@@ -106,13 +104,13 @@ $(B)/synth/netlist.v: $(B)/synth.inputs
 # every layout stage reads the constraints and the kit's settings
 LAYOUT_INPUTS := $(SDC) flow/$(KIT).mk flow/setup.tcl
 
-# floorplan: outline, scan flops, rows, taps, pins, power grid
+# floorplan: the kit's fixed outline, scan flops, rows, taps, pins, power grid
 FLOORPLAN_SCRIPTS := flow/floorplan.py flow/pins.py flow/netlist.py flow/floorplan.tcl flow/scan_swap.tcl \
   $(PDN_SCRIPT) $(wildcard $(TRACKS))
-$(eval $(call inputs,floorplan,$(B)/synth/netlist.v $(LAYOUT_INPUTS) $(FLOORPLAN_SCRIPTS),$(UTILIZATION) $(ASPECT)))
+$(eval $(call inputs,floorplan,$(B)/synth/netlist.v $(LAYOUT_INPUTS) $(FLOORPLAN_SCRIPTS),$(DIE_SIZE)))
 $(B)/1_floorplan.odb: $(B)/floorplan.inputs
 	python3 flow/floorplan.py --netlist $(NETLIST) --lef $(TECH_LEF) $(CELL_LEFS) --site $(SITE) \
-	  --utilization $(UTILIZATION) --aspect $(ASPECT) --margin $(CORE_MARGIN) \
+	  --die $(DIE_SIZE) --margin $(CORE_MARGIN) \
 	  --scan-from '$(SCAN_FLOP_FROM)' --scan-to '$(SCAN_FLOP_TO)' \
 	  --json $(B)/floorplan.json --tcl $(B)/floorplan.tcl
 	python3 flow/pins.py --netlist $(NETLIST) --floorplan $(B)/floorplan.json --tech-lef $(TECH_LEF) \

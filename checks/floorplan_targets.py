@@ -231,10 +231,9 @@ def check_floorplan(design, sites, masters, settings, kit, tolerance, report):
         raise Unreadable(f"cells in no LEF: {' '.join(sorted(unknown)[:5])}")
     utilization = 100.0 * cell_area / core_area
     report.judge(abs(utilization - UTILIZATION_PCT) <= tolerance, f"utilization {utilization:.1f}% ({cell_area:.1f} um2 of cells in {core_area:.1f} um2 of rows) against {UTILIZATION_PCT:.0f} +- {tolerance:g}")
-    setting = settings.get("UTILIZATION")
-    report.judge(setting is not None and abs(100.0 * float(setting) - UTILIZATION_PCT) < 0.01, f"flow setting UTILIZATION {setting} against {UTILIZATION_PCT / 100:.2f}")
-    setting = settings.get("ASPECT")
-    report.judge(setting is not None and float(setting) == ASPECT_RATIO, f"flow setting ASPECT {setting} against {ASPECT_RATIO}")
+    setting = settings.get("DIE_SIZE")
+    fixed = [float(value) for value in setting.split()] if setting else []
+    report.judge(len(fixed) == 2 and abs(fixed[0] - width) < 1e-3 and abs(fixed[1] - height) < 1e-3, f"flow setting DIE_SIZE {setting} against the outline")
     report.judge(unplaced == 0, f"{unplaced} cells unplaced")
     report.judge(not macros, f"{len(macros)} macros, none planned")
 

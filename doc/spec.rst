@@ -20,7 +20,7 @@ There is no hardened partition, because a partition edge through the state shuff
      - planned instances
    * - ``sova_asap7``
      - ASAP7, SS 0.63 V 100 C
-     - 960 MHz (1.041666 ns)
+     - 960 MHz (1.0416 ns)
      - 100 MHz
      - 100 MHz
      - 45,000
@@ -402,6 +402,7 @@ Clocks
 ------
 
 ``clk`` runs the whole decoder.
+On ASAP7 its period is 1.0416 ns (960.06 MHz), slightly below 1/(960 MHz), because the testbench receives the period as a short decimal and 1.041666 ns reached it as 1.04167 ns, which reads below 960 Mbit/s.
 ``pclk`` runs the APB registers and the ``pclk`` half of each crossing, and is asynchronous to ``clk``.
 Both are ports and are timed under their own names in the modes ``func`` and ``shift``.
 

@@ -33,6 +33,8 @@ export SCAN_OUT_PIN := QN
 # gate that holds each scan output at 0 outside test: cell, chain end, test_mode, output
 export SCAN_OUT_GATE := AND2x2_ASAP7_75t_R A B Y
 
+# outline fixed at RTL freeze, 1.4:1 at the starting utilization of that netlist, in um
+export DIE_SIZE := 116.802 83.430
 export SITE := asap7sc7p5t
 export TAP_CELL := TAPCELL_ASAP7_75t_R
 export TAP_DISTANCE := 25

@@ -1,8 +1,7 @@
-"""Outline of the block from the synthesized cell area: a 1.4:1 die whose core holds the cells at the
-starting utilization.
+"""Rows and sites of the block's fixed outline, with the utilization that the synthesized netlist gives.
 
 Flops are counted at the area of the scan twins that replace them after the floorplan, so that the
-placement starts at the stated utilization.
+measured figure is the one that placement starts from.
 """
 
 import argparse
@@ -17,13 +16,17 @@ def snap(value, grid):
     return round(value / grid) * grid
 
 
+def whole(length, step):
+    # a thousandth of a step absorbs the decimal rounding of the outline figures
+    return math.floor(length / step + 1e-3)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--site", required=True)
-    parser.add_argument("--utilization", type=float, required=True)
-    parser.add_argument("--aspect", type=float, required=True, help="width over height")
+    parser.add_argument("--die", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"))
     parser.add_argument("--margin", type=float, required=True)
     parser.add_argument("--scan-from", required=True, help="pattern of the flops that get a scan twin")
     parser.add_argument("--scan-to", required=True, help="name of the twin, with the pattern's groups")
@@ -49,18 +52,15 @@ def main():
     margin = math.ceil(args.margin / row_height) * row_height
     margin_x = snap(margin, site_width)
 
-    # die at the aspect ratio, core inside the margins at the utilization, then whole rows and sites
-    core_area = cell_area / args.utilization
-    linear = 2 * args.aspect * margin + 2 * margin_x
-    constant = 4 * margin * margin_x - core_area
-    die_height = (linear + math.sqrt(linear * linear - 4 * args.aspect * constant)) / (2 * args.aspect)
-    rows = max(2, round((die_height - 2 * margin) / row_height))
-    core_height = rows * row_height
-    die_height = core_height + 2 * margin
-    sites = max(2, round((args.aspect * die_height - 2 * margin_x) / site_width))
+    die_width, die_height = args.die
+    rows = whole(die_height - 2 * margin, row_height)
+    sites = whole(die_width - 2 * margin_x, site_width)
+    if rows < 2 or sites < 2:
+        raise SystemExit(f"outline {die_width} x {die_height} um leaves no core inside the margins")
     core_width = sites * site_width
+    core_height = rows * row_height
 
-    die = [0.0, 0.0, round(core_width + 2 * margin_x, 4), round(die_height, 4)]
+    die = [0.0, 0.0, round(die_width, 4), round(die_height, 4)]
     core = [round(margin_x, 4), round(margin, 4), round(margin_x + core_width, 4), round(margin + core_height, 4)]
 
     plan = {

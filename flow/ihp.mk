@@ -23,6 +23,8 @@ export SCAN_OUT_PIN := Q
 # gate that holds each scan output at 0 outside test: cell, chain end, test_mode, output
 export SCAN_OUT_GATE := sg13g2_and2_1 A B X
 
+# outline fixed at RTL freeze, 1.4:1 at the starting utilization of that netlist, in um
+export DIE_SIZE := 1381.440 986.580
 export SITE := CoreSite
 export TAP_CELL :=
 export TAP_DISTANCE := 0

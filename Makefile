@@ -6,12 +6,13 @@ ASPECT := 1.4
 PLACE_DENSITY := 0.60
 SCAN_CHAINS := clk 8 pclk 1
 IMAGE_WIDTH := 600
+FLOORPLAN_IMAGE_WIDTH := 800
 SIGNOFF_HELPERS := /opt/signoff
 BUILD ?= build
 
 include tools/tools.mk
 
-.PHONY: ci-flow images signoff views FORCE $(foreach kit,$(KITS),$(addsuffix -$(kit),$(STAGES) views))
+.PHONY: ci-flow images signoff views FORCE $(foreach kit,$(KITS),$(addsuffix -$(kit),$(STAGES) views floorplan-image))
 .DELETE_ON_ERROR:
 
 # the flow through global placement and scan stitching, one kit after the other; it fails on an
@@ -21,7 +22,9 @@ ci-flow: scan-asap7 scan-ihp
 	  | tee $(BUILD)/ci-flow.checks
 	@test ! -s $(BUILD)/ci-flow.checks
 
-images: image-asap7 image-ihp
+images: $(foreach kit,$(KITS),image-$(kit) floorplan-image-$(kit))
+$(addprefix floorplan-image-,$(KITS)):
+	$(MAKE) --no-print-directory KIT=$(lastword $(subst -, ,$@)) floorplan-image
 
 # every level from its sources to GDS, then the sign-off of each, one level at a time since a whole
 # run takes most of the memory, the floorplan targets and the project's own checks; a failure does
@@ -70,7 +73,7 @@ export FLOW_BUILD := $(B)
 export TOP SDC PLACE_DENSITY SCAN_CHAINS
 export NETLIST := $(B)/synth/netlist.v
 
-.PHONY: synth floorplan place scan detail cts groute route final gds image handoff
+.PHONY: synth floorplan place scan detail cts groute route final gds image floorplan-image handoff
 
 synth: $(B)/synth/netlist.v
 floorplan: $(B)/1_floorplan.odb
@@ -83,6 +86,7 @@ route: $(B)/7_route.odb
 final: $(B)/8_final.odb
 gds: $(B)/8_final.gds
 image: doc/layout_$(KIT).png
+floorplan-image: doc/floorplan_$(KIT).png
 
 # A stage runs again when the content of its inputs or settings changes, not their dates: its
 # .inputs file holds their hashes and is rewritten only when one differs.
@@ -200,6 +204,15 @@ doc/layout_$(KIT).png: $(B)/image.inputs
 	IMAGE_DEF=$(B)/8_final.def IMAGE=$(B)/layout.png IMAGE_WIDTH=$(IMAGE_WIDTH) IMAGE_LAYERS='$(ROUTED_IMAGE_LAYERS)' \
 	  $(call VIEW,$(B)/image.log) flow/image.tcl > /dev/null
 	python3 flow/png_palette.py $(B)/layout.png $@
+
+# placement picture with the cells coloured by unit, to hold the floorplan against the data flow
+FLOORPLAN_IMAGE_SCRIPTS := flow/floorplan_image.py flow/netlist.py flow/png_palette.py
+$(eval $(call inputs,floorplan_image,$(B)/8_final.def $(FLOORPLAN_IMAGE_SCRIPTS) $(TECH_LEF) $(CELL_LEFS),$(FLOORPLAN_IMAGE_WIDTH)))
+doc/floorplan_$(KIT).png: $(B)/floorplan_image.inputs
+	python3 flow/floorplan_image.py --def $(B)/8_final.def --lef $(TECH_LEF) $(CELL_LEFS) --width $(FLOORPLAN_IMAGE_WIDTH) \
+	  --title $(basename $(notdir $(DESIGN_JSON))) --png $(B)/floorplan.png > $(B)/floorplan_image.log || { cat $(B)/floorplan_image.log; exit 1; }
+	head -1 $(B)/floorplan_image.log
+	python3 flow/png_palette.py $(B)/floorplan.png $@
 
 endif
 

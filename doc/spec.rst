@@ -601,6 +601,54 @@ A rotated state order for each column is tried at global route as the comparison
 First estimates at W = 16 with every position stored came to about 7,500 flip-flops, about 715,000 um2 of cells on IHP (core about 1,390 x 990 um) and 5,750 um2 on ASAP7 (core about 124 x 89 um).
 The first synthesis replaces them (see Sizing).
 
+Placement by unit
+^^^^^^^^^^^^^^^^^
+
+The two pictures below show the final placement of each kit with every cell coloured by its unit.
+They are generated from the final DEF by ``make KIT=asap7 floorplan-image`` and ``make KIT=ihp floorplan-image``, which also log where the middle 90% of each unit's cells lie.
+A cell takes its unit from the first part of its instance name, as the band placement does.
+Logic that synthesis or timing repair left without a unit name takes the unit of most of its neighbours on nets of at most 12 pins, and the few cells with no such neighbour are drawn with the repair buffers.
+Every other register-exchange slice and the MAC buffer are drawn in a lighter shade of their unit's colour.
+Empty rows are light grey, and filler, decap and tap cells are not drawn.
+
+.. figure:: floorplan_asap7.png
+   :width: 100%
+   :alt: ASAP7 placement with the cells coloured by unit
+
+   Final placement of ``sova_asap7`` (116.8 x 83.4 um). The west band is red, the ACS column blue,
+   the best-state search purple and the register-exchange slices green. ``row_select`` and
+   ``output_stage`` are orange, both ``stream_fifo`` yellow (MAC light), ``llr_store`` brown, and the
+   APB and crossing logic pink. Clock-tree buffers are dark grey and repair buffers grey.
+
+On ASAP7 the west band is a strip about 3.5 um wide at the west edge, beside the LLR pins.
+The spare area of the ACS band gathers on its west side, so the rows between the west band and the ACS units stay almost empty for about 9 um.
+The registered branch metrics and their differences cross that gap to all 64 ACS units, over the full height of the column.
+The ACS column fills x = 14 to 55 um, and the best-state search stands against its east side from 58 to 71 um, so the 640 metric bits cross only that one edge.
+Only the 6-bit index goes on east, to the select logic of ``row_select``.
+The decision and the saturated difference of each state run east along its own row into the six slices between 74 and 100 um.
+The first slice holds position 6, which takes the decision and the difference without any comparison, so it is narrow.
+The gaps that run east to west through the slices are the borders of the tiles of eight states.
+The select logic of ``row_select`` lies inside the slices next to the bits that it selects (orange among the green), so only the selected bits reach its registers in the east band.
+``output_stage`` and both ``stream_fifo`` fill the east band from 104 to 114 um, with the extrinsic buffer in the north half and the MAC buffer in the south, each beside its own pins.
+``llr_store`` runs along the whole south edge, since the west band writes it and the output stage reads it at the east.
+``apb_regs`` and ``config_sync`` form a strip a few rows high along the north edge below the APB pins, and the settings leave it for ``llr_input`` and ``pass_control`` in the west band and for the scaling stage in the ACS column.
+
+.. figure:: floorplan_ihp.png
+   :width: 100%
+   :alt: IHP placement with the cells coloured by unit
+
+   Final placement of ``sova_ihp`` (1,381.4 x 986.6 um), in the colours of the ASAP7 picture.
+
+On IHP the bands stand in the same order.
+The west band is about 40 um wide, and the spare area of the ACS band again gathers on its west side, so the branch metrics cross about 115 um of almost empty rows to the ACS units at x = 165 to 670 um.
+The best-state search lies from 710 to 850 um, and the register-exchange slices from 900 to 1,200 um, with the select logic of ``row_select`` among them as on ASAP7.
+The ACS column shows four lobes of two tiles each, with a narrow waist at every second tile border.
+Repair buffers are far more frequent than on ASAP7 (about 8,700 against 1,800), and most of them lie in the ACS column.
+The east band holds ``output_stage`` at its south end, the extrinsic buffer above it and the MAC buffer at its north end.
+That is the reverse of the pins, which carry the extrinsic outputs in the north half of the east edge and the MAC outputs in the south.
+The output registers of the MAC buffer stand near y = 650 um and its pins between 33 and 340 um, so the MAC outputs run 300 to 700 um south along the east band, past the extrinsic buffer.
+``llr_store`` and the APB and crossing logic take the south and north edges as on ASAP7.
+
 Power grid
 ----------
 

@@ -22,6 +22,7 @@ BANDS = [
     ("acs", ["u_acs_array"]),
     ("best", ["u_best_state"]),
     ("rea", ["u_rea_array"]),
+    ("mac", ["u_mac_fifo"]),
     ("east", ["u_row_select", "u_output_stage", "u_*fifo*"]),
 ]
 MIDDLE = ["west", "acs", "best", "rea", "east"]
@@ -172,6 +173,8 @@ def main():
     for name, label in labels.items():
         band_area[label.split("_")[0]] += area[name]
     total = sum(area.values())
+    if "mac" in band_area:
+        band_area["east"] += band_area["mac"]
 
     # north and south strips across the whole width, by their share of the cell area
     boxes = {}
@@ -194,6 +197,16 @@ def main():
         width = (x1 - x0) * shares[band] / sum(shares.values())
         boxes[band] = (x, middle_low, x + width, middle_high)
         x += width
+
+    # The MAC buffer takes the south end of the east band, beside the MAC pins, which the pin
+    # placement puts below the extrinsic ones; left free, the placer put it at the north end on IHP.
+    if "mac" in members and "east" in boxes:
+        east_ports = [name for _, name in netlist.ports(args.netlist) if name.startswith(("ext_", "mac_"))]
+        mac_share = sum(name.startswith("mac_") for name in east_ports) / len(east_ports)
+        east_x0, _, east_x1, _ = boxes["east"]
+        mac_top = max(middle_low + (middle_high - middle_low) * LEAST_WIDTH, y0 + (y1 - y0) * mac_share)
+        boxes["mac"] = (east_x0, middle_low, east_x1, mac_top)
+        boxes["east"] = (east_x0, mac_top, east_x1, middle_high)
 
     regions = {}
     tile_height = (middle_high - middle_low) / (STATES // TILE_STATES)

@@ -172,26 +172,55 @@ $(B)/8_final.gds: $(B)/gds.inputs
 	  -rd cells='$(CELL_GDS)' -rd layout_def=$(B)/8_final.def -rd out=$@ > $(B)/8_final.gds.log 2>&1 || { tail -5 $(B)/8_final.gds.log; exit 1; }
 	tail -1 $(B)/8_final.gds.log
 
-# hand-off views: layout, abstract, a timing model for each sign-off corner, netlist, parasitics and
-# the constraints of the main mode, without set_driving_cell
+# hand-off views: layout, abstract, netlist, scan chains, the constraints of each mode, and parasitics and
+# a timing model in each mode for every sign-off corner
 V := $(B)/views
+VIEW_WORK := $(B)/views_work
+VIEW_MODES := func shift
+VIEW_CORNERS := slow typical fast
 VIEW_LIBS_slow = $(SLOW_LIBS)
 VIEW_LIBS_typical = $(TYPICAL_LIBS)
 VIEW_LIBS_fast = $(FAST_LIBS)
-$(V)/$(TOP).sdc: constraints/$(KIT)/func.sdc
+VIEW_FILES := $(addprefix $(V)/$(TOP),.gds .lef .v _scan_chains.txt $(VIEW_MODES:%=_%.sdc) $(VIEW_CORNERS:%=_%.spef)) \
+  $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(V)/$(TOP)_$(mode)_%.lib))
+
+$(V)/$(TOP).gds: $(B)/8_final.gds
+	mkdir -p $(@D)
+	cp $< $@
+$(V)/$(TOP).v: $(B)/8_final.odb
+	mkdir -p $(@D)
+	cp $(B)/8_final.v $@
+$(V)/$(TOP)_scan_chains.txt: $(B)/8_final.odb
+	mkdir -p $(@D)
+	cp $(B)/scan_chains.txt $@
+$(V)/$(TOP)_%.sdc: constraints/$(KIT)/%.sdc
+	mkdir -p $(@D)
+	cp $< $@
+
+# the flow's extraction, with the capacitance that sign-off gives each corner
+$(V)/$(TOP)_%.spef: $(B)/8_final.odb flow/corner_spef.py
+	mkdir -p $(@D)
+	python3 flow/corner_spef.py --factors '$(CAPACITANCE_FACTORS)' --corner $* $(B)/8_final.spef $@
+
+$(V)/$(TOP).lef: $(B)/8_final.odb flow/abstract.tcl
+	mkdir -p $(@D) $(VIEW_WORK)
+	VIEW_INPUT=$< VIEW_LEF=$@ $(call LAYOUT,$(VIEW_WORK)/abstract.log) flow/abstract.tcl > /dev/null
+
+# a model's constraints leave out set_driving_cell, which would count the clock port's driver into every arc
+$(VIEW_WORK)/%.sdc: constraints/$(KIT)/%.sdc
 	mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@
-$(V)/$(TOP)_%.lib: $(B)/8_final.odb $(V)/$(TOP).sdc flow/views.tcl
-	VIEW_LIBS='$(VIEW_LIBS_$*)' VIEW_INPUT=$(B)/8_final.odb VIEW_SDC=$(V)/$(TOP).sdc VIEW_SPEF=$(B)/8_final.spef \
-	  VIEW_NAME=$(TOP)_$(KIT)_$* VIEW_LIB=$@ VIEW_LEF=$(if $(filter slow,$*),$(V)/$(TOP).lef) \
-	  $(call LAYOUT,$(V)/$*.log) flow/views.tcl > /dev/null
-$(V)/$(TOP).lef: $(V)/$(TOP)_slow.lib
-$(V)/$(TOP).gds: $(B)/8_final.gds
-	cp $< $@
-$(V)/$(TOP).v $(V)/$(TOP).spef: $(V)/$(TOP).%: $(B)/8_final.odb
-	mkdir -p $(@D)
-	cp $(B)/8_final.$* $@
-handoff: $(addprefix $(V)/$(TOP)_,slow.lib typical.lib fast.lib) $(addprefix $(V)/$(TOP),.lef .gds .v .spef .sdc)
+
+define view_model
+$(V)/$(TOP)_$(1)_$(2).lib: $(B)/8_final.odb $(V)/$(TOP)_$(2).spef $(VIEW_WORK)/$(1).sdc flow/views.tcl
+	VIEW_LIBS='$$(VIEW_LIBS_$(2))' VIEW_INPUT=$(B)/8_final.odb VIEW_SPEF=$(V)/$(TOP)_$(2).spef VIEW_SDC=$(VIEW_WORK)/$(1).sdc \
+	  VIEW_NAME=$(TOP)_$(KIT)_$(1)_$(2) VIEW_LIB=$$@ $$(call LAYOUT,$(VIEW_WORK)/$(1)_$(2).log) flow/views.tcl > /dev/null
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_model,$(mode),$(corner)))))
+
+# the views are read back before they are handed over
+handoff: $(VIEW_FILES)
+	$(MAKE) --no-print-directory check-views
 	ls -l $(V)
 
 # picture of the routed layout, written again with a palette of its most frequent colours to stay small

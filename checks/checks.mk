@@ -149,3 +149,40 @@ check-idle-power-doctored:
 	! $(IDLE_POWER) --reuse --idle load_from_ns load_to_ns > $(CHECK_WORK)/idle_power_doctored.log
 	grep "^FAIL idle power [0-9.]* % of full load" $(CHECK_WORK)/idle_power_doctored.log
 endif
+
+ifdef KIT
+.PHONY: check-views check-views-doctored
+
+# the hand-off views read back, at a driver's slew and the port load of the constraints; like the other
+# checks it names no prerequisite, and make handoff runs it once the views are built
+VIEW_POINT_asap7 := --slew-ns 0.02 --load-ff 4
+VIEW_POINT_ihp := --slew-ns 0.1 --load-ff 10
+VIEW_CELL_LIBERTY_asap7 = $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib
+VIEW_CELL_LIBERTY_ihp = $(TYPICAL_LIBS)
+VIEW_SUPPLY_LAYER_asap7 := M9
+VIEW_SUPPLY_LAYER_ihp := TopMetal2
+view_models = $(foreach mode,$(VIEW_MODES),--models $(mode) $(VIEW_CORNERS:%=$(1)/$(TOP)_$(mode)_%.lib))
+VIEW_CHECK = python3 checks/views.py --top $(TOP) --rtl $(RTL) --cell-liberty $(VIEW_CELL_LIBERTY_$(KIT)) \
+  --supply-layer $(VIEW_SUPPLY_LAYER_$(KIT)) --corners $(VIEW_CORNERS) $(VIEW_POINT_$(KIT)) --netlist $(V)/$(TOP).v
+
+check-views:
+	mkdir -p $(VIEW_WORK)
+	$(VIEW_CHECK) --lef $(V)/$(TOP).lef $(call view_models,$(V)) > $(VIEW_WORK)/check.log; status=$$?; cat $(VIEW_WORK)/check.log; exit $$status
+
+# the slow func model written with the fast corner's arcs, and an abstract with llr_a[0] moved to the
+# east edge and scan_out[8] left out
+VIEW_DOCTORED := $(VIEW_WORK)/doctored
+check-views-doctored:
+	mkdir -p $(VIEW_DOCTORED)
+	cp $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(V)/$(TOP)_$(mode)_%.lib)) $(VIEW_DOCTORED)
+	python3 checks/doctor_inputs.py fast-arcs $(V)/$(TOP)_func_fast.lib $(VIEW_DOCTORED)/$(TOP)_func_slow.lib \
+	  --header $(V)/$(TOP)_func_slow.lib
+	python3 checks/doctor_inputs.py moved-pin $(V)/$(TOP).lef $(VIEW_DOCTORED)/$(TOP).lef
+	! $(VIEW_CHECK) --lef $(VIEW_DOCTORED)/$(TOP).lef $(call view_models,$(VIEW_DOCTORED)) > $(VIEW_WORK)/check_doctored.log
+	grep -q "^FAIL func: clock-to-output" $(VIEW_WORK)/check_doctored.log
+	grep -q "^FAIL func: largest setup at the clk inputs" $(VIEW_WORK)/check_doctored.log
+	grep -q "^     llr_a\[0\] on the east edge, stated west" $(VIEW_WORK)/check_doctored.log
+	grep -q "^     missing scan_out\[8\]" $(VIEW_WORK)/check_doctored.log
+	grep -q "^pass shift: clock-to-output" $(VIEW_WORK)/check_doctored.log
+	grep -A3 "^FAIL" $(VIEW_WORK)/check_doctored.log
+endif

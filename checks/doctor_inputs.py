@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Copies of a netlist or DEF with one planted fault each, for the scan, Vt and TopMetal2 checks to catch."""
+"""Copies of a netlist, DEF or hand-off view with one planted fault each, for the project's checks to catch."""
 
 import argparse
 import re
@@ -75,16 +75,52 @@ def close_strap_gds(arguments):
     layout.write(arguments.target)
 
 
+def fast_arcs(arguments):
+    """A model with the arcs of another corner under its own library name and operating conditions."""
+    text = open(arguments.source).read()
+    header = open(arguments.header).read()
+    keys = [r"library \((\S+)\)", r"nom_process : (\S+);", r"nom_temperature : (\S+);", r"nom_voltage : (\S+);",
+            r'voltage_map\("VDD", (\S+)\);']
+    for key in keys:
+        own = re.search(key, header)
+        if not own or not re.search(key, text):
+            sys.exit(f"no {key} in both models")
+        text = re.sub(key, lambda match: match.group(0).replace(match.group(1), own.group(1)), text, count=1)
+    open(arguments.target, "w").write(text)
+
+
+def moved_pin(arguments):
+    """An abstract with llr_a[0] moved from the west edge to the east edge and scan_out[8] left out."""
+    text = open(arguments.source).read()
+    width = float(re.search(r"^\s*SIZE (\S+) BY", text, re.M).group(1))
+    pin = re.search(r"^  PIN llr_a\[0\]\n.*?^  END llr_a\[0\]\n", text, re.M | re.S)
+    if not pin:
+        sys.exit("no pin llr_a[0]")
+
+    def to_east(match):
+        x1, y1, x2, y2 = (float(value) for value in match.groups())
+        return f"RECT  {width - (x2 - x1):g} {y1:g} {width:g} {y2:g} ;"
+
+    moved = re.sub(r"RECT\s+(\S+) (\S+) (\S+) (\S+) ;", to_east, pin.group(0))
+    text = text[:pin.start()] + moved + text[pin.end():]
+    text, count = re.subn(r"^  PIN scan_out\[8\]\n.*?^  END scan_out\[8\]\n", "", text, flags=re.M | re.S)
+    if count != 1:
+        sys.exit("no pin scan_out[8]")
+    open(arguments.target, "w").write(text)
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("fault", choices=["crossed-chains", "slvt", "close-strap", "close-strap-gds"])
+    parser.add_argument("fault", choices=["crossed-chains", "slvt", "close-strap", "close-strap-gds", "fast-arcs", "moved-pin"])
     parser.add_argument("source")
     parser.add_argument("target")
     parser.add_argument("--chains")
     parser.add_argument("--scan-in-pin")
     parser.add_argument("--layer", default="134/0")
+    parser.add_argument("--header", help="model whose library name and operating conditions the copy takes")
     arguments = parser.parse_args()
-    faults = {"crossed-chains": crossed_chains, "slvt": slvt_netlist, "close-strap": close_strap, "close-strap-gds": close_strap_gds}
+    faults = {"crossed-chains": crossed_chains, "slvt": slvt_netlist, "close-strap": close_strap, "close-strap-gds": close_strap_gds,
+              "fast-arcs": fast_arcs, "moved-pin": moved_pin}
     faults[arguments.fault](arguments)
 
 

@@ -380,7 +380,7 @@ def check_models(report, mode, paths, corners, slew_ns, load_ff):
         for clock in sorted({key[1] for key in keys if key[2] == "hold_rising"}):
             longest = max(model.arcs[key] for key in keys if key[2] == "hold_rising" and key[1] == clock)
             print(f"FIGURE {mode}_{corner}_{clock}_hold_ns {longest:.4f}")
-        for key in trees:
+        for key in trees + sorted(key for key in keys if key[2] == "minimum_period"):
             print(f"FIGURE {mode}_{corner}_{key[0]}_{key[2]}_ns {model.arcs[key]:.4f}")
     return models[0]
 

@@ -1,10 +1,123 @@
 Fustian-SOVA integration notes
 ==============================
 
-The decoder is delivered as one hard block for each kit.
+The decoder is delivered as one hard block for each kit, with the top module ``sova``.
 The tri-band mesh router chip carries three instances of ``sova_asap7``, one for each radio.
 The industrial 802.11ah gateway carries one instance of ``sova_ihp``.
+The ASAP7 block serves the mesh chip, whose standby leakage budget sets the ASAP7 threshold-voltage mix (at most 25% SLVT and at least 35% RVT cells).
 Each instance sits between the radio's iterative MIMO demapper and its MAC interface, and the chip's APB bus sets it up.
+
+Every figure in this document was measured on the routed layout of the block itself.
+The block has no macros, so no figure rests on an abstract or on a typical-only model.
+The chip's own analyses that read the abstract or the timing models do rest on them, as the view table states.
+The ASAP7 clock period is 1.0416 ns.
+The runs below were made at 1.041666 ns, 0.07 ps longer, which changes none of their figures at the precision given.
+
+.. list-table:: Runs that the figures come from
+   :header-rows: 1
+
+   * - run
+     - what was run
+     - layout
+   * - ASAP7 sign-off 3
+     - the third whole sign-off of ``sova_asap7`` (run record Whole sign-off of sova_asap7, section Third whole run)
+     - final layout with the M9 straps in VDD and VSS pairs
+   * - IHP sign-off 2
+     - the second whole sign-off of ``sova_ihp`` (run record Whole sign-off of sova_ihp, section Second whole run)
+     - final layout with the corner capacitance in the layout's estimates
+   * - project checks
+     - ``make project-checks`` on the same two layouts (idle power, scan shift)
+     - as above
+   * - view build
+     - ``make views`` on the same two layouts, read back by ``make check-views``
+     - as above
+
+Hand-off views
+--------------
+
+``make views`` builds the views of both kits from the final database, and ``make views-asap7`` or ``make views-ihp`` builds one kit.
+The files are placed in ``build/KIT/views/``, and the logs and the constraints used for the models in ``build/KIT/views_work/``.
+The last step reads the views back with ``checks/views.py`` and fails the target when a model does not follow its corner or a pin differs from the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - corner
+     - mode
+     - contents
+   * - layout
+     - ``sova.gds``
+     - all
+     - all
+     - the routed block with filler (and on ASAP7 decap) cells, streamed from the final DEF with the kit's cell layouts and layer map, no metal fill
+   * - abstract
+     - ``sova.lef``
+     - all
+     - all
+     - outline, signal pins, supply pins on the top straps, and an obstruction over the whole outline on every layer that the block uses
+   * - netlist
+     - ``sova.v``
+     - all
+     - all
+     - Verilog after routing, with the scan flip-flops, the clock tree and the scan-output gates, without tap, filler and decap cells
+   * - scan chains
+     - ``sova_scan_chains.txt``
+     - all
+     - ``shift``
+     - each chain's clock, length, first and last flip-flop
+   * - constraints
+     - ``sova_func.sdc``, ``sova_shift.sdc``
+     - all
+     - one file each
+     - the block's sign-off constraints, copied from ``constraints/KIT/``
+   * - parasitics
+     - ``sova_slow.spef``, ``sova_typical.spef``, ``sova_fast.spef``
+     - one file each
+     - all
+     - the flow's extraction of the final layout, with the capacitance that sign-off gives the corner
+   * - timing models
+     - ``sova_MODE_CORNER.lib``
+     - one file each
+     - one file each
+     - Liberty model of the block's port timing, written from the routed block with that corner's libraries and parasitics
+
+The corners are those of sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ASAP7
+     - IHP
+     - capacitance of the parasitics
+   * - slow
+     - SS 0.63 V 100 C
+     - slow 1.08 V 125 C
+     - 1.12 times the extraction on IHP, as extracted on ASAP7
+   * - typical
+     - TT 0.7 V 25 C
+     - typ 1.2 V 25 C
+     - as extracted
+   * - fast
+     - FF 0.77 V 0 C
+     - fast 1.32 V -40 C
+     - 0.88 times the extraction on IHP, as extracted on ASAP7
+
+Each timing model is written in a session of its own with only its corner's libraries loaded.
+With several corners in one session the fast model would take the slow corner's clock-to-output times and hide hold misses at the chip level.
+The constraints for the models leave out ``set_driving_cell``, which would otherwise be counted into every arc, so the models take the chip's own input slews.
+They keep the 5% derates of the constraints.
+Exceptions given with ``-to`` or ``-through`` are not carried into the models.
+In these constraints they are the bounds of the clock-domain crossings, which start and end inside the block.
+The models carry no power data, so the chip's power analysis takes the figures under Power, or the netlist with the parasitics.
+
+Chip timing read through the models rests on this extracted abstraction of the block.
+Chip routing and IR analysis with the abstract see only the pins, so the block's own drop given under Power must be added to the chip's.
+
+The SDC files source the sign-off command's helper (``/opt/signoff/sdc.tcl``), which places the port budgets at the mean clock arrival at the block's registers once ``clock_tree_built`` is set.
+A tool that reads them needs that helper.
 
 Clocks
 ------
@@ -15,37 +128,109 @@ Clocks
    * - product
      - block
      - ``clk``
-     - source
+     - source of ``clk``
      - ``pclk``
+     - scan shift
    * - mesh router
      - ``sova_asap7``
-     - 960 MHz
+     - 960 MHz, 1.0416 ns
      - 48 x 20 MHz, from the radio's sample clock
      - 100 MHz at most
+     - 100 MHz
    * - 802.11ah gateway
      - ``sova_ihp``
-     - 192 MHz
+     - 192 MHz, 5.208333 ns
      - 12 x 16 MHz, from the radio's sample clock
      - 40 MHz at most
+     - 50 MHz
 
-``clk`` must be the clock of the demapper and the MAC interface, because the three streams are synchronous to it and their budgets assume no crossing.
+``clk`` must be the clock of the demapper and of the MAC interface, because the three streams are synchronous to it and their budgets assume no crossing.
 ``pclk`` may be any clock up to its frequency in the table, and is asynchronous to ``clk``.
+The configuration and status crossings need a ``pclk`` period longer than three ``clk`` periods (Fustian-SOVA specification, section Clock-domain crossings), which both products meet.
 When the chip derives either clock by division, the block's port receives that divided clock or its phase at the boundary, and the chip's constraints define it there as a generated clock.
+The uncertainty in the block's constraints is 31 ps for setup and 8 ps for hold on ASAP7, and 156 ps and 50 ps on IHP.
 
-The Liberty views give the insertion delay of ``clk`` to the port registers.
-The neighbours' clock trees should be balanced to it, because the port budgets leave 40% and 45% of the period to the outside.
+The timing models give the insertion delay of each clock from its port to the block's registers.
+The neighbours' clock trees must be balanced to it, because the port budgets count from the mean arrival at the block's registers.
+
+.. list-table:: Clock insertion and shortest internal period in ``func`` (view build)
+   :header-rows: 1
+
+   * - kit
+     - corner
+     - ``clk`` insertion, min to max
+     - shortest ``clk`` period
+     - ``pclk`` insertion, min to max
+   * - ASAP7
+     - slow
+     - 0.167 to 0.203 ns
+     - 1.014 ns
+     - 0.109 to 0.115 ns
+   * - ASAP7
+     - typical
+     - 0.122 to 0.150 ns
+     - 0.730 ns
+     - 0.078 to 0.084 ns
+   * - ASAP7
+     - fast
+     - 0.096 to 0.120 ns
+     - 0.579 ns
+     - 0.061 to 0.067 ns
+   * - IHP
+     - slow
+     - 1.350 to 1.532 ns
+     - 5.144 ns
+     - 0.493 to 0.506 ns
+   * - IHP
+     - typical
+     - 0.847 to 0.961 ns
+     - 3.112 ns
+     - 0.333 to 0.339 ns
+   * - IHP
+     - fast
+     - 0.558 to 0.628 ns
+     - 2.068 ns
+     - 0.233 to 0.238 ns
+
+The shortest period is the model's minimum period of ``clk``, the period less the worst setup slack inside the block.
+The views carry the flow's extraction, on which that slack is +27.9 ps on ASAP7 and +0.064 ns on IHP.
+Sign-off extracts the layout again and measured +37.4 ps of setup and +9.2 ps of hold on ASAP7 (ASAP7 sign-off 3), and +0.074 ns and +0.066 ns on IHP (IHP sign-off 2), so the views are the more pessimistic of the two.
 
 Resets
 ------
 
 ``rst_n`` and ``presetn`` are independent, asynchronous at the pins and active low.
-Each must be held low for the minimum length given in the Fustian-SOVA specification, section Resets, while its own clock runs.
+Each passes a two-flop synchronizer in its own clock, so the chip needs no synchronizer of its own and no timing on the reset nets beyond the minimum lengths.
 They may be asserted and released in any order, and either may be asserted alone.
 ``test_mode`` must be 0 in functional use, since it holds both resets released inside the block.
 
+.. list-table:: Minimum reset lengths, with the clocks running (Fustian-SOVA specification, section Resets)
+   :header-rows: 1
+
+   * - case
+     - rule
+     - ASAP7
+     - IHP
+   * - ``rst_n`` alone
+     - low at 8 rising edges of ``clk``
+     - 8 ``clk`` cycles, 8.3 ns
+     - 8 ``clk`` cycles, 41.7 ns
+   * - ``presetn`` alone
+     - low at 8 rising edges of ``pclk``
+     - 8 ``pclk`` cycles, 80 ns at 100 MHz
+     - 8 ``pclk`` cycles, 200 ns at 40 MHz
+   * - both together
+     - each as above, and ``rst_n`` also low at the first ``clk`` edge after the fourth ``pclk`` edge at which ``presetn`` is low
+     - ``rst_n`` held 40 ``clk`` cycles from the fall of ``presetn``
+     - ``rst_n`` held 21 ``clk`` cycles from the fall of ``presetn``
+
+The cycle counts for both resets together hold at the ``pclk`` frequencies of the Clocks table.
+A slower ``pclk`` needs ``rst_n`` held for 4 ``pclk`` cycles plus 1 ``clk`` cycle from the fall of ``presetn``.
+While ``rst_n`` is low ``llr_ready`` is low, and while ``presetn`` is low ``pready`` is low, so no port accepts a transfer into logic in reset.
+
 A typical bring-up is as follows.
 
-1. Start ``clk`` and ``pclk`` and hold both resets for their minimum length.
+1. Start ``clk`` and ``pclk`` and hold both resets for the length above.
 2. Release the resets.
 3. Write ``CTRL``, ``SCALE`` and ``TIMEOUT``.
 4. Wait until the settings have been loaded on the ``clk`` side, which takes at most the time given in the document Fustian-SOVA ports and registers, section Registers.
@@ -55,95 +240,299 @@ After ``rst_n`` alone, nothing needs writing again, because the ``pclk`` side se
 After ``presetn`` alone, the registers hold their reset values, which are also sent to the ``clk`` side, so software must write its settings again before the next pass.
 The outcomes of a reset during a transfer are given in the document Fustian-SOVA ports and registers, section Where requests meet.
 
+Port timing
+-----------
+
+The block's constraints leave a share of each port's clock period to the outside, counted from the mean clock arrival at the block's registers.
+Every port is driven by a mid-size buffer (``BUFx4_ASAP7_75t_R``, ``sg13g2_buf_4``) and loaded with 4 fF on ASAP7 or 10 fF on IHP.
+
+.. list-table:: External delay allowed at the ports
+   :header-rows: 1
+
+   * - ports
+     - mode
+     - budget
+     - ASAP7
+     - IHP
+   * - LLR stream inputs, ``ext_ready``, ``mac_ready``
+     - ``func``
+     - 40% of ``clk``
+     - 417 ps
+     - 2.084 ns
+   * - ``llr_ready``, extrinsic and MAC outputs
+     - ``func``
+     - 45% of ``clk``
+     - 469 ps
+     - 2.344 ns
+   * - APB inputs and outputs
+     - ``func``
+     - 50% of ``pclk``
+     - 5 ns
+     - 12.5 ns
+   * - every input, ``scan_en`` included
+     - ``shift``
+     - 40% of the shift period
+     - 4 ns
+     - 8 ns
+   * - every output
+     - ``shift``
+     - 45% of the shift period
+     - 4.5 ns
+     - 9 ns
+
+Every stream and APB output comes from flip-flops through at most one gate, and every input ends at flip-flops in the cycle it arrives, with no path from an input to an output.
+``rst_n`` and ``presetn`` are bounded to one period of their own clock from the pin to the first synchronizer stage, and have no hold relation.
+
+The models give the block's side of each budget, from the clock pin.
+The figures are the largest over the ports of each clock, read at 20 ps (ASAP7) or 100 ps (IHP) of input and clock slew and at the port load above.
+
+.. list-table:: Port timing of the models in ``func``, from the clock pin (view build)
+   :header-rows: 1
+
+   * - kit
+     - corner
+     - ``clk`` clock-to-output
+     - ``clk`` setup
+     - ``clk`` hold
+     - ``pclk`` clock-to-output
+     - ``pclk`` setup
+     - ``pclk`` hold
+   * - ASAP7
+     - slow
+     - 0.466 ns
+     - 0.275 ns
+     - 0.124 ns
+     - 0.439 ns
+     - 0.692 ns
+     - 0.030 ns
+   * - ASAP7
+     - typical
+     - 0.335 ns
+     - 0.181 ns
+     - 0.088 ns
+     - 0.304 ns
+     - 0.443 ns
+     - 0.027 ns
+   * - ASAP7
+     - fast
+     - 0.262 ns
+     - 0.134 ns
+     - 0.070 ns
+     - 0.229 ns
+     - 0.309 ns
+     - 0.024 ns
+   * - IHP
+     - slow
+     - 2.934 ns
+     - 0.974 ns
+     - 1.059 ns
+     - 2.508 ns
+     - 4.176 ns
+     - -0.113 ns
+   * - IHP
+     - typical
+     - 1.825 ns
+     - 0.613 ns
+     - 0.657 ns
+     - 1.482 ns
+     - 2.371 ns
+     - -0.055 ns
+   * - IHP
+     - fast
+     - 1.181 ns
+     - 0.387 ns
+     - 0.429 ns
+     - 0.951 ns
+     - 1.423 ns
+     - -0.022 ns
+
+Each figure contains the clock insertion, so a neighbour whose registers see ``clk`` at the block's insertion delay gets the budgets of the table above.
+A neighbour clocked earlier loses the difference on outputs and gains it on inputs, and its hold margin into the block shrinks by it.
+On IHP at the slow corner the ``clk`` hold of 1.06 ns at the pin is met only where the neighbour's launching registers follow the block's insertion delay.
+The ``shift`` models give the same for the scan ports and ``scan_en``.
+
 Abutment
 --------
 
 The LLR stream enters on the west edge from the demapper.
 The extrinsic and MAC streams leave on the east edge, toward the demapper's a-priori input and the MAC interface.
-The budgets assume abutting neighbours with a few gate loads and less than 50 um of wire on each port.
-A neighbour must therefore launch from a flip-flop close to the edge and capture with little logic before its own flip-flop.
+The APB port, both clocks and both resets are on the north edge, and the test ports on the south edge.
+Pins are on M4 (west and east) and M5 (north and south) on ASAP7, and on Metal3 and Metal2 on IHP.
 
-The demapper's a-priori input should therefore be placed at the east edge, close to ``ext_*``.
-Where it cannot be, the extrinsic pairs travel across the block's width (about 1.4 mm on IHP), which the budgets do not cover.
+The budgets assume abutting neighbours with a few gate loads and less than 50 um of wire on each port.
+The demapper must therefore launch the LLR stream from flip-flops close to the west edge and capture ``llr_ready`` with little logic before its own flip-flop.
+Its a-priori input should be placed at the east edge, close to ``ext_*``.
+Where it cannot be, the extrinsic pairs travel across the block's width (116.8 um on ASAP7, 1,381.4 um on IHP), which the budgets do not cover.
 The chip's timing must then be checked on that wire, and a register on the chip's side near the east edge adds a cycle that the demapper's fixed symbol hold time must allow for.
 
 ``llr_ready`` falls for lack of credits only when an output is held back.
-While ``ext_ready`` and ``mac_ready`` stay high, every step leaves within W + 12 cycles of its acceptance.
+While ``ext_ready`` and ``mac_ready`` stay high, every step leaves within W + 12 cycles of its acceptance, which is 24 cycles at W = 12.
 
 Scan
 ----
 
-The block has 9 scan chains, stitched by location in the layout.
+The block has 9 scan chains, stitched by location in the layout, so that no chain changes clock.
 
-.. list-table::
+.. list-table:: Scan chains of the final layouts (``sova_scan_chains.txt`` of the view build)
    :header-rows: 1
 
    * - chain
-     - clock
      - ports
-   * - 0 to 7
+     - clock
+     - flip-flops, ASAP7
+     - flip-flops, IHP
+   * - 0, 2, 4, 6
+     - ``scan_in[i]``, ``scan_out[i]``
      - ``clk``
-     - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - 641 each
+     - 641 each
+   * - 1, 3, 5, 7
+     - ``scan_in[i]``, ``scan_out[i]``
+     - ``clk``
+     - 640 each
+     - 640 each
    * - 8
-     - ``pclk``
      - ``scan_in[8]``, ``scan_out[8]``
+     - ``pclk``
+     - 106
+     - 106
 
-The chip's test controller holds ``test_mode`` at 1 for the whole test, drives ``scan_en``, and runs both clocks at the shift frequency (100 MHz on ASAP7, 50 MHz on IHP).
-``scan_en`` is buffered inside the block and timed as an input in ``shift``.
-The chain lengths and their order come with the hand-off views.
+A bit shifted in at ``scan_in[i]`` appears at ``scan_out[i]`` after as many shift cycles as the chain has flip-flops.
+The ASAP7 scan flip-flops shift through their inverting output, so on ASAP7 the chains of odd length (0, 2, 4 and 6) return the complement of the pattern, and the others return it as it was shifted in.
+The IHP chains do not invert.
+Every chain has passed a shift simulation on the final netlist of its kit (project checks, 9 of 9 chains and 5,230 flip-flops on each kit).
+
+The chip's test controller holds ``test_mode`` at 1 for the whole test, drives ``scan_en`` high to shift and low to capture, and runs both clocks at the shift frequency (100 MHz on ASAP7, 50 MHz on IHP).
+With ``test_mode`` at 1 the clock gates pass the clock and both synchronized resets stay released.
+``scan_en`` is buffered inside the block and timed as an input against both clocks in ``shift``, so the change between shift and capture is checked.
+Each ``scan_out`` passes an AND with ``test_mode``, so it is 0 in functional use.
 In functional use ``test_mode`` and ``scan_en`` are tied to 0 and ``scan_in`` may be left at any constant level.
 
 Power
 -----
 
 The block has one supply pair, VDD and VSS, with no power switch and no second domain.
+The chip connects its grid to every top strap of the block.
+Sign-off fed each strap as an ideal supply along its whole length, so the block's own drop below assumes a connection at every strap.
 
-.. list-table::
+.. list-table:: Supply connection points in the abstract
    :header-rows: 1
 
    * - kit
-     - block routing
-     - supply pins
-     - static IR share of the block
+     - layer
+     - VDD
+     - VSS
    * - ASAP7
-     - M1 to M7
-     - M9 straps, 20 um apart for each net
-     - 3%
+     - M9, vertical straps 1.6 um wide
+     - 6 straps with left edges at x = 9.46 um and every 20 um to 109.46 um, from y = 2.151 um to 81.310 um
+     - 6 straps with left edges at x = 5.86 um and every 20 um to 105.86 um, from y = 2.120 um to 81.279 um
    * - IHP
-     - Metal1 to Metal5
-     - TopMetal1 and TopMetal2 straps
-     - 2%
+     - TopMetal2, horizontal straps 6.0 um wide
+     - 13 straps with lower edges at y = 59.74 um and every 75.6 um to 966.94 um, from x = 11.52 um to 1,369.92 um
+     - 13 straps with lower edges at y = 21.94 um and every 75.6 um to 929.14 um, from x = 11.52 um to 1,369.92 um
 
-The chip connects its grid to the block's top straps across the whole block, because the block's IR share assumes a tap at every strap.
-The chip's own drop adds to the block's, so the chip budget must leave the block its share.
-Chip-level signals may cross the block only above its top signal layer and off the power straps.
-On IHP, chip-level TopMetal2 lines near the block's straps must keep the kit's TM2.bR spacing as well.
+On ASAP7 the left edges of each VSS strap and the VDD strap to its right are 3.6 um apart.
+On IHP neighbouring TopMetal2 straps are 31.8 um apart, and chip-level TopMetal2 lines over 5 um wide near them must keep the kit's TM2.bR spacing of 5 um where they run side by side for more than 50 um.
+The abstract also lists the TopMetal1 straps of the IHP grid under the supply pins.
+The abstract blocks every layer over the whole outline, so chip-level signals are routed around the block.
 
-Between packets the clock keeps running and the clock gates stay closed.
-Idle power is at most 15% of full-load power, measured as stated in the Fustian-SOVA specification, section Clock gating and idle power.
+The limit on static drop is 3% on ASAP7 and 2% on IHP for each rail.
+The chip's drop between its supply and the block's straps adds to the block's own, so the chip may add at most the rest of the limit.
 
-Hand-off views
---------------
-
-``make`` builds the views from the project's checkout for each kit.
-
-.. list-table::
+.. list-table:: Static drop of one instance with ideal supplies at its straps, at the typical corner
    :header-rows: 1
 
-   * - view
-     - contents
-   * - GDS
-     - the routed block with fill, merged with the kit's cells
-   * - LEF
-     - abstract with pins, obstructions and the power straps
-   * - netlist
-     - Verilog after routing, with scan flip-flops and clock tree, for every level of simulation and equivalence
-   * - Liberty
-     - timing model of the block at every sign-off corner (slow and fast), in ``func`` and ``shift``
-   * - SPEF
-     - parasitics of the routed block at every sign-off corner
-   * - SDC
-     - the block's constraints in ``func`` and ``shift``
+   * - kit and run
+     - rail
+     - block's drop
+     - limit
+     - left for the chip
+   * - ASAP7, ASAP7 sign-off 3
+     - VDD
+     - 2.36%, 16.5 mV of 0.7 V
+     - 3%, 21.0 mV
+     - 0.64%, 4.5 mV
+   * - ASAP7, ASAP7 sign-off 3
+     - VSS
+     - 1.95%, 13.7 mV
+     - 3%, 21.0 mV
+     - 1.05%, 7.3 mV
+   * - IHP, IHP sign-off 2
+     - VDD
+     - 0.09%, 1.07 mV of 1.2 V
+     - 2%, 24.0 mV
+     - 1.91%, 22.9 mV
+   * - IHP, IHP sign-off 2
+     - VSS
+     - 0.10%, 1.23 mV
+     - 2%, 24.0 mV
+     - 1.90%, 22.8 mV
 
-The SDC defines ``clk`` and ``pclk`` at the ports and gives the port budgets of the document Fustian-SOVA ports and registers.
-The only timing exceptions are on the first stages of the two-flop synchronizers, the held configuration and status words, and the asynchronous reset pins, each bounded to one period of the receiving clock with its reason in the SDC.
+Sign-off computes the drop at its own power figure, which is the average over the whole workload run, idle part included (8.76 mW on ASAP7, 51.1 mW on IHP).
+The sustained decode under Area and power draws 2.1 times that on both kits.
+Scaled in proportion to the current, the drop at sustained full load is an estimate of about 5.1% (VDD) and 4.2% (VSS) on ASAP7, which is over the limit before the chip adds anything, and about 0.2% on IHP.
+No drop was computed at the sustained activity, and the ASAP7 figure stays an open item of the block until one is.
+
+Area and power
+--------------
+
+Between packets the clock keeps running and the clock gates stay closed.
+Idle power is measured as stated in the Fustian-SOVA specification, section Clock gating and idle power, at the typical corner (ASAP7 TT 0.7 V 25 C, IHP typ 1.2 V 25 C) with the activity of the bench's sustained workload on the final netlist.
+Leakage at the slow corner was not measured.
+
+.. list-table:: One instance
+   :header-rows: 1
+
+   * - figure
+     - ``sova_asap7``
+     - ``sova_ihp``
+     - run
+   * - die outline
+     - 116.802 x 83.430 um, 9,744.8 um2
+     - 1,381.440 x 986.580 um, 1,362,901 um2 (1.363 mm2)
+     - ASAP7 sign-off 3, IHP sign-off 2
+   * - standard-cell area
+     - 4,923.1 um2
+     - 774,607 um2
+     - ASAP7 sign-off 3, IHP sign-off 2
+   * - placed cells, without filler, decap and tap cells
+     - 32,794
+     - 51,987
+     - ASAP7 sign-off 3, IHP sign-off 2
+   * - power over the whole workload run
+     - 8.76 mW, 0.039 mW of it leakage
+     - 51.1 mW, 0.010 mW of it leakage
+     - ASAP7 sign-off 3, IHP sign-off 2
+   * - power in sustained decode
+     - 18.80 mW
+     - 105.55 mW
+     - project checks
+   * - idle power, clock running
+     - 1.32 mW, 7.02% of sustained decode
+     - 6.52 mW, 6.18% of sustained decode
+     - project checks
+
+.. list-table:: Instances on each chip, from the figures of one instance
+   :header-rows: 1
+
+   * - chip
+     - instances
+     - die area
+     - standard-cell area
+     - sustained decode
+     - idle
+   * - mesh router
+     - 3 x ``sova_asap7``
+     - 29,234 um2 (0.029 mm2)
+     - 14,769 um2
+     - 56.4 mW
+     - 3.96 mW
+   * - 802.11ah gateway
+     - 1 x ``sova_ihp``
+     - 1,362,901 um2 (1.363 mm2)
+     - 774,607 um2
+     - 105.55 mW
+     - 6.52 mW
+
+The mesh chip's figures assume all three radios decode at once, each at the full rate of one information bit per cycle.
+Its idle figure holds while all three wait between packets with their clocks running.

@@ -153,8 +153,8 @@ endif
 ifdef KIT
 .PHONY: check-views check-views-doctored
 
-# the hand-off views read back, at a driver's slew and the port load of the constraints; like the other
-# checks it names no prerequisite, and make handoff runs it once the views are built
+# the hand-off views read back, at a driver's slew and the port load of the constraints. Like the other
+# checks it names no prerequisite, and make handoff runs it once the views are built.
 VIEW_POINT_asap7 := --slew-ns 0.02 --load-ff 4
 VIEW_POINT_ihp := --slew-ns 0.1 --load-ff 10
 VIEW_CELL_LIBERTY_asap7 = $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib

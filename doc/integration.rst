@@ -11,7 +11,8 @@ Every figure in this document was measured on the routed layout of the block its
 The block has no macros, so no figure rests on an abstract or on a typical-only model.
 The chip's own analyses that read the abstract or the timing models do rest on them, as the view table states.
 The ASAP7 clock period is 1.0416 ns.
-The runs below were made at 1.041666 ns, 0.07 ps longer, which changes none of their figures at the precision given.
+The sign-off runs and the project checks below were made at 1.041666 ns, 0.07 ps longer, and the view build read the constraints at 1.0416 ns.
+The difference changes none of the figures at the precision given.
 
 .. list-table:: Runs that the figures come from
    :header-rows: 1

@@ -117,8 +117,8 @@ The models carry no power data, so the chip's power analysis takes the figures u
 Chip timing read through the models rests on this extracted abstraction of the block.
 Chip routing and IR analysis with the abstract see only the pins, so the block's own drop given under Power must be added to the chip's.
 
-The SDC files source the sign-off command's helper (``/opt/signoff/sdc.tcl``), which places the port budgets at the mean clock arrival at the block's registers once ``clock_tree_built`` is set.
-A tool that reads them needs that helper.
+The SDC files source a script of the sign-off command (``/opt/signoff/sdc.tcl``), which places the port budgets at the mean clock arrival at the block's registers once ``clock_tree_built`` is set.
+A tool that reads them needs that script.
 
 Clocks
 ------

@@ -683,6 +683,47 @@ On IHP, TopMetal2 lines wider than 5 um that run side by side for more than 50 u
 This holds for the straps and the rings alike, and it is measured on the final layout.
 The grid uses 2.2 um TopMetal1 straps and 6.0 um TopMetal2 straps at 75.6 um for each net, so neighbouring TopMetal2 straps are 31.8 um apart.
 
+Threshold voltage
+-----------------
+
+ASAP7 cells come in RVT, LVT and SLVT flavours of the same layout.
+The mesh chip's standby leakage budget allows at most 25% SLVT cells and asks for at least 35% RVT, counted over every cell of the final netlist with taps, fillers and decaps left out.
+Timing is closed first, and the Vt mix is then measured on the final netlist.
+
+Every stage may use all three flavours.
+Synthesis maps at the slow corner against the full period, and most of its cells come out RVT.
+Repair in placement, after the tree and at global route mixes the flavours, while the clock tree and hold repair came out RVT.
+No flavour is barred, because only the ACS loop and the row update need SLVT, and they hold a small share of the cells.
+A scripted stage that swaps cells to RVT by slack on the routed database was not needed, since the mix lies far inside both limits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - origin of the cells
+     - RVT
+     - LVT
+     - SLVT
+   * - synthesis
+     - 25,190
+     - 3,486
+     - 2,231
+   * - repair
+     - 783
+     - 230
+     - 204
+   * - clock tree
+     - 274
+     - 0
+     - 0
+   * - hold repair
+     - 226
+     - 0
+     - 2
+   * - port buffers
+     - 113
+     - 2
+     - 1
+
 Sizing
 ------
 
@@ -712,8 +753,8 @@ Timing, the drain rule and the buffer depth all follow from W through the rules 
 Both counts grow with W, and ASAP7 lies below its plan while IHP lies above it at every legal W, so the smallest window wins.
 At W = 12 neither kit is near its plan: ASAP7 is 33% below and IHP 44% above.
 The counts for every W tried are in the run record on window sizing.
-The floorplan sizes the die at 1.4:1 and the core inside its margins from the synthesized area at 52% utilization (52.1% on both kits).
-These outlines are fixed with the RTL freeze below.
+These outlines were sized at 1.4:1 from the synthesized area of the frozen RTL at 52% utilization (52.1% on both kits).
+They are now fixed figures in each kit's flow settings, so a changed netlist cannot move the die, and the floorplan measures the utilization instead of setting it.
 
 RTL freeze
 ----------

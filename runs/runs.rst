@@ -6,7 +6,8 @@ fast corner; overflow counts gcell edges over the adjusted capacity at global ro
 router's markers after detailed routing. Records: ``sizing.rst`` (window),
 ``layout_constraints.rst`` (test inputs in the layout constraints), ``layout_to_gds.rst`` (first
 layout to GDS), ``signoff_asap7.rst`` and ``signoff_ihp.rst`` (first whole sign-off),
-``state_order_ihp.rst`` (state order) and ``critical_paths.rst`` (critical paths after placement).
+``state_order_ihp.rst`` (state order), ``critical_paths.rst`` (critical paths after placement) and
+``drc_v1_asap7.rst`` (V1 corner spacing at the rail stacks).
 
 .. list-table::
    :header-rows: 1
@@ -191,3 +192,12 @@ layout to GDS), ``signoff_asap7.rst`` and ``signoff_ihp.rst`` (first whole sign-
      - 0
      - 0
      - 4,957 um2
+   * - rail stacks moved clear of the cells' V1 cuts, on main with the 1.0416 ns period (DRC passes)
+     - ASAP7
+     - 8_final (GDS)
+     - +34.0 ps (sign-off +44.7 ps)
+     - 0
+     - +8.4 ps (sign-off +7.9 ps)
+     - 0
+     - 0
+     - 4,967 um2

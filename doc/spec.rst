@@ -677,6 +677,8 @@ A 35 um pitch would give about 21 mV.
 The M9 pitch of each net is therefore at most 25 um, which gives about (25/30)^2, or 0.7, of the drop at the limit.
 The grid uses 1.6 um straps on M8 and M9 at 20 um for each net.
 The stacks are counted as routing blockage on M2 to M7.
+The scan flops and clock gates hold V1 cuts of their own 27 nm from the rail, and the grid is built before they are placed.
+Before detailed routing, each stack's M1 to M2 via is therefore moved along its rail, by at most one site, so that its cuts keep 30 nm corner to corner from every such cut (the kit's V1.S.3), and V1 is blocked for the router 40 nm around them.
 The IR limit is the block's share, since the chip grid's drop above the M9 pins adds to it.
 
 On IHP, TopMetal2 lines wider than 5 um that run side by side for more than 50 um are kept 5 um apart, as the kit's rule TM2.bR requires.

@@ -70,7 +70,7 @@ export FLOW_BUILD := $(B)
 export TOP SDC PLACE_DENSITY SCAN_CHAINS
 export NETLIST := $(B)/synth/netlist.v
 
-.PHONY: synth floorplan place scan detail cts groute route final gds image handoff
+.PHONY: synth floorplan place scan detail cts groute route final gds image handoff cell-breakdown cell-breakdown-doctored
 
 synth: $(B)/synth/netlist.v
 floorplan: $(B)/1_floorplan.odb
@@ -200,6 +200,19 @@ doc/layout_$(KIT).png: $(B)/image.inputs
 	IMAGE_DEF=$(B)/8_final.def IMAGE=$(B)/layout.png IMAGE_WIDTH=$(IMAGE_WIDTH) IMAGE_LAYERS='$(ROUTED_IMAGE_LAYERS)' \
 	  $(call VIEW,$(B)/image.log) flow/image.tcl > /dev/null
 	python3 flow/png_palette.py $(B)/layout.png $@
+
+# instances by function and by the step that added them, in the synthesized netlist and the final
+# layout; a cell that fits no class, or several, fails the target
+CELL_BREAKDOWN = python3 flow/cell_breakdown.py --lef $(TECH_LEF) $(CELL_LEFS) --liberty $(SLOW_LIBS)
+cell-breakdown:
+	$(CELL_BREAKDOWN) --layouts $(NETLIST) $(B)/8_final.v $(B)/8_final.def
+
+# it must fail on a final netlist in which one repair buffer has a name of no class
+cell-breakdown-doctored:
+	mkdir -p $(B)/checks
+	sed '0,/ rebuffer\([0-9]*\) /s// unnamed\1 /' $(B)/8_final.v > $(B)/checks/doctored_final.v
+	! $(CELL_BREAKDOWN) --layouts $(B)/checks/doctored_final.v > /dev/null 2> $(B)/checks/doctored_breakdown.log
+	grep "unnamed[0-9]* .* fits 0 classes" $(B)/checks/doctored_breakdown.log
 
 endif
 

@@ -1,17 +1,16 @@
 FLOW_HOME ?= /opt/orfs/flow
 KITS := asap7 ihp
 STAGES := synth floorplan place scan detail cts groute route final gds image
-UTILIZATION := 0.52
-ASPECT := 1.4
 PLACE_DENSITY := 0.60
 SCAN_CHAINS := clk 8 pclk 1
 IMAGE_WIDTH := 600
+FLOORPLAN_IMAGE_WIDTH := 800
 SIGNOFF_HELPERS := /opt/signoff
 BUILD ?= build
 
 include tools/tools.mk
 
-.PHONY: ci-flow images signoff views FORCE $(foreach kit,$(KITS),$(addsuffix -$(kit),$(STAGES) views))
+.PHONY: ci-flow images signoff views FORCE $(foreach kit,$(KITS),$(addsuffix -$(kit),$(STAGES) views floorplan-image))
 .DELETE_ON_ERROR:
 
 # the flow through global placement and scan stitching, one kit after the other; it fails on an
@@ -21,7 +20,9 @@ ci-flow: scan-asap7 scan-ihp
 	  | tee $(BUILD)/ci-flow.checks
 	@test ! -s $(BUILD)/ci-flow.checks
 
-images: image-asap7 image-ihp
+images: $(foreach kit,$(KITS),image-$(kit) floorplan-image-$(kit))
+$(addprefix floorplan-image-,$(KITS)):
+	$(MAKE) --no-print-directory KIT=$(lastword $(subst -, ,$@)) floorplan-image
 
 # every level from its sources to GDS, then the sign-off of each, one level at a time since a whole
 # run takes most of the memory, the floorplan targets and the project's own checks; a failure does
@@ -70,7 +71,8 @@ export FLOW_BUILD := $(B)
 export TOP SDC PLACE_DENSITY SCAN_CHAINS
 export NETLIST := $(B)/synth/netlist.v
 
-.PHONY: synth floorplan place scan detail cts groute route final gds image handoff cell-breakdown cell-breakdown-doctored
+.PHONY: synth floorplan place scan detail cts groute route final gds image floorplan-image handoff cell-breakdown \
+  cell-breakdown-doctored
 
 synth: $(B)/synth/netlist.v
 floorplan: $(B)/1_floorplan.odb
@@ -83,6 +85,7 @@ route: $(B)/7_route.odb
 final: $(B)/8_final.odb
 gds: $(B)/8_final.gds
 image: doc/layout_$(KIT).png
+floorplan-image: doc/floorplan_$(KIT).png
 
 # A stage runs again when the content of its inputs or settings changes, not their dates: its
 # .inputs file holds their hashes and is rewritten only when one differs.
@@ -106,13 +109,13 @@ $(B)/synth/netlist.v: $(B)/synth.inputs
 # every layout stage reads the constraints and the kit's settings
 LAYOUT_INPUTS := $(SDC) flow/$(KIT).mk flow/setup.tcl
 
-# floorplan: outline, scan flops, rows, taps, pins, power grid
+# floorplan: the kit's fixed outline, scan flops, rows, taps, pins, power grid
 FLOORPLAN_SCRIPTS := flow/floorplan.py flow/pins.py flow/netlist.py flow/floorplan.tcl flow/scan_swap.tcl \
   $(PDN_SCRIPT) $(wildcard $(TRACKS))
-$(eval $(call inputs,floorplan,$(B)/synth/netlist.v $(LAYOUT_INPUTS) $(FLOORPLAN_SCRIPTS),$(UTILIZATION) $(ASPECT)))
+$(eval $(call inputs,floorplan,$(B)/synth/netlist.v $(LAYOUT_INPUTS) $(FLOORPLAN_SCRIPTS),$(DIE_SIZE)))
 $(B)/1_floorplan.odb: $(B)/floorplan.inputs
 	python3 flow/floorplan.py --netlist $(NETLIST) --lef $(TECH_LEF) $(CELL_LEFS) --site $(SITE) \
-	  --utilization $(UTILIZATION) --aspect $(ASPECT) --margin $(CORE_MARGIN) \
+	  --die $(DIE_SIZE) --margin $(CORE_MARGIN) \
 	  --scan-from '$(SCAN_FLOP_FROM)' --scan-to '$(SCAN_FLOP_TO)' \
 	  --json $(B)/floorplan.json --tcl $(B)/floorplan.tcl
 	python3 flow/pins.py --netlist $(NETLIST) --floorplan $(B)/floorplan.json --tech-lef $(TECH_LEF) \
@@ -172,26 +175,55 @@ $(B)/8_final.gds: $(B)/gds.inputs
 	  -rd cells='$(CELL_GDS)' -rd layout_def=$(B)/8_final.def -rd out=$@ > $(B)/8_final.gds.log 2>&1 || { tail -5 $(B)/8_final.gds.log; exit 1; }
 	tail -1 $(B)/8_final.gds.log
 
-# hand-off views: layout, abstract, a timing model for each sign-off corner, netlist, parasitics and
-# the constraints of the main mode, without set_driving_cell
+# hand-off views: layout, abstract, netlist, scan chains, the constraints of each mode, and parasitics and
+# a timing model in each mode for every sign-off corner
 V := $(B)/views
+VIEW_WORK := $(B)/views_work
+VIEW_MODES := func shift
+VIEW_CORNERS := slow typical fast
 VIEW_LIBS_slow = $(SLOW_LIBS)
 VIEW_LIBS_typical = $(TYPICAL_LIBS)
 VIEW_LIBS_fast = $(FAST_LIBS)
-$(V)/$(TOP).sdc: constraints/$(KIT)/func.sdc
+VIEW_FILES := $(addprefix $(V)/$(TOP),.gds .lef .v _scan_chains.txt $(VIEW_MODES:%=_%.sdc) $(VIEW_CORNERS:%=_%.spef)) \
+  $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(V)/$(TOP)_$(mode)_%.lib))
+
+$(V)/$(TOP).gds: $(B)/8_final.gds
+	mkdir -p $(@D)
+	cp $< $@
+$(V)/$(TOP).v: $(B)/8_final.odb
+	mkdir -p $(@D)
+	cp $(B)/8_final.v $@
+$(V)/$(TOP)_scan_chains.txt: $(B)/8_final.odb
+	mkdir -p $(@D)
+	cp $(B)/scan_chains.txt $@
+$(V)/$(TOP)_%.sdc: constraints/$(KIT)/%.sdc
+	mkdir -p $(@D)
+	cp $< $@
+
+# the flow's extraction, with the capacitance that sign-off gives each corner
+$(V)/$(TOP)_%.spef: $(B)/8_final.odb flow/corner_spef.py
+	mkdir -p $(@D)
+	python3 flow/corner_spef.py --factors '$(CAPACITANCE_FACTORS)' --corner $* $(B)/8_final.spef $@
+
+$(V)/$(TOP).lef: $(B)/8_final.odb flow/abstract.tcl
+	mkdir -p $(@D) $(VIEW_WORK)
+	VIEW_INPUT=$< VIEW_LEF=$@ $(call LAYOUT,$(VIEW_WORK)/abstract.log) flow/abstract.tcl > /dev/null
+
+# a model's constraints leave out set_driving_cell, which would count the clock port's driver into every arc
+$(VIEW_WORK)/%.sdc: constraints/$(KIT)/%.sdc
 	mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@
-$(V)/$(TOP)_%.lib: $(B)/8_final.odb $(V)/$(TOP).sdc flow/views.tcl
-	VIEW_LIBS='$(VIEW_LIBS_$*)' VIEW_INPUT=$(B)/8_final.odb VIEW_SDC=$(V)/$(TOP).sdc VIEW_SPEF=$(B)/8_final.spef \
-	  VIEW_NAME=$(TOP)_$(KIT)_$* VIEW_LIB=$@ VIEW_LEF=$(if $(filter slow,$*),$(V)/$(TOP).lef) \
-	  $(call LAYOUT,$(V)/$*.log) flow/views.tcl > /dev/null
-$(V)/$(TOP).lef: $(V)/$(TOP)_slow.lib
-$(V)/$(TOP).gds: $(B)/8_final.gds
-	cp $< $@
-$(V)/$(TOP).v $(V)/$(TOP).spef: $(V)/$(TOP).%: $(B)/8_final.odb
-	mkdir -p $(@D)
-	cp $(B)/8_final.$* $@
-handoff: $(addprefix $(V)/$(TOP)_,slow.lib typical.lib fast.lib) $(addprefix $(V)/$(TOP),.lef .gds .v .spef .sdc)
+
+define view_model
+$(V)/$(TOP)_$(1)_$(2).lib: $(B)/8_final.odb $(V)/$(TOP)_$(2).spef $(VIEW_WORK)/$(1).sdc flow/views.tcl
+	VIEW_LIBS='$$(VIEW_LIBS_$(2))' VIEW_INPUT=$(B)/8_final.odb VIEW_SPEF=$(V)/$(TOP)_$(2).spef VIEW_SDC=$(VIEW_WORK)/$(1).sdc \
+	  VIEW_NAME=$(TOP)_$(KIT)_$(1)_$(2) VIEW_LIB=$$@ $$(call LAYOUT,$(VIEW_WORK)/$(1)_$(2).log) flow/views.tcl > /dev/null
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_model,$(mode),$(corner)))))
+
+# the views are read back before they are handed over
+handoff: $(VIEW_FILES)
+	$(MAKE) --no-print-directory check-views
 	ls -l $(V)
 
 # picture of the routed layout, written again with a palette of its most frequent colours to stay small
@@ -200,6 +232,15 @@ doc/layout_$(KIT).png: $(B)/image.inputs
 	IMAGE_DEF=$(B)/8_final.def IMAGE=$(B)/layout.png IMAGE_WIDTH=$(IMAGE_WIDTH) IMAGE_LAYERS='$(ROUTED_IMAGE_LAYERS)' \
 	  $(call VIEW,$(B)/image.log) flow/image.tcl > /dev/null
 	python3 flow/png_palette.py $(B)/layout.png $@
+
+# placement picture with the cells coloured by unit, to hold the floorplan against the data flow
+FLOORPLAN_IMAGE_SCRIPTS := flow/floorplan_image.py flow/netlist.py flow/png_palette.py
+$(eval $(call inputs,floorplan_image,$(B)/8_final.def $(FLOORPLAN_IMAGE_SCRIPTS) $(TECH_LEF) $(CELL_LEFS),$(FLOORPLAN_IMAGE_WIDTH)))
+doc/floorplan_$(KIT).png: $(B)/floorplan_image.inputs
+	python3 flow/floorplan_image.py --def $(B)/8_final.def --lef $(TECH_LEF) $(CELL_LEFS) --width $(FLOORPLAN_IMAGE_WIDTH) \
+	  --title $(basename $(notdir $(DESIGN_JSON))) --png $(B)/floorplan.png > $(B)/floorplan_image.log || { cat $(B)/floorplan_image.log; exit 1; }
+	head -1 $(B)/floorplan_image.log
+	python3 flow/png_palette.py $(B)/floorplan.png $@
 
 # instances by function and by the step that added them, in the synthesized netlist and the final
 # layout; a cell that fits no class, or several, fails the target

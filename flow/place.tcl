@@ -17,21 +17,6 @@ foreach name [lsort [array names region_box]] {
 }
 puts "regions: [llength [array names region_box]]"
 
-# Synthesis builds its fanout trees of buffers for placement to build anew, but this placement leaves
-# the netlist as it is. Every buffer here comes from synthesis, so all go before placement, and
-# repair buffers what the limits and timing need once the cells stand. remove_buffers without names
-# would take every buffer, so it never gets an empty list.
-set synthesis_buffers {}
-foreach cell [get_cells *] {
-  if {[get_property [get_lib_cells -of_objects $cell] is_buffer]} {
-    lappend synthesis_buffers [get_full_name $cell]
-  }
-}
-if {[llength $synthesis_buffers] > 0} {
-  remove_buffers {*}$synthesis_buffers
-}
-puts "synthesis buffers removed: [llength $synthesis_buffers]"
-
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) -keep_resize_below_overflow 0
 
 foreach group [$block getGroups] {

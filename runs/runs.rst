@@ -6,7 +6,8 @@ fast corner; overflow counts gcell edges over the adjusted capacity at global ro
 router's markers after detailed routing. Records: ``sizing.rst`` (window),
 ``layout_constraints.rst`` (test inputs in the layout constraints), ``layout_to_gds.rst`` (first
 layout to GDS), ``signoff_asap7.rst`` and ``signoff_ihp.rst`` (first whole sign-off),
-``state_order_ihp.rst`` (state order) and ``critical_paths.rst`` (critical paths after placement).
+``state_order_ihp.rst`` (state order), ``critical_paths.rst`` (critical paths after placement) and
+``instance_counts.rst`` (instance counts by function).
 
 .. list-table::
    :header-rows: 1
@@ -191,3 +192,57 @@ layout to GDS), ``signoff_asap7.rst`` and ``signoff_ihp.rst`` (first whole sign-
      - 0
      - 0
      - 4,957 um2
+   * - fanout buffers of synthesis removed before placement, pair 1 (reverted)
+     - IHP
+     - 8_final (GDS)
+     - +0.38 ns nominal (sign-off +0.267 ns)
+     - 0
+     - +0.07 ns (sign-off +0.063 ns)
+     - not kept
+     - not kept
+     - 761,017 um2
+   * - rebuild at e6f0ce1 with the fixed outlines, fanout buffers kept, pair 2
+     - IHP
+     - 8_final (GDS)
+     - +0.15 ns nominal (sign-off -0.163 ns)
+     - 0 (sign-off -0.240 ns)
+     - +0.07 ns (sign-off +0.041 ns)
+     - 3
+     - 0
+     - 760,909 um2
+   * - fanout buffers of synthesis removed before placement, pair 2 (reverted)
+     - IHP
+     - 8_final (GDS)
+     - +0.34 ns nominal
+     - 0
+     - +0.04 ns
+     - not kept
+     - not kept
+     - 774,304 um2
+   * - pair 3 (pair 2 placed with seed 2), fanout buffers kept
+     - IHP
+     - 8_final
+     - +0.06 ns nominal
+     - 0
+     - +0.05 ns
+     - 1
+     - 0
+     - 757,135 um2
+   * - pair 3 (pair 2 placed with seed 2), fanout buffers removed (reverted)
+     - IHP
+     - 8_final
+     - -0.01 ns nominal
+     - -0.01 ns
+     - +0.06 ns
+     - 5
+     - 0
+     - 759,646 um2
+   * - rebuild at e6f0ce1 with the period of 1.0416 ns and the fixed outline
+     - ASAP7
+     - 8_final (GDS)
+     - +34.0 ps
+     - 0
+     - +8.4 ps
+     - 0
+     - 0
+     - 4,967 um2

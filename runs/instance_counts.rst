@@ -177,7 +177,7 @@ Synthesis
 
 IHP synthesis holds 1,648 buffers and ASAP7 nine. Synthesis builds a tree of buffers wherever a
 signal has more readers than the library's fanout limit (8 on IHP) and leaves it for placement to
-build anew. Without them the ratio of the two kits falls from 1.37 to 1.32. The rest of the ratio
+build anew. Without them the ratio of the current netlists falls from 1.37 to 1.32. The rest of the ratio
 is mapping. ASAP7 maps the metric adders and compares of the ACS array to 2,455 full adders and
 majority gates, which the IHP library lacks, so its ACS array takes 1.48 times as many cells on
 IHP.
@@ -222,7 +222,7 @@ IHP.
      - 1.32
 
 Built with trees of inverters in place of buffers, the IHP netlist had 36 buffers, 1,359 more
-inverters and 253 fewer cells, which is no gain, so synthesis keeps its default.
+inverters and 253 fewer cells (0.6%), so synthesis keeps its default.
 
 Layout
 ------

@@ -71,3 +71,22 @@ no longer fail, and ``record`` stays open until a whole run passes. Those rows a
 
    figures: cell_area_um2=7.7461e+05 wire_length_um=3.0917e+06 power_mw=51.11 period_ns=5.2083
             setup_slack_ns=0.073609 hold_slack_ns=0.065798 timed_endpoints=26436
+
+Third whole run: SIGNOFF PASS
+-----------------------------
+
+The third whole run, without ``--record``, read the same layout and the committed
+``runs/signoff.csv``, and printed SIGNOFF PASS (60 minutes with ``-j 4``, while other work shared the
+machine). Its figures equal the second run's, so the record check passed on all 24 figures. The run
+was made at commit 8f6ff07, before the fixed outline and the MAC buffer's place changed the IHP
+layout, so it signs off that earlier layout only.
+
+.. code-block:: text
+
+   PASS  lvs          8 of 8 items passed
+   PASS  slack        30 of 30 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  goals        3 of 3 items passed
+   PASS  record       24 of 24 items passed
+   figures: die_area_um2=1.3629e+06 power_mw=51.11 setup_slack_ns=0.073609 hold_slack_ns=0.065798
+   SIGNOFF PASS sova_ihp: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults

@@ -7,7 +7,8 @@ router's markers after detailed routing. Records: ``sizing.rst`` (window),
 ``layout_constraints.rst`` (test inputs in the layout constraints), ``layout_to_gds.rst`` (first
 layout to GDS), ``signoff_asap7.rst`` and ``signoff_ihp.rst`` (first whole sign-off),
 ``state_order_ihp.rst`` (state order), ``critical_paths.rst`` (critical paths after placement) and
-``instance_counts.rst`` (instance counts by function).
+``instance_counts.rst`` (instance counts by function) and ``ihp_slew_bound.rst`` (slew bound in
+the IHP layout).
 
 .. list-table::
    :header-rows: 1
@@ -246,3 +247,21 @@ layout to GDS), ``signoff_asap7.rst`` and ``signoff_ihp.rst`` (first whole sign-
      - 0
      - 0
      - 4,967 um2
+   * - third whole sign-off at 8f6ff07, earlier layout: SIGNOFF PASS
+     - IHP
+     - whole run
+     - +0.074 ns (sign-off)
+     - 0
+     - +0.066 ns (sign-off)
+     - 0
+     - 0
+     - 774,607 um2
+   * - 0.75 ns slew bound in the layout constraints
+     - IHP
+     - 8_final (GDS)
+     - +0.38 ns nominal (sign-off +0.151 ns)
+     - 0
+     - +0.06 ns (sign-off +0.036 ns)
+     - 2
+     - 0
+     - 788,048 um2

@@ -9,7 +9,9 @@ SYNTH_VERSION = gatesyn --version
 SYNTH_SUMMARY = grep -E 'FLOW-040|clock gates kept' $(1)
 
 # place and route, on OpenROAD scripts
-LAYOUT = laypnr -exit -no_splash -threads $(THREADS) -log $(1)
+# the layout repeats exactly only at one thread count, so it is fixed
+LAYOUT_THREADS := 4
+LAYOUT = laypnr -exit -no_splash -threads $(LAYOUT_THREADS) -log $(1)
 LAYOUT_VERSION = laypnr -version
 
 # messages by which the layout tool drops a constraint that names nothing

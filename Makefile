@@ -71,7 +71,8 @@ export FLOW_BUILD := $(B)
 export TOP SDC PLACE_DENSITY SCAN_CHAINS
 export NETLIST := $(B)/synth/netlist.v
 
-.PHONY: synth floorplan place scan detail cts groute route final gds image floorplan-image handoff
+.PHONY: synth floorplan place scan detail cts groute route final gds image floorplan-image handoff cell-breakdown \
+  cell-breakdown-doctored
 
 synth: $(B)/synth/netlist.v
 floorplan: $(B)/1_floorplan.odb
@@ -240,6 +241,19 @@ doc/floorplan_$(KIT).png: $(B)/floorplan_image.inputs
 	  --title $(basename $(notdir $(DESIGN_JSON))) --png $(B)/floorplan.png > $(B)/floorplan_image.log || { cat $(B)/floorplan_image.log; exit 1; }
 	head -1 $(B)/floorplan_image.log
 	python3 flow/png_palette.py $(B)/floorplan.png $@
+
+# instances by function and by the step that added them, in the synthesized netlist and the final
+# layout; a cell that fits no class, or several, fails the target
+CELL_BREAKDOWN = python3 flow/cell_breakdown.py --lef $(TECH_LEF) $(CELL_LEFS) --liberty $(SLOW_LIBS)
+cell-breakdown:
+	$(CELL_BREAKDOWN) --layouts $(NETLIST) $(B)/8_final.v $(B)/8_final.def
+
+# it must fail on a final netlist in which one repair buffer has a name of no class
+cell-breakdown-doctored:
+	mkdir -p $(B)/checks
+	sed '0,/ rebuffer\([0-9]*\) /s// unnamed\1 /' $(B)/8_final.v > $(B)/checks/doctored_final.v
+	! $(CELL_BREAKDOWN) --layouts $(B)/checks/doctored_final.v > /dev/null 2> $(B)/checks/doctored_breakdown.log
+	grep "unnamed[0-9]* .* fits 0 classes" $(B)/checks/doctored_breakdown.log
 
 endif
 

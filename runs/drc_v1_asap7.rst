@@ -98,8 +98,9 @@ The layout "same placement" is the layout of the whole run with only the stacks 
 3212558 (the 1.0416 ns period and the fixed die outline) was built twice from one placement, once
 as it stands and once with the fix, and both were judged by the same checks
 (``signoff run -j 4 signoff/sova_asap7.toml --only drc,slack,electrical,routing,ir``, for the fix in
-separate runs of these groups). The deck's whole-die figures come from its V1 and V2 rules run alone
-on the whole GDS.
+separate runs of these groups). Main at 612f55d changes no input of the ASAP7 layout, and its
+synthesis gave the same netlist, so no layout stage ran again. The deck's whole-die figures come
+from its V1 and V2 rules run alone on the whole GDS.
 
 .. list-table:: V1.S.3 at the rail stacks
    :header-rows: 1
@@ -169,5 +170,7 @@ routed vias, which shows that the router keeps its vias out of a V1 obstruction.
 The fix passes the deck with no class of error beyond a stock block's, and ``signoff/pending`` no
 longer holds a DRC row. The deck's V2 rules gave no V2.S.3 marker on any of these layouts over the
 whole die. Not checked: the deck's rules other than those of V1 and V2 outside the windows that it
-draws. The measurement script stays beside this record rather than among the project checks,
-because the sign-off command's DRC is the check of record.
+draws, and the IHP layout, whose floorplan and route stages run again because their scripts changed
+(the route stage skips the stack step there, since ``STACK_SCRIPT`` is empty). The measurement
+script stays beside this record rather than among the project checks, because the sign-off
+command's DRC is the check of record.

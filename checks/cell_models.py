@@ -196,7 +196,6 @@ def model(name, cell):
     for group in states:
         state, inverse = (group["arguments"] + [None, None])[:2]
         attributes = group["attributes"]
-        lines.append(f"  reg {state};")
         clear = attributes.get("clear")
         preset = attributes.get("preset")
         if group["name"] == "ff":
@@ -208,16 +207,27 @@ def model(name, cell):
             if not edge:
                 raise Unreadable(f"{name} is clocked on {clocked!r}, which is not one pin")
             events = [("negedge " if edge.group(1) else "posedge ") + edge.group(2)]
+            # A flop whose Liberty state is the complement of D (ASAP7's IQN) keeps the true value in its
+            # register, so that a two-state simulation starts it at 0 like the RTL's register.
+            stored, low, high, value = state, "1'b0", "1'b1", expression(next_state, variables)
+            if takes_complement(next_state, variables):
+                stored, low, high, value = inverse or f"{state}_true", "1'b1", "1'b0", f"(~{value})"
+                lines.append(f"  reg {stored};")
+                lines.append(f"  wire {state} = ~{stored};")
+                inverse = None
+            else:
+                lines.append(f"  reg {state};")
             body = []
             if clear:
                 events.append(asynchronous_event(name, clear))
-                body.append(f"if ({expression(clear, variables)}) {state} <= 1'b0;")
+                body.append(f"if ({expression(clear, variables)}) {stored} <= {low};")
             if preset:
                 events.append(asynchronous_event(name, preset))
-                body.append(f"{'else ' if body else ''}if ({expression(preset, variables)}) {state} <= 1'b1;")
-            body.append(f"{'else ' if body else ''}{state} <= {expression(next_state, variables)};")
+                body.append(f"{'else ' if body else ''}if ({expression(preset, variables)}) {stored} <= {high};")
+            body.append(f"{'else ' if body else ''}{stored} <= {value};")
             lines.append(f"  always @({' or '.join(events)}) {' '.join(body)}")
         else:
+            lines.append(f"  reg {state};")
             enable = attributes.get("enable")
             data = attributes.get("data_in")
             if not enable or not data:
@@ -239,6 +249,15 @@ def model(name, cell):
         lines.append(f"  assign {pin} = {expression(function, variables)};")
     lines.append("endmodule")
     return "\n".join(lines)
+
+
+def takes_complement(function, variables):
+    """Whether a next-state function gives the complement of the D input while every other input is low."""
+    if "D" not in variables:
+        return False
+    text = expression(function, variables).replace("1'b1", "1").replace("1'b0", "0").replace("~", "1 ^ ")
+    values = [eval(text, {"__builtins__": {}}, {**{name: 0 for name in variables}, "D": data}) for data in (0, 1)]
+    return values == [1, 0]
 
 
 def asynchronous_event(name, condition):

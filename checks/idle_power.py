@@ -134,7 +134,8 @@ def window(vcd, target, start_ns, end_ns):
 def power(arguments, vcd, name):
     environment = dict(os.environ, POWER_LEFS=" ".join(arguments.lef), POWER_LIBS=" ".join(arguments.liberty),
                        POWER_DEF=need(arguments.def_file), POWER_SDC=need(arguments.sdc), POWER_RC=need(arguments.rc),
-                       POWER_SPEF=arguments.spef or "", POWER_VCD=vcd, POWER_SCOPE=arguments.scope)
+                       POWER_SPEF=arguments.spef or "", POWER_VCD=vcd, POWER_SCOPE=arguments.scope,
+                       POWER_PROPAGATED="1" if arguments.clock_tree else "")
     log_path = os.path.join(arguments.work, f"power_{name}.log")
     command = ["openroad", "-exit", "-no_splash", "-threads", str(arguments.jobs), os.path.join(os.path.dirname(__file__), "power.tcl")]
     with open(log_path, "w") as log:
@@ -167,6 +168,7 @@ def main():
     parser.add_argument("--models", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--spef")
+    parser.add_argument("--clock-tree", action="store_true", help="the layout has its clock tree, so clocks are propagated")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--liberty", nargs="+", required=True, help="the typical corner")
     parser.add_argument("--corner", required=True, help="name of the typical corner, for the report")
@@ -227,9 +229,11 @@ def main():
         return 1
 
     source = f"SPEF {originals['spef']}" if arguments.spef else "placement estimate"
-    print(f"activity: {arguments.run} of the bench on {originals['netlist']} in Verilator, zero delay, VCD of every net of the netlist")
-    print(f"power: OpenROAD report_power on {originals['def_file']} at the typical corner {arguments.corner}, parasitics from the {source},"
-          f" constraints {arguments.sdc}")
+    clocks = "propagated through the clock tree" if arguments.clock_tree else "ideal, before the clock tree"
+    print(f"activity: {arguments.run} of the bench on {originals['netlist']} in Verilator, zero delay, registers starting at 0,"
+          f" VCD of every net of the netlist")
+    print(f"power: OpenROAD report_power on {originals['def_file']} at the typical corner {arguments.corner}, clocks {clocks},"
+          f" parasitics from the {source}, constraints {arguments.sdc}")
     shown = f"check groups failing: {', '.join(failing)}" if failing else "every check group passes"
     print(f"{'pass' if passed else 'FAIL'} workload run on the netlist, {shown} ({run_log})")
     totals = {}

@@ -6,6 +6,10 @@ foreach liberty $::env(POWER_LIBS) {
 }
 read_def $::env(POWER_DEF)
 read_sdc $::env(POWER_SDC)
+# clocks through the built tree once it stands
+if {$::env(POWER_PROPAGATED) ne ""} {
+  set_propagated_clock [all_clocks]
+}
 
 # extracted parasitics where the layout has them, else the placement estimate with the kit's layer RC
 if {$::env(POWER_SPEF) ne ""} {

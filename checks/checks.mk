@@ -131,11 +131,12 @@ check-tm2-spacing-doctored:
 	  $(CHECK_WORK)/close_strap.gds && ! $(TM2_SPACING) --gds $(CHECK_WORK)/close_strap.gds > $(CHECK_WORK)/tm2_spacing_gds_doctored.log \
 	  && grep "^FAIL TM2.bR" $(CHECK_WORK)/tm2_spacing_gds_doctored.log)
 
-# idle against full-load power, from the workload run on the netlist, at the typical corner; the stages from
-# the clock tree on have one
+# idle against full-load power, from the workload run on the netlist, at the typical corner
+# A stage for which the flow wrote a SPEF is routed, and the check extracts it again with the kit's rules.
+# From the clock-tree stage on, the clocks run through the tree.
 TREE_STAGES := 5_cts 6_groute 7_route 8_final
 IDLE_POWER = python3 checks/idle_power.py --design designs/sova_$(KIT).json --netlist $(B)/$(CHECK_STAGE).v \
-  --models $(CHECK_WORK)/cells.v --def $(B)/$(CHECK_STAGE).def $(addprefix --spef ,$(wildcard $(B)/$(CHECK_STAGE).spef)) \
+  --models $(CHECK_WORK)/cells.v --def $(B)/$(CHECK_STAGE).def $(if $(wildcard $(B)/$(CHECK_STAGE).spef),--rcx-rules $(RCX_RULES)) \
   $(if $(filter $(TREE_STAGES),$(CHECK_STAGE)),--clock-tree) \
   --lef $(TECH_LEF) $(CELL_LEFS) --liberty $(TYPICAL_LIBS_$(KIT)) --corner "$(TYPICAL_CORNER_$(KIT))" \
   --sdc constraints/$(KIT)/func.sdc --rc $(RC_SETTINGS) --work $(CHECK_WORK)/idle_power --jobs $(CHECK_THREADS)

@@ -131,6 +131,17 @@ def window(vcd, target, start_ns, end_ns):
         out.write(f"#{end - start}\n")
 
 
+def extract(arguments, spef):
+    environment = dict(os.environ, POWER_LEFS=" ".join(arguments.lef), POWER_DEF=need(arguments.def_file),
+                       POWER_RULES=need(arguments.rcx_rules), POWER_SPEF=spef)
+    log_path = os.path.join(arguments.work, "extract.log")
+    command = ["openroad", "-exit", "-no_splash", "-threads", str(arguments.jobs), os.path.join(os.path.dirname(__file__), "extract.tcl")]
+    with open(log_path, "w") as log:
+        if subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, env=environment, timeout=1800).returncode != 0:
+            raise Unreadable(f"the extraction failed, see {log_path}")
+    return need(spef)
+
+
 def power(arguments, vcd, name):
     environment = dict(os.environ, POWER_LEFS=" ".join(arguments.lef), POWER_LIBS=" ".join(arguments.liberty),
                        POWER_DEF=need(arguments.def_file), POWER_SDC=need(arguments.sdc), POWER_RC=need(arguments.rc),
@@ -167,7 +178,7 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--models", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--spef")
+    parser.add_argument("--rcx-rules", help="extraction rules of the kit, for a routed layout")
     parser.add_argument("--clock-tree", action="store_true", help="the layout has its clock tree, so clocks are propagated")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--liberty", nargs="+", required=True, help="the typical corner")
@@ -188,23 +199,25 @@ def main():
         for path in arguments.lef + arguments.liberty + [arguments.sdc, arguments.rc]:
             need(path)
         design = json.load(open(need(arguments.design)))
-        # The layout may be rewritten while the run goes on, so the netlist, DEF and SPEF are copied first and
-        # the copies are read together.
-        originals = {name: getattr(arguments, name) for name in ("netlist", "def_file", "spef")}
+        # The layout may be rewritten while the run goes on, so the netlist and DEF are copied first, and the
+        # parasitics are extracted from the copy.
+        originals = {name: getattr(arguments, name) for name in ("netlist", "def_file")}
+        inputs = os.path.join(arguments.work, "inputs")
         if not arguments.reuse:
-            inputs = os.path.join(arguments.work, "inputs")
             os.makedirs(inputs, exist_ok=True)
-            for name in ("netlist", "def_file", "spef"):
-                path = getattr(arguments, name)
-                if path:
-                    copy = os.path.join(inputs, os.path.basename(path))
-                    shutil.copyfile(need(path), copy)
-                    setattr(arguments, name, copy)
+            for name in ("netlist", "def_file"):
+                copy = os.path.join(inputs, os.path.basename(getattr(arguments, name)))
+                shutil.copyfile(need(getattr(arguments, name)), copy)
+                setattr(arguments, name, copy)
         else:
-            for name in ("netlist", "def_file", "spef"):
-                path = getattr(arguments, name)
-                if path:
-                    setattr(arguments, name, need(os.path.join(arguments.work, "inputs", os.path.basename(path))))
+            for name in ("netlist", "def_file"):
+                setattr(arguments, name, need(os.path.join(inputs, os.path.basename(getattr(arguments, name)))))
+        # The flow's SPEF comes from the router's own extractor, which gave about 10 % more net capacitance on
+        # ASAP7 than OpenROAD's extraction with the same rules, the one that the sign-off command reads.
+        arguments.spef = None
+        if arguments.rcx_rules:
+            spef = os.path.join(inputs, "extracted.spef")
+            arguments.spef = need(spef) if arguments.reuse else extract(arguments, spef)
         if arguments.reuse:
             vcd = need(os.path.join(arguments.work, "activity.vcd"))
             figures, passed, failing, run_log = read_run(os.path.join(arguments.work, "run.log"), 0)
@@ -228,12 +241,12 @@ def main():
         print(f"FAIL idle power: {error}")
         return 1
 
-    source = f"SPEF {originals['spef']}" if arguments.spef else "placement estimate"
+    source = f"extracted by OpenROAD with {arguments.rcx_rules}" if arguments.spef else "from the placement estimate"
     clocks = "propagated through the clock tree" if arguments.clock_tree else "ideal, before the clock tree"
     print(f"activity: {arguments.run} of the bench on {originals['netlist']} in Verilator, zero delay, registers starting at 0,"
           f" VCD of every net of the netlist")
     print(f"power: OpenROAD report_power on {originals['def_file']} at the typical corner {arguments.corner}, clocks {clocks},"
-          f" parasitics from the {source}, constraints {arguments.sdc}")
+          f" parasitics {source}, constraints {arguments.sdc}")
     shown = f"check groups failing: {', '.join(failing)}" if failing else "every check group passes"
     print(f"{'pass' if passed else 'FAIL'} workload run on the netlist, {shown} ({run_log})")
     totals = {}

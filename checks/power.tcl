@@ -11,7 +11,7 @@ if {$::env(POWER_PROPAGATED) ne ""} {
   set_propagated_clock [all_clocks]
 }
 
-# extracted parasitics where the layout has them, else the placement estimate with the kit's layer RC
+# parasitics extracted from the routed layout, else the placement estimate with the kit's layer RC
 if {$::env(POWER_SPEF) ne ""} {
   read_spef $::env(POWER_SPEF)
 } else {

@@ -131,6 +131,22 @@ def window(vcd, target, start_ns, end_ns):
         out.write(f"#{end - start}\n")
 
 
+def end_ns(vcd):
+    """Time of the last timestamp of a VCD, in ns."""
+    with open(vcd, "rb") as source:
+        header = source.read(4096).decode(errors="replace")
+        match = re.search(r"\$timescale\s+(\d+)\s*(s|ms|us|ns|ps|fs)", header)
+        if not match:
+            raise Unreadable(f"{vcd}: no timescale in its first lines")
+        scale_ns = int(match.group(1)) * {"s": 1e9, "ms": 1e6, "us": 1e3, "ns": 1.0, "ps": 1e-3, "fs": 1e-6}[match.group(2)]
+        source.seek(0, os.SEEK_END)
+        source.seek(max(0, source.tell() - 65536))
+        stamps = re.findall(rb"^#(\d+)\s*$", source.read(), re.M)
+    if not stamps:
+        raise Unreadable(f"{vcd}: no timestamp near its end")
+    return int(stamps[-1]) * scale_ns
+
+
 def extract(arguments, spef):
     environment = dict(os.environ, POWER_LEFS=" ".join(arguments.lef), POWER_DEF=need(arguments.def_file),
                        POWER_RULES=need(arguments.rcx_rules), POWER_SPEF=spef)
@@ -231,9 +247,11 @@ def main():
                 raise Unreadable(f"the workload run printed no {' '.join(missing)}, see {run_log}")
             windows[name] = (figures[first], figures[last])
             window(vcd, os.path.join(arguments.work, f"{name}.vcd"), *windows[name])
+        # the whole run, which is the window of the sign-off command's power figure
+        windows["workload"] = (0.0, end_ns(vcd))
         results = {}
         for name in windows:
-            process, log_path = power(arguments, os.path.join(arguments.work, f"{name}.vcd"), name)
+            process, log_path = power(arguments, vcd if name == "workload" else os.path.join(arguments.work, f"{name}.vcd"), name)
             if process.wait(timeout=1800) != 0:
                 raise Unreadable(f"OpenROAD failed, see {log_path}")
             results[name] = read_power(log_path)
@@ -254,9 +272,10 @@ def main():
         first, last = windows[name]
         cells = sum(groups[group][3] for group in ("Sequential", "Combinational", "Clock"))
         totals[name] = cells
-        print(f"{name} {first:g} to {last:g} ns: standard cells {cells * 1e3:.4f} mW (sequential {groups['Sequential'][3] * 1e3:.4f},"
+        note = ", the whole run, as the sign-off command averages its power" if name == "workload" else ""
+        print(f"{name} {first:.10g} to {last:.10g} ns: standard cells {cells * 1e3:.4f} mW (sequential {groups['Sequential'][3] * 1e3:.4f},"
               f" combinational {groups['Combinational'][3] * 1e3:.4f}, clock {groups['Clock'][3] * 1e3:.4f},"
-              f" leakage {sum(groups[group][2] for group in ('Sequential', 'Combinational', 'Clock')) * 1e3:.4f})")
+              f" leakage {sum(groups[group][2] for group in ('Sequential', 'Combinational', 'Clock')) * 1e3:.4f}){note}")
         annotated, unannotated = annotation
         annotated_pct = 100.0 * annotated / max(1, annotated + unannotated)
         covered = annotated_pct >= ANNOTATED_MIN_PCT
@@ -271,6 +290,7 @@ def main():
     print(f"{'pass' if share <= LIMIT_PCT else 'FAIL'} idle power {share:.2f} % of full load, at most {LIMIT_PCT:g} %")
     print(f"FIGURE load_power_mw {totals['load'] * 1e3:.4f}")
     print(f"FIGURE idle_power_mw {totals['idle'] * 1e3:.4f}")
+    print(f"FIGURE workload_power_mw {totals['workload'] * 1e3:.4f}")
     print(f"FIGURE idle_power_pct {share:.2f}")
     return 0 if good else 1
 

@@ -6,7 +6,8 @@ fast corner; overflow counts gcell edges over the adjusted capacity at global ro
 router's markers after detailed routing. Records: ``sizing.rst`` (window),
 ``layout_constraints.rst`` (test inputs in the layout constraints), ``layout_to_gds.rst`` (first
 layout to GDS), ``signoff_asap7.rst`` and ``signoff_ihp.rst`` (first whole sign-off),
-``state_order_ihp.rst`` (state order) and ``critical_paths.rst`` (critical paths after placement).
+``state_order_ihp.rst`` (state order), ``critical_paths.rst`` (critical paths after placement) and
+``idle_power.rst`` (idle power against the sign-off power figure).
 
 .. list-table::
    :header-rows: 1

@@ -131,10 +131,38 @@ def window(vcd, target, start_ns, end_ns):
         out.write(f"#{end - start}\n")
 
 
+def end_ns(vcd):
+    """Time of the last timestamp of a VCD, in ns."""
+    with open(vcd, "rb") as source:
+        header = source.read(4096).decode(errors="replace")
+        match = re.search(r"\$timescale\s+(\d+)\s*(s|ms|us|ns|ps|fs)", header)
+        if not match:
+            raise Unreadable(f"{vcd}: no timescale in its first lines")
+        scale_ns = int(match.group(1)) * {"s": 1e9, "ms": 1e6, "us": 1e3, "ns": 1.0, "ps": 1e-3, "fs": 1e-6}[match.group(2)]
+        source.seek(0, os.SEEK_END)
+        source.seek(max(0, source.tell() - 65536))
+        stamps = re.findall(rb"^#(\d+)\s*$", source.read(), re.M)
+    if not stamps:
+        raise Unreadable(f"{vcd}: no timestamp near its end")
+    return int(stamps[-1]) * scale_ns
+
+
+def extract(arguments, spef):
+    environment = dict(os.environ, POWER_LEFS=" ".join(arguments.lef), POWER_DEF=need(arguments.def_file),
+                       POWER_RULES=need(arguments.rcx_rules), POWER_SPEF=spef)
+    log_path = os.path.join(arguments.work, "extract.log")
+    command = ["openroad", "-exit", "-no_splash", "-threads", str(arguments.jobs), os.path.join(os.path.dirname(__file__), "extract.tcl")]
+    with open(log_path, "w") as log:
+        if subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, env=environment, timeout=1800).returncode != 0:
+            raise Unreadable(f"the extraction failed, see {log_path}")
+    return need(spef)
+
+
 def power(arguments, vcd, name):
     environment = dict(os.environ, POWER_LEFS=" ".join(arguments.lef), POWER_LIBS=" ".join(arguments.liberty),
                        POWER_DEF=need(arguments.def_file), POWER_SDC=need(arguments.sdc), POWER_RC=need(arguments.rc),
-                       POWER_SPEF=arguments.spef or "", POWER_VCD=vcd, POWER_SCOPE=arguments.scope)
+                       POWER_SPEF=arguments.spef or "", POWER_VCD=vcd, POWER_SCOPE=arguments.scope,
+                       POWER_PROPAGATED="1" if arguments.clock_tree else "")
     log_path = os.path.join(arguments.work, f"power_{name}.log")
     command = ["openroad", "-exit", "-no_splash", "-threads", str(arguments.jobs), os.path.join(os.path.dirname(__file__), "power.tcl")]
     with open(log_path, "w") as log:
@@ -166,7 +194,8 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--models", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--spef")
+    parser.add_argument("--rcx-rules", help="extraction rules of the kit, for a routed layout")
+    parser.add_argument("--clock-tree", action="store_true", help="the layout has its clock tree, so clocks are propagated")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--liberty", nargs="+", required=True, help="the typical corner")
     parser.add_argument("--corner", required=True, help="name of the typical corner, for the report")
@@ -186,23 +215,25 @@ def main():
         for path in arguments.lef + arguments.liberty + [arguments.sdc, arguments.rc]:
             need(path)
         design = json.load(open(need(arguments.design)))
-        # The layout may be rewritten while the run goes on, so the netlist, DEF and SPEF are copied first and
-        # the copies are read together.
-        originals = {name: getattr(arguments, name) for name in ("netlist", "def_file", "spef")}
+        # The layout may be rewritten while the run goes on, so the netlist and DEF are copied first, and the
+        # parasitics are extracted from the copy.
+        originals = {name: getattr(arguments, name) for name in ("netlist", "def_file")}
+        inputs = os.path.join(arguments.work, "inputs")
         if not arguments.reuse:
-            inputs = os.path.join(arguments.work, "inputs")
             os.makedirs(inputs, exist_ok=True)
-            for name in ("netlist", "def_file", "spef"):
-                path = getattr(arguments, name)
-                if path:
-                    copy = os.path.join(inputs, os.path.basename(path))
-                    shutil.copyfile(need(path), copy)
-                    setattr(arguments, name, copy)
+            for name in ("netlist", "def_file"):
+                copy = os.path.join(inputs, os.path.basename(getattr(arguments, name)))
+                shutil.copyfile(need(getattr(arguments, name)), copy)
+                setattr(arguments, name, copy)
         else:
-            for name in ("netlist", "def_file", "spef"):
-                path = getattr(arguments, name)
-                if path:
-                    setattr(arguments, name, need(os.path.join(arguments.work, "inputs", os.path.basename(path))))
+            for name in ("netlist", "def_file"):
+                setattr(arguments, name, need(os.path.join(inputs, os.path.basename(getattr(arguments, name)))))
+        # The flow's SPEF comes from the router's own extractor, which gave about 10 % more net capacitance on
+        # ASAP7 than OpenROAD's extraction with the same rules, the one that the sign-off command reads.
+        arguments.spef = None
+        if arguments.rcx_rules:
+            spef = os.path.join(inputs, "extracted.spef")
+            arguments.spef = need(spef) if arguments.reuse else extract(arguments, spef)
         if arguments.reuse:
             vcd = need(os.path.join(arguments.work, "activity.vcd"))
             figures, passed, failing, run_log = read_run(os.path.join(arguments.work, "run.log"), 0)
@@ -216,9 +247,11 @@ def main():
                 raise Unreadable(f"the workload run printed no {' '.join(missing)}, see {run_log}")
             windows[name] = (figures[first], figures[last])
             window(vcd, os.path.join(arguments.work, f"{name}.vcd"), *windows[name])
+        # the whole run, which is the window of the sign-off command's power figure
+        windows["workload"] = (0.0, end_ns(vcd))
         results = {}
         for name in windows:
-            process, log_path = power(arguments, os.path.join(arguments.work, f"{name}.vcd"), name)
+            process, log_path = power(arguments, vcd if name == "workload" else os.path.join(arguments.work, f"{name}.vcd"), name)
             if process.wait(timeout=1800) != 0:
                 raise Unreadable(f"OpenROAD failed, see {log_path}")
             results[name] = read_power(log_path)
@@ -226,10 +259,12 @@ def main():
         print(f"FAIL idle power: {error}")
         return 1
 
-    source = f"SPEF {originals['spef']}" if arguments.spef else "placement estimate"
-    print(f"activity: {arguments.run} of the bench on {originals['netlist']} in Verilator, zero delay, VCD of every net of the netlist")
-    print(f"power: OpenROAD report_power on {originals['def_file']} at the typical corner {arguments.corner}, parasitics from the {source},"
-          f" constraints {arguments.sdc}")
+    source = f"extracted by OpenROAD with {arguments.rcx_rules}" if arguments.spef else "from the placement estimate"
+    clocks = "propagated through the clock tree" if arguments.clock_tree else "ideal, before the clock tree"
+    print(f"activity: {arguments.run} of the bench on {originals['netlist']} in Verilator, zero delay, registers starting at 0,"
+          f" VCD of every net of the netlist")
+    print(f"power: OpenROAD report_power on {originals['def_file']} at the typical corner {arguments.corner}, clocks {clocks},"
+          f" parasitics {source}, constraints {arguments.sdc}")
     shown = f"check groups failing: {', '.join(failing)}" if failing else "every check group passes"
     print(f"{'pass' if passed else 'FAIL'} workload run on the netlist, {shown} ({run_log})")
     totals = {}
@@ -237,9 +272,10 @@ def main():
         first, last = windows[name]
         cells = sum(groups[group][3] for group in ("Sequential", "Combinational", "Clock"))
         totals[name] = cells
-        print(f"{name} {first:g} to {last:g} ns: standard cells {cells * 1e3:.4f} mW (sequential {groups['Sequential'][3] * 1e3:.4f},"
+        note = ", the whole run, as the sign-off command averages its power" if name == "workload" else ""
+        print(f"{name} {first:.10g} to {last:.10g} ns: standard cells {cells * 1e3:.4f} mW (sequential {groups['Sequential'][3] * 1e3:.4f},"
               f" combinational {groups['Combinational'][3] * 1e3:.4f}, clock {groups['Clock'][3] * 1e3:.4f},"
-              f" leakage {sum(groups[group][2] for group in ('Sequential', 'Combinational', 'Clock')) * 1e3:.4f})")
+              f" leakage {sum(groups[group][2] for group in ('Sequential', 'Combinational', 'Clock')) * 1e3:.4f}){note}")
         annotated, unannotated = annotation
         annotated_pct = 100.0 * annotated / max(1, annotated + unannotated)
         covered = annotated_pct >= ANNOTATED_MIN_PCT
@@ -254,6 +290,7 @@ def main():
     print(f"{'pass' if share <= LIMIT_PCT else 'FAIL'} idle power {share:.2f} % of full load, at most {LIMIT_PCT:g} %")
     print(f"FIGURE load_power_mw {totals['load'] * 1e3:.4f}")
     print(f"FIGURE idle_power_mw {totals['idle'] * 1e3:.4f}")
+    print(f"FIGURE workload_power_mw {totals['workload'] * 1e3:.4f}")
     print(f"FIGURE idle_power_pct {share:.2f}")
     return 0 if good else 1
 

@@ -8,7 +8,8 @@ router's markers after detailed routing. Records: ``sizing.rst`` (window),
 layout to GDS), ``signoff_asap7.rst`` and ``signoff_ihp.rst`` (first whole sign-off),
 ``state_order_ihp.rst`` (state order), ``critical_paths.rst`` (critical paths after placement),
 ``instance_counts.rst`` (instance counts by function), ``ihp_slew_bound.rst`` (slew bound in the
-IHP layout) and ``drc_v1_asap7.rst`` (V1 corner spacing at the rail stacks).
+IHP layout), ``drc_v1_asap7.rst`` (V1 corner spacing at the rail stacks) and ``idle_power.rst``
+(idle power against the sign-off power figure).
 
 .. list-table::
    :header-rows: 1

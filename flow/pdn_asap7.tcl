@@ -7,10 +7,10 @@ define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 # rails along the rows, VSS on even row edges and VDD on odd ones
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 
-# M9 taps every rail by a via stack, so each net repeats within 25 um. The straps stand in pairs,
-# VDD and VSS 3.6 um apart, placed so that the rails at both core edges run at most 7.3 um to a
-# strap of their net; single straps left the edge rails 14 to 17 um long, and 3.4% of drop.
-add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 20.0 -spacing 2.0 -offset 4.5
+# M9 taps every rail by a via stack, every 15 um for each net. The straps stand in pairs, VDD and
+# VSS 3.6 um apart, placed so that the rails at both core edges run at most 6.4 um to a strap of
+# their net. At 20 um a leaf clock buffer halfway between two taps saw 3.3% of drop at full load.
+add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 15.0 -spacing 2.0 -offset 2.0
 
 # M8 runs along the rails, so it ties the M9 straps together and taps no rail. A strap over a rail
 # would cut that rail off from M9, and vias along a whole rail would block M2 to M7, so each strap is

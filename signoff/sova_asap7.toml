@@ -10,6 +10,12 @@ synth = "build/asap7/synth/netlist.v"
 def = "build/asap7/$layout.def"
 gds = "build/asap7/$layout.gds"
 
+# power and the static drop over the sustained decode of the workload run, the bench's load window,
+# so that they are those of full load and not an average with the idle part that follows
+[power]
+from_ns = 233
+to_ns = 2026
+
 [[mode]]
 name = "func"
 sdc = ["constraints/asap7/func.sdc"]

@@ -10,6 +10,12 @@ synth = "build/ihp/synth/netlist.v"
 def = "build/ihp/$layout.def"
 gds = "build/ihp/$layout.gds"
 
+# power and the static drop over the sustained decode of the workload run, the bench's load window,
+# so that they are those of full load and not an average with the idle part that follows
+[power]
+from_ns = 608
+to_ns = 9571
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ihp/func.sdc"]

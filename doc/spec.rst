@@ -677,12 +677,14 @@ Each rail is tapped by a via stack at every M9 strap of its net.
 A rail carries about 1.5 uA per um at full load.
 The drop between two taps grows with the square of their distance, and with the stack it reaches 3% (18.9 mV at 0.63 V) near a 30 um pitch.
 A 35 um pitch would give about 21 mV.
-The M9 pitch of each net is therefore at most 25 um, which gives about (25/30)^2, or 0.7, of the drop at the limit.
-The grid uses 1.6 um straps on M8 and M9 at 20 um for each net.
+That estimate spreads the current evenly along the rail, but a leaf clock buffer draws several times the average from a short stretch of rail.
+With the M9 straps of each net 20 um apart, sign-off read 3.28% at full load, at a leaf clock buffer halfway between two taps.
+The grid therefore uses 1.6 um M9 straps in VDD and VSS pairs at 15 um for each net, which cuts the rail resistance from a point halfway between two taps to its stacks by a quarter, and narrow M8 straps that tie them together.
+Power and the drop are judged over the sustained decode of the workload run, since an average over the whole run, with its idle part, halves the current.
 The stacks are counted as routing blockage on M2 to M7.
 The scan flops and clock gates hold V1 cuts of their own 27 nm from the rail, and the grid is built before they are placed.
 Before detailed routing, each stack's M1 to M2 via is therefore moved along its rail, by at most one site, so that its cuts keep 30 nm corner to corner from every such cut (the kit's V1.S.3), and V1 is blocked for the router 40 nm around them.
-The IR limit is the block's share, since the chip grid's drop above the M9 pins adds to it.
+The drop limit covers the whole supply path of each rail, so the chip's grid above the M9 pins may add only what the block leaves, as the integration notes give.
 
 On IHP, TopMetal2 lines wider than 5 um that run side by side for more than 50 um are kept 5 um apart, as the kit's rule TM2.bR requires.
 This holds for the straps and the rings alike, and it is measured on the final layout.

@@ -38,7 +38,7 @@ sova_ihp,hold_slack_ns,0.036078
 sova_ihp,latency_margin_cycles,0
 sova_ihp,max_delays_ns,50.2083
 sova_ihp,period_ns,5.20833
-sova_ihp,power_mw,50.3873
+sova_ihp,power_mw,103.785
 sova_ihp,setup_slack_ns,0.150951
 sova_ihp,synth_cells,42400
 sova_ihp,timed_endpoints,26436

@@ -28,10 +28,12 @@ $(addprefix floorplan-image-,$(KITS)):
 # run takes most of the memory, the floorplan targets and the project's own checks; a failure does
 # not stop the rest, and the target fails at the end
 SIGNOFF_OUT ?= $(BUILD)/signoff_full
+# SIGNOFF_FLAGS=--release for a release
+SIGNOFF_FLAGS ?=
 signoff:
 	@failed=""; for kit in $(KITS); do \
 	  $(MAKE) --no-print-directory KIT=$$kit gds || { failed="$$failed $$kit:flow"; continue; }; \
-	  signoff run -j $(THREADS) signoff/sova_$$kit.toml --out $(SIGNOFF_OUT)/$$kit || failed="$$failed $$kit:signoff"; \
+	  signoff run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/sova_$$kit.toml --out $(SIGNOFF_OUT)/$$kit || failed="$$failed $$kit:signoff"; \
 	  $(MAKE) --no-print-directory KIT=$$kit check-floorplan || failed="$$failed $$kit:floorplan"; \
 	done; \
 	$(MAKE) --no-print-directory project-checks || failed="$$failed project-checks"; \

@@ -1,26 +1,26 @@
 name,figure,value
 sova_asap7,bench_idle_from_ns,2026
 sova_asap7,bench_idle_to_ns,4110
-sova_asap7,bench_info_mbps,959.997
+sova_asap7,bench_info_mbps,960.061
 sova_asap7,bench_latency_cycles,20
 sova_asap7,bench_load_from_ns,233
 sova_asap7,bench_load_to_ns,2026
 sova_asap7,bench_steps,1700
 sova_asap7,bench_window,12
-sova_asap7,cell_area_um2,4923.05
+sova_asap7,cell_area_um2,4930.47
 sova_asap7,core_area_um2,8898.45
 sova_asap7,die_area_um2,9744.79
 sova_asap7,excepted_endpoints,194
 sova_asap7,exceptions,27
-sova_asap7,hold_slack_ns,0.009219
+sova_asap7,hold_slack_ns,0.007542
 sova_asap7,latency_margin_cycles,0
-sova_asap7,max_delays_ns,11.0417
-sova_asap7,period_ns,1.04167
-sova_asap7,power_mw,8.75837
-sova_asap7,setup_slack_ns,0.037449
-sova_asap7,synth_cells,30669
+sova_asap7,max_delays_ns,11.0416
+sova_asap7,period_ns,1.0416
+sova_asap7,power_mw,18.3074
+sova_asap7,setup_slack_ns,0.04276
+sova_asap7,synth_cells,30928
 sova_asap7,timed_endpoints,26436
-sova_asap7,wire_length_um,226792
+sova_asap7,wire_length_um,226494
 sova_ihp,bench_idle_from_ns,9571
 sova_ihp,bench_idle_to_ns,19987
 sova_ihp,bench_info_mbps,192

@@ -711,25 +711,31 @@ A scripted stage that swaps cells to RVT by slack on the routed database was not
      - LVT
      - SLVT
    * - synthesis
-     - 25,190
-     - 3,486
-     - 2,231
+     - 24,995
+     - 3,225
+     - 1,866
    * - repair
-     - 783
-     - 230
-     - 204
+     - 1,543
+     - 287
+     - 180
    * - clock tree
-     - 274
+     - 238
      - 0
      - 0
    * - hold repair
-     - 226
+     - 363
      - 0
-     - 2
-   * - port buffers
-     - 113
-     - 2
+     - 0
+   * - port buffers and scan output gates
+     - 133
      - 1
+     - 1
+   * - all, 32,832 cells
+     - 83.07%
+     - 10.70%
+     - 6.23%
+
+The table counts the final netlist of the layout of the fourth whole ASAP7 sign-off run, by the name that each step gives its cells.
 
 Sizing
 ------

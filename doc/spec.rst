@@ -633,7 +633,7 @@ The decision and the saturated difference of each state run east along its own r
 The first slice holds position 6, which takes the decision and the difference without any comparison, so it is narrow.
 The gaps that run east to west through the slices are the borders of the tiles of eight states.
 The select logic of ``row_select`` lies inside the slices next to the bits that it selects (orange among the green), so only the selected bits reach its registers in the east band.
-``output_stage`` and both ``stream_fifo`` fill the east band from 104 to 114 um, with the extrinsic buffer in the north half and the MAC buffer in the south, each beside its own pins.
+``output_stage`` and both ``stream_fifo`` fill the east band from 104 to 114 um, with the extrinsic buffer in the north half and the MAC buffer in the south, each beside its own pins, as the band placement keeps them.
 ``llr_store`` runs along the whole south edge, since the west band writes it and the output stage reads it at the east.
 ``apb_regs`` and ``config_sync`` form a strip a few rows high along the north edge below the APB pins, and the settings leave it for ``llr_input`` and ``pass_control`` in the west band and for the scaling stage in the ACS column.
 
@@ -644,13 +644,12 @@ The select logic of ``row_select`` lies inside the slices next to the bits that 
    Final placement of ``sova_ihp`` (1,381.4 x 986.6 um), in the colours of the ASAP7 picture.
 
 On IHP the bands stand in the same order.
-The west band is about 40 um wide, and the spare area of the ACS band again gathers on its west side, so the branch metrics cross about 115 um of almost empty rows to the ACS units at x = 165 to 670 um.
-The best-state search lies from 710 to 850 um, and the register-exchange slices from 900 to 1,200 um, with the select logic of ``row_select`` among them as on ASAP7.
+The west band is about 30 um wide, and the spare area of the ACS band again gathers on its west side, so the branch metrics cross about 115 um of almost empty rows to the ACS units at x = 165 to 670 um.
+The best-state search lies from 710 to 850 um, and the register-exchange slices from 790 to 1,200 um, with the select logic of ``row_select`` among them as on ASAP7.
 The ACS column shows four lobes of two tiles each, with a narrow waist at every second tile border.
-Repair buffers are far more frequent than on ASAP7 (about 8,700 against 1,800), and most of them lie in the ACS column.
-The east band holds ``output_stage`` at its south end, the extrinsic buffer above it and the MAC buffer at its north end.
-That is the reverse of the pins, which carry the extrinsic outputs in the north half of the east edge and the MAC outputs in the south.
-The output registers of the MAC buffer stand near y = 650 um and its pins between 33 and 340 um, so the MAC outputs run 300 to 700 um south along the east band, past the extrinsic buffer.
+Repair buffers are far more frequent than on ASAP7 (about 10,200 against 1,600), and most of them lie in the ACS column.
+The east band holds the extrinsic buffer in its north part and the MAC buffer at its south end, from y = 115 to 320 um, beside the MAC pins.
+Left free, the placer had put the MAC buffer at the north end, so its outputs ran 300 to 700 um south past the extrinsic buffer, and the band placement now keeps it in the stretch of the east band that faces its pins.
 ``llr_store`` and the APB and crossing logic take the south and north edges as on ASAP7.
 
 Power grid

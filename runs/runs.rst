@@ -8,8 +8,9 @@ router's markers after detailed routing. Records: ``sizing.rst`` (window),
 layout to GDS), ``signoff_asap7.rst`` and ``signoff_ihp.rst`` (first whole sign-off),
 ``state_order_ihp.rst`` (state order), ``critical_paths.rst`` (critical paths after placement),
 ``instance_counts.rst`` (instance counts by function), ``ihp_slew_bound.rst`` (slew bound in the
-IHP layout), ``drc_v1_asap7.rst`` (V1 corner spacing at the rail stacks) and ``idle_power.rst``
-(idle power against the sign-off power figure).
+IHP layout), ``drc_v1_asap7.rst`` (V1 corner spacing at the rail stacks), ``idle_power.rst``
+(idle power against the sign-off power figure), ``ir_full_load.rst`` (static drop at full load),
+``vt_mix.rst`` (ASAP7 Vt mix), ``views.rst`` (hand-off views) and ``release.rst`` (release 1.0).
 
 .. list-table::
    :header-rows: 1
@@ -275,3 +276,21 @@ IHP layout), ``drc_v1_asap7.rst`` (V1 corner spacing at the rail stacks) and ``i
      - 0
      - 0
      - 4,967 um2
+   * - fourth whole sign-off, record run, slew bound layout: SIGNOFF PASS
+     - IHP
+     - whole run
+     - +0.151 ns (sign-off)
+     - 0
+     - +0.036 ns (sign-off)
+     - 2
+     - 0
+     - 788,048 um2
+   * - M9 pairs every 15 um, power over the load window; fourth whole sign-off, record run: SIGNOFF PASS
+     - ASAP7
+     - whole run
+     - +31.9 ps nominal (sign-off +42.8 ps)
+     - 0
+     - +8.7 ps (sign-off +7.5 ps)
+     - 1
+     - 0
+     - 4,931 um2

@@ -117,3 +117,28 @@ LVS, the gate-level bench and equivalence. Three items stand open under their ro
      - 0
      - 4
      - 0
+
+Fourth whole run: SIGNOFF PASS
+------------------------------
+
+The layout for the fourth run changed in three ways since the third: the period of 1.0416 ns, the
+rail stacks' V1 moved clear of the cells' own cuts before detailed routing (record: V1 corner
+spacing at the ASAP7 rail stacks), and the M9 pairs every 15 um with power judged over the bench's
+load window (record: Static drop at full load). The run used ``--record`` at commit ae0a455 plus the
+power window of ff3f0b5 (31 minutes with ``-j 6``) and printed SIGNOFF PASS on all 27 checks that
+apply, with the record check not applicable since the run wrote the figures.
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed
+   PASS  power        4 of 4 items passed   (activity counted from 233 to 2026 ns)
+   PASS  ir           2 of 2 items passed   (VDD 2.27 %, VSS 2.14 %)
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  goals        3 of 3 items passed
+   figures: bench_info_mbps=960.06 die_area_um2=9744.8 cell_area_um2=4930.5 power_mw=18.307
+            setup_slack_ns=0.04276 hold_slack_ns=0.007542
+   SIGNOFF PASS sova_asap7: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+The bench's rate now reads 960.06 Mbit/s, so the open row for the rate is gone, and so is the DRC
+row. ``signoff/pending`` is empty.

@@ -90,3 +90,23 @@ layout, so it signs off that earlier layout only.
    PASS  record       24 of 24 items passed
    figures: die_area_um2=1.3629e+06 power_mw=51.11 setup_slack_ns=0.073609 hold_slack_ns=0.065798
    SIGNOFF PASS sova_ihp: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+
+Fourth whole run: SIGNOFF PASS on the new layout
+------------------------------------------------
+
+The fourth run read the layout with the fixed outline, the MAC buffer beside its pins and the
+0.75 ns slew bound (record: IHP slew bound in layout), with ``--record`` at commit e4dfbdd (45
+minutes with ``-j 6``). It passed all 28 checks that apply and wrote the figures: setup +0.151 ns,
+hold +0.036 ns, 788,048 um2 of cells. The power check then gained the bench's load window (608 to
+9,571 ns), and ``--record --only power,ir`` renewed those two figures: 103.79 mW at full load, with
+a static drop of 0.27 % on VDD and 0.20 % on VSS.
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          8 of 8 items passed
+   SIGNOFF PASS sova_ihp: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+   PASS  power        4 of 4 items passed   (activity counted from 608 to 9571 ns of the run's 20417.8)
+   PASS  ir           2 of 2 items passed
+   figures: power_mw=103.79

@@ -29,7 +29,7 @@ There is no hardened partition, because a partition edge through the state shuff
      - 192 MHz (5.208333 ns)
      - 40 MHz
      - 50 MHz
-     - 42,000 synthesized, 51,000 placed
+     - 42,000 synthesized, 54,000 placed
 
 The requirements planned 45,000 instances on ASAP7 and 29,000 on IHP at W = 16.
 The planned counts above are corrected to the chosen window of W = 12 and to the measured netlists, as given under Sizing.
@@ -759,8 +759,8 @@ Timing, the drain rule and the buffer depth all follow from W through the rules 
      - 30,928
      - 42,400
    * - instances, final layout
-     - 32,844
-     - 51,266
+     - 32,832
+     - 53,641
    * - die outline
      - 116.802 x 83.430 um (1.400:1)
      - 1,381.440 x 986.580 um (1.400:1)
@@ -774,11 +774,12 @@ The counts for every W tried are in the run record on window sizing.
 These outlines were sized at 1.4:1 from the synthesized area of the frozen RTL at 52% utilization (52.1% on both kits).
 They are now fixed figures in each kit's flow settings, so a changed netlist cannot move the die, and the floorplan measures the utilization instead of setting it.
 
-The planned counts are those of the synthesized netlist and the final layout of both kits, built from commit e6f0ce1 with the ASAP7 period of 1.0416 ns and the fixed outlines (``make gds`` on each kit).
+The planned counts are those of the synthesized netlist and the final layout of both kits at commit 5792a4b (``make gds`` on each kit), the layouts of the fourth whole sign-off runs.
 Taps, fill and decap are left out.
 The IHP netlist holds 1,648 buffers that synthesis builds for the library's fanout limit of 8, and 40,752 cells without them, 1.32 times the ASAP7 count.
 Most of the rest of that ratio comes from the ACS array, whose adders and compares map to full adders and majority gates on ASAP7, which the IHP library lacks.
 Setup repair of the ACS array makes most of the IHP growth from synthesis to layout, and the final count moves by several hundred cells from one layout run to the next.
+The slew bound of the IHP layout constraints adds about 2,400 of them (51,266 without it at commit e6f0ce1).
 The run record on instance counts breaks these counts down by function.
 
 RTL freeze

@@ -95,7 +95,7 @@ Fourth whole run: SIGNOFF PASS on the new layout
 ------------------------------------------------
 
 The fourth run read the layout with the fixed outline, the MAC buffer beside its pins and the
-0.75 ns slew bound (record: IHP slew bound in layout), with ``--record`` at commit e4dfbdd (45
+0.75 ns slew bound (record: IHP slew bound in layout), with ``--record`` at commit e4dfbdd (55
 minutes with ``-j 6``). It passed all 28 checks that apply and wrote the figures: setup +0.151 ns,
 hold +0.036 ns, 788,048 um2 of cells. The power check then gained the bench's load window (608 to
 9,571 ns), and ``--record --only power,ir`` renewed those two figures: 103.79 mW at full load, with

@@ -10,9 +10,7 @@ Each instance sits between the radio's iterative MIMO demapper and its MAC inter
 Every figure in this document was measured on the routed layout of the block itself.
 The block has no macros, so no figure rests on an abstract or on a typical-only model.
 The chip's own analyses that read the abstract or the timing models do rest on them, as the view table states.
-The ASAP7 clock period is 1.0416 ns.
-The sign-off runs and the project checks below were made at 1.041666 ns, 0.07 ps longer, and the view build read the constraints at 1.0416 ns.
-The difference changes none of the figures at the precision given.
+The figures come from the final layouts of release 1.0 (commit 5792a4b), and every run below read the ASAP7 clock period of 1.0416 ns.
 
 .. list-table:: Runs that the figures come from
    :header-rows: 1
@@ -20,18 +18,21 @@ The difference changes none of the figures at the precision given.
    * - run
      - what was run
      - layout
-   * - ASAP7 sign-off 3
-     - the third whole sign-off of ``sova_asap7`` (run record Whole sign-off of sova_asap7, section Third whole run)
-     - final layout with the M9 straps in VDD and VSS pairs
-   * - IHP sign-off 2
-     - the second whole sign-off of ``sova_ihp`` (run record Whole sign-off of sova_ihp, section Second whole run)
-     - final layout with the corner capacitance in the layout's estimates
+   * - ASAP7 sign-off 4
+     - the fourth whole sign-off of ``sova_asap7``, with power and static drop over the bench's load window from 233 to 2,026 ns (run record Whole sign-off of sova_asap7, section Fourth whole run: SIGNOFF PASS)
+     - final ASAP7 layout, with the M9 strap pairs every 15 um and the V1 of the rail stacks moved clear of the cells' own cuts
+   * - IHP sign-off 4
+     - the fourth whole sign-off of ``sova_ihp`` (run record Whole sign-off of sova_ihp, section Fourth whole run: SIGNOFF PASS on the new layout)
+     - final IHP layout, with the 0.75 ns slew bound in the layout constraints and the MAC buffer at the south end of the east band
+   * - IHP load-window run
+     - the power and static-drop checks of sign-off run again on the layout of IHP sign-off 4, over the bench's load window from 608 to 9,571 ns (the same record and section)
+     - as IHP sign-off 4
    * - project checks
-     - ``make project-checks`` on the same two layouts (idle power, scan shift)
-     - as above
+     - ``make project-checks`` on both final layouts (idle power, scan shift), with the idle-power method of the run record Idle power against the sign-off power figure, section Fix
+     - both final layouts
    * - view build
-     - ``make views`` on the same two layouts, read back by ``make check-views``
-     - as above
+     - ``make views`` at commit 5792a4b, read back by the last step of the target (run record Hand-off views)
+     - both final layouts
 
 Hand-off views
 --------------
@@ -164,38 +165,40 @@ The neighbours' clock trees must be balanced to it, because the port budgets cou
      - ``pclk`` insertion, min to max
    * - ASAP7
      - slow
-     - 0.167 to 0.203 ns
-     - 1.014 ns
-     - 0.109 to 0.115 ns
+     - 0.172 to 0.210 ns
+     - 1.010 ns
+     - 0.087 to 0.095 ns
    * - ASAP7
      - typical
-     - 0.122 to 0.150 ns
-     - 0.730 ns
-     - 0.078 to 0.084 ns
+     - 0.125 to 0.153 ns
+     - 0.727 ns
+     - 0.065 to 0.071 ns
    * - ASAP7
      - fast
-     - 0.096 to 0.120 ns
-     - 0.579 ns
-     - 0.061 to 0.067 ns
+     - 0.099 to 0.121 ns
+     - 0.575 ns
+     - 0.052 to 0.058 ns
    * - IHP
      - slow
-     - 1.350 to 1.532 ns
-     - 5.144 ns
-     - 0.493 to 0.506 ns
+     - 1.016 to 1.188 ns
+     - 5.042 ns
+     - 0.400 to 0.423 ns
    * - IHP
      - typical
-     - 0.847 to 0.961 ns
-     - 3.112 ns
-     - 0.333 to 0.339 ns
+     - 0.650 to 0.746 ns
+     - 3.086 ns
+     - 0.278 to 0.288 ns
    * - IHP
      - fast
-     - 0.558 to 0.628 ns
-     - 2.068 ns
-     - 0.233 to 0.238 ns
+     - 0.435 to 0.493 ns
+     - 2.060 ns
+     - 0.200 to 0.204 ns
 
 The shortest period is the model's minimum period of ``clk``, the period less the worst setup slack inside the block.
-The views carry the flow's extraction, on which that slack is +27.9 ps on ASAP7 and +0.064 ns on IHP.
-Sign-off extracts the layout again and measured +37.4 ps of setup and +9.2 ps of hold on ASAP7 (ASAP7 sign-off 3), and +0.074 ns and +0.066 ns on IHP (IHP sign-off 2), so the views are the more pessimistic of the two.
+The views carry the flow's extraction, on which that slack is +31.9 ps on ASAP7 and +0.166 ns on IHP.
+Sign-off extracts the layout again and measured +42.8 ps of setup and +7.5 ps of hold on ASAP7 (ASAP7 sign-off 4), and +0.151 ns and +0.036 ns on IHP (IHP sign-off 4).
+On ASAP7 the views are the more pessimistic of the two.
+On IHP the views give 15 ps more slack than sign-off, so the sign-off figure is the one that binds.
 
 Resets
 ------
@@ -300,56 +303,56 @@ The figures are the largest over the ports of each clock, read at 20 ps (ASAP7) 
      - ``pclk`` hold
    * - ASAP7
      - slow
-     - 0.466 ns
-     - 0.275 ns
-     - 0.124 ns
-     - 0.439 ns
-     - 0.692 ns
-     - 0.030 ns
+     - 0.486 ns
+     - 0.298 ns
+     - 0.129 ns
+     - 0.411 ns
+     - 0.770 ns
+     - 0.023 ns
    * - ASAP7
      - typical
-     - 0.335 ns
-     - 0.181 ns
-     - 0.088 ns
-     - 0.304 ns
-     - 0.443 ns
-     - 0.027 ns
+     - 0.336 ns
+     - 0.196 ns
+     - 0.097 ns
+     - 0.284 ns
+     - 0.493 ns
+     - 0.022 ns
    * - ASAP7
      - fast
-     - 0.262 ns
-     - 0.134 ns
-     - 0.070 ns
-     - 0.229 ns
-     - 0.309 ns
-     - 0.024 ns
+     - 0.250 ns
+     - 0.144 ns
+     - 0.077 ns
+     - 0.213 ns
+     - 0.344 ns
+     - 0.021 ns
    * - IHP
      - slow
-     - 2.934 ns
-     - 0.974 ns
-     - 1.059 ns
-     - 2.508 ns
-     - 4.176 ns
-     - -0.113 ns
+     - 2.535 ns
+     - 1.444 ns
+     - 0.730 ns
+     - 1.787 ns
+     - 4.245 ns
+     - -0.242 ns
    * - IHP
      - typical
-     - 1.825 ns
-     - 0.613 ns
-     - 0.657 ns
-     - 1.482 ns
-     - 2.371 ns
-     - -0.055 ns
+     - 1.560 ns
+     - 0.904 ns
+     - 0.454 ns
+     - 1.084 ns
+     - 2.488 ns
+     - -0.137 ns
    * - IHP
      - fast
-     - 1.181 ns
-     - 0.387 ns
-     - 0.429 ns
-     - 0.951 ns
-     - 1.423 ns
-     - -0.022 ns
+     - 1.007 ns
+     - 0.578 ns
+     - 0.311 ns
+     - 0.687 ns
+     - 1.527 ns
+     - -0.074 ns
 
 Each figure contains the clock insertion, so a neighbour whose registers see ``clk`` at the block's insertion delay gets the budgets of the table above.
 A neighbour clocked earlier loses the difference on outputs and gains it on inputs, and its hold margin into the block shrinks by it.
-On IHP at the slow corner the ``clk`` hold of 1.06 ns at the pin is met only where the neighbour's launching registers follow the block's insertion delay.
+On IHP at the slow corner the ``clk`` hold of 0.73 ns at the pin is met only where the neighbour's launching registers follow the block's insertion delay.
 The ``shift`` models give the same for the scan ports and ``scan_en``.
 
 Abutment
@@ -425,8 +428,8 @@ Sign-off fed each strap as an ideal supply along its whole length, so the block'
      - VSS
    * - ASAP7
      - M9, vertical straps 1.6 um wide
-     - 6 straps with left edges at x = 9.46 um and every 20 um to 109.46 um, from y = 2.151 um to 81.310 um
-     - 6 straps with left edges at x = 5.86 um and every 20 um to 105.86 um, from y = 2.120 um to 81.279 um
+     - 8 straps with left edges at x = 6.96 um and every 15 um to 111.96 um, from y = 2.151 um to 81.310 um
+     - 8 straps with left edges at x = 3.36 um and every 15 um to 108.36 um, from y = 2.120 um to 81.279 um
    * - IHP
      - TopMetal2, horizontal straps 6.0 um wide
      - 13 straps with lower edges at y = 59.74 um and every 75.6 um to 966.94 um, from x = 11.52 um to 1,369.92 um
@@ -440,7 +443,7 @@ The abstract blocks every layer over the whole outline, so chip-level signals ar
 The limit on static drop is 3% on ASAP7 and 2% on IHP for each rail.
 The chip's drop between its supply and the block's straps adds to the block's own, so the chip may add at most the rest of the limit.
 
-.. list-table:: Static drop of one instance with ideal supplies at its straps, at the typical corner
+.. list-table:: Static drop of one instance at full load, with ideal supplies at its straps, at the typical corner
    :header-rows: 1
 
    * - kit and run
@@ -448,37 +451,36 @@ The chip's drop between its supply and the block's straps adds to the block's ow
      - block's drop
      - limit
      - left for the chip
-   * - ASAP7, ASAP7 sign-off 3
+   * - ASAP7, ASAP7 sign-off 4
      - VDD
-     - 2.36%, 16.5 mV of 0.7 V
+     - 2.27%, 15.9 mV of 0.7 V
      - 3%, 21.0 mV
-     - 0.64%, 4.5 mV
-   * - ASAP7, ASAP7 sign-off 3
+     - 0.73%, 5.1 mV
+   * - ASAP7, ASAP7 sign-off 4
      - VSS
-     - 1.95%, 13.7 mV
+     - 2.14%, 14.9 mV
      - 3%, 21.0 mV
-     - 1.05%, 7.3 mV
-   * - IHP, IHP sign-off 2
+     - 0.86%, 6.1 mV
+   * - IHP, IHP load-window run
      - VDD
-     - 0.09%, 1.07 mV of 1.2 V
+     - 0.27%, 3.23 mV of 1.2 V
      - 2%, 24.0 mV
-     - 1.91%, 22.9 mV
-   * - IHP, IHP sign-off 2
+     - 1.73%, 20.8 mV
+   * - IHP, IHP load-window run
      - VSS
-     - 0.10%, 1.23 mV
+     - 0.20%, 2.41 mV
      - 2%, 24.0 mV
-     - 1.90%, 22.8 mV
+     - 1.80%, 21.6 mV
 
-Sign-off computes the drop at its own power figure, which is the average over the whole workload run, idle part included (8.76 mW on ASAP7, 51.1 mW on IHP).
-The sustained decode under Area and power draws 2.1 times that on both kits.
-Scaled in proportion to the current, the drop at sustained full load is an estimate of about 5.1% (VDD) and 4.2% (VSS) on ASAP7, which is over the limit before the chip adds anything, and about 0.2% on IHP.
-No drop was computed at the sustained activity, and the ASAP7 figure stays an open item of the block until one is.
+Sign-off computes the drop from its power over the bench's sustained decode window (18.31 mW on ASAP7, 103.79 mW on IHP), so the figures above are those of full load.
 
 Area and power
 --------------
 
 Between packets the clock keeps running and the clock gates stay closed.
-Idle power is measured as stated in the Fustian-SOVA specification, section Clock gating and idle power, at the typical corner (ASAP7 TT 0.7 V 25 C, IHP typ 1.2 V 25 C) with the activity of the bench's sustained workload on the final netlist.
+All power figures are at the typical corner (ASAP7 TT 0.7 V 25 C, IHP typ 1.2 V 25 C), with the activity of the bench's sustained workload on the final netlist.
+Power in sustained decode is sign-off's figure over the bench's load window.
+Idle power is measured as stated in the Fustian-SOVA specification, section Clock gating and idle power, over the bench's idle window, and the check compares it with its own figure over the load window.
 Leakage at the slow corner was not measured.
 
 .. list-table:: One instance
@@ -491,26 +493,22 @@ Leakage at the slow corner was not measured.
    * - die outline
      - 116.802 x 83.430 um, 9,744.8 um2
      - 1,381.440 x 986.580 um, 1,362,901 um2 (1.363 mm2)
-     - ASAP7 sign-off 3, IHP sign-off 2
+     - ASAP7 sign-off 4, IHP sign-off 4
    * - standard-cell area
-     - 4,923.1 um2
-     - 774,607 um2
-     - ASAP7 sign-off 3, IHP sign-off 2
+     - 4,930.5 um2
+     - 788,048 um2
+     - ASAP7 sign-off 4, IHP sign-off 4
    * - placed cells, without filler, decap and tap cells
-     - 32,794
-     - 51,987
-     - ASAP7 sign-off 3, IHP sign-off 2
-   * - power over the whole workload run
-     - 8.76 mW, 0.039 mW of it leakage
-     - 51.1 mW, 0.010 mW of it leakage
-     - ASAP7 sign-off 3, IHP sign-off 2
+     - 32,832
+     - 53,641
+     - ASAP7 sign-off 4, IHP sign-off 4
    * - power in sustained decode
-     - 18.80 mW
-     - 105.55 mW
-     - project checks
+     - 18.31 mW, 0.034 mW of it leakage
+     - 103.79 mW, 0.010 mW of it leakage
+     - ASAP7 sign-off 4, IHP load-window run
    * - idle power, clock running
-     - 1.32 mW, 7.02% of sustained decode
-     - 6.52 mW, 6.18% of sustained decode
+     - 1.34 mW, 7.31% of the check's 18.33 mW in sustained decode
+     - 5.66 mW, 5.46% of the check's 103.78 mW in sustained decode
      - project checks
 
 .. list-table:: Instances on each chip, from the figures of one instance
@@ -525,15 +523,15 @@ Leakage at the slow corner was not measured.
    * - mesh router
      - 3 x ``sova_asap7``
      - 29,234 um2 (0.029 mm2)
-     - 14,769 um2
-     - 56.4 mW
-     - 3.96 mW
+     - 14,791 um2
+     - 54.92 mW
+     - 4.02 mW
    * - 802.11ah gateway
      - 1 x ``sova_ihp``
      - 1,362,901 um2 (1.363 mm2)
-     - 774,607 um2
-     - 105.55 mW
-     - 6.52 mW
+     - 788,048 um2
+     - 103.79 mW
+     - 5.66 mW
 
 The mesh chip's figures assume all three radios decode at once, each at the full rate of one information bit per cycle.
 Its idle figure holds while all three wait between packets with their clocks running.

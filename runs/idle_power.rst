@@ -155,3 +155,29 @@ command's IR-drop check takes the same whole-run power. The full-load power is 2
 ASAP7 and 2.0 times on IHP, so at full load the static drop would be about twice the recorded
 2.36 % and 0.10 %, near 5 % against the specification's 3 % on ASAP7. That is an estimate from
 scaling, and no run has measured it.
+
+On the final layouts
+--------------------
+
+``make project-checks`` on the final layouts of release 1.0 (commit 5792a4b) gave the figures
+below, at the same corners. The sign-off configurations now give the power check the load window,
+so its full-load figure compares with the check's load figure: 18.307 against 18.332 mW on ASAP7
+and 103.79 against 103.78 mW on IHP. On ASAP7 the check's netlist run puts the load window 8 ns
+earlier (225 to 2,018 ns) than the RTL run whose window the sign-off configuration gives (233 to
+2,026 ns), which explains the 0.1 % between them.
+
+.. list-table:: Idle-power check on the final layouts, typical corner
+   :header-rows: 1
+
+   * - figure
+     - ASAP7
+     - IHP
+   * - full load
+     - 18.3316 mW (225 to 2,018 ns)
+     - 103.7849 mW (608 to 9,571 ns)
+   * - idle
+     - 1.3408 mW (2,018 to 4,102 ns)
+     - 5.6633 mW (9,571 to 19,987 ns)
+   * - idle against full load
+     - 7.31 %
+     - 5.46 %

@@ -164,7 +164,7 @@ below, at the same corners. The sign-off configurations now give the power check
 so its full-load figure compares with the check's load figure: 18.307 against 18.332 mW on ASAP7
 and 103.79 against 103.78 mW on IHP. On ASAP7 the check's netlist run puts the load window 8 ns
 earlier (225 to 2,018 ns) than the RTL run whose window the sign-off configuration gives (233 to
-2,026 ns), which explains the 0.1 % between them.
+2,026 ns). The 0.1 % between the two figures was not traced further.
 
 .. list-table:: Idle-power check on the final layouts, typical corner
    :header-rows: 1

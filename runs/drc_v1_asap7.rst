@@ -174,3 +174,12 @@ draws, and the IHP layout, whose floorplan and route stages run again because th
 (the route stage skips the stack step there, since ``STACK_SCRIPT`` is empty). The measurement
 script stays beside this record rather than among the project checks, because the sign-off
 command's DRC is the check of record.
+
+On the layout of release 1.0, with the M9 pairs every 15 um (2,352 stacks, 67 of them moved), the
+count reads 0:
+
+.. code-block:: text
+
+   build/asap7/8_final.gds: 294 rails, 9408 rail stack cuts, 223287 other V1 cuts
+   FIGURE v1_stack_corner_pairs 0
+   PASS no V1 cut within 30 nm corner to corner of a rail stack cut

@@ -5,7 +5,8 @@ Release 1.0 is commit 5792a4b. It was signed off by one ``make signoff THREADS=6
 SIGNOFF_FLAGS=--release`` on a clean clone of that commit, with an empty build folder, which
 rebuilt both levels from the RTL to GDS, ran the sign-off command with ``--release`` on each, the
 floorplan and scan target check on each placed layout, and the project's own checks on the final
-layouts. The run took TOTAL_TIME.
+layouts. The run took 95 minutes (``-j 6`` for the sign-off command, 4 threads for the layout) and exited
+with 0.
 
 .. list-table::
    :header-rows: 1
@@ -23,8 +24,8 @@ layouts. The run took TOTAL_TIME.
      - 0 missed
      - 0 missed
    * - project checks
-     - PROJECT_ASAP7
-     - PROJECT_IHP
+     - scan shift 9 of 9 chains, SLVT 6.2 % and RVT 83.1 %, idle power 7.31 %
+     - scan shift 9 of 9 chains, TM2.bR none under 5 um, idle power 5.46 %
 
 .. code-block:: text
 

@@ -47,12 +47,12 @@ reason = "4-phase acknowledge and request from clk to pclk, and the configured l
 [[crossing]]
 scheme = "qualified"
 from = ["u_config_sync.config_hold*"]
-reason = "the configuration word is loaded in pclk at transfer start and held until the acknowledge returns; clk loads it only on the synchronized request"
+reason = "the configuration word is loaded in pclk at transfer start and held until the acknowledge returns, and clk loads it two clk edges after the request reaches its synchronizer at the earliest"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_config_sync.status_hold*"]
-reason = "the status word is loaded in clk only while request and synchronized acknowledge are low, so it is still while pclk captures it a cycle after the synchronized request"
+reason = "the status word is loaded in clk only while the request and the synchronized acknowledge are low. A clk reset clears only the request, so loads may go on until three clk cycles after the acknowledge reaches clk, and pclk captures the word one pclk cycle after raising the acknowledge, which leaves one pclk period less three clk periods for the acknowledge and the word (specification, Clock-domain crossings)"
 
 # resets, asynchronous at the pins
 [[crossing]]

@@ -87,11 +87,11 @@ set_output_delay {*}$pclk_arrival -min 0 [get_ports {scan_out[8]}]
 # configuration and status crossings, synchronizer first stages
 set clk_first_stages [get_cells -hierarchical {*u_config_request_sync*first_stage* *u_status_acknowledge_sync*first_stage*}]
 set pclk_first_stages [get_cells -hierarchical {*u_config_acknowledge_sync*first_stage* *u_configured_sync*first_stage* *u_status_request_sync*first_stage*}]
-# the handshake flags from pclk enter two-flop synchronizers of clk, so they get a bound of one clk period in place of a period relation
-set_max_delay -ignore_clock_latency 5.208333 -from [get_clocks pclk] -to $clk_first_stages
+# the request and the status acknowledge enter two-flop synchronizers of clk. Half a clk period bounds them, because the status word and the rule for both resets together count this path (specification, Clock-domain crossings)
+set_max_delay -ignore_clock_latency 2.604167 -from [get_clocks pclk] -to $clk_first_stages
 # the clocks are asynchronous, so there is no hold relation and the synchronizer resolves the sampled edge
 set_false_path -hold -from [get_clocks pclk] -to $clk_first_stages
-# the handshake flags and the configured level from clk enter two-flop synchronizers of pclk, so they get a bound of one pclk period
+# the acknowledge, the status request and the configured level enter two-flop synchronizers of pclk. No held word depends on when they arrive, so one pclk period bounds them
 set_max_delay -ignore_clock_latency 25.0 -from [get_clocks clk] -to $pclk_first_stages
 # the clocks are asynchronous, so there is no hold relation
 set_false_path -hold -from [get_clocks clk] -to $pclk_first_stages
@@ -99,12 +99,12 @@ set_false_path -hold -from [get_clocks clk] -to $pclk_first_stages
 # configuration and status crossings, held data
 set config_words [get_cells -hierarchical *u_config_sync*config_hold*]
 set status_words [get_cells -hierarchical *u_config_sync*status_hold*]
-# the configuration word is held in pclk from the start of a transfer and loaded in clk only after the synchronized request, so one clk period bounds it
+# clk loads the configuration word two clk edges after the request reaches its synchronizer at the earliest, so one clk period bounds the word with both clocks' skew to spare
 set_max_delay -ignore_clock_latency 5.208333 -from $config_words -to [get_clocks clk]
 # the word is stable whenever clk loads it, so no hold relation applies
 set_false_path -hold -from $config_words -to [get_clocks clk]
-# the status word is held in clk while the request is high and captured in pclk a cycle after the synchronized request, so one pclk period bounds it
-set_max_delay -ignore_clock_latency 25.0 -from $status_words -to [get_clocks pclk]
+# clk may load the status word until three clk cycles after the acknowledge reaches its synchronizer, also after a clk reset has cleared the request, and pclk captures it one pclk cycle after raising the acknowledge. The word and the acknowledge therefore share one pclk period less three clk periods and both clocks' skew, which one clk period here and half a clk period for the acknowledge meet (specification, Clock-domain crossings)
+set_max_delay -ignore_clock_latency 5.208333 -from $status_words -to [get_clocks pclk]
 # the word is stable whenever pclk captures it, so no hold relation applies
 set_false_path -hold -from $status_words -to [get_clocks pclk]
 
@@ -117,7 +117,7 @@ set_input_delay {*}$pclk_arrival -min 0 [get_ports presetn]
 set_max_delay -ignore_clock_latency 5.208333 -from [get_ports rst_n]
 # an asynchronous pin has no hold relation to clk
 set_false_path -hold -from [get_ports rst_n]
-# presetn is asynchronous at the pin and reaches only the first flop of the pclk reset synchronizer, so that path is bounded to one pclk period and not timed as a transfer
-set_max_delay -ignore_clock_latency 25.0 -from [get_ports presetn]
+# presetn is asynchronous at the pin and reaches only the first flop of the pclk reset synchronizer. The bound is its input delay and 2.5 ns more for the pclk arrival and the path, which the rule for both resets together allows for (specification, Resets)
+set_max_delay -ignore_clock_latency 15.0 -from [get_ports presetn]
 # an asynchronous pin has no hold relation to pclk
 set_false_path -hold -from [get_ports presetn]

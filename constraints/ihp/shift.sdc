@@ -48,24 +48,24 @@ set_input_delay {*}$pclk_arrival -min 0 [get_ports scan_en] -add_delay
 # configuration and status crossings, synchronizer first stages
 set clk_first_stages [get_cells -hierarchical {*u_config_request_sync*first_stage* *u_status_acknowledge_sync*first_stage*}]
 set pclk_first_stages [get_cells -hierarchical {*u_config_acknowledge_sync*first_stage* *u_configured_sync*first_stage* *u_status_request_sync*first_stage*}]
-# the handshake flags from pclk enter two-flop synchronizers of clk, so they get a bound of one shift period in place of a period relation
-set_max_delay -ignore_clock_latency 20.0 -from [get_clocks pclk] -to $clk_first_stages
+# the request and the status acknowledge enter two-flop synchronizers of clk. The tester steps both clocks at one period, so a flag gets one shift period less 2 ns for the difference of the two clocks' insertion
+set_max_delay -ignore_clock_latency 18.0 -from [get_clocks pclk] -to $clk_first_stages
 # the clocks are asynchronous, so there is no hold relation and the synchronizer resolves the sampled edge
 set_false_path -hold -from [get_clocks pclk] -to $clk_first_stages
-# the handshake flags and the configured level from clk enter two-flop synchronizers of pclk, so they get a bound of one shift period
-set_max_delay -ignore_clock_latency 20.0 -from [get_clocks clk] -to $pclk_first_stages
+# the acknowledge, the status request and the configured level enter two-flop synchronizers of pclk. The tester steps both clocks at one period, so a flag gets one shift period less 2 ns for the difference of the two clocks' insertion
+set_max_delay -ignore_clock_latency 18.0 -from [get_clocks clk] -to $pclk_first_stages
 # the clocks are asynchronous, so there is no hold relation
 set_false_path -hold -from [get_clocks clk] -to $pclk_first_stages
 
 # configuration and status crossings, held data
 set config_words [get_cells -hierarchical *u_config_sync*config_hold*]
 set status_words [get_cells -hierarchical *u_config_sync*status_hold*]
-# the configuration word is held in pclk from the start of a transfer and loaded in clk only after the synchronized request, so one shift period bounds it
-set_max_delay -ignore_clock_latency 20.0 -from $config_words -to [get_clocks clk]
+# the tester steps both clocks at one period and scan can load the handshake in any state, so the configuration word gets one shift period less 2 ns for the difference of the two clocks' insertion
+set_max_delay -ignore_clock_latency 18.0 -from $config_words -to [get_clocks clk]
 # the word is stable whenever clk loads it, so no hold relation applies
 set_false_path -hold -from $config_words -to [get_clocks clk]
-# the status word is held in clk while the request is high and captured in pclk a cycle after the synchronized request, so one shift period bounds it
-set_max_delay -ignore_clock_latency 20.0 -from $status_words -to [get_clocks pclk]
+# the tester steps both clocks at one period and scan can load the handshake in any state, so the status word gets one shift period less 2 ns for the difference of the two clocks' insertion
+set_max_delay -ignore_clock_latency 18.0 -from $status_words -to [get_clocks pclk]
 # the word is stable whenever pclk captures it, so no hold relation applies
 set_false_path -hold -from $status_words -to [get_clocks pclk]
 

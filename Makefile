@@ -74,7 +74,7 @@ export TOP SDC PLACE_DENSITY SCAN_CHAINS
 export NETLIST := $(B)/synth/netlist.v
 
 .PHONY: synth floorplan place scan detail cts groute route final gds image floorplan-image handoff cell-breakdown \
-  cell-breakdown-doctored
+  cell-breakdown-doctored ir-edge-feed
 
 synth: $(B)/synth/netlist.v
 floorplan: $(B)/1_floorplan.odb
@@ -256,6 +256,22 @@ cell-breakdown-doctored:
 	sed '0,/ rebuffer\([0-9]*\) /s// unnamed\1 /' $(B)/8_final.v > $(B)/checks/doctored_final.v
 	! $(CELL_BREAKDOWN) --layouts $(B)/checks/doctored_final.v > /dev/null 2> $(B)/checks/doctored_breakdown.log
 	grep "unnamed[0-9]* .* fits 0 classes" $(B)/checks/doctored_breakdown.log
+
+# Static drop with each supply net fed only at the die-edge ends of its top straps, both ends or the
+# south or west end alone. It is an analysis for chip integration, so a drop over the limit does not
+# fail the target, and a drop that was not computed does.
+IR_EDGE_FEEDS ?= both one
+IR_EDGE_THREADS ?= 4
+IR_EDGE_OUT := $(B)/ir_edge_feed
+ir-edge-feed: $(B)/8_final.def runs/ir_edge_feed.py runs/ir_edge_feed.toml
+	mkdir -p $(IR_EDGE_OUT)
+	for feed in $(IR_EDGE_FEEDS); do \
+	  python3 runs/ir_edge_feed.py sources --def $(B)/8_final.def --lef $(TECH_LEF) --ends $$feed --toml $(IR_EDGE_OUT)/$$feed.toml || exit 1; \
+	  signoff run -j $(IR_EDGE_THREADS) -v -D kit=$(KIT) -D feed=$$feed --only power,ir --out $(IR_EDGE_OUT)/$$feed \
+	    runs/ir_edge_feed.toml > $(IR_EDGE_OUT)/$$feed.log 2>&1; \
+	  echo "$(KIT), $$feed ends:"; \
+	  python3 runs/ir_edge_feed.py summary $(IR_EDGE_OUT)/$$feed/report.json || { tail -20 $(IR_EDGE_OUT)/$$feed.log; exit 1; }; \
+	done
 
 endif
 

@@ -269,7 +269,7 @@ ir-edge-feed: $(B)/8_final.def runs/ir_edge_feed.py runs/ir_edge_feed.toml
 	  python3 runs/ir_edge_feed.py sources --def $(B)/8_final.def --lef $(TECH_LEF) --ends $$feed --toml $(IR_EDGE_OUT)/$$feed.toml || exit 1; \
 	  signoff run -j $(IR_EDGE_THREADS) -v -D kit=$(KIT) -D feed=$$feed --only power,ir --out $(IR_EDGE_OUT)/$$feed \
 	    runs/ir_edge_feed.toml > $(IR_EDGE_OUT)/$$feed.log 2>&1; \
-	  echo "$(KIT), $$feed ends:"; \
+	  echo "$(KIT), feed $$feed:"; \
 	  python3 runs/ir_edge_feed.py summary $(IR_EDGE_OUT)/$$feed/report.json || { tail -20 $(IR_EDGE_OUT)/$$feed.log; exit 1; }; \
 	done
 

@@ -10,7 +10,8 @@ layout to GDS), ``signoff_asap7.rst`` and ``signoff_ihp.rst`` (first whole sign-
 ``instance_counts.rst`` (instance counts by function), ``ihp_slew_bound.rst`` (slew bound in the
 IHP layout), ``drc_v1_asap7.rst`` (V1 corner spacing at the rail stacks), ``idle_power.rst``
 (idle power against the sign-off power figure), ``ir_full_load.rst`` (static drop at full load),
-``vt_mix.rst`` (ASAP7 Vt mix), ``views.rst`` (hand-off views) and ``release.rst`` (release 1.0).
+``vt_mix.rst`` (ASAP7 Vt mix), ``views.rst`` (hand-off views), ``release.rst`` (release 1.0) and
+``ir_edge_feed.rst`` (static drop with die-edge feeds).
 
 .. list-table::
    :header-rows: 1

@@ -1,0 +1,154 @@
+Static drop with die-edge feeds
+===============================
+
+Sign-off judges the static drop of each supply net with the net fed as an ideal supply over its
+block pins on their highest layer. In the release 1.0 run (record: Release 1.0) the ir check notes
+"VDD over its 8 pin shapes on M9; VSS over its 8 pin shapes on M9" on ASAP7 and 13 pin shapes on
+TopMetal2 for each net on IHP, and its solver script makes every whole pin shape a source. Each top
+strap is therefore held at the supply over its full length, and only the drop below the top layer
+is judged.
+
+The percentage is taken of the typical supply, 0.7 V on ASAP7 and 1.2 V on IHP, at which the power
+check also runs. The release run reports 15.879 mV on ASAP7 as 2.2684 % and 3.226 mV on IHP as
+0.26883 %, and the solver logs give a supply voltage of 0.7 V and 1.2 V. The drop on VSS is taken
+of the same supply.
+
+The top straps of both nets run the whole core, and they end short of the die edge by the core
+margin.
+
+.. list-table:: Top straps of the release 1.0 layouts
+   :header-rows: 1
+
+   * - kit and net
+     - layer and direction
+     - straps
+     - ends
+   * - ASAP7 VDD
+     - M9, vertical, 1.6 um wide
+     - 8, left edges at x = 6.96 um and every 15 um to 111.96 um
+     - y = 2.151 um (south) and 81.310 um (north), 2.151 and 2.120 um inside the die
+   * - ASAP7 VSS
+     - M9, vertical, 1.6 um wide
+     - 8, left edges at x = 3.36 um and every 15 um to 108.36 um
+     - y = 2.120 um and 81.279 um, 2.120 and 2.151 um inside the die
+   * - IHP VDD
+     - TopMetal2, horizontal, 6.0 um wide
+     - 13, lower edges at y = 59.74 um and every 75.6 um to 966.94 um
+     - x = 11.52 um (west) and 1,369.92 um (east), 11.52 um inside the die at both ends
+   * - IHP VSS
+     - TopMetal2, horizontal, 6.0 um wide
+     - 13, lower edges at y = 21.94 um and every 75.6 um to 929.14 um
+     - as VDD
+
+Analysis
+--------
+
+``make ir-edge-feed KIT=asap7`` (or ``KIT=ihp``) finds the block pins of each net on their highest
+layer in the final DEF and writes feed points at the ends of every strap into
+``build/KIT/ir_edge_feed/FEED.toml``, half a strap width in from each end on its centre line. The
+analysis configuration ``runs/ir_edge_feed.toml`` includes the level's sign-off configuration and
+that file, so the power window and everything else stay the level's, and the points reach the
+sign-off command as ``[power] sources``. The command turns each point into a square of the strap's
+width at the strap's end (1.6 um on M9, 6.0 um on TopMetal2). Only the power and ir checks run, into
+``build/KIT/ir_edge_feed/FEED/``. The feed ``both`` uses both ends of every strap, and ``one`` only
+the south end of the ASAP7 straps and the west end of the IHP straps. The target fails only when a
+drop is missing, since the limit does not apply to this feed.
+
+The four runs were made at once at commit d1c6031, each with one feed in ``IR_EDGE_FEEDS`` and
+``IR_EDGE_THREADS=1``, on the release 1.0 layouts (the final DEFs hash equal to the inputs of the release run). The
+power check gave sign-off's figures again, 18.31 mW on ASAP7 and 103.79 mW on IHP over the bench's
+load window.
+
+.. code-block:: text
+
+   asap7 both  fail drop/VDD: 3.9706 % (at most 3), 27.8 mV at clkbuf_leaf_21_clk (59.67, 24.57)
+               fail drop/VSS: 3.7416 % (at most 3), 26.2 mV at u_acs_array.metric_gate[19].u_gate.u_cell (40.878, 39.96)
+   asap7 one   fail drop/VDD: 8.1986 % (at most 3), 57.4 mV at u_acs_array.metric_gate[6].u_gate.u_cell (31.806, 67.77)
+               fail drop/VSS: 8.6113 % (at most 3), 60.3 mV at clkbuf_0_clk (59.616, 50.22)
+   ihp both    pass drop/VDD: 0.47933 % (at most 2), 5.75 mV at clkbuf_3_0__f_clk (482.64, 620.427)
+               pass drop/VSS: 0.40458 % (at most 2), 4.85 mV at remap62617 (472.296, 624.03)
+   ihp one     pass drop/VDD: 0.94092 % (at most 2), 11.3 mV at u_rea_array.slice[3].u_column.row[38].stored_bit$_DFF_P__45578 (1091.65, 491.283)
+               pass drop/VSS: 0.92708 % (at most 2), 11.1 mV at clkbuf_2_1__f_u_rea_array_slice_5__u_column__0002_ (1203.34, 562.862)
+
+Results
+-------
+
+.. list-table:: Static drop at full load, typical corner, percent of 0.7 V (ASAP7) and 1.2 V (IHP)
+   :header-rows: 1
+
+   * - kit
+     - net
+     - fed along the straps (sign-off)
+     - fed at both ends
+     - fed at one end
+     - limit
+   * - ASAP7
+     - VDD
+     - 15.9 mV, 2.27 %
+     - 27.8 mV, 3.97 %
+     - 57.4 mV, 8.20 %
+     - 21.0 mV, 3 %
+   * - ASAP7
+     - VSS
+     - 14.9 mV, 2.14 %
+     - 26.2 mV, 3.74 %
+     - 60.3 mV, 8.61 %
+     - 21.0 mV, 3 %
+   * - IHP
+     - VDD
+     - 3.23 mV, 0.27 %
+     - 5.75 mV, 0.48 %
+     - 11.3 mV, 0.94 %
+     - 24.0 mV, 2 %
+   * - IHP
+     - VSS
+     - 2.41 mV, 0.20 %
+     - 4.85 mV, 0.40 %
+     - 11.1 mV, 0.93 %
+     - 24.0 mV, 2 %
+
+.. list-table:: Runs that made the figures
+   :header-rows: 1
+
+   * - figures
+     - run and folder
+     - layout
+     - commit
+   * - fed along the straps
+     - ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout, ``build/signoff_full/KIT/`` (record: Release 1.0)
+     - release 1.0 final layouts
+     - 5792a4b
+   * - fed at both ends
+     - ``make ir-edge-feed KIT=KIT IR_EDGE_FEEDS=both``, ``build/KIT/ir_edge_feed/both/``
+     - release 1.0 final layouts
+     - d1c6031
+   * - fed at one end
+     - ``make ir-edge-feed KIT=KIT IR_EDGE_FEEDS=one``, ``build/KIT/ir_edge_feed/one/``
+     - release 1.0 final layouts
+     - d1c6031
+
+With both ends fed, the worst VDD point on each kit is the clock buffer that sign-off found
+(``clkbuf_leaf_21_clk`` at y = 24.6 um on ASAP7, ``clkbuf_3_0__f_clk`` on IHP). The worst VSS point
+on ASAP7 moves to an ACS clock gate at y = 40.0 um, near half the strap length, and on IHP it stays
+within 10 um of sign-off's. With one end fed, the worst points move away from the fed edge, to
+y = 50 to 68 um of 83.4 um on ASAP7 and to x = 1,092 to 1,203 um of 1,381 um on IHP.
+
+The rise is the drop along the straps themselves. An ASAP7 M9 strap is 79.2 um long and 1.6 um
+wide, about 19.8 ohm at 0.401 ohm per square, and carries about 3.3 mA at full load. Spread evenly,
+that adds about 8 mV with both ends fed and 32 mV with one, against 12 and 42 mV found. An IHP
+TopMetal2 strap is about 3.3 ohm and carries about 6.7 mA, so 2.7 and 11 mV, against 2.5 and 8.1 mV
+found. The estimate leaves out the uneven load and the grid below the top layer.
+
+On ASAP7 the block's own drop over its M9 straps exceeds the 3 % limit when they are fed only at
+their ends, even with an ideal chip supply, so the chip must connect to the M9 straps along their
+length. On IHP both-end feeding leaves 1.52 % (18.2 mV) of the limit to the chip on VDD, and one-end
+feeding 1.06 % (12.7 mV).
+
+Not run
+-------
+
+The analysis ran only the power and ir checks, so it is no sign-off, and the verdicts were SIGNOFF
+FAIL on ASAP7 and SIGNOFF PARTIAL on IHP. The sources are ideal, so no resistance of the chip's grid
+is included. A feed at the north end of the ASAP7 straps or the east end of the IHP straps alone,
+a chip connection along the straps at a finite pitch, current density and other corners than the
+typical one were not run.

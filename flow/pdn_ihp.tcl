@@ -9,7 +9,10 @@ add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 
 # straps; TopMetal2 lines over 5 um wide keep 5 um to their neighbours (TM2.bR), here 31.8 um
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6
-add_pdn_stripe -grid core -layer TopMetal2 -width 6.0 -pitch 75.6 -offset 13.6
+
+# TopMetal2 is the top layer, so the chip can reach these straps only at their ends, and they run to
+# the west and east die edges
+add_pdn_stripe -grid core -layer TopMetal2 -width 6.0 -pitch 75.6 -offset 13.6 -extend_to_boundary
 
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}

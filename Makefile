@@ -183,11 +183,21 @@ V := $(B)/views
 VIEW_WORK := $(B)/views_work
 VIEW_MODES := func shift
 VIEW_CORNERS := slow typical fast
-VIEW_LIBS_slow = $(SLOW_LIBS)
-VIEW_LIBS_typical = $(TYPICAL_LIBS)
-VIEW_LIBS_fast = $(FAST_LIBS)
+VIEW_JOBS ?= 4
 VIEW_FILES := $(addprefix $(V)/$(TOP),.gds .lef .v _scan_chains.txt $(VIEW_MODES:%=_%.sdc) $(VIEW_CORNERS:%=_%.spef)) \
   $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(V)/$(TOP)_$(mode)_%.lib))
+
+# Liberty as sign-off reads it, with run-time copies of the files that LIBERTY_UNGATED names
+VIEW_LIBERTY := $(B)/views_liberty
+view_liberty = $(foreach lib,$(1),$(if $(filter $(LIBERTY_UNGATED),$(notdir $(lib))),$(VIEW_LIBERTY)/$(notdir $(lib)),$(lib)))
+VIEW_LIBS_slow := $(call view_liberty,$(SLOW_LIBS))
+VIEW_LIBS_typical := $(call view_liberty,$(TYPICAL_LIBS))
+VIEW_LIBS_fast := $(call view_liberty,$(FAST_LIBS))
+ifneq ($(LIBERTY_UNGATED),)
+$(VIEW_LIBERTY)/%.lib: $(LIB_DIR)/%.lib flow/clock_gate_liberty.py
+	mkdir -p $(@D)
+	python3 flow/clock_gate_liberty.py $< $@
+endif
 
 $(V)/$(TOP).gds: $(B)/8_final.gds
 	mkdir -p $(@D)
@@ -202,10 +212,25 @@ $(V)/$(TOP)_%.sdc: constraints/$(KIT)/%.sdc
 	mkdir -p $(@D)
 	cp $< $@
 
-# the flow's extraction, with the capacitance that sign-off gives each corner
-$(V)/$(TOP)_%.spef: $(B)/8_final.odb flow/corner_spef.py
-	mkdir -p $(@D)
-	python3 flow/corner_spef.py --factors '$(CAPACITANCE_FACTORS)' --corner $* $(B)/8_final.spef $@
+# Parasitics as sign-off extracts them at each corner. make signoff names the folder of its own run. Otherwise the
+# sign-off command extracts them in a run of the views' own, which empties its folder first, so that run is never
+# started in a folder named from outside.
+VIEW_SIGNOFF ?= $(B)/views_signoff
+VIEW_SIGNOFF_SPEF := $(foreach corner,$(VIEW_CORNERS),$(VIEW_SIGNOFF)/parasitics/$(SIGNOFF_CORNER_$(corner)).spef)
+ifeq ($(origin VIEW_SIGNOFF),file)
+$(VIEW_SIGNOFF_SPEF) &: $(B)/8_final.def signoff/sova_$(KIT).toml
+	mkdir -p $(VIEW_WORK)
+	signoff run -j $(VIEW_JOBS) signoff/sova_$(KIT).toml --only parasitics --out $(VIEW_SIGNOFF) > $(VIEW_WORK)/signoff.log 2>&1 \
+	  || { tail -5 $(VIEW_WORK)/signoff.log; exit 1; }
+	grep "parasitics" $(VIEW_WORK)/signoff.log | tail -1
+endif
+
+define view_parasitics
+$(V)/$(TOP)_$(1).spef: $(VIEW_SIGNOFF)/parasitics/$(SIGNOFF_CORNER_$(1)).spef
+	mkdir -p $$(@D)
+	cp $$< $$@
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_parasitics,$(corner))))
 
 $(V)/$(TOP).lef: $(B)/8_final.odb flow/abstract.tcl
 	mkdir -p $(@D) $(VIEW_WORK)
@@ -217,8 +242,9 @@ $(VIEW_WORK)/%.sdc: constraints/$(KIT)/%.sdc
 	grep -v set_driving_cell $< > $@
 
 define view_model
-$(V)/$(TOP)_$(1)_$(2).lib: $(B)/8_final.odb $(V)/$(TOP)_$(2).spef $(VIEW_WORK)/$(1).sdc flow/views.tcl
-	VIEW_LIBS='$$(VIEW_LIBS_$(2))' VIEW_INPUT=$(B)/8_final.odb VIEW_SPEF=$(V)/$(TOP)_$(2).spef VIEW_SDC=$(VIEW_WORK)/$(1).sdc \
+$(V)/$(TOP)_$(1)_$(2).lib: $(B)/8_final.odb $(V)/$(TOP)_$(2).spef $(VIEW_WORK)/$(1).sdc flow/views.tcl \
+  $(filter $(VIEW_LIBERTY)/%,$(VIEW_LIBS_$(2)))
+	VIEW_LIBS='$(VIEW_LIBS_$(2))' VIEW_INPUT=$(B)/8_final.odb VIEW_SPEF=$(V)/$(TOP)_$(2).spef VIEW_SDC=$(VIEW_WORK)/$(1).sdc \
 	  VIEW_NAME=$(TOP)_$(KIT)_$(1)_$(2) VIEW_LIB=$$@ $$(call LAYOUT,$(VIEW_WORK)/$(1)_$(2).log) flow/views.tcl > /dev/null
 endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_model,$(mode),$(corner)))))

@@ -30,5 +30,14 @@ export KLAYOUT_MAP :=
 export CELL_GDS := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 export TYPICAL_LIBS := $(call lib_files,TT)
 
+# sign-off's names of the slow, typical and fast corners, whose parasitics the views take
+SIGNOFF_CORNER_slow := SS
+SIGNOFF_CORNER_typical := TT
+SIGNOFF_CORNER_fast := FF
+# Sign-off times with copies of the sequential libraries in which the clock arc of an enabled clock gate has no
+# condition, since the timer otherwise passes no edge through a gate whose test enable is held at 1. The views'
+# models and their check read the same copies.
+LIBERTY_UNGATED := asap7sc7p5t_SEQ_%
+
 # picture of the routed layout: the two top signal layers and the top straps
 export ROUTED_IMAGE_LAYERS := M6 M7 M9

@@ -30,5 +30,10 @@ export KLAYOUT_MAP := $(PLATFORM_DIR)/sg13g2.map
 export CELL_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
 export TYPICAL_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 
+# sign-off's names of the slow, typical and fast corners, whose parasitics the views take
+SIGNOFF_CORNER_slow := slow_1p08V_125C
+SIGNOFF_CORNER_typical := typ_1p20V_25C
+SIGNOFF_CORNER_fast := fast_1p32V_m40C
+
 # picture of the routed layout: the two top signal layers and the top straps
 export ROUTED_IMAGE_LAYERS := Metal4 Metal5 TopMetal2

@@ -249,8 +249,9 @@ $(V)/$(TOP)_$(1)_$(2).lib: $(B)/8_final.odb $(V)/$(TOP)_$(2).spef $(VIEW_WORK)/$
 endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_model,$(mode),$(corner)))))
 
-# the views are read back before they are handed over
+# the views are read back and their models held against flat timing before they are handed over
 handoff: $(VIEW_FILES)
+	$(MAKE) --no-print-directory -j $(VIEW_JOBS) flat-timing
 	$(MAKE) --no-print-directory check-views
 	ls -l $(V)
 

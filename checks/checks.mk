@@ -155,26 +155,53 @@ check-idle-power-doctored:
 endif
 
 ifdef KIT
-.PHONY: check-views check-views-doctored
+.PHONY: check-views check-views-doctored flat-timing
 
 # the hand-off views read back, at a driver's slew and the port load of the constraints. Like the other
-# checks it names no prerequisite, and make handoff runs it once the views are built.
-VIEW_POINT_asap7 := --slew-ns 0.02 --load-ff 4
-VIEW_POINT_ihp := --slew-ns 0.1 --load-ff 10
+# checks it names no prerequisite, and make handoff runs it once the views and their flat timing are built.
+VIEW_SLEW_NS_asap7 := 0.02
+VIEW_SLEW_NS_ihp := 0.1
+VIEW_LOAD_FF_asap7 := 4
+VIEW_LOAD_FF_ihp := 10
 VIEW_CELL_LIBERTY_asap7 = $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib
 VIEW_CELL_LIBERTY_ihp = $(TYPICAL_LIBS)
 VIEW_SUPPLY_LAYER_asap7 := M9
 VIEW_SUPPLY_LAYER_ihp := TopMetal2
+# A model may be later than flat timing by this much on any arc, and never earlier: the kit's margin and the largest
+# pessimism of the layout tool's own models, on the inputs of high fanout, with a few picoseconds to spare.
+VIEW_TOLERANCE_NS_asap7 := 0.025
+VIEW_TOLERANCE_NS_ihp := 0.075
 view_models = $(foreach mode,$(VIEW_MODES),--models $(mode) $(VIEW_CORNERS:%=$(1)/$(TOP)_$(mode)_%.lib))
+VIEW_FLAT := $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(VIEW_WORK)/flat_$(mode)_%.tsv))
 VIEW_CHECK = python3 checks/views.py --top $(TOP) --rtl $(RTL) --cell-liberty $(VIEW_CELL_LIBERTY_$(KIT)) \
-  --supply-layer $(VIEW_SUPPLY_LAYER_$(KIT)) --corners $(VIEW_CORNERS) $(VIEW_POINT_$(KIT)) --netlist $(V)/$(TOP).v
+  --supply-layer $(VIEW_SUPPLY_LAYER_$(KIT)) --corners $(VIEW_CORNERS) --netlist $(V)/$(TOP).v \
+  --slew-ns $(VIEW_SLEW_NS_$(KIT)) --load-ff $(VIEW_LOAD_FF_$(KIT)) --tolerance-ns $(VIEW_TOLERANCE_NS_$(KIT)) \
+  $(foreach mode,$(VIEW_MODES),--constraints $(mode) $(VIEW_WORK)/$(mode).sdc) \
+  $(foreach flat,$(VIEW_FLAT),--flat $(subst _, ,$(patsubst $(VIEW_WORK)/flat_%.tsv,%,$(flat))) $(flat))
+
+# Flat timing of the hand-off netlist on sign-off's parasitics, in each mode at every corner, read by the same
+# constraints as the models but for the input delays, which the timing script replaces.
+$(VIEW_WORK)/flat_%.sdc: $(VIEW_WORK)/%.sdc
+	grep -v set_input_delay $< > $@
+
+define view_flat
+$(VIEW_WORK)/flat_$(1)_$(2).tsv: $(V)/$(TOP).v $(V)/$(TOP)_$(2).spef $(VIEW_WORK)/flat_$(1).sdc checks/views_flat.tcl \
+  $(filter $(VIEW_LIBERTY)/%,$(VIEW_LIBS_$(2)))
+	FLAT_LIBS='$(VIEW_LIBS_$(2))' FLAT_NETLIST=$(V)/$(TOP).v FLAT_SPEF=$(V)/$(TOP)_$(2).spef FLAT_SDC=$(VIEW_WORK)/flat_$(1).sdc \
+	  FLAT_SLEW_NS=$(VIEW_SLEW_NS_$(KIT)) FLAT_LOAD_FF=$(VIEW_LOAD_FF_$(KIT)) FLAT_OUTPUT=$$@.part \
+	  sta -no_splash -threads 1 -exit checks/views_flat.tcl > $(VIEW_WORK)/flat_$(1)_$(2).log 2>&1 \
+	  && grep -q "^FLAT DONE" $(VIEW_WORK)/flat_$(1)_$(2).log || { tail -5 $(VIEW_WORK)/flat_$(1)_$(2).log; exit 1; }
+	mv $$@.part $$@
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_flat,$(mode),$(corner)))))
+flat-timing: $(VIEW_FLAT)
 
 check-views:
 	mkdir -p $(VIEW_WORK)
 	$(VIEW_CHECK) --lef $(V)/$(TOP).lef $(call view_models,$(V)) > $(VIEW_WORK)/check.log; status=$$?; cat $(VIEW_WORK)/check.log; exit $$status
 
-# the slow func model written with the fast corner's arcs, and an abstract with llr_a[0] moved to the
-# east edge and scan_out[8] left out
+# the slow func model written with the fast corner's arcs, and an abstract with llr_a[0] moved to the east edge and
+# scan_out[8] left out
 VIEW_DOCTORED := $(VIEW_WORK)/doctored
 check-views-doctored:
 	mkdir -p $(VIEW_DOCTORED)
@@ -185,6 +212,7 @@ check-views-doctored:
 	! $(VIEW_CHECK) --lef $(VIEW_DOCTORED)/$(TOP).lef $(call view_models,$(VIEW_DOCTORED)) > $(VIEW_WORK)/check_doctored.log
 	grep -q "^FAIL func: clock-to-output" $(VIEW_WORK)/check_doctored.log
 	grep -q "^FAIL func: largest setup at the clk inputs" $(VIEW_WORK)/check_doctored.log
+	grep -q "^FAIL func slow: model against flat timing" $(VIEW_WORK)/check_doctored.log
 	grep -q "^     llr_a\[0\] on the east edge, stated west" $(VIEW_WORK)/check_doctored.log
 	grep -q "^     missing scan_out\[8\]" $(VIEW_WORK)/check_doctored.log
 	grep -q "^pass shift: clock-to-output" $(VIEW_WORK)/check_doctored.log

@@ -23,6 +23,16 @@ PIN_SIDES = [
     ("scan_*", "south"),
 ]
 
+# timing types of the port arcs that are compared with flat timing
+ARC_CLASSES = {
+    "setup_rising": "setup",
+    "setup_falling": "setup",
+    "hold_rising": "hold",
+    "hold_falling": "hold",
+    "rising_edge": "clock_to_output",
+    "falling_edge": "clock_to_output",
+}
+
 LIBERTY_TOKEN = re.compile(r'\s*(?:(/\*.*?\*/)|("(?:[^"\\]|\\.)*")|(\\\n)|([{}();:,])|([^\s{}();:,"]+))', re.S)
 
 
@@ -153,10 +163,14 @@ class Model:
         }
         self.pins = {}
         self.arcs = {}
+        self.timing = {}
+        self.early_groups = "Early times stand in the groups with an sdf_cond" in open(path).read(4096)
         for pin, direction in self.each_pin():
             self.pins[pin.name()] = direction
+            # A timer loads an output with the pin's own capacitance, the block's wire to it, on top of the chip's.
+            own = float(pin.attributes.get("capacitance", 0)) if direction == "output" else 0.0
             for timing in pin.find("timing"):
-                self.add_arc(pin.name(), timing)
+                self.add_arc(pin.name(), timing, own)
 
     def each_pin(self):
         for pin in self.cell.find("pin"):
@@ -175,9 +189,11 @@ class Model:
             for bit in sorted(bits):
                 pin = members.get(bit, Group("pin", [bit]))
                 pin.attributes.setdefault("direction", bus.attributes.get("direction"))
+                if "capacitance" in bus.attributes:
+                    pin.attributes.setdefault("capacitance", bus.attributes["capacitance"])
                 yield pin, pin.attributes["direction"]
 
-    def table_value(self, table):
+    def table_value(self, table, own_load=0.0):
         template = self.templates.get(table.name())
         values = table.attributes.get("values")
         if values is None:
@@ -196,22 +212,42 @@ class Model:
             axes.append(numbers(axis[0]))
         if variables[0] not in self.point or (len(variables) > 1 and variables[1] not in self.point):
             raise Unreadable(f"{self.path}: a table over {variables} cannot be read")
+        point = {**self.point, "total_output_net_capacitance": self.point["total_output_net_capacitance"] + own_load}
         if len(variables) == 1:
             line = rows[0] if len(rows) == 1 else [row[0] for row in rows]
-            return interpolate(axes[0], line, self.point[variables[0]])
-        inner = [interpolate(axes[1], row, self.point[variables[1]]) for row in rows]
-        return interpolate(axes[0], inner, self.point[variables[0]])
+            return interpolate(axes[0], line, point[variables[0]])
+        inner = [interpolate(axes[1], row, point[variables[1]]) for row in rows]
+        return interpolate(axes[0], inner, point[variables[0]])
 
-    def add_arc(self, pin, timing):
+    def add_arc(self, pin, timing, own_load):
         kind = timing.attributes.get("timing_type", "combinational")
         related = timing.attributes.get("related_pin", "")
         tables = [table for table in timing.groups if table.kind in ("cell_rise", "cell_fall", "rise_constraint", "fall_constraint")]
         if not tables:
             return
-        value = max(self.table_value(table) for table in tables) * self.time_ns
+        value = max(self.table_value(table, own_load) for table in tables) * self.time_ns
         # early and late times may stand in two groups of one arc; the late one is kept
         key = (pin, related, kind)
         self.arcs[key] = max(value, self.arcs.get(key, value))
+
+        side = ARC_CLASSES.get(kind)
+        if side is None:
+            return
+        for table in tables:
+            transition = "rise" if table.kind in ("cell_rise", "rise_constraint") else "fall"
+            value = self.table_value(table, own_load) * self.time_ns
+            if side == "clock_to_output":
+                classes = ["clock_to_output_min"] if "sdf_cond" in timing.attributes else ["clock_to_output_max"]
+                if not self.early_groups:
+                    classes = ["clock_to_output_min", "clock_to_output_max"]
+            else:
+                classes = [side]
+            for name in classes:
+                key = (pin, related, name, transition)
+                if key in self.timing:
+                    worse = min if name == "clock_to_output_min" else max
+                    value = worse(value, self.timing[key])
+                self.timing[key] = value
 
 
 def rtl_ports(top, files, cell_liberty):
@@ -382,7 +418,80 @@ def check_models(report, mode, paths, corners, slew_ns, load_ff):
             print(f"FIGURE {mode}_{corner}_{clock}_hold_ns {longest:.4f}")
         for key in trees + sorted(key for key in keys if key[2] == "minimum_period"):
             print(f"FIGURE {mode}_{corner}_{key[0]}_{key[2]}_ns {model.arcs[key]:.4f}")
-    return models[0]
+    return models
+
+
+def read_flat(path):
+    """Port timing of the flat layout: pin, clock, class, transition and time in ns on each line."""
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise Unreadable(f"{path}: {error}")
+    timing = {}
+    for number, line in enumerate(lines, 1):
+        words = line.split("\t")
+        if len(words) != 5 or words[2] not in FLAT_CLASSES or words[3] not in ("rise", "fall"):
+            raise Unreadable(f"{path}:{number}: cannot read {line!r}")
+        timing[tuple(words[:4])] = float(words[4])
+    if not timing:
+        raise Unreadable(f"{path}: no arcs")
+    return timing
+
+
+# A model is pessimistic when its setup, hold and latest clock-to-output are no less than the flat figures and its
+# earliest clock-to-output is no more.
+FLAT_CLASSES = {"setup": 1, "hold": 1, "clock_to_output_max": 1, "clock_to_output_min": -1}
+
+
+def read_derates(path):
+    """The early and late cell delay derates of a mode's constraints."""
+    try:
+        text = open(path).read()
+    except OSError as error:
+        raise Unreadable(f"{path}: {error}")
+    derates = {}
+    for line in text.splitlines():
+        words = line.split()
+        if words[:1] == ["set_timing_derate"] and "-cell_delay" in words:
+            for side in ("-early", "-late"):
+                if side in words:
+                    derates[side[1:]] = float(words[-1])
+    if set(derates) != {"early", "late"}:
+        raise Unreadable(f"{path}: no early and late cell delay derates")
+    return derates
+
+
+def compare_flat(report, mode, corner, model, flat, tolerance_ns, derates):
+    # The chip's timer derates the model's delay arcs as it does any cell's, while its setup and hold arcs already
+    # hold the derated paths inside the block.
+    timing = dict(model.timing)
+    for key in timing:
+        if key[2] == "clock_to_output_max":
+            timing[key] *= derates["late"]
+        elif key[2] == "clock_to_output_min":
+            timing[key] *= derates["early"]
+    missing = sorted(set(flat) - set(timing))
+    unjudged = sorted(set(timing) - set(flat))
+    pessimism = {key: FLAT_CLASSES[key[2]] * (timing[key] - flat[key]) for key in set(flat) & set(timing)}
+    optimistic = sorted(key for key, value in pessimism.items() if value < 0)
+    loose = sorted(key for key, value in pessimism.items() if value > tolerance_ns)
+
+    def arc(key):
+        pin, clock, name, transition = key
+        return f"{name.replace('_', ' ')} {pin} {transition} from {clock}"
+
+    ranges = []
+    for name in FLAT_CLASSES:
+        values = [value for key, value in pessimism.items() if key[2] == name]
+        if values:
+            ranges.append(f"{name.replace('_', ' ')} {len(values)} arcs {min(values):+.4f} to {max(values):+.4f}")
+            print(f"FIGURE flat_{mode}_{corner}_{name}_pessimism_ns {min(values):.4f} {max(values):.4f}")
+    details = [f"optimistic by {-pessimism[key]:.4f} ns: {arc(key)}, model {timing[key]:.4f}, flat {flat[key]:.4f}" for key in optimistic]
+    details += [f"pessimistic by {pessimism[key]:.4f} ns: {arc(key)}, model {timing[key]:.4f}, flat {flat[key]:.4f}" for key in loose]
+    details += [f"not in the model: {arc(key)}, flat {flat[key]:.4f}" for key in missing]
+    details += [f"no flat path: {arc(key)}, model {timing[key]:.4f}" for key in unjudged]
+    report.judge(not details, f"{mode} {corner}: model against flat timing, pessimistic by 0 to {tolerance_ns:g} ns on every arc; "
+                 + "; ".join(ranges) + " ns" + "".join(f"\n     {text}" for text in details))
 
 
 def main():
@@ -396,6 +505,11 @@ def main():
     parser.add_argument("--corners", nargs="+", required=True, help="sign-off corners from the slowest to the fastest")
     parser.add_argument("--models", nargs="+", action="append", required=True, metavar="MODE LIB",
                         help="a mode and its models, one for each corner in the order of --corners")
+    parser.add_argument("--flat", nargs=3, action="append", default=[], metavar=("MODE", "CORNER", "TIMING"),
+                        help="flat port timing of the layout at one mode and corner, to hold its model against; one for each")
+    parser.add_argument("--constraints", nargs=2, action="append", default=[], metavar=("MODE", "SDC"),
+                        help="constraints from which a mode's models were written")
+    parser.add_argument("--tolerance-ns", type=float, default=0.0, help="pessimism that a model may have over flat timing")
     parser.add_argument("--slew-ns", type=float, required=True)
     parser.add_argument("--load-ff", type=float, required=True)
     arguments = parser.parse_args()
@@ -406,10 +520,21 @@ def main():
         print(f"RTL: {len(widths)} ports, {len(bits)} bits")
         print(f"models at {arguments.slew_ns:g} ns of input and clock slew and {arguments.load_ff:g} fF of load")
 
+        flats = {(mode, corner): path for mode, corner, path in arguments.flat}
+        constraints = dict(arguments.constraints)
         for mode, *paths in arguments.models:
             if len(paths) != len(arguments.corners):
                 raise Unreadable(f"{mode}: {len(paths)} models for {len(arguments.corners)} corners")
-            first = check_models(report, mode, paths, arguments.corners, arguments.slew_ns, arguments.load_ff)
+            models = check_models(report, mode, paths, arguments.corners, arguments.slew_ns, arguments.load_ff)
+            first = models[0]
+            for corner, model in zip(arguments.corners, models):
+                if (mode, corner) not in flats:
+                    report.judge(False, f"{mode} {corner}: no flat timing to hold the model against")
+                    continue
+                if mode not in constraints:
+                    raise Unreadable(f"no constraints of {mode}, whose derates the chip applies to the model")
+                compare_flat(report, mode, corner, model, read_flat(flats[mode, corner]), arguments.tolerance_ns,
+                             read_derates(constraints[mode]))
             compare_ports(report, f"{mode} model pins", first.pins, bits)
             buses = {bus.name(): int(first.types[bus.attributes["bus_type"]].attributes["bit_width"]) for bus in first.cell.find("bus")}
             wrong = [f"{name} {buses.get(name, 1) if name in buses or name in first.pins else 0} for {width}"

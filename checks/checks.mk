@@ -200,19 +200,26 @@ check-views:
 	mkdir -p $(VIEW_WORK)
 	$(VIEW_CHECK) --lef $(V)/$(TOP).lef $(call view_models,$(V)) > $(VIEW_WORK)/check.log; status=$$?; cat $(VIEW_WORK)/check.log; exit $$status
 
-# the slow func model written with the fast corner's arcs, and an abstract with llr_a[0] moved to the east edge and
-# scan_out[8] left out
+# the slow func model written with the fast corner's arcs, the typical shift model with the setup of llr_valid
+# 0.1 ns earlier and the earliest clock-to-output of ext_valid 0.1 ns later, and an abstract with llr_a[0] moved to
+# the east edge and scan_out[8] left out
 VIEW_DOCTORED := $(VIEW_WORK)/doctored
 check-views-doctored:
 	mkdir -p $(VIEW_DOCTORED)
 	cp $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(V)/$(TOP)_$(mode)_%.lib)) $(VIEW_DOCTORED)
 	python3 checks/doctor_inputs.py fast-arcs $(V)/$(TOP)_func_fast.lib $(VIEW_DOCTORED)/$(TOP)_func_slow.lib \
 	  --header $(V)/$(TOP)_func_slow.lib
+	python3 checks/doctor_inputs.py optimistic-arcs $(V)/$(TOP)_shift_typical.lib $(VIEW_DOCTORED)/$(TOP)_shift_typical.lib \
+	  --setup llr_valid --early ext_valid
 	python3 checks/doctor_inputs.py moved-pin $(V)/$(TOP).lef $(VIEW_DOCTORED)/$(TOP).lef
 	! $(VIEW_CHECK) --lef $(VIEW_DOCTORED)/$(TOP).lef $(call view_models,$(VIEW_DOCTORED)) > $(VIEW_WORK)/check_doctored.log
 	grep -q "^FAIL func: clock-to-output" $(VIEW_WORK)/check_doctored.log
 	grep -q "^FAIL func: largest setup at the clk inputs" $(VIEW_WORK)/check_doctored.log
 	grep -q "^FAIL func slow: model against flat timing" $(VIEW_WORK)/check_doctored.log
+	grep -q "^FAIL shift typical: model against flat timing" $(VIEW_WORK)/check_doctored.log
+	grep -q "^     optimistic by .* setup llr_valid rise from clk" $(VIEW_WORK)/check_doctored.log
+	grep -q "^     optimistic by .* clock to output min ext_valid rise from clk" $(VIEW_WORK)/check_doctored.log
+	grep -q "^pass shift slow: model against flat timing" $(VIEW_WORK)/check_doctored.log
 	grep -q "^     llr_a\[0\] on the east edge, stated west" $(VIEW_WORK)/check_doctored.log
 	grep -q "^     missing scan_out\[8\]" $(VIEW_WORK)/check_doctored.log
 	grep -q "^pass shift: clock-to-output" $(VIEW_WORK)/check_doctored.log

@@ -89,6 +89,36 @@ def fast_arcs(arguments):
     open(arguments.target, "w").write(text)
 
 
+def optimistic_arcs(arguments):
+    """A model whose setup at one input is 0.1 ns earlier and whose earliest clock-to-output at one output is 0.1 ns later."""
+    text = open(arguments.source).read()
+    unit = re.search(r'time_unit : "1(ps|ns)";', text)
+    if not unit:
+        sys.exit("no time unit")
+    shift = 0.1 if unit.group(1) == "ns" else 100.0
+
+    def moved(pin, kind, table, early, offset):
+        nonlocal text
+        group = re.search(r'^    pin\("' + re.escape(pin) + r'"\) \{\n.*?^    \}\n', text, re.M | re.S)
+        if not group:
+            sys.exit(f"no pin {pin}")
+        for timing in re.finditer(r"^      timing\(\) \{\n.*?^      \}\n", group.group(0), re.M | re.S):
+            body = timing.group(0)
+            if f"timing_type : {kind};" not in body or ("sdf_cond" in body) != early:
+                continue
+            values = re.search(table + r"\(\w+\) \{\s*values\((.*?)\);", body, re.S)
+            numbers = re.sub(r"-?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?", lambda match: f"{float(match.group(0)) + offset:.6g}", values.group(1))
+            body = body[:values.start(1)] + numbers + body[values.end(1):]
+            start = group.start() + timing.start()
+            text = text[:start] + body + text[group.start() + timing.end():]
+            return
+        sys.exit(f"no {kind} arc at {pin}")
+
+    moved(arguments.setup, "setup_rising", "rise_constraint", False, -shift)
+    moved(arguments.early, "rising_edge", "cell_rise", True, shift)
+    open(arguments.target, "w").write(text)
+
+
 def moved_pin(arguments):
     """An abstract with llr_a[0] moved from the west edge to the east edge and scan_out[8] left out."""
     text = open(arguments.source).read()
@@ -111,16 +141,18 @@ def moved_pin(arguments):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("fault", choices=["crossed-chains", "slvt", "close-strap", "close-strap-gds", "fast-arcs", "moved-pin"])
+    parser.add_argument("fault", choices=["crossed-chains", "slvt", "close-strap", "close-strap-gds", "fast-arcs", "optimistic-arcs", "moved-pin"])
     parser.add_argument("source")
     parser.add_argument("target")
     parser.add_argument("--chains")
     parser.add_argument("--scan-in-pin")
     parser.add_argument("--layer", default="134/0")
     parser.add_argument("--header", help="model whose library name and operating conditions the copy takes")
+    parser.add_argument("--setup", help="input whose setup is made earlier")
+    parser.add_argument("--early", help="output whose earliest clock-to-output is made later")
     arguments = parser.parse_args()
     faults = {"crossed-chains": crossed_chains, "slvt": slvt_netlist, "close-strap": close_strap, "close-strap-gds": close_strap_gds,
-              "fast-arcs": fast_arcs, "moved-pin": moved_pin}
+              "fast-arcs": fast_arcs, "optimistic-arcs": optimistic_arcs, "moved-pin": moved_pin}
     faults[arguments.fault](arguments)
 
 

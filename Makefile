@@ -25,8 +25,8 @@ $(addprefix floorplan-image-,$(KITS)):
 	$(MAKE) --no-print-directory KIT=$(lastword $(subst -, ,$@)) floorplan-image
 
 # every level from its sources to GDS, then the sign-off of each, one level at a time since a whole
-# run takes most of the memory, the floorplan targets and the project's own checks; a failure does
-# not stop the rest, and the target fails at the end
+# run takes most of the memory, the hand-off views on sign-off's parasitics, the floorplan targets and
+# the project's own checks; a failure does not stop the rest, and the target fails at the end
 SIGNOFF_OUT ?= $(BUILD)/signoff_full
 # SIGNOFF_FLAGS=--release for a release
 SIGNOFF_FLAGS ?=
@@ -34,6 +34,7 @@ signoff:
 	@failed=""; for kit in $(KITS); do \
 	  $(MAKE) --no-print-directory KIT=$$kit gds || { failed="$$failed $$kit:flow"; continue; }; \
 	  signoff run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/sova_$$kit.toml --out $(SIGNOFF_OUT)/$$kit || failed="$$failed $$kit:signoff"; \
+	  $(MAKE) --no-print-directory KIT=$$kit VIEW_SIGNOFF=$(SIGNOFF_OUT)/$$kit handoff || failed="$$failed $$kit:views"; \
 	  $(MAKE) --no-print-directory KIT=$$kit check-floorplan || failed="$$failed $$kit:floorplan"; \
 	done; \
 	$(MAKE) --no-print-directory project-checks || failed="$$failed project-checks"; \

@@ -38,8 +38,9 @@ Hand-off views
 --------------
 
 ``make views`` builds the views of both kits from the final database, and ``make views-asap7`` or ``make views-ihp`` builds one kit.
-The files are placed in ``build/KIT/views/``, and the logs and the constraints used for the models in ``build/KIT/views_work/``.
-The last step reads the views back with ``checks/views.py`` and fails the target when a model does not follow its corner or a pin differs from the RTL.
+``make signoff`` builds them too, after the sign-off command of each kit, from the parasitics of that run.
+The files are placed in ``build/KIT/views/``, and the logs, the constraints used for the models and the flat timing that checks them in ``build/KIT/views_work/``.
+The last step reads the views back with ``checks/views.py`` and fails the target when a model does not follow its corner, a model is optimistic against flat timing of the layout, or a pin differs from the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -78,14 +79,14 @@ The last step reads the views back with ``checks/views.py`` and fails the target
      - ``sova_slow.spef``, ``sova_typical.spef``, ``sova_fast.spef``
      - one file each
      - all
-     - the flow's extraction of the final layout, with the capacitance that sign-off gives the corner
+     - the parasitics that the sign-off command extracted from the final layout at that corner
    * - timing models
      - ``sova_MODE_CORNER.lib``
      - one file each
      - one file each
-     - Liberty model of the block's port timing, written from the routed block with that corner's libraries and parasitics
+     - Liberty model of the block's port timing, written from the routed block with the Liberty and parasitics that sign-off reads at that corner, and a margin on every port arc
 
-The corners are those of sign-off.
+The corners are those of sign-off, and each corner's parasitics are sign-off's own file for it.
 
 .. list-table::
    :header-rows: 1
@@ -93,29 +94,54 @@ The corners are those of sign-off.
    * - corner
      - ASAP7
      - IHP
-     - capacitance of the parasitics
+     - sign-off's parasitics
    * - slow
      - SS 0.63 V 100 C
      - slow 1.08 V 125 C
-     - 1.12 times the extraction on IHP, as extracted on ASAP7
+     - ``SS.spef`` on ASAP7, ``slow_1p08V_125C.spef`` on IHP with 1.12 times the extracted capacitance
    * - typical
      - TT 0.7 V 25 C
      - typ 1.2 V 25 C
-     - as extracted
+     - ``TT.spef``, ``typ_1p20V_25C.spef``, as extracted
    * - fast
      - FF 0.77 V 0 C
      - fast 1.32 V -40 C
-     - 0.88 times the extraction on IHP, as extracted on ASAP7
+     - ``FF.spef``, ``fast_1p32V_m40C.spef`` with 0.88 times the extracted capacitance
+
+ASAP7 has one set of extraction rules, so its three files are equal.
+On ASAP7 sign-off times with run-time copies of the kit's sequential libraries in which the clock arc of an enabled clock gate has no condition, and the models are written with the same copies.
+Without them the timer passes no edge through a gate whose test enable is held at 1, and the registers behind it are left untimed in ``shift``.
 
 Each timing model is written in a session of its own with only its corner's libraries loaded.
 With several corners in one session the fast model would take the slow corner's clock-to-output times and hide hold misses at the chip level.
 The constraints for the models leave out ``set_driving_cell``, which would otherwise be counted into every arc, so the models take the chip's own input slews.
-They keep the 5% derates of the constraints.
+The setup and hold arcs include the 5% derates of the constraints.
+The clock-to-output arcs are at nominal delay, so the chip's own 5% derates must be applied to the block's instance as to any cell.
 Exceptions given with ``-to`` or ``-through`` are not carried into the models.
 In these constraints they are the bounds of the clock-domain crossings, which start and end inside the block.
 The models carry no power data, so the chip's power analysis takes the figures under Power, or the netlist with the parasitics.
 
-Chip timing read through the models rests on this extracted abstraction of the block.
+Each model's setup and hold at every input and its latest and earliest clock-to-output at every output are checked against flat timing of the hand-off netlist on the same parasitics and Liberty, with the same constraints, at each corner and mode.
+The check reads both at 20 ps (ASAP7) or 0.1 ns (IHP) of input and clock slew and at 4 fF or 10 fF of output load, and takes the inputs from the clock's edge at the block's clock port.
+A model may be later than flat timing by the tolerance below on any arc, and never earlier.
+The layout tool's own models missed flat timing by up to 3.5 ps on ASAP7 and 22 ps on IHP on the optimistic side, so every port arc carries a margin of about half a percent of the clock period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kit
+     - margin on every port arc
+     - tolerance over flat timing
+   * - ASAP7
+     - 5 ps
+     - 25 ps
+   * - IHP
+     - 25 ps
+     - 75 ps
+
+The margin makes setup, hold and the latest clock-to-output later and the earliest clock-to-output earlier.
+The tolerance covers the margin and the pessimism of the layout tool's models on inputs of high fanout, which reached 18 ps on ASAP7 and 40 ps on IHP.
+Chip timing read through the models therefore rests on sign-off's extraction of the block and, at the check's slew and load, is pessimistic by at most the tolerance.
 Chip routing and IR analysis with the abstract see only the pins, so the block's own drop given under Power must be added to the chip's.
 
 The SDC files source a script of the sign-off command (``/opt/signoff/sdc.tcl``), which places the port budgets at the mean clock arrival at the block's registers once ``clock_tree_built`` is set.

@@ -25,8 +25,8 @@ $(addprefix floorplan-image-,$(KITS)):
 	$(MAKE) --no-print-directory KIT=$(lastword $(subst -, ,$@)) floorplan-image
 
 # every level from its sources to GDS, then the sign-off of each, one level at a time since a whole
-# run takes most of the memory, the floorplan targets and the project's own checks; a failure does
-# not stop the rest, and the target fails at the end
+# run takes most of the memory, the hand-off views on sign-off's parasitics, the floorplan targets and
+# the project's own checks; a failure does not stop the rest, and the target fails at the end
 SIGNOFF_OUT ?= $(BUILD)/signoff_full
 # SIGNOFF_FLAGS=--release for a release
 SIGNOFF_FLAGS ?=
@@ -34,6 +34,7 @@ signoff:
 	@failed=""; for kit in $(KITS); do \
 	  $(MAKE) --no-print-directory KIT=$$kit gds || { failed="$$failed $$kit:flow"; continue; }; \
 	  signoff run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/sova_$$kit.toml --out $(SIGNOFF_OUT)/$$kit || failed="$$failed $$kit:signoff"; \
+	  $(MAKE) --no-print-directory KIT=$$kit VIEW_SIGNOFF=$(SIGNOFF_OUT)/$$kit handoff || failed="$$failed $$kit:views"; \
 	  $(MAKE) --no-print-directory KIT=$$kit check-floorplan || failed="$$failed $$kit:floorplan"; \
 	done; \
 	$(MAKE) --no-print-directory project-checks || failed="$$failed project-checks"; \
@@ -183,11 +184,21 @@ V := $(B)/views
 VIEW_WORK := $(B)/views_work
 VIEW_MODES := func shift
 VIEW_CORNERS := slow typical fast
-VIEW_LIBS_slow = $(SLOW_LIBS)
-VIEW_LIBS_typical = $(TYPICAL_LIBS)
-VIEW_LIBS_fast = $(FAST_LIBS)
+VIEW_JOBS ?= 4
 VIEW_FILES := $(addprefix $(V)/$(TOP),.gds .lef .v _scan_chains.txt $(VIEW_MODES:%=_%.sdc) $(VIEW_CORNERS:%=_%.spef)) \
   $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(V)/$(TOP)_$(mode)_%.lib))
+
+# Liberty as sign-off reads it, with run-time copies of the files that LIBERTY_UNGATED names
+VIEW_LIBERTY := $(B)/views_liberty
+view_liberty = $(foreach lib,$(1),$(if $(filter $(LIBERTY_UNGATED),$(notdir $(lib))),$(VIEW_LIBERTY)/$(notdir $(lib)),$(lib)))
+VIEW_LIBS_slow := $(call view_liberty,$(SLOW_LIBS))
+VIEW_LIBS_typical := $(call view_liberty,$(TYPICAL_LIBS))
+VIEW_LIBS_fast := $(call view_liberty,$(FAST_LIBS))
+ifneq ($(LIBERTY_UNGATED),)
+$(VIEW_LIBERTY)/%.lib: $(LIB_DIR)/%.lib flow/clock_gate_liberty.py
+	mkdir -p $(@D)
+	python3 flow/clock_gate_liberty.py $< $@
+endif
 
 $(V)/$(TOP).gds: $(B)/8_final.gds
 	mkdir -p $(@D)
@@ -202,10 +213,25 @@ $(V)/$(TOP)_%.sdc: constraints/$(KIT)/%.sdc
 	mkdir -p $(@D)
 	cp $< $@
 
-# the flow's extraction, with the capacitance that sign-off gives each corner
-$(V)/$(TOP)_%.spef: $(B)/8_final.odb flow/corner_spef.py
-	mkdir -p $(@D)
-	python3 flow/corner_spef.py --factors '$(CAPACITANCE_FACTORS)' --corner $* $(B)/8_final.spef $@
+# Parasitics as sign-off extracts them at each corner. make signoff names the folder of its own run. Otherwise the
+# sign-off command extracts them in a run of the views' own, which empties its folder first, so that run is never
+# started in a folder named from outside.
+VIEW_SIGNOFF ?= $(B)/views_signoff
+VIEW_SIGNOFF_SPEF := $(foreach corner,$(VIEW_CORNERS),$(VIEW_SIGNOFF)/parasitics/$(SIGNOFF_CORNER_$(corner)).spef)
+ifeq ($(origin VIEW_SIGNOFF),file)
+$(VIEW_SIGNOFF_SPEF) &: $(B)/8_final.def signoff/sova_$(KIT).toml
+	mkdir -p $(VIEW_WORK)
+	signoff run -j $(VIEW_JOBS) signoff/sova_$(KIT).toml --only parasitics --out $(VIEW_SIGNOFF) > $(VIEW_WORK)/signoff.log 2>&1 \
+	  || { tail -5 $(VIEW_WORK)/signoff.log; exit 1; }
+	grep "parasitics" $(VIEW_WORK)/signoff.log | tail -1
+endif
+
+define view_parasitics
+$(V)/$(TOP)_$(1).spef: $(VIEW_SIGNOFF)/parasitics/$(SIGNOFF_CORNER_$(1)).spef
+	mkdir -p $$(@D)
+	cp $$< $$@
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_parasitics,$(corner))))
 
 $(V)/$(TOP).lef: $(B)/8_final.odb flow/abstract.tcl
 	mkdir -p $(@D) $(VIEW_WORK)
@@ -216,15 +242,19 @@ $(VIEW_WORK)/%.sdc: constraints/$(KIT)/%.sdc
 	mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@
 
+# each model as the layout tool writes it, then with the kit's margin on its port arcs
 define view_model
-$(V)/$(TOP)_$(1)_$(2).lib: $(B)/8_final.odb $(V)/$(TOP)_$(2).spef $(VIEW_WORK)/$(1).sdc flow/views.tcl
-	VIEW_LIBS='$$(VIEW_LIBS_$(2))' VIEW_INPUT=$(B)/8_final.odb VIEW_SPEF=$(V)/$(TOP)_$(2).spef VIEW_SDC=$(VIEW_WORK)/$(1).sdc \
-	  VIEW_NAME=$(TOP)_$(KIT)_$(1)_$(2) VIEW_LIB=$$@ $$(call LAYOUT,$(VIEW_WORK)/$(1)_$(2).log) flow/views.tcl > /dev/null
+$(V)/$(TOP)_$(1)_$(2).lib: $(B)/8_final.odb $(V)/$(TOP)_$(2).spef $(VIEW_WORK)/$(1).sdc flow/views.tcl flow/model_margin.py \
+  $(filter $(VIEW_LIBERTY)/%,$(VIEW_LIBS_$(2)))
+	VIEW_LIBS='$(VIEW_LIBS_$(2))' VIEW_INPUT=$(B)/8_final.odb VIEW_SPEF=$(V)/$(TOP)_$(2).spef VIEW_SDC=$(VIEW_WORK)/$(1).sdc \
+	  VIEW_NAME=$(TOP)_$(KIT)_$(1)_$(2) VIEW_LIB=$(VIEW_WORK)/$(1)_$(2).lib $$(call LAYOUT,$(VIEW_WORK)/$(1)_$(2).log) flow/views.tcl > /dev/null
+	python3 flow/model_margin.py --margin-ns $(VIEW_MARGIN_NS) $(VIEW_WORK)/$(1)_$(2).lib $$@
 endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_model,$(mode),$(corner)))))
 
-# the views are read back before they are handed over
+# the views are read back and their models held against flat timing before they are handed over
 handoff: $(VIEW_FILES)
+	$(MAKE) --no-print-directory -j $(VIEW_JOBS) flat-timing
 	$(MAKE) --no-print-directory check-views
 	ls -l $(V)
 

@@ -45,6 +45,10 @@ def pin_shapes(def_path):
     return die, shapes
 
 
+def inside(shape, other):
+    return other[1] <= shape[1] and other[2] <= shape[2] and shape[3] <= other[3] and shape[4] <= other[4]
+
+
 def strap_ends(shape):
     layer, left, bottom, right, top = shape
     width = min(right - left, top - bottom)
@@ -68,7 +72,10 @@ def write_sources(arguments):
 
         # sign-off feeds a net over its pins on their highest layer, so these are the straps
         top_layer = max({shape[0] for shape in shapes[net]}, key=order.index)
-        straps = sorted(shape for shape in shapes[net] if shape[0] == top_layer)
+        on_top = [shape for shape in shapes[net] if shape[0] == top_layer]
+
+        # a strap run to the die edge also carries a short pin shape at each end, inside the strap's own
+        straps = sorted(shape for shape in on_top if not any(other != shape and inside(shape, other) for other in on_top))
         points = []
         for strap in straps:
             direction, ends = strap_ends(strap)

@@ -10,8 +10,9 @@ layout to GDS), ``signoff_asap7.rst`` and ``signoff_ihp.rst`` (first whole sign-
 ``instance_counts.rst`` (instance counts by function), ``ihp_slew_bound.rst`` (slew bound in the
 IHP layout), ``drc_v1_asap7.rst`` (V1 corner spacing at the rail stacks), ``idle_power.rst``
 (idle power against the sign-off power figure), ``ir_full_load.rst`` (static drop at full load),
-``vt_mix.rst`` (ASAP7 Vt mix), ``views.rst`` (hand-off views), ``release.rst`` (release 1.0) and
-``ir_edge_feed.rst`` (static drop with die-edge feeds).
+``vt_mix.rst`` (ASAP7 Vt mix), ``views.rst`` (hand-off views), ``release.rst`` (release 1.0),
+``ir_edge_feed.rst`` (static drop with die-edge feeds), ``crossing_bounds.rst`` (bounds of the
+clock-domain crossings) and ``release_1_0_1.rst`` (release 1.0.1).
 
 .. list-table::
    :header-rows: 1
@@ -295,3 +296,39 @@ IHP layout), ``drc_v1_asap7.rst`` (V1 corner spacing at the rail stacks), ``idle
      - 1
      - 0
      - 4,931 um2
+   * - crossing bounds from their derivation, layout from synthesis at 647d75f
+     - ASAP7
+     - 8_final (GDS)
+     - +24.3 ps nominal
+     - 0
+     - +8.9 ps
+     - 4
+     - 0
+     - 4,930 um2
+   * - the same, with the TopMetal2 straps to the die edge at 6586090
+     - IHP
+     - 8_final (GDS)
+     - +0.23 ns nominal
+     - 0
+     - +0.06 ns
+     - 1
+     - 0
+     - 786,245 um2
+   * - whole sign-off with ``--record`` at 6586090: SIGNOFF PASS (record: Bounds of the clock-domain crossings)
+     - ASAP7
+     - whole run
+     - +34.2 ps (sign-off)
+     - 0
+     - +7.1 ps (sign-off)
+     - 4
+     - 0
+     - 4,930 um2
+   * - whole sign-off with ``--record`` at 6586090: SIGNOFF PASS (record: Bounds of the clock-domain crossings)
+     - IHP
+     - whole run
+     - +0.146 ns (sign-off)
+     - 0
+     - +0.050 ns (sign-off)
+     - 1
+     - 0
+     - 786,245 um2

@@ -4,6 +4,7 @@ Fustian-SOVA design review
 The architecture was reviewed against the requirements before any design work, by working concrete cases through it and recomputing its budgets.
 Every finding below was shown with a failing case, and the architecture was changed for each.
 A second review of the specification's rules found five more cases (S1 to S5), which are settled in the Fustian-SOVA specification.
+A reading of the hand-off views and documents of release 1.0 against its sign-off run found four more (H1 to H4), which release 1.0.1 settles.
 Bench runs are named by their plusarg (``+test=NAME``).
 
 .. list-table::
@@ -140,8 +141,40 @@ Bench runs are named by their plusarg (``+test=NAME``).
      - serious
      - A ``clk`` reset during a status transfer cleared the held status while the ``pclk`` side was capturing it, so ``STATUS`` could read a mix of old and cleared fields.
      - The held status has no reset and loads only while the request and the synchronized acknowledge are both low.
-       The ``clk`` reset clears only the request, and ``pclk`` captures one cycle after it raises the acknowledge, so the last load comes at least one ``pclk`` period less three ``clk`` periods before the capture.
+       The ``clk`` reset clears only the request, and ``pclk`` captures one cycle after it raises the acknowledge, so the last load comes at least one ``pclk`` period less three ``clk`` periods before the capture, less the paths that H1 bounds.
        This holds for a ``clk`` reset of any length, so the 8-cycle minimum stands.
      - ``+test=reset_clk``, ``rst_n`` at 8 cycles in every ``clk`` cycle of a configuration transfer while status transfers run, with ``STATUS`` read in the first ``pclk`` cycle after each reset and checked against the words the ``clk`` side held.
        A zero-delay simulation cannot show a capture that takes bits of two words, so the margin rests on the derivation in the specification (section Clock-domain crossings).
        The clock-domain crossing check of sign-off.
+   * - H1
+     - serious
+     - The constraints bounded the status word to ``pclk`` by one ``pclk`` period (10 and 25 ns) with ``-ignore_clock_latency``.
+       After a ``clk`` reset the ``clk`` side may load the word until three ``clk`` cycles after the acknowledge arrives, which leaves 6.9 ns (ASAP7) or 9.4 ns (IHP) for the acknowledge's path and the word's, so the bound admitted a torn capture, and its written reason left the reset out.
+       The bound also dropped the two clocks' insertion delays, up to 0.79 ns apart on IHP at the slow corner.
+       The same reading left the rule for both resets together unproven at the pins, where ``presetn`` had a bound of one ``pclk`` period.
+     - The status word is bounded by one ``clk`` period and the request and acknowledge into ``clk`` by half of one, and ``presetn`` by its input delay and 0.5 ns (ASAP7) or 2.5 ns (IHP).
+       In ``shift`` every crossing path has one shift period less 0.5 or 2 ns.
+       The specification derives each requirement with the insertion delays, which cancel over the round trip except for each clock's spread, and gives the margin of each bound for each kit.
+       The rule for both resets together gains an allowance for the paths, so ``rst_n`` is held 41 ``clk`` cycles (ASAP7) or 22 (IHP) from the fall of ``presetn``.
+     - The crossings, constrained, exceptions and slack checks of the whole sign-off runs of release 1.0.1, with every bound met at every corner and mode (run record Release 1.0.1).
+   * - H2
+     - serious
+     - The timing models and SPEF views were written from the flow's extraction, not from the parasitics that sign-off reads.
+       On IHP the models showed +0.166 ns of internal setup slack where sign-off showed +0.151 ns, and on ASAP7 the flow's extraction carries about 10% more net capacitance than sign-off's, so the fast-corner minimum arcs were slower than sign-off's and optimistic for hold at the chip level.
+     - Each corner's SPEF and timing model is built from the parasitics that sign-off extracted at that corner, with the Liberty that sign-off reads.
+       The view check compares every model's setup and hold at the inputs and its clock-to-output at each corner with a flat timing of the final layout on the same parasitics, and fails where a model is optimistic.
+       ``make signoff`` builds and checks the views.
+     - The view check inside the release run of 1.0.1, and its doctored run, which fails on a model with an optimistic arc (run record Hand-off views).
+   * - H3
+     - minor
+     - The specification gave the ASAP7 drop limit as 18.9 mV at 0.63 V, while sign-off takes the percentage of the typical supply (0.7 V) and the integration notes gave 21.0 mV.
+       Neither document said where the chip must connect to the top straps, and on IHP the TopMetal2 straps, which the chip can reach only at their ends, stopped 11.52 um inside an outline that the abstract blocks.
+     - Both documents give the drop and the chip's share on the typical supply.
+       The chip connects to the ASAP7 M9 straps along their length from the layer above, and to the IHP TopMetal2 straps at their ends, which now run to the west and east die edges.
+       The drop with the straps fed only at the die edge is recorded as an analysis.
+     - ``make ir-edge-feed`` on both final layouts (run record Static drop with die-edge feeds).
+   * - H4
+     - minor
+     - The README gave 0 DRC errors on ASAP7 without saying that the deck checks 36 of the die's 108 windows.
+     - The README says so, and gives the project's own count of V1 corner pairs at the rail stacks over the whole die beside it.
+     - ``runs/v1_stack_spacing.py`` on the final GDS (run record V1 corner spacing at the ASAP7 rail stacks).

@@ -174,7 +174,7 @@ Clocks
 
 ``clk`` must be the clock of the demapper and of the MAC interface, because the three streams are synchronous to it and their budgets assume no crossing.
 ``pclk`` may be any clock up to its frequency in the table, and is asynchronous to ``clk``.
-The configuration and status crossings need a ``pclk`` period longer than three ``clk`` periods (Fustian-SOVA specification, section Clock-domain crossings), which both products meet.
+The configuration and status crossings need a ``pclk`` period of at least four and a half ``clk`` periods and the spreads of both clocks' insertion, 4.9 ns on ASAP7 and 24.2 ns on IHP (Fustian-SOVA specification, section Clock-domain crossings), which both products meet.
 When the chip derives either clock by division, the block's port receives that divided clock or its phase at the boundary, and the chip's constraints define it there as a generated clock.
 The uncertainty in the block's constraints is 31 ps for setup and 8 ps for hold on ASAP7, and 156 ps and 50 ps on IHP.
 
@@ -250,12 +250,12 @@ They may be asserted and released in any order, and either may be asserted alone
      - 8 ``pclk`` cycles, 80 ns at 100 MHz
      - 8 ``pclk`` cycles, 200 ns at 40 MHz
    * - both together
-     - each as above, and ``rst_n`` also low at the first ``clk`` edge after the fourth ``pclk`` edge at which ``presetn`` is low
-     - ``rst_n`` held 40 ``clk`` cycles from the fall of ``presetn``
-     - ``rst_n`` held 21 ``clk`` cycles from the fall of ``presetn``
+     - each as above, and ``rst_n`` also low at the first ``clk`` edge after the fourth ``pclk`` edge at which ``presetn`` is low and for 1.2 ns (ASAP7) or 5.9 ns (IHP) after it
+     - ``rst_n`` held 41 ``clk`` cycles from the fall of ``presetn``
+     - ``rst_n`` held 22 ``clk`` cycles from the fall of ``presetn``
 
 The cycle counts for both resets together hold at the ``pclk`` frequencies of the Clocks table.
-A slower ``pclk`` needs ``rst_n`` held for 4 ``pclk`` cycles plus 1 ``clk`` cycle from the fall of ``presetn``.
+A slower ``pclk`` needs ``rst_n`` held for 4 ``pclk`` cycles, 1 ``clk`` cycle and the allowance from the fall of ``presetn``.
 While ``rst_n`` is low ``llr_ready`` is low, and while ``presetn`` is low ``pready`` is low, so no port accepts a transfer into logic in reset.
 
 A typical bring-up is as follows.

@@ -219,8 +219,8 @@ Reset lengths
 ^^^^^^^^^^^^^
 
 ``rst_n`` is held low for at least 8 rising edges of ``clk``, and ``presetn`` for at least 8 rising edges of ``pclk``, while the clock runs.
-When ``presetn`` falls while ``rst_n`` is low, as at power-up, ``rst_n`` also stays low at the first ``clk`` edge after the fourth ``pclk`` edge at which ``presetn`` is low.
-That is 4 ``pclk`` cycles plus 1 ``clk`` cycle from the fall of ``presetn``, met by 40 ``clk`` cycles on ASAP7 and 21 on IHP.
+When ``presetn`` falls while ``rst_n`` is low, as at power-up, ``rst_n`` also stays low at the first ``clk`` edge after the fourth ``pclk`` edge at which ``presetn`` is low, and for 1.2 ns (ASAP7) or 5.9 ns (IHP) after it, which cover the block's own paths from the pins.
+That is 4 ``pclk`` cycles, 1 ``clk`` cycle and that allowance from the fall of ``presetn``, met by 41 ``clk`` cycles on ASAP7 and 22 on IHP.
 The specification derives both lengths (section Resets) and shows that neither reset alone can change a word while the other side captures it (section Clock-domain crossings).
 
 Latency

@@ -460,9 +460,11 @@ The next two flush the domain's handshake synchronizers, which have no reset, so
 The remaining cycles are margin for a reset pin driven from another clock.
 Neither reset alone needs more, because every transfer that it interrupts is safe at any length (section Clock-domain crossings).
 
-When ``presetn`` is asserted while ``rst_n`` is low, as at power-up, ``rst_n`` must also stay low at the first ``clk`` edge after the fourth ``pclk`` edge at which ``presetn`` is low.
-Both resets together therefore take at least 8 ``clk`` cycles and at least 4 ``pclk`` cycles plus 1 ``clk`` cycle, counted from the fall of ``presetn``.
-A ``rst_n`` held for 40 ``clk`` cycles from that fall meets it on ASAP7, and one held for 21 meets it on IHP.
+When ``presetn`` is asserted while ``rst_n`` is low, as at power-up, ``rst_n`` must also stay low at the first ``clk`` edge after the fourth ``pclk`` edge at which ``presetn`` is low, and for an allowance A after that edge.
+A covers the block's own paths and clock spreads between the pins and the synchronizers (section Clock-domain crossings), and is 1.2 ns on ASAP7 and 5.9 ns on IHP.
+Both resets together therefore take at least 8 ``clk`` cycles, and at least 4 ``pclk`` cycles, 1 ``clk`` cycle and A, counted from the fall of ``presetn``.
+A ``rst_n`` held for 41 ``clk`` cycles from that fall meets it on ASAP7, and one held for 22 meets it on IHP.
+In a simulation without delays A is zero.
 The ``pclk`` side clears its configuration request at the fourth ``pclk`` edge at the latest, which is two synchronizer edges, one more when the first stage misses the fall, and the edge that applies the reset.
 The ``clk`` synchronizer of the request then shows it low after at most three ``clk`` edges, and the ``clk`` side still acts on the old level at the third.
 The release of ``rst_n`` also passes two flip-flops, so a pin that is low at the first of those edges keeps the synchronized reset applied through the third.
@@ -504,9 +506,9 @@ Status transfers follow one another without pause, so the ``pclk`` copy is refre
 The status data is held without reset on the ``clk`` side.
 It is loaded only while the status request and the synchronized acknowledge are both low, and a ``clk`` reset clears only the request.
 The ``pclk`` side acknowledges when it first sees the synchronized request high and captures the data one ``pclk`` cycle later.
-The ``clk`` side stops loading at most three ``clk`` cycles after that acknowledge, even when a reset has just cleared the request, so the captured word is always whole.
-This needs a ``pclk`` period longer than three ``clk`` periods and the path between them, which both kits meet with a ratio of 9.6 (ASAP7) and 4.8 (IHP).
-The last load then comes at least 6.9 ns (ASAP7) or 9.4 ns (IHP) before the capture, less that path.
+The ``clk`` side stops loading at most three ``clk`` cycles after the acknowledge reaches the first stage of its synchronizer, even when a reset has just cleared the request, so the captured word is always whole.
+This needs a ``pclk`` period longer than three ``clk`` periods, the acknowledge's path and the status word's path, which both kits meet with a ratio of 9.6 (ASAP7) and 4.8 (IHP).
+The last load then comes at least 6.9 ns (ASAP7) or 9.4 ns (IHP) before the capture, less those two paths, as the bounds below give.
 A ``clk`` reset changes neither the acknowledge, nor its synchronizer, nor the load condition, which has no reset term.
 The margin therefore holds for a ``clk`` reset of any length, and a longer ``rst_n`` would not stop the loads, which go on during the reset.
 When the ``clk`` side loads a word after a reset has cleared the request while the ``pclk`` side still answers the earlier request, that word is the one captured, and it is whole.
@@ -517,6 +519,70 @@ A ``pclk`` reset can clear the request no earlier than the next ``pclk`` edge, a
 A ``presetn`` of any length therefore never changes the word while the ``clk`` side captures it.
 This needs four ``clk`` periods and the path to fit in two ``pclk`` periods.
 The configured flag is not part of the status word and crosses on its own level synchronizer.
+
+Bounds of the crossing paths
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Every path of a crossing is bounded by ``set_max_delay -ignore_clock_latency`` and has no hold check, in the constraints of both modes and of layout.
+A bound counts from the clock pin of the launching register to the data pin of the capturing register, setup included, and leaves out the insertion delay of both clocks.
+The insertion delays differ between the clocks, on IHP at the slow corner by up to 0.93 ns (``clk`` 1.14 to 1.46 ns, ``pclk`` 0.53 to 0.61 ns after the pin, with the 5% derates).
+Each requirement below runs from one clock to the other and back, so that difference enters it twice with opposite signs.
+The status word, for example, is launched by ``clk`` and captured by ``pclk``, while the acknowledge that ends its loads is launched by ``pclk`` and captured by ``clk``, and the ``clk`` side counts its three cycles on its own registers.
+What remains is the spread of each clock's insertion over its registers, which each requirement allows for together with the setup uncertainty of both clocks.
+
+.. list-table:: Bounds in ``func`` and their margins at the slow corner, with spreads σ of 0.076 ns (ASAP7) and 0.40 ns (IHP) and uncertainty u of 0.062 ns and 0.312 ns
+   :header-rows: 1
+
+   * - path or requirement
+     - bound
+     - requirement
+     - ASAP7 margin
+     - IHP margin
+   * - request and status acknowledge, into the ``clk`` synchronizers
+     - half a ``clk`` period, 0.521 and 2.604 ns
+     - part of the status word and both-resets requirements
+     -
+     -
+   * - configuration acknowledge, status request and configured level, into the ``pclk`` synchronizers
+     - one ``pclk`` period
+     - none, because no held word depends on their arrival
+     -
+     -
+   * - configuration word, ``pclk`` to ``clk``
+     - one ``clk`` period
+     - word path at most 2 T\ :sub:`clk` less σ and u, since the load comes two ``clk`` edges after the request at the earliest
+     - 0.904 ns
+     - 4.50 ns
+   * - configuration word against ``presetn``
+     -
+     - 3 T\ :sub:`clk`, the request path and σ within 2 T\ :sub:`pclk`
+     - 16.3 ns
+     - 31.4 ns
+   * - status word, ``clk`` to ``pclk``
+     - one ``clk`` period
+     - acknowledge path and word path within T\ :sub:`pclk` less 3 T\ :sub:`clk`, σ and u
+     - 5.17 ns
+     - 0.85 ns
+   * - ``rst_n`` into its synchronizer
+     - one ``clk`` period, input delay included
+     - a path shorter than a ``clk`` period, so that a pin low at 8 edges gives at least 6 sampled edges where 3 are needed
+     -
+     -
+   * - ``presetn`` into its synchronizer
+     - input delay and 0.5 ns (ASAP7) or 2.5 ns (IHP)
+     - part of the both-resets requirement
+     -
+     -
+   * - both resets together (section Resets)
+     -
+     - 4 T\ :sub:`pclk` and T\ :sub:`clk`, the request path, the ``presetn`` path, σ and u within 41 (ASAP7) or 22 (IHP) ``clk`` periods
+     - 0.50 ns
+     - 3.56 ns
+
+The allowance A of section Resets is the sum of the request bound, the ``presetn`` allowance, σ and u.
+In ``shift`` both clocks come from the tester at one period, and scan can load the handshake in any state, so none of these requirements applies.
+A path from one clock to the other then has one shift period less the difference of the two insertions, at most 0.15 ns on ASAP7 and 0.93 ns on IHP at the slow corner.
+Every crossing path in ``shift`` is therefore bounded by one shift period less 0.5 ns (ASAP7) or 2 ns (IHP).
 
 Clock gating and idle power
 ---------------------------
@@ -674,8 +740,8 @@ Power grid
 On ASAP7, M8 runs along the M1 rails, so only M9 crosses them.
 Each rail is tapped by a via stack at every M9 strap of its net.
 A rail carries about 1.5 uA per um at full load.
-The drop between two taps grows with the square of their distance, and with the stack it reaches 3% (18.9 mV at 0.63 V) near a 30 um pitch.
-A 35 um pitch would give about 21 mV.
+Sign-off computes power and the static drop at the typical corner and takes the percentage of that corner's supply, so the limit is 21.0 mV at 0.7 V on ASAP7 and 24.0 mV at 1.2 V on IHP.
+The drop between two taps grows with the square of their distance, and with the stack it is about 19 mV at a 30 um pitch and reaches the limit near 35 um.
 That estimate spreads the current evenly along the rail, but a leaf clock buffer draws several times the average from a short stretch of rail.
 With the M9 straps of each net 20 um apart, sign-off read 3.28% at full load, at a leaf clock buffer halfway between two taps.
 The grid therefore uses 1.6 um M9 straps in VDD and VSS pairs at 15 um for each net, which cuts the rail resistance from a point halfway between two taps to its stacks by a quarter, and narrow M8 straps that tie them together.
@@ -683,11 +749,16 @@ Power and the drop are judged over the sustained decode of the workload run, sin
 The stacks are counted as routing blockage on M2 to M7.
 The scan flops and clock gates hold V1 cuts of their own 27 nm from the rail, and the grid is built before they are placed.
 Before detailed routing, each stack's M1 to M2 via is therefore moved along its rail, by at most one site, so that its cuts keep 30 nm corner to corner from every such cut (the kit's V1.S.3), and V1 is blocked for the router 40 nm around them.
-The drop limit covers the whole supply path of each rail, so the chip's grid above the M9 pins may add only what the block leaves, as the integration notes give.
+Sign-off feeds each net as an ideal supply along the whole length of its top straps.
+The M9 straps have the layer above them free, so the chip connects to them along their length, and the drop that sign-off judges is then the block's own.
+Fed only at their ends at the die edge, the straps themselves add about 10 mV, which takes the block over its limit, so a connection at the ends alone is not allowed.
+The drop limit covers the whole supply path of each rail, so the chip's grid above the M9 straps may add only what the block leaves.
 
 On IHP, TopMetal2 lines wider than 5 um that run side by side for more than 50 um are kept 5 um apart, as the kit's rule TM2.bR requires.
 This holds for the straps and the rings alike, and it is measured on the final layout.
 The grid uses 2.2 um TopMetal1 straps and 6.0 um TopMetal2 straps at 75.6 um for each net, so neighbouring TopMetal2 straps are 31.8 um apart.
+TopMetal2 is the top layer, so the chip can reach the straps only at their ends, and they run to the west and east die edges.
+Fed at both ends only, the block's drop roughly doubles but stays within a quarter of the limit, and the chip's grid may add the rest.
 
 Threshold voltage
 -----------------

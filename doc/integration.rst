@@ -442,8 +442,12 @@ Power
 -----
 
 The block has one supply pair, VDD and VSS, with no power switch and no second domain.
-The chip connects its grid to every top strap of the block.
-Sign-off fed each strap as an ideal supply along its whole length, so the block's own drop below assumes a connection at every strap.
+Sign-off feeds each net as an ideal supply along the whole length of every top strap, and takes the static drop as a percentage of the typical corner's supply, 0.7 V on ASAP7 and 1.2 V on IHP.
+Every figure of drop below is on that basis.
+
+On ASAP7 the abstract blocks M1 to M9 and leaves V9 and the Pad layer free, so the chip connects to every M9 strap along its length, with V9 vias from a grid on the Pad layer.
+A connection at the strap ends alone is not allowed, because the straps themselves then add about 10 mV and the block's own drop exceeds the limit.
+On IHP TopMetal2 is the top layer and the abstract blocks it over the whole outline, so the chip connects to the TopMetal2 straps at their ends, where they meet the west and east die edges.
 
 .. list-table:: Supply connection points in the abstract
    :header-rows: 1
@@ -453,52 +457,85 @@ Sign-off fed each strap as an ideal supply along its whole length, so the block'
      - VDD
      - VSS
    * - ASAP7
-     - M9, vertical straps 1.6 um wide
+     - M9, vertical straps 1.6 um wide, connected along their length
      - 8 straps with left edges at x = 6.96 um and every 15 um to 111.96 um, from y = 2.151 um to 81.310 um
      - 8 straps with left edges at x = 3.36 um and every 15 um to 108.36 um, from y = 2.120 um to 81.279 um
    * - IHP
-     - TopMetal2, horizontal straps 6.0 um wide
-     - 13 straps with lower edges at y = 59.74 um and every 75.6 um to 966.94 um, from x = 11.52 um to 1,369.92 um
-     - 13 straps with lower edges at y = 21.94 um and every 75.6 um to 929.14 um, from x = 11.52 um to 1,369.92 um
+     - TopMetal2, horizontal straps 6.0 um wide, connected at both ends
+     - 13 straps with lower edges at y = 59.74 um and every 75.6 um to 966.94 um, from the west die edge at x = 0 to the east edge at x = 1,381.44 um
+     - 13 straps with lower edges at y = 21.94 um and every 75.6 um to 929.14 um, from x = 0 to 1,381.44 um
 
 On ASAP7 the left edges of each VSS strap and the VDD strap to its right are 3.6 um apart.
 On IHP neighbouring TopMetal2 straps are 31.8 um apart, and chip-level TopMetal2 lines over 5 um wide near them must keep the kit's TM2.bR spacing of 5 um where they run side by side for more than 50 um.
-The abstract also lists the TopMetal1 straps of the IHP grid under the supply pins.
-The abstract blocks every layer over the whole outline, so chip-level signals are routed around the block.
+The abstract also lists the TopMetal1 straps of the IHP grid under the supply pins, and a short pin shape at each end of every TopMetal2 strap.
+The abstract blocks every layer that the block uses over the whole outline, so chip-level signals are routed around the block.
 
-The limit on static drop is 3% on ASAP7 and 2% on IHP for each rail.
+The limit on static drop is 3% (21.0 mV) on ASAP7 and 2% (24.0 mV) on IHP for each rail.
 The chip's drop between its supply and the block's straps adds to the block's own, so the chip may add at most the rest of the limit.
 
-.. list-table:: Static drop of one instance at full load, with ideal supplies at its straps, at the typical corner
+.. list-table:: Static drop of one instance at full load, fed along the straps as sign-off assumes, typical corner (release 1.0.1 run)
    :header-rows: 1
 
-   * - kit and run
+   * - kit
      - rail
      - block's drop
      - limit
      - left for the chip
-   * - ASAP7, ASAP7 sign-off 4
+   * - ASAP7
      - VDD
-     - 2.27%, 15.9 mV of 0.7 V
+     - 1.92%, 13.4 mV
      - 3%, 21.0 mV
-     - 0.73%, 5.1 mV
-   * - ASAP7, ASAP7 sign-off 4
+     - 1.08%, 7.6 mV
+   * - ASAP7
      - VSS
-     - 2.14%, 14.9 mV
+     - 2.17%, 15.2 mV
      - 3%, 21.0 mV
-     - 0.86%, 6.1 mV
-   * - IHP, IHP load-window run
+     - 0.83%, 5.8 mV
+   * - IHP
      - VDD
-     - 0.27%, 3.23 mV of 1.2 V
+     - 0.19%, 2.28 mV
      - 2%, 24.0 mV
-     - 1.73%, 20.8 mV
-   * - IHP, IHP load-window run
+     - 1.81%, 21.7 mV
+   * - IHP
      - VSS
-     - 0.20%, 2.41 mV
+     - 0.17%, 2.07 mV
      - 2%, 24.0 mV
-     - 1.80%, 21.6 mV
+     - 1.83%, 21.9 mV
 
-Sign-off computes the drop from its power over the bench's sustained decode window (18.31 mW on ASAP7, 103.79 mW on IHP), so the figures above are those of full load.
+Sign-off computes the drop from its power over the bench's sustained decode window (18.33 mW on ASAP7, 102.38 mW on IHP), so the figures above are those of full load.
+
+The same checks were run again as an analysis, not as a limit, with each net fed only at the die-edge ends of its top straps (run record Static drop with die-edge feeds).
+On IHP, where that is the connection, the chip keeps most of the limit.
+On ASAP7 the block alone then exceeds it, which is why the M9 straps must be connected along their length.
+
+.. list-table:: Static drop of one instance at full load with the top straps fed only at the die edge, typical corner (analysis)
+   :header-rows: 1
+
+   * - kit
+     - rail
+     - both ends fed
+     - left for the chip
+     - one end fed (south or west)
+   * - ASAP7
+     - VDD
+     - 3.38%, 23.6 mV
+     - none
+     - 8.64%, 60.5 mV
+   * - ASAP7
+     - VSS
+     - 3.78%, 26.4 mV
+     - none
+     - 8.58%, 60.0 mV
+   * - IHP
+     - VDD
+     - 0.39%, 4.70 mV
+     - 1.61%, 19.3 mV
+     - 0.94%, 11.2 mV
+   * - IHP
+     - VSS
+     - 0.39%, 4.63 mV
+     - 1.61%, 19.4 mV
+     - 0.92%, 11.1 mV
 
 Area and power
 --------------

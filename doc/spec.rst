@@ -760,6 +760,37 @@ The grid uses 2.2 um TopMetal1 straps and 6.0 um TopMetal2 straps at 75.6 um for
 TopMetal2 is the top layer, so the chip can reach the straps only at their ends, and they run to the west and east die edges.
 Fed at both ends only, the block's drop roughly doubles but stays within a quarter of the limit, and the chip's grid may add the rest.
 
+.. list-table:: Static drop at full load on the typical supply, the block's and the chip's share (release 1.0.1 run)
+   :header-rows: 1
+
+   * - kit and rail
+     - limit
+     - block's drop, fed along the straps
+     - left for the chip
+     - block's drop, fed at the die edge only (analysis)
+   * - ASAP7 VDD
+     - 3%, 21.0 mV of 0.7 V
+     - 1.92%, 13.4 mV
+     - 1.08%, 7.6 mV
+     - 3.38%, 23.6 mV, over the limit
+   * - ASAP7 VSS
+     - 3%, 21.0 mV
+     - 2.17%, 15.2 mV
+     - 0.83%, 5.8 mV
+     - 3.78%, 26.4 mV, over the limit
+   * - IHP VDD
+     - 2%, 24.0 mV of 1.2 V
+     - 0.19%, 2.28 mV
+     - 1.81%, 21.7 mV, or 1.61%, 19.3 mV at the die edge
+     - 0.39%, 4.70 mV
+   * - IHP VSS
+     - 2%, 24.0 mV
+     - 0.17%, 2.07 mV
+     - 1.83%, 21.9 mV, or 1.61%, 19.4 mV at the die edge
+     - 0.39%, 4.63 mV
+
+The chip connects along the M9 straps on ASAP7 and at the die edge on IHP, so the chip's share is the fourth column on ASAP7 and the smaller figure of that column on IHP.
+
 Threshold voltage
 -----------------
 

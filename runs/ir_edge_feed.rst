@@ -144,6 +144,74 @@ their ends, even with an ideal chip supply, so the chip must connect to the M9 s
 length. On IHP both-end feeding leaves 1.52 % (18.2 mV) of the limit to the chip on VDD, and one-end
 feeding 1.06 % (12.7 mV).
 
+Straps to the die edge on IHP
+-----------------------------
+
+TopMetal2 is the top layer of the IHP kit and the abstract blocks it over the whole outline, so the
+chip can reach the TopMetal2 straps only at their ends, and those ends lay 11.52 um inside the
+blocked outline. The straps now run to the west and east die edges (``-extend_to_boundary`` in the
+IHP grid script, commit 6586090). The grid then adds a short pin shape at each end of every strap,
+inside the strap's own shape, which the script leaves out since commit 5a74ff1.
+
+Layouts of release 1.0.1
+------------------------
+
+The analysis ran again on the final layouts of the whole sign-off runs with ``--record`` (record:
+Bounds of the clock-domain crossings), with ``make ir-edge-feed KIT=asap7`` at commit 5adb8cc and
+``make ir-edge-feed KIT=ihp`` at commit 5a74ff1, both feeds in turn at 4 threads (16 and 23
+minutes). The script gives the same points for the ASAP7 straps at 5adb8cc and at 5a74ff1.
+
+.. code-block:: text
+
+   asap7 both  VDD: 3.3769 % (at most 3), 23.6 mV at u_acs_array.metric_gate[25].u_gate.u_cell (30.51, 19.71)
+               VSS: 3.776 % (at most 3), 26.4 mV at rebuffer12064 (41.418, 29.7)
+   asap7 one   VDD: 8.6364 % (at most 3), 60.5 mV at clkbuf_2_0__f_clk (46.062, 63.45)
+               VSS: 8.5761 % (at most 3), 60 mV at clkbuf_0_clk (55.836, 52.92)
+   ihp both    VDD: 0.39183 % (at most 2), 4.7 mV at _4655_ (626.861, 627.056)
+               VSS: 0.3855 % (at most 2), 4.63 mV at _4917_ (598.19, 638.572)
+   ihp one     VDD: 0.93617 % (at most 2), 11.2 mV at clkbuf_leaf_4_u_rea_array_slice_3__u_column__0002_ (1082.47, 634.762)
+               VSS: 0.92242 % (at most 2), 11.1 mV at clkbuf_1_1__f_clk (1089.36, 570.39)
+
+.. list-table:: Static drop at full load on the layouts of release 1.0.1, typical corner
+   :header-rows: 1
+
+   * - kit
+     - net
+     - fed along the straps (sign-off)
+     - fed at both ends
+     - fed at one end
+     - limit
+   * - ASAP7
+     - VDD
+     - 13.4 mV, 1.92 %
+     - 23.6 mV, 3.38 %
+     - 60.5 mV, 8.64 %
+     - 21.0 mV, 3 %
+   * - ASAP7
+     - VSS
+     - 15.2 mV, 2.17 %
+     - 26.4 mV, 3.78 %
+     - 60.0 mV, 8.58 %
+     - 21.0 mV, 3 %
+   * - IHP
+     - VDD
+     - 2.28 mV, 0.19 %
+     - 4.70 mV, 0.39 %
+     - 11.2 mV, 0.94 %
+     - 24.0 mV, 2 %
+   * - IHP
+     - VSS
+     - 2.07 mV, 0.17 %
+     - 4.63 mV, 0.39 %
+     - 11.1 mV, 0.92 %
+     - 24.0 mV, 2 %
+
+The figures fed along the straps are those of the whole sign-off runs with ``--record``. On ASAP7
+the M9 straps add about 10 mV when fed at both ends, as on the layouts of release 1.0, and the block
+alone exceeds its limit, so the chip must connect to them along their length. On IHP the block's
+drop fed at both ends is 0.39 %, which leaves 1.61 % (19.3 mV) to the chip, and the chip connects
+there.
+
 Not run
 -------
 

@@ -311,7 +311,7 @@ Every port is driven by a mid-size buffer (``BUFx4_ASAP7_75t_R``, ``sg13g2_buf_4
      - 9 ns
 
 Every stream and APB output comes from flip-flops through at most one gate, and every input ends at flip-flops in the cycle it arrives, with no path from an input to an output.
-``rst_n`` and ``presetn`` are bounded to one period of their own clock from the pin to the first synchronizer stage, and have no hold relation.
+``rst_n`` is bounded to one ``clk`` period from the pin to the first synchronizer stage, and ``presetn`` to its input delay and 0.5 ns (ASAP7) or 2.5 ns (IHP), and neither has a hold relation.
 
 The models give the block's side of each budget, from the clock pin.
 The figures are the largest over the ports of each clock, read at 20 ps (ASAP7) or 100 ps (IHP) of input and clock slew and at the port load above.

@@ -10,7 +10,7 @@ Each instance sits between the radio's iterative MIMO demapper and its MAC inter
 Every figure in this document was measured on the routed layout of the block itself.
 The block has no macros, so no figure rests on an abstract or on a typical-only model.
 The chip's own analyses that read the abstract or the timing models do rest on them, as the view table states.
-The figures come from the final layouts of release 1.0 (commit 5792a4b), and every run below read the ASAP7 clock period of 1.0416 ns.
+The figures come from the final layouts of release 1.0.1 (commit 861be86), and every run below read the ASAP7 clock period of 1.0416 ns.
 
 .. list-table:: Runs that the figures come from
    :header-rows: 1
@@ -18,21 +18,12 @@ The figures come from the final layouts of release 1.0 (commit 5792a4b), and eve
    * - run
      - what was run
      - layout
-   * - ASAP7 sign-off 4
-     - the fourth whole sign-off of ``sova_asap7``, with power and static drop over the bench's load window from 233 to 2,026 ns (run record Whole sign-off of sova_asap7, section Fourth whole run: SIGNOFF PASS)
-     - final ASAP7 layout, with the M9 strap pairs every 15 um and the V1 of the rail stacks moved clear of the cells' own cuts
-   * - IHP sign-off 4
-     - the fourth whole sign-off of ``sova_ihp`` (run record Whole sign-off of sova_ihp, section Fourth whole run: SIGNOFF PASS on the new layout)
-     - final IHP layout, with the 0.75 ns slew bound in the layout constraints and the MAC buffer at the south end of the east band
-   * - IHP load-window run
-     - the power and static-drop checks of sign-off run again on the layout of IHP sign-off 4, over the bench's load window from 608 to 9,571 ns (the same record and section)
-     - as IHP sign-off 4
-   * - project checks
-     - ``make project-checks`` on both final layouts (idle power, scan shift), with the idle-power method of the run record Idle power against the sign-off power figure, section Fix
-     - both final layouts
-   * - view build
-     - ``make views`` at commit 5792a4b, read back by the last step of the target (run record Hand-off views)
-     - both final layouts
+   * - release 1.0.1 run
+     - ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of commit 861be86: the whole sign-off of both levels, with power and static drop over the bench's load windows (233 to 2,026 ns on ASAP7, 608 to 9,571 ns on IHP), the hand-off views on sign-off's parasitics with their check against flat timing, and the project's own checks (run record Release 1.0.1)
+     - final layouts of both kits, with the crossing bounds of release 1.0.1 and the IHP TopMetal2 straps at the die edges
+   * - edge-feed analysis
+     - the power and static-drop checks of sign-off with each net fed only at the die-edge ends of its top straps (run record Static drop with die-edge feeds, section Layouts of release 1.0.1)
+     - as the release 1.0.1 run
 
 Hand-off views
 --------------
@@ -181,7 +172,7 @@ The uncertainty in the block's constraints is 31 ps for setup and 8 ps for hold 
 The timing models give the insertion delay of each clock from its port to the block's registers.
 The neighbours' clock trees must be balanced to it, because the port budgets count from the mean arrival at the block's registers.
 
-.. list-table:: Clock insertion and shortest internal period in ``func`` (view build)
+.. list-table:: Clock insertion and shortest internal period in ``func`` (release 1.0.1 run, views)
    :header-rows: 1
 
    * - kit
@@ -191,40 +182,38 @@ The neighbours' clock trees must be balanced to it, because the port budgets cou
      - ``pclk`` insertion, min to max
    * - ASAP7
      - slow
-     - 0.172 to 0.210 ns
-     - 1.010 ns
-     - 0.087 to 0.095 ns
+     - 0.182 to 0.222 ns
+     - 1.008 ns
+     - 0.086 to 0.094 ns
    * - ASAP7
      - typical
-     - 0.125 to 0.153 ns
-     - 0.727 ns
-     - 0.065 to 0.071 ns
+     - 0.130 to 0.158 ns
+     - 0.733 ns
+     - 0.064 to 0.069 ns
    * - ASAP7
      - fast
-     - 0.099 to 0.121 ns
-     - 0.575 ns
-     - 0.052 to 0.058 ns
+     - 0.101 to 0.124 ns
+     - 0.584 ns
+     - 0.051 to 0.056 ns
    * - IHP
      - slow
-     - 1.016 to 1.188 ns
-     - 5.042 ns
-     - 0.400 to 0.423 ns
+     - 1.121 to 1.311 ns
+     - 5.064 ns
+     - 0.430 to 0.451 ns
    * - IHP
      - typical
-     - 0.650 to 0.746 ns
-     - 3.086 ns
-     - 0.278 to 0.288 ns
+     - 0.729 to 0.836 ns
+     - 3.180 ns
+     - 0.305 to 0.320 ns
    * - IHP
      - fast
-     - 0.435 to 0.493 ns
-     - 2.060 ns
-     - 0.200 to 0.204 ns
+     - 0.502 to 0.558 ns
+     - 2.132 ns
+     - 0.223 to 0.241 ns
 
 The shortest period is the model's minimum period of ``clk``, the period less the worst setup slack inside the block.
-The views carry the flow's extraction, on which that slack is +31.9 ps on ASAP7 and +0.166 ns on IHP.
-Sign-off extracts the layout again and measured +42.8 ps of setup and +7.5 ps of hold on ASAP7 (ASAP7 sign-off 4), and +0.151 ns and +0.036 ns on IHP (IHP sign-off 4).
-On ASAP7 the views are the more pessimistic of the two.
-On IHP the views give 15 ps more slack than sign-off, so the sign-off figure is the one that binds.
+The views carry sign-off's extraction, on which that slack is +33.4 ps on ASAP7 and +0.144 ns on IHP in the models, with their margin.
+Sign-off measured +34.2 ps of setup and +7.1 ps of hold on ASAP7, and +0.146 ns and +0.050 ns on IHP (release 1.0.1 run).
 
 Resets
 ------
@@ -316,7 +305,7 @@ Every stream and APB output comes from flip-flops through at most one gate, and 
 The models give the block's side of each budget, from the clock pin.
 The figures are the largest over the ports of each clock, read at 20 ps (ASAP7) or 100 ps (IHP) of input and clock slew and at the port load above.
 
-.. list-table:: Port timing of the models in ``func``, from the clock pin (view build)
+.. list-table:: Port timing of the models in ``func``, from the clock pin (release 1.0.1 run, views)
    :header-rows: 1
 
    * - kit
@@ -329,56 +318,56 @@ The figures are the largest over the ports of each clock, read at 20 ps (ASAP7) 
      - ``pclk`` hold
    * - ASAP7
      - slow
-     - 0.486 ns
-     - 0.298 ns
-     - 0.129 ns
-     - 0.411 ns
-     - 0.770 ns
-     - 0.023 ns
+     - 0.506 ns
+     - 0.275 ns
+     - 0.139 ns
+     - 0.419 ns
+     - 0.767 ns
+     - 0.026 ns
    * - ASAP7
      - typical
-     - 0.336 ns
-     - 0.196 ns
-     - 0.097 ns
-     - 0.284 ns
-     - 0.493 ns
-     - 0.022 ns
+     - 0.348 ns
+     - 0.181 ns
+     - 0.104 ns
+     - 0.290 ns
+     - 0.496 ns
+     - 0.026 ns
    * - ASAP7
      - fast
-     - 0.250 ns
-     - 0.144 ns
-     - 0.077 ns
-     - 0.213 ns
-     - 0.344 ns
-     - 0.021 ns
+     - 0.257 ns
+     - 0.136 ns
+     - 0.087 ns
+     - 0.219 ns
+     - 0.349 ns
+     - 0.025 ns
    * - IHP
      - slow
-     - 2.535 ns
-     - 1.444 ns
-     - 0.730 ns
-     - 1.787 ns
-     - 4.245 ns
-     - -0.242 ns
+     - 2.776 ns
+     - 1.354 ns
+     - 0.866 ns
+     - 1.730 ns
+     - 5.298 ns
+     - -0.284 ns
    * - IHP
      - typical
-     - 1.560 ns
-     - 0.904 ns
-     - 0.454 ns
-     - 1.084 ns
-     - 2.488 ns
-     - -0.137 ns
+     - 1.744 ns
+     - 0.852 ns
+     - 0.572 ns
+     - 1.083 ns
+     - 3.079 ns
+     - -0.135 ns
    * - IHP
      - fast
-     - 1.007 ns
-     - 0.578 ns
-     - 0.311 ns
-     - 0.687 ns
-     - 1.527 ns
-     - -0.074 ns
+     - 1.155 ns
+     - 0.538 ns
+     - 0.406 ns
+     - 0.714 ns
+     - 1.887 ns
+     - -0.050 ns
 
 Each figure contains the clock insertion, so a neighbour whose registers see ``clk`` at the block's insertion delay gets the budgets of the table above.
 A neighbour clocked earlier loses the difference on outputs and gains it on inputs, and its hold margin into the block shrinks by it.
-On IHP at the slow corner the ``clk`` hold of 0.73 ns at the pin is met only where the neighbour's launching registers follow the block's insertion delay.
+On IHP at the slow corner the ``clk`` hold of 0.87 ns at the pin is met only where the neighbour's launching registers follow the block's insertion delay.
 The ``shift`` models give the same for the scan ports and ``scan_en``.
 
 Abutment
@@ -403,7 +392,7 @@ Scan
 
 The block has 9 scan chains, stitched by location in the layout, so that no chain changes clock.
 
-.. list-table:: Scan chains of the final layouts (``sova_scan_chains.txt`` of the view build)
+.. list-table:: Scan chains of the final layouts (``sova_scan_chains.txt`` of the release 1.0.1 run)
    :header-rows: 1
 
    * - chain
@@ -430,7 +419,7 @@ The block has 9 scan chains, stitched by location in the layout, so that no chai
 A bit shifted in at ``scan_in[i]`` appears at ``scan_out[i]`` after as many shift cycles as the chain has flip-flops.
 The ASAP7 scan flip-flops shift through their inverting output, so on ASAP7 the chains of odd length (0, 2, 4 and 6) return the complement of the pattern, and the others return it as it was shifted in.
 The IHP chains do not invert.
-Every chain has passed a shift simulation on the final netlist of its kit (project checks, 9 of 9 chains and 5,230 flip-flops on each kit).
+Every chain has passed a shift simulation on the final netlist of its kit (project checks of the release 1.0.1 run, 9 of 9 chains and 5,230 flip-flops on each kit).
 
 The chip's test controller holds ``test_mode`` at 1 for the whole test, drives ``scan_en`` high to shift and low to capture, and runs both clocks at the shift frequency (100 MHz on ASAP7, 50 MHz on IHP).
 With ``test_mode`` at 1 the clock gates pass the clock and both synchronized resets stay released.
@@ -556,23 +545,23 @@ Leakage at the slow corner was not measured.
    * - die outline
      - 116.802 x 83.430 um, 9,744.8 um2
      - 1,381.440 x 986.580 um, 1,362,901 um2 (1.363 mm2)
-     - ASAP7 sign-off 4, IHP sign-off 4
+     - release 1.0.1 run
    * - standard-cell area
-     - 4,930.5 um2
-     - 788,048 um2
-     - ASAP7 sign-off 4, IHP sign-off 4
+     - 4,930.3 um2
+     - 786,245 um2
+     - release 1.0.1 run
    * - placed cells, without filler, decap and tap cells
-     - 32,832
-     - 53,641
-     - ASAP7 sign-off 4, IHP sign-off 4
+     - 32,896
+     - 54,028
+     - release 1.0.1 run
    * - power in sustained decode
-     - 18.31 mW, 0.034 mW of it leakage
-     - 103.79 mW, 0.010 mW of it leakage
-     - ASAP7 sign-off 4, IHP load-window run
+     - 18.33 mW, 0.035 mW of it leakage
+     - 102.38 mW, 0.010 mW of it leakage
+     - release 1.0.1 run
    * - idle power, clock running
-     - 1.34 mW, 7.31% of the check's 18.33 mW in sustained decode
-     - 5.66 mW, 5.46% of the check's 103.78 mW in sustained decode
-     - project checks
+     - 1.45 mW, 7.92% of the check's 18.35 mW in sustained decode
+     - 5.77 mW, 5.64% of the check's 102.38 mW in sustained decode
+     - release 1.0.1 run, project checks
 
 .. list-table:: Instances on each chip, from the figures of one instance
    :header-rows: 1
@@ -587,14 +576,14 @@ Leakage at the slow corner was not measured.
      - 3 x ``sova_asap7``
      - 29,234 um2 (0.029 mm2)
      - 14,791 um2
-     - 54.92 mW
-     - 4.02 mW
+     - 54.98 mW
+     - 4.36 mW
    * - 802.11ah gateway
      - 1 x ``sova_ihp``
      - 1,362,901 um2 (1.363 mm2)
-     - 788,048 um2
-     - 103.79 mW
-     - 5.66 mW
+     - 786,245 um2
+     - 102.38 mW
+     - 5.77 mW
 
 The mesh chip's figures assume all three radios decode at once, each at the full rate of one information bit per cycle.
 Its idle figure holds while all three wait between packets with their clocks running.

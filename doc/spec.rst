@@ -807,36 +807,40 @@ A scripted stage that swaps cells to RVT by slack on the routed database was not
 .. list-table::
    :header-rows: 1
 
-   * - origin of the cells
+   * - cells, by the class that ``make cell-breakdown`` gives them
      - RVT
      - LVT
      - SLVT
-   * - synthesis
-     - 24,995
-     - 3,225
-     - 1,866
-   * - repair
-     - 1,543
-     - 287
-     - 180
+   * - flip-flops and clock gates
+     - 4,656
+     - 359
+     - 312
+   * - logic and inverters from synthesis
+     - 19,886
+     - 3,363
+     - 1,635
+   * - logic added in layout, repair buffers and tie cells
+     - 1,339
+     - 305
+     - 324
    * - clock tree
-     - 238
+     - 299
      - 0
      - 0
-   * - hold repair
-     - 363
+   * - hold buffers
+     - 292
      - 0
      - 0
-   * - port buffers and scan output gates
-     - 133
-     - 1
-     - 1
-   * - all, 32,832 cells
-     - 83.07%
-     - 10.70%
-     - 6.23%
+   * - port buffers
+     - 121
+     - 2
+     - 3
+   * - all, 32,896 cells
+     - 80.84%
+     - 12.25%
+     - 6.91%
 
-The table counts the final netlist of the layout of the fourth whole ASAP7 sign-off run, by the name that each step gives its cells.
+The table counts the final netlist of release 1.0.1, and the percentages are those of the Vt mix check in the release run.
 
 Sizing
 ------
@@ -861,8 +865,8 @@ Timing, the drain rule and the buffer depth all follow from W through the rules 
      - 30,928
      - 42,400
    * - instances, final layout
-     - 32,832
-     - 53,641
+     - 32,896
+     - 54,028
    * - die outline
      - 116.802 x 83.430 um (1.400:1)
      - 1,381.440 x 986.580 um (1.400:1)
@@ -876,7 +880,7 @@ The counts for every W tried are in the run record on window sizing.
 These outlines were sized at 1.4:1 from the synthesized area of the frozen RTL at 52% utilization (52.1% on both kits).
 They are now fixed figures in each kit's flow settings, so a changed netlist cannot move the die, and the floorplan measures the utilization instead of setting it.
 
-The planned counts are those of the synthesized netlist and the final layout of both kits at commit 5792a4b (``make gds`` on each kit), the layouts of the fourth whole sign-off runs.
+The planned counts are those of the synthesized netlist and the final layout of both kits of release 1.0.1 (commit 861be86).
 Taps, fill and decap are left out.
 The IHP netlist holds 1,648 buffers that synthesis builds for the library's fanout limit of 8, and 40,752 cells without them, 1.32 times the ASAP7 count.
 Most of the rest of that ratio comes from the ACS array, whose adders and compares map to full adders and majority gates on ASAP7, which the IHP library lacks.

@@ -332,3 +332,21 @@ clock-domain crossings) and ``release_1_0_1.rst`` (release 1.0.1).
      - 1
      - 0
      - 786,245 um2
+   * - release 1.0.1 at 861be86 on a clean clone, ``--release``: SIGNOFF PASS, views checked (record: Release 1.0.1)
+     - ASAP7
+     - whole run
+     - +34.2 ps (sign-off)
+     - 0
+     - +7.1 ps (sign-off)
+     - 4
+     - 0
+     - 4,930 um2
+   * - release 1.0.1 at 861be86 on a clean clone, ``--release``: SIGNOFF PASS, views checked (record: Release 1.0.1)
+     - IHP
+     - whole run
+     - +0.146 ns (sign-off)
+     - 0
+     - +0.050 ns (sign-off)
+     - 1
+     - 0
+     - 786,245 um2

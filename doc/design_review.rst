@@ -161,6 +161,7 @@ Bench runs are named by their plusarg (``+test=NAME``).
      - serious
      - The timing models and SPEF views were written from the flow's extraction, not from the parasitics that sign-off reads.
        On IHP the models showed +0.166 ns of internal setup slack where sign-off showed +0.151 ns, and on ASAP7 the flow's extraction carries about 10% more net capacitance than sign-off's, so the fast-corner minimum arcs were slower than sign-off's and optimistic for hold at the chip level.
+       Held against flat timing on sign-off's parasitics, the ASAP7 models' earliest clock-to-output was up to 23.5 ps late and the IHP models' hold and latest clock-to-output up to about 90 ps optimistic.
      - Each corner's SPEF and timing model is built from the parasitics that sign-off extracted at that corner, with the Liberty that sign-off reads.
        The view check compares every model's setup and hold at the inputs and its clock-to-output at each corner with a flat timing of the final layout on the same parasitics, and fails where a model is optimistic.
        ``make signoff`` builds and checks the views.

@@ -163,7 +163,7 @@ def joined_units(units, kinds, cells, pins, drivers, loads):
         for name in loose:
             if joined[name] is not None:
                 continue
-            votes = collections.Counter(joined[other] for other in members[name]
+            votes = collections.Counter(joined[other] for other in sorted(members[name])
                                         if other != name and joined.get(other) and joined[other].startswith("u_"))
             if votes:
                 joined[name] = votes.most_common(1)[0][0]

@@ -12,8 +12,8 @@ IHP layout), ``drc_v1_asap7.rst`` (V1 corner spacing at the rail stacks), ``idle
 (idle power against the sign-off power figure), ``ir_full_load.rst`` (static drop at full load),
 ``vt_mix.rst`` (ASAP7 Vt mix), ``views.rst`` (hand-off views), ``release.rst`` (release 1.0),
 ``ir_edge_feed.rst`` (static drop with die-edge feeds), ``crossing_bounds.rst`` (bounds of the
-clock-domain crossings), ``release_1_0_1.rst`` (release 1.0.1) and ``power_recovery.rst`` (power
-and area by unit and class).
+clock-domain crossings), ``release_1_0_1.rst`` (release 1.0.1), ``power_recovery.rst`` (power
+and area by unit and class) and ``acs_repair_gap.rst`` (IHP ACS paths from synthesis to layout).
 
 .. list-table::
    :header-rows: 1

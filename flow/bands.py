@@ -60,15 +60,40 @@ def band_of(name):
     return None
 
 
-def connections(netlist_path):
-    """Nets of every instance, from the pin lines of the flat netlist."""
+def output_pins(lef_paths):
+    """Output pins of every macro in the LEF files."""
+    outputs = collections.defaultdict(set)
+    for path in lef_paths:
+        macro = None
+        pin = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    macro = words[1]
+                elif words[0] == "PIN" and macro:
+                    pin = words[1]
+                elif words[0] == "DIRECTION" and pin and words[1] == "OUTPUT":
+                    outputs[macro].add(pin)
+                elif words[0] == "END" and len(words) > 1 and words[1] in (pin, macro):
+                    pin = None
+    return outputs
+
+
+def connections(netlist_path, outputs):
+    """Nets of every instance, and the nets that it drives, from the pin lines of the flat netlist."""
     pins = collections.defaultdict(list)
+    driven = collections.defaultdict(list)
+    cell = None
     current = None
-    pin = re.compile(r"^\s*\.\w+\((.*)\),?\s*$")
+    pin = re.compile(r"^\s*\.(\w+)\((.*)\),?\s*$")
     with open(netlist_path) as handle:
         for line in handle:
             match = netlist.INSTANCE.match(line)
             if match and match.group(1) not in ("module",):
+                cell = match.group(1)
                 current = match.group(2).lstrip("\\")
                 continue
             if current is None:
@@ -78,8 +103,11 @@ def connections(netlist_path):
                 continue
             match = pin.match(line)
             if match:
-                pins[current].append(match.group(1).strip())
-    return pins
+                net = match.group(2).strip()
+                pins[current].append(net)
+                if match.group(1) in outputs.get(cell, ()):
+                    driven[current].append(net)
+    return pins, driven
 
 
 def spread_labels(members, labels, pins):
@@ -107,6 +135,32 @@ def spread_labels(members, labels, pins):
     return labels
 
 
+def spread_by_loads(members, labels, pins, driven):
+    """Tile of each unlabelled cell from the labelled cells on the local nets that it drives."""
+    net_members = collections.defaultdict(list)
+    for name in members:
+        for net in pins.get(name, []):
+            net_members[net].append(name)
+    changed = True
+    while changed:
+        changed = False
+        for name in members:
+            if name in labels:
+                continue
+            votes = collections.Counter()
+            for net in driven.get(name, []):
+                loads = net_members.get(net, [])
+                if len(loads) > LOCAL_FANOUT:
+                    continue
+                for other in loads:
+                    if other in labels:
+                        votes[labels[other]] += 1
+            if votes:
+                labels[name] = votes.most_common(1)[0][0]
+                changed = True
+    return labels
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
@@ -123,7 +177,7 @@ def main():
     sizes = netlist.cell_sizes(args.lef)
     cells = netlist.instances(args.netlist)
     area = {name: sizes[cell][0] * sizes[cell][1] for cell, name in cells}
-    pins = connections(args.netlist)
+    pins, driven = connections(args.netlist, output_pins(args.lef))
 
     # band of each cell by its unit, the register-exchange array by column
     members = collections.defaultdict(list)
@@ -157,6 +211,11 @@ def main():
             match = STATE_NAME.search(name)
             if match:
                 tiles[name] = row_of(int(match.group(1)), column, state_order) // TILE_STATES
+        # Synthesis shares the compare of a predecessor pair between the pair's two successors and
+        # leaves it outside both units. A vote of all neighbours splits it between the tiles of the
+        # two predecessors, so in the ACS column a cell follows its loads, which lie in one tile.
+        if band == "acs":
+            spread_by_loads(names, tiles, pins, driven)
         spread_labels(names, tiles, pins)
         labels.update((name, f"{band}_{tile}") for name, tile in tiles.items())
 

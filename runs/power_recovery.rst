@@ -391,3 +391,140 @@ checked. The idle figures come from the project's idle check and were not broken
 the final layouts. The unit of each endpoint that failed at the start of IHP setup repair, the cells
 upsized by repair, and the effect of the blanket slew bound on cells other than the store were not
 checked.
+
+Attempt 1: shared compares in their successors' tile
+-----------------------------------------------------
+
+Synthesis shares the compare of each predecessor pair between the pair's two successors and leaves
+its cells in ``u_acs_array`` outside both units. The band placement gave such a cell the tile of most
+of its labelled neighbours, which split the compare between the tiles of the two predecessors (record:
+ACS paths from synthesis to the final IHP layout). In ``flow/bands.py`` an unnamed cell of the ACS
+column now takes the tile of the cells on the local nets that it drives, and these are the two
+successor units, which share one tile. The output pins come from the cell LEF. A cell whose loads
+carry no tile, such as the difference registers that feed the register-exchange array, keeps the
+vote of all its neighbours. The register-exchange columns and the other bands are placed as before.
+
+On the IHP netlist 984 ACS cells change tile. Of the local nets driven by shared logic cells, those
+that join two tiles fall from 565 to 151. The rest are the leaves of broadcast trees and logic shared
+by neighbouring pairs. Of the nets driven by shared buffers and inverters, 494 join two tiles against
+460 before.
+
+The runs below were made on commit e79ee61 with ``make detail-KIT``, ``make groute-KIT`` and
+``make gds-KIT`` in a build that held the current layouts, so synthesis and the floorplan were
+reused. The current layouts are the "before" column. Instances and cell area by class were counted
+on each stage netlist with the classes of ``flow/cell_breakdown.py`` and the LEF outlines. Slacks
+are the flow's own at the slow corner (setup) and at the fast corner (hold).
+
+.. list-table:: IHP
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after
+   * - start of setup repair, detailed placement: worst slack, total, failing endpoints
+     - -2.861 ns, -466.5 ns, 713
+     - -2.950 ns, -88.6 ns, 281
+   * - design repair in detailed placement: slew violations, buffers inserted
+     - 1,202, 4,903
+     - 1,097, 4,794
+   * - setup repair in detailed placement: buffers removed and inserted, cells resized, cones rebuilt
+     - 4,233, 5,756, 14,610, 1,334
+     - 3,648, 3,975, 12,790, 1,129
+   * - after detailed placement: instances, cell area (um2), setup slack
+     - 50,047, 749,010, +0.19 ns
+     - 48,389, 732,941, +0.29 ns
+   * - after detailed placement: repair buffers and inverters (um2)
+     - 7,498 (59,298)
+     - 6,319 (49,943)
+   * - after detailed placement: logic added in layout (um2)
+     - 2,447 (25,235)
+     - 1,733 (17,817)
+   * - global route: instances, cell area (um2)
+     - 54,028, 786,245
+     - 51,778, 767,477
+   * - global route: logic from synthesis (um2)
+     - 26,921 (273,316)
+     - 27,390 (279,314)
+   * - global route: repair buffers and inverters (um2)
+     - 10,155 (78,264)
+     - 8,811 (67,597)
+   * - global route: logic added in layout (um2)
+     - 4,366 (45,879)
+     - 2,894 (30,789)
+   * - global route: clock tree cells, hold buffers
+     - 1,033, 55
+     - 1,050, 43
+   * - global route: setup and hold slack
+     - +0.04 ns, +0.05 ns
+     - +0.16 ns, +0.06 ns
+   * - global route: overflow after repair, wirelength
+     - 9 tracks on 9 edges, 4,018,210 um
+     - 1 track on 1 edge, 3,838,902 um
+   * - final layout: instances, cell area (um2)
+     - 54,028, 786,245
+     - 51,778, 767,477
+   * - final layout: setup and hold slack, DRC, antenna
+     - +0.23 ns, +0.06 ns, 0, 0
+     - +0.30 ns, +0.05 ns, 0, 0
+   * - full-load power, typical corner (sign-off power check)
+     - 102.38 mW
+     - 99.05 mW
+
+.. list-table:: ASAP7
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after
+   * - start of setup repair, detailed placement: worst slack, total, failing endpoints
+     - -27.2 ps, -364.8 ps, 34
+     - -29.7 ps, -423.8 ps, 39
+   * - after detailed placement: instances, cell area (um2), setup slack
+     - 31,976, 4,823.2, +45.9 ps
+     - 32,258, 4,830.4, +42.8 ps
+   * - after detailed placement: repair buffers and inverters, logic added in layout
+     - 910, 9
+     - 1,031, 732
+   * - global route: instances, cell area (um2)
+     - 32,896, 4,930.3
+     - 33,051, 4,944.8
+   * - global route: repair buffers and inverters, logic added in layout, hold buffers
+     - 1,118, 837, 292
+     - 1,116, 729, 432
+   * - global route: setup and hold slack
+     - +16.1 ps, +8.0 ps
+     - +16.4 ps, +9.0 ps
+   * - global route: overflow after repair, wirelength
+     - 0, 297,349 um
+     - 0, 295,000 um
+   * - final layout: instances, cell area (um2)
+     - 32,896, 4,930.3
+     - 33,051, 4,944.8
+   * - final layout: setup and hold slack, DRC, antenna
+     - +24.3 ps, +8.9 ps, 0, 0
+     - +25.4 ps, +8.8 ps, 0, 0
+
+On IHP the failing endpoints at the start of setup repair fall from 713 to 281 and their total
+from -466.5 to -88.6 ns. The worst slack there is still the best-state index into the row select,
+which this change does not touch. The final layout has 2,250 fewer instances and 18,768 um2 (2.4%)
+less cell area. Repair buffers and inverters fall by 1,344 and logic added in layout by 1,472,
+while 469 more cells of synthesis logic are kept. The full-load power falls by 3.33 mW (3.2%), more
+than the 2 mW estimated in the record ACS paths from synthesis to the final IHP layout, and setup, hold, overflow, DRC and antennas stay clean. The power comes from the
+sign-off power check alone at the typical corner, run on the final layout into
+``build/runs/power_trial`` (``power_mw=99.054``).
+
+On ASAP7 the change is close to even. The
+final layout has 155 more instances (0.5%), 14.5 um2 (0.3%) more cell area and 140 more hold
+buffers, with 1.1 ps more setup slack and 0.1 ps less hold slack. Setup repair started 2.5 ps worse
+and rebuilt 439 cones where the current layout needed only resizing, a difference of the size that
+repair shows between runs. The change is kept for both kits, since it gains on IHP and costs
+no target on ASAP7. ``make check-floorplan`` passed on the new layouts of both kits with no target
+missed.
+
+The ASAP7 power, idle power and the whole sign-off of either kit were not checked, and the sign-off
+command reported the power run as partial for that reason. The worst ACS endpoint alone at the
+start of setup repair was not reported, since the path reports of the record ACS paths from
+synthesis to the final IHP layout were not repeated. How the shared ACS logic lies on ASAP7 was not
+examined. The power figure covers only the power check, which reads the typical corner without
+cell delays in the activity. The register-exchange columns were not examined for shared logic split
+between tiles, so whether the same fault shows there stays open.

@@ -351,3 +351,21 @@ and area by unit and class) and ``acs_repair_gap.rst`` (IHP ACS paths from synth
      - 1
      - 0
      - 786,245 um2
+   * - unnamed ACS cells in the tile of their loads at e79ee61 (record: Power and area by unit and by class, Attempt 1)
+     - IHP
+     - 8_final (GDS)
+     - +0.30 ns nominal
+     - 0
+     - +0.05 ns
+     - 1
+     - 0
+     - 767,477 um2
+   * - unnamed ACS cells in the tile of their loads at e79ee61 (the same record)
+     - ASAP7
+     - 8_final (GDS)
+     - +25.4 ps nominal
+     - 0
+     - +8.8 ps
+     - 0
+     - 0
+     - 4,945 um2

@@ -651,6 +651,9 @@ A row entry is a bit and a 3-bit reliability, so 32 x 4 = 128 nets cross the cut
 Positions 6 to W - 2 are read, so W - 7 columns cross.
 The ACS metrics add 32 x 10 = 320 nets.
 
+The ACS column and each slice are placed in tiles of eight states.
+Synthesis shares the compare of a predecessor pair between the pair's two successors and leaves it outside both units, so such logic is placed in the tile of the units that it drives, and only the two metrics that it reads cross the column.
+
 .. list-table::
    :header-rows: 1
 

@@ -60,28 +60,6 @@ def band_of(name):
     return None
 
 
-def output_pins(lef_paths):
-    """Output pins of every macro in the LEF files."""
-    outputs = collections.defaultdict(set)
-    for path in lef_paths:
-        macro = None
-        pin = None
-        with open(path) as handle:
-            for line in handle:
-                words = line.split()
-                if not words:
-                    continue
-                if words[0] == "MACRO":
-                    macro = words[1]
-                elif words[0] == "PIN" and macro:
-                    pin = words[1]
-                elif words[0] == "DIRECTION" and pin and words[1] == "OUTPUT":
-                    outputs[macro].add(pin)
-                elif words[0] == "END" and len(words) > 1 and words[1] in (pin, macro):
-                    pin = None
-    return outputs
-
-
 def connections(netlist_path, outputs):
     """Nets of every instance, and the nets that it drives, from the pin lines of the flat netlist."""
     pins = collections.defaultdict(list)
@@ -177,7 +155,7 @@ def main():
     sizes = netlist.cell_sizes(args.lef)
     cells = netlist.instances(args.netlist)
     area = {name: sizes[cell][0] * sizes[cell][1] for cell, name in cells}
-    pins, driven = connections(args.netlist, output_pins(args.lef))
+    pins, driven = connections(args.netlist, netlist.output_pins(args.lef))
 
     # band of each cell by its unit, the register-exchange array by column
     members = collections.defaultdict(list)

@@ -1,5 +1,6 @@
 """Reading of the synthesized netlist and the kit's LEF, shared by the floorplan, pin and band scripts."""
 
+import collections
 import re
 
 INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(\s*$")
@@ -23,6 +24,28 @@ def cell_sizes(lef_paths):
                 elif words[0] == "END" and len(words) > 1 and words[1] == name:
                     name = None
     return sizes
+
+
+def output_pins(lef_paths):
+    """Output pins of every macro in the LEF files."""
+    outputs = collections.defaultdict(set)
+    for path in lef_paths:
+        macro = None
+        pin = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    macro = words[1]
+                elif words[0] == "PIN" and macro:
+                    pin = words[1]
+                elif words[0] == "DIRECTION" and pin and words[1] == "OUTPUT":
+                    outputs[macro].add(pin)
+                elif words[0] == "END" and len(words) > 1 and words[1] in (pin, macro):
+                    pin = None
+    return outputs
 
 
 def site_size(lef_paths, site):

@@ -17,13 +17,12 @@ import netlist
 # bands by the first part of the instance name, first match wins; the data flows west to east
 BANDS = [
     ("north", ["u_apb_regs", "u_config_sync", "u_pclk_reset"]),
-    ("south", ["u_llr_store"]),
     ("west", ["u_llr_input", "u_branch_metric", "u_pass_control"]),
     ("acs", ["u_acs_array"]),
     ("best", ["u_best_state"]),
     ("rea", ["u_rea_array"]),
     ("mac", ["u_mac_fifo"]),
-    ("east", ["u_row_select", "u_output_stage", "u_*fifo*"]),
+    ("east", ["u_row_select", "u_output_stage", "u_llr_store", "u_*fifo*"]),
 ]
 MIDDLE = ["west", "acs", "best", "rea", "east"]
 

@@ -15,11 +15,6 @@ set_clock_uncertainty -hold 0.050 [get_clocks pclk]
 set_timing_derate -early -cell_delay -net_delay 0.95
 set_timing_derate -late -cell_delay -net_delay 1.05
 
-# data slew bound for layout only: a small gate on a long net reads far slower once the routed net is
-# extracted than at global route, as the llr store's read select did (1.69 ns slew, 0.3 ns lost), so
-# repair keeps every slew under 0.75 ns
-set_max_transition 0.75 [current_design]
-
 # test_mode is held in every sign-off mode (0 in func, 1 in shift), so layout holds it at 0, which keeps the clock gates on their enables, the synchronized resets acting and no test_mode path to pready or llr_ready
 set_case_analysis 0 [get_ports test_mode]
 

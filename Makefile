@@ -154,7 +154,7 @@ $(B)/5_cts.odb: $(B)/cts.inputs
 	STAGE_INPUT=$(B)/4_detail.odb $(TREE_CORNERS) $(call LAYOUT,$(B)/5_cts.log) flow/cts.tcl > /dev/null
 
 # global route, repair on its wires, antennas
-$(eval $(call inputs,groute,$(B)/5_cts.odb $(LAYOUT_INPUTS) flow/groute.tcl,$(ROUTING_ADJUSTMENTS) $(HOLD_MARGIN) $(SETUP_MARGIN) $(CAPACITANCE_FACTORS) $(DIODE_CELL)))
+$(eval $(call inputs,groute,$(B)/5_cts.odb $(LAYOUT_INPUTS) flow/groute.tcl flow/downsize.tcl,$(ROUTING_ADJUSTMENTS) $(HOLD_MARGIN) $(SETUP_MARGIN) $(DOWNSIZE_MARGIN) $(DOWNSIZE_FAMILY) $(DOWNSIZE_THRESHOLDS) $(DOWNSIZE_SKIP) $(CAPACITANCE_FACTORS) $(DIODE_CELL)))
 $(B)/6_groute.odb: $(B)/groute.inputs
 	STAGE_INPUT=$(B)/5_cts.odb $(ON_TREE) $(call LAYOUT,$(B)/6_groute.log) flow/groute.tcl > /dev/null
 

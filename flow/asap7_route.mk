@@ -12,6 +12,13 @@ export HOLD_MARGIN := 5
 export CAPACITANCE_FACTORS :=
 export SETUP_MARGIN := 0
 
+# sizing down where a cell keeps this much slack at every pin: the cell families by name without the
+# size and flavour, flavours from regular on, and cells left as they are
+export DOWNSIZE_MARGIN := 15
+export DOWNSIZE_FAMILY := x[0-9]+|_75t_(R|L|SL)$$
+export DOWNSIZE_THRESHOLDS := _75t_R$$ _75t_L$$ _75t_SL$$
+export DOWNSIZE_SKIP := ^(ICG|TIE|FILLER|DECAP|TAPCELL)
+
 # global routing capacity kept back on each layer
 export ROUTING_ADJUSTMENTS := M2 0.0 M3 0.05 M4 0.1 M5 0.1 M6 0.1 M7 0.1
 

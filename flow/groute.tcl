@@ -11,6 +11,9 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN)
+
+# slack over the margin goes back to power
+source flow/downsize.tcl
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental

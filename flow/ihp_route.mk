@@ -14,6 +14,13 @@ export HOLD_MARGIN := 0.03
 export CAPACITANCE_FACTORS := slow 1.12 fast 0.88
 export SETUP_MARGIN := 0.15
 
+# sizing down where a cell keeps this much slack at every pin: the cell families by name without the
+# size, threshold voltages from regular up, and cells left as they are
+export DOWNSIZE_MARGIN := 0.3
+export DOWNSIZE_FAMILY := _[0-9]+$$
+export DOWNSIZE_THRESHOLDS :=
+export DOWNSIZE_SKIP := ^sg13g2_(slgcp|lgcp|tie|fill|decap|antenna)
+
 # global routing capacity kept back on each layer
 export ROUTING_ADJUSTMENTS := Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.15
 

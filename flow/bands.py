@@ -236,11 +236,12 @@ def main():
 
     # The MAC buffer takes the south end of the east band, beside the MAC pins, which the pin
     # placement puts below the extrinsic ones; left free, the placer put it at the north end on IHP.
+    # Its part of the band follows its share of the band's cell area, so that the rest of the band,
+    # which holds the LLR store too, is no denser than the band as a whole.
     if "mac" in members and "east" in boxes:
-        east_ports = [name for _, name in netlist.ports(args.netlist) if name.startswith(("ext_", "mac_"))]
-        mac_share = sum(name.startswith("mac_") for name in east_ports) / len(east_ports)
+        mac_share = max(LEAST_WIDTH, band_area["mac"] / band_area["east"])
         east_x0, _, east_x1, _ = boxes["east"]
-        mac_top = max(middle_low + (middle_high - middle_low) * LEAST_WIDTH, y0 + (y1 - y0) * mac_share)
+        mac_top = middle_low + (middle_high - middle_low) * mac_share
         boxes["mac"] = (east_x0, middle_low, east_x1, mac_top)
         boxes["east"] = (east_x0, mac_top, east_x1, middle_high)
 

@@ -27,6 +27,8 @@ export DIODE_CELL :=
 # fill and decap of each flavour, since a row's gaps take the implant of their neighbours
 export FILL_CELLS := $(foreach vt,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) \
   DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
+# no repair on the extracted routes, since it would move cells after the rail stacks are laid
+export ROUTED_REPAIR := 0
 export RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 # rail stacks moved clear of the cells' own V1 cuts, and V1 blocked around them, before detailed routing
 export STACK_SCRIPT := flow/stacks_asap7.tcl

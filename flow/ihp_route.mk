@@ -27,6 +27,8 @@ export ROUTING_ADJUSTMENTS := Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.15
 # fill cells only, since decap cells break M1.b
 export DIODE_CELL := sg13g2_antennanp
 export FILL_CELLS := sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+# setup and hold repaired once more on the extracted routes
+export ROUTED_REPAIR := 1
 export STACK_SCRIPT :=
 # extraction rules that sign-off reads, nominal only
 export RCX_RULES := $(PLATFORM_DIR)/IHP_rcx_patterns.rules

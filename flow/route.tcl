@@ -11,6 +11,17 @@ if {$::env(STACK_SCRIPT) ne ""} {
 }
 
 detailed_route -output_drc $build/7_route.drc.rpt -verbose 1
+
+# Extraction can read a weak gate on a long net far slower than global routing foretold, so setup and
+# hold are repaired once more on the extracted routes, with the fill taken out and put back around it.
+if {$::env(ROUTED_REPAIR)} {
+  remove_fillers
+  repair_routed_timing -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) \
+    -extract_args "-ext_model_file $::env(RCX_RULES)"
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+  connect_supplies
+}
 check_antennas -report_file $build/7_route.antenna.txt
 
 save_stage 7_route

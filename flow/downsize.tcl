@@ -89,8 +89,10 @@ foreach inst [get_cells *] {
   if {$on_clock} {
     continue
   }
+  # cells that no timed path passes, such as those on the test_mode tree that the layout holds at 0,
+  # stay as repair left them, since their slew is checked in the modes where they switch
   set slack [worst_pin_slack $inst]
-  if {$slack > $margin && [llength [lighter_cells $master]] > 0} {
+  if {$slack < 1e30 && $slack > $margin && [llength [lighter_cells $master]] > 0} {
     lappend candidates [list $inst $slack]
   }
 }

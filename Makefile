@@ -159,12 +159,12 @@ $(B)/6_groute.odb: $(B)/groute.inputs
 	STAGE_INPUT=$(B)/5_cts.odb $(ON_TREE) $(call LAYOUT,$(B)/6_groute.log) flow/groute.tcl > /dev/null
 
 # fill and detailed route
-$(eval $(call inputs,route,$(B)/6_groute.odb $(LAYOUT_INPUTS) flow/route.tcl $(STACK_SCRIPT),$(FILL_CELLS) $(ROUTED_REPAIR) $(SETUP_MARGIN) $(HOLD_MARGIN) $(RCX_RULES)))
+$(eval $(call inputs,route,$(B)/6_groute.odb $(LAYOUT_INPUTS) flow/route.tcl flow/extraction.tcl $(STACK_SCRIPT),$(FILL_CELLS) $(ROUTED_SETUP_MARGIN) $(HOLD_MARGIN) $(RCX_RULES) $(CUT_RESISTANCE)))
 $(B)/7_route.odb: $(B)/route.inputs
 	STAGE_INPUT=$(B)/6_groute.odb $(ON_TREE) $(call LAYOUT,$(B)/7_route.log) flow/route.tcl > /dev/null
 
 # final database, DEF and netlist, checks and extracted timing at both corners
-$(eval $(call inputs,final,$(B)/7_route.odb $(LAYOUT_INPUTS) flow/final.tcl,$(RCX_RULES)))
+$(eval $(call inputs,final,$(B)/7_route.odb $(LAYOUT_INPUTS) flow/final.tcl flow/extraction.tcl,$(RCX_RULES) $(CUT_RESISTANCE) $(CAPACITANCE_FACTORS)))
 $(B)/8_final.odb: $(B)/final.inputs
 	STAGE_INPUT=$(B)/7_route.odb $(ON_TREE) $(call LAYOUT,$(B)/8_final.log) flow/final.tcl > /dev/null
 

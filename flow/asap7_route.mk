@@ -28,7 +28,9 @@ export DIODE_CELL :=
 export FILL_CELLS := $(foreach vt,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) \
   DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
 # no repair on the extracted routes, since it would move cells after the rail stacks are laid
-export ROUTED_REPAIR := 0
+export ROUTED_SETUP_MARGIN :=
+# the platform's wire values give the cuts the resistance that sign-off's extraction takes
+export CUT_RESISTANCE :=
 export RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 # rail stacks moved clear of the cells' own V1 cuts, and V1 blocked around them, before detailed routing
 export STACK_SCRIPT := flow/stacks_asap7.tcl

@@ -27,8 +27,13 @@ export ROUTING_ADJUSTMENTS := Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.15
 # fill cells only, since decap cells break M1.b
 export DIODE_CELL := sg13g2_antennanp
 export FILL_CELLS := sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
-# setup and hold repaired once more on the extracted routes
-export ROUTED_REPAIR := 1
+# Setup and hold repaired once more on the extracted routes, with a setup margin that covers sign-off's
+# 1.12 times the capacitance at the slow corner: on a row-select path of two weak drivers on 0.2 pF nets
+# the repair's nominal extraction read +0.18 ns where sign-off read -0.14 ns.
+export ROUTED_SETUP_MARGIN := 0.35
+# resistance of one cut in ohms, as the kit's LEF and sign-off's extraction give it, where the platform's
+# wire values take a tenth; the LEF leaves Via3's commented out, and the other thin-metal cuts give it
+export CUT_RESISTANCE := Cont 22 Via1 20 Via2 20 Via3 20 Via4 20 TopVia1 4 TopVia2 2.2
 export STACK_SCRIPT :=
 # extraction rules that sign-off reads, nominal only
 export RCX_RULES := $(PLATFORM_DIR)/IHP_rcx_patterns.rules

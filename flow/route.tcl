@@ -14,9 +14,13 @@ detailed_route -output_drc $build/7_route.drc.rpt -verbose 1
 
 # Extraction can read a weak gate on a long net far slower than global routing foretold, so setup and
 # hold are repaired once more on the extracted routes, with the fill taken out and put back around it.
-if {$::env(ROUTED_REPAIR)} {
+# The repair extracts at nominal capacitance, and its margin covers what sign-off's 1.12 times the
+# capacitance at the slow corner costs such a net.
+if {$::env(ROUTED_SETUP_MARGIN) ne ""} {
+  source flow/extraction.tcl
+  set_cut_resistance
   remove_fillers
-  repair_routed_timing -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) \
+  repair_routed_timing -setup_margin $::env(ROUTED_SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) \
     -extract_args "-ext_model_file $::env(RCX_RULES)"
   filler_placement $::env(FILL_CELLS)
   check_placement

@@ -5,6 +5,7 @@ The architecture was reviewed against the requirements before any design work, b
 Every finding below was shown with a failing case, and the architecture was changed for each.
 A second review of the specification's rules found five more cases (S1 to S5), which are settled in the Fustian-SOVA specification.
 A reading of the hand-off views and documents of release 1.0 against its sign-off run found four more (H1 to H4), which release 1.0.1 settles.
+The move of the LLR store into the east band for release 1.1 was reviewed in the same way, and one finding (P1) was shown.
 Bench runs are named by their plusarg (``+test=NAME``).
 
 .. list-table::
@@ -179,3 +180,9 @@ Bench runs are named by their plusarg (``+test=NAME``).
      - The README gave 0 DRC errors on ASAP7 without saying that the deck checks 36 of the die's 108 windows.
      - The README says so, and gives the project's own count of V1 corner pairs at the rail stacks over the whole die beside it.
      - ``runs/v1_stack_spacing.py`` on the final GDS (run record V1 corner spacing at the ASAP7 rail stacks).
+   * - P1
+     - serious
+     - With the LLR store moved into the east band, the MAC buffer's part of the band was still sized by its share of the east pins (8 of 22, 36% of the height).
+       The rest of the band, which holds the store, the extrinsic buffer, the output stage and the row select registers, would have stood 1.29 to 1.32 times denser than the other bands.
+     - The MAC buffer's part follows its share of the band's cell area, so every region of the band placement stands at the same density.
+     - The cell area over the box area of each region in the JSON that ``flow/bands.py`` writes (0.46 on IHP and 0.48 on ASAP7 in every band), and placement, global-route overflow and sign-off of the release 1.1 layouts (run record Power and area by unit and by class).

@@ -631,16 +631,17 @@ Data flows from west to east.
      - W - 6 column slices from west to east, states north to south
      - each decision and delta runs east along its own row
    * - east
-     - ``row_select``, ``output_stage``, both ``stream_fifo``
-     - next to the output pins on the east edge
-   * - south edge
-     - ``llr_store``
-     - written at the west, read at the east
+     - ``row_select``, ``output_stage``, ``llr_store``, both ``stream_fifo``
+     - next to the output pins on the east edge, and the store beside its reader
    * - north edge
      - ``apb_regs``, ``config_sync``
      - next to the APB and clock pins
 
 Pins are placed on the sides the table gives, with APB, ``clk``, ``pclk`` and the resets on the north edge and the test ports on the south edge.
+
+``llr_store`` is written by the west band and read by ``output_stage``.
+It stands beside its reader, so that only the 13-bit write entry and the write enable cross the die, on nets with one driver each, while the 32:1 read select stays local.
+The MAC buffer takes the south end of the east band, beside the MAC pins, in a part of the band as tall as its share of the band's cell area, so that the rest of the band, which holds the store, is no denser than the other bands.
 
 The states stand in natural order, state 0 at the north.
 The two successors of state s, 2s and 2s + 1, are then adjacent rows.
@@ -694,16 +695,17 @@ Empty rows are light grey, and filler, decap and tap cells are not drawn.
    APB and crossing logic pink. Clock-tree buffers are dark grey and repair buffers grey.
 
 On ASAP7 the west band is a strip about 3.5 um wide at the west edge, beside the LLR pins.
-The spare area of the ACS band gathers on its west side, so the rows between the west band and the ACS units stay almost empty for about 9 um.
+The spare area of the ACS band gathers on its west side, so the rows between the west band and the ACS units stay almost empty for about 7 um.
 The registered branch metrics and their differences cross that gap to all 64 ACS units, over the full height of the column.
-The ACS column fills x = 14 to 55 um, and the best-state search stands against its east side from 58 to 71 um, so the 640 metric bits cross only that one edge.
+The ACS column fills x = 14 to 52 um, and the best-state search stands against its east side from 55 to 67 um, so the 640 metric bits cross only that one edge.
 Only the 6-bit index goes on east, to the select logic of ``row_select``.
-The decision and the saturated difference of each state run east along its own row into the six slices between 74 and 100 um.
+The decision and the saturated difference of each state run east along its own row into the six slices between 70 and 95 um.
 The first slice holds position 6, which takes the decision and the difference without any comparison, so it is narrow.
 The gaps that run east to west through the slices are the borders of the tiles of eight states.
 The select logic of ``row_select`` lies inside the slices next to the bits that it selects (orange among the green), so only the selected bits reach its registers in the east band.
-``output_stage`` and both ``stream_fifo`` fill the east band from 104 to 114 um, with the extrinsic buffer in the north half and the MAC buffer in the south, each beside its own pins, as the band placement keeps them.
-``llr_store`` runs along the whole south edge, since the west band writes it and the output stage reads it at the east.
+``output_stage``, ``llr_store`` and both ``stream_fifo`` fill the east band from 99 to 114 um.
+The extrinsic buffer lies in its north part, the store in the middle and the MAC buffer at the south end, beside the MAC pins.
+Only the write entry of the store crosses the die from the west band, and its read select stays inside the band.
 ``apb_regs`` and ``config_sync`` form a strip a few rows high along the north edge below the APB pins, and the settings leave it for ``llr_input`` and ``pass_control`` in the west band and for the scaling stage in the ACS column.
 
 .. figure:: floorplan_ihp.png
@@ -713,13 +715,13 @@ The select logic of ``row_select`` lies inside the slices next to the bits that 
    Final placement of ``sova_ihp`` (1,381.4 x 986.6 um), in the colours of the ASAP7 picture.
 
 On IHP the bands stand in the same order.
-The west band is about 30 um wide, and the spare area of the ACS band again gathers on its west side, so the branch metrics cross about 115 um of almost empty rows to the ACS units at x = 165 to 670 um.
-The best-state search lies from 710 to 850 um, and the register-exchange slices from 790 to 1,200 um, with the select logic of ``row_select`` among them as on ASAP7.
+The west band is about 30 um wide, and the spare area of the ACS band again gathers on its west side, so the branch metrics cross about 110 um of almost empty rows to the ACS units at x = 160 to 630 um.
+The best-state search lies from 670 to 800 um, and the register-exchange slices from 840 to 1,130 um, with the select logic of ``row_select`` among them as on ASAP7.
 The ACS column shows four lobes of two tiles each, with a narrow waist at every second tile border.
-Repair buffers are far more frequent than on ASAP7 (about 10,200 against 1,600), and most of them lie in the ACS column.
-The east band holds the extrinsic buffer in its north part and the MAC buffer at its south end, from y = 115 to 320 um, beside the MAC pins.
+Repair buffers are far more frequent than on ASAP7 (about 7,300 against 1,600), and most of them lie in the ACS column.
+The east band, from 1,170 to 1,350 um, holds ``llr_store`` in its north part, the extrinsic buffer in the middle and the MAC buffer at its south end, below y = 170 um, beside the MAC pins.
 Left free, the placer had put the MAC buffer at the north end, so its outputs ran 300 to 700 um south past the extrinsic buffer, and the band placement now keeps it in the stretch of the east band that faces its pins.
-``llr_store`` and the APB and crossing logic take the south and north edges as on ASAP7.
+The APB and crossing logic take the north edge as on ASAP7.
 
 Power grid
 ----------
@@ -888,7 +890,7 @@ Taps, fill and decap are left out.
 The IHP netlist holds 1,648 buffers that synthesis builds for the library's fanout limit of 8, and 40,752 cells without them, 1.32 times the ASAP7 count.
 Most of the rest of that ratio comes from the ACS array, whose adders and compares map to full adders and majority gates on ASAP7, which the IHP library lacks.
 Setup repair of the ACS array makes most of the IHP growth from synthesis to layout, and the final count moves by several hundred cells from one layout run to the next.
-The slew bound of the IHP layout constraints adds about 2,400 of them (51,266 without it at commit e6f0ce1).
+Release 1.0.1 held every IHP data slew under 0.75 ns in layout, which added about 2,400 of them, until the LLR store stood beside its reader and the bound was dropped for release 1.1.
 The run record on instance counts breaks these counts down by function.
 
 RTL freeze

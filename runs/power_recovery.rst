@@ -528,3 +528,191 @@ synthesis to the final IHP layout were not repeated. How the shared ACS logic li
 examined. The power figure covers only the power check, which reads the typical corner without
 cell delays in the activity. The register-exchange columns were not examined for shared logic split
 between tiles, so whether the same fault shows there stays open.
+
+Power recovery by the repair command
+------------------------------------
+
+Finding f pointed at cells that setup repair sized up and left so. The first try gave the slack
+back with the repair command's own power recovery (a pass after setup repair on the global routes),
+on the layouts of attempt 1. On both kits the pass sized cells down and then took the whole step
+back, since it judges a step by cell area and slack alone:
+
+.. code-block:: text
+
+   [INFO RSZ-9930] The repair is taken back (WNS 16.428, TNS 0.0, area +0.0%): it saved no area, or it cost slack.
+
+With the ports of the bench's workload run as a power test (a VCD of the ports from a build of the
+bench with tracing, made outside the repository for this trial), setup repair on the IHP global routes resized 6,591
+cells where it had resized 3,815 and ended at 769,110 um2 instead of 767,477 um2, and the power
+recovery was again taken back. Neither setting was kept, and neither is in the flow.
+
+Attempt 2: LLR store beside its reader
+--------------------------------------
+
+Finding a placed ``llr_store`` along the south edge, so that its 32:1 read select gathered entries
+over 1.3 mm on IHP, and the blanket 0.75 ns slew bound of the IHP layout constraints, which had been
+added for that select, cost about 2,400 instances. At commit 4189551 the band placement puts the
+store in the east band beside ``output_stage``, and the south strip is gone, so the middle bands take
+the full core height. Only the 13-bit write entry and the write enable cross the die, each on a net
+with one driver. The blanket slew bound is dropped, and sign-off's own slew, capacitance and fanout
+limits are unchanged. The IHP layout constraints are an input of synthesis, so the IHP run
+synthesized again.
+
+Attempt 3: sizing down where slack allows
+-----------------------------------------
+
+Since the repair command gives no slack back for power, ``flow/downsize.tcl`` does it on the global
+routes after setup repair (commit 3e851e0). Every cell that drives no clock net, other than clock
+gates, ties and fill, takes the smallest cell of its family and function (on ASAP7 also of a higher
+threshold voltage) with which each of its pins keeps a setup slack margin and no slew or
+capacitance limit is newly broken. A register counts only its output pins, since its size moves
+only the paths that it launches. The margin is 0.3 ns on IHP and 15 ps on ASAP7, twice the setup
+margin of the global-route repair on IHP and well inside the slack that ASAP7 gains from global to
+detailed routing. A first version ran design repair and setup repair again after the step, and
+those took back more than the step gave (IHP cell area 751,985 against 747,134 um2), so the step now
+ends with hold repair alone. The step changed 1,503 cells on IHP and 4,113 on ASAP7 and ran in
+about 20 s.
+
+The IHP power table of this run shows why the 2.0 mW estimated for finding f did not come: the
+registers draw 45.19 mW of internal power against 45.43 mW in release 1.0.1 although 945 more of
+them are now of size 1. The size-2 flip-flops of release 1.0.1 drew more because they launch the
+busiest nets, not because of their size. The step gained 0.43 mW on IHP and 0.26 mW on ASAP7,
+mostly in repair buffers.
+
+Review of the floorplan change
+------------------------------
+
+The store's move is a change of the specification's floorplan, so it was reviewed as the plan was,
+by a reviewer who read only the requirements and the plan with the change. One fault was shown
+(design review P1). The MAC buffer's part of the east band was sized by its share of the east pins
+(8 of 22), so it took 36% of the band's height, while the rest of the band, which now holds the
+store with the extrinsic buffer, the output stage and the row select registers, would stand 1.29
+to 1.32 times denser than the other bands. At commit 47e4c46 the MAC buffer's part follows its share
+of the band's cell area. The band placement's regions then all stand at the same density, 0.46 on
+IHP and 0.48 on ASAP7 (cell area over region area), against 0.57 and 0.59 for the east part before.
+The reviewer found no fault in the timing of the crossing write entry, the clock gates' enables,
+hold, latency, pin sides, scan or the supply.
+
+Trials that were not kept
+-------------------------
+
+After attempt 3, five settings were tried on the layouts of commit 47e4c46, each judged on the final
+layout by sign-off's power check. None gained beyond the spread between layout runs, which the IHP
+runs above show to be about 1 mW (the clock tree alone moved by 0.87 mW between commits 3e851e0 and
+47e4c46 with the same settings), so none is in the flow.
+
+.. list-table:: IHP trials, full-load power and the classes that moved most
+   :header-rows: 1
+
+   * - setting
+     - power (mW)
+     - clock tree (mW)
+     - repair buffers (mW)
+     - cell area (um2)
+     - flow setup, hold (ns)
+   * - none (commit 47e4c46)
+     - 97.60
+     - 13.21
+     - 8.68
+     - 743,882
+     - +0.10, +0.05
+   * - registers priced by their clocks in global placement (clock wire 122,041 um against 133,088)
+     - 96.68
+     - 12.17
+     - 9.11
+     - 748,792
+     - -0.08, +0.06
+   * - global placement density 0.70 instead of 0.60 (signal wire -2.4%)
+     - 97.39
+     - 12.50
+     - 9.21
+     - 745,678
+     - -0.08, +0.07
+   * - both, with repair on the extracted routes (clock wire 115,641 um)
+     - 97.43
+     - 12.62
+     - 8.64
+     - 748,527
+     - +0.22, +0.07
+   * - clock tree built without the size-16 buffers and inverters
+     - 97.70
+     - 13.16
+     - 9.08
+     - 746,633
+     - +0.16, +0.05
+   * - synthesis at high effort (41,061 cells against 42,400)
+     - 97.30
+     - 12.88
+     - 8.65
+     - 736,578
+     - +0.35, +0.07
+
+.. list-table:: ASAP7 trials
+   :header-rows: 1
+
+   * - setting
+     - power (mW)
+     - cell area (um2)
+     - flow setup, hold (ps)
+   * - none (commit 47e4c46)
+     - 17.98
+     - 4,863.9
+     - +9.1, +5.8
+   * - registers priced by their clocks (clock wire 7,213 um against 8,909)
+     - 18.35
+     - 4,905.5
+     - +12.6, +10.4
+   * - global placement density 0.75 (signal wire -5.4%)
+     - 17.94
+     - 4,894.9
+     - +5.0, +10.0
+   * - synthesis at high effort
+     - 18.01
+     - 4,852.2
+     - +5.9, +10.0
+
+The shorter clock wires of the first setting did not lower the clock tree's power on ASAP7, where the
+clock gates and the registers drew more instead. Without the size-16 cells the IHP tree's internal
+power rose from 3.45 to 4.42 mW, since it then took more cells. Synthesis at high effort saved 1.0%
+of the IHP cell area and no power, so it stays at medium. Both IHP runs that ended at -0.08 ns missed on the
+same path, from the best-state index through a ``row_select`` nand2_1 that drives a 0.13 pF net
+into the east band, which extraction reads at 1.09 ns where global routing had met it. That path
+led to the repair on the extracted routes (commit 83e8d45), which mended it in one round (6 cells
+resized, 6 hold buffers, setup +0.13 ns) and is kept for IHP. ASAP7 gets no such repair, because
+cells moved after the rail stacks are laid could break the V1 spacing at the stacks.
+
+First whole sign-off runs
+-------------------------
+
+The first whole runs with ``--record`` on the layouts of commit 83e8d45 failed one check on each kit.
+
+On ASAP7 the electrical check read the slew at 65 clock gate test enables over the limit in both
+modes:
+
+.. code-block:: text
+
+   fail slew/func/SS: 65 pins over; worst u_acs_array.metric_gate[14].u_gate.u_cell/SE 0.4124 ns (at most 0.32)
+
+The layout holds ``test_mode`` at 0, so no timed path passes its tree, and the sizing-down step had
+taken each of its cells as having slack to spare. Its check of slew limits did not see the tree
+either, since the timer leaves nets under a constant out of that check. At commit e6662a7 the step
+leaves every cell that no timed path passes as repair left it.
+
+On IHP the slack check failed at the slow corner:
+
+.. code-block:: text
+
+   fail setup/func/slow_1p08V_125C: -0.1407 ns (at least 0), u_row_select.drain_rel[21]$_DFF_P_/Q to u_row_select.row_rel[3]$_DFF_P_/D; 4 of 10544 endpoints miss, by 0.2863 ns in all
+
+The flow's own timing of the same layout read +0.21 ns on that path. The path runs through two weak
+drivers on nets of about 0.2 pF (the size-1 register itself, 1.07 ns, and a ``buf_1``, 0.91 ns).
+Sign-off's SPEF of the slow corner carries a capacitance unit of 1.12 pF, and that of the fast
+corner 0.88 pF, while the flow read one nominal extraction into both corners. Sign-off also gives
+the IHP cuts the LEF's 20 ohms, where the platform's wire values that the flow had loaded give 2.
+With sign-off's SPEF read into the flow's timing the path read -0.14 ns, and with the cut
+resistance alone +0.18 ns. At commit 0788a50 the routed stages set the cut resistance as the LEF
+gives it and read each corner's extraction with sign-off's factor, and the IHP repair on the
+extracted routes, whose own extraction stays nominal, aims at 0.35 ns. On that layout it resized 114
+cells and added 3 buffers and 9 hold buffers in two rounds, and the final timing with sign-off's
+capacitance read setup +0.10 ns and hold +0.08 ns. The estimates before routing keep the platform's
+wire values, so the stages up to global routing were not run again.

@@ -369,3 +369,66 @@ and area by unit and class) and ``acs_repair_gap.rst`` (IHP ACS paths from synth
      - 0
      - 0
      - 4,945 um2
+   * - LLR store in the east band, no blanket slew bound, at 4189551 (record: Power and area by unit and by class, Attempt 2), 97.17 mW
+     - IHP
+     - 8_final (GDS)
+     - +0.33 ns nominal
+     - 0
+     - +0.05 ns
+     - 6
+     - 0
+     - 747,134 um2
+   * - the same, 18.27 mW
+     - ASAP7
+     - 8_final (GDS)
+     - +26.0 ps nominal
+     - 0
+     - +7.5 ps
+     - 15
+     - 0
+     - 4,923 um2
+   * - sizing down where slack allows at 3e851e0 (the same record, Attempt 3), 96.74 mW
+     - IHP
+     - 8_final (GDS)
+     - +0.09 ns nominal
+     - 0
+     - +0.04 ns
+     - 3
+     - 0
+     - 743,109 um2
+   * - the same, 18.01 mW
+     - ASAP7
+     - 8_final (GDS)
+     - +7.8 ps nominal
+     - 0
+     - +8.7 ps
+     - 15
+     - 0
+     - 4,889 um2
+   * - MAC buffer's part of the east band by cell area at 47e4c46 (the same record, Review of the floorplan change), 97.60 mW
+     - IHP
+     - 8_final (GDS)
+     - +0.10 ns nominal
+     - 0
+     - +0.05 ns
+     - 5
+     - 0
+     - 743,882 um2
+   * - the same, 17.98 mW
+     - ASAP7
+     - 8_final (GDS)
+     - +9.1 ps nominal
+     - 0
+     - +5.8 ps
+     - 1
+     - 0
+     - 4,864 um2
+   * - repair on the extracted routes at 83e8d45 (the same record, Trials that were not kept)
+     - IHP
+     - 8_final (GDS)
+     - +0.17 ns nominal
+     - 0
+     - +0.08 ns
+     - 5
+     - 0
+     - 743,940 um2

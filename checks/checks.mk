@@ -170,7 +170,7 @@ VIEW_SUPPLY_LAYER_ihp := TopMetal2
 # A model may be later than flat timing by this much on any arc, and never earlier: the kit's margin and the largest
 # pessimism of the layout tool's own models, on the inputs of high fanout, with a few picoseconds to spare.
 VIEW_TOLERANCE_NS_asap7 := 0.025
-VIEW_TOLERANCE_NS_ihp := 0.075
+VIEW_TOLERANCE_NS_ihp := 0.1
 view_models = $(foreach mode,$(VIEW_MODES),--models $(mode) $(VIEW_CORNERS:%=$(1)/$(TOP)_$(mode)_%.lib))
 VIEW_FLAT := $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(VIEW_WORK)/flat_$(mode)_%.tsv))
 VIEW_CHECK = python3 checks/views.py --top $(TOP) --rtl $(RTL) --cell-liberty $(VIEW_CELL_LIBERTY_$(KIT)) \

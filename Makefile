@@ -159,7 +159,7 @@ $(B)/6_groute.odb: $(B)/groute.inputs
 	STAGE_INPUT=$(B)/5_cts.odb $(ON_TREE) $(call LAYOUT,$(B)/6_groute.log) flow/groute.tcl > /dev/null
 
 # fill and detailed route
-$(eval $(call inputs,route,$(B)/6_groute.odb $(LAYOUT_INPUTS) flow/route.tcl flow/extraction.tcl $(STACK_SCRIPT),$(FILL_CELLS) $(ROUTED_SETUP_MARGIN) $(HOLD_MARGIN) $(RCX_RULES) $(CUT_RESISTANCE)))
+$(eval $(call inputs,route,$(B)/6_groute.odb $(LAYOUT_INPUTS) flow/route.tcl flow/extraction.tcl $(ROUTED_REPAIR_SCRIPT) $(STACK_SCRIPT),$(FILL_CELLS) $(ROUTED_SETUP_MARGIN) $(HOLD_MARGIN) $(RCX_RULES) $(CUT_RESISTANCE)))
 $(B)/7_route.odb: $(B)/route.inputs
 	STAGE_INPUT=$(B)/6_groute.odb $(ON_TREE) $(call LAYOUT,$(B)/7_route.log) flow/route.tcl > /dev/null
 

@@ -20,8 +20,7 @@ if {$::env(ROUTED_SETUP_MARGIN) ne ""} {
   source flow/extraction.tcl
   set_cut_resistance
   remove_fillers
-  repair_routed_timing -setup_margin $::env(ROUTED_SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) \
-    -extract_args "-ext_model_file $::env(RCX_RULES)"
+  source $::env(ROUTED_REPAIR_SCRIPT)
   filler_placement $::env(FILL_CELLS)
   check_placement
   connect_supplies

@@ -16,7 +16,6 @@ slow corner of each kit (``make synth-asap7 synth-ihp``, four threads).
      - IHP cells
      - IHP error
      - larger error
-     - registers
    * - 12
      - 30,298
      - -32.7%

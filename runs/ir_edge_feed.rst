@@ -212,6 +212,49 @@ alone exceeds its limit, so the chip must connect to them along their length. On
 drop fed at both ends is 0.39 %, which leaves 1.61 % (19.3 mV) to the chip, and the chip connects
 there.
 
+Layouts of release 1.1
+----------------------
+
+``make KIT=ihp ir-edge-feed`` and ``make KIT=asap7 ir-edge-feed`` ran again on the final layouts of
+commit 0788a50, which release 1.1 rebuilds unchanged, with ``IR_EDGE_THREADS=2``.
+
+.. list-table:: Static drop at full load, typical corner, release 1.1 layouts
+   :header-rows: 1
+
+   * - kit
+     - rail
+     - fed along the straps (sign-off)
+     - both ends fed
+     - one end fed
+     - limit
+   * - ASAP7
+     - VDD
+     - 13.6 mV, 1.94 %
+     - 24.9 mV, 3.56 %
+     - 58.2 mV, 8.32 %
+     - 21.0 mV, 3 %
+   * - ASAP7
+     - VSS
+     - 13.1 mV, 1.87 %
+     - 23.9 mV, 3.41 %
+     - 57.9 mV, 8.27 %
+     - 21.0 mV, 3 %
+   * - IHP
+     - VDD
+     - 2.10 mV, 0.18 %
+     - 4.22 mV, 0.35 %
+     - 10.4 mV, 0.87 %
+     - 24.0 mV, 2 %
+   * - IHP
+     - VSS
+     - 1.92 mV, 0.16 %
+     - 4.28 mV, 0.36 %
+     - 10.3 mV, 0.86 %
+     - 24.0 mV, 2 %
+
+The conclusions stand: the ASAP7 block alone exceeds its limit when fed at the die edge, and the IHP
+block fed at both ends leaves 1.64 % (19.7 mV) of the worse rail to the chip.
+
 Not run
 -------
 

@@ -13,7 +13,8 @@ IHP layout), ``drc_v1_asap7.rst`` (V1 corner spacing at the rail stacks), ``idle
 ``vt_mix.rst`` (ASAP7 Vt mix), ``views.rst`` (hand-off views), ``release.rst`` (release 1.0),
 ``ir_edge_feed.rst`` (static drop with die-edge feeds), ``crossing_bounds.rst`` (bounds of the
 clock-domain crossings), ``release_1_0_1.rst`` (release 1.0.1), ``power_recovery.rst`` (power
-and area by unit and class) and ``acs_repair_gap.rst`` (IHP ACS paths from synthesis to layout).
+and area by unit and class), ``acs_repair_gap.rst`` (IHP ACS paths from synthesis to layout) and
+``release_1_1.rst`` (release 1.1).
 
 .. list-table::
    :header-rows: 1
@@ -432,3 +433,57 @@ and area by unit and class) and ``acs_repair_gap.rst`` (IHP ACS paths from synth
      - 5
      - 0
      - 743,940 um2
+   * - whole sign-off with ``--record`` at 83e8d45: FAIL electrical (65 clock gate test enables over the slew limit) (record: Power and area by unit and by class, First whole sign-off runs)
+     - ASAP7
+     - whole run
+     - sign-off slack passed
+     - 0
+     - 
+     - 1
+     - 0
+     - 4,864 um2
+   * - whole sign-off with ``--record`` at 83e8d45: FAIL slack (the same record)
+     - IHP
+     - whole run
+     - -0.141 ns (sign-off)
+     - -0.29 ns
+     - 
+     - 5
+     - 0
+     - 743,940 um2
+   * - whole sign-off with ``--record`` at 0788a50: SIGNOFF PASS, 97.59 mW (the same record, After, release 1.1)
+     - IHP
+     - whole run
+     - +0.119 ns (sign-off)
+     - 0
+     - +0.087 ns (sign-off)
+     - 5
+     - 0
+     - 744,165 um2
+   * - whole sign-off with ``--record`` at 0788a50: SIGNOFF PASS, 17.97 mW (the same record)
+     - ASAP7
+     - whole run
+     - +20.7 ps (sign-off)
+     - 0
+     - +5.4 ps (sign-off)
+     - 1
+     - 0
+     - 4,864 um2
+   * - release 1.1 at 8b6ee84 on a clean clone, ``--release``: SIGNOFF PASS, views checked (record: Release 1.1)
+     - ASAP7
+     - whole run
+     - +20.7 ps (sign-off)
+     - 0
+     - +5.4 ps (sign-off)
+     - 1
+     - 0
+     - 4,864 um2
+   * - release 1.1 at 8b6ee84 on a clean clone, ``--release``: SIGNOFF PASS, views checked (record: Release 1.1)
+     - IHP
+     - whole run
+     - +0.119 ns (sign-off)
+     - 0
+     - +0.087 ns (sign-off)
+     - 5
+     - 0
+     - 744,165 um2

@@ -224,3 +224,12 @@ A whole ``make signoff`` with the new step was not run. The models are judged at
 one slew and one load for each kit, not over their whole tables, and on the port arcs only, not on
 the clock insertion, pulse width and minimum period arcs. The figures of the section Clocks of the
 integration notes come from the first build.
+
+Release 1.1
+-----------
+
+On the IHP layout of release 1.1 the layout tool's model gave the latest clock-to-output of
+``pready`` at the slow corner 34.6 ps earlier than flat timing, past the margin of 25 ps, and the
+view check failed that arc. From commit 8b6ee84 every IHP port arc carries 45 ps and the tolerance
+is 100 ps. On that layout every IHP model then lies 11.4 to 83.3 ps on the pessimistic side
+(record: Release 1.1).

@@ -10,7 +10,7 @@ Each instance sits between the radio's iterative MIMO demapper and its MAC inter
 Every figure in this document was measured on the routed layout of the block itself.
 The block has no macros, so no figure rests on an abstract or on a typical-only model.
 The chip's own analyses that read the abstract or the timing models do rest on them, as the view table states.
-The figures come from the final layouts of release 1.0.1 (commit 861be86), and every run below read the ASAP7 clock period of 1.0416 ns.
+The figures come from the final layouts of release 1.1 (commit 8b6ee84), and every run below read the ASAP7 clock period of 1.0416 ns.
 
 .. list-table:: Runs that the figures come from
    :header-rows: 1
@@ -18,12 +18,12 @@ The figures come from the final layouts of release 1.0.1 (commit 861be86), and e
    * - run
      - what was run
      - layout
-   * - release 1.0.1 run
-     - ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of commit 861be86: the whole sign-off of both levels, with power and static drop over the bench's load windows (233 to 2,026 ns on ASAP7, 608 to 9,571 ns on IHP), the hand-off views on sign-off's parasitics with their check against flat timing, and the project's own checks (run record Release 1.0.1)
-     - final layouts of both kits, with the crossing bounds of release 1.0.1 and the IHP TopMetal2 straps at the die edges
+   * - release 1.1 run
+     - ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of commit 8b6ee84: the whole sign-off of both levels, with power and static drop over the bench's load windows (233 to 2,026 ns on ASAP7, 608 to 9,571 ns on IHP), the hand-off views on sign-off's parasitics with their check against flat timing, and the project's own checks (run record Release 1.1)
+     - final layouts of both kits, with the LLR store in the east band and the cells sized down where slack allows
    * - edge-feed analysis
-     - the power and static-drop checks of sign-off with each net fed only at the die-edge ends of its top straps (run record Static drop with die-edge feeds, section Layouts of release 1.0.1)
-     - as the release 1.0.1 run
+     - the power and static-drop checks of sign-off with each net fed only at the die-edge ends of its top straps (run record Static drop with die-edge feeds, section Layouts of release 1.1)
+     - the layouts of the whole sign-off runs with ``--record`` at commit 0788a50, which the release run rebuilt unchanged
 
 Hand-off views
 --------------
@@ -115,7 +115,7 @@ The models carry no power data, so the chip's power analysis takes the figures u
 Each model's setup and hold at every input and its latest and earliest clock-to-output at every output are checked against flat timing of the hand-off netlist on the same parasitics and Liberty, with the same constraints, at each corner and mode.
 The check reads both at 20 ps (ASAP7) or 0.1 ns (IHP) of input and clock slew and at 4 fF or 10 fF of output load, and takes the inputs from the clock's edge at the block's clock port.
 A model may be later than flat timing by the tolerance below on any arc, and never earlier.
-The layout tool's own models missed flat timing by up to 3.5 ps on ASAP7 and 22 ps on IHP on the optimistic side, so every port arc carries a margin of about half a percent of the clock period.
+The layout tool's own models missed flat timing on the optimistic side by up to 3.5 ps on ASAP7 and by up to 34.6 ps on IHP (the latest clock-to-output of ``pready`` at the slow corner), so every port arc carries a margin of under one percent of the clock period.
 
 .. list-table::
    :header-rows: 1
@@ -127,8 +127,8 @@ The layout tool's own models missed flat timing by up to 3.5 ps on ASAP7 and 22 
      - 5 ps
      - 25 ps
    * - IHP
-     - 25 ps
-     - 75 ps
+     - 45 ps
+     - 100 ps
 
 The margin makes setup, hold and the latest clock-to-output later and the earliest clock-to-output earlier.
 The tolerance covers the margin and the pessimism of the layout tool's models on inputs of high fanout, which reached 18 ps on ASAP7 and 40 ps on IHP.
@@ -172,7 +172,7 @@ The uncertainty in the block's constraints is 31 ps for setup and 8 ps for hold 
 The timing models give the insertion delay of each clock from its port to the block's registers.
 The neighbours' clock trees must be balanced to it, because the port budgets count from the mean arrival at the block's registers.
 
-.. list-table:: Clock insertion and shortest internal period in ``func`` (release 1.0.1 run, views)
+.. list-table:: Clock insertion and shortest internal period in ``func`` (release 1.1 run, views)
    :header-rows: 1
 
    * - kit
@@ -182,38 +182,38 @@ The neighbours' clock trees must be balanced to it, because the port budgets cou
      - ``pclk`` insertion, min to max
    * - ASAP7
      - slow
-     - 0.182 to 0.222 ns
-     - 1.008 ns
-     - 0.086 to 0.094 ns
+     - 0.175 to 0.201 ns
+     - 1.023 ns
+     - 0.080 to 0.088 ns
    * - ASAP7
      - typical
-     - 0.130 to 0.158 ns
-     - 0.733 ns
-     - 0.064 to 0.069 ns
+     - 0.127 to 0.145 ns
+     - 0.736 ns
+     - 0.060 to 0.066 ns
    * - ASAP7
      - fast
-     - 0.101 to 0.124 ns
+     - 0.099 to 0.115 ns
      - 0.584 ns
-     - 0.051 to 0.056 ns
+     - 0.047 to 0.053 ns
    * - IHP
      - slow
-     - 1.121 to 1.311 ns
-     - 5.064 ns
-     - 0.430 to 0.451 ns
+     - 1.079 to 1.248 ns
+     - 5.090 ns
+     - 0.429 to 0.459 ns
    * - IHP
      - typical
-     - 0.729 to 0.836 ns
-     - 3.180 ns
-     - 0.305 to 0.320 ns
+     - 0.704 to 0.805 ns
+     - 3.102 ns
+     - 0.301 to 0.326 ns
    * - IHP
      - fast
-     - 0.502 to 0.558 ns
-     - 2.132 ns
-     - 0.223 to 0.241 ns
+     - 0.494 to 0.553 ns
+     - 2.075 ns
+     - 0.222 to 0.248 ns
 
 The shortest period is the model's minimum period of ``clk``, the period less the worst setup slack inside the block.
-The views carry sign-off's extraction, on which that slack is +33.4 ps on ASAP7 and +0.144 ns on IHP in the models, with their margin.
-Sign-off measured +34.2 ps of setup and +7.1 ps of hold on ASAP7, and +0.146 ns and +0.050 ns on IHP (release 1.0.1 run).
+The views carry sign-off's extraction, on which that slack is +18.7 ps on ASAP7 and +0.118 ns on IHP in the models, with their margin.
+Sign-off measured +20.7 ps of setup and +5.4 ps of hold on ASAP7, and +0.119 ns and +0.087 ns on IHP (release 1.1 run).
 
 Resets
 ------
@@ -305,7 +305,7 @@ Every stream and APB output comes from flip-flops through at most one gate, and 
 The models give the block's side of each budget, from the clock pin.
 The figures are the largest over the ports of each clock, read at 20 ps (ASAP7) or 100 ps (IHP) of input and clock slew and at the port load above.
 
-.. list-table:: Port timing of the models in ``func``, from the clock pin (release 1.0.1 run, views)
+.. list-table:: Port timing of the models in ``func``, from the clock pin (release 1.1 run, views)
    :header-rows: 1
 
    * - kit
@@ -318,56 +318,56 @@ The figures are the largest over the ports of each clock, read at 20 ps (ASAP7) 
      - ``pclk`` hold
    * - ASAP7
      - slow
-     - 0.506 ns
-     - 0.275 ns
-     - 0.139 ns
-     - 0.419 ns
-     - 0.767 ns
-     - 0.026 ns
+     - 0.575 ns
+     - 0.365 ns
+     - 0.125 ns
+     - 0.431 ns
+     - 0.766 ns
+     - 0.017 ns
    * - ASAP7
      - typical
-     - 0.348 ns
-     - 0.181 ns
-     - 0.104 ns
-     - 0.290 ns
-     - 0.496 ns
-     - 0.026 ns
+     - 0.395 ns
+     - 0.237 ns
+     - 0.092 ns
+     - 0.297 ns
+     - 0.495 ns
+     - 0.019 ns
    * - ASAP7
      - fast
-     - 0.257 ns
-     - 0.136 ns
-     - 0.087 ns
-     - 0.219 ns
-     - 0.349 ns
-     - 0.025 ns
+     - 0.294 ns
+     - 0.170 ns
+     - 0.075 ns
+     - 0.222 ns
+     - 0.347 ns
+     - 0.019 ns
    * - IHP
      - slow
-     - 2.776 ns
-     - 1.354 ns
-     - 0.866 ns
-     - 1.730 ns
-     - 5.298 ns
-     - -0.284 ns
+     - 2.793 ns
+     - 1.458 ns
+     - 0.794 ns
+     - 3.819 ns
+     - 7.514 ns
+     - -0.120 ns
    * - IHP
      - typical
-     - 1.744 ns
-     - 0.852 ns
-     - 0.572 ns
-     - 1.083 ns
-     - 3.079 ns
-     - -0.135 ns
+     - 1.743 ns
+     - 0.917 ns
+     - 0.522 ns
+     - 2.360 ns
+     - 4.250 ns
+     - -0.021 ns
    * - IHP
      - fast
-     - 1.155 ns
-     - 0.538 ns
-     - 0.406 ns
-     - 0.714 ns
-     - 1.887 ns
-     - -0.050 ns
+     - 1.152 ns
+     - 0.591 ns
+     - 0.386 ns
+     - 1.522 ns
+     - 2.464 ns
+     - 0.041 ns
 
 Each figure contains the clock insertion, so a neighbour whose registers see ``clk`` at the block's insertion delay gets the budgets of the table above.
 A neighbour clocked earlier loses the difference on outputs and gains it on inputs, and its hold margin into the block shrinks by it.
-On IHP at the slow corner the ``clk`` hold of 0.87 ns at the pin is met only where the neighbour's launching registers follow the block's insertion delay.
+On IHP at the slow corner the ``clk`` hold of 0.79 ns at the pin is met only where the neighbour's launching registers follow the block's insertion delay.
 The ``shift`` models give the same for the scan ports and ``scan_en``.
 
 Abutment
@@ -392,7 +392,7 @@ Scan
 
 The block has 9 scan chains, stitched by location in the layout, so that no chain changes clock.
 
-.. list-table:: Scan chains of the final layouts (``sova_scan_chains.txt`` of the release 1.0.1 run)
+.. list-table:: Scan chains of the final layouts (``sova_scan_chains.txt`` of the release 1.1 run)
    :header-rows: 1
 
    * - chain
@@ -419,7 +419,7 @@ The block has 9 scan chains, stitched by location in the layout, so that no chai
 A bit shifted in at ``scan_in[i]`` appears at ``scan_out[i]`` after as many shift cycles as the chain has flip-flops.
 The ASAP7 scan flip-flops shift through their inverting output, so on ASAP7 the chains of odd length (0, 2, 4 and 6) return the complement of the pattern, and the others return it as it was shifted in.
 The IHP chains do not invert.
-Every chain has passed a shift simulation on the final netlist of its kit (project checks of the release 1.0.1 run, 9 of 9 chains and 5,230 flip-flops on each kit).
+Every chain has passed a shift simulation on the final netlist of its kit (project checks of the release 1.1 run, 9 of 9 chains and 5,230 flip-flops on each kit).
 
 The chip's test controller holds ``test_mode`` at 1 for the whole test, drives ``scan_en`` high to shift and low to capture, and runs both clocks at the shift frequency (100 MHz on ASAP7, 50 MHz on IHP).
 With ``test_mode`` at 1 the clock gates pass the clock and both synchronized resets stay released.
@@ -462,7 +462,7 @@ The abstract blocks every layer that the block uses over the whole outline, so c
 The limit on static drop is 3% (21.0 mV) on ASAP7 and 2% (24.0 mV) on IHP for each rail.
 The chip's drop between its supply and the block's straps adds to the block's own, so the chip may add at most the rest of the limit.
 
-.. list-table:: Static drop of one instance at full load, fed along the straps as sign-off assumes, typical corner (release 1.0.1 run)
+.. list-table:: Static drop of one instance at full load, fed along the straps as sign-off assumes, typical corner (release 1.1 run)
    :header-rows: 1
 
    * - kit
@@ -472,26 +472,26 @@ The chip's drop between its supply and the block's straps adds to the block's ow
      - left for the chip
    * - ASAP7
      - VDD
-     - 1.92%, 13.4 mV
+     - 1.94%, 13.6 mV
      - 3%, 21.0 mV
-     - 1.08%, 7.6 mV
+     - 1.06%, 7.4 mV
    * - ASAP7
      - VSS
-     - 2.17%, 15.2 mV
+     - 1.87%, 13.1 mV
      - 3%, 21.0 mV
-     - 0.83%, 5.8 mV
+     - 1.13%, 7.9 mV
    * - IHP
      - VDD
-     - 0.19%, 2.28 mV
+     - 0.18%, 2.10 mV
      - 2%, 24.0 mV
-     - 1.81%, 21.7 mV
+     - 1.82%, 21.9 mV
    * - IHP
      - VSS
-     - 0.17%, 2.07 mV
+     - 0.16%, 1.92 mV
      - 2%, 24.0 mV
-     - 1.83%, 21.9 mV
+     - 1.84%, 22.1 mV
 
-Sign-off computes the drop from its power over the bench's sustained decode window (18.33 mW on ASAP7, 102.38 mW on IHP), so the figures above are those of full load.
+Sign-off computes the drop from its power over the bench's sustained decode window (17.97 mW on ASAP7, 97.59 mW on IHP), so the figures above are those of full load.
 
 The same checks were run again as an analysis, not as a limit, with each net fed only at the die-edge ends of its top straps (run record Static drop with die-edge feeds).
 On IHP, where that is the connection, the chip keeps most of the limit.
@@ -507,24 +507,24 @@ On ASAP7 the block alone then exceeds it, which is why the M9 straps must be con
      - one end fed (south or west)
    * - ASAP7
      - VDD
-     - 3.38%, 23.6 mV
+     - 3.56%, 24.9 mV
      - none
-     - 8.64%, 60.5 mV
+     - 8.32%, 58.2 mV
    * - ASAP7
      - VSS
-     - 3.78%, 26.4 mV
+     - 3.41%, 23.9 mV
      - none
-     - 8.58%, 60.0 mV
+     - 8.27%, 57.9 mV
    * - IHP
      - VDD
-     - 0.39%, 4.70 mV
-     - 1.61%, 19.3 mV
-     - 0.94%, 11.2 mV
+     - 0.35%, 4.22 mV
+     - 1.65%, 19.8 mV
+     - 0.87%, 10.4 mV
    * - IHP
      - VSS
-     - 0.39%, 4.63 mV
-     - 1.61%, 19.4 mV
-     - 0.92%, 11.1 mV
+     - 0.36%, 4.28 mV
+     - 1.64%, 19.7 mV
+     - 0.86%, 10.3 mV
 
 Area and power
 --------------
@@ -545,23 +545,23 @@ Leakage at the slow corner was not measured.
    * - die outline
      - 116.802 x 83.430 um, 9,744.8 um2
      - 1,381.440 x 986.580 um, 1,362,901 um2 (1.363 mm2)
-     - release 1.0.1 run
+     - release 1.1 run
    * - standard-cell area
-     - 4,930.3 um2
-     - 786,245 um2
-     - release 1.0.1 run
+     - 4,864.2 um2
+     - 744,165 um2
+     - release 1.1 run
    * - placed cells, without filler, decap and tap cells
-     - 32,896
-     - 54,028
-     - release 1.0.1 run
+     - 32,737
+     - 49,791
+     - release 1.1 run
    * - power in sustained decode
-     - 18.33 mW, 0.035 mW of it leakage
-     - 102.38 mW, 0.010 mW of it leakage
-     - release 1.0.1 run
+     - 17.97 mW, 0.026 mW of it leakage
+     - 97.59 mW, 0.009 mW of it leakage
+     - release 1.1 run
    * - idle power, clock running
-     - 1.45 mW, 7.92% of the check's 18.35 mW in sustained decode
-     - 5.77 mW, 5.64% of the check's 102.38 mW in sustained decode
-     - release 1.0.1 run, project checks
+     - 1.36 mW, 7.58% of the check's 18.00 mW in sustained decode
+     - 5.91 mW, 6.06% of the check's 97.59 mW in sustained decode
+     - release 1.1 run, project checks
 
 .. list-table:: Instances on each chip, from the figures of one instance
    :header-rows: 1
@@ -575,15 +575,15 @@ Leakage at the slow corner was not measured.
    * - mesh router
      - 3 x ``sova_asap7``
      - 29,234 um2 (0.029 mm2)
-     - 14,791 um2
-     - 54.98 mW
-     - 4.36 mW
+     - 14,593 um2
+     - 53.92 mW
+     - 4.09 mW
    * - 802.11ah gateway
      - 1 x ``sova_ihp``
      - 1,362,901 um2 (1.363 mm2)
-     - 786,245 um2
-     - 102.38 mW
-     - 5.77 mW
+     - 744,165 um2
+     - 97.59 mW
+     - 5.91 mW
 
 The mesh chip's figures assume all three radios decode at once, each at the full rate of one information bit per cycle.
 Its idle figure holds while all three wait between packets with their clocks running.

@@ -595,6 +595,7 @@ No input port reaches a gate enable in the cycle it arrives.
 Once the last step of a packet has left, no gate opens.
 Only the clock tree above the gates, pass control, the APB registers and the synchronizers then switch.
 Idle power with the clock running must stay at or below 15% of full-load standard-cell power, where full load uses the activity of the sustained workload run.
+In the release 1.1 run the project's check measured 1.36 mW against 18.00 mW (7.58%) on ASAP7 and 5.91 mW against 97.59 mW (6.06%) on IHP, at the typical corner, and the clock group (tree and gates) drew 0.87 mW and 2.67 mW of it.
 
 Scan
 ----
@@ -765,7 +766,7 @@ The grid uses 2.2 um TopMetal1 straps and 6.0 um TopMetal2 straps at 75.6 um for
 TopMetal2 is the top layer, so the chip can reach the straps only at their ends, and they run to the west and east die edges.
 Fed at both ends only, the block's drop roughly doubles but stays within a quarter of the limit, and the chip's grid may add the rest.
 
-.. list-table:: Static drop at full load on the typical supply, the block's and the chip's share (release 1.0.1 run)
+.. list-table:: Static drop at full load on the typical supply, the block's and the chip's share (release 1.1 run)
    :header-rows: 1
 
    * - kit and rail
@@ -775,24 +776,24 @@ Fed at both ends only, the block's drop roughly doubles but stays within a quart
      - block's drop, fed at the die edge only (analysis)
    * - ASAP7 VDD
      - 3%, 21.0 mV of 0.7 V
-     - 1.92%, 13.4 mV
-     - 1.08%, 7.6 mV
-     - 3.38%, 23.6 mV, over the limit
+     - 1.94%, 13.6 mV
+     - 1.06%, 7.4 mV
+     - 3.56%, 24.9 mV, over the limit
    * - ASAP7 VSS
      - 3%, 21.0 mV
-     - 2.17%, 15.2 mV
-     - 0.83%, 5.8 mV
-     - 3.78%, 26.4 mV, over the limit
+     - 1.87%, 13.1 mV
+     - 1.13%, 7.9 mV
+     - 3.41%, 23.9 mV, over the limit
    * - IHP VDD
      - 2%, 24.0 mV of 1.2 V
-     - 0.19%, 2.28 mV
-     - 1.81%, 21.7 mV, or 1.61%, 19.3 mV at the die edge
-     - 0.39%, 4.70 mV
+     - 0.18%, 2.10 mV
+     - 1.82%, 21.9 mV, or 1.65%, 19.8 mV at the die edge
+     - 0.35%, 4.22 mV
    * - IHP VSS
      - 2%, 24.0 mV
-     - 0.17%, 2.07 mV
-     - 1.83%, 21.9 mV, or 1.61%, 19.4 mV at the die edge
-     - 0.39%, 4.63 mV
+     - 0.16%, 1.92 mV
+     - 1.84%, 22.1 mV, or 1.64%, 19.7 mV at the die edge
+     - 0.36%, 4.28 mV
 
 The chip connects along the M9 straps on ASAP7 and at the die edge on IHP, so the chip's share is the fourth column on ASAP7 and the smaller figure of that column on IHP.
 
@@ -807,7 +808,8 @@ Every stage may use all three flavours.
 Synthesis maps at the slow corner against the full period, and most of its cells come out RVT.
 Repair in placement, after the tree and at global route mixes the flavours, while the clock tree and hold repair came out RVT.
 No flavour is barred, because only the ACS loop and the row update need SLVT, and they hold a small share of the cells.
-A scripted stage that swaps cells to RVT by slack on the routed database was not needed, since the mix lies far inside both limits.
+On the global routes, after setup repair, every cell with slack to spare takes the smallest cell of its family and the highest threshold voltage with which each of its pins keeps 15 ps of setup slack, which moves the mix further towards RVT (from 80.84% in release 1.0.1).
+The mix lies far inside both limits, so no stage on the routed database swaps flavours.
 
 .. list-table::
    :header-rows: 1
@@ -817,35 +819,35 @@ A scripted stage that swaps cells to RVT by slack on the routed database was not
      - LVT
      - SLVT
    * - flip-flops and clock gates
-     - 4,656
-     - 359
-     - 312
+     - 4,796
+     - 181
+     - 350
    * - logic and inverters from synthesis
-     - 19,886
-     - 3,363
-     - 1,635
+     - 22,613
+     - 1,649
+     - 796
    * - logic added in layout, repair buffers and tie cells
-     - 1,339
-     - 305
-     - 324
+     - 1,422
+     - 104
+     - 107
    * - clock tree
-     - 299
+     - 245
      - 0
      - 0
    * - hold buffers
-     - 292
+     - 348
      - 0
      - 0
    * - port buffers
-     - 121
-     - 2
-     - 3
-   * - all, 32,896 cells
-     - 80.84%
-     - 12.25%
-     - 6.91%
+     - 124
+     - 1
+     - 1
+   * - all, 32,737 cells
+     - 90.26%
+     - 5.91%
+     - 3.83%
 
-The table counts the final netlist of release 1.0.1, and the percentages are those of the Vt mix check in the release run.
+The table counts the final netlist of release 1.1, and the percentages are those of the Vt mix check in the release run.
 
 Sizing
 ------
@@ -870,8 +872,8 @@ Timing, the drain rule and the buffer depth all follow from W through the rules 
      - 30,928
      - 42,400
    * - instances, final layout
-     - 32,896
-     - 54,028
+     - 32,737
+     - 49,791
    * - die outline
      - 116.802 x 83.430 um (1.400:1)
      - 1,381.440 x 986.580 um (1.400:1)
@@ -885,11 +887,12 @@ The counts for every W tried are in the run record on window sizing.
 These outlines were sized at 1.4:1 from the synthesized area of the frozen RTL at 52% utilization (52.1% on both kits).
 They are now fixed figures in each kit's flow settings, so a changed netlist cannot move the die, and the floorplan measures the utilization instead of setting it.
 
-The planned counts are those of the synthesized netlist and the final layout of both kits of release 1.0.1 (commit 861be86).
+The counts are those of the synthesized netlist and the final layout of both kits of release 1.1.
 Taps, fill and decap are left out.
 The IHP netlist holds 1,648 buffers that synthesis builds for the library's fanout limit of 8, and 40,752 cells without them, 1.32 times the ASAP7 count.
 Most of the rest of that ratio comes from the ACS array, whose adders and compares map to full adders and majority gates on ASAP7, which the IHP library lacks.
 Setup repair of the ACS array makes most of the IHP growth from synthesis to layout, and the final count moves by several hundred cells from one layout run to the next.
+Logic that synthesis shares between two ACS units is placed in the tile of the units that it drives, which took about 2,250 instances off the IHP count, and cells are sized down on the global routes where slack allows.
 Release 1.0.1 held every IHP data slew under 0.75 ns in layout, which added about 2,400 of them, until the LLR store stood beside its reader and the bound was dropped for release 1.1.
 The run record on instance counts breaks these counts down by function.
 

@@ -6,6 +6,7 @@ Every finding below was shown with a failing case, and the architecture was chan
 A second review of the specification's rules found five more cases (S1 to S5), which are settled in the Fustian-SOVA specification.
 A reading of the hand-off views and documents of release 1.0 against its sign-off run found four more (H1 to H4), which release 1.0.1 settles.
 The move of the LLR store into the east band for release 1.1 was reviewed in the same way, and one finding (P1) was shown.
+The extrinsic scaling of release 1.2 and the plan to add it by an engineering change on the layouts of release 1.1 were reviewed in the same way before the RTL changed, and six findings (E1 to E6) were shown.
 Bench runs are named by their plusarg (``+test=NAME``).
 
 .. list-table::
@@ -186,3 +187,40 @@ Bench runs are named by their plusarg (``+test=NAME``).
        The rest of the band, which holds the store, the extrinsic buffer, the output stage and the row select registers, would have stood 1.29 to 1.32 times denser than the other bands.
      - The MAC buffer's part follows its share of the band's cell area, so every region of the band placement stands at the same density.
      - The cell area over the box area of each region in the JSON that ``flow/bands.py`` writes (0.46 on IHP and 0.48 on ASAP7 in every band), and placement, global-route overflow and sign-off of the release 1.1 layouts (run record Power and area by unit and by class).
+   * - E1
+     - serious
+     - The scaling behind the subtraction does not fit the output stage's cycle.
+       In the release 1.1 sign-off ``out_ext_b[0]`` has +22.9 ps at the ASAP7 slow corner, on a 0.94 ns path from the first-step flag through the lowest reliability and the subtraction.
+       The 1.2 function, mapped alone without wires, took 290 ps more than the 1.1 function on ASAP7 and 2.3 ns more on IHP, where the path has +0.79 ns.
+     - The output stage forms the scaled extrinsic value for each of the 15 a-posteriori values from the stored LLR and EXT_SCALE, which are registered a cycle earlier, and the lowest reliability and coded bit only select among them (specification, section Output stage).
+       No stage is added.
+       In the synthesized netlists without wires the worst ``out_ext`` slack went from 176.8 ps (1.1) to 202.9 ps on ASAP7 and from 1.99 ns to 1.42 ns on IHP, where the stored LLR now starts the path.
+     - Setup and hold of the ECO layouts in the whole sign-off runs of release 1.2 (run record Engineering change of release 1.2).
+   * - E2
+     - moderate
+     - Scan insertion by the least added wire alone can put a new flip-flop on a chain of the other clock, since ``pclk`` and ``clk`` chain flip-flops lie side by side in the north strip.
+       At ``config_sync.config_rate`` a ``clk`` chain pair added 0.00 um and the best ``pclk`` pair 0.50 um.
+     - A new flip-flop joins a chain of its own clock, just ahead of the nearest flip-flop of that chain.
+     - The scan shift check on the ECO layouts of both kits, and the floorplan and scan targets (run record Engineering change of release 1.2).
+   * - E3
+     - minor
+     - The register counts hold only if the new fields take new bit positions.
+       With ``config_hold`` packed as rate, scale, EXT_SCALE and timeout, or EXT_SCALE placed below the flags of a store entry, existing registers would keep their names with other meanings, and a copy by name would join wrong bits.
+     - Each new field lies above the existing bits of its word (``config_hold[22:21]``, ``stored[14:13]``), and new and changed registers are found by their next-state functions, not by name.
+     - The ECO stage's list of 74 new and 12 changed registers on both kits, and sign-off's equivalence check of the ECO netlists against the new netlists.
+   * - E4
+     - minor
+     - Copying the whole fan-in cone of each new store bit up to registers would copy its entry's write decode 32 times and load the write valid again.
+       Removing every cell that drives nothing would remove the start's fill, decap and tap cells, which have no output.
+     - The copy stops at a net of the start that computes the same function, and removal starts only from the cells that drove the moved data pins.
+     - The counts of added and removed cells in the ECO stage's log and in sign-off's frozen figures (run record Engineering change of release 1.2).
+   * - E5
+     - minor
+     - The factor k of the scaling rule took the symbol of the step index k in the same list.
+     - The factor is f.
+     - The specification, section Output stage.
+   * - E6
+     - minor
+     - Release 1.1 ignored bits [5:4] of ``SCALE``, so software that wrote 0x34 got SCALE = 4 and unscaled extrinsic values, and would get them scaled by 5/8 on release 1.2.
+     - The ports and registers document tells software written for release 1.1 to write 0 to those bits.
+     - A bench run that writes 0x34 to ``SCALE`` and checks the scaled outputs.

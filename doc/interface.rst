@@ -256,6 +256,12 @@ Bits not listed read as 0 and ignore writes.
      - 0x0000_0004
      - [3:0]
      - ``SCALE``, difference scaling in sixteenths
+   * -
+     -
+     -
+     -
+     - [5:4]
+     - ``EXT_SCALE``, extrinsic values scaled by (8 - ``EXT_SCALE``) / 8, reset value 0
    * - 0x008
      - ``TIMEOUT``
      - RW
@@ -300,13 +306,14 @@ Bits not listed read as 0 and ignore writes.
      - ``DEPTH``, entries of each output buffer (32 or 64)
 
 Writes take the bytes that ``pstrb`` selects.
+Release 1.1 ignored bits [5:4] of ``SCALE``, which now hold ``EXT_SCALE``, so software written for it must write 0 there to keep its extrinsic values unscaled.
 The timeout rule applies to the 16-bit value after the strobes have been applied, and a read returns the stored value.
 ``pprot`` is ignored.
 
 ``pslverr`` is 1 for an offset outside the table, for a write to a read-only register and for an address with ``paddr[1:0]`` not 0.
 Such a write changes nothing and such a read returns 0.
 
-Every write to ``CTRL``, ``SCALE`` or ``TIMEOUT`` is sent to the ``clk`` side as one set of all three settings.
+Every write to ``CTRL``, ``SCALE`` or ``TIMEOUT`` is sent to the ``clk`` side as one set of all the settings.
 The settings are used from the first pass whose first step is accepted after the ``clk`` side has loaded them (specification, section Settings of a pass).
 The load comes at most 8 ``pclk`` cycles plus 12 ``clk`` cycles after the edge that ends the write's access phase.
 Without a transfer in flight it comes within 2 ``pclk`` cycles plus 4 ``clk`` cycles.

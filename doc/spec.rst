@@ -65,10 +65,10 @@ Units
      - 64:1 row select, position select, two drain registers
    * - LLR store
      - ``llr_store``
-     - masked input LLRs of every step in flight, read when the step is output
+     - masked input LLRs, flags and EXT_SCALE of every step in flight, read when the step is output
    * - output stage
      - ``output_stage``
-     - re-encoding by min-sum over the taps, extrinsic subtraction and saturation, MAC LLR
+     - re-encoding by min-sum over the taps, extrinsic subtraction, scaling and saturation, MAC LLR
    * - output buffers
      - ``stream_fifo`` (ext, mac)
      - one buffer per output stream, credit return to the input
@@ -276,14 +276,79 @@ At the first step of every pass this history is cleared to bit 0 with reliabilit
   Its reliability rel_a is the minimum of the reliabilities over the same taps.
   c_b and rel_b are formed in the same way over taps B.
 * The a-posteriori value of coded bit x is app_x = (c_x ? -2 : 2) x rel_x, in the range -14 to 14.
-* The extrinsic value is ext_x = clamp(app_x - L_x, -15, 15) as 5-bit two's complement, with L_x the masked input LLR of step k.
-  An erased input has L_x = 0 and returns app_x.
-  When b was punctured by the rate, ext_b = 0.
+* The difference v_x = app_x - L_x, with L_x the masked input LLR of step k, lies in the range -29 to 29.
+  An erased input has L_x = 0, so v_x = app_x.
+* The extrinsic value is scaled by f = 8 - EXT_SCALE (8, 7, 6 or 5 eighths), rounded half away from zero and saturated:
+
+  .. math::
+
+     ext_x = \mathrm{sign}(v_x) \cdot \min\left(15, \; \lfloor (|v_x| \cdot f + 4) / 8 \rfloor\right)
+
+  as 5-bit two's complement, so v and -v give opposite values.
+  EXT_SCALE = 0 gives ext_x = clamp(v_x, -15, 15), the function of release 1.1.
+  When b was punctured by the rate, ext_b = 0 at every EXT_SCALE.
+
 * The MAC LLR is mac_llr = (u_k ? -r_k : r_k) as 4-bit two's complement, in the range -7 to 7.
 * ``ext_last`` and ``mac_last`` carry the step's own ``llr_last``.
   ``ext_first`` and ``mac_first`` are 1 on the first step of a pass.
 
 While ``ext_valid`` is low every other ``ext_`` output is 0, and the same holds for the ``mac_`` outputs.
+
+.. list-table:: Examples of the extrinsic scaling
+   :header-rows: 1
+
+   * - EXT_SCALE
+     - f
+     - v = 1
+     - v = 3
+     - v = 4
+     - v = -4
+     - v = 12
+     - v = 24
+     - v = 29
+   * - 0
+     - 8
+     - 1
+     - 3
+     - 4
+     - -4
+     - 12
+     - 15
+     - 15
+   * - 1
+     - 7
+     - 1
+     - 3
+     - 4
+     - -4
+     - 11
+     - 15
+     - 15
+   * - 2
+     - 6
+     - 1
+     - 2
+     - 3
+     - -3
+     - 9
+     - 15
+     - 15
+   * - 3
+     - 5
+     - 1
+     - 2
+     - 3
+     - -3
+     - 8
+     - 15
+     - 15
+
+Ties such as v = 4 at f = 5 (2.5) round away from zero.
+Saturation at 15 starts at a magnitude of v of 24, 20, 17 and 15 for f = 5, 6, 7 and 8.
+
+The scaling does not fit behind the subtraction in the output stage's cycle, whose path from the taps through the lowest reliability already binds on ASAP7.
+Because app_x takes only the 15 values 2 r and -2 r (r from 0 to 7), the stage forms ext_x for each of them from the stored LLR and EXT_SCALE, which are registered a cycle earlier, while the taps settle.
+The lowest reliability and the coded bit then only select one of these values.
 
 Passes
 ------
@@ -299,9 +364,11 @@ The next pass may start with a step accepted in the following cycle.
 Settings of a pass
 ^^^^^^^^^^^^^^^^^^
 
-The rate, the scale and the timeout are sampled together from the ``clk``-side configuration when the first step of a pass is accepted.
+The rate, the scale, the extrinsic scale (EXT_SCALE) and the timeout are sampled together from the ``clk``-side configuration when the first step of a pass is accepted.
 They travel with the first-step marker to their users, so one pass never mixes settings.
-An APB write therefore takes effect at the first pass whose first step is accepted after the ``clk`` side has loaded it.
+The rate reaches the output stage as the puncture flag of each step, and EXT_SCALE is written into the LLR store with each step of the pass beside its LLRs.
+The drained steps of a pass therefore keep its own EXT_SCALE while the next pass, with another value, is already running.
+An APB write therefore takes effect at the first pass whose first step is accepted after the ``clk`` side has loaded it, and a write during a pass leaves that pass unchanged.
 
 Idle timeout
 ^^^^^^^^^^^^
@@ -354,7 +421,7 @@ Step k is accepted at edge a and read at edge R, as given under Output selection
      - s0, port values registered without an enable, valid = ``llr_valid`` and ``llr_ready``, first-step marker, step parity
      - ``llr_input``
    * - a + 1
-     - s1, branch metrics registered, masked LLRs written into the LLR store
+     - s1, branch metrics registered, masked LLRs, flags and EXT_SCALE written into the LLR store
      - ``branch_metric``, ``llr_store``
    * - a + 2
      - s2, pm', dec and signed d (the first step uses the initial metrics)
@@ -483,7 +550,7 @@ Clock-domain crossings
    * - crossing
      - direction
      - method
-   * - configuration (rate, scale, timeout)
+   * - configuration (rate, scale, extrinsic scale, timeout), 23 bits
      - ``pclk`` to ``clk``
      - four-phase request and acknowledge
    * - status (passes, timed out, busy)
@@ -902,3 +969,54 @@ RTL freeze
 The RTL is frozen at commit 7ac6c98, which set W = 12.
 The first layouts to GDS and the first whole sign-off runs of both kits called for no RTL change, only changes to the constraints and the layout scripts.
 A later RTL change needs a reason from a sign-off report, a review finding or a failing test, and the same review as the plan.
+Release 1.1, commit 8b6ee84, is the frozen design of the layouts.
+Release 1.2 adds EXT_SCALE (section Output stage) as a change of function on those layouts, without a new run from synthesis (section Engineering change of release 1.2).
+
+Engineering change of release 1.2
+---------------------------------
+
+The RTL change adds 74 flip-flops and changes the next-state function of 12 more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - new registers
+     - changed registers
+   * - ``apb_regs``
+     - ``config_ext_scale`` (2)
+     - ``prdata[5:4]``, which read ``EXT_SCALE`` at ``SCALE``
+   * - ``config_sync``
+     - ``config_hold[22:21]`` and ``config_ext_scale`` (2) on the ``clk`` side
+     -
+   * - ``llr_input``
+     - ``step_ext_scale`` (2), the pass's value
+     -
+   * - ``llr_store``
+     - ``stored[14:13]`` in each of the 32 entries, ``store_ext_scale`` (2)
+     -
+   * - ``output_stage``
+     -
+     - ``out_ext_a``, ``out_ext_b`` (10)
+
+The start of the change on each kit is the final database of release 1.1, which ``make`` rebuilds from commit 8b6ee84 with that commit's own flow.
+Its DEFs equal those of the release byte for byte.
+The 1.2 RTL is synthesized with the settings of release 1.1.
+Each new field lies above the existing bits of its word, so that every register of release 1.1 keeps its name and meaning.
+New and changed registers are found by their next-state functions, which are compared by random patterns over the register outputs and ports of both netlists.
+The fan-in cone of each of them in the new netlist is copied into the start database up to registers and ports, and it stops earlier at a net of the start that computes the same function, such as the write enables of the LLR store.
+A net whose patterns are almost all 0 or all 1 is never matched in this way, because a few patterns cannot tell such functions apart.
+The changed registers' data pins are then moved onto the copies.
+Of the cells that drove those pins before, those that then drive nothing are removed, and so on back through their cones.
+The new cells are placed at the centre of the cells that they connect, and detailed placement legalizes them with every start cell locked.
+A new flip-flop takes its clock from the leaf net that clocks the nearest register of its clock-gate group.
+It joins a scan chain of its own clock just ahead of the nearest flip-flop of that chain, so that no chain changes clock and no chain ends anew.
+Fill is taken out where the new cells go and added again, only the nets whose pins changed or moved are routed again, and setup and hold are repaired on the paths through the new cells.
+
+The equivalence check of sign-off proves the result against the new netlist, so a function matched wrongly by its patterns would fail it.
+Sign-off compares the result with its start in a ``[frozen]`` section that keeps the ports, pin shapes, pin order, outline, placement and clock tree.
+Removed cells and the new clock sinks are listed as exceptions with their reason.
+The synthesized 1.2 netlist is the reference of the equivalence check, and the RTL check holds the layout against the 1.2 RTL.
+The change must move no start cell, resize or remove cells only on the paths of the patch, and route again no more than 2% of the start's signal nets beyond the patch's own.
+On ASAP7 the new cells keep the V1 spacing at the rail stacks.
+Every limit of release 1.1 applies unchanged, with the same constraints and power window.

@@ -18,6 +18,7 @@ module apb_regs
   input  logic                   status_configured,
   output logic                   config_rate,
   output logic [SCALE_WIDTH-1:0] config_scale,
+  output logic [EXT_SCALE_WIDTH-1:0] config_ext_scale,
   output logic [15:0]            config_timeout,
   output logic                   config_write
 );
@@ -54,6 +55,7 @@ module apb_regs
     end
     if (hit_scale) begin
       read_value[SCALE_WIDTH-1:0] = config_scale;
+      read_value[SCALE_WIDTH+EXT_SCALE_WIDTH-1:SCALE_WIDTH] = config_ext_scale;
     end
     if (hit_timeout) begin
       read_value[15:0] = config_timeout;
@@ -83,6 +85,7 @@ module apb_regs
     if (reset) begin
       config_rate <= 1'b0;
       config_scale <= SCALE_RESET;
+      config_ext_scale <= '0;
       config_timeout <= '0;
       config_write <= 1'b0;
     end else begin
@@ -91,6 +94,7 @@ module apb_regs
       end
       if (write_access & hit_scale & pstrb[0]) begin
         config_scale <= pwdata[SCALE_WIDTH-1:0];
+        config_ext_scale <= pwdata[SCALE_WIDTH+EXT_SCALE_WIDTH-1:SCALE_WIDTH];
       end
       if (write_access & hit_timeout) begin
         config_timeout <= ((timeout_merged != '0) && (timeout_merged < TIMEOUT_MINIMUM)) ? TIMEOUT_MINIMUM : timeout_merged;

@@ -5,6 +5,7 @@ module config_sync
   input  logic                   preset,
   input  logic                   apb_rate,
   input  logic [SCALE_WIDTH-1:0] apb_scale,
+  input  logic [EXT_SCALE_WIDTH-1:0] apb_ext_scale,
   input  logic [15:0]            apb_timeout,
   input  logic                   apb_write,
   output logic [15:0]            apb_passes,
@@ -16,13 +17,14 @@ module config_sync
   output logic                   config_valid,
   output logic                   config_rate,
   output logic [SCALE_WIDTH-1:0] config_scale,
+  output logic [EXT_SCALE_WIDTH-1:0] config_ext_scale,
   output logic [15:0]            config_timeout,
   input  logic [15:0]            status_passes,
   input  logic                   status_timed_out,
   input  logic                   status_busy
 );
 
-  localparam int CONFIG_WIDTH = 1 + SCALE_WIDTH + 16;
+  localparam int CONFIG_WIDTH = EXT_SCALE_WIDTH + 1 + SCALE_WIDTH + 16;
   localparam int STATUS_WIDTH = 16 + 2;
 
   logic                    config_pending;
@@ -71,7 +73,7 @@ module config_sync
 
   always_ff @(posedge pclk) begin
     if (config_start) begin
-      config_hold <= {apb_rate, apb_scale, apb_timeout};
+      config_hold <= {apb_ext_scale, apb_rate, apb_scale, apb_timeout};
     end
   end
 
@@ -98,7 +100,7 @@ module config_sync
 
   always_ff @(posedge clk) begin
     if (config_request_sync & !config_acknowledge) begin
-      {config_rate, config_scale, config_timeout} <= config_hold;
+      {config_ext_scale, config_rate, config_scale, config_timeout} <= config_hold;
     end
   end
 

@@ -13,10 +13,12 @@ module llr_input
   input  logic                        pass_open,
   input  logic                        config_rate,
   input  logic [SCALE_WIDTH-1:0]      config_scale,
+  input  logic [EXT_SCALE_WIDTH-1:0]  config_ext_scale,
   output logic                        step_valid,
   output logic                        step_first,
   output logic                        step_last,
   output logic [SCALE_WIDTH-1:0]      step_scale,
+  output logic [EXT_SCALE_WIDTH-1:0]  step_ext_scale,
   output logic signed [LLR_WIDTH-1:0] step_llr_a,
   output logic signed [LLR_WIDTH-1:0] step_llr_b,
   output logic                        step_punctured_b
@@ -66,6 +68,7 @@ module llr_input
     if (first_accept) begin
       pass_rate <= config_rate;
       step_scale <= config_scale;
+      step_ext_scale <= config_ext_scale;
     end
   end
 

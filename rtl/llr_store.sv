@@ -10,15 +10,17 @@ module llr_store
   input  logic                        write_punctured_b,
   input  logic                        write_first,
   input  logic                        write_last,
+  input  logic [EXT_SCALE_WIDTH-1:0]  write_ext_scale,
   input  logic                        read_valid,
   output logic signed [LLR_WIDTH-1:0] store_llr_a,
   output logic signed [LLR_WIDTH-1:0] store_llr_b,
   output logic                        store_punctured_b,
   output logic                        store_first,
-  output logic                        store_last
+  output logic                        store_last,
+  output logic [EXT_SCALE_WIDTH-1:0]  store_ext_scale
 );
 
-  localparam int ENTRY_WIDTH = 2 * LLR_WIDTH + 3;
+  localparam int ENTRY_WIDTH = 2 * LLR_WIDTH + 3 + EXT_SCALE_WIDTH;
   localparam int ADDRESS_WIDTH = $clog2(BUFFER_DEPTH);
 
   // smallest power of two number of entries that fills one gated group of at least 32 flops
@@ -57,7 +59,7 @@ module llr_store
     end
   end
 
-  assign write_entry = {write_first, write_last, write_punctured_b, write_llr_b, write_llr_a};
+  assign write_entry = {write_ext_scale, write_first, write_last, write_punctured_b, write_llr_b, write_llr_a};
 
   // entries written at s1, one gate per group
   for (genvar group = 0; group < GROUPS; group++) begin : store_group
@@ -90,7 +92,7 @@ module llr_store
   // read one cycle after the row capture, beside the selected bit
   always_ff @(posedge clk) begin
     if (read_pending) begin
-      {store_first, store_last, store_punctured_b, store_llr_b, store_llr_a} <= entry[read_pointer];
+      {store_ext_scale, store_first, store_last, store_punctured_b, store_llr_b, store_llr_a} <= entry[read_pointer];
     end
   end
 

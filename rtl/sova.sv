@@ -50,9 +50,11 @@ module sova
   logic                                        config_valid;
   logic                                        config_rate;
   logic [SCALE_WIDTH-1:0]                      config_scale;
+  logic [EXT_SCALE_WIDTH-1:0]                  config_ext_scale;
   logic [15:0]                                 config_timeout;
   logic                                        apb_rate;
   logic [SCALE_WIDTH-1:0]                      apb_scale;
+  logic [EXT_SCALE_WIDTH-1:0]                  apb_ext_scale;
   logic [15:0]                                 apb_timeout;
   logic                                        apb_write;
   logic [15:0]                                 apb_passes;
@@ -68,6 +70,7 @@ module sova
   logic                                        step_first;
   logic                                        step_last;
   logic [SCALE_WIDTH-1:0]                      step_scale;
+  logic [EXT_SCALE_WIDTH-1:0]                  step_ext_scale;
   logic signed [LLR_WIDTH-1:0]                 step_llr_a;
   logic signed [LLR_WIDTH-1:0]                 step_llr_b;
   logic                                        step_punctured_b;
@@ -100,6 +103,7 @@ module sova
   logic                                        store_punctured_b;
   logic                                        store_first;
   logic                                        store_last;
+  logic [EXT_SCALE_WIDTH-1:0]                  store_ext_scale;
 
   logic                                        out_valid;
   logic signed [LLR_WIDTH-1:0]                 out_ext_a;
@@ -144,6 +148,7 @@ module sova
     .status_configured(apb_configured),
     .config_rate      (apb_rate),
     .config_scale     (apb_scale),
+    .config_ext_scale (apb_ext_scale),
     .config_timeout   (apb_timeout),
     .config_write     (apb_write)
   );
@@ -153,6 +158,7 @@ module sova
     .preset          (preset),
     .apb_rate        (apb_rate),
     .apb_scale       (apb_scale),
+    .apb_ext_scale   (apb_ext_scale),
     .apb_timeout     (apb_timeout),
     .apb_write       (apb_write),
     .apb_passes      (apb_passes),
@@ -164,6 +170,7 @@ module sova
     .config_valid    (config_valid),
     .config_rate     (config_rate),
     .config_scale    (config_scale),
+    .config_ext_scale(config_ext_scale),
     .config_timeout  (config_timeout),
     .status_passes   (status_passes),
     .status_timed_out(status_timed_out),
@@ -184,10 +191,12 @@ module sova
     .pass_open       (pass_open),
     .config_rate     (config_rate),
     .config_scale    (config_scale),
+    .config_ext_scale(config_ext_scale),
     .step_valid      (step_valid),
     .step_first      (step_first),
     .step_last       (step_last),
     .step_scale      (step_scale),
+    .step_ext_scale  (step_ext_scale),
     .step_llr_a      (step_llr_a),
     .step_llr_b      (step_llr_b),
     .step_punctured_b(step_punctured_b)
@@ -299,12 +308,14 @@ module sova
     .write_punctured_b(step_punctured_b),
     .write_first      (step_first),
     .write_last       (step_last),
+    .write_ext_scale  (step_ext_scale),
     .read_valid       (read_valid),
     .store_llr_a      (store_llr_a),
     .store_llr_b      (store_llr_b),
     .store_punctured_b(store_punctured_b),
     .store_first      (store_first),
-    .store_last       (store_last)
+    .store_last       (store_last),
+    .store_ext_scale  (store_ext_scale)
   );
 
   output_stage u_output_stage (
@@ -319,6 +330,7 @@ module sova
     .store_punctured_b(store_punctured_b),
     .store_first      (store_first),
     .store_last       (store_last),
+    .store_ext_scale  (store_ext_scale),
     .out_valid        (out_valid),
     .out_ext_a        (out_ext_a),
     .out_ext_b        (out_ext_b),

@@ -13,6 +13,7 @@ package sova_pkg;
   parameter int BRANCH_WIDTH = LLR_WIDTH + 1;
   parameter int REL_WIDTH = 3;
   parameter int SCALE_WIDTH = 4;
+  parameter int EXT_SCALE_WIDTH = 2;
 
   // buffers and scan
   parameter int BUFFER_DEPTH = (WINDOW > 19) ? 64 : 32;

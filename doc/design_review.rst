@@ -192,9 +192,10 @@ Bench runs are named by their plusarg (``+test=NAME``).
      - The scaling behind the subtraction does not fit the output stage's cycle.
        In the release 1.1 sign-off ``out_ext_b[0]`` has +22.9 ps at the ASAP7 slow corner, on a 0.94 ns path from the first-step flag through the lowest reliability and the subtraction.
        The 1.2 function, mapped alone without wires, took 290 ps more than the 1.1 function on ASAP7 and 2.3 ns more on IHP, where the path has +0.79 ns.
-     - The output stage forms the scaled extrinsic value for each of the 15 a-posteriori values from the stored LLR and EXT_SCALE, which are registered a cycle earlier, and the lowest reliability and coded bit only select among them (specification, section Output stage).
-       No stage is added.
-       In the synthesized netlists without wires the worst ``out_ext`` slack went from 176.8 ps (1.1) to 202.9 ps on ASAP7 and from 1.99 ns to 1.42 ns on IHP, where the stored LLR now starts the path.
+     - The output stage registers the unscaled difference v and EXT_SCALE, and the scaling lies between that register and the output buffers, whose entries it reaches at the same edge as before (specification, section Output stage).
+       No stage is added and the latency is unchanged.
+       In release 1.1 that path had 588 ps of slack on ASAP7.
+       A first fix that formed the scaled value of each of the 15 a-posteriori values ahead of the tap select met the cycle without wires (202.9 ps against 176.8 ps in release 1.1), but it added 1,849 synthesized cells on ASAP7 and 2,720 on IHP. Its engineering change put 2,027 new cells into the ASAP7 layout and needed two rounds of repair to meet setup, and on IHP its global routing overflowed by 12,277, so it was replaced.
      - Setup and hold of the ECO layouts in the whole sign-off runs of release 1.2 (run record Engineering change of release 1.2).
    * - E2
      - moderate

@@ -347,8 +347,7 @@ Ties such as v = 4 at f = 5 (2.5) round away from zero.
 Saturation at 15 starts at a magnitude of v of 24, 20, 17 and 15 for f = 5, 6, 7 and 8.
 
 The scaling does not fit behind the subtraction in the output stage's cycle, whose path from the taps through the lowest reliability already binds on ASAP7.
-Because app_x takes only the 15 values 2 r and -2 r (r from 0 to 7), the stage forms ext_x for each of them from the stored LLR and EXT_SCALE, which are registered a cycle earlier, while the taps settle.
-The lowest reliability and the coded bit then only select one of these values.
+The output stage therefore registers v_x as a 6-bit signed value (0 for a punctured b) together with the step's EXT_SCALE, and the scaling lies between that register and the output buffers, whose entries it reaches in the next cycle as before.
 
 Passes
 ------
@@ -442,11 +441,11 @@ Step k is accepted at edge a and read at edge R, as given under Output selection
      - bit and reliability at the step's depth
      - ``row_select``
    * - R + 2
-     - output stage register (extrinsic pair, MAC LLR, flags)
+     - output stage register (difference pair v_a and v_b, EXT_SCALE, MAC LLR, flags)
      - ``output_stage``
    * - R + 3
-     - buffer entry written and presented at the ports
-     - ``stream_fifo``
+     - buffer entry written with the scaled extrinsic pair and presented at the ports
+     - ``output_stage``, ``stream_fifo``
 
 The outputs of step k are presented after edge R_k + 3 when the buffers were empty, or earlier for the tail of a terminated pass.
 Since R_k is at most a_k + W + 9, the latency is at most W + 12, which is the specification's bound, and W + 8 at full rate.
@@ -975,7 +974,7 @@ Release 1.2 adds EXT_SCALE (section Output stage) as a change of function on tho
 Engineering change of release 1.2
 ---------------------------------
 
-The RTL change adds 74 flip-flops and changes the next-state function of 12 more.
+The RTL change adds 88 flip-flops, removes 10 and changes the next-state function of 332 more.
 
 .. list-table::
    :header-rows: 1
@@ -996,17 +995,23 @@ The RTL change adds 74 flip-flops and changes the next-state function of 12 more
      - ``stored[14:13]`` in each of the 32 entries, ``store_ext_scale`` (2)
      -
    * - ``output_stage``
+     - ``out_difference_a``, ``out_difference_b`` (12), ``out_ext_scale`` (2), in place of ``out_ext_a`` and ``out_ext_b`` (10), which are removed
      -
-     - ``out_ext_a``, ``out_ext_b`` (10)
+   * - extrinsic ``stream_fifo``
+     -
+     - bits 0 to 9 (the extrinsic pair) of the 32 entries and of ``head_data`` (330)
 
 The start of the change on each kit is the final database of release 1.1, which ``make`` rebuilds from commit 8b6ee84 with that commit's own flow.
 Its DEFs equal those of the release byte for byte.
 The 1.2 RTL is synthesized with the settings of release 1.1.
 Each new field lies above the existing bits of its word, so that every register of release 1.1 keeps its name and meaning.
-New and changed registers are found by their next-state functions, which are compared by random patterns over the register outputs and ports of both netlists.
+New and removed registers are found by name, and changed registers by their next-state functions, which are compared by random patterns over the register outputs and ports of both netlists.
+Because the patterns can miss a change under a rare condition, the changed registers are also listed in the flow, and a change that the patterns find outside the list stops the stage.
 The fan-in cone of each of them in the new netlist is copied into the start database up to registers and ports, and it stops earlier at a net of the start that computes the same function, such as the write enables of the LLR store.
-A net whose patterns are almost all 0 or all 1 is never matched in this way, because a few patterns cannot tell such functions apart.
-The changed registers' data pins are then moved onto the copies.
+A match is taken only where the two nets depend on the same register outputs and ports, at most 20 of them, and give the same value for every combination, because random patterns miss a difference under a rare condition such as one address.
+Where the start's cell that drives a changed register's data pin is the same cell as in the new netlist and drives nothing else, only those of its inputs that differ move, so the buffer entries keep their select cells and only their data inputs move to the scaled pair.
+Other data pins of changed registers move onto the copies.
+Removed registers leave their scan chains, which close over them.
 Of the cells that drove those pins before, those that then drive nothing are removed, and so on back through their cones.
 The new cells are placed at the centre of the cells that they connect, and detailed placement legalizes them with every start cell locked.
 A new flip-flop takes its clock from the leaf net that clocks the nearest register of its clock-gate group.

@@ -24,35 +24,32 @@ module output_stage
   localparam int HISTORY = 6;
   localparam logic [REL_WIDTH-1:0] REL_MAXIMUM = '1;
   localparam logic [LLR_WIDTH-1:0] EXT_LEVEL_MAXIMUM = LLR_WIDTH'(2**(LLR_WIDTH-1) - 1);
-  localparam int APP_VALUES = 2**REL_WIDTH;
 
-  // coded bit and lowest reliability over the taps of one generator
-  function automatic logic coded(input logic [HISTORY:0] bits, input logic [HISTORY:0] taps);
-    return ^(bits & taps);
-  endfunction
-
-  function automatic logic [REL_WIDTH-1:0] lowest(input logic [HISTORY:0][REL_WIDTH-1:0] rels, input logic [HISTORY:0] taps);
-    logic [REL_WIDTH-1:0] result;
-    result = REL_MAXIMUM;
+  // reliability-weighted re-encoding over one generator
+  function automatic logic signed [LLR_WIDTH+1:0] encode(input logic [HISTORY:0] bits, input logic [HISTORY:0][REL_WIDTH-1:0] rels, input logic [HISTORY:0] taps);
+    logic                   coded;
+    logic [REL_WIDTH-1:0]   lowest;
+    logic signed [LLR_WIDTH+1:0] magnitude;
+    coded = ^(bits & taps);
+    lowest = REL_MAXIMUM;
     for (int delay = 0; delay <= HISTORY; delay++) begin
-      if (taps[delay] && (rels[delay] < result)) begin
-        result = rels[delay];
+      if (taps[delay] && (rels[delay] < lowest)) begin
+        lowest = rels[delay];
       end
     end
-    return result;
+    magnitude = (LLR_WIDTH+2)'({lowest, 1'b0});
+    return coded ? -magnitude : magnitude;
   endfunction
 
-  // app - llr scaled by (8 - ext_scale) / 8, rounded half away from zero and saturated
-  function automatic logic signed [LLR_WIDTH-1:0] extrinsic(input logic signed [LLR_WIDTH+1:0] app, input logic signed [LLR_WIDTH-1:0] llr, input logic [EXT_SCALE_WIDTH-1:0] ext_scale);
-    logic signed [LLR_WIDTH+1:0] difference;
-    logic [LLR_WIDTH-1:0]        magnitude;
-    logic [LLR_WIDTH+3:0]        product;
-    logic [LLR_WIDTH-1:0]        level;
-    difference = app - (LLR_WIDTH+2)'(llr);
-    magnitude = difference[LLR_WIDTH+1] ? LLR_WIDTH'(-difference) : LLR_WIDTH'(difference);
+  // difference scaled by (8 - ext_scale) / 8, rounded half away from zero and saturated
+  function automatic logic signed [LLR_WIDTH-1:0] extrinsic(input logic signed [LLR_WIDTH:0] difference, input logic [EXT_SCALE_WIDTH-1:0] ext_scale);
+    logic [LLR_WIDTH-1:0] magnitude;
+    logic [LLR_WIDTH+3:0] product;
+    logic [LLR_WIDTH-1:0] level;
+    magnitude = difference[LLR_WIDTH] ? LLR_WIDTH'(-difference) : LLR_WIDTH'(difference);
     product = (LLR_WIDTH+4)'(magnitude) * (LLR_WIDTH+4)'(4'd8 - 4'(ext_scale)) + (LLR_WIDTH+4)'(4);
     level = (product[LLR_WIDTH+3:3] > (LLR_WIDTH+1)'(EXT_LEVEL_MAXIMUM)) ? EXT_LEVEL_MAXIMUM : product[LLR_WIDTH+2:3];
-    return difference[LLR_WIDTH+1] ? -level : level;
+    return difference[LLR_WIDTH] ? -level : level;
   endfunction
 
   logic                                 gated_clk;
@@ -60,12 +57,11 @@ module output_stage
   logic [HISTORY:1][REL_WIDTH-1:0]      history_rel;
   logic [HISTORY:0]                     tap_bit;
   logic [HISTORY:0][REL_WIDTH-1:0]      tap_rel;
-  logic                                 coded_a;
-  logic                                 coded_b;
-  logic [REL_WIDTH-1:0]                 lowest_a;
-  logic [REL_WIDTH-1:0]                 lowest_b;
-  logic [APP_VALUES-1:0][1:0][LLR_WIDTH-1:0] candidate_a;
-  logic [APP_VALUES-1:0][1:0][LLR_WIDTH-1:0] candidate_b;
+  logic signed [LLR_WIDTH+1:0]          app_a;
+  logic signed [LLR_WIDTH+1:0]          app_b;
+  logic signed [LLR_WIDTH:0]            out_difference_a;
+  logic signed [LLR_WIDTH:0]            out_difference_b;
+  logic [EXT_SCALE_WIDTH-1:0]           out_ext_scale;
   logic signed [REL_WIDTH:0]            rel_signed;
 
   always_ff @(posedge clk) begin
@@ -80,19 +76,8 @@ module output_stage
   assign tap_bit = {store_first ? '0 : history_bit, select_bit};
   assign tap_rel = {store_first ? {HISTORY{REL_MAXIMUM}} : history_rel, select_rel};
 
-  assign coded_a = coded(tap_bit, TAPS_A);
-  assign coded_b = coded(tap_bit, TAPS_B);
-  assign lowest_a = lowest(tap_rel, TAPS_A);
-  assign lowest_b = lowest(tap_rel, TAPS_B);
-
-  // The extrinsic value of every a-posteriori value that the taps can give is formed from the stored LLRs
-  // while the taps settle, so that only a select follows the lowest reliability.
-  for (genvar rel = 0; rel < APP_VALUES; rel++) begin : app_value
-    assign candidate_a[rel][0] = extrinsic((LLR_WIDTH+2)'(2 * rel), store_llr_a, store_ext_scale);
-    assign candidate_a[rel][1] = extrinsic(-(LLR_WIDTH+2)'(2 * rel), store_llr_a, store_ext_scale);
-    assign candidate_b[rel][0] = extrinsic((LLR_WIDTH+2)'(2 * rel), store_llr_b, store_ext_scale);
-    assign candidate_b[rel][1] = extrinsic(-(LLR_WIDTH+2)'(2 * rel), store_llr_b, store_ext_scale);
-  end
+  assign app_a = encode(tap_bit, tap_rel, TAPS_A);
+  assign app_b = encode(tap_bit, tap_rel, TAPS_B);
   assign rel_signed = {1'b0, select_rel};
 
   clock_gate u_gate (
@@ -105,11 +90,18 @@ module output_stage
   always_ff @(posedge gated_clk) begin
     history_bit <= tap_bit[HISTORY-1:0];
     history_rel <= tap_rel[HISTORY-1:0];
-    out_ext_a <= candidate_a[lowest_a][coded_a];
-    out_ext_b <= store_punctured_b ? '0 : candidate_b[lowest_b][coded_b];
+    out_difference_a <= (LLR_WIDTH+1)'(app_a - (LLR_WIDTH+2)'(store_llr_a));
+    out_difference_b <= store_punctured_b ? '0 : (LLR_WIDTH+1)'(app_b - (LLR_WIDTH+2)'(store_llr_b));
+    out_ext_scale <= store_ext_scale;
     out_mac_llr <= select_bit ? -rel_signed : rel_signed;
     out_first <= store_first;
     out_last <= store_last;
   end
+
+  // The scaling follows the register, on the way into the output buffers, because it does not fit behind
+  // the subtraction in one cycle. The buffer entry is written at the same edge as before, so the latency
+  // stays.
+  assign out_ext_a = extrinsic(out_difference_a, out_ext_scale);
+  assign out_ext_b = extrinsic(out_difference_b, out_ext_scale);
 
 endmodule

@@ -46,19 +46,21 @@ endif
 project-checks:
 	status=0; \
 	$(MAKE) -k --no-print-directory KIT=asap7 check-scan-shift check-vt-mix check-idle-power || status=1; \
-	$(MAKE) -k --no-print-directory KIT=ihp check-scan-shift check-tm2-spacing check-idle-power || status=1; \
+	$(MAKE) -k --no-print-directory KIT=ihp check-scan-shift check-tm2-spacing check-em check-idle-power || status=1; \
 	exit $$status
 
 # each of them must fail on its planted fault
 project-checks-doctored:
 	status=0; \
 	$(MAKE) -k --no-print-directory KIT=asap7 check-scan-shift-doctored check-vt-mix-doctored check-idle-power-doctored || status=1; \
-	$(MAKE) -k --no-print-directory KIT=ihp check-scan-shift-doctored check-tm2-spacing-doctored check-idle-power-doctored || status=1; \
+	$(MAKE) -k --no-print-directory KIT=ihp check-scan-shift-doctored check-tm2-spacing-doctored check-em-doctored \
+	  check-idle-power-doctored || status=1; \
 	exit $$status
 
 ifdef KIT
 .PHONY: check-scan-shift check-scan-shift-doctored check-vt-mix check-vt-mix-doctored
 .PHONY: check-idle-power check-idle-power-doctored check-tm2-spacing check-tm2-spacing-doctored
+.PHONY: check-em check-em-doctored
 
 # The checks read the final layout (the stage that the sign-off configuration names) once it exists, else
 # the placed one. They name no prerequisite, so that they never start a layout stage, and fail when a file
@@ -66,6 +68,8 @@ ifdef KIT
 FINAL_STAGE := $(shell sed -n 's/^layout *= *"\(.*\)"/\1/p' signoff/sova_$(KIT).toml)
 CHECK_STAGE ?= $(if $(wildcard $(B)/$(FINAL_STAGE).v),$(FINAL_STAGE),4_detail)
 CHECK_WORK := $(BUILD)/checks/$(KIT)
+# the engineering change writes its own chain report
+CHECK_CHAINS = $(B)/$(if $(filter $(FINAL),$(CHECK_STAGE)),$(FINAL_CHAINS),scan_chains.txt)
 CHECK_THREADS ?= 4
 TYPICAL_LIBS_asap7 = $(call lib_files,TT)
 TYPICAL_LIBS_ihp = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
@@ -74,7 +78,7 @@ TYPICAL_CORNER_ihp := typ 1.2 V 25 C
 CELL_MODELS = python3 checks/cell_models.py --liberty $(TYPICAL_LIBS_$(KIT)) --netlist $(1) --output $(2)
 
 # scan shift through every chain, test_mode and scan_en high, both clocks at the shift period
-SCAN_SHIFT = python3 checks/scan_shift.py --chains $(B)/scan_chains.txt --sdc constraints/$(KIT)/shift.sdc \
+SCAN_SHIFT = python3 checks/scan_shift.py --chains $(CHECK_CHAINS) --sdc constraints/$(KIT)/shift.sdc \
   --time-unit-ns $(TIME_UNIT_NS) $(if $(filter QN,$(SCAN_OUT_PIN)),--inverting) --jobs $(CHECK_THREADS)
 
 check-scan-shift:
@@ -87,7 +91,7 @@ check-scan-shift:
 check-scan-shift-doctored:
 	mkdir -p $(CHECK_WORK)
 	python3 checks/doctor_inputs.py crossed-chains $(B)/$(CHECK_STAGE).v $(CHECK_WORK)/crossed_chains.v \
-	  --chains $(B)/scan_chains.txt --scan-in-pin $(SCAN_IN_PIN)
+	  --chains $(CHECK_CHAINS) --scan-in-pin $(SCAN_IN_PIN)
 	$(call CELL_MODELS,$(CHECK_WORK)/crossed_chains.v,$(CHECK_WORK)/cells_crossed.v)
 	! $(SCAN_SHIFT) --netlist $(CHECK_WORK)/crossed_chains.v --models $(CHECK_WORK)/cells_crossed.v \
 	  --work $(CHECK_WORK)/scan_shift_doctored > $(CHECK_WORK)/scan_shift_doctored.log
@@ -131,10 +135,34 @@ check-tm2-spacing-doctored:
 	  $(CHECK_WORK)/close_strap.gds && ! $(TM2_SPACING) --gds $(CHECK_WORK)/close_strap.gds > $(CHECK_WORK)/tm2_spacing_gds_doctored.log \
 	  && grep "^FAIL TM2.bR" $(CHECK_WORK)/tm2_spacing_gds_doctored.log)
 
+# IHP grid current density, on the currents of the sign-off command's static analysis at the typical corner. The
+# fast corner draws the most, 1.242 times the typical power on the workload of release 1.1, so the currents are
+# scaled by that ratio (checks/README.rst).
+EM_SIGNOFF ?= $(BUILD)/signoff_full/ihp
+EM_SCALE := 1.242
+EM_CHECK = python3 checks/em_ihp.py --def $(B)/$(CHECK_STAGE).def --lef $(TECH_LEF) --scale $(EM_SCALE) \
+  --basis "the fast corner's power over the typical one"
+em_currents = $(foreach net,VDD VSS,--current $(net) $(1)/$(net).current.csv)
+
+check-em:
+	@test $(KIT) = ihp || { echo "current density applies to IHP only, since the ASAP7 kit gives no limits"; exit 1; }
+	mkdir -p $(CHECK_WORK)
+	$(EM_CHECK) $(call em_currents,$(EM_SIGNOFF)/ir) > $(CHECK_WORK)/em.log; status=$$?; cat $(CHECK_WORK)/em.log; exit $$status
+
+# the first VDD rail segment at 1 mA
+check-em-doctored:
+	@test $(KIT) = ihp || { echo "current density applies to IHP only, since the ASAP7 kit gives no limits"; exit 1; }
+	mkdir -p $(CHECK_WORK)/em_doctored
+	awk -F, -v OFS=, 'NR == 2 && $$1 == "Metal1" && $$4 == "Metal1" { $$7 = "1.0e-03" } 1' $(EM_SIGNOFF)/ir/VDD.current.csv \
+	  > $(CHECK_WORK)/em_doctored/VDD.current.csv
+	! $(EM_CHECK) --current VDD $(CHECK_WORK)/em_doctored/VDD.current.csv --current VSS $(EM_SIGNOFF)/ir/VSS.current.csv \
+	  > $(CHECK_WORK)/em_doctored.log
+	grep "^FAIL VDD Metal1:" $(CHECK_WORK)/em_doctored.log
+
 # idle against full-load power, from the workload run on the netlist, at the typical corner
 # A stage for which the flow wrote a SPEF is routed, and the check extracts it again with the kit's rules.
 # From the clock-tree stage on, the clocks run through the tree.
-TREE_STAGES := 5_cts 6_groute 7_route 8_final
+TREE_STAGES := 5_cts 6_groute 7_route 8_final 9_eco
 IDLE_POWER = python3 checks/idle_power.py --design designs/sova_$(KIT).json --netlist $(B)/$(CHECK_STAGE).v \
   --models $(CHECK_WORK)/cells.v --def $(B)/$(CHECK_STAGE).def $(if $(wildcard $(B)/$(CHECK_STAGE).spef),--rcx-rules $(RCX_RULES)) \
   $(if $(filter $(TREE_STAGES),$(CHECK_STAGE)),--clock-tree) \

@@ -1,16 +1,19 @@
 FLOW_HOME ?= /opt/orfs/flow
 KITS := asap7 ihp
-STAGES := synth floorplan place scan detail cts groute route final gds image
+STAGES := synth floorplan place scan detail cts groute route final flow-gds eco gds image
 PLACE_DENSITY := 0.60
 SCAN_CHAINS := clk 8 pclk 1
 IMAGE_WIDTH := 600
 FLOORPLAN_IMAGE_WIDTH := 800
 SIGNOFF_HELPERS := /opt/signoff
 BUILD ?= build
+# the layout that sign-off and the hand-off read, the engineering change of release 1.2, and its scan chains
+FINAL := 9_eco
+FINAL_CHAINS := eco_scan_chains.txt
 
 include tools/tools.mk
 
-.PHONY: ci-flow images signoff views FORCE $(foreach kit,$(KITS),$(addsuffix -$(kit),$(STAGES) views floorplan-image))
+.PHONY: ci-flow images signoff views FORCE $(addprefix start-,$(KITS)) $(foreach kit,$(KITS),$(addsuffix -$(kit),$(STAGES) views floorplan-image))
 .DELETE_ON_ERROR:
 
 # the flow through global placement and scan stitching, one kit after the other; it fails on an
@@ -26,7 +29,8 @@ $(addprefix floorplan-image-,$(KITS)):
 
 # every level from its sources to GDS, then the sign-off of each, one level at a time since a whole
 # run takes most of the memory, the hand-off views on sign-off's parasitics, the floorplan targets and
-# the project's own checks; a failure does not stop the rest, and the target fails at the end
+# the project's own checks; a failure does not stop the rest, and the target fails at the end. The
+# floorplan targets read the placed layout of release 1.1, whose floorplan the engineering change keeps.
 SIGNOFF_OUT ?= $(BUILD)/signoff_full
 # SIGNOFF_FLAGS=--release for a release
 SIGNOFF_FLAGS ?=
@@ -35,7 +39,7 @@ signoff:
 	  $(MAKE) --no-print-directory KIT=$$kit gds || { failed="$$failed $$kit:flow"; continue; }; \
 	  signoff run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/sova_$$kit.toml --out $(SIGNOFF_OUT)/$$kit || failed="$$failed $$kit:signoff"; \
 	  $(MAKE) --no-print-directory KIT=$$kit VIEW_SIGNOFF=$(SIGNOFF_OUT)/$$kit handoff || failed="$$failed $$kit:views"; \
-	  $(MAKE) --no-print-directory KIT=$$kit check-floorplan || failed="$$failed $$kit:floorplan"; \
+	  $(MAKE) --no-print-directory KIT=$$kit PLACED_DEF=$(START)/$$kit/3_scan.def check-floorplan || failed="$$failed $$kit:floorplan"; \
 	done; \
 	$(MAKE) --no-print-directory project-checks || failed="$$failed project-checks"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
@@ -44,6 +48,22 @@ signoff:
 views: views-asap7 views-ihp
 $(addprefix views-,$(KITS)):
 	$(MAKE) --no-print-directory KIT=$(lastword $(subst -, ,$@)) handoff
+
+# Release 1.1, the frozen design that the engineering change of release 1.2 starts from, rebuilt to its
+# final layout by the flow of its own commit, in a clean environment so that no setting of this make
+# reaches it; its DEFs equal those of the release byte for byte
+START_COMMIT := 8b6ee84b41e59ebedd5fbfdaea02f13995c5b82c
+START := $(BUILD)/start
+START_ENV := env -i PATH="$$PATH" HOME="$$HOME" TMPDIR=/tmp PDK_ROOT="$$PDK_ROOT" FLOW_HOME=$(FLOW_HOME) \
+  PYTHON_EXE="$$PYTHON_EXE" THREADS=$(THREADS)
+$(START)/source/$(START_COMMIT):
+	rm -rf $(START)/source
+	mkdir -p $(START)/source
+	git archive $(START_COMMIT) | tar -x -C $(START)/source
+	touch $@
+$(addprefix start-,$(KITS)): $(START)/source/$(START_COMMIT)
+	$(START_ENV) make -C $(START)/source --no-print-directory BUILD=$(abspath $(START)) \
+	  KIT=$(lastword $(subst -, ,$@)) gds
 
 $(foreach kit,$(KITS),$(addsuffix -$(kit),$(STAGES))):
 	$(MAKE) --no-print-directory KIT=$(lastword $(subst -, ,$@)) $(firstword $(subst -, ,$@))
@@ -74,7 +94,7 @@ export FLOW_BUILD := $(B)
 export TOP SDC PLACE_DENSITY SCAN_CHAINS
 export NETLIST := $(B)/synth/netlist.v
 
-.PHONY: synth floorplan place scan detail cts groute route final gds image floorplan-image handoff cell-breakdown \
+.PHONY: synth floorplan place scan detail cts groute route final flow-gds eco gds image floorplan-image handoff cell-breakdown \
   cell-breakdown-doctored ir-edge-feed
 
 synth: $(B)/synth/netlist.v
@@ -86,7 +106,9 @@ cts: $(B)/5_cts.odb
 groute: $(B)/6_groute.odb
 route: $(B)/7_route.odb
 final: $(B)/8_final.odb
-gds: $(B)/8_final.gds
+flow-gds: $(B)/8_final.gds
+eco: $(B)/9_eco.odb
+gds: $(B)/$(FINAL).gds
 image: doc/layout_$(KIT).png
 floorplan-image: doc/floorplan_$(KIT).png
 
@@ -168,15 +190,41 @@ $(eval $(call inputs,final,$(B)/7_route.odb $(LAYOUT_INPUTS) flow/final.tcl flow
 $(B)/8_final.odb: $(B)/final.inputs
 	STAGE_INPUT=$(B)/7_route.odb $(ON_TREE) $(call LAYOUT,$(B)/8_final.log) flow/final.tcl > /dev/null
 
-# each stage's DEF and netlist come with its database
-$(foreach stage,1_floorplan 2_place 3_scan 4_detail 5_cts 6_groute 7_route 8_final,$(eval $(B)/$(stage).def $(B)/$(stage).v: $(B)/$(stage).odb))
+# Release 1.2 is an engineering change on the final layout of release 1.1. The new netlist's cones of new and
+# changed registers are copied into that layout, cells left dead are removed, and only the patch is placed
+# and routed (specification, section Engineering change of release 1.2).
+START_B := $(START)/$(KIT)
+$(START_B)/8_final.def: FORCE
+	$(MAKE) --no-print-directory start-$(KIT)
+$(START_B)/8_final.odb $(START_B)/8_final.v $(START_B)/scan_chains.txt: $(START_B)/8_final.def
+# registers whose next state the RTL change alters (specification, section Engineering change of release 1.2)
+ECO_CHANGED := u_apb_regs.prdata[4]* u_apb_regs.prdata[5]* \
+  $(foreach bit,0 1 2 3 4 5 6 7 8 9,u_ext_fifo.*.stored[$(bit)]* u_ext_fifo.head_data[$(bit)]*)
+# new registers on the output stage's critical path, whose cones are copied whole so that the repair can size
+# the path as one instead of working round cells of the start that it must keep
+ECO_WHOLE := u_output_stage.out_difference_*
+ECO_SCRIPTS := flow/eco_patch.py checks/cell_models.py flow/eco.tcl flow/extraction.tcl $(ECO_REPAIR_SETTINGS) $(STACK_SCRIPT)
+$(eval $(call inputs,eco,$(START_B)/8_final.def $(START_B)/8_final.v $(START_B)/scan_chains.txt $(NETLIST) \
+  $(LAYOUT_INPUTS) $(ECO_SCRIPTS),$(ECO_CHANGED) $(ECO_WHOLE) $(ECO_BIN_UM) $(ECO_DENSITY) $(ECO_SETUP_MARGIN) $(ECO_REPAIR_ROUNDS) $(ECO_MAX_FANOUT) $(ECO_FANOUT_BUFFER) $(HOLD_MARGIN) $(RCX_RULES) $(CUT_RESISTANCE) $(CAPACITANCE_FACTORS) $(FILL_CELLS) $(ECO_KEEP) $(ROUTING_ADJUSTMENTS) $(DIODE_CELL)))
+$(B)/9_eco.odb: $(B)/eco.inputs $(START_B)/8_final.odb
+	python3 flow/eco_patch.py --new $(NETLIST) --start $(START_B)/8_final.v --liberty $(SLOW_LIBS) \
+	  --scan-from '$(SCAN_FLOP_FROM)' --scan-to '$(SCAN_FLOP_TO)' --tie $(TIE_HIGH) --tie $(TIE_LOW) \
+	  --changed $(foreach name,$(ECO_CHANGED),'$(name)') --whole $(foreach name,$(ECO_WHOLE),'$(name)') --tcl $(B)/eco_patch.tcl --json $(B)/eco_plan.json
+	ECO_PATCH=$(B)/eco_patch.tcl ECO_PLAN=$(B)/eco_plan.json ECO_CHAINS_IN=$(START_B)/scan_chains.txt ECO_KEEP='$(ECO_KEEP)' \
+	  STAGE_INPUT=$(START_B)/8_final.odb $(ON_TREE) $(call LAYOUT,$(B)/9_eco.log) flow/eco.tcl > /dev/null
 
-# layout stream, from the final DEF with the cells' own layouts
-$(eval $(call inputs,gds,$(B)/8_final.def flow/gds.py $(KLAYOUT_TECH) $(CELL_GDS),))
-$(B)/8_final.gds: $(B)/gds.inputs
-	klayout -b -r flow/gds.py -rd tech=$(KLAYOUT_TECH) -rd map='$(KLAYOUT_MAP)' -rd lefs='$(TECH_LEF) $(CELL_LEFS)' \
-	  -rd cells='$(CELL_GDS)' -rd layout_def=$(B)/8_final.def -rd out=$@ > $(B)/8_final.gds.log 2>&1 || { tail -5 $(B)/8_final.gds.log; exit 1; }
-	tail -1 $(B)/8_final.gds.log
+# each stage's DEF and netlist come with its database
+$(foreach stage,1_floorplan 2_place 3_scan 4_detail 5_cts 6_groute 7_route 8_final 9_eco,$(eval $(B)/$(stage).def $(B)/$(stage).v: $(B)/$(stage).odb))
+
+# layout stream, from a final DEF with the cells' own layouts
+define gds_stage
+$$(eval $$(call inputs,$(1)_gds,$$(B)/$(1).def flow/gds.py $$(KLAYOUT_TECH) $$(CELL_GDS),))
+$$(B)/$(1).gds: $$(B)/$(1)_gds.inputs
+	klayout -b -r flow/gds.py -rd tech=$$(KLAYOUT_TECH) -rd map='$$(KLAYOUT_MAP)' -rd lefs='$$(TECH_LEF) $$(CELL_LEFS)' \
+	  -rd cells='$$(CELL_GDS)' -rd layout_def=$$(B)/$(1).def -rd out=$$@ > $$(B)/$(1).gds.log 2>&1 || { tail -5 $$(B)/$(1).gds.log; exit 1; }
+	tail -1 $$(B)/$(1).gds.log
+endef
+$(foreach stage,8_final 9_eco,$(eval $(call gds_stage,$(stage))))
 
 # hand-off views: layout, abstract, netlist, scan chains, the constraints of each mode, and parasitics and
 # a timing model in each mode for every sign-off corner
@@ -200,15 +248,15 @@ $(VIEW_LIBERTY)/%.lib: $(LIB_DIR)/%.lib flow/clock_gate_liberty.py
 	python3 flow/clock_gate_liberty.py $< $@
 endif
 
-$(V)/$(TOP).gds: $(B)/8_final.gds
+$(V)/$(TOP).gds: $(B)/$(FINAL).gds
 	mkdir -p $(@D)
 	cp $< $@
-$(V)/$(TOP).v: $(B)/8_final.odb
+$(V)/$(TOP).v: $(B)/$(FINAL).odb
 	mkdir -p $(@D)
-	cp $(B)/8_final.v $@
-$(V)/$(TOP)_scan_chains.txt: $(B)/8_final.odb
+	cp $(B)/$(FINAL).v $@
+$(V)/$(TOP)_scan_chains.txt: $(B)/$(FINAL).odb
 	mkdir -p $(@D)
-	cp $(B)/scan_chains.txt $@
+	cp $(B)/$(FINAL_CHAINS) $@
 $(V)/$(TOP)_%.sdc: constraints/$(KIT)/%.sdc
 	mkdir -p $(@D)
 	cp $< $@
@@ -219,7 +267,7 @@ $(V)/$(TOP)_%.sdc: constraints/$(KIT)/%.sdc
 VIEW_SIGNOFF ?= $(B)/views_signoff
 VIEW_SIGNOFF_SPEF := $(foreach corner,$(VIEW_CORNERS),$(VIEW_SIGNOFF)/parasitics/$(SIGNOFF_CORNER_$(corner)).spef)
 ifeq ($(origin VIEW_SIGNOFF),file)
-$(VIEW_SIGNOFF_SPEF) &: $(B)/8_final.def signoff/sova_$(KIT).toml
+$(VIEW_SIGNOFF_SPEF) &: $(B)/$(FINAL).def signoff/sova_$(KIT).toml
 	mkdir -p $(VIEW_WORK)
 	signoff run -j $(VIEW_JOBS) signoff/sova_$(KIT).toml --only parasitics --out $(VIEW_SIGNOFF) > $(VIEW_WORK)/signoff.log 2>&1 \
 	  || { tail -5 $(VIEW_WORK)/signoff.log; exit 1; }
@@ -233,7 +281,7 @@ $(V)/$(TOP)_$(1).spef: $(VIEW_SIGNOFF)/parasitics/$(SIGNOFF_CORNER_$(1)).spef
 endef
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_parasitics,$(corner))))
 
-$(V)/$(TOP).lef: $(B)/8_final.odb flow/abstract.tcl
+$(V)/$(TOP).lef: $(B)/$(FINAL).odb flow/abstract.tcl
 	mkdir -p $(@D) $(VIEW_WORK)
 	VIEW_INPUT=$< VIEW_LEF=$@ $(call LAYOUT,$(VIEW_WORK)/abstract.log) flow/abstract.tcl > /dev/null
 
@@ -244,9 +292,9 @@ $(VIEW_WORK)/%.sdc: constraints/$(KIT)/%.sdc
 
 # each model as the layout tool writes it, then with the kit's margin on its port arcs
 define view_model
-$(V)/$(TOP)_$(1)_$(2).lib: $(B)/8_final.odb $(V)/$(TOP)_$(2).spef $(VIEW_WORK)/$(1).sdc flow/views.tcl flow/model_margin.py \
+$(V)/$(TOP)_$(1)_$(2).lib: $(B)/$(FINAL).odb $(V)/$(TOP)_$(2).spef $(VIEW_WORK)/$(1).sdc flow/views.tcl flow/model_margin.py \
   $(filter $(VIEW_LIBERTY)/%,$(VIEW_LIBS_$(2)))
-	VIEW_LIBS='$(VIEW_LIBS_$(2))' VIEW_INPUT=$(B)/8_final.odb VIEW_SPEF=$(V)/$(TOP)_$(2).spef VIEW_SDC=$(VIEW_WORK)/$(1).sdc \
+	VIEW_LIBS='$(VIEW_LIBS_$(2))' VIEW_INPUT=$(B)/$(FINAL).odb VIEW_SPEF=$(V)/$(TOP)_$(2).spef VIEW_SDC=$(VIEW_WORK)/$(1).sdc \
 	  VIEW_NAME=$(TOP)_$(KIT)_$(1)_$(2) VIEW_LIB=$(VIEW_WORK)/$(1)_$(2).lib $$(call LAYOUT,$(VIEW_WORK)/$(1)_$(2).log) flow/views.tcl > /dev/null
 	python3 flow/model_margin.py --margin-ns $(VIEW_MARGIN_NS) $(VIEW_WORK)/$(1)_$(2).lib $$@
 endef
@@ -259,17 +307,17 @@ handoff: $(VIEW_FILES)
 	ls -l $(V)
 
 # picture of the routed layout, written again with a palette of its most frequent colours to stay small
-$(eval $(call inputs,image,$(B)/8_final.def flow/image.tcl flow/png_palette.py,$(ROUTED_IMAGE_LAYERS) $(IMAGE_WIDTH)))
+$(eval $(call inputs,image,$(B)/$(FINAL).def flow/image.tcl flow/png_palette.py,$(ROUTED_IMAGE_LAYERS) $(IMAGE_WIDTH)))
 doc/layout_$(KIT).png: $(B)/image.inputs
-	IMAGE_DEF=$(B)/8_final.def IMAGE=$(B)/layout.png IMAGE_WIDTH=$(IMAGE_WIDTH) IMAGE_LAYERS='$(ROUTED_IMAGE_LAYERS)' \
+	IMAGE_DEF=$(B)/$(FINAL).def IMAGE=$(B)/layout.png IMAGE_WIDTH=$(IMAGE_WIDTH) IMAGE_LAYERS='$(ROUTED_IMAGE_LAYERS)' \
 	  $(call VIEW,$(B)/image.log) flow/image.tcl > /dev/null
 	python3 flow/png_palette.py $(B)/layout.png $@
 
 # placement picture with the cells coloured by unit, to hold the floorplan against the data flow
 FLOORPLAN_IMAGE_SCRIPTS := flow/floorplan_image.py flow/netlist.py flow/png_palette.py
-$(eval $(call inputs,floorplan_image,$(B)/8_final.def $(FLOORPLAN_IMAGE_SCRIPTS) $(TECH_LEF) $(CELL_LEFS),$(FLOORPLAN_IMAGE_WIDTH)))
+$(eval $(call inputs,floorplan_image,$(B)/$(FINAL).def $(FLOORPLAN_IMAGE_SCRIPTS) $(TECH_LEF) $(CELL_LEFS),$(FLOORPLAN_IMAGE_WIDTH)))
 doc/floorplan_$(KIT).png: $(B)/floorplan_image.inputs
-	python3 flow/floorplan_image.py --def $(B)/8_final.def --lef $(TECH_LEF) $(CELL_LEFS) --width $(FLOORPLAN_IMAGE_WIDTH) \
+	python3 flow/floorplan_image.py --def $(B)/$(FINAL).def --lef $(TECH_LEF) $(CELL_LEFS) --width $(FLOORPLAN_IMAGE_WIDTH) \
 	  --title $(basename $(notdir $(DESIGN_JSON))) --png $(B)/floorplan.png > $(B)/floorplan_image.log || { cat $(B)/floorplan_image.log; exit 1; }
 	head -1 $(B)/floorplan_image.log
 	python3 flow/png_palette.py $(B)/floorplan.png $@
@@ -278,12 +326,12 @@ doc/floorplan_$(KIT).png: $(B)/floorplan_image.inputs
 # layout; a cell that fits no class, or several, fails the target
 CELL_BREAKDOWN = python3 flow/cell_breakdown.py --lef $(TECH_LEF) $(CELL_LEFS) --liberty $(SLOW_LIBS)
 cell-breakdown:
-	$(CELL_BREAKDOWN) --layouts $(NETLIST) $(B)/8_final.v $(B)/8_final.def
+	$(CELL_BREAKDOWN) --layouts $(NETLIST) $(B)/$(FINAL).v $(B)/$(FINAL).def
 
 # it must fail on a final netlist in which one repair buffer has a name of no class
 cell-breakdown-doctored:
 	mkdir -p $(B)/checks
-	sed '0,/ rebuffer\([0-9]*\) /s// unnamed\1 /' $(B)/8_final.v > $(B)/checks/doctored_final.v
+	sed '0,/ rebuffer\([0-9]*\) /s// unnamed\1 /' $(B)/$(FINAL).v > $(B)/checks/doctored_final.v
 	! $(CELL_BREAKDOWN) --layouts $(B)/checks/doctored_final.v > /dev/null 2> $(B)/checks/doctored_breakdown.log
 	grep "unnamed[0-9]* .* fits 0 classes" $(B)/checks/doctored_breakdown.log
 
@@ -293,10 +341,10 @@ cell-breakdown-doctored:
 IR_EDGE_FEEDS ?= both one
 IR_EDGE_THREADS ?= 4
 IR_EDGE_OUT := $(B)/ir_edge_feed
-ir-edge-feed: $(B)/8_final.def runs/ir_edge_feed.py runs/ir_edge_feed.toml
+ir-edge-feed: $(B)/$(FINAL).def runs/ir_edge_feed.py runs/ir_edge_feed.toml
 	mkdir -p $(IR_EDGE_OUT)
 	for feed in $(IR_EDGE_FEEDS); do \
-	  python3 runs/ir_edge_feed.py sources --def $(B)/8_final.def --lef $(TECH_LEF) --ends $$feed --toml $(IR_EDGE_OUT)/$$feed.toml || exit 1; \
+	  python3 runs/ir_edge_feed.py sources --def $(B)/$(FINAL).def --lef $(TECH_LEF) --ends $$feed --toml $(IR_EDGE_OUT)/$$feed.toml || exit 1; \
 	  signoff run -j $(IR_EDGE_THREADS) -v -D kit=$(KIT) -D feed=$$feed --only power,ir --out $(IR_EDGE_OUT)/$$feed \
 	    runs/ir_edge_feed.toml > $(IR_EDGE_OUT)/$$feed.log 2>&1; \
 	  echo "$(KIT), feed $$feed:"; \

@@ -205,7 +205,7 @@ ECO_CHANGED := u_apb_regs.prdata[4]* u_apb_regs.prdata[5]* \
 ECO_WHOLE := u_output_stage.out_difference_*
 ECO_SCRIPTS := flow/eco_patch.py checks/cell_models.py flow/eco.tcl flow/extraction.tcl $(ECO_REPAIR_SETTINGS) $(STACK_SCRIPT)
 $(eval $(call inputs,eco,$(START_B)/8_final.def $(START_B)/8_final.v $(START_B)/scan_chains.txt $(NETLIST) \
-  $(LAYOUT_INPUTS) $(ECO_SCRIPTS),$(ECO_CHANGED) $(ECO_WHOLE) $(ECO_BIN_UM) $(ECO_DENSITY) $(ECO_SETUP_MARGIN) $(ECO_REPAIR_ROUNDS) $(ECO_MAX_FANOUT) $(ECO_FANOUT_BUFFER) $(HOLD_MARGIN) $(RCX_RULES) $(CUT_RESISTANCE) $(CAPACITANCE_FACTORS) $(FILL_CELLS) $(ECO_KEEP) $(ROUTING_ADJUSTMENTS) $(DIODE_CELL)))
+  $(LAYOUT_INPUTS) $(ECO_SCRIPTS),$(ECO_CHANGED) $(ECO_WHOLE) $(ECO_BIN_UM) $(ECO_DENSITY) $(ECO_SETUP_MARGIN) $(ECO_REPAIR_ROUNDS) $(ECO_MAX_FANOUT) $(ECO_FANOUT_BUFFER) $(ECO_LEAF_REACH_UM) $(HOLD_MARGIN) $(RCX_RULES) $(CUT_RESISTANCE) $(CAPACITANCE_FACTORS) $(FILL_CELLS) $(ECO_KEEP) $(ROUTING_ADJUSTMENTS) $(DIODE_CELL)))
 $(B)/9_eco.odb: $(B)/eco.inputs $(START_B)/8_final.odb
 	python3 flow/eco_patch.py --new $(NETLIST) --start $(START_B)/8_final.v --liberty $(SLOW_LIBS) \
 	  --scan-from '$(SCAN_FLOP_FROM)' --scan-to '$(SCAN_FLOP_TO)' --tie $(TIE_HIGH) --tie $(TIE_LOW) \

@@ -68,3 +68,5 @@ export ECO_REPAIR_ROUNDS := 2
 # no fanout limit in the library
 export ECO_MAX_FANOUT := 0
 export ECO_FANOUT_BUFFER := BUFx2_ASAP7_75t_R
+# clock leaves of any reach
+export ECO_LEAF_REACH_UM := 0

@@ -380,18 +380,35 @@ proc single_input {inst} {
   return ""
 }
 
+proc leaf_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
 proc leaf_with_room {inst ranked group} {
-  global block leaf_count new_leaves
+  global block leaf_count new_leaves micron
   set limit $::env(ECO_MAX_FANOUT)
-  set nets [lmap item $ranked {[[lindex $item 0] findITerm CLK] getNet}]
+  set reach [expr {$::env(ECO_LEAF_REACH_UM) * $micron}]
+  set nets [lsort -unique [lmap item $ranked {[[lindex $item 0] findITerm CLK] getNet}]]
   if {[dict exists $new_leaves $group]} {
     lappend nets {*}[dict get $new_leaves $group]
   }
+  set candidates {}
   foreach net $nets {
-    if {$limit == 0 || [llength [$net getITerms]] - 1 < $limit} {
+    set driver [leaf_driver $net]
+    lappend candidates [list $net [expr {$driver eq "" ? 0 : [distance $inst $driver]}]]
+  }
+  foreach item [lsort -integer -index 1 $candidates] {
+    lassign $item net length
+    if {($limit == 0 || [llength [$net getITerms]] - 1 < $limit) && ($reach == 0 || $length <= $reach)} {
       return $net
     }
   }
+  # a copy of the nearest register's leaf and of the buffers above it up to a net with room
   set net [[[lindex $ranked 0 0] findITerm CLK] getNet]
   set stages {}
   while 1 {
@@ -407,7 +424,7 @@ proc leaf_with_room {inst ranked group} {
     set input [single_input $driver]
     set stages [linsert $stages 0 $driver]
     set net [$input getNet]
-    if {[llength [$net getITerms]] - 1 < $limit} {
+    if {$limit == 0 || [llength [$net getITerms]] - 1 < $limit} {
       break
     }
   }

@@ -71,3 +71,6 @@ export ECO_REPAIR_ROUNDS := 4
 # takes new loads where a start net would pass it
 export ECO_MAX_FANOUT := 8
 export ECO_FANOUT_BUFFER := sg13g2_buf_2
+# a new flop joins a clock leaf whose buffer stands within this distance, or a new leaf beside it, so that
+# the leaf's slew stays under the typical corner's limit of 150 ps
+export ECO_LEAF_REACH_UM := 60

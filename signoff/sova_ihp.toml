@@ -358,15 +358,19 @@ except = [
   "u_ext_fifo._2874_",
   "u_apb_regs._297_",
   "u_apb_regs._299_",
+  "u_ext_fifo._2096_",
   "u_output_stage._283_",
   "u_output_stage._285_",
   "u_output_stage._287_",
   "u_output_stage._289_",
   "u_output_stage._290_",
   "u_output_stage._359_",
+  "u_ext_fifo._1953_",
+  "u_ext_fifo._2108_",
   "u_output_stage._362_",
   "u_output_stage._364_",
   "u_output_stage._366_",
+  "u_ext_fifo._1962_",
   "u_output_stage._368_",
   "u_apb_regs._296_",
   "u_apb_regs._298_",
@@ -381,8 +385,6 @@ except = [
   "u_ext_fifo._1842_",
   "u_ext_fifo._1869_",
   "u_ext_fifo._1946_",
-  "u_ext_fifo._1953_",
-  "u_ext_fifo._1962_",
   "u_ext_fifo._1998_",
   "u_ext_fifo._2022_",
   "u_ext_fifo._2052_",
@@ -391,9 +393,7 @@ except = [
   "u_ext_fifo._2072_",
   "u_ext_fifo._2082_",
   "u_ext_fifo._2086_",
-  "u_ext_fifo._2096_",
   "u_ext_fifo._2106_",
-  "u_ext_fifo._2108_",
   "u_ext_fifo._2112_",
   "u_ext_fifo._2114_",
   "u_ext_fifo._2142_",

@@ -45,22 +45,24 @@ endif
 # the project's own sign-off scripts on both kits, every one of them run even after a failure
 project-checks:
 	status=0; \
-	$(MAKE) -k --no-print-directory KIT=asap7 check-scan-shift check-vt-mix check-idle-power || status=1; \
-	$(MAKE) -k --no-print-directory KIT=ihp check-scan-shift check-tm2-spacing check-em check-idle-power || status=1; \
+	$(MAKE) -k --no-print-directory KIT=asap7 check-scan-shift check-vt-mix check-idle-power check-eco-reroute || status=1; \
+	$(MAKE) -k --no-print-directory KIT=ihp check-scan-shift check-tm2-spacing check-em check-idle-power check-eco-reroute \
+	  || status=1; \
 	exit $$status
 
 # each of them must fail on its planted fault
 project-checks-doctored:
 	status=0; \
-	$(MAKE) -k --no-print-directory KIT=asap7 check-scan-shift-doctored check-vt-mix-doctored check-idle-power-doctored || status=1; \
+	$(MAKE) -k --no-print-directory KIT=asap7 check-scan-shift-doctored check-vt-mix-doctored check-idle-power-doctored \
+	  check-eco-reroute-doctored || status=1; \
 	$(MAKE) -k --no-print-directory KIT=ihp check-scan-shift-doctored check-tm2-spacing-doctored check-em-doctored \
-	  check-idle-power-doctored || status=1; \
+	  check-idle-power-doctored check-eco-reroute-doctored || status=1; \
 	exit $$status
 
 ifdef KIT
 .PHONY: check-scan-shift check-scan-shift-doctored check-vt-mix check-vt-mix-doctored
 .PHONY: check-idle-power check-idle-power-doctored check-tm2-spacing check-tm2-spacing-doctored
-.PHONY: check-em check-em-doctored
+.PHONY: check-em check-em-doctored check-eco-reroute check-eco-reroute-doctored
 
 # The checks read the final layout (the stage that the sign-off configuration names) once it exists, else
 # the placed one. They name no prerequisite, so that they never start a layout stage, and fail when a file
@@ -134,6 +136,20 @@ check-tm2-spacing-doctored:
 	$(if $(filter $(FINAL_STAGE),$(CHECK_STAGE)),$(PYTHON_EXE) checks/doctor_inputs.py close-strap-gds $(B)/$(CHECK_STAGE).gds \
 	  $(CHECK_WORK)/close_strap.gds && ! $(TM2_SPACING) --gds $(CHECK_WORK)/close_strap.gds > $(CHECK_WORK)/tm2_spacing_gds_doctored.log \
 	  && grep "^FAIL TM2.bR" $(CHECK_WORK)/tm2_spacing_gds_doctored.log)
+
+# nets that the engineering change routed again beyond those whose pins it moved, at most 2% of the start's
+ECO_REROUTE = python3 checks/eco_reroute.py --start $(START)/$(KIT)/8_final.def --final $(B)/$(FINAL).def \
+  --patch-nets $(B)/eco_rerouted.txt
+
+check-eco-reroute:
+	mkdir -p $(CHECK_WORK)
+	$(ECO_REROUTE) > $(CHECK_WORK)/eco_reroute.log; status=$$?; cat $(CHECK_WORK)/eco_reroute.log; exit $$status
+
+# the start's nets taken as the patch's own by none of their pins, with a limit of 0.01%
+check-eco-reroute-doctored:
+	mkdir -p $(CHECK_WORK)
+	! $(ECO_REROUTE) --limit-pct 0.01 > $(CHECK_WORK)/eco_reroute_doctored.log
+	grep "^FAIL .* rerouted beyond the patch" $(CHECK_WORK)/eco_reroute_doctored.log
 
 # IHP grid current density, on the currents of the sign-off command's static analysis at the typical corner. The
 # fast corner draws the most, 1.242 times the typical power on the workload of release 1.1, so the currents are

@@ -251,13 +251,16 @@ A typical bring-up is as follows.
 
 1. Start ``clk`` and ``pclk`` and hold both resets for the length above.
 2. Release the resets.
-3. Write ``CTRL``, ``SCALE`` and ``TIMEOUT``.
+3. Write ``CTRL``, ``SCALE`` (with ``EXT_SCALE`` in bits [5:4]) and ``TIMEOUT``.
 4. Wait until the settings have been loaded on the ``clk`` side, which takes at most the time given in the document Fustian-SOVA ports and registers, section Registers.
 5. Start the stream when ``llr_ready`` is high.
 
 After ``rst_n`` alone, nothing needs writing again, because the ``pclk`` side sends its settings to the ``clk`` side by itself.
 After ``presetn`` alone, the registers hold their reset values, which are also sent to the ``clk`` side, so software must write its settings again before the next pass.
 The outcomes of a reset during a transfer are given in the document Fustian-SOVA ports and registers, section Where requests meet.
+
+``EXT_SCALE`` scales the extrinsic values by 8, 7, 6 or 5 eighths for the passes that start after it is loaded (Fustian-SOVA specification, section Output stage).
+Release 1.1 ignored bits [5:4] of ``SCALE``, so a driver written for it must write 0 there to keep the extrinsic values of release 1.1.
 
 Port timing
 -----------

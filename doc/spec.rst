@@ -1013,10 +1013,16 @@ Where the start's cell that drives a changed register's data pin is the same cel
 Other data pins of changed registers move onto the copies.
 Removed registers leave their scan chains, which close over them.
 Of the cells that drove those pins before, those that then drive nothing are removed, and so on back through their cones.
-The new cells are placed at the centre of the cells that they connect, and detailed placement legalizes them with every start cell locked.
-A new flip-flop takes its clock from the leaf net that clocks the nearest register of its clock-gate group.
-It joins a scan chain of its own clock just ahead of the nearest flip-flop of that chain, so that no chain changes clock and no chain ends anew.
-Fill is taken out where the new cells go and added again, only the nets whose pins changed or moved are routed again, and setup and hold are repaired on the paths through the new cells.
+The new cells of the output stage's critical path, the cones of ``out_difference_a`` and ``out_difference_b``, are copied whole up to registers and ports, so that the repair can size the path as a whole rather than around start cells that it must keep.
+The new cells are placed at the centre of the cells that they connect, spread over bins of the core (5 um on ASAP7, 10 um on IHP) so that no bin holds more than 70% (ASAP7) or 90% (IHP) of cell area, and detailed placement legalizes them with every start cell locked.
+A new flip-flop takes its clock from a leaf of its clock-gate group that has room under the IHP library's fanout limit of 8 and whose buffer stands within 60 um on IHP, the nearest such leaf first.
+Where no leaf qualifies, the buffers from the nearest ancestor net with room down to the nearest register's leaf are copied beside the new flip-flop, so the new leaf has as many stages as the others.
+The flip-flop joins a scan chain of its own clock just ahead of the nearest flip-flop of that chain, so that no chain changes clock and no chain ends anew, and takes a scan enable net with room under the fanout limit.
+A start net that the patch loads beyond the fanout limit drives its new loads through buffers.
+The fill is taken out and added again, and only the nets whose pins changed or moved are routed again.
+Setup and hold are repaired on the paths of the patch, first on the placement and then on the extracted routes, with every start cell and every net that joins only start cells held.
+Each round aims at 20 ps (ASAP7) or 0.1 ns (IHP) of setup slack, and the rounds on the extracted routes stop once setup slack is positive and hold slack is at least 5 ps (ASAP7) or 0.03 ns (IHP), after two rounds on ASAP7 and four on IHP at most.
+The stage extracts with sign-off's cut resistance and capacitance factors, as the route stages do.
 
 The equivalence check of sign-off proves the result against the new netlist, so a function matched wrongly by its patterns would fail it.
 Sign-off compares the result with its start in a ``[frozen]`` section that keeps the ports, pin shapes, pin order, outline, placement and clock tree.

@@ -66,7 +66,8 @@
       "+test=timeout",
       "+test=drain +seed=5",
       "+test=reset_clk +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
-      "+test=reset_apb +seed=7 +verilator+rand+reset+2 +verilator+seed+7"
+      "+test=reset_apb +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=ext_scale +seed=8"
     ]
   },
   "spec": "doc/spec.rst",

@@ -208,7 +208,7 @@ Bench runs are named by their plusarg (``+test=NAME``).
      - The register counts hold only if the new fields take new bit positions.
        With ``config_hold`` packed as rate, scale, EXT_SCALE and timeout, or EXT_SCALE placed below the flags of a store entry, existing registers would keep their names with other meanings, and a copy by name would join wrong bits.
      - Each new field lies above the existing bits of its word (``config_hold[22:21]``, ``stored[14:13]``), and new and changed registers are found by their next-state functions, not by name.
-     - The ECO stage's list of 74 new and 12 changed registers on both kits, and sign-off's equivalence check of the ECO netlists against the new netlists.
+     - The change stage's lists of 88 new, 10 removed and 332 changed registers on both kits (the specification's table), and sign-off's equivalence check of the change layouts against the 1.2 netlists.
    * - E4
      - minor
      - Copying the whole fan-in cone of each new store bit up to registers would copy its entry's write decode 32 times and load the write valid again.
@@ -224,4 +224,4 @@ Bench runs are named by their plusarg (``+test=NAME``).
      - minor
      - Release 1.1 ignored bits [5:4] of ``SCALE``, so software that wrote 0x34 got SCALE = 4 and unscaled extrinsic values, and would get them scaled by 5/8 on release 1.2.
      - The ports and registers document tells software written for release 1.1 to write 0 to those bits.
-     - A bench run that writes 0x34 to ``SCALE`` and checks the scaled outputs.
+     - ``+test=ext_scale``, whose pass at SCALE 4 and EXT_SCALE 3 is set by writing 0x34 and is checked step by step.

@@ -8,8 +8,8 @@ import sova_model
 
 REPOSITORY = pathlib.Path(__file__).resolve().parent.parent
 TIMEOUT_CYCLES = 64
-FIELDS = ("first rate scale timeout llr_a llr_b erase_a erase_b last end masked_a masked_b best best_bits best_rels "
-          "term_bits term_rels bit rel ext_a ext_b mac_llr out_first out_last")
+FIELDS = ("first rate scale ext_scale timeout llr_a llr_b erase_a erase_b last end masked_a masked_b best best_bits "
+          "best_rels term_bits term_rels bit rel ext_a ext_b mac_llr out_first out_last")
 
 
 def gaussian(generator):
@@ -90,8 +90,110 @@ def constant_pass(steps, rate, scale, terminated=True):
     return make_pass(steps, rate, scale, terminated)
 
 
-def make_pass(steps, rate, scale, terminated):
-    return {"steps": steps, "rate": rate, "scale": scale, "terminated": terminated}
+def make_pass(steps, rate, scale, terminated, ext_scale=0):
+    return {"steps": steps, "rate": rate, "scale": scale, "ext_scale": ext_scale, "terminated": terminated}
+
+
+def posteriors(one_pass):
+    # (app, app - L) of both coded bits of every step at nominal timing, None where b is punctured
+    trellis = sova_model.Trellis()
+    rows, selected, outputs = sova_model.decode_pass(
+        trellis, one_pass["steps"], one_pass["rate"], one_pass["scale"], one_pass["terminated"],
+        ext_scale=one_pass["ext_scale"])
+    results = []
+    for k, (row, output) in enumerate(zip(rows, outputs)):
+        pair = [(output["v_a"] + row["masked_a"], output["v_a"]), (output["v_b"] + row["masked_b"], output["v_b"])]
+        if sova_model.punctured_b(one_pass["rate"], k):
+            pair[1] = None
+        results.append(pair)
+    return results
+
+
+def scaling_pass(generator, length, rate, scale, ext_scale, spacing, share=0.15, low=12, high=15, erasure=0.05,
+                 rounds=0):
+    # a strong codeword in which single LLRs are set so that v = app - L takes chosen values at reliability 7,
+    # where app is 14 or -14; each round decodes the pass and aims again at the values that it still lacks
+    coded = sova_model.encode(information_bits(generator, length, True))
+    llrs = {}
+    erasures = {}
+    for index, coded_bits in enumerate(coded):
+        for which, bit in enumerate(coded_bits):
+            llrs[index, which] = -generator.randint(low, high) if bit else generator.randint(low, high)
+            erasures[index, which] = 1 if generator.random() < erasure else 0
+            if which == 1 and sova_model.punctured_b(rate, index):
+                llrs[index, which] = generator.randint(-16, 15)
+
+    def usable(index, which):
+        return not (which == 1 and sova_model.punctured_b(rate, index))
+
+    def aim(place, app, value):
+        llr = app - value
+        llrs[place] = -16 if llr == -15 and generator.getrandbits(1) else llr
+        erasures[place] = 0
+
+    queues = {}
+    against_places = {}
+    for index in range(length):
+        for which in (0, 1):
+            app = -14 if coded[index][which] else 14
+            against = index % spacing == 0 and (index // spacing) % 2 == which
+            if not usable(index, which) or not (against or (index % spacing != 0 and generator.random() < share)):
+                continue
+            if not queues.get((which, app, against)):
+                if against:
+                    queues[which, app, against] = list(range(-29, -14) if app < 0 else range(15, 30))
+                else:
+                    queues[which, app, against] = list(range(-14, 2) if app < 0 else range(-1, 15))
+                generator.shuffle(queues[which, app, against])
+            value = queues[which, app, against].pop()
+            aim((index, which), app, value)
+            if against:
+                against_places[index, which] = value
+
+    # first and last steps leave beside steps of other passes, and |v| of 15 to 19 differs at every factor
+    for index in sorted({0, length - 1}):
+        for which in (0, 1):
+            if usable(index, which):
+                app = -14 if coded[index][which] else 14
+                aim((index, which), app, (1 if app > 0 else -1) * generator.randint(15, 19))
+
+    every_value = set(range(-29, 30))
+    for round_number in range(rounds + 1):
+        steps = [(llrs[index, 0], llrs[index, 1], erasures[index, 0], erasures[index, 1]) for index in range(length)]
+        one_pass = make_pass(steps, rate, scale, True, ext_scale)
+        if round_number == rounds:
+            break
+        results = posteriors(one_pass)
+        lacking = [every_value - {pair[which][1] for pair in results if pair[which]} for which in (0, 1)]
+        if not lacking[0] and not lacking[1]:
+            break
+        # an aim against the coded bit replaces one that missed or is met twice, or keeps three steps clear
+        counts = {}
+        for pair in results:
+            for which in (0, 1):
+                if pair[which]:
+                    counts[which, pair[which][1]] = counts.get((which, pair[which][1]), 0) + 1
+        near = {index + offset for index, _ in against_places for offset in range(-3, 4)}
+        for which in (0, 1):
+            for value in sorted(lacking[which]):
+                app = 14 if value >= 0 else -14
+                if abs(value) >= 15:
+                    places = [(index, other) for (index, other), target in against_places.items() if other == which
+                              and results[index][which][0] == app
+                              and (results[index][which][1] != target or counts[which, target] > 1)]
+                    if not places:
+                        places = [(index, which) for index in range(length) if results[index][which]
+                                  and results[index][which][0] == app and index not in near]
+                else:
+                    places = [(index, which) for index in range(length) if results[index][which]
+                              and results[index][which][0] == app and (index, which) not in against_places]
+                if places:
+                    place = generator.choice(places)
+                    aim(place, app, value)
+                    if abs(value) >= 15:
+                        against_places[place] = value
+                        near.update(range(place[0] - 3, place[0] + 4))
+    return one_pass
 
 
 def case_sustained(generator):
@@ -189,6 +291,17 @@ def case_all_states(generator):
     return passes
 
 
+def case_ext_scale(generator):
+    # every factor at both rates, each pass's factor and rate unlike the pass before; the punctured code
+    # decodes aims against the coded bit less well within the window, so rate 2/3 takes them more sparsely
+    settings = [(1, 0, 8), (3, 1, 15), (2, 0, 12), (0, 1, 6), (3, 0, 4), (1, 1, 15), (0, 0, 5), (2, 1, 9)]
+    passes = [scaling_pass(generator, 360 if rate == 0 else 240, rate, scale, ext_scale, 16 if rate else 4, rounds=6)
+              for ext_scale, rate, scale in settings]
+    short = [(12, 1, 0), (5, 3, 1), (3, 3, 1), (9, 2, 0), (1, 0, 0), (14, 0, 0)]
+    passes += [scaling_pass(generator, length, rate, 7, ext_scale, 4) for length, ext_scale, rate in short]
+    return passes
+
+
 CASES = {
     "sustained": (case_sustained, 101),
     "random": (case_random, 202),
@@ -201,6 +314,7 @@ CASES = {
     "timeout": (case_timeout, 909),
     "start_states": (case_start_states, 1010),
     "all_states": (case_all_states, 1111),
+    "ext_scale": (case_ext_scale, 1212),
 }
 
 
@@ -224,7 +338,8 @@ def render(name, seed, passes, window):
     for one_pass in passes:
         steps = one_pass["steps"]
         rows, selected, outputs = sova_model.decode_pass(
-            trellis, steps, one_pass["rate"], one_pass["scale"], one_pass["terminated"])
+            trellis, steps, one_pass["rate"], one_pass["scale"], one_pass["terminated"],
+            ext_scale=one_pass["ext_scale"])
         timeout = 0 if one_pass["terminated"] else TIMEOUT_CYCLES
         last_index = len(steps) - 1
         for k, (llr_a, llr_b, erase_a, erase_b) in enumerate(steps):
@@ -239,6 +354,7 @@ def render(name, seed, passes, window):
                 f"{1 if k == 0 else 0:x}",
                 f"{one_pass['rate']:x}",
                 f"{one_pass['scale']:x}",
+                f"{one_pass['ext_scale']:x}",
                 f"{timeout:04x}",
                 f"{llr_a & 0x1f:02x}",
                 f"{llr_b & 0x1f:02x}",

@@ -47,6 +47,12 @@ def punctured_b(rate, index_in_pass):
     return rate == 1 and index_in_pass % 2 == 1
 
 
+def scale_extrinsic(value, ext_scale):
+    # f = 8 - EXT_SCALE eighths, rounded half away from zero, then saturated at 15
+    magnitude = min(15, (abs(value) * (8 - ext_scale) + 4) // 8)
+    return -magnitude if value < 0 else magnitude
+
+
 # branch labels of the p0 branch into every state
 _state = np.arange(STATES)
 _predecessor_0 = _state >> 1
@@ -175,7 +181,7 @@ def select_outputs(rows, edges, window, terminated):
     return selected
 
 
-def output_stage(selected, rows, rate, last_flags):
+def output_stage(selected, rows, rate, last_flags, ext_scale=0):
     history_bits = [0] * 6
     history_rels = [7] * 6
     outputs = []
@@ -183,6 +189,7 @@ def output_stage(selected, rows, rate, last_flags):
         tap_bits = [choice["bit"]] + history_bits
         tap_rels = [choice["rel"]] + history_rels
         values = []
+        differences = []
         for taps, masked in ((TAPS_A, rows[k]["masked_a"]), (TAPS_B, rows[k]["masked_b"])):
             coded = 0
             reliability = 7
@@ -190,7 +197,8 @@ def output_stage(selected, rows, rate, last_flags):
                 coded ^= tap_bits[tap]
                 reliability = min(reliability, tap_rels[tap])
             posterior = (-2 if coded else 2) * reliability
-            values.append(clamp(posterior - masked, -15, 15))
+            differences.append(posterior - masked)
+            values.append(scale_extrinsic(posterior - masked, ext_scale))
         if punctured_b(rate, k):
             values[1] = 0
         mac = -choice["rel"] if choice["bit"] else choice["rel"]
@@ -198,6 +206,8 @@ def output_stage(selected, rows, rate, last_flags):
             "ext_a": values[0],
             "ext_b": values[1],
             "mac_llr": mac,
+            "v_a": differences[0],
+            "v_b": differences[1],
             "first": 1 if k == 0 else 0,
             "last": last_flags[k],
         })
@@ -206,7 +216,7 @@ def output_stage(selected, rows, rate, last_flags):
     return outputs
 
 
-def decode_pass(trellis, steps, rate, scale, terminated, edges=None):
+def decode_pass(trellis, steps, rate, scale, terminated, edges=None, ext_scale=0):
     rows = run_pass(trellis, steps, rate, scale)
     if edges is None:
         edges = nominal_edges(len(steps))
@@ -214,5 +224,5 @@ def decode_pass(trellis, steps, rate, scale, terminated, edges=None):
     last_flags = [0] * len(steps)
     if terminated:
         last_flags[-1] = 1
-    outputs = output_stage(selected, rows, rate, last_flags)
+    outputs = output_stage(selected, rows, rate, last_flags, ext_scale)
     return rows, selected, outputs

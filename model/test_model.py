@@ -164,12 +164,84 @@ def test_wrong_input_fails_checks():
         path = pathlib.Path(directory) / "random.txt"
         lines = path.read_text().split("\n")
         fields = lines[10].split(" ")
-        fields[4] = f"{(int(fields[4], 16) + 1) & 0x1f:02x}"
+        fields[5] = f"{(int(fields[5], 16) + 1) & 0x1f:02x}"
         lines[10] = " ".join(fields)
         path.write_text("\n".join(lines))
         result = subprocess.run([sys.executable, str(GENERATOR), "--output", directory, "--check"],
                                 capture_output=True, text=True)
         assert result.returncode == 1 and "FAIL" in result.stdout, result.stdout
+
+
+# the specification's examples of the extrinsic scaling, v = 1, 3, 4, -4, 12, 24, 29 for EXT_SCALE 0 to 3
+SCALING_EXAMPLES = {
+    0: (1, 3, 4, -4, 12, 15, 15),
+    1: (1, 3, 4, -4, 11, 15, 15),
+    2: (1, 2, 3, -3, 9, 15, 15),
+    3: (1, 2, 3, -3, 8, 15, 15),
+}
+SATURATION_START = {0: 15, 1: 17, 2: 20, 3: 24}
+
+
+def check_scaling(function):
+    for ext_scale, expected in SCALING_EXAMPLES.items():
+        got = tuple(function(value, ext_scale) for value in (1, 3, 4, -4, 12, 24, 29))
+        if got != expected:
+            raise AssertionError(f"EXT_SCALE {ext_scale}: {got}, specification {expected}")
+        for value in range(-29, 30):
+            if function(-value, ext_scale) != -function(value, ext_scale):
+                raise AssertionError(f"EXT_SCALE {ext_scale}: v = {value} and -v differ in more than sign")
+            if (abs(function(value, ext_scale)) == 15) != (abs(value) >= SATURATION_START[ext_scale]):
+                raise AssertionError(f"EXT_SCALE {ext_scale}: v = {value} saturation starts elsewhere")
+            if ext_scale == 0 and function(value, 0) != sova_model.clamp(value, -15, 15):
+                raise AssertionError(f"EXT_SCALE 0: v = {value} is not the release 1.1 function")
+
+
+def truncated(value, ext_scale):
+    return int(value * (8 - ext_scale) / 8)
+
+
+def ties_towards_zero(value, ext_scale):
+    magnitude = min(15, (abs(value) * (8 - ext_scale) + 3) // 8)
+    return -magnitude if value < 0 else magnitude
+
+
+def test_extrinsic_scaling_follows_examples():
+    check_scaling(sova_model.scale_extrinsic)
+    for wrong in (truncated, ties_towards_zero):
+        try:
+            check_scaling(wrong)
+        except AssertionError:
+            pass
+        else:
+            raise AssertionError(f"{wrong.__name__} passed the examples")
+
+
+def test_ext_scale_case_meets_every_value():
+    every_value = set(range(-29, 30))
+    passes = gen_cases.case_ext_scale(random.Random(gen_cases.CASES["ext_scale"][1]))
+    seen = set()
+    for one_pass in passes:
+        rate = one_pass["rate"]
+        ext_scale = one_pass["ext_scale"]
+        factor = 8 - ext_scale
+        seen.add((ext_scale, rate))
+        results = gen_cases.posteriors(one_pass)
+        steps = one_pass["steps"]
+        if len(steps) < 200:
+            continue
+        assert any(step[2] for step in steps) and any(step[3] for k, step in enumerate(steps)
+                                                     if not sova_model.punctured_b(rate, k))
+        assert rate == 0 or all(results[k][1] is None for k in range(1, len(steps), 2))
+        for which in (0, 1):
+            values = {pair[which][1] for pair in results if pair[which]}
+            if rate == 0:
+                assert values == every_value, (ext_scale, which, sorted(every_value - values))
+            for sign in (1, -1):
+                signed = {sign * value for value in values if sign * value > 0}
+                assert max(signed) >= SATURATION_START[ext_scale], (ext_scale, rate, which, sign)
+                assert SATURATION_START[ext_scale] - 1 in signed or rate == 1, (ext_scale, which, sign)
+                assert factor == 8 or any(value * factor % 8 == 4 for value in signed), (ext_scale, rate, which, sign)
+    assert seen == {(ext_scale, rate) for ext_scale in range(4) for rate in (0, 1)}
 
 
 def test_case_files_match_generator():

@@ -66,6 +66,14 @@ module reset_xcheck;
       $error("unknown clk control output at %0.3f ns: llr_ready %b ext_valid %b ext_last %b ext_first %b mac_valid %b mac_last %b mac_first %b",
              $realtime, llr_ready, ext_valid, ext_last, ext_first, mac_valid, mac_last, mac_first);
     end
+    if (clk_checking && ext_valid === 1'b1 && $isunknown({ext_a, ext_b})) begin
+      errors++;
+      $error("unknown extrinsic output at %0.3f ns: ext_a %b ext_b %b", $realtime, ext_a, ext_b);
+    end
+    if (clk_checking && mac_valid === 1'b1 && $isunknown(mac_llr)) begin
+      errors++;
+      $error("unknown mac output at %0.3f ns: mac_llr %b", $realtime, mac_llr);
+    end
     if (clk_checking && ext_valid === 1'b1 && ext_ready) begin
       outputs++;
     end
@@ -126,9 +134,9 @@ module reset_xcheck;
     @(posedge pclk);
     pclk_checking = 1;
 
-    // rate 1/2, scale 8
+    // rate 1/2, scale 8, extrinsic scale 2
     apb_write(12'h000, 32'h0);
-    apb_write(12'h004, 32'h8);
+    apb_write(12'h004, 32'h28);
 
     // one terminated pass at full rate
     @(posedge clk);

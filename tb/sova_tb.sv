@@ -130,6 +130,7 @@ module sova_tb;
   bit c_first[$];
   bit c_rate[$];
   logic [3:0] c_scale[$];
+  logic [1:0] c_ext[$];
   logic [15:0] c_timeout[$];
   logic [4:0] c_a[$];
   logic [4:0] c_b[$];
@@ -157,7 +158,7 @@ module sova_tb;
     int window;
     int steps;
     int passes;
-    logic [63:0] f[24];
+    logic [63:0] f[25];
     fd = $fopen({"tests/cases/", name, ".txt"}, "r");
     if (fd == 0) begin
       check("case data", 0, {"cannot open tests/cases/", name, ".txt"});
@@ -175,10 +176,10 @@ module sova_tb;
     file_passes.push_back(pass_line.size());
     for (int i = 0; i < steps; i++) begin
       void'($fgets(line, fd));
-      count = $sscanf(line, "%h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h",
+      count = $sscanf(line, "%h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h",
                       f[0], f[1], f[2], f[3], f[4], f[5], f[6], f[7], f[8], f[9], f[10], f[11], f[12], f[13],
-                      f[14], f[15], f[16], f[17], f[18], f[19], f[20], f[21], f[22], f[23]);
-      if (count != 24) begin
+                      f[14], f[15], f[16], f[17], f[18], f[19], f[20], f[21], f[22], f[23], f[24]);
+      if (count != 25) begin
         check("case data", 0, $sformatf("%s: step line %0d unreadable", name, i));
         break;
       end
@@ -191,25 +192,26 @@ module sova_tb;
       c_first.push_back(f[0][0]);
       c_rate.push_back(f[1][0]);
       c_scale.push_back(f[2][3:0]);
-      c_timeout.push_back(f[3][15:0]);
-      c_a.push_back(f[4][4:0]);
-      c_b.push_back(f[5][4:0]);
-      c_ea.push_back(f[6][0]);
-      c_eb.push_back(f[7][0]);
-      c_last.push_back(f[8][0]);
-      c_end.push_back(f[9][0]);
-      c_ma.push_back(f[10][4:0]);
-      c_mb.push_back(f[11][4:0]);
-      c_best.push_back(f[12][5:0]);
-      c_bbits.push_back(f[13]);
-      c_brels.push_back(f[14]);
-      c_tbits.push_back(f[15]);
-      c_trels.push_back(f[16]);
-      c_bit.push_back(f[17][0]);
-      c_rel.push_back(f[18][2:0]);
-      c_xa.push_back(f[19][4:0]);
-      c_xb.push_back(f[20][4:0]);
-      c_mac.push_back(f[21][3:0]);
+      c_ext.push_back(f[3][1:0]);
+      c_timeout.push_back(f[4][15:0]);
+      c_a.push_back(f[5][4:0]);
+      c_b.push_back(f[6][4:0]);
+      c_ea.push_back(f[7][0]);
+      c_eb.push_back(f[8][0]);
+      c_last.push_back(f[9][0]);
+      c_end.push_back(f[10][0]);
+      c_ma.push_back(f[11][4:0]);
+      c_mb.push_back(f[12][4:0]);
+      c_best.push_back(f[13][5:0]);
+      c_bbits.push_back(f[14]);
+      c_brels.push_back(f[15]);
+      c_tbits.push_back(f[16]);
+      c_trels.push_back(f[17]);
+      c_bit.push_back(f[18][0]);
+      c_rel.push_back(f[19][2:0]);
+      c_xa.push_back(f[20][4:0]);
+      c_xb.push_back(f[21][4:0]);
+      c_mac.push_back(f[22][3:0]);
     end
     $fclose(fd);
   endtask
@@ -267,6 +269,7 @@ module sova_tb;
     bit timed_out;
     bit rate;
     logic [3:0] scale;
+    logic [1:0] ext_scale;
     int timeout;
     int idle;
     logic [6:1] history_bits;
@@ -293,9 +296,11 @@ module sova_tb;
   // configuration as the bench knows it
   bit reg_rate = 1'b0;
   logic [3:0] reg_scale = 4'd4;
+  logic [1:0] reg_ext_scale = 2'd0;
   logic [15:0] reg_timeout = 16'd0;
   bit prev_rate = 1'b0;
   logic [3:0] prev_scale = 4'd4;
+  logic [1:0] prev_ext_scale = 2'd0;
   logic [15:0] prev_timeout = 16'd0;
   realtime change_start = 0.0;
   realtime change_end = 0.0;
@@ -308,12 +313,16 @@ module sova_tb;
     return 12.0 * pclk_ns + 12.0 * period_ns;
   endfunction
 
-  function automatic void config_change_begins();
-    if ($realtime > change_end) begin
+  // a change starts at the edge that ends the write's access phase (`at`), and the clk side may load it
+  // until settle_time() after the write
+  function automatic void config_change_begins(realtime at = -1.0);
+    if (at < 0.0) at = $realtime;
+    if (at > change_end) begin
       prev_rate = reg_rate;
       prev_scale = reg_scale;
+      prev_ext_scale = reg_ext_scale;
       prev_timeout = reg_timeout;
-      change_start = $realtime;
+      change_start = at;
     end
     change_end = $realtime + settle_time();
   endfunction
@@ -373,10 +382,19 @@ module sova_tb;
     return result;
   endfunction
 
-  function automatic int clamp(int value, int low, int high);
-    if (value < low) return low;
-    if (value > high) return high;
-    return value;
+  // (8 - EXT_SCALE) / 8, rounded half away from zero, saturated at 15
+  function automatic int extrinsic(int difference, int ext_scale);
+    int magnitude;
+    magnitude = (((difference < 0) ? -difference : difference) * (8 - ext_scale) + 4) / 8;
+    if (magnitude > 15) magnitude = 15;
+    return (difference < 0) ? -magnitude : magnitude;
+  endfunction
+
+  // app - L met on each coded bit at each EXT_SCALE, -29 to 29
+  bit [58:0] differences_seen[4][2];
+
+  function automatic void note_difference(int ext_scale, int coded, int difference);
+    if (difference >= -29 && difference <= 29) differences_seen[ext_scale][coded][difference + 29] = 1'b1;
   endfunction
 
   function automatic int min_rel(int a, int b);
@@ -465,8 +483,10 @@ module sova_tb;
     check("model agreement", la == signed_value(c_ma[s.line]) && lb == signed_value(c_mb[s.line]),
           $sformatf("line %0d masked llrs %0d %0d, model %0d %0d", s.line, la, lb,
                     signed_value(c_ma[s.line]), signed_value(c_mb[s.line])));
-    s.x_a = 5'(clamp((ca ? -2 : 2) * rel_a - la, -15, 15));
-    s.x_b = punctured ? 5'd0 : 5'(clamp((cb ? -2 : 2) * rel_b - lb, -15, 15));
+    s.x_a = 5'(extrinsic((ca ? -2 : 2) * rel_a - la, p.ext_scale));
+    s.x_b = punctured ? 5'd0 : 5'(extrinsic((cb ? -2 : 2) * rel_b - lb, p.ext_scale));
+    note_difference(p.ext_scale, 0, (ca ? -2 : 2) * rel_a - la);
+    if (!punctured) note_difference(p.ext_scale, 1, (cb ? -2 : 2) * rel_b - lb);
     s.x_mac = u ? 4'(-r) : 4'(r);
     s.x_last = s.last;
     s.x_first = (s.index == 0);
@@ -535,24 +555,27 @@ module sova_tb;
         reload_pending = 1'b0;
         p.rate = reg_rate;
         p.scale = reg_scale;
+        p.ext_scale = reg_ext_scale;
         p.timeout = reg_timeout;
       end else if ($realtime < change_start) begin
         p.rate = prev_rate;
         p.scale = prev_scale;
+        p.ext_scale = prev_ext_scale;
         p.timeout = prev_timeout;
       end else begin
         check("test plan", 0, $sformatf("pass starts at line %0d while a configuration transfer may be in flight", it.line));
         p.rate = reg_rate;
         p.scale = reg_scale;
+        p.ext_scale = reg_ext_scale;
         p.timeout = reg_timeout;
       end
       check("test plan", c_first[it.line], $sformatf("new pass starts at line %0d, which is no first step", it.line));
-      check("test plan", p.rate == c_rate[it.line] && p.scale == c_scale[it.line],
-            $sformatf("pass at line %0d runs rate %0d scale %0d, model data has rate %0d scale %0d", it.line,
-                      p.rate, p.scale, c_rate[it.line], c_scale[it.line]));
+      check("test plan", p.rate == c_rate[it.line] && p.scale == c_scale[it.line] && p.ext_scale == c_ext[it.line],
+            $sformatf("pass at line %0d runs rate %0d scale %0d ext_scale %0d, model data has rate %0d scale %0d ext_scale %0d",
+                      it.line, p.rate, p.scale, p.ext_scale, c_rate[it.line], c_scale[it.line], c_ext[it.line]));
       passes.push_back(p);
-      if (verbose) $display("%0t pass %0d starts at line %0d, rate %0d scale %0d timeout %0d", $time, passes.size() - 1,
-                            it.line, p.rate, p.scale, p.timeout);
+      if (verbose) $display("%0t pass %0d starts at line %0d, rate %0d scale %0d ext_scale %0d timeout %0d", $time,
+                            passes.size() - 1, it.line, p.rate, p.scale, p.ext_scale, p.timeout);
     end else begin
       p = passes[passes.size() - 1];
       check("test plan", !c_first[it.line] && steps[steps.size() - 1].line == it.line - 1,
@@ -883,7 +906,7 @@ module sova_tb;
   function automatic logic [31:0] register_value(logic [11:0] addr);
     case (addr)
       ADDR_CTRL: return {31'd0, reg_rate};
-      ADDR_SCALE: return {28'd0, reg_scale};
+      ADDR_SCALE: return {26'd0, reg_ext_scale, reg_scale};
       ADDR_TIMEOUT: return {16'd0, reg_timeout};
       ADDR_INFO: return 32'(info_value);
       default: return 32'd0;
@@ -896,14 +919,15 @@ module sova_tb;
     bit expect_error;
     logic [15:0] timeout;
     expect_error = apb_error(addr, 1'b1);
-    if (!expect_error && addr != ADDR_INFO) config_change_begins();
     apb_access(1'b1, addr, data, strb, rdata, error, start_wait);
     if (verbose) $display("%0t apb write %03h %08h strobes %b", $time, addr, data, strb);
     check("apb", error == expect_error, $sformatf("write %03h: pslverr %0d, expected %0d", addr, error, expect_error));
     if (!expect_error) begin
+      // apb_access returns at the falling edge after the one that ended the access
+      config_change_begins($realtime - 0.5 * pclk_ns);
       case (addr)
         ADDR_CTRL: if (strb[0]) reg_rate = data[0];
-        ADDR_SCALE: if (strb[0]) reg_scale = data[3:0];
+        ADDR_SCALE: if (strb[0]) {reg_ext_scale, reg_scale} = data[5:0];
         ADDR_TIMEOUT: begin
           timeout = reg_timeout;
           if (strb[0]) timeout[7:0] = data[7:0];
@@ -945,7 +969,8 @@ module sova_tb;
   task automatic set_pass_settings(int pass_number, int start_wait = -1);
     int line = pass_line[pass_number];
     if (reg_rate != c_rate[line]) apb_write(ADDR_CTRL, {31'($urandom) << 1, c_rate[line]}, 4'hf, start_wait);
-    if (reg_scale != c_scale[line]) apb_write(ADDR_SCALE, {28'($urandom) << 4, c_scale[line]} & 32'h0000_000f, 4'hf, start_wait);
+    if (reg_scale != c_scale[line] || reg_ext_scale != c_ext[line])
+      apb_write(ADDR_SCALE, {26'($urandom), c_ext[line], c_scale[line]}, 4'hf, start_wait);
   endtask
 
   task automatic check_status(bit busy);
@@ -1047,6 +1072,7 @@ module sova_tb;
     change_end = 1.0e12;
     reg_rate = 1'b0;
     reg_scale = 4'd4;
+    reg_ext_scale = 2'd0;
     reg_timeout = 16'd0;
     repeat (length) @(posedge pclk);
     #(pclk_ns * 0.33);
@@ -1066,6 +1092,7 @@ module sova_tb;
     change_end = 1.0e12;
     reg_rate = 1'b0;
     reg_scale = 4'd4;
+    reg_ext_scale = 2'd0;
     reg_timeout = 16'd0;
     both_in_reset = 1'b1;
     fork
@@ -1323,6 +1350,10 @@ module sova_tb;
     apb_read(ADDR_SCALE, value);
     apb_write(ADDR_SCALE, 32'h0000_0003, 4'b1110);
     apb_read(ADDR_SCALE, value);
+    apb_write(ADDR_SCALE, 32'hffff_ffe6, 4'b1111);
+    apb_read(ADDR_SCALE, value);
+    apb_write(ADDR_SCALE, 32'h0000_001c, 4'b0001);
+    apb_read(ADDR_SCALE, value);
     apb_write(ADDR_CTRL, 32'hffff_ffff, 4'b0001);
     apb_read(ADDR_CTRL, value);
     apb_write(ADDR_CTRL, 32'h0000_0000, 4'b1110);
@@ -1379,8 +1410,8 @@ module sova_tb;
     started = passes.size();
     plan_pass(last, 0);
     while (passes.size() <= started) @(posedge clk);
-    apb_write(ADDR_SCALE, 32'd0, 4'hf, 0);
-    apb_write(ADDR_SCALE, 32'(c_scale[pass_line[last]]), 4'hf, 0);
+    apb_write(ADDR_SCALE, {26'd0, ~c_ext[pass_line[last]], 4'd0}, 4'hf, 0);
+    apb_write(ADDR_SCALE, {26'd0, c_ext[pass_line[last]], c_scale[pass_line[last]]}, 4'hf, 0);
     wait_plan();
     wait_settled();
     plan_pass(last, 0);
@@ -1486,7 +1517,8 @@ module sova_tb;
     fork
       for (int i = 1; i < count; i++) begin
         if (c_rate[pass_line[base + i]] != c_rate[pass_line[base + i - 1]]
-            || c_scale[pass_line[base + i]] != c_scale[pass_line[base + i - 1]])
+            || c_scale[pass_line[base + i]] != c_scale[pass_line[base + i - 1]]
+            || c_ext[pass_line[base + i]] != c_ext[pass_line[base + i - 1]])
           settings_after_start(base + i, started + i);
       end
     join_none
@@ -1565,6 +1597,8 @@ module sova_tb;
   task automatic test_reset_clk();
     int sustained = case_pass("sustained", 0);
     int base = case_pass("settings", 0);
+    int ext_base = case_pass("ext_scale", 0);
+    int targets[4];
     int limit;
     int target;
 
@@ -1584,13 +1618,15 @@ module sova_tb;
     mac_mode = 0;
     check_status(1'b0);
 
-    // one write in flight, rst_n at every clk cycle of its transfer
+    // one write in flight, rst_n at every clk cycle of its transfer; the targets share rate 2/3 and
+    // differ in SCALE and EXT_SCALE
+    targets = '{base + 1, ext_base + 1, base + 3, ext_base + 5};
     set_pass_settings(base + 3);
     wait_settled();
     limit = int'(12.0 * pclk_ns / period_ns) + 12;
     for (int i = 0; i <= limit; i++) begin
-      target = (i % 2 == 0) ? base + 1 : base + 3;
-      apb_write(ADDR_SCALE, 32'(c_scale[pass_line[target]]));
+      target = targets[i % 4];
+      apb_write(ADDR_SCALE, {26'd0, c_ext[pass_line[target]], c_scale[pass_line[target]]});
       wait_clk(i);
       reset_clk_with_plan(target, 1'b1, 40);
       wait_plan();
@@ -1631,7 +1667,7 @@ module sova_tb;
 
     // presetn in each pclk cycle of a transfer
     for (int i = 0; i <= 12; i++) begin
-      apb_write(ADDR_SCALE, 32'd9);
+      apb_write(ADDR_SCALE, 32'h0000_0039);
       fork
         begin
           repeat (i) @(posedge pclk);
@@ -1670,7 +1706,7 @@ module sova_tb;
 
     // both together in each pclk cycle of a transfer
     for (int i = 0; i <= 12; i++) begin
-      apb_write(ADDR_SCALE, 32'd9);
+      apb_write(ADDR_SCALE, 32'h0000_0039);
       fork
         begin
           repeat (i) @(posedge pclk);
@@ -1690,6 +1726,119 @@ module sova_tb;
     check_status(1'b0);
   endtask
 
+  // settings of pass `pass_number`, written in the pass before it so that the SCALE access ends just after
+  // that pass has started, while the tail of the pass before it (`ending`) is still to leave
+  task automatic settings_in_drain(int pass_number, int ending);
+    int ending_length;
+    int left;
+    int lead;
+    while (passes.size() <= ending) @(posedge clk);
+    ending_length = pass_length[pass_of_line(steps[passes[ending].first].line)];
+
+    // at full rate the last step of `ending` is accepted `left` cycles on, and the access ends 2.5 pclk
+    // cycles after the falling pclk edge that starts the write
+    lead = $rtoi(2.5 * pclk_ns / period_ns) - 2;
+    do begin
+      @(negedge pclk);
+      left = ending_length - passes[ending].count;
+    end while (left > lead);
+    fork
+      begin
+        @(posedge pclk iff (psel && penable && pwrite && paddr == ADDR_SCALE));
+        check("write in drain", passes.size() == ending + 2 && passes[ending + 1].open
+                           && ext_next < passes[ending].first + passes[ending].count,
+              $sformatf("SCALE write for line %0d ends outside the drain of pass %0d (%0d passes, ext at step %0d of %0d)",
+                        pass_line[pass_number], ending, passes.size(), ext_next,
+                        passes[ending].first + passes[ending].count));
+      end
+    join_none
+    apb_write(ADDR_SCALE, {26'($urandom), c_ext[pass_line[pass_number]], c_scale[pass_line[pass_number]]}, 4'hf, 0);
+    if (reg_rate != c_rate[pass_line[pass_number]])
+      apb_write(ADDR_CTRL, {31'($urandom) << 1, c_rate[pass_line[pass_number]]}, 4'hf, 0);
+  endtask
+
+  // every EXT_SCALE at both rates, changes between passes and writes during passes
+  task automatic test_ext_scale();
+    int base = case_pass("ext_scale", 0);
+    int short_base = case_pass("ext_scale", 8);
+    int started;
+    int line;
+    int count;
+    int next;
+    bit change;
+
+    // back to back at full rate, the next pass's settings written while the tail of the pass before drains
+    set_pass_settings(base);
+    wait_settled();
+    started = passes.size();
+    for (int i = 0; i < 8; i++) plan_pass(base + i, 0);
+    fork
+      begin
+        settings_after_start(base + 1, started + 1);
+        for (int i = 2; i < 8; i++) settings_in_drain(base + i, started + i - 2);
+      end
+    join_none
+    wait_plan();
+    wait_outputs();
+
+    // gaps and random readiness, so steps of every EXT_SCALE drain and leave from positions 0 to 5
+    ext_mode = 1;
+    mac_mode = 1;
+    ready_percent = 60;
+    run_passes("ext_scale", 0, 8, 1);
+
+    // back to back with a few gaps
+    ready_percent = 85;
+    set_pass_settings(base);
+    wait_settled();
+    started = passes.size();
+    for (int i = 0; i < 8; i++) plan_pass(base + i, 2);
+    fork
+      for (int i = 1; i < 8; i++) settings_after_start(base + i, started + i);
+    join_none
+    wait_plan();
+    wait_outputs();
+    ext_mode = 0;
+    mac_mode = 0;
+
+    // short passes: where the next pass changes the settings, they are written in a pause halfway through
+    // the pass, so that its tail and the next pass's fill both drain registers with different EXT_SCALE
+    set_pass_settings(short_base);
+    wait_settled();
+    for (int i = 0; i < 6; i++) begin
+      line = pass_line[short_base + i];
+      count = pass_length[short_base + i];
+      next = (i < 5) ? pass_line[short_base + i + 1] : line;
+      change = c_rate[line] != c_rate[next] || c_scale[line] != c_scale[next] || c_ext[line] != c_ext[next];
+      if (change && count > 1) begin
+        plan_lines(line, count / 2, 0, 0, 1'b0);
+        wait_plan();
+        set_pass_settings(short_base + i + 1, 0);
+        wait_settled();
+        plan_lines(line + count / 2, count - count / 2, 0, 0);
+      end else begin
+        plan_pass(short_base + i, 0);
+        if (change) begin
+          wait_plan();
+          set_pass_settings(short_base + i + 1, 0);
+          wait_settled();
+        end
+      end
+    end
+    wait_plan();
+    wait_outputs();
+
+    // every app - L from -29 to 29 on both coded bits at every EXT_SCALE
+    for (int e = 0; e < 4; e++) begin
+      for (int coded = 0; coded < 2; coded++) begin
+        check("scaling values", &differences_seen[e][coded],
+              $sformatf("EXT_SCALE %0d, coded bit %s: app - L met %059b (one bit per value, 29 down to -29)", e,
+                        coded ? "b" : "a", differences_seen[e][coded]));
+      end
+    end
+    check_status(1'b0);
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "workload": test_workload();
@@ -1702,6 +1851,7 @@ module sova_tb;
       "drain": test_drain();
       "reset_clk": test_reset_clk();
       "reset_apb": test_reset_apb();
+      "ext_scale": test_ext_scale();
       default: check("test plan", 0, {"unknown test ", name});
     endcase
   endtask
@@ -1723,6 +1873,7 @@ module sova_tb;
     load_file("timeout");
     load_file("start_states");
     load_file("all_states");
+    load_file("ext_scale");
     wait_clk(1);
     start_up();
     run_test(test_name);

@@ -662,6 +662,7 @@ Once the last step of a packet has left, no gate opens.
 Only the clock tree above the gates, pass control, the APB registers and the synchronizers then switch.
 Idle power with the clock running must stay at or below 15% of full-load standard-cell power, where full load uses the activity of the sustained workload run.
 In the release 1.1 run the project's check measured 1.36 mW against 18.00 mW (7.58%) on ASAP7 and 5.91 mW against 97.59 mW (6.06%) on IHP, at the typical corner, and the clock group (tree and gates) drew 0.87 mW and 2.67 mW of it.
+On the layouts of release 1.2 it measured 1.38 mW against 18.09 mW (7.62%) on ASAP7 and 6.06 mW against 98.29 mW (6.17%) on IHP.
 
 Scan
 ----

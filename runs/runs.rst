@@ -14,7 +14,8 @@ IHP layout), ``drc_v1_asap7.rst`` (V1 corner spacing at the rail stacks), ``idle
 ``ir_edge_feed.rst`` (static drop with die-edge feeds), ``crossing_bounds.rst`` (bounds of the
 clock-domain crossings), ``release_1_0_1.rst`` (release 1.0.1), ``power_recovery.rst`` (power
 and area by unit and class), ``acs_repair_gap.rst`` (IHP ACS paths from synthesis to layout) and
-``release_1_1.rst`` (release 1.1).
+``release_1_1.rst`` (release 1.1), ``handoff_1_1.rst`` (hand-off checks on release 1.1),
+``eco_1_2.rst`` (engineering change of release 1.2) and ``release_1_2.rst`` (release 1.2).
 
 .. list-table::
    :header-rows: 1
@@ -487,3 +488,57 @@ and area by unit and class), ``acs_repair_gap.rst`` (IHP ACS paths from synthesi
      - 5
      - 0
      - 744,165 um2
+   * - first change, of the netlist with the table of scaled values (RTL of 724d888), 2,027 cells, not kept (record: Engineering change of release 1.2)
+     - ASAP7
+     - 9_eco
+     - +10.6 ps (stage)
+     - 0
+     - +5.7 ps (stage)
+     - 287
+     - 0
+     - 5,139 um2
+   * - change with the scaling after the register, repair on placement and on the extracted routes at 8b4a38c
+     - IHP
+     - 9_eco
+     - +0.002 ns (stage)
+     - 0
+     - +0.083 ns (stage)
+     - 3
+     - 0
+     - 
+   * - whole sign-off with ``--record`` at 1c3601c: SIGNOFF PASS, frozen checks passed, 18.06 mW (record: Engineering change of release 1.2)
+     - ASAP7
+     - whole run
+     - +20.5 ps (sign-off)
+     - 0
+     - +5.4 ps (sign-off)
+     - 2
+     - 0
+     - 4,926 um2
+   * - whole sign-off with ``--record`` at 1c3601c: SIGNOFF PASS, frozen checks passed, 98.29 mW (the same record)
+     - IHP
+     - whole run
+     - +0.066 ns (sign-off)
+     - 0
+     - +0.090 ns (sign-off)
+     - 3
+     - 0
+     - 756,293 um2
+   * - ordinary flow from synthesis on the 1.2 RTL at 1c3601c, sign-off slack and power with ``-D layout=8_final``, 18.09 mW (the same record)
+     - ASAP7
+     - 8_final (GDS)
+     - +19.1 ps (sign-off)
+     - 0
+     - +7.3 ps (sign-off)
+     - 
+     - 0
+     - 4,966 um2
+   * - the same, 96.69 mW
+     - IHP
+     - 8_final (GDS)
+     - +0.371 ns (sign-off)
+     - 0
+     - +0.059 ns (sign-off)
+     - 
+     - 0
+     - 752,450 um2

@@ -10,7 +10,7 @@ Each instance sits between the radio's iterative MIMO demapper and its MAC inter
 Every figure in this document was measured on the routed layout of the block itself.
 The block has no macros, so no figure rests on an abstract or on a typical-only model.
 The chip's own analyses that read the abstract or the timing models do rest on them, as the view table states.
-The figures come from the final layouts of release 1.1 (commit 8b6ee84), and every run below read the ASAP7 clock period of 1.0416 ns.
+The figures come from the final layouts of release 1.2 (commit 9a8471f), the engineering change of release 1.1, except the edge-feed analysis, which read the layouts of release 1.1, and every run below read the ASAP7 clock period of 1.0416 ns.
 
 .. list-table:: Runs that the figures come from
    :header-rows: 1
@@ -18,9 +18,9 @@ The figures come from the final layouts of release 1.1 (commit 8b6ee84), and eve
    * - run
      - what was run
      - layout
-   * - release 1.1 run
-     - ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of commit 8b6ee84: the whole sign-off of both levels, with power and static drop over the bench's load windows (233 to 2,026 ns on ASAP7, 608 to 9,571 ns on IHP), the hand-off views on sign-off's parasitics with their check against flat timing, and the project's own checks (run record Release 1.1)
-     - final layouts of both kits, with the LLR store in the east band and the cells sized down where slack allows
+   * - release 1.2 run
+     - ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of commit 9a8471f: the whole sign-off of both levels, with the frozen checks against release 1.1 and power and static drop over the bench's load windows (233 to 2,026 ns on ASAP7, 608 to 9,571 ns on IHP), the hand-off views on sign-off's parasitics with their check against flat timing, and the project's own checks (run record Release 1.2)
+     - the final layouts of release 1.1 with the engineering change of release 1.2
    * - edge-feed analysis
      - the power and static-drop checks of sign-off with each net fed only at the die-edge ends of its top straps (run record Static drop with die-edge feeds, section Layouts of release 1.1)
      - the layouts of the whole sign-off runs with ``--record`` at commit 0788a50, which the release run rebuilt unchanged
@@ -172,7 +172,7 @@ The uncertainty in the block's constraints is 31 ps for setup and 8 ps for hold 
 The timing models give the insertion delay of each clock from its port to the block's registers.
 The neighbours' clock trees must be balanced to it, because the port budgets count from the mean arrival at the block's registers.
 
-.. list-table:: Clock insertion and shortest internal period in ``func`` (release 1.1 run, views)
+.. list-table:: Clock insertion and shortest internal period in ``func`` (release 1.2 run, views)
    :header-rows: 1
 
    * - kit
@@ -182,38 +182,38 @@ The neighbours' clock trees must be balanced to it, because the port budgets cou
      - ``pclk`` insertion, min to max
    * - ASAP7
      - slow
-     - 0.175 to 0.201 ns
+     - 0.175 to 0.206 ns
      - 1.023 ns
-     - 0.080 to 0.088 ns
+     - 0.080 to 0.089 ns
    * - ASAP7
      - typical
-     - 0.127 to 0.145 ns
+     - 0.127 to 0.149 ns
      - 0.736 ns
      - 0.060 to 0.066 ns
    * - ASAP7
      - fast
-     - 0.099 to 0.115 ns
+     - 0.099 to 0.116 ns
      - 0.584 ns
      - 0.047 to 0.053 ns
    * - IHP
      - slow
-     - 1.079 to 1.248 ns
-     - 5.090 ns
-     - 0.429 to 0.459 ns
+     - 1.081 to 1.335 ns
+     - 5.143 ns
+     - 0.429 to 0.473 ns
    * - IHP
      - typical
-     - 0.704 to 0.805 ns
-     - 3.102 ns
-     - 0.301 to 0.326 ns
+     - 0.705 to 0.865 ns
+     - 3.205 ns
+     - 0.301 to 0.337 ns
    * - IHP
      - fast
-     - 0.494 to 0.553 ns
-     - 2.075 ns
-     - 0.222 to 0.248 ns
+     - 0.487 to 0.590 ns
+     - 2.109 ns
+     - 0.222 to 0.254 ns
 
 The shortest period is the model's minimum period of ``clk``, the period less the worst setup slack inside the block.
-The views carry sign-off's extraction, on which that slack is +18.7 ps on ASAP7 and +0.118 ns on IHP in the models, with their margin.
-Sign-off measured +20.7 ps of setup and +5.4 ps of hold on ASAP7, and +0.119 ns and +0.087 ns on IHP (release 1.1 run).
+The views carry sign-off's extraction, on which that slack is +18.3 ps on ASAP7 and +0.066 ns on IHP in the models, with their margin.
+Sign-off measured +20.5 ps of setup and +5.4 ps of hold on ASAP7, and +0.066 ns and +0.090 ns on IHP (release 1.2 run).
 
 Resets
 ------
@@ -308,7 +308,7 @@ Every stream and APB output comes from flip-flops through at most one gate, and 
 The models give the block's side of each budget, from the clock pin.
 The figures are the largest over the ports of each clock, read at 20 ps (ASAP7) or 100 ps (IHP) of input and clock slew and at the port load above.
 
-.. list-table:: Port timing of the models in ``func``, from the clock pin (release 1.1 run, views)
+.. list-table:: Port timing of the models in ``func``, from the clock pin (release 1.2 run, views)
    :header-rows: 1
 
    * - kit
@@ -321,51 +321,51 @@ The figures are the largest over the ports of each clock, read at 20 ps (ASAP7) 
      - ``pclk`` hold
    * - ASAP7
      - slow
-     - 0.575 ns
-     - 0.365 ns
+     - 0.576 ns
+     - 0.366 ns
      - 0.125 ns
-     - 0.431 ns
-     - 0.766 ns
-     - 0.017 ns
+     - 0.441 ns
+     - 0.778 ns
+     - 0.025 ns
    * - ASAP7
      - typical
      - 0.395 ns
-     - 0.237 ns
+     - 0.238 ns
      - 0.092 ns
-     - 0.297 ns
-     - 0.495 ns
-     - 0.019 ns
+     - 0.303 ns
+     - 0.503 ns
+     - 0.025 ns
    * - ASAP7
      - fast
      - 0.294 ns
      - 0.170 ns
      - 0.075 ns
-     - 0.222 ns
-     - 0.347 ns
-     - 0.019 ns
+     - 0.227 ns
+     - 0.353 ns
+     - 0.023 ns
    * - IHP
      - slow
-     - 2.793 ns
-     - 1.458 ns
+     - 2.824 ns
+     - 1.457 ns
      - 0.794 ns
-     - 3.819 ns
-     - 7.514 ns
-     - -0.120 ns
+     - 3.990 ns
+     - 7.627 ns
+     - -0.121 ns
    * - IHP
      - typical
-     - 1.743 ns
+     - 1.761 ns
      - 0.917 ns
-     - 0.522 ns
-     - 2.360 ns
-     - 4.250 ns
-     - -0.021 ns
+     - 0.523 ns
+     - 2.462 ns
+     - 4.330 ns
+     - -0.022 ns
    * - IHP
      - fast
-     - 1.152 ns
+     - 1.162 ns
      - 0.591 ns
      - 0.386 ns
-     - 1.522 ns
-     - 2.464 ns
+     - 1.584 ns
+     - 2.534 ns
      - 0.041 ns
 
 Each figure contains the clock insertion, so a neighbour whose registers see ``clk`` at the block's insertion delay gets the budgets of the table above.
@@ -395,7 +395,7 @@ Scan
 
 The block has 9 scan chains, stitched by location in the layout, so that no chain changes clock.
 
-.. list-table:: Scan chains of the final layouts (``sova_scan_chains.txt`` of the release 1.1 run)
+.. list-table:: Scan chains of the final layouts (``sova_scan_chains.txt`` of the release 1.2 run)
    :header-rows: 1
 
    * - chain
@@ -403,26 +403,57 @@ The block has 9 scan chains, stitched by location in the layout, so that no chai
      - clock
      - flip-flops, ASAP7
      - flip-flops, IHP
-   * - 0, 2, 4, 6
-     - ``scan_in[i]``, ``scan_out[i]``
+   * - 0
+     - ``scan_in[0]``, ``scan_out[0]``
      - ``clk``
-     - 641 each
-     - 641 each
-   * - 1, 3, 5, 7
-     - ``scan_in[i]``, ``scan_out[i]``
+     - 641
+     - 644
+   * - 1
+     - ``scan_in[1]``, ``scan_out[1]``
      - ``clk``
-     - 640 each
-     - 640 each
+     - 644
+     - 640
+   * - 2
+     - ``scan_in[2]``, ``scan_out[2]``
+     - ``clk``
+     - 641
+     - 641
+   * - 3
+     - ``scan_in[3]``, ``scan_out[3]``
+     - ``clk``
+     - 640
+     - 641
+   * - 4
+     - ``scan_in[4]``, ``scan_out[4]``
+     - ``clk``
+     - 641
+     - 641
+   * - 5
+     - ``scan_in[5]``, ``scan_out[5]``
+     - ``clk``
+     - 641
+     - 640
+   * - 6
+     - ``scan_in[6]``, ``scan_out[6]``
+     - ``clk``
+     - 672
+     - 663
+   * - 7
+     - ``scan_in[7]``, ``scan_out[7]``
+     - ``clk``
+     - 678
+     - 688
    * - 8
      - ``scan_in[8]``, ``scan_out[8]``
      - ``pclk``
-     - 106
-     - 106
+     - 110
+     - 110
 
 A bit shifted in at ``scan_in[i]`` appears at ``scan_out[i]`` after as many shift cycles as the chain has flip-flops.
-The ASAP7 scan flip-flops shift through their inverting output, so on ASAP7 the chains of odd length (0, 2, 4 and 6) return the complement of the pattern, and the others return it as it was shifted in.
+The ASAP7 scan flip-flops shift through their inverting output, so on ASAP7 the chains of odd length (0, 2, 4 and 5) return the complement of the pattern, and the others return it as it was shifted in.
 The IHP chains do not invert.
-Every chain has passed a shift simulation on the final netlist of its kit (project checks of the release 1.1 run, 9 of 9 chains and 5,230 flip-flops on each kit).
+Every chain has passed a shift simulation on the final netlist of its kit (project checks of the release 1.2 run, 9 of 9 chains and 5,308 flip-flops on each kit).
+The 88 flip-flops that release 1.2 adds joined the chains of their own clock, so the chains are no longer of equal length.
 
 The chip's test controller holds ``test_mode`` at 1 for the whole test, drives ``scan_en`` high to shift and low to capture, and runs both clocks at the shift frequency (100 MHz on ASAP7, 50 MHz on IHP).
 With ``test_mode`` at 1 the clock gates pass the clock and both synchronized resets stay released.
@@ -465,7 +496,7 @@ The abstract blocks every layer that the block uses over the whole outline, so c
 The limit on static drop is 3% (21.0 mV) on ASAP7 and 2% (24.0 mV) on IHP for each rail.
 The chip's drop between its supply and the block's straps adds to the block's own, so the chip may add at most the rest of the limit.
 
-.. list-table:: Static drop of one instance at full load, fed along the straps as sign-off assumes, typical corner (release 1.1 run)
+.. list-table:: Static drop of one instance at full load, fed along the straps as sign-off assumes, typical corner (release 1.2 run)
    :header-rows: 1
 
    * - kit
@@ -494,7 +525,7 @@ The chip's drop between its supply and the block's straps adds to the block's ow
      - 2%, 24.0 mV
      - 1.84%, 22.1 mV
 
-Sign-off computes the drop from its power over the bench's sustained decode window (17.97 mW on ASAP7, 97.59 mW on IHP), so the figures above are those of full load.
+Sign-off computes the drop from its power over the bench's sustained decode window (18.06 mW on ASAP7, 98.29 mW on IHP), so the figures above are those of full load.
 
 The same checks were run again as an analysis, not as a limit, with each net fed only at the die-edge ends of its top straps (run record Static drop with die-edge feeds).
 On IHP, where that is the connection, the chip keeps most of the limit.
@@ -548,23 +579,23 @@ Leakage at the slow corner was not measured.
    * - die outline
      - 116.802 x 83.430 um, 9,744.8 um2
      - 1,381.440 x 986.580 um, 1,362,901 um2 (1.363 mm2)
-     - release 1.1 run
+     - release 1.2 run
    * - standard-cell area
-     - 4,864.2 um2
-     - 744,165 um2
-     - release 1.1 run
+     - 4,925.7 um2
+     - 756,293 um2
+     - release 1.2 run
    * - placed cells, without filler, decap and tap cells
-     - 32,737
-     - 49,791
-     - release 1.1 run
+     - 33,081
+     - 50,669
+     - release 1.2 run
    * - power in sustained decode
-     - 17.97 mW, 0.026 mW of it leakage
-     - 97.59 mW, 0.009 mW of it leakage
-     - release 1.1 run
+     - 18.06 mW, 0.027 mW of it leakage
+     - 98.29 mW, 0.010 mW of it leakage
+     - release 1.2 run
    * - idle power, clock running
-     - 1.36 mW, 7.58% of the check's 18.00 mW in sustained decode
-     - 5.91 mW, 6.06% of the check's 97.59 mW in sustained decode
-     - release 1.1 run, project checks
+     - 1.38 mW, 7.62% of the check's 18.09 mW in sustained decode
+     - 6.06 mW, 6.17% of the check's 98.29 mW in sustained decode
+     - release 1.2 run, project checks
 
 .. list-table:: Instances on each chip, from the figures of one instance
    :header-rows: 1
@@ -578,15 +609,15 @@ Leakage at the slow corner was not measured.
    * - mesh router
      - 3 x ``sova_asap7``
      - 29,234 um2 (0.029 mm2)
-     - 14,593 um2
-     - 53.92 mW
-     - 4.09 mW
+     - 14,777 um2
+     - 54.18 mW
+     - 4.14 mW
    * - 802.11ah gateway
      - 1 x ``sova_ihp``
      - 1,362,901 um2 (1.363 mm2)
-     - 744,165 um2
-     - 97.59 mW
-     - 5.91 mW
+     - 756,293 um2
+     - 98.29 mW
+     - 6.06 mW
 
 The mesh chip's figures assume all three radios decode at once, each at the full rate of one information bit per cycle.
 Its idle figure holds while all three wait between packets with their clocks running.

@@ -163,7 +163,7 @@ on top of cells that the full flow would size and place together. The change kee
 cell of release 1.1 where it was, which is what it is for.
 
 The project's checks on the change layouts passed: scan shift through all 9 chains (5,308 flops,
-with the new ones), the ASAP7 Vt mix (SLVT 4.16%, RVT 89.79%, LVT 6.05% of 33,082 cells), idle
+with the new ones), the ASAP7 Vt mix (SLVT 4.14%, RVT 89.80%, LVT 6.06% of 33,081 cells), idle
 power (ASAP7 7.62%, IHP 6.17%), TM2.bR (closest 31.8 um), the IHP grid's current density
 (worst Metal1 rail at 29.1% and worst via at 5.8% of its limit) and the nets routed again beyond the patch. The hand-off views passed their check against
 flat timing on both kits.

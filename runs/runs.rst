@@ -542,3 +542,21 @@ and area by unit and class), ``acs_repair_gap.rst`` (IHP ACS paths from synthesi
      - 
      - 0
      - 752,450 um2
+   * - release 1.2 at 9a8471f on a clean clone, ``--release``: SIGNOFF PASS with the frozen checks, views checked (record: Release 1.2)
+     - ASAP7
+     - whole run
+     - +20.5 ps (sign-off)
+     - 0
+     - +5.4 ps (sign-off)
+     - 2
+     - 0
+     - 4,926 um2
+   * - release 1.2 at 9a8471f on a clean clone, ``--release``: SIGNOFF PASS with the frozen checks, views checked (record: Release 1.2)
+     - IHP
+     - whole run
+     - +0.066 ns (sign-off)
+     - 0
+     - +0.090 ns (sign-off)
+     - 3
+     - 0
+     - 756,293 um2

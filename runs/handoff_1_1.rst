@@ -18,9 +18,9 @@ includes the level's sign-off configuration and sets ``extra_rules = true`` in `
    signoff run runs/ihp_extra_drc.toml --only drc -j 4 --out /var/cache/hoh/ihp_extra_drc -v
 
 The level's configuration named the layout ``8_final`` when the run started, and the run's exported
-DEF equals the release's. Once the configuration names a later layout, ``-D layout=8_final`` selects
-that of release 1.1 again. The run took 1,353 s (22.5 minutes) on 4 cores, and its largest KLayout
-process held about 2.8 GB. It checked the GDS against the database, ran the main deck in its three
+DEF equals the release's. The configuration now names the layout of release 1.2, and the layout of
+release 1.1 stands in ``build/start/ihp/``, which ``make start-ihp`` rebuilds from its commit.
+The run took 1,353 s (22.5 minutes) on 4 cores, and its largest KLayout process held about 2.8 GB. It checked the GDS against the database, ran the main deck in its three
 parts and the six extra decks (the maximal front-end rules, the latch-up rules LU.a, LU.c, LU.c1,
 LU.d and LU.d1, and the metal, via, fill and slit rules) and found no marker.
 

@@ -17,9 +17,6 @@ LAYOUT_VERSION = laypnr -version
 # repair on the extracted routes, a command of the layout tool's own
 export ROUTED_REPAIR_SCRIPT := tools/routed_repair.tcl
 
-# repair settings of the engineering change, options of the layout tool's own
-export ECO_REPAIR_SETTINGS := tools/eco_repair.tcl
-
 # messages by which the layout tool drops a constraint that names nothing
 LAYOUT_UNMATCHED = grep -E 'STA-0349|STA-0471|STA-0473|STA-3294' $(1)
 

@@ -1,19 +1,19 @@
 FLOW_HOME ?= /opt/orfs/flow
 KITS := asap7 ihp
-STAGES := synth floorplan place scan detail cts groute route final flow-gds eco gds image
+STAGES := synth floorplan place scan detail cts groute route final gds image
 PLACE_DENSITY := 0.60
 SCAN_CHAINS := clk 8 pclk 1
 IMAGE_WIDTH := 600
 FLOORPLAN_IMAGE_WIDTH := 800
 SIGNOFF_HELPERS := /opt/signoff
 BUILD ?= build
-# the layout that sign-off and the hand-off read, the engineering change of release 1.2, and its scan chains
-FINAL := 9_eco
-FINAL_CHAINS := eco_scan_chains.txt
+# the layout that sign-off and the hand-off read, and its scan chains
+FINAL := 8_final
+FINAL_CHAINS := scan_chains.txt
 
 include tools/tools.mk
 
-.PHONY: ci-flow images signoff views FORCE $(addprefix start-,$(KITS)) $(foreach kit,$(KITS),$(addsuffix -$(kit),$(STAGES) views floorplan-image))
+.PHONY: ci-flow images signoff views FORCE $(foreach kit,$(KITS),$(addsuffix -$(kit),$(STAGES) views floorplan-image))
 .DELETE_ON_ERROR:
 
 # the flow through global placement and scan stitching, one kit after the other; it fails on an
@@ -29,8 +29,7 @@ $(addprefix floorplan-image-,$(KITS)):
 
 # every level from its sources to GDS, then the sign-off of each, one level at a time since a whole
 # run takes most of the memory, the hand-off views on sign-off's parasitics, the floorplan targets and
-# the project's own checks; a failure does not stop the rest, and the target fails at the end. The
-# floorplan targets read the placed layout of release 1.1, whose floorplan the engineering change keeps.
+# the project's own checks; a failure does not stop the rest, and the target fails at the end
 SIGNOFF_OUT ?= $(BUILD)/signoff_full
 # SIGNOFF_FLAGS=--release for a release
 SIGNOFF_FLAGS ?=
@@ -39,7 +38,7 @@ signoff:
 	  $(MAKE) --no-print-directory KIT=$$kit gds || { failed="$$failed $$kit:flow"; continue; }; \
 	  signoff run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/sova_$$kit.toml --out $(SIGNOFF_OUT)/$$kit || failed="$$failed $$kit:signoff"; \
 	  $(MAKE) --no-print-directory KIT=$$kit VIEW_SIGNOFF=$(SIGNOFF_OUT)/$$kit handoff || failed="$$failed $$kit:views"; \
-	  $(MAKE) --no-print-directory KIT=$$kit PLACED_DEF=$(START)/$$kit/3_scan.def check-floorplan || failed="$$failed $$kit:floorplan"; \
+	  $(MAKE) --no-print-directory KIT=$$kit check-floorplan || failed="$$failed $$kit:floorplan"; \
 	done; \
 	$(MAKE) --no-print-directory project-checks || failed="$$failed project-checks"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
@@ -48,22 +47,6 @@ signoff:
 views: views-asap7 views-ihp
 $(addprefix views-,$(KITS)):
 	$(MAKE) --no-print-directory KIT=$(lastword $(subst -, ,$@)) handoff
-
-# Release 1.1, the frozen design that the engineering change of release 1.2 starts from, rebuilt to its
-# final layout by the flow of its own commit, in a clean environment so that no setting of this make
-# reaches it; its DEFs equal those of the release byte for byte
-START_COMMIT := 8b6ee84b41e59ebedd5fbfdaea02f13995c5b82c
-START := $(BUILD)/start
-START_ENV := env -i PATH="$$PATH" HOME="$$HOME" TMPDIR=/tmp PDK_ROOT="$$PDK_ROOT" FLOW_HOME=$(FLOW_HOME) \
-  PYTHON_EXE="$$PYTHON_EXE" THREADS=$(THREADS)
-$(START)/source/$(START_COMMIT):
-	rm -rf $(START)/source
-	mkdir -p $(START)/source
-	git archive $(START_COMMIT) | tar -x -C $(START)/source
-	touch $@
-$(addprefix start-,$(KITS)): $(START)/source/$(START_COMMIT)
-	$(START_ENV) make -C $(START)/source --no-print-directory BUILD=$(abspath $(START)) \
-	  KIT=$(lastword $(subst -, ,$@)) gds
 
 $(foreach kit,$(KITS),$(addsuffix -$(kit),$(STAGES))):
 	$(MAKE) --no-print-directory KIT=$(lastword $(subst -, ,$@)) $(firstword $(subst -, ,$@))
@@ -94,7 +77,7 @@ export FLOW_BUILD := $(B)
 export TOP SDC PLACE_DENSITY SCAN_CHAINS
 export NETLIST := $(B)/synth/netlist.v
 
-.PHONY: synth floorplan place scan detail cts groute route final flow-gds eco gds image floorplan-image handoff cell-breakdown \
+.PHONY: synth floorplan place scan detail cts groute route final gds image floorplan-image handoff cell-breakdown \
   cell-breakdown-doctored ir-edge-feed
 
 synth: $(B)/synth/netlist.v
@@ -106,8 +89,6 @@ cts: $(B)/5_cts.odb
 groute: $(B)/6_groute.odb
 route: $(B)/7_route.odb
 final: $(B)/8_final.odb
-flow-gds: $(B)/8_final.gds
-eco: $(B)/9_eco.odb
 gds: $(B)/$(FINAL).gds
 image: doc/layout_$(KIT).png
 floorplan-image: doc/floorplan_$(KIT).png
@@ -147,13 +128,15 @@ $(B)/1_floorplan.odb: $(B)/floorplan.inputs
 	  --horizontal $(PIN_LAYER_HORIZONTAL) --vertical $(PIN_LAYER_VERTICAL) --tcl $(B)/pins.tcl
 	$(call LAYOUT,$(B)/1_floorplan.log) flow/floorplan.tcl > /dev/null
 
-# global placement in the bands of the data flow
-PLACE_SCRIPTS := flow/bands.py flow/netlist.py flow/place.tcl
+# global placement in the bands of the data flow, then the spare islands
+PLACE_SCRIPTS := flow/bands.py flow/netlist.py flow/place.tcl flow/spares.py flow/spares.tcl
 # STATE_ORDER=rotated on the command line places the rotated order of the comparison run
-$(eval $(call inputs,place,$(B)/1_floorplan.odb $(LAYOUT_INPUTS) $(PLACE_SCRIPTS),$(PLACE_DENSITY)$(if $(STATE_ORDER), $(STATE_ORDER))))
+$(eval $(call inputs,place,$(B)/1_floorplan.odb $(LAYOUT_INPUTS) $(PLACE_SCRIPTS),$(PLACE_DENSITY) $(SPARE_CELLS) $(SPARE_REACH_UM) $(SPARE_ROWS) $(SPARE_TIE_FANOUT) $(SPARE_TIE_HIGH_PINS)$(if $(STATE_ORDER), $(STATE_ORDER))))
 $(B)/2_place.odb: $(B)/place.inputs
 	python3 flow/bands.py --netlist $(NETLIST) $(if $(STATE_ORDER),--state-order $(STATE_ORDER)) \
 	  --lef $(TECH_LEF) $(CELL_LEFS) --floorplan $(B)/floorplan.json --json $(B)/bands.json --tcl $(B)/bands.tcl
+	python3 flow/spares.py --floorplan $(B)/floorplan.json --bands $(B)/bands.json --lef $(TECH_LEF) $(CELL_LEFS) --site $(SITE) \
+	  --cells $(SPARE_CELLS) --reach-um $(SPARE_REACH_UM) --rows $(SPARE_ROWS) --json $(B)/spares_plan.json --tcl $(B)/spares_plan.tcl
 	STAGE_INPUT=$(B)/1_floorplan.odb $(call LAYOUT,$(B)/2_place.log) flow/place.tcl > /dev/null
 	$(call LAYOUT_UNMATCHED,$(B)/2_place.log) | sed 's/^/constraint that matches nothing: /' >> $(B)/2_place.checks || true
 
@@ -190,31 +173,8 @@ $(eval $(call inputs,final,$(B)/7_route.odb $(LAYOUT_INPUTS) flow/final.tcl flow
 $(B)/8_final.odb: $(B)/final.inputs
 	STAGE_INPUT=$(B)/7_route.odb $(ON_TREE) $(call LAYOUT,$(B)/8_final.log) flow/final.tcl > /dev/null
 
-# Release 1.2 is an engineering change on the final layout of release 1.1. The new netlist's cones of new and
-# changed registers are copied into that layout, cells left dead are removed, and only the patch is placed
-# and routed (specification, section Engineering change of release 1.2).
-START_B := $(START)/$(KIT)
-$(START_B)/8_final.def: FORCE
-	$(MAKE) --no-print-directory start-$(KIT)
-$(START_B)/8_final.odb $(START_B)/8_final.v $(START_B)/scan_chains.txt: $(START_B)/8_final.def
-# registers whose next state the RTL change alters (specification, section Engineering change of release 1.2)
-ECO_CHANGED := u_apb_regs.prdata[4]* u_apb_regs.prdata[5]* \
-  $(foreach bit,0 1 2 3 4 5 6 7 8 9,u_ext_fifo.*.stored[$(bit)]* u_ext_fifo.head_data[$(bit)]*)
-# new registers on the output stage's critical path, whose cones are copied whole so that the repair can size
-# the path as one instead of working round cells of the start that it must keep
-ECO_WHOLE := u_output_stage.out_difference_*
-ECO_SCRIPTS := flow/eco_patch.py checks/cell_models.py flow/eco.tcl flow/extraction.tcl $(ECO_REPAIR_SETTINGS) $(STACK_SCRIPT)
-$(eval $(call inputs,eco,$(START_B)/8_final.def $(START_B)/8_final.v $(START_B)/scan_chains.txt $(NETLIST) \
-  $(LAYOUT_INPUTS) $(ECO_SCRIPTS),$(ECO_CHANGED) $(ECO_WHOLE) $(ECO_BIN_UM) $(ECO_DENSITY) $(ECO_SETUP_MARGIN) $(ECO_REPAIR_ROUNDS) $(ECO_MAX_FANOUT) $(ECO_FANOUT_BUFFER) $(ECO_LEAF_REACH_UM) $(HOLD_MARGIN) $(RCX_RULES) $(CUT_RESISTANCE) $(CAPACITANCE_FACTORS) $(FILL_CELLS) $(ECO_KEEP) $(ROUTING_ADJUSTMENTS) $(DIODE_CELL)))
-$(B)/9_eco.odb: $(B)/eco.inputs $(START_B)/8_final.odb
-	python3 flow/eco_patch.py --new $(NETLIST) --start $(START_B)/8_final.v --liberty $(SLOW_LIBS) \
-	  --scan-from '$(SCAN_FLOP_FROM)' --scan-to '$(SCAN_FLOP_TO)' --tie $(TIE_HIGH) --tie $(TIE_LOW) \
-	  --changed $(foreach name,$(ECO_CHANGED),'$(name)') --whole $(foreach name,$(ECO_WHOLE),'$(name)') --tcl $(B)/eco_patch.tcl --json $(B)/eco_plan.json
-	ECO_PATCH=$(B)/eco_patch.tcl ECO_PLAN=$(B)/eco_plan.json ECO_CHAINS_IN=$(START_B)/scan_chains.txt ECO_KEEP='$(ECO_KEEP)' \
-	  STAGE_INPUT=$(START_B)/8_final.odb $(ON_TREE) $(call LAYOUT,$(B)/9_eco.log) flow/eco.tcl > /dev/null
-
 # each stage's DEF and netlist come with its database
-$(foreach stage,1_floorplan 2_place 3_scan 4_detail 5_cts 6_groute 7_route 8_final 9_eco,$(eval $(B)/$(stage).def $(B)/$(stage).v: $(B)/$(stage).odb))
+$(foreach stage,1_floorplan 2_place 3_scan 4_detail 5_cts 6_groute 7_route 8_final,$(eval $(B)/$(stage).def $(B)/$(stage).v: $(B)/$(stage).odb))
 
 # layout stream, from a final DEF with the cells' own layouts
 define gds_stage
@@ -224,7 +184,7 @@ $$(B)/$(1).gds: $$(B)/$(1)_gds.inputs
 	  -rd cells='$$(CELL_GDS)' -rd layout_def=$$(B)/$(1).def -rd out=$$@ > $$(B)/$(1).gds.log 2>&1 || { tail -5 $$(B)/$(1).gds.log; exit 1; }
 	tail -1 $$(B)/$(1).gds.log
 endef
-$(foreach stage,8_final 9_eco,$(eval $(call gds_stage,$(stage))))
+$(eval $(call gds_stage,8_final))
 
 # hand-off views: layout, abstract, netlist, scan chains, the constraints of each mode, and parasitics and
 # a timing model in each mode for every sign-off corner

@@ -24,12 +24,13 @@ xcheck-doctored:
 ifdef KIT
 PLACED_DEF ?= build/$(KIT)/3_scan.def
 FLOORPLAN_TARGETS = python3 checks/floorplan_targets.py --kit $(KIT) --lef $(TECH_LEF) $(CELL_LEFS) \
-  --settings Makefile flow/$(KIT).mk
+  --settings Makefile flow/$(KIT).mk --spares build/$(KIT)/spares.txt
 
 check-floorplan: $(PLACED_DEF)
 	$(FLOORPLAN_TARGETS) --def $(PLACED_DEF)
 
-# the check must fail on a layout with a square outline, an LLR pin on the east edge and a broken chain
+# the check must fail on a layout with a square outline, an LLR pin on the east edge, a broken chain and a spare
+# moved by one site
 check-floorplan-doctored: $(PLACED_DEF)
 	mkdir -p build/checks
 	python3 checks/doctor_def.py $(PLACED_DEF) build/checks/doctored_$(KIT).def
@@ -37,6 +38,7 @@ check-floorplan-doctored: $(PLACED_DEF)
 	grep -q "^FAIL outline" build/checks/doctored_$(KIT).log
 	grep -q "llr_a\[0\] on the east edge" build/checks/doctored_$(KIT).log
 	grep -q "^FAIL chain 0:" build/checks/doctored_$(KIT).log
+	grep -q "^FAIL .* spares in .* islands fixed where the flow placed them" build/checks/doctored_$(KIT).log
 	grep "^FAIL" build/checks/doctored_$(KIT).log
 endif
 

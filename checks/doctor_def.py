@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Write a copy of a placed DEF with three planted faults, for the floorplan check to catch."""
+"""Write a copy of a placed DEF with four planted faults, for the floorplan check to catch."""
 
 import re
 import sys
@@ -25,6 +25,13 @@ def main():
     if count != 1:
         sys.exit(f"scan_in[0] is on {count} nets")
     text = text[:text.index("\nNETS ")] + cut
+
+    # the first spare one site to the east
+    spare = re.search(r"^(\s*-\s+spare_\S+\s+\S+\s+\+\s+FIXED\s+\(\s*)(-?\d+)(\s+-?\d+\s*\))", text, re.M)
+    if not spare:
+        sys.exit("no fixed spare in the DEF")
+    site = int(re.search(r"^ROW\s.*STEP\s+(\d+)", text, re.M).group(1))
+    text = text[:spare.start()] + spare.group(1) + str(int(spare.group(2)) + site) + spare.group(3) + text[spare.end():]
 
     open(target, "w").write(text)
 

@@ -128,10 +128,14 @@ def read_def(path):
         if words[0] != "-":
             continue
         placed = None
+        status = None
+        orient = None
         for index, word in enumerate(words):
             if word in ("PLACED", "FIXED", "COVER") and words[index + 1] == "(":
                 placed = (int(words[index + 2]) / scale, int(words[index + 3]) / scale)
-        design["components"][bare(words[1])] = {"master": words[2], "placed": placed}
+                status = word
+                orient = words[index + 5]
+        design["components"][bare(words[1])] = {"master": words[2], "placed": placed, "status": status, "orient": orient}
 
     for words in statements(text, "PINS"):
         if words[0] != "-":
@@ -329,14 +333,70 @@ def reaches_port(net, port, design, masters, pin_nets, levels=3):
     return False
 
 
-def check_scan(design, masters, kit, report):
+def read_spares(path):
+    spares = []
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise Unreadable(f"{path}: {error}")
+    for line in lines:
+        if not line.strip() or line.startswith("#"):
+            continue
+        words = line.split()
+        if len(words) != 7:
+            raise Unreadable(f"{path}: unreadable line '{line}'")
+        island, function, name, master, x, y, orient = words
+        spares.append({"island": island, "function": function, "name": name, "master": master,
+                       "placed": (float(x), float(y)), "orient": orient})
+    if not spares:
+        raise Unreadable(f"{path}: no spares listed")
+    return spares
+
+
+def check_spares(design, spares, report):
+    """Every listed spare fixed at its place with its cell, and every island alike."""
+    wrong = []
+    for spare in spares:
+        component = design["components"].get(spare["name"])
+        if component is None:
+            wrong.append(f"{spare['name']} missing")
+            continue
+        placed = component["placed"]
+        if (component["master"] != spare["master"] or component["status"] != "FIXED" or placed is None
+                or abs(placed[0] - spare["placed"][0]) > 1e-3 or abs(placed[1] - spare["placed"][1]) > 1e-3
+                or component["orient"] != spare["orient"]):
+            wrong.append(f"{spare['name']} is {component['master']} {component['status']} at {placed} {component['orient']}, "
+                         f"listed {spare['master']} at {spare['placed']} {spare['orient']}")
+    islands = {}
+    for spare in spares:
+        contents = islands.setdefault(spare["island"], {})
+        contents[spare["master"]] = contents.get(spare["master"], 0) + 1
+    kinds = {tuple(sorted(contents.items())) for contents in islands.values()}
+    report.judge(not wrong, f"{len(spares)} spares in {len(islands)} islands fixed where the flow placed them"
+                 + "".join(f"\n     {text}" for text in wrong[:10]))
+    report.judge(len(kinds) == 1, f"{len(islands)} islands with the same cells" + ("" if len(kinds) == 1 else f", {len(kinds)} different contents"))
+
+
+def check_scan(design, masters, kit, spares, report):
     layers = KITS[kit]
     pin_nets = {}
     for net, connections in design["nets"].items():
         for instance, pin in connections:
             pin_nets[(instance, pin)] = net
-    scan_flops = [name for name, component in design["components"].items()
-                  if any(pin in masters[component["master"]]["pins"] for pin in layers["scan_input_pins"])]
+    spare_names = {spare["name"] for spare in spares}
+    spare_flops = [name for name, component in design["components"].items() if name in spare_names
+                   and any(pin in masters[component["master"]]["pins"] for pin in layers["scan_input_pins"])]
+    untied = []
+    for flop in spare_flops:
+        island = flop.rsplit("_", 2)[0]
+        for pin in layers["scan_input_pins"] + layers["scan_enable_pins"]:
+            net = net_of(flop, pin, pin_nets)
+            if net is None or not net.startswith(island + "_tie"):
+                untied.append(f"{flop}/{pin} on {net}")
+    report.judge(bool(spare_flops) and not untied, f"{len(spare_flops)} spare flops outside the chains, scan inputs on their islands' ties"
+                 + "".join(f"\n     {text}" for text in untied[:10]))
+    scan_flops = [name for name, component in design["components"].items() if name not in spare_names
+                  and any(pin in masters[component["master"]]["pins"] for pin in layers["scan_input_pins"])]
     report.judge(bool(scan_flops), f"{len(scan_flops)} scan flops")
     if not scan_flops:
         return
@@ -389,6 +449,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="placed DEF")
     parser.add_argument("--lef", nargs="+", required=True, help="technology and cell LEF files")
     parser.add_argument("--settings", nargs="+", required=True, help="the flow's make settings")
+    parser.add_argument("--spares", required=True, help="the flow's spare list")
     parser.add_argument("--tolerance", type=float, default=2.0, help="utilization tolerance in percentage points")
     arguments = parser.parse_args()
 
@@ -398,7 +459,9 @@ def main():
         design = read_def(arguments.def_file)
         settings = read_settings(arguments.settings)
         check_floorplan(design, sites, masters, settings, arguments.kit, arguments.tolerance, report)
-        check_scan(design, masters, arguments.kit, report)
+        spares = read_spares(arguments.spares)
+        check_spares(design, spares, report)
+        check_scan(design, masters, arguments.kit, spares, report)
     except Unreadable as error:
         print(f"FAIL cannot read the inputs: {error}")
         return 2

@@ -791,6 +791,145 @@ The east band, from 1,170 to 1,350 um, holds ``llr_store`` in its north part, th
 Left free, the placer had put the MAC buffer at the north end, so its outputs ran 300 to 700 um south past the extrinsic buffer, and the band placement now keeps it in the stretch of the east band that faces its pins.
 The APB and crossing logic take the north edge as on ASAP7.
 
+Spare cells
+^^^^^^^^^^^
+
+The layout carries spare cells, so that a small functional fix found after the base layers are committed can be made in the metal layers alone.
+The spares stand in islands on a regular grid over every band, with a finer grid in the bands of the control logic, and each island holds the same cells.
+
+Content
+"""""""
+
+A metal-only fix on this block rewires select and decode logic, a register's next state, or a few bits of a stored word.
+The engineering change of release 1.2 shows the mix: read-data select in ``apb_regs``, the entry select of ``llr_store``, the scaling and select logic of ``output_stage`` and a few registers in each.
+An island therefore holds the gates from which such logic is built, and one scan flip-flop of ``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - ASAP7
+     - IHP
+     - use in a fix
+   * - inverter
+     - 2 ``INVx1``
+     - 2 ``inv_1``
+     - polarity, and with AOI22 a 2:1 select
+   * - buffer
+     - 1 ``BUFx2``
+     - 1 ``buf_1``
+     - a load split or a delay on a hold path
+   * - NAND2, NOR2
+     - 2 each, x1
+     - 2 each, ``_1``
+     - a missing qualifier in a decode, any function with enough of them
+   * - AOI22
+     - 1 ``AOI22x1``
+     - 1 ``a22oi_1``
+     - 2:1 select with an inverter, a two-term decode
+   * - OAI22
+     - 1 ``OAI22x1``
+     - 1 ``o21ai_1`` and 1 ``or2_1``
+     - the dual of AOI22; the kit has no OAI22, and an OR2 ahead of an OAI21 gives its function
+   * - XOR2, XNOR2
+     - 1 each, x1
+     - 1 each, ``_1``
+     - a parity, a compare or a controlled inversion
+   * - 2:1 mux
+     - none in the kit
+     - 1 ``mux2_1``
+     - a select in one cell
+   * - scan flip-flop of ``clk``
+     - 1 ``SDFHx1``
+     - 1 ``sdfrbpq_1``
+     - a new register or a pipeline stage
+   * - tie low, tie high
+     - 4 ``TIELOx1``
+     - 4 ``tielo``, 1 ``tiehi``
+     - the island's inputs, at most 8 on each
+
+All cells are of the smallest drive and, on ASAP7, of the regular threshold, so that their leakage is the least.
+A fix that needs a stronger drive takes a spare buffer behind the new gate.
+
+Size
+""""
+
+The number of islands follows from the reach that a fix needs, and the size of a fix then follows from the islands that lie within reach.
+A spare is worth using only while the wire to it stays within a fraction of the clock period.
+By the kits' wire values, 25 um on ASAP7 adds about 4 fF, some 15 ps behind an x1 drive at the slow corner or 1.5% of the period, and 250 um on IHP adds about 40 fF, some 0.1 ns behind a drive of 1 or 2% of the period.
+The spec's reach is these distances, measured as a wire runs (the sum of the x and y distances), from any point of the core to the nearest spare of each function.
+In the control bands, which the fixes of release 1.2 touched, the reach is half of that, so that a fix there stays within the slack that those paths keep.
+
+Each region of bands gets the regular grid with the fewest islands for which half a grid cell's width plus half its height, plus the island's own half extent, is at most the region's reach.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - bands
+     - reach, ASAP7 / IHP
+     - ASAP7 grid, pitch (um)
+     - IHP grid, pitch (um)
+   * - datapath
+     - ACS column, best state, register-exchange array
+     - 25 / 250 um
+     - 3 x 5, 30.2 x 15.5
+     - 4 x 5, 270.7 x 189.1
+   * - west
+     - ``llr_input``, ``branch_metric``, ``pass_control``
+     - 12.5 / 125 um
+     - 1 x 5, 3.3 x 15.5
+     - 1 x 6, 43.6 x 157.6
+   * - east
+     - ``row_select``, ``output_stage``, ``llr_store``, both ``stream_fifo``
+     - 12.5 / 125 um
+     - 2 x 7, 9.3 x 11.1
+     - 2 x 10, 116.0 x 94.6
+   * - north
+     - ``apb_regs``, ``config_sync``
+     - 12.5 / 125 um
+     - 6 x 1, 18.7 x 1.4
+     - 7 x 1, 194.1 x 18.2
+
+An island covers 1.69 um2 on ASAP7 in two rows and 223 um2 on IHP in three rows.
+ASAP7 has 40 islands, 67.7 um2 or 1.4% of the cell area of release 1.2, and IHP 53 islands, 11,828 um2 or 1.6%.
+Against the fixes of release 1.2 this is ample.
+Its ``prdata[5:4]`` decode and the read select of two more stored bits would each take three to six gates and no flip-flop, and the north band holds 6 or 7 islands with 12 or more gates each.
+The east band holds 14 or 20 islands, and so as many flip-flops as the 14 new output-stage registers of that change or more.
+Reach, and not capacity, therefore sets the count, and the total lies within the 1 to 3% of the cell area that a tape-out block commonly reserves.
+
+The spares count in the placed utilization, whose target is the outline's starting 52% within 2 points.
+Without them the placed design stands at 53.2% on ASAP7 and 52.8% on IHP.
+A second flip-flop in every island would have taken ASAP7 to 54.1%, so each island holds one, and the placed utilization is 53.9% on ASAP7 and 53.7% on IHP.
+
+Placement and tie-off
+"""""""""""""""""""""
+
+The islands are placed after global placement, in the place stage, by the grid above.
+Each island's cells abut in two (ASAP7) or three (IHP) rows centred on its grid point, clear of the tap cells, and each cell is fixed there.
+Legalization in the scan stage then moves the logic round them, and no later stage moves a fixed cell.
+The combinational spares, the ties and the tie nets carry dont_touch, so that no repair resizes or removes them, and the Vt and size recovery passes over every dont_touch cell.
+Every input of a spare is on a tie cell of its own island, low but for the reset of an IHP flip-flop, which is tied high, so that a used flip-flop needs no reset of its own.
+Outputs are left open.
+
+Spare flip-flops
+""""""""""""""""
+
+The spare flip-flops are ungated sinks of ``clk``.
+Their clock pins join the root net in the place stage, so the tree builder balances them with the other registers, and a metal-only change that uses one touches only its data input and output.
+A tied clock would save their clock power, but a later connection to a leaf would change that leaf's load and skew, and on IHP, whose leaves are built to the Liberty fanout of 8, it could break the limit.
+They do not carry dont_touch, because the tree builder refuses a dont_touch sink.
+Their data, scan and scan-enable inputs are tied low, and they stand in no scan chain, so the chains and their lengths are those of the design, and the scan shift check shifts every chain as before.
+A used spare flip-flop joins a chain only through the change that uses it.
+Their clock power is given in the run record of the spare cells.
+
+Check
+"""""
+
+``make check-spares``, one of the project checks of ``make signoff``, reads the final DEF, the placed DEF and the flow's spare list (``build/KIT/spares.txt``).
+It counts spares by function and island, and finds for each function the core point farthest from a spare of that function, over the whole core and over the control bands, against the reach above.
+It confirms that every spare input is on a tie net of its island, but for a flip-flop's clock, which must be on the ``clk`` tree, that every spare output is unloaded, and that each spare of the placed DEF stands in the final one with the same cell, place and orientation.
+
 Power grid
 ----------
 
@@ -971,10 +1110,12 @@ The first layouts to GDS and the first whole sign-off runs of both kits called f
 A later RTL change needs a reason from a sign-off report, a review finding or a failing test, and the same review as the plan.
 Release 1.1, commit 8b6ee84, is the frozen design of the layouts.
 Release 1.2 adds EXT_SCALE (section Output stage) as a change of function on those layouts, without a new run from synthesis (section Engineering change of release 1.2).
+Release 1.3 implements the same RTL again by the whole flow from synthesis, with spare cells (section Spare cells), and its final database is the start of later metal-only changes.
 
 Engineering change of release 1.2
 ---------------------------------
 
+The change was a stage of the flow at commit 9a8471f, which ``make`` at that commit runs, and release 1.3 replaces its layouts by a full implementation.
 The RTL change adds 88 flip-flops, removes 10 and changes the next-state function of 332 more.
 
 .. list-table::

@@ -48,6 +48,15 @@ export PORT_BUFFER := BUFx4_ASAP7_75t_R
 export TIE_HIGH := TIEHIx1_ASAP7_75t_R H
 export TIE_LOW := TIELOx1_ASAP7_75t_R L
 
+# spare islands for metal-only changes (specification, section Spare cells), by function, cell and count
+export SPARE_CELLS := inv:INVx1_ASAP7_75t_R:2 buf:BUFx2_ASAP7_75t_R:1 nand2:NAND2x1_ASAP7_75t_R:2 nor2:NOR2x1_ASAP7_75t_R:2 \
+  aoi22:AOI22x1_ASAP7_75t_R:1 oai22:OAI22x1_ASAP7_75t_R:1 xor2:XOR2x1_ASAP7_75t_R:1 xnor2:XNOR2x1_ASAP7_75t_R:1 \
+  flop:SDFHx1_ASAP7_75t_R:1 tielo:TIELOx1_ASAP7_75t_R:4
+export SPARE_REACH_UM := 25
+export SPARE_ROWS := 2
+export SPARE_TIE_FANOUT := 8
+export SPARE_TIE_HIGH_PINS :=
+
 # the library times in picoseconds
 export TIME_UNIT_NS := 0.001
 

@@ -55,18 +55,3 @@ LIBERTY_UNGATED := asap7sc7p5t_SEQ_%
 
 # picture of the routed layout: the two top signal layers and the top straps
 export ROUTED_IMAGE_LAYERS := M6 M7 M9
-
-# engineering change: cells never removed as dead, registers and clock gates among them
-export ECO_KEEP := ^(SDFH|DFFH|ICG|TAPCELL|DECAP|FILLER)
-# the patch spread so that no bin of 5 um holds more than this share of cell area
-export ECO_BIN_UM := 5
-export ECO_DENSITY := 0.7
-# setup margin of the repair on the patch, in ps
-export ECO_SETUP_MARGIN := 20
-# rounds of repair on the extracted routes of the patch
-export ECO_REPAIR_ROUNDS := 2
-# no fanout limit in the library
-export ECO_MAX_FANOUT := 0
-export ECO_FANOUT_BUFFER := BUFx2_ASAP7_75t_R
-# clock leaves of any reach
-export ECO_LEAF_REACH_UM := 0

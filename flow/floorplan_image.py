@@ -24,6 +24,7 @@ UNITS = [
 # second shades, for every other register-exchange slice and for the MAC buffer
 SHADES = {"exchange": 0x98DF8A, "fifo": 0xF5DC5A}
 CLOCK = 0x333333
+SPARE = 0x00BCD4
 REPAIR = 0x999999
 PIN = 0x000000
 ROW = 0xF2F2F2
@@ -32,6 +33,7 @@ TEXT = 0x000000
 PHYSICAL_CELL = re.compile(r"fill|decap|tapcell", re.I)
 PHYSICAL_NAME = re.compile(r"^(FILLER_|TAP_|PHY_)")
 CLOCK_NAME = re.compile(r"^(clkbuf|clkload)")
+SPARE_NAME = re.compile(r"^spare_")
 BUFFER_CELL = re.compile(r"^(BUF|INV|HB\d|sg13g2_(buf|inv|dlygate|antenna))")
 SYNTHESIS_NAME = re.compile(r"^_\d+_$")
 SLICE_NAME = re.compile(r"^u_rea_array\.slice\[(\d+)\]\.")
@@ -122,6 +124,8 @@ def classify(components, nets):
         unit = unit_of(name)
         if unit:
             kind[raw] = unit
+        elif SPARE_NAME.match(name):
+            kind[raw] = "spare"
         elif CLOCK_NAME.match(name):
             kind[raw] = "clock"
         elif BUFFER_CELL.search(cell) and not SYNTHESIS_NAME.match(name):
@@ -143,7 +147,7 @@ def classify(components, nets):
             if kind[name] is not None:
                 continue
             votes = collections.Counter(kind[other] for other in neighbours[name]
-                                        if kind.get(other) not in (None, "clock", "repair"))
+                                        if kind.get(other) not in (None, "clock", "repair", "spare"))
             if votes:
                 kind[name] = votes.most_common(1)[0][0]
                 changed = True
@@ -182,7 +186,7 @@ def main():
     top = layout.create_cell("floorplan")
     colours = {unit: colour for unit, colour, _, _ in UNITS}
     colours.update((unit + "_shade", colour) for unit, colour in SHADES.items())
-    colours.update(clock=CLOCK, repair=REPAIR)
+    colours.update(clock=CLOCK, repair=REPAIR, spare=SPARE)
     order = ["row"] + list(colours) + ["pin", "text"]
     colours.update(row=ROW, pin=PIN, text=TEXT)
     layers = {name: layout.layer(number, 0) for number, name in enumerate(order, 1)}
@@ -210,7 +214,7 @@ def main():
 
     # legend in two columns below the die
     entries = [(unit, text) for unit, _, text, _ in UNITS] + [
-        ("clock", "CLOCK TREE BUFFERS"), ("repair", "REPAIR BUFFERS"), ("pin", "SIGNAL PINS")]
+        ("clock", "CLOCK TREE BUFFERS"), ("repair", "REPAIR BUFFERS"), ("spare", "SPARE ISLANDS"), ("pin", "SIGNAL PINS")]
     text_height = die_width * 0.014
     line = text_height * 1.7
     per_column = (len(entries) + 1) // 2
@@ -254,16 +258,17 @@ def main():
     height = round(args.width * box.height() / box.width())
     view.save_image_with_options(args.png, args.width, height, 0, 1, 0, box, False)
 
-    placed = sum(1 for unit in kind.values() if unit not in ("clock", "repair"))
+    placed = sum(1 for unit in kind.values() if unit not in ("clock", "repair", "spare"))
     print(f"{args.png}: {len(kind)} cells, {placed} in units ({joined} by their neighbours), "
-          f"{counts['clock']} clock tree, {counts['repair'] - alone} repair buffers, {alone} logic of no unit")
+          f"{counts['clock']} clock tree, {counts['repair'] - alone} repair buffers, {counts['spare']} spares, "
+          f"{alone} logic of no unit")
     # where each unit sits, as the middle 90% of its cell centres in microns
     centres = collections.defaultdict(list)
     for raw, cell, x, y, _ in components:
         if raw in kind:
             width, height = sizes[cell]
             centres[kind[raw]].append((x / per_micron + width / 2, y / per_micron + height / 2))
-    for unit in [unit for unit, _, _, _ in UNITS] + [unit + "_shade" for unit in SHADES] + ["clock"]:
+    for unit in [unit for unit, _, _, _ in UNITS] + [unit + "_shade" for unit in SHADES] + ["clock", "spare"]:
         xs = sorted(point[0] for point in centres[unit])
         ys = sorted(point[1] for point in centres[unit])
         low, high = len(xs) // 20, len(xs) - 1 - len(xs) // 20

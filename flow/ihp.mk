@@ -39,5 +39,15 @@ export TIE_HIGH := sg13g2_tiehi L_HI
 export TIE_LOW := sg13g2_tielo L_LO
 export TIME_UNIT_NS := 1
 
+# spare islands for metal-only changes (specification, section Spare cells), by function, cell and count;
+# the kit has no OAI22, so an OR2 ahead of an OAI21 stands in for it
+export SPARE_CELLS := inv:sg13g2_inv_1:2 buf:sg13g2_buf_1:1 nand2:sg13g2_nand2_1:2 nor2:sg13g2_nor2_1:2 \
+  aoi22:sg13g2_a22oi_1:1 oai21:sg13g2_o21ai_1:1 or2:sg13g2_or2_1:1 xor2:sg13g2_xor2_1:1 xnor2:sg13g2_xnor2_1:1 \
+  mux2:sg13g2_mux2_1:1 flop:sg13g2_sdfrbpq_1:1 tielo:sg13g2_tielo:4 tiehi:sg13g2_tiehi:1
+export SPARE_REACH_UM := 250
+export SPARE_ROWS := 3
+export SPARE_TIE_FANOUT := 8
+export SPARE_TIE_HIGH_PINS := RESET_B
+
 # picture: pins and the top straps
 export IMAGE_LAYERS := Metal2 Metal3 TopMetal2

@@ -55,22 +55,3 @@ VIEW_MARGIN_NS := 0.045
 
 # picture of the routed layout: the two top signal layers and the top straps
 export ROUTED_IMAGE_LAYERS := Metal4 Metal5 TopMetal2
-
-# engineering change: cells never removed as dead, registers and clock gates among them
-export ECO_KEEP := ^sg13g2_(sdfrbp|dfrbp|lgcp|slgcp|dllrq|fill|decap|antenna)
-# the patch spread so that no bin of 10 um holds more than this share of cell area, close enough for
-# the output stage's critical cone to keep its wires short
-export ECO_BIN_UM := 10
-export ECO_DENSITY := 0.9
-# setup margin of the repair on the patch in ns; the stage reads its extraction with sign-off's capacitance
-# factors, so the margin of the route stage's repair, which reads nominal capacitance, is not needed
-export ECO_SETUP_MARGIN := 0.1
-# rounds of repair on the extracted routes of the patch
-export ECO_REPAIR_ROUNDS := 4
-# the library's fanout limit, which new loads on start nets and new clock sinks keep, and the buffer that
-# takes new loads where a start net would pass it
-export ECO_MAX_FANOUT := 8
-export ECO_FANOUT_BUFFER := sg13g2_buf_2
-# a new flop joins a clock leaf whose buffer stands within this distance, or a new leaf beside it, so that
-# the leaf's slew stays under the typical corner's limit of 150 ps
-export ECO_LEAF_REACH_UM := 60

@@ -26,6 +26,8 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
+source flow/spares.tcl
+
 # checks that hold the flow, written for the make target that runs in CI
 set checks [open $build/2_place.checks w]
 

@@ -52,7 +52,7 @@ proc output_net {inst} {
 # scan flops by clock domain
 set flops {}
 foreach inst [$block getInsts] {
-  if {[$inst findITerm $scan_in_pin] eq "NULL"} {
+  if {[$inst findITerm $scan_in_pin] eq "NULL" || [string match spare_* [$inst getName]]} {
     continue
   }
   set clock [clock_source [[$inst findITerm CLK] getNet]]

@@ -30,15 +30,19 @@ foreach inst [$block getInsts] {
   }
 }
 
-# the first free span of the given width at or right of x, then left of it
+# the free span of the given width nearest to x
 proc free_x {y x width} {
   global taken rows site_width
   lassign [dict get $rows $y] row row_min row_max
   set spans [expr {[dict exists $taken $y] ? [dict get $taken $y] : {}}]
   set x [expr {max($row_min, min($x, $row_max - $width))}]
-  foreach step {1 -1} {
-    set start [expr {$row_min + (($x - $row_min) / $site_width) * $site_width}]
-    while {$start >= $row_min && $start + $width <= $row_max} {
+  set origin [expr {$row_min + (($x - $row_min) / $site_width) * $site_width}]
+  set sites [expr {($row_max - $row_min) / $site_width}]
+  for {set offset 0} {$offset <= $sites} {incr offset} {
+    foreach start [list [expr {$origin + $offset * $site_width}] [expr {$origin - $offset * $site_width}]] {
+      if {$start < $row_min || $start + $width > $row_max} {
+        continue
+      }
       set clash 0
       foreach span $spans {
         lassign $span low high
@@ -50,7 +54,6 @@ proc free_x {y x width} {
       if {!$clash} {
         return $start
       }
-      incr start [expr {$step * $site_width}]
     }
   }
   error "no room for a spare of width $width in row $y near $x"

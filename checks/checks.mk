@@ -47,8 +47,8 @@ endif
 # the project's own sign-off scripts on both kits, every one of them run even after a failure
 project-checks:
 	status=0; \
-	$(MAKE) -k --no-print-directory KIT=asap7 check-scan-shift check-vt-mix check-idle-power check-eco-reroute || status=1; \
-	$(MAKE) -k --no-print-directory KIT=ihp check-scan-shift check-tm2-spacing check-em check-idle-power check-eco-reroute \
+	$(MAKE) -k --no-print-directory KIT=asap7 check-scan-shift check-vt-mix check-idle-power check-spares || status=1; \
+	$(MAKE) -k --no-print-directory KIT=ihp check-scan-shift check-tm2-spacing check-idle-power check-em check-spares \
 	  || status=1; \
 	exit $$status
 
@@ -56,15 +56,16 @@ project-checks:
 project-checks-doctored:
 	status=0; \
 	$(MAKE) -k --no-print-directory KIT=asap7 check-scan-shift-doctored check-vt-mix-doctored check-idle-power-doctored \
-	  check-eco-reroute-doctored || status=1; \
+	  check-spares-doctored || status=1; \
 	$(MAKE) -k --no-print-directory KIT=ihp check-scan-shift-doctored check-tm2-spacing-doctored check-em-doctored \
-	  check-idle-power-doctored check-eco-reroute-doctored || status=1; \
+	  check-idle-power-doctored check-spares-doctored || status=1; \
 	exit $$status
 
 ifdef KIT
 .PHONY: check-scan-shift check-scan-shift-doctored check-vt-mix check-vt-mix-doctored
 .PHONY: check-idle-power check-idle-power-doctored check-tm2-spacing check-tm2-spacing-doctored
-.PHONY: check-em check-em-doctored check-eco-reroute check-eco-reroute-doctored
+.PHONY: check-em check-em-doctored
+.PHONY: check-spares check-spares-doctored
 
 # The checks read the final layout (the stage that the sign-off configuration names) once it exists, else
 # the placed one. They name no prerequisite, so that they never start a layout stage, and fail when a file
@@ -72,7 +73,6 @@ ifdef KIT
 FINAL_STAGE := $(shell sed -n 's/^layout *= *"\(.*\)"/\1/p' signoff/sova_$(KIT).toml)
 CHECK_STAGE ?= $(if $(wildcard $(B)/$(FINAL_STAGE).v),$(FINAL_STAGE),4_detail)
 CHECK_WORK := $(BUILD)/checks/$(KIT)
-# the engineering change writes its own chain report
 CHECK_CHAINS = $(B)/$(if $(filter $(FINAL),$(CHECK_STAGE)),$(FINAL_CHAINS),scan_chains.txt)
 CHECK_THREADS ?= 4
 TYPICAL_LIBS_asap7 = $(call lib_files,TT)
@@ -139,31 +139,21 @@ check-tm2-spacing-doctored:
 	  $(CHECK_WORK)/close_strap.gds && ! $(TM2_SPACING) --gds $(CHECK_WORK)/close_strap.gds > $(CHECK_WORK)/tm2_spacing_gds_doctored.log \
 	  && grep "^FAIL TM2.bR" $(CHECK_WORK)/tm2_spacing_gds_doctored.log)
 
-# nets that the engineering change routed again beyond those whose pins it moved, at most 2% of the start's
-ECO_REROUTE = python3 checks/eco_reroute.py --start $(START)/$(KIT)/8_final.def --final $(B)/$(FINAL).def \
-  --patch-nets $(B)/eco_rerouted.txt
-
-check-eco-reroute:
-	mkdir -p $(CHECK_WORK)
-	$(ECO_REROUTE) > $(CHECK_WORK)/eco_reroute.log; status=$$?; cat $(CHECK_WORK)/eco_reroute.log; exit $$status
-
-# the start's nets taken as the patch's own by none of their pins, with a limit of 0.01%
-check-eco-reroute-doctored:
-	mkdir -p $(CHECK_WORK)
-	! $(ECO_REROUTE) --limit-pct 0.01 > $(CHECK_WORK)/eco_reroute_doctored.log
-	grep "^FAIL .* rerouted beyond the patch" $(CHECK_WORK)/eco_reroute_doctored.log
-
 # IHP grid current density, on the currents of the sign-off command's static analysis at the typical corner. The
-# fast corner draws the most, 1.242 times the typical power on the workload of release 1.1, so the currents are
-# scaled by that ratio (checks/README.rst).
+# fast corner draws the most, so the currents are scaled by the ratio of its full-load power to the typical
+# corner's, which the idle power check measures on the same layout and activity (checks/README.rst). The check
+# therefore runs after that one, and fails if that run read another layout.
 EM_SIGNOFF ?= $(BUILD)/signoff_full/ihp
-EM_SCALE := 1.242
+EM_SCALE = $(shell sed -n 's/^FIGURE fast_over_typical //p' $(CHECK_WORK)/idle_power.log 2>/dev/null)
 EM_CHECK = python3 checks/em_ihp.py --def $(B)/$(CHECK_STAGE).def --lef $(TECH_LEF) --scale $(EM_SCALE) \
   --basis "the fast corner's power over the typical one"
 em_currents = $(foreach net,VDD VSS,--current $(net) $(1)/$(net).current.csv)
 
 check-em:
 	@test $(KIT) = ihp || { echo "current density applies to IHP only, since the ASAP7 kit gives no limits"; exit 1; }
+	@cmp -s $(B)/$(CHECK_STAGE).def $(CHECK_WORK)/idle_power/inputs/$(CHECK_STAGE).def \
+	  || { echo "FAIL current density: the fast corner's power was not measured on this layout (make check-idle-power)"; exit 1; }
+	@test -n "$(EM_SCALE)" || { echo "FAIL current density: no fast-corner power in $(CHECK_WORK)/idle_power.log"; exit 1; }
 	mkdir -p $(CHECK_WORK)
 	$(EM_CHECK) $(call em_currents,$(EM_SIGNOFF)/ir) > $(CHECK_WORK)/em.log; status=$$?; cat $(CHECK_WORK)/em.log; exit $$status
 
@@ -180,12 +170,13 @@ check-em-doctored:
 # idle against full-load power, from the workload run on the netlist, at the typical corner
 # A stage for which the flow wrote a SPEF is routed, and the check extracts it again with the kit's rules.
 # From the clock-tree stage on, the clocks run through the tree.
-TREE_STAGES := 5_cts 6_groute 7_route 8_final 9_eco
+TREE_STAGES := 5_cts 6_groute 7_route 8_final
 IDLE_POWER = python3 checks/idle_power.py --design designs/sova_$(KIT).json --netlist $(B)/$(CHECK_STAGE).v \
   --models $(CHECK_WORK)/cells.v --def $(B)/$(CHECK_STAGE).def $(if $(wildcard $(B)/$(CHECK_STAGE).spef),--rcx-rules $(RCX_RULES)) \
   $(if $(filter $(TREE_STAGES),$(CHECK_STAGE)),--clock-tree) \
   --lef $(TECH_LEF) $(CELL_LEFS) --liberty $(TYPICAL_LIBS_$(KIT)) --corner "$(TYPICAL_CORNER_$(KIT))" \
-  --sdc constraints/$(KIT)/func.sdc --rc $(RC_SETTINGS) --work $(CHECK_WORK)/idle_power --jobs $(CHECK_THREADS)
+  --sdc constraints/$(KIT)/func.sdc --rc $(RC_SETTINGS) --work $(CHECK_WORK)/idle_power --jobs $(CHECK_THREADS) \
+  $(if $(filter ihp,$(KIT)),--fast-liberty $(FAST_LIBS))
 
 check-idle-power:
 	mkdir -p $(CHECK_WORK)
@@ -198,6 +189,39 @@ check-idle-power-doctored:
 	$(call CELL_MODELS,$(B)/$(CHECK_STAGE).v,$(CHECK_WORK)/cells.v)
 	! $(IDLE_POWER) --reuse --idle load_from_ns load_to_ns > $(CHECK_WORK)/idle_power_doctored.log
 	grep "^FAIL idle power [0-9.]* % of full load" $(CHECK_WORK)/idle_power_doctored.log
+
+# spare cells of the final layout: content, reach, tie-off, and the placement of the placed DEF kept
+SPARE_STEP_UM_asap7 := 0.5
+SPARE_STEP_UM_ihp := 5
+SPARES_CHECK = python3 checks/spares.py --placed $(PLACED_DEF) --list $(B)/spares.txt --bands $(B)/bands.json \
+  --floorplan $(B)/floorplan.json --lef $(TECH_LEF) $(CELL_LEFS) --reach-um $(SPARE_REACH_UM) \
+  --control-bands west east mac north --control-fraction 0.5 --step-um $(SPARE_STEP_UM_$(KIT)) \
+  --tie-fanout $(SPARE_TIE_FANOUT)
+
+# before the clock tree the flip-flops' clocks sit on the root net
+check-spares:
+	mkdir -p $(CHECK_WORK)
+	$(SPARES_CHECK) --final $(B)/$(FINAL).def $(if $(filter $(TREE_STAGES),$(FINAL)),,--before-tree) > $(CHECK_WORK)/spares.log; status=$$?; cat $(CHECK_WORK)/spares.log; exit $$status
+
+# the first spare of the final DEF moved by one site, then one NAND2 input moved from its tie to the first logic net
+SPARE_REWIRED_PIN := spare_datapath_0_0_nand2_0 A
+check-spares-doctored:
+	mkdir -p $(CHECK_WORK)
+	awk '/^ROW / && !step { for (i = 1; i < NF; i++) if ($$i == "STEP") step = $$(i + 1) } \
+	  /^COMPONENTS / { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
+	  inside && !moved && $$2 ~ /^spare_/ && $$4 == "+" && $$5 == "FIXED" { $$7 += step; moved = 1; $$0 = "    " $$0 } \
+	  { print } END { exit !moved }' $(B)/$(FINAL).def > $(CHECK_WORK)/spare_moved.def
+	! $(SPARES_CHECK) --final $(CHECK_WORK)/spare_moved.def > $(CHECK_WORK)/spares_moved.log
+	grep -q "^  spare_[a-z0-9_]* moved from" $(CHECK_WORK)/spares_moved.log
+	grep -q "^FAIL content: 1 fault " $(CHECK_WORK)/spares_moved.log
+	grep "^FAIL placement: 1 moved, 0 resized, 0 re-oriented, 0 not fixed, 0 missing, 0 added" $(CHECK_WORK)/spares_moved.log
+	awk -v pin="( $(SPARE_REWIRED_PIN) )" '/^NETS / { inside = 1 } /^END NETS/ { inside = 0 } \
+	  inside && (at = index($$0, pin)) { $$0 = substr($$0, 1, at - 1) substr($$0, at + length(pin) + 1); removed++ } \
+	  inside && !added && $$1 == "-" && $$2 !~ /^spare_/ { sub(/- [^ ]+/, "& " pin); added = 1 } \
+	  { print } END { exit !(added && removed == 1) }' $(B)/$(FINAL).def > $(CHECK_WORK)/spare_rewired.def
+	! $(SPARES_CHECK) --final $(CHECK_WORK)/spare_rewired.def > $(CHECK_WORK)/spares_rewired.log
+	grep -q "^  $(SPARE_REWIRED_PIN) on .*, not a tie$$" $(CHECK_WORK)/spares_rewired.log
+	grep "^FAIL tie-off: 1 of [0-9]* inputs off their island's ties" $(CHECK_WORK)/spares_rewired.log
 endif
 
 ifdef KIT

@@ -158,8 +158,8 @@ def extract(arguments, spef):
     return need(spef)
 
 
-def power(arguments, vcd, name):
-    environment = dict(os.environ, POWER_LEFS=" ".join(arguments.lef), POWER_LIBS=" ".join(arguments.liberty),
+def power(arguments, vcd, name, liberty=None):
+    environment = dict(os.environ, POWER_LEFS=" ".join(arguments.lef), POWER_LIBS=" ".join(liberty or arguments.liberty),
                        POWER_DEF=need(arguments.def_file), POWER_SDC=need(arguments.sdc), POWER_RC=need(arguments.rc),
                        POWER_SPEF=arguments.spef or "", POWER_VCD=vcd, POWER_SCOPE=arguments.scope,
                        POWER_PROPAGATED="1" if arguments.clock_tree else "")
@@ -199,6 +199,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--liberty", nargs="+", required=True, help="the typical corner")
     parser.add_argument("--corner", required=True, help="name of the typical corner, for the report")
+    parser.add_argument("--fast-liberty", nargs="+", help="the fast corner, whose full-load power is given against the typical one's")
     parser.add_argument("--sdc", required=True)
     parser.add_argument("--rc", required=True)
     parser.add_argument("--run", default="+test=workload")
@@ -212,7 +213,7 @@ def main():
 
     os.makedirs(arguments.work, exist_ok=True)
     try:
-        for path in arguments.lef + arguments.liberty + [arguments.sdc, arguments.rc]:
+        for path in arguments.lef + arguments.liberty + (arguments.fast_liberty or []) + [arguments.sdc, arguments.rc]:
             need(path)
         design = json.load(open(need(arguments.design)))
         # The layout may be rewritten while the run goes on, so the netlist and DEF are copied first, and the
@@ -255,6 +256,12 @@ def main():
             if process.wait(timeout=1800) != 0:
                 raise Unreadable(f"OpenROAD failed, see {log_path}")
             results[name] = read_power(log_path)
+        # the fast corner on the same activity and parasitics, whose wires have less capacitance than these
+        if arguments.fast_liberty:
+            process, log_path = power(arguments, os.path.join(arguments.work, "load.vcd"), "load_fast", arguments.fast_liberty)
+            if process.wait(timeout=1800) != 0:
+                raise Unreadable(f"OpenROAD failed, see {log_path}")
+            fast_groups, _ = read_power(log_path)
     except (Unreadable, OSError, KeyError, ValueError, subprocess.TimeoutExpired) as error:
         print(f"FAIL idle power: {error}")
         return 1
@@ -292,6 +299,11 @@ def main():
     print(f"FIGURE idle_power_mw {totals['idle'] * 1e3:.4f}")
     print(f"FIGURE workload_power_mw {totals['workload'] * 1e3:.4f}")
     print(f"FIGURE idle_power_pct {share:.2f}")
+    if arguments.fast_liberty:
+        fast = sum(fast_groups[group][3] for group in ("Sequential", "Combinational", "Clock"))
+        print(f"load at the fast corner: standard cells {fast * 1e3:.4f} mW, {fast / totals['load']:.4f} times the typical corner's")
+        print(f"FIGURE fast_load_power_mw {fast * 1e3:.4f}")
+        print(f"FIGURE fast_over_typical {fast / totals['load']:.4f}")
     return 0 if good else 1
 
 

@@ -1,0 +1,594 @@
+#!/usr/bin/env python3
+
+import argparse
+import bisect
+import json
+import os
+import re
+import sys
+from collections import Counter, defaultdict
+
+SPARE_PREFIX = "spare_"
+TIE_FUNCTIONS = ("tielo", "tiehi")
+TIE_MASTER = re.compile(r"(?i)(^|_)tie(lo|hi)")
+TREE_MASTER = re.compile(r"(?i)(^|_)(ck|clk)?(buf|inv)")
+SUPPLY_USES = {"POWER", "GROUND"}
+
+# the spare list gives the layout tool's own orientation names
+ORIENTS = {"R0": "N", "R90": "W", "R180": "S", "R270": "E", "MY": "FN", "MYR90": "FE", "MX": "FS", "MXR90": "FW"}
+ORIENTS.update({name: name for name in ORIENTS.values()})
+TURNED = {"W", "E", "FW", "FE"}
+
+SHOWN = 10
+
+
+class Unreadable(Exception):
+    pass
+
+
+def read_text(path):
+    if not os.path.isfile(path):
+        raise Unreadable(f"{path}: no such file")
+    text = open(path).read()
+    if not text.strip():
+        raise Unreadable(f"{path}: empty")
+    return text
+
+
+def plural(count, word):
+    return f"{count} {word}" if count == 1 else f"{count} {word}s"
+
+
+# cell sizes and pin directions
+
+def read_lefs(paths):
+    masters = {}
+    for path in paths:
+        macro = None
+        pin = None
+        properties = False
+        for number, line in enumerate(read_text(path).splitlines(), start=1):
+            words = line.split("#", 1)[0].replace(";", " ; ").split()
+            if not words:
+                continue
+            keyword = words[0].upper()
+            if properties or keyword == "PROPERTYDEFINITIONS":
+                properties = keyword != "END" or words[-1].upper() != "PROPERTYDEFINITIONS"
+                continue
+            if macro is None:
+                if keyword == "MACRO" and len(words) >= 2:
+                    macro = words[1]
+                    masters[macro] = {"size": None, "pins": {}}
+                continue
+            if pin is not None:
+                if keyword == "END" and len(words) >= 2 and words[1] == pin:
+                    pin = None
+                elif keyword == "DIRECTION" and len(words) >= 2:
+                    masters[macro]["pins"][pin][0] = words[1].upper()
+                elif keyword == "USE" and len(words) >= 2:
+                    masters[macro]["pins"][pin][1] = words[1].upper()
+                continue
+            if keyword == "END" and len(words) >= 2 and words[1] == macro:
+                macro = None
+            elif keyword == "PIN" and len(words) >= 2:
+                pin = words[1]
+                masters[macro]["pins"][pin] = ["", "SIGNAL"]
+            elif keyword == "SIZE":
+                try:
+                    if words[2].upper() != "BY":
+                        raise ValueError
+                    masters[macro]["size"] = (float(words[1]), float(words[3]))
+                except (IndexError, ValueError):
+                    raise Unreadable(f"{path}:{number}: unparsed size {line.strip()!r}")
+        if macro is not None:
+            raise Unreadable(f"{path}: macro {macro} has no end")
+    if not masters:
+        raise Unreadable("no macro in the LEF files")
+    return masters
+
+
+# layouts
+
+def def_section(text, path, name):
+    match = re.search(rf"^\s*{name}\s+\d+\s*;(.*?)^\s*END\s+{name}\b", text, re.M | re.S)
+    if not match:
+        raise Unreadable(f"{path}: no {name} section")
+    return [statement.strip() for statement in match.group(1).split(";") if statement.strip()]
+
+
+def read_def(path):
+    text = read_text(path)
+    units = re.search(r"^\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", text, re.M)
+    if not units:
+        raise Unreadable(f"{path}: no UNITS DISTANCE MICRONS")
+    layout = {"path": path, "units": int(units.group(1)), "components": {}, "ports": {}, "nets": {}, "pin_net": {}}
+
+    for statement in def_section(text, path, "COMPONENTS"):
+        words = statement.split()
+        if len(words) < 3 or words[0] != "-":
+            raise Unreadable(f"{path}: unparsed component {statement[:80]!r}")
+        place = ("UNPLACED", None, None, None)
+        for index in range(3, len(words)):
+            if words[index - 1] != "+" or words[index] not in ("FIXED", "PLACED", "COVER"):
+                continue
+            try:
+                if words[index + 1] != "(" or words[index + 4] != ")" or words[index + 5] not in ORIENTS:
+                    raise ValueError
+                place = (words[index], int(words[index + 2]), int(words[index + 3]), words[index + 5])
+            except (IndexError, ValueError):
+                raise Unreadable(f"{path}: unparsed placement of {words[1]}")
+        layout["components"][words[1]] = (words[2],) + place
+
+    for statement in def_section(text, path, "PINS"):
+        words = statement.split()
+        if len(words) < 2 or words[0] != "-":
+            raise Unreadable(f"{path}: unparsed pin {statement[:80]!r}")
+        direction = words[words.index("DIRECTION") + 1] if "DIRECTION" in words[:-1] else "INPUT"
+        layout["ports"][words[1]] = direction
+
+    for statement in def_section(text, path, "NETS"):
+        if "SYNTHESIZED" in statement:
+            statement = re.sub(r"\+\s*SYNTHESIZED\s*\)", ")", statement)
+        words = statement.split("+", 1)[0].split()
+        if len(words) < 2 or words[0] != "-" or (len(words) - 2) % 4:
+            raise Unreadable(f"{path}: unparsed net {statement[:80]!r}")
+        name = words[1]
+        pins = []
+        for index in range(2, len(words), 4):
+            if words[index] != "(" or words[index + 3] != ")":
+                raise Unreadable(f"{path}: unparsed pin of net {name}")
+            pins.append((words[index + 1], words[index + 2]))
+            layout["pin_net"][pins[-1]] = name
+        layout["nets"][name] = pins
+    return layout
+
+
+# spare list and floorplan
+
+def read_list(path):
+    lines = read_text(path).splitlines()
+    if not lines[0].startswith("#"):
+        raise Unreadable(f"{path}: no header line")
+    spares = {}
+    for number, line in enumerate(lines[1:], start=2):
+        if not line.strip():
+            continue
+        try:
+            island, function, instance, master, x_um, y_um, orient = line.split()
+            x_um = float(x_um)
+            y_um = float(y_um)
+        except ValueError:
+            raise Unreadable(f"{path}:{number}: unparsed line {line!r}")
+        if orient not in ORIENTS:
+            raise Unreadable(f"{path}:{number}: unknown orientation {orient}")
+        if instance in spares:
+            raise Unreadable(f"{path}:{number}: {instance} listed twice")
+        spares[instance] = {"island": island, "function": function, "master": master, "x": x_um, "y": y_um,
+                            "orient": ORIENTS[orient]}
+    if not spares:
+        raise Unreadable(f"{path}: no spares")
+    return spares
+
+
+def read_boxes(bands_path, floorplan_path, control_names):
+    try:
+        bands = {name: [float(value) for value in entry["box"]]
+                 for name, entry in json.loads(read_text(bands_path))["bands"].items()}
+        core = [float(value) for value in json.loads(read_text(floorplan_path))["core"]]
+    except (KeyError, TypeError, ValueError, AttributeError) as error:
+        raise Unreadable(f"{bands_path} or {floorplan_path}: unreadable box ({error})")
+    for box in list(bands.values()) + [core]:
+        if len(box) != 4 or box[2] <= box[0] or box[3] <= box[1]:
+            raise Unreadable(f"box {box} is not a rectangle")
+    missing = [name for name in control_names if name not in bands]
+    if missing:
+        raise Unreadable(f"{bands_path}: no band {' '.join(missing)}")
+    return core, bands
+
+
+# helpers
+
+def is_tie(spare, master):
+    return spare["function"] in TIE_FUNCTIONS or bool(TIE_MASTER.search(master))
+
+
+def signal_pins(masters, master, *directions):
+    return [pin for pin, (direction, use) in masters[master]["pins"].items()
+            if use not in SUPPLY_USES and direction.startswith(directions)]
+
+
+def centre(layout, masters, name):
+    master, _, x, y, orient = layout["components"][name]
+    width, height = masters[master]["size"]
+    if orient in TURNED:
+        width, height = height, width
+    units = layout["units"]
+    return x / units + width / 2, y / units + height / 2
+
+
+def drivers(layout, masters, net):
+    found = []
+    for instance, pin in layout["nets"].get(net, []):
+        if instance == "PIN":
+            if layout["ports"].get(pin, "INPUT") == "INPUT":
+                found.append((instance, pin))
+            continue
+        master = layout["components"].get(instance, ("",))[0]
+        direction = masters.get(master, {"pins": {}})["pins"].get(pin, [""])[0]
+        if direction.startswith(("OUTPUT", "INOUT")):
+            found.append((instance, pin))
+    return found
+
+
+def show(instance, pin):
+    if instance == "PIN":
+        return f"port {pin}"
+    plain = instance.replace("\\", "")
+    return f"{plain} {pin}"
+
+
+def print_details(lines):
+    for line in lines[:SHOWN]:
+        print(f"  {line}")
+    if len(lines) > SHOWN:
+        print(f"  and {len(lines) - SHOWN} more")
+
+
+# part 1: content of the islands, and the list against the final DEF
+
+def check_content(spares, final):
+    functions = list(dict.fromkeys(spare["function"] for spare in spares.values()))
+    islands = defaultdict(Counter)
+    for spare in spares.values():
+        islands[spare["island"]][spare["function"]] += 1
+
+    name_width = max(len(name) for name in islands) + 2
+    column = max(len(function) for function in functions + ["total"]) + 2
+
+    def row(name, counts, total):
+        return name.ljust(name_width) + "".join(f"{count:>{column}}" for count in counts) + f"{total:>{column}}"
+
+    print(row("island", functions, "total"))
+    for island in sorted(islands):
+        counts = islands[island]
+        print(row(island, [counts[function] for function in functions], sum(counts.values())))
+    totals = Counter(spare["function"] for spare in spares.values())
+    print(row("all", [totals[function] for function in functions], len(spares)))
+
+    faults = []
+    usual = {}
+    for function in functions:
+        usual[function] = Counter(islands[island][function] for island in islands).most_common(1)[0][0]
+        for island in sorted(islands):
+            count = islands[island][function]
+            if count == 0:
+                faults.append(f"{island} has no {function}, which other islands have")
+            elif count != usual[function]:
+                faults.append(f"{island} has {count} {function}, the other islands {usual[function]}")
+
+    units = final["units"]
+    for name, spare in sorted(spares.items()):
+        if not name.startswith(spare["island"] + "_"):
+            faults.append(f"{name} is not named after its island {spare['island']}")
+        component = final["components"].get(name)
+        if component is None:
+            faults.append(f"{name} is listed but not in the final DEF")
+            continue
+        master, _, x, y, orient = component
+        listed = (spare["master"], round(spare["x"] * units), round(spare["y"] * units), spare["orient"])
+        if listed != (master, x, y, orient):
+            where = "nowhere" if x is None else f"({x / units:.3f} {y / units:.3f}) {orient}"
+            faults.append(f"{name} is listed as {spare['master']} at ({spare['x']:.3f} {spare['y']:.3f}) "
+                          f"{spare['orient']}, the final DEF has {master} at {where}")
+    for name in sorted(final["components"]):
+        if name.startswith(SPARE_PREFIX) and name not in spares:
+            faults.append(f"{name} is in the final DEF but not in the list")
+
+    print(f"FIGURE spare_islands {len(islands)}")
+    print(f"FIGURE spare_cells {len(spares)}")
+    print_details(faults)
+    if faults:
+        print(f"FAIL content: {plural(len(faults), 'fault')} in the islands or between the list and the final DEF")
+        return False
+    mix = ", ".join(f"{usual[function]} {function}" for function in functions)
+    print(f"PASS content: {len(islands)} islands each hold {mix}, and the list agrees with the final DEF on all "
+          f"{len(spares)} spares")
+    return True
+
+
+# part 2: reach of each function over the core and the control bands
+
+def farthest(points_x, points_y, sources, inside):
+    # along each row, the nearest source from the left and from the right in one sweep each
+    worst = (-1.0, None)
+    count = len(points_x)
+    for y in points_y:
+        from_left = [float("inf")] * count
+        from_right = [float("inf")] * count
+        for source_x, source_y in sources:
+            height = abs(y - source_y)
+            right = bisect.bisect_left(points_x, source_x)
+            if right < count:
+                from_left[right] = min(from_left[right], height + points_x[right] - source_x)
+            left = bisect.bisect_right(points_x, source_x) - 1
+            if left >= 0:
+                from_right[left] = min(from_right[left], height + source_x - points_x[left])
+        for index in range(1, count):
+            from_left[index] = min(from_left[index], from_left[index - 1] + points_x[index] - points_x[index - 1])
+        for index in range(count - 2, -1, -1):
+            from_right[index] = min(from_right[index], from_right[index + 1] + points_x[index + 1] - points_x[index])
+        for index, x in enumerate(points_x):
+            distance = min(from_left[index], from_right[index])
+            if distance > worst[0] and inside(x, y):
+                worst = (distance, (x, y))
+    return worst
+
+
+def axis(low, high, step, extra):
+    values = {round(low + index * step, 6) for index in range(int((high - low) / step) + 1)}
+    values.add(high)
+    values.update(value for value in extra if low <= value <= high)
+    return sorted(values)
+
+
+def check_reach(spares, final, masters, core, bands, control_names, reach, control_reach, step):
+    # the band edges join the grid, so that every band corner is a point of it
+    points_x = axis(core[0], core[2], step, [box[index] for box in bands.values() for index in (0, 2)])
+    points_y = axis(core[1], core[3], step, [box[index] for box in bands.values() for index in (1, 3)])
+    control = [bands[name] for name in control_names]
+
+    def in_core(x, y):
+        return True
+
+    def in_control(x, y):
+        return any(box[0] <= x <= box[2] and box[1] <= y <= box[3] for box in control)
+
+    by_function = defaultdict(list)
+    for name, spare in spares.items():
+        component = final["components"].get(name)
+        if component is None or component[2] is None or is_tie(spare, component[0]):
+            continue
+        by_function[spare["function"]].append(centre(final, masters, name))
+
+    print(f"reach on a grid of {len(points_x)} x {len(points_y)} points, as |dx| + |dy| to the centre of the "
+          f"nearest spare")
+    print(f"{'function':10}{'spares':>7}{'core um':>10}  {'at':20}{'control um':>12}  at")
+    worst_core = 0.0
+    worst_control = 0.0
+    faults = []
+    for function, sources in by_function.items():
+        core_distance, core_point = farthest(points_x, points_y, sources, in_core)
+        control_distance, control_point = farthest(points_x, points_y, sources, in_control)
+        worst_core = max(worst_core, core_distance)
+        worst_control = max(worst_control, control_distance)
+        core_at = f"({core_point[0]:.2f} {core_point[1]:.2f})"
+        control_at = f"({control_point[0]:.2f} {control_point[1]:.2f})"
+        print(f"{function:10}{len(sources):>7}{core_distance:>10.2f}  {core_at:20}{control_distance:>12.2f}  "
+              f"{control_at}")
+        if core_distance > reach + 1e-6:
+            faults.append(f"{function} is {core_distance:.2f} um from {core_at}, over {reach:g} um")
+        if control_distance > control_reach + 1e-6:
+            faults.append(f"{function} is {control_distance:.2f} um from {control_at} in the control bands, "
+                          f"over {control_reach:g} um")
+    if not by_function:
+        faults.append("no placed spare other than ties")
+
+    print(f"FIGURE spare_reach_core_um {worst_core:.2f}")
+    print(f"FIGURE spare_reach_control_um {worst_control:.2f}")
+    print_details(faults)
+    bands_named = " ".join(control_names)
+    if faults:
+        print(f"FAIL reach: {plural(len(faults), 'figure')} over the reach of {reach:g} um over the core or "
+              f"{control_reach:g} um over the bands {bands_named}")
+        return False
+    print(f"PASS reach: every function within {worst_core:.2f} um over the core (reach {reach:g} um) and "
+          f"{worst_control:.2f} um over the bands {bands_named} (reach {control_reach:g} um)")
+    return True
+
+
+# part 3: inputs on the island's ties, clocks on the tree, outputs open
+
+def clock_trace(final, masters, net, clock_port, root_allowed):
+    # None for a net of the clock port's tree, else the reason why not
+    seen = set()
+    while net not in seen:
+        seen.add(net)
+        found = drivers(final, masters, net)
+        if len(found) != 1:
+            return f"on net {net} with {len(found)} drivers"
+        instance, pin = found[0]
+        if instance == "PIN":
+            if pin != clock_port:
+                return f"traces to port {pin}"
+            if len(seen) == 1 and not root_allowed:
+                return f"on the root net {net}, outside the tree"
+            return None
+        master = final["components"][instance][0]
+        if TIE_MASTER.search(master):
+            return f"on tie net {net}"
+        inputs = signal_pins(masters, master, "INPUT")
+        if not TREE_MASTER.search(master) or len(inputs) != 1:
+            return f"traces to {show(instance, pin)} ({master}), not a buffer or inverter"
+        net = final["pin_net"].get((instance, inputs[0]))
+        if net is None:
+            return f"traces to {show(instance, inputs[0])}, which is unconnected"
+    return f"loops at net {net}"
+
+
+def check_tie_off(spares, final, masters, clock_port, clock_pin, tie_fanout, root_allowed):
+    off_tie = []
+    off_tree = []
+    loaded = []
+    tie_faults = []
+    input_count = 0
+    clock_count = 0
+    tie_count = 0
+    for name, spare in sorted(spares.items()):
+        if name not in final["components"]:
+            continue
+        master = final["components"][name][0]
+
+        if is_tie(spare, master):
+            tie_count += 1
+            for pin in signal_pins(masters, master, "OUTPUT"):
+                net = final["pin_net"].get((name, pin))
+                loads = [other for other in final["nets"].get(net, []) if other != (name, pin)]
+                if len(loads) > tie_fanout:
+                    tie_faults.append(f"{name} drives {len(loads)} pins on {net}, over {tie_fanout}")
+                foreign = [show(*other) for other in loads if spares.get(other[0], {}).get("island") != spare["island"]]
+                if foreign:
+                    tie_faults.append(f"{name} drives {', '.join(foreign[:3])}, outside its island")
+            continue
+
+        for pin in signal_pins(masters, master, "INPUT"):
+            net = final["pin_net"].get((name, pin))
+            if pin == clock_pin:
+                clock_count += 1
+                reason = "unconnected" if net is None else clock_trace(final, masters, net, clock_port, root_allowed)
+                if reason:
+                    off_tree.append(f"{name} {pin} {reason}")
+                continue
+            input_count += 1
+            if net is None:
+                off_tie.append(f"{name} {pin} unconnected")
+                continue
+            found = drivers(final, masters, net)
+            if len(found) != 1:
+                off_tie.append(f"{name} {pin} on {net}, which has {len(found)} drivers")
+                continue
+            instance = found[0][0]
+            driver_master = final["components"].get(instance, ("a port",))[0]
+            if instance == "PIN" or not TIE_MASTER.search(driver_master):
+                off_tie.append(f"{name} {pin} on {net}, driven by {show(*found[0])} ({driver_master}), not a tie")
+            elif not instance.startswith(spare["island"] + "_") or \
+                    spares.get(instance, {}).get("island") != spare["island"]:
+                off_tie.append(f"{name} {pin} on {net}, tied by {instance}, not a spare tie of {spare['island']}")
+
+        for pin in signal_pins(masters, master, "OUTPUT", "INOUT"):
+            net = final["pin_net"].get((name, pin))
+            if net is not None and len(final["nets"][net]) > 1:
+                others = [show(*other) for other in final["nets"][net] if other != (name, pin)]
+                loaded.append(f"{name} {pin} on {net} with {plural(len(others), 'other pin')} "
+                              f"({', '.join(others[:3])})")
+
+    print(f"FIGURE spare_inputs_off_tie {len(off_tie)}")
+    print(f"FIGURE spare_clocks_off_tree {len(off_tree)}")
+    print(f"FIGURE spare_outputs_loaded {len(loaded)}")
+    print_details(off_tie + off_tree + loaded + tie_faults)
+    if off_tie or off_tree or loaded or tie_faults:
+        print(f"FAIL tie-off: {len(off_tie)} of {input_count} inputs off their island's ties, {len(off_tree)} of "
+              f"{clock_count} clock pins off the {clock_port} tree, {plural(len(loaded), 'output')} loaded, "
+              f"{plural(len(tie_faults), 'tie fault')}")
+        return False
+    print(f"PASS tie-off: {input_count} inputs on {tie_count} ties of their islands, at most {tie_fanout} pins a tie, "
+          f"{clock_count} clock pins on the {clock_port} tree, every output open")
+    return True
+
+
+# part 4: the spares of the placed DEF in the final DEF
+
+def check_placement(spares, placed, final):
+    def spare_names(layout):
+        return {name for name in layout["components"] if name in spares or name.startswith(SPARE_PREFIX)}
+
+    def where(layout, x, y):
+        return "nowhere" if x is None else f"({x / layout['units']:.3f} {y / layout['units']:.3f})"
+
+    before = spare_names(placed)
+    after = spare_names(final)
+    faults = Counter()
+    details = []
+    for name in sorted(before):
+        master, status, x, y, orient = placed["components"][name]
+        if name not in after:
+            faults["missing"] += 1
+            details.append(f"{name} is missing from the final DEF")
+            continue
+        final_master, final_status, final_x, final_y, final_orient = final["components"][name]
+        if final_master != master:
+            faults["resized"] += 1
+            details.append(f"{name} resized from {master} to {final_master}")
+        if x is None or final_x is None or \
+                (x * final["units"], y * final["units"]) != (final_x * placed["units"], final_y * placed["units"]):
+            faults["moved"] += 1
+            details.append(f"{name} moved from {where(placed, x, y)} to {where(final, final_x, final_y)}")
+        if final_orient != orient:
+            faults["re-oriented"] += 1
+            details.append(f"{name} re-oriented from {orient} to {final_orient}")
+        if status != "FIXED" or final_status != "FIXED":
+            faults["not fixed"] += 1
+            details.append(f"{name} is {status} in the placed DEF and {final_status} in the final one")
+    for name in sorted(after - before):
+        faults["added"] += 1
+        details.append(f"{name} is in the final DEF but not in the placed one")
+
+    print(f"FIGURE spare_placement_faults {sum(faults.values())}")
+    print_details(details)
+    if not before:
+        print(f"FAIL placement: no spare in the placed DEF {placed['path']}")
+        return False
+    if faults:
+        kinds = ("moved", "resized", "re-oriented", "not fixed", "missing", "added")
+        print(f"FAIL placement: {', '.join(f'{faults[kind]} {kind}' for kind in kinds)}, of {len(before)} spares "
+              f"of the placed DEF")
+        return False
+    print(f"PASS placement: all {len(before)} spares of the placed DEF stand fixed in the final DEF with the same "
+          f"cell, place and orientation")
+    return True
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--final", required=True, help="DEF of the final layout")
+    parser.add_argument("--placed", required=True, help="DEF after spare insertion and legalization")
+    parser.add_argument("--list", required=True, help="the flow's spare list")
+    parser.add_argument("--bands", required=True)
+    parser.add_argument("--floorplan", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--reach-um", type=float, required=True)
+    parser.add_argument("--control-bands", nargs="+", required=True)
+    parser.add_argument("--control-fraction", type=float, required=True, help="of the reach, in the control bands")
+    parser.add_argument("--step-um", type=float, required=True, help="pitch of the grid of the reach")
+    parser.add_argument("--tie-fanout", type=int, required=True)
+    parser.add_argument("--clock-port", default="clk")
+    parser.add_argument("--clock-pin", default="CLK")
+    parser.add_argument("--before-tree", action="store_true", help="the layout has no clock tree yet, so a clock may sit on the root net")
+    arguments = parser.parse_args()
+
+    try:
+        if min(arguments.step_um, arguments.reach_um, arguments.control_fraction, arguments.tie_fanout) <= 0:
+            raise Unreadable("the step, reach, control fraction and tie fanout must be positive")
+        masters = read_lefs(arguments.lef)
+        spares = read_list(arguments.list)
+        core, bands = read_boxes(arguments.bands, arguments.floorplan, arguments.control_bands)
+        final = read_def(arguments.final)
+        placed = read_def(arguments.placed)
+        for layout in (final, placed):
+            for name, component in layout["components"].items():
+                if name not in spares and not name.startswith(SPARE_PREFIX):
+                    continue
+                if component[0] not in masters or masters[component[0]]["size"] is None:
+                    raise Unreadable(f"{layout['path']}: {name} is a {component[0]}, which no LEF gives with its size")
+    except Unreadable as error:
+        print(f"FAIL spares: cannot run: {error}")
+        return 1
+
+    print(f"final {arguments.final}, placed {arguments.placed}, list {arguments.list}")
+    results = {
+        "content": check_content(spares, final),
+        "reach": check_reach(spares, final, masters, core, bands, arguments.control_bands, arguments.reach_um,
+                             arguments.reach_um * arguments.control_fraction, arguments.step_um),
+        "tie-off": check_tie_off(spares, final, masters, arguments.clock_port, arguments.clock_pin,
+                                 arguments.tie_fanout, arguments.before_tree),
+        "placement": check_placement(spares, placed, final),
+    }
+    failed = [part for part, good in results.items() if not good]
+    if failed:
+        print(f"FAIL spares: {', '.join(failed)}")
+        return 1
+    print(f"PASS spares: all {len(results)} parts")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -7,6 +7,8 @@ A second review of the specification's rules found five more cases (S1 to S5), w
 A reading of the hand-off views and documents of release 1.0 against its sign-off run found four more (H1 to H4), which release 1.0.1 settles.
 The move of the LLR store into the east band for release 1.1 was reviewed in the same way, and one finding (P1) was shown.
 The extrinsic scaling of release 1.2 and the plan to add it by an engineering change on the layouts of release 1.1 were reviewed in the same way before the RTL changed, and six findings (E1 to E6) were shown.
+The spare cells of release 1.3 were reviewed in the same way, against the requirements, the request for the release, the record of the engineering change of release 1.2 and the plan at commit 530cf39, and four findings (M1 to M4) were shown.
+That review came after the place stage with the spares had been committed and run, so it read the plan together with its first layouts.
 Bench runs are named by their plusarg (``+test=NAME``).
 
 .. list-table::
@@ -225,3 +227,30 @@ Bench runs are named by their plusarg (``+test=NAME``).
      - Release 1.1 ignored bits [5:4] of ``SCALE``, so software that wrote 0x34 got SCALE = 4 and unscaled extrinsic values, and would get them scaled by 5/8 on release 1.2.
      - The ports and registers document tells software written for release 1.1 to write 0 to those bits.
      - ``+test=ext_scale``, whose pass at SCALE 4 and EXT_SCALE 3 is set by writing 0x34 and is checked step by step.
+   * - M1
+     - serious
+     - The ASAP7 grid missed the control bands' reach of 12.5 um at the south-west corner of the MAC band, (96.08, 2.16), where the nearest ``buf`` was 14.41 um away and ``aoi22``, ``xnor2`` and ``inv`` 13.36, 12.76 and 12.60 um.
+       The placement of an island row took the first free span at or right of its place, so a row of ``spare_east_0_0`` that met the tap at x = 101.95 um moved 2.9 um east, although a free span lay 0.33 um to the west.
+       12 of the 80 ASAP7 island rows stood 2.9 to 3.0 um off their grid points, against 0.47 um of slack in the grid.
+     - Each island row takes the free span nearest to its place, on either side.
+       The reach check also runs in CI on the placed layout, where the spares are already fixed.
+     - ``make check-spares`` on the final layouts and in CI on the placed ones (run record Spare cells of release 1.3).
+   * - M2
+     - serious
+     - The plan sized the spares by reach alone and called the count ample against release 1.2, whose change put 80 new registers into the east band, 64 of them in the store entries, against 14 (ASAP7) or 20 (IHP) spare flip-flops there.
+       One more bit of a stored word needs 32 flip-flops with their selects.
+     - The specification states the fix that each band must absorb, in gates and flip-flops, and shows that each control band holds at least two of them.
+       A change of the size of release 1.2, or a wider store entry or FIFO word, is stated to need new base layers.
+       A second flip-flop in each island would have taken the ASAP7 placed utilization over its target.
+     - The specification, section Spare cells, and the counts of ``make check-spares`` by island and function.
+   * - M3
+     - minor
+     - The plan put ``row_select`` under the control reach, but 779 of its 932 ASAP7 cells and 1,034 of 1,252 IHP cells, its select logic among the register-exchange slices, lie outside the control bands, up to 20.7 um and 221 um from the nearest inverter.
+     - The specification gives the slice logic of ``row_select`` the datapath's reach and only its registers the control reach.
+     - The specification, section Spare cells, and the whole-core reach of ``make check-spares``.
+   * - M4
+     - minor
+     - The request asks for the clock power of ungated spare flip-flops, and the plan left it to a run record.
+       By the Liberty at the typical corner they draw about 0.03 mW on ASAP7 and 0.25 mW on IHP, and of the 23 ASAP7 and 37 IHP clock leaves that drive spares, 2 and 7 drive nothing else.
+     - The specification gives the estimate, and the run record gives the measured share of the spares in leakage and clock power.
+     - The specification, section Spare flip-flops, and the run record Spare cells of release 1.3.

@@ -860,6 +860,7 @@ By the kits' wire values, 25 um on ASAP7 adds about 4 fF, some 15 ps behind an x
 The spec's reach is these distances, measured as a wire runs (the sum of the x and y distances), from any point of the core to the nearest spare of each function.
 In the control bands, which the fixes of release 1.2 touched, the reach is half of that, so that a fix there stays within the slack that those paths keep.
 
+The select logic of ``row_select`` stands among the register-exchange slices (section Placement by unit), so it gets the datapath's reach.
 Each region of bands gets the regular grid with the fewest islands for which half a grid cell's width plus half its height, plus the island's own half extent, is at most the region's reach.
 
 .. list-table::
@@ -881,7 +882,7 @@ Each region of bands gets the regular grid with the fewest islands for which hal
      - 1 x 5, 3.3 x 15.5
      - 1 x 6, 43.6 x 157.6
    * - east
-     - ``row_select``, ``output_stage``, ``llr_store``, both ``stream_fifo``
+     - ``output_stage``, ``llr_store``, both ``stream_fifo``, the registers of ``row_select``
      - 12.5 / 125 um
      - 2 x 7, 9.3 x 11.1
      - 2 x 10, 116.0 x 94.6
@@ -893,10 +894,37 @@ Each region of bands gets the regular grid with the fewest islands for which hal
 
 An island covers 1.69 um2 on ASAP7 in two rows and 223 um2 on IHP in three rows.
 ASAP7 has 40 islands, 67.7 um2 or 1.4% of the cell area of release 1.2, and IHP 53 islands, 11,828 um2 or 1.6%.
-Against the fixes of release 1.2 this is ample.
-Its ``prdata[5:4]`` decode and the read select of two more stored bits would each take three to six gates and no flip-flop, and the north band holds 6 or 7 islands with 12 or more gates each.
-The east band holds 14 or 20 islands, and so as many flip-flops as the 14 new output-stage registers of that change or more.
-Reach, and not capacity, therefore sets the count, and the total lies within the 1 to 3% of the cell area that a tape-out block commonly reserves.
+Each band must absorb the fixes that a metal-only change can make there, one at a time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - band
+     - fix to absorb
+     - cells of the fix
+     - islands, ASAP7 / IHP
+   * - north (``apb_regs``, ``config_sync``)
+     - a read-data select bit, a write-enable qualifier, or one more synchronized control bit
+     - 3 to 6 gates, 1 or 2 flip-flops
+     - 6 / 7
+   * - west (``llr_input``, ``branch_metric``, ``pass_control``)
+     - a pass-state condition or a count compare
+     - up to 6 gates, 1 or 2 flip-flops
+     - 5 / 6
+   * - east (``output_stage``, ``llr_store`` read select, both ``stream_fifo``)
+     - one 6-bit output value registered again behind a changed select or saturation
+     - 6 flip-flops and about 12 gates
+     - 14 / 20
+   * - datapath
+     - a single-point fix in ``best_state`` or the slice logic of ``row_select``
+     - a few gates, 1 flip-flop
+     - 15 / 20
+
+Each control band holds at least twice its fix, so a second fix can follow the first.
+A fix in the ACS units or the exchange cells repeats in 64 states and is beyond any metal-only change.
+So is a change of the size of release 1.2: it added 88 registers, 80 of them in the east band (``stored[14:13]`` of the 32 store entries alone are 64), and one more bit of a stored word needs 32 flip-flops with their write and read selects.
+Such a change needs new base layers.
+Reach, and not capacity, therefore sets the island count, and the total lies within the 1 to 3% of the cell area that a tape-out block commonly reserves.
 
 The spares count in the placed utilization, whose target is the outline's starting 52% within 2 points.
 Without them the placed design stands at 53.2% on ASAP7 and 52.8% on IHP.
@@ -921,7 +949,8 @@ A tied clock would save their clock power, but a later connection to a leaf woul
 They do not carry dont_touch, because the tree builder refuses a dont_touch sink.
 Their data, scan and scan-enable inputs are tied low, and they stand in no scan chain, so the chains and their lengths are those of the design, and the scan shift check shifts every chain as before.
 A used spare flip-flop joins a chain only through the change that uses it.
-Their clock power is given in the run record of the spare cells.
+By the Liberty's internal power at the typical corner a spare flip-flop draws about 0.8 uW on ASAP7 and 4.8 uW on IHP at full clock rate, so the 40 and 53 of them draw about 0.03 mW (0.2% of the block) and 0.25 mW (0.3%).
+The leaves of the tree that drive them add to this, and the measured figures are in the run record of the spare cells.
 
 Check
 """""

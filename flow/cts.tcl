@@ -18,7 +18,7 @@ set_propagated_clock [all_clocks]
 
 # limits, setup at the slow corner, then hold at the fast corner
 estimate_parasitics -placement
-repair_design
+repair_design_with_test_mode
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)

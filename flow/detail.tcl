@@ -20,7 +20,7 @@ foreach port [[ord::get_db_block] getBTerms] {
   }
 }
 estimate_parasitics -placement
-repair_design
+repair_design_with_test_mode
 detailed_placement
 
 # setup at the slow corner, with the constraints' uncertainty and derates, before the tree

@@ -9,7 +9,7 @@ global_route -congestion_report_file $build/6_groute.congestion.rpt -congestion_
 # repair on the global routes; only the nets that it touches are routed again
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+repair_design_with_test_mode
 repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN)
 
 # slack over the margin goes back to power

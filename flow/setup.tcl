@@ -76,6 +76,14 @@ proc connect_supplies {} {
   global_connect
 }
 
+# Sign-off checks the slew on the test_mode tree, which every mode holds constant, and the timer gives a
+# constant net no slew, so the electrical repair runs with test_mode free.
+proc repair_design_with_test_mode {} {
+  unset_case_analysis [get_ports test_mode]
+  repair_design
+  set_case_analysis 0 [get_ports test_mode]
+}
+
 proc save_stage {name} {
   write_db $::build/$name.odb
   write_def $::build/$name.def

@@ -186,14 +186,14 @@ $$(B)/$(1).gds: $$(B)/$(1)_gds.inputs
 endef
 $(eval $(call gds_stage,8_final))
 
-# hand-off views: layout, abstract, netlist, scan chains, the constraints of each mode, and parasitics and
+# hand-off views: layout, abstract, netlist, scan chains, spare cells, the constraints of each mode, and parasitics and
 # a timing model in each mode for every sign-off corner
 V := $(B)/views
 VIEW_WORK := $(B)/views_work
 VIEW_MODES := func shift
 VIEW_CORNERS := slow typical fast
 VIEW_JOBS ?= 4
-VIEW_FILES := $(addprefix $(V)/$(TOP),.gds .lef .v _scan_chains.txt $(VIEW_MODES:%=_%.sdc) $(VIEW_CORNERS:%=_%.spef)) \
+VIEW_FILES := $(addprefix $(V)/$(TOP),.gds .lef .v _scan_chains.txt _spares.txt $(VIEW_MODES:%=_%.sdc) $(VIEW_CORNERS:%=_%.spef)) \
   $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(V)/$(TOP)_$(mode)_%.lib))
 
 # Liberty as sign-off reads it, with run-time copies of the files that LIBERTY_UNGATED names
@@ -217,6 +217,9 @@ $(V)/$(TOP).v: $(B)/$(FINAL).odb
 $(V)/$(TOP)_scan_chains.txt: $(B)/$(FINAL).odb
 	mkdir -p $(@D)
 	cp $(B)/$(FINAL_CHAINS) $@
+$(V)/$(TOP)_spares.txt: $(B)/$(FINAL).odb
+	mkdir -p $(@D)
+	cp $(B)/spares.txt $@
 $(V)/$(TOP)_%.sdc: constraints/$(KIT)/%.sdc
 	mkdir -p $(@D)
 	cp $< $@

@@ -461,6 +461,94 @@ With ``test_mode`` at 1 the clock gates pass the clock and both synchronized res
 Each ``scan_out`` passes an AND with ``test_mode``, so it is 0 in functional use.
 In functional use ``test_mode`` and ``scan_en`` are tied to 0 and ``scan_in`` may be left at any constant level.
 
+Spare cells
+-----------
+
+The block carries spare cells for a later fix in the metal layers alone.
+They stand in islands on a regular grid over every band of the floorplan, with a finer grid in the bands of the control logic (specification, section Spare cells).
+Every spare is fixed in place, and the combinational spares and their ties carry dont_touch.
+``sova_spares.txt`` in the hand-off views lists each of them with its island, function, cell, lower-left corner in um and orientation.
+
+.. list-table:: Content of one island
+   :header-rows: 1
+
+   * - function
+     - ASAP7
+     - IHP
+   * - inverter
+     - 2 ``INVx1_ASAP7_75t_R``
+     - 2 ``sg13g2_inv_1``
+   * - buffer
+     - 1 ``BUFx2_ASAP7_75t_R``
+     - 1 ``sg13g2_buf_1``
+   * - NAND2, NOR2
+     - 2 ``NAND2x1_ASAP7_75t_R``, 2 ``NOR2x1_ASAP7_75t_R``
+     - 2 ``sg13g2_nand2_1``, 2 ``sg13g2_nor2_1``
+   * - AOI22
+     - 1 ``AOI22x1_ASAP7_75t_R``
+     - 1 ``sg13g2_a22oi_1``
+   * - OAI22
+     - 1 ``OAI22x1_ASAP7_75t_R``
+     - 1 ``sg13g2_o21ai_1`` with 1 ``sg13g2_or2_1`` ahead of it
+   * - XOR2, XNOR2
+     - 1 ``XOR2x1_ASAP7_75t_R``, 1 ``XNOR2x1_ASAP7_75t_R``
+     - 1 ``sg13g2_xor2_1``, 1 ``sg13g2_xnor2_1``
+   * - 2:1 mux
+     - none in the kit (AOI22 and an inverter)
+     - 1 ``sg13g2_mux2_1``
+   * - scan flip-flop on ``clk``
+     - 1 ``SDFHx1_ASAP7_75t_R``
+     - 1 ``sg13g2_sdfrbpq_1``
+   * - ties
+     - 4 ``TIELOx1_ASAP7_75t_R``
+     - 4 ``sg13g2_tielo``, 1 ``sg13g2_tiehi``
+
+.. list-table:: Island centres in um, by region of the floorplan
+   :header-rows: 1
+
+   * - region
+     - ASAP7 x
+     - ASAP7 y
+     - IHP x
+     - IHP y
+   * - datapath (ACS column, best state, register exchange)
+     - 20.6, 50.8, 81.0
+     - 9.9, 25.5, 41.0, 56.5, 72.1
+     - 190.4, 461.1, 731.8, 1,002.5
+     - 105.9, 295.0, 484.2, 673.3, 862.4
+   * - west band
+     - 3.8
+     - 9.9, 25.5, 41.0, 56.5, 72.1
+     - 33.3
+     - 90.1, 247.8, 405.4, 563.0, 720.6, 878.2
+   * - east band with the MAC buffer
+     - 100.7, 110.0
+     - 7.7, 18.8, 29.9, 41.0, 52.1, 63.2, 74.3
+     - 1,195.9, 1,311.9
+     - 58.6 and every 94.57 to 909.7
+   * - north strip
+     - 11.5 and every 18.75 to 105.3
+     - 80.6
+     - 108.5 and every 194.06 to 1,272.9
+     - 966.1
+
+ASAP7 has 40 islands of 16 cells and IHP 53 islands of 19 cells.
+Every function lies within 25 um (ASAP7) or 250 um (IHP) of any point of the core, counted as the sum of the x and y distances, and within half of that in the west, east, MAC and north bands.
+``make check-spares`` measures this on the final layout (ASAP7 23.2 um and 11.7 um, IHP 235.5 um and 116.8 um at worst).
+
+Every spare input is tied to a tie cell of its own island, low except the reset of an IHP flip-flop, which is tied high.
+Outputs are open.
+The spare flip-flops are ungated sinks of the ``clk`` tree, with their data, scan and scan-enable inputs tied low, and they stand in no scan chain.
+
+A metal-only change uses them as follows.
+The change starts from the final database of this release, which ``make`` rebuilds from the release's own files.
+It takes the spares of the nearest island with the functions that the fix needs.
+It moves each used input from its tie net to the logic that drives it and joins each used output to its loads, in the metal and via layers only.
+A used flip-flop keeps its clock, which the tree already balances, so only its data input and output change.
+A register that the design resets takes its synchronous reset through a gate at its data input, as the design's own registers do, because the flip-flop's reset pin is held inactive.
+A used flip-flop stays out of the scan chains unless the change also reroutes a chain through it, in which case the chain file of the views changes with it.
+Cells, their places and the base layers stay as they are, so the change is signed off against this release's layout with a ``[frozen]`` table that keeps placement, as any engineering change is.
+
 Power
 -----
 

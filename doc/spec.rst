@@ -958,6 +958,8 @@ Check
 ``make check-spares``, one of the project checks of ``make signoff``, reads the final DEF, the placed DEF and the flow's spare list (``build/KIT/spares.txt``).
 It counts spares by function and island, and finds for each function the core point farthest from a spare of that function, over the whole core and over the control bands, against the reach above.
 It confirms that every spare input is on a tie net of its island, but for a flip-flop's clock, which must be on the ``clk`` tree, that every spare output is unloaded, and that each spare of the placed DEF stands in the final one with the same cell, place and orientation.
+CI runs the same check on the placed layout, where the spares already stand fixed, so a grid that misses its reach fails before any routing.
+The floorplan check also holds every listed spare at its place in the placed DEF and counts the spares in the placed utilization.
 
 Power grid
 ----------

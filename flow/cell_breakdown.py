@@ -8,8 +8,10 @@ import sys
 # Each class takes the cells of its kinds whose last name part fits its pattern, or all of them
 # without one. A cell must fit exactly one class.
 SYNTHESIS = r"_\d+_"
+SPARE = r"spare_\w+"
+NOT_SPARE = r"(?!spare_).+"
 CLASSES = [
-    ("flip-flops", {"flop"}, None),
+    ("flip-flops", {"flop"}, NOT_SPARE),
     ("clock gates", {"clock_gate"}, None),
     ("logic from synthesis", {"logic"}, SYNTHESIS),
     ("logic added in layout", {"logic", "buffer", "inverter"}, r"(remap|clone)\d+|scan_out_gate_\d+"),
@@ -19,7 +21,8 @@ CLASSES = [
     ("hold buffers", {"buffer", "inverter"}, r"hold\d+"),
     ("clock tree buffers and inverters", {"buffer", "inverter"}, r"(clkbuf|clkinv|clkload|delaybuf)_\w+"),
     ("port buffers", {"buffer", "inverter"}, r"(input|output)\d+|\w+_port\d*|scan_out_buffer_\d+"),
-    ("tie cells", {"tie"}, None),
+    ("tie cells", {"tie"}, NOT_SPARE),
+    ("spare cells", {"logic", "buffer", "inverter", "flop", "tie"}, SPARE),
     ("antenna diodes", {"antenna"}, None),
     ("taps", {"tap"}, None),
     ("fill", {"fill"}, None),

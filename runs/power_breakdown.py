@@ -114,7 +114,7 @@ def unit_of(name, kind):
 def class_row(kind, unit):
     if kind == "flip-flops":
         return "registers"
-    if kind in ("clock gates", "clock tree buffers and inverters") or kind in LAYOUT_BUFFERS:
+    if kind in ("clock gates", "clock tree buffers and inverters", "spare cells") or kind in LAYOUT_BUFFERS:
         return kind
     if kind == "logic added in layout":
         return "logic rebuilt or added in layout"

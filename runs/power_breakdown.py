@@ -104,6 +104,8 @@ def classify(name, cell, kinds, patterns):
 
 
 def unit_of(name, kind):
+    if kind == "spare cells":
+        return kind
     if "." in name:
         return name.split(".", 1)[0]
     if kind in SYNTHESIS_CLASSES:
@@ -296,19 +298,20 @@ def main():
     name = f"{args.title}, " if args.title else ""
     by_unit = gather(lambda item: units[item])
     order = sorted((unit for unit in by_unit if unit.startswith("u_")), key=lambda unit: -by_unit[unit][5])
-    order += [unit for unit in ("top level from synthesis", "added in layout") if unit in by_unit]
+    order += [unit for unit in ("top level from synthesis", "added in layout", "spare cells") if unit in by_unit]
     print(table(f"{name}by unit", ["unit"] + header[1:], rows(by_unit, order), args.rst))
 
     by_class = gather(lambda item: class_row(kinds[item], units[item]))
     fixed = ["registers", "clock gates", "clock tree buffers and inverters", "repair buffers and inverters",
-             "hold buffers", "port buffers", "tie cells", "logic rebuilt or added in layout"]
+             "hold buffers", "port buffers", "tie cells", "spare cells", "logic rebuilt or added in layout"]
     logic = sorted((label for label in by_class if label.startswith(("logic of", "logic at"))), key=lambda label: -by_class[label][5])
     order = [label for label in fixed if label in by_class] + logic
     print(table(f"{name}by class", ["class"] + header[1:], rows(by_class, order), args.rst))
 
     by_joined = gather(lambda item: joined[item])
     order = sorted((unit for unit in by_joined if unit.startswith("u_")), key=lambda unit: -by_joined[unit][5])
-    order += [unit for unit in ("clock tree above the gates", "top level from synthesis", "added in layout") if unit in by_joined]
+    order += [unit for unit in ("clock tree above the gates", "top level from synthesis", "added in layout", "spare cells")
+              if unit in by_joined]
     print(table(f"{name}by unit, with layout cells joined to their neighbours' unit", ["unit"] + header[1:],
                 rows(by_joined, order), args.rst))
 

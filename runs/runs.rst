@@ -15,7 +15,8 @@ IHP layout), ``drc_v1_asap7.rst`` (V1 corner spacing at the rail stacks), ``idle
 clock-domain crossings), ``release_1_0_1.rst`` (release 1.0.1), ``power_recovery.rst`` (power
 and area by unit and class), ``acs_repair_gap.rst`` (IHP ACS paths from synthesis to layout) and
 ``release_1_1.rst`` (release 1.1), ``handoff_1_1.rst`` (hand-off checks on release 1.1),
-``eco_1_2.rst`` (engineering change of release 1.2) and ``release_1_2.rst`` (release 1.2).
+``eco_1_2.rst`` (engineering change of release 1.2), ``release_1_2.rst`` (release 1.2),
+``spares_1_3.rst`` (spare cells of release 1.3) and ``release_1_3.rst`` (release 1.3).
 
 .. list-table::
    :header-rows: 1
@@ -560,3 +561,66 @@ and area by unit and class), ``acs_repair_gap.rst`` (IHP ACS paths from synthesi
      - 3
      - 0
      - 756,293 um2
+   * - first layouts with two spare flip-flops an island, clocks of the spare flip-flops unconnected, not kept (record: Spare cells of release 1.3)
+     - ASAP7
+     - 3_scan, 54.1% placed
+     -
+     -
+     -
+     -
+     -
+     -
+   * - whole sign-off of the layout with one spare flip-flop an island at 1ba1a30: FAIL on electrical, slew of the test_mode tree (the same record)
+     - ASAP7
+     - whole run
+     - +20.9 ps (sign-off)
+     - 0
+     - +7.6 ps (sign-off)
+     -
+     -
+     - 5,010 um2
+   * - whole sign-off of the layout with one spare flip-flop an island at 1ba1a30: SIGNOFF PASS, 98.28 mW (the same record)
+     - IHP
+     - whole run
+     - +0.075 ns (sign-off)
+     - 0
+     - +0.051 ns (sign-off)
+     -
+     -
+     - 766,220 um2
+   * - whole sign-off with ``--record`` at 8298205, repair with test_mode free: SIGNOFF PASS, 18.17 mW (the same record)
+     - ASAP7
+     - whole run
+     - +17.2 ps (sign-off)
+     - 0
+     - +6.2 ps (sign-off)
+     - 2
+     - 0
+     - 5,021 um2
+   * - whole sign-off with ``--record`` at 8298205: SIGNOFF PASS, 97.95 mW (the same record)
+     - IHP
+     - whole run
+     - +0.049 ns (sign-off)
+     - 0
+     - +0.058 ns (sign-off)
+     - 1
+     - 0
+     - 765,815 um2
+   * - ordinary flow without spares at e742eff, sign-off's size, slack and power only (the same record)
+     - ASAP7
+     - whole run, partial
+     - +19.1 ps (sign-off)
+     - 0
+     - +7.3 ps (sign-off)
+     -
+     -
+     - 4,932 um2
+   * - ordinary flow without spares at e742eff, sign-off's size, slack and power only (the same record)
+     - IHP
+     - whole run, partial
+     - +0.371 ns (sign-off)
+     - 0
+     - +0.059 ns (sign-off)
+     -
+     -
+     - 752,450 um2

@@ -48,10 +48,11 @@ export TYPICAL_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 SIGNOFF_CORNER_slow := slow_1p08V_125C
 SIGNOFF_CORNER_typical := typ_1p20V_25C
 SIGNOFF_CORNER_fast := fast_1p32V_m40C
-# The layout tool's models missed flat timing on sign-off's parasitics by up to 34.6 ps on the optimistic side
-# (the latest clock-to-output of pready at the slow corner), so every port arc is moved by 45 ps, under one
-# percent of the clock period, to the pessimistic side.
-VIEW_MARGIN_NS := 0.045
+# The layout tool's models missed flat timing on sign-off's parasitics by up to 48.6 ps on the optimistic side
+# (the latest clock-to-output of pready at the slow corner, 34.6 ps on the layouts of release 1.1), so every port
+# arc is moved by 55 ps, about one percent of the clock period, to the pessimistic side. Their largest pessimism,
+# 41 ps on a hold arc at the slow corner, then stays within the view check's tolerance of 0.1 ns.
+VIEW_MARGIN_NS := 0.055
 
 # picture of the routed layout: the two top signal layers and the top straps
 export ROUTED_IMAGE_LAYERS := Metal4 Metal5 TopMetal2

@@ -663,6 +663,7 @@ Only the clock tree above the gates, pass control, the APB registers and the syn
 Idle power with the clock running must stay at or below 15% of full-load standard-cell power, where full load uses the activity of the sustained workload run.
 In the release 1.1 run the project's check measured 1.36 mW against 18.00 mW (7.58%) on ASAP7 and 5.91 mW against 97.59 mW (6.06%) on IHP, at the typical corner, and the clock group (tree and gates) drew 0.87 mW and 2.67 mW of it.
 On the layouts of release 1.2 it measured 1.38 mW against 18.09 mW (7.62%) on ASAP7 and 6.06 mW against 98.29 mW (6.17%) on IHP.
+On the layouts of release 1.3, with the ungated spare flip-flops, it measured 1.45 mW against 18.19 mW (7.96%) on ASAP7 and 6.65 mW against 97.95 mW (6.79%) on IHP.
 
 Scan
 ----
@@ -893,7 +894,7 @@ Each region of bands gets the regular grid with the fewest islands for which hal
      - 7 x 1, 194.1 x 18.2
 
 An island covers 1.69 um2 on ASAP7 in two rows and 223 um2 on IHP in three rows.
-ASAP7 has 40 islands, 67.7 um2 or 1.4% of the cell area of release 1.2, and IHP 53 islands, 11,828 um2 or 1.6%.
+ASAP7 has 40 islands, 67.7 um2 or 1.35% of the final cell area, and IHP 53 islands, 11,828 um2 or 1.54%.
 Each band must absorb the fixes that a metal-only change can make there, one at a time.
 
 .. list-table::

@@ -10,7 +10,7 @@ Each instance sits between the radio's iterative MIMO demapper and its MAC inter
 Every figure in this document was measured on the routed layout of the block itself.
 The block has no macros, so no figure rests on an abstract or on a typical-only model.
 The chip's own analyses that read the abstract or the timing models do rest on them, as the view table states.
-The figures come from the final layouts of release 1.2 (commit 9a8471f), the engineering change of release 1.1, except the edge-feed analysis, which read the layouts of release 1.1, and every run below read the ASAP7 clock period of 1.0416 ns.
+The figures come from the final layouts of release 1.3, a full implementation of the release 1.2 RTL from synthesis with spare cells, and every run below read the ASAP7 clock period of 1.0416 ns.
 
 .. list-table:: Runs that the figures come from
    :header-rows: 1
@@ -18,12 +18,12 @@ The figures come from the final layouts of release 1.2 (commit 9a8471f), the eng
    * - run
      - what was run
      - layout
-   * - release 1.2 run
-     - ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of commit 9a8471f: the whole sign-off of both levels, with the frozen checks against release 1.1 and power and static drop over the bench's load windows (233 to 2,026 ns on ASAP7, 608 to 9,571 ns on IHP), the hand-off views on sign-off's parasitics with their check against flat timing, and the project's own checks (run record Release 1.2)
-     - the final layouts of release 1.1 with the engineering change of release 1.2
+   * - release 1.3 run
+     - ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of the release commit: the whole sign-off of both levels, with power and static drop over the bench's load windows (233 to 2,026 ns on ASAP7, 608 to 9,571 ns on IHP), the hand-off views on sign-off's parasitics with their check against flat timing, and the project's own checks (run record Release 1.3)
+     - the final layouts of release 1.3, a full implementation of the release 1.2 RTL with spare cells
    * - edge-feed analysis
-     - the power and static-drop checks of sign-off with each net fed only at the die-edge ends of its top straps (run record Static drop with die-edge feeds, section Layouts of release 1.1)
-     - the layouts of the whole sign-off runs with ``--record`` at commit 0788a50, which the release run rebuilt unchanged
+     - the power and static-drop checks of sign-off with each net fed only at the die-edge ends of its top straps (run record Static drop with die-edge feeds, section Layouts of release 1.3)
+     - the final layouts of release 1.3
 
 Hand-off views
 --------------
@@ -55,12 +55,17 @@ The last step reads the views back with ``checks/views.py`` and fails the target
      - ``sova.v``
      - all
      - all
-     - Verilog after routing, with the scan flip-flops, the clock tree and the scan-output gates, without tap, filler and decap cells
+     - Verilog after routing, with the scan flip-flops, the clock tree, the scan-output gates and the spare cells, without tap, filler and decap cells
    * - scan chains
      - ``sova_scan_chains.txt``
      - all
      - ``shift``
      - each chain's clock, length, first and last flip-flop
+   * - spare cells
+     - ``sova_spares.txt``
+     - all
+     - all
+     - each spare cell's island, function, instance, cell, lower-left corner in um and orientation
    * - constraints
      - ``sova_func.sdc``, ``sova_shift.sdc``
      - all
@@ -115,7 +120,7 @@ The models carry no power data, so the chip's power analysis takes the figures u
 Each model's setup and hold at every input and its latest and earliest clock-to-output at every output are checked against flat timing of the hand-off netlist on the same parasitics and Liberty, with the same constraints, at each corner and mode.
 The check reads both at 20 ps (ASAP7) or 0.1 ns (IHP) of input and clock slew and at 4 fF or 10 fF of output load, and takes the inputs from the clock's edge at the block's clock port.
 A model may be later than flat timing by the tolerance below on any arc, and never earlier.
-The layout tool's own models missed flat timing on the optimistic side by up to 3.5 ps on ASAP7 and by up to 34.6 ps on IHP (the latest clock-to-output of ``pready`` at the slow corner), so every port arc carries a margin of under one percent of the clock period.
+The layout tool's own models missed flat timing on the optimistic side by up to 4.3 ps on ASAP7 and by up to 48.6 ps on IHP (the latest clock-to-output of ``pready`` at the slow corner), so every port arc carries a margin of about half a percent of the clock period on ASAP7 and about one percent on IHP.
 
 .. list-table::
    :header-rows: 1
@@ -127,11 +132,11 @@ The layout tool's own models missed flat timing on the optimistic side by up to 
      - 5 ps
      - 25 ps
    * - IHP
-     - 45 ps
+     - 55 ps
      - 100 ps
 
 The margin makes setup, hold and the latest clock-to-output later and the earliest clock-to-output earlier.
-The tolerance covers the margin and the pessimism of the layout tool's models on inputs of high fanout, which reached 18 ps on ASAP7 and 40 ps on IHP.
+The tolerance covers the margin and the pessimism of the layout tool's models on inputs of high fanout, which reached 17 ps on ASAP7 and 41 ps on IHP.
 Chip timing read through the models therefore rests on sign-off's extraction of the block and, at the check's slew and load, is pessimistic by at most the tolerance.
 Chip routing and IR analysis with the abstract see only the pins, so the block's own drop given under Power must be added to the chip's.
 
@@ -172,7 +177,7 @@ The uncertainty in the block's constraints is 31 ps for setup and 8 ps for hold 
 The timing models give the insertion delay of each clock from its port to the block's registers.
 The neighbours' clock trees must be balanced to it, because the port budgets count from the mean arrival at the block's registers.
 
-.. list-table:: Clock insertion and shortest internal period in ``func`` (release 1.2 run, views)
+.. list-table:: Clock insertion and shortest internal period in ``func`` (release 1.3 run, views)
    :header-rows: 1
 
    * - kit
@@ -182,38 +187,38 @@ The neighbours' clock trees must be balanced to it, because the port budgets cou
      - ``pclk`` insertion, min to max
    * - ASAP7
      - slow
-     - 0.175 to 0.206 ns
-     - 1.023 ns
-     - 0.080 to 0.089 ns
+     - 0.167 to 0.211 ns
+     - 1.029 ns
+     - 0.082 to 0.094 ns
    * - ASAP7
      - typical
-     - 0.127 to 0.149 ns
-     - 0.736 ns
-     - 0.060 to 0.066 ns
+     - 0.121 to 0.152 ns
+     - 0.737 ns
+     - 0.061 to 0.070 ns
    * - ASAP7
      - fast
-     - 0.099 to 0.116 ns
-     - 0.584 ns
-     - 0.047 to 0.053 ns
+     - 0.095 to 0.119 ns
+     - 0.589 ns
+     - 0.048 to 0.056 ns
    * - IHP
      - slow
-     - 1.081 to 1.335 ns
-     - 5.143 ns
-     - 0.429 to 0.473 ns
+     - 1.235 to 1.458 ns
+     - 5.161 ns
+     - 0.537 to 0.559 ns
    * - IHP
      - typical
-     - 0.705 to 0.865 ns
-     - 3.205 ns
-     - 0.301 to 0.337 ns
+     - 0.798 to 0.933 ns
+     - 3.093 ns
+     - 0.375 to 0.380 ns
    * - IHP
      - fast
-     - 0.487 to 0.590 ns
-     - 2.109 ns
-     - 0.222 to 0.254 ns
+     - 0.541 to 0.632 ns
+     - 2.067 ns
+     - 0.265 to 0.279 ns
 
 The shortest period is the model's minimum period of ``clk``, the period less the worst setup slack inside the block.
-The views carry sign-off's extraction, on which that slack is +18.3 ps on ASAP7 and +0.066 ns on IHP in the models, with their margin.
-Sign-off measured +20.5 ps of setup and +5.4 ps of hold on ASAP7, and +0.066 ns and +0.090 ns on IHP (release 1.2 run).
+The views carry sign-off's extraction, on which that slack is +12.2 ps on ASAP7 and +0.048 ns on IHP in the models.
+Sign-off measured +17.2 ps of setup and +6.2 ps of hold on ASAP7, and +0.049 ns and +0.058 ns on IHP (release 1.3 run).
 
 Resets
 ------
@@ -308,7 +313,7 @@ Every stream and APB output comes from flip-flops through at most one gate, and 
 The models give the block's side of each budget, from the clock pin.
 The figures are the largest over the ports of each clock, read at 20 ps (ASAP7) or 100 ps (IHP) of input and clock slew and at the port load above.
 
-.. list-table:: Port timing of the models in ``func``, from the clock pin (release 1.2 run, views)
+.. list-table:: Port timing of the models in ``func``, from the clock pin (release 1.3 run, views)
    :header-rows: 1
 
    * - kit
@@ -321,56 +326,56 @@ The figures are the largest over the ports of each clock, read at 20 ps (ASAP7) 
      - ``pclk`` hold
    * - ASAP7
      - slow
-     - 0.576 ns
-     - 0.366 ns
-     - 0.125 ns
-     - 0.441 ns
-     - 0.778 ns
-     - 0.025 ns
+     - 0.628 ns
+     - 0.358 ns
+     - 0.119 ns
+     - 0.650 ns
+     - 0.917 ns
+     - 0.033 ns
    * - ASAP7
      - typical
-     - 0.395 ns
-     - 0.238 ns
+     - 0.436 ns
+     - 0.231 ns
      - 0.092 ns
-     - 0.303 ns
-     - 0.503 ns
-     - 0.025 ns
+     - 0.438 ns
+     - 0.593 ns
+     - 0.029 ns
    * - ASAP7
      - fast
-     - 0.294 ns
+     - 0.325 ns
      - 0.170 ns
-     - 0.075 ns
-     - 0.227 ns
-     - 0.353 ns
-     - 0.023 ns
+     - 0.076 ns
+     - 0.321 ns
+     - 0.414 ns
+     - 0.025 ns
    * - IHP
      - slow
-     - 2.824 ns
-     - 1.457 ns
-     - 0.794 ns
-     - 3.990 ns
-     - 7.627 ns
-     - -0.121 ns
+     - 2.811 ns
+     - 1.172 ns
+     - 1.050 ns
+     - 4.689 ns
+     - 5.525 ns
+     - 0.053 ns
    * - IHP
      - typical
-     - 1.761 ns
-     - 0.917 ns
-     - 0.523 ns
-     - 2.462 ns
-     - 4.330 ns
-     - -0.022 ns
+     - 1.786 ns
+     - 0.742 ns
+     - 0.680 ns
+     - 2.850 ns
+     - 3.230 ns
+     - 0.084 ns
    * - IHP
      - fast
-     - 1.162 ns
-     - 0.591 ns
-     - 0.386 ns
-     - 1.584 ns
-     - 2.534 ns
-     - 0.041 ns
+     - 1.195 ns
+     - 0.475 ns
+     - 0.493 ns
+     - 1.832 ns
+     - 1.946 ns
+     - 0.110 ns
 
 Each figure contains the clock insertion, so a neighbour whose registers see ``clk`` at the block's insertion delay gets the budgets of the table above.
 A neighbour clocked earlier loses the difference on outputs and gains it on inputs, and its hold margin into the block shrinks by it.
-On IHP at the slow corner the ``clk`` hold of 0.79 ns at the pin is met only where the neighbour's launching registers follow the block's insertion delay.
+On IHP at the slow corner the ``clk`` hold of 1.05 ns at the pin is met only where the neighbour's launching registers follow the block's insertion delay.
 The ``shift`` models give the same for the scan ports and ``scan_en``.
 
 Abutment
@@ -395,7 +400,7 @@ Scan
 
 The block has 9 scan chains, stitched by location in the layout, so that no chain changes clock.
 
-.. list-table:: Scan chains of the final layouts (``sova_scan_chains.txt`` of the release 1.2 run)
+.. list-table:: Scan chains of the final layouts (``sova_scan_chains.txt`` of the release 1.3 run)
    :header-rows: 1
 
    * - chain
@@ -406,43 +411,43 @@ The block has 9 scan chains, stitched by location in the layout, so that no chai
    * - 0
      - ``scan_in[0]``, ``scan_out[0]``
      - ``clk``
-     - 641
-     - 644
+     - 650
+     - 650
    * - 1
      - ``scan_in[1]``, ``scan_out[1]``
      - ``clk``
-     - 644
-     - 640
+     - 650
+     - 650
    * - 2
      - ``scan_in[2]``, ``scan_out[2]``
      - ``clk``
-     - 641
-     - 641
+     - 649
+     - 649
    * - 3
      - ``scan_in[3]``, ``scan_out[3]``
      - ``clk``
-     - 640
-     - 641
+     - 650
+     - 650
    * - 4
      - ``scan_in[4]``, ``scan_out[4]``
      - ``clk``
-     - 641
-     - 641
+     - 650
+     - 650
    * - 5
      - ``scan_in[5]``, ``scan_out[5]``
      - ``clk``
-     - 641
-     - 640
+     - 650
+     - 650
    * - 6
      - ``scan_in[6]``, ``scan_out[6]``
      - ``clk``
-     - 672
-     - 663
+     - 649
+     - 649
    * - 7
      - ``scan_in[7]``, ``scan_out[7]``
      - ``clk``
-     - 678
-     - 688
+     - 650
+     - 650
    * - 8
      - ``scan_in[8]``, ``scan_out[8]``
      - ``pclk``
@@ -450,10 +455,9 @@ The block has 9 scan chains, stitched by location in the layout, so that no chai
      - 110
 
 A bit shifted in at ``scan_in[i]`` appears at ``scan_out[i]`` after as many shift cycles as the chain has flip-flops.
-The ASAP7 scan flip-flops shift through their inverting output, so on ASAP7 the chains of odd length (0, 2, 4 and 5) return the complement of the pattern, and the others return it as it was shifted in.
+The ASAP7 scan flip-flops shift through their inverting output, so on ASAP7 the chains of odd length (2 and 6) return the complement of the pattern, and the others return it as it was shifted in.
 The IHP chains do not invert.
-Every chain has passed a shift simulation on the final netlist of its kit (project checks of the release 1.2 run, 9 of 9 chains and 5,308 flip-flops on each kit).
-The 88 flip-flops that release 1.2 adds joined the chains of their own clock, so the chains are no longer of equal length.
+Every chain has passed a shift simulation on the final netlist of its kit (project checks of the release 1.3 run, 9 of 9 chains and 5,308 flip-flops on each kit).
 
 The chip's test controller holds ``test_mode`` at 1 for the whole test, drives ``scan_en`` high to shift and low to capture, and runs both clocks at the shift frequency (100 MHz on ASAP7, 50 MHz on IHP).
 With ``test_mode`` at 1 the clock gates pass the clock and both synchronized resets stay released.
@@ -557,7 +561,7 @@ Sign-off feeds each net as an ideal supply along the whole length of every top s
 Every figure of drop below is on that basis.
 
 On ASAP7 the abstract blocks M1 to M9 and leaves V9 and the Pad layer free, so the chip connects to every M9 strap along its length, with V9 vias from a grid on the Pad layer.
-A connection at the strap ends alone is not allowed, because the straps themselves then add about 10 mV and the block's own drop exceeds the limit.
+A connection at the strap ends alone is not allowed, because the straps themselves then add 7 to 9 mV and the block's own drop exceeds the limit.
 On IHP TopMetal2 is the top layer and the abstract blocks it over the whole outline, so the chip connects to the TopMetal2 straps at their ends, where they meet the west and east die edges.
 
 .. list-table:: Supply connection points in the abstract
@@ -584,7 +588,7 @@ The abstract blocks every layer that the block uses over the whole outline, so c
 The limit on static drop is 3% (21.0 mV) on ASAP7 and 2% (24.0 mV) on IHP for each rail.
 The chip's drop between its supply and the block's straps adds to the block's own, so the chip may add at most the rest of the limit.
 
-.. list-table:: Static drop of one instance at full load, fed along the straps as sign-off assumes, typical corner (release 1.2 run)
+.. list-table:: Static drop of one instance at full load, fed along the straps as sign-off assumes, typical corner (release 1.3 run)
    :header-rows: 1
 
    * - kit
@@ -594,26 +598,26 @@ The chip's drop between its supply and the block's straps adds to the block's ow
      - left for the chip
    * - ASAP7
      - VDD
-     - 1.94%, 13.6 mV
+     - 2.43%, 17.0 mV
      - 3%, 21.0 mV
-     - 1.06%, 7.4 mV
+     - 0.57%, 4.0 mV
    * - ASAP7
      - VSS
-     - 1.87%, 13.1 mV
+     - 2.73%, 19.1 mV
      - 3%, 21.0 mV
-     - 1.13%, 7.9 mV
+     - 0.27%, 1.9 mV
    * - IHP
      - VDD
-     - 0.18%, 2.10 mV
+     - 0.19%, 2.31 mV
      - 2%, 24.0 mV
-     - 1.82%, 21.9 mV
+     - 1.81%, 21.7 mV
    * - IHP
      - VSS
-     - 0.16%, 1.92 mV
+     - 0.21%, 2.48 mV
      - 2%, 24.0 mV
-     - 1.84%, 22.1 mV
+     - 1.79%, 21.5 mV
 
-Sign-off computes the drop from its power over the bench's sustained decode window (18.06 mW on ASAP7, 98.29 mW on IHP), so the figures above are those of full load.
+Sign-off computes the drop from its power over the bench's sustained decode window (18.17 mW on ASAP7, 97.95 mW on IHP), so the figures above are those of full load.
 
 The same checks were run again as an analysis, not as a limit, with each net fed only at the die-edge ends of its top straps (run record Static drop with die-edge feeds).
 On IHP, where that is the connection, the chip keeps most of the limit.
@@ -629,24 +633,24 @@ On ASAP7 the block alone then exceeds it, which is why the M9 straps must be con
      - one end fed (south or west)
    * - ASAP7
      - VDD
-     - 3.56%, 24.9 mV
+     - 3.75%, 26.3 mV
      - none
-     - 8.32%, 58.2 mV
+     - 8.09%, 56.6 mV
    * - ASAP7
      - VSS
-     - 3.41%, 23.9 mV
+     - 3.72%, 26.0 mV
      - none
-     - 8.27%, 57.9 mV
+     - 8.07%, 56.5 mV
    * - IHP
      - VDD
-     - 0.35%, 4.22 mV
-     - 1.65%, 19.8 mV
+     - 0.40%, 4.83 mV
+     - 1.60%, 19.2 mV
      - 0.87%, 10.4 mV
    * - IHP
      - VSS
-     - 0.36%, 4.28 mV
-     - 1.64%, 19.7 mV
-     - 0.86%, 10.3 mV
+     - 0.42%, 4.99 mV
+     - 1.58%, 19.0 mV
+     - 0.85%, 10.2 mV
 
 Area and power
 --------------
@@ -667,23 +671,27 @@ Leakage at the slow corner was not measured.
    * - die outline
      - 116.802 x 83.430 um, 9,744.8 um2
      - 1,381.440 x 986.580 um, 1,362,901 um2 (1.363 mm2)
-     - release 1.2 run
+     - release 1.3 run
    * - standard-cell area
-     - 4,925.7 um2
-     - 756,293 um2
-     - release 1.2 run
+     - 5,020.9 um2
+     - 765,815 um2
+     - release 1.3 run
    * - placed cells, without filler, decap and tap cells
-     - 33,081
-     - 50,669
-     - release 1.2 run
+     - 34,044
+     - 51,622
+     - release 1.3 run
    * - power in sustained decode
-     - 18.06 mW, 0.027 mW of it leakage
-     - 98.29 mW, 0.010 mW of it leakage
-     - release 1.2 run
+     - 18.17 mW, 0.028 mW of it leakage
+     - 97.95 mW, 0.010 mW of it leakage
+     - release 1.3 run
+   * - spare cells, counted in the figures above
+     - 640 cells, 67.7 um2, 0.047 mW
+     - 1,007 cells, 11,828 um2, 0.436 mW
+     - release 1.3 run, sign-off's power of each instance
    * - idle power, clock running
-     - 1.38 mW, 7.62% of the check's 18.09 mW in sustained decode
-     - 6.06 mW, 6.17% of the check's 98.29 mW in sustained decode
-     - release 1.2 run, project checks
+     - 1.45 mW, 7.96% of the check's 18.19 mW in sustained decode
+     - 6.65 mW, 6.79% of the check's 97.95 mW in sustained decode
+     - release 1.3 run, project checks
 
 .. list-table:: Instances on each chip, from the figures of one instance
    :header-rows: 1
@@ -697,15 +705,15 @@ Leakage at the slow corner was not measured.
    * - mesh router
      - 3 x ``sova_asap7``
      - 29,234 um2 (0.029 mm2)
-     - 14,777 um2
-     - 54.18 mW
-     - 4.14 mW
+     - 15,063 um2
+     - 54.51 mW
+     - 4.34 mW
    * - 802.11ah gateway
      - 1 x ``sova_ihp``
      - 1,362,901 um2 (1.363 mm2)
-     - 756,293 um2
-     - 98.29 mW
-     - 6.06 mW
+     - 765,815 um2
+     - 97.95 mW
+     - 6.65 mW
 
 The mesh chip's figures assume all three radios decode at once, each at the full rate of one information bit per cycle.
 Its idle figure holds while all three wait between packets with their clocks running.

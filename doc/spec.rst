@@ -995,7 +995,7 @@ The scan flops and clock gates hold V1 cuts of their own 27 nm from the rail, an
 Before detailed routing, each stack's M1 to M2 via is therefore moved along its rail, by at most one site, so that its cuts keep 30 nm corner to corner from every such cut (the kit's V1.S.3), and V1 is blocked for the router 40 nm around them.
 Sign-off feeds each net as an ideal supply along the whole length of its top straps.
 The M9 straps have the layer above them free, so the chip connects to them along their length, and the drop that sign-off judges is then the block's own.
-Fed only at their ends at the die edge, the straps themselves add about 10 mV, which takes the block over its limit, so a connection at the ends alone is not allowed.
+Fed only at their ends at the die edge, the straps themselves add 7 to 9 mV, which takes the block over its limit, so a connection at the ends alone is not allowed.
 The drop limit covers the whole supply path of each rail, so the chip's grid above the M9 straps may add only what the block leaves.
 
 On IHP, TopMetal2 lines wider than 5 um that run side by side for more than 50 um are kept 5 um apart, as the kit's rule TM2.bR requires.
@@ -1004,7 +1004,7 @@ The grid uses 2.2 um TopMetal1 straps and 6.0 um TopMetal2 straps at 75.6 um for
 TopMetal2 is the top layer, so the chip can reach the straps only at their ends, and they run to the west and east die edges.
 Fed at both ends only, the block's drop roughly doubles but stays within a quarter of the limit, and the chip's grid may add the rest.
 
-.. list-table:: Static drop at full load on the typical supply, the block's and the chip's share (release 1.1 run)
+.. list-table:: Static drop at full load on the typical supply, the block's and the chip's share (release 1.3 layouts)
    :header-rows: 1
 
    * - kit and rail
@@ -1014,24 +1014,24 @@ Fed at both ends only, the block's drop roughly doubles but stays within a quart
      - block's drop, fed at the die edge only (analysis)
    * - ASAP7 VDD
      - 3%, 21.0 mV of 0.7 V
-     - 1.94%, 13.6 mV
-     - 1.06%, 7.4 mV
-     - 3.56%, 24.9 mV, over the limit
+     - 2.43%, 17.0 mV
+     - 0.57%, 4.0 mV
+     - 3.75%, 26.3 mV, over the limit
    * - ASAP7 VSS
      - 3%, 21.0 mV
-     - 1.87%, 13.1 mV
-     - 1.13%, 7.9 mV
-     - 3.41%, 23.9 mV, over the limit
+     - 2.73%, 19.1 mV
+     - 0.27%, 1.9 mV
+     - 3.72%, 26.0 mV, over the limit
    * - IHP VDD
      - 2%, 24.0 mV of 1.2 V
-     - 0.18%, 2.10 mV
-     - 1.82%, 21.9 mV, or 1.65%, 19.8 mV at the die edge
-     - 0.35%, 4.22 mV
+     - 0.19%, 2.31 mV
+     - 1.81%, 21.7 mV, or 1.60%, 19.2 mV at the die edge
+     - 0.40%, 4.83 mV
    * - IHP VSS
      - 2%, 24.0 mV
-     - 0.16%, 1.92 mV
-     - 1.84%, 22.1 mV, or 1.64%, 19.7 mV at the die edge
-     - 0.36%, 4.28 mV
+     - 0.21%, 2.48 mV
+     - 1.79%, 21.5 mV, or 1.58%, 19.0 mV at the die edge
+     - 0.42%, 4.99 mV
 
 The chip connects along the M9 straps on ASAP7 and at the die edge on IHP, so the chip's share is the fourth column on ASAP7 and the smaller figure of that column on IHP.
 

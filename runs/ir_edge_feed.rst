@@ -255,6 +255,65 @@ commit 0788a50, which release 1.1 rebuilds unchanged, with ``IR_EDGE_THREADS=2``
 The conclusions stand: the ASAP7 block alone exceeds its limit when fed at the die edge, and the IHP
 block fed at both ends leaves 1.64 % (19.7 mV) of the worse rail to the chip.
 
+Layouts of release 1.3
+----------------------
+
+``make KIT=asap7 ir-edge-feed`` and ``make KIT=ihp ir-edge-feed`` ran again at commit 8298205 on
+the final layouts of the whole sign-off runs with ``--record``, which the release run of 1.3
+rebuilt unchanged, at 4 threads each. The straps are those of release 1.1.
+
+.. code-block:: text
+
+   asap7 both  VDD: 3.7507 % (at most 3), 26.3 mV at clkbuf_2_2__f_clk (87.372, 28.89)
+               VSS: 3.7157 % (at most 3), 26 mV at clkbuf_2_2__f_clk (87.372, 29.16)
+   asap7 one   VDD: 8.0859 % (at most 3), 56.6 mV at u_acs_array.metric_gate[7].u_gate.u_cell (47.952, 64.53)
+               VSS: 8.0661 % (at most 3), 56.5 mV at clkbuf_2_1__f_clk (67.338, 59.94)
+   ihp both    VDD: 0.40292 % (at most 2), 4.83 mV at clkbuf_3_1__f_clk (612.24, 642.092)
+               VSS: 0.41608 % (at most 2), 4.99 mV at rebuffer42239 (652.781, 351.253)
+   ihp one     VDD: 0.86642 % (at most 2), 10.4 mV at clkbuf_3_3__f_clk (1074.48, 537.267)
+               VSS: 0.85142 % (at most 2), 10.2 mV at clkbuf_3_3__f_clk (1074.48, 540.15)
+
+.. list-table:: Static drop at full load, typical corner, release 1.3 layouts against release 1.1
+   :header-rows: 1
+
+   * - kit
+     - rail
+     - fed along the straps (sign-off), 1.1 / 1.3
+     - both ends fed, 1.1 / 1.3
+     - one end fed, 1.1 / 1.3
+     - limit
+   * - ASAP7
+     - VDD
+     - 1.94 % / 2.43 %
+     - 3.56 % / 3.75 %
+     - 8.32 % / 8.09 %
+     - 3 %
+   * - ASAP7
+     - VSS
+     - 1.87 % / 2.73 %
+     - 3.41 % / 3.72 %
+     - 8.27 % / 8.07 %
+     - 3 %
+   * - IHP
+     - VDD
+     - 0.18 % / 0.19 %
+     - 0.35 % / 0.40 %
+     - 0.87 % / 0.87 %
+     - 2 %
+   * - IHP
+     - VSS
+     - 0.16 % / 0.21 %
+     - 0.36 % / 0.42 %
+     - 0.86 % / 0.85 %
+     - 2 %
+
+On ASAP7 the drop fed along the straps rose from 1.87 % to 2.73 % on VSS, at the root-level clock
+buffer ``clkbuf_2_2__f_clk`` at (87.4, 29.2), which stands in the register-exchange slices. Fed at
+both ends it rose less, from 3.41 % to 3.72 %, so the rise lies in the grid below the top straps
+near that buffer and not in the straps. It stays within the limit. The conclusions stand: the ASAP7 block alone exceeds its limit when
+fed at the die edge, so the chip connects along the M9 straps, and the IHP block fed at both ends
+leaves 1.58 % (19.0 mV) of the worse rail to the chip.
+
 Not run
 -------
 

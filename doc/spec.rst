@@ -761,7 +761,8 @@ Empty rows are light grey, and filler, decap and tap cells are not drawn.
    Final placement of ``sova_asap7`` (116.8 x 83.4 um). The west band is red, the ACS column blue,
    the best-state search purple and the register-exchange slices green. ``row_select`` and
    ``output_stage`` are orange, both ``stream_fifo`` yellow (MAC light), ``llr_store`` brown, and the
-   APB and crossing logic pink. Clock-tree buffers are dark grey and repair buffers grey.
+   APB and crossing logic pink. Clock-tree buffers are dark grey, repair buffers grey and the
+   spare islands cyan.
 
 On ASAP7 the west band is a strip about 3.5 um wide at the west edge, beside the LLR pins.
 The spare area of the ACS band gathers on its west side, so the rows between the west band and the ACS units stay almost empty for about 7 um.
@@ -961,6 +962,7 @@ It counts spares by function and island, and finds for each function the core po
 It confirms that every spare input is on a tie net of its island, but for a flip-flop's clock, which must be on the ``clk`` tree, that every spare output is unloaded, and that each spare of the placed DEF stands in the final one with the same cell, place and orientation.
 CI runs the same check on the placed layout, where the spares already stand fixed, so a grid that misses its reach fails before any routing.
 The floorplan check also holds every listed spare at its place in the placed DEF and counts the spares in the placed utilization.
+Sign-off needs no entry for the spares or their ties, and its configuration lists none: equivalence, structure and the electrical checks pass with them as they stand.
 
 Power grid
 ----------

@@ -624,3 +624,21 @@ and area by unit and class), ``acs_repair_gap.rst`` (IHP ACS paths from synthesi
      -
      -
      - 752,450 um2
+   * - release 1.3 at 469738c on a clean clone, ``--release``: SIGNOFF PASS, record check passed, views and project checks passed (record: Release 1.3)
+     - ASAP7
+     - whole run
+     - +17.2 ps (sign-off)
+     - 0
+     - +6.2 ps (sign-off)
+     - 2
+     - 0
+     - 5,021 um2
+   * - release 1.3 at 469738c on a clean clone, ``--release``: SIGNOFF PASS (the same record)
+     - IHP
+     - whole run
+     - +0.049 ns (sign-off)
+     - 0
+     - +0.058 ns (sign-off)
+     - 1
+     - 0
+     - 765,815 um2

@@ -50,6 +50,95 @@ the typical supply was 2.43 % (VDD) and 2.73 % (VSS) on ASAP7 and 0.19 % and 0.2
 final DEFs and the ASAP7 spare list were byte-equal to those of the ``--record`` runs. The run's
 log is ``/var/cache/release-13.log``, its build ``/var/cache/sova-release-13``.
 
+Against earlier releases
+------------------------
+
+Sign-off's figures of the release runs of 1.1 and 1.2, of the ordinary flow on the 1.2 RTL without
+spares (record: Spare cells of release 1.3), and of this run.
+
+.. list-table:: ASAP7
+   :header-rows: 1
+
+   * - figure
+     - 1.1
+     - 1.2, engineering change
+     - 1.2 RTL, whole flow without spares
+     - 1.3
+   * - setup slack
+     - +20.7 ps
+     - +20.5 ps
+     - +19.1 ps
+     - +17.2 ps
+   * - hold slack
+     - +5.4 ps
+     - +5.4 ps
+     - +7.3 ps
+     - +6.2 ps
+   * - power at full load
+     - 17.97 mW
+     - 18.06 mW
+     - 18.09 mW
+     - 18.17 mW, 0.047 mW of it in the spares
+   * - leakage
+     - not recorded
+     - 0.027 mW
+     - 0.023 mW
+     - 0.028 mW, 0.1 uW of it in the spares
+   * - cell area
+     - 4,864.2 um2
+     - 4,925.7 um2
+     - 4,931.8 um2
+     - 5,020.9 um2, 67.7 um2 (1.35%) of it spares
+   * - instances
+     - 32,737
+     - 33,081
+     - 33,048
+     - 34,044, 640 of them spares
+
+.. list-table:: IHP
+   :header-rows: 1
+
+   * - figure
+     - 1.1
+     - 1.2, engineering change
+     - 1.2 RTL, whole flow without spares
+     - 1.3
+   * - setup slack
+     - +0.119 ns
+     - +0.066 ns
+     - +0.371 ns
+     - +0.049 ns
+   * - hold slack
+     - +0.087 ns
+     - +0.090 ns
+     - +0.059 ns
+     - +0.058 ns
+   * - power at full load
+     - 97.59 mW
+     - 98.29 mW
+     - 96.69 mW
+     - 97.95 mW, 0.436 mW of it in the spares
+   * - leakage
+     - not recorded
+     - 0.010 mW
+     - 0.009 mW
+     - 0.010 mW, 0.1 uW of it in the spares
+   * - cell area
+     - 744,165 um2
+     - 756,293 um2
+     - 752,450 um2
+     - 765,815 um2, 11,828 um2 (1.54%) of it spares
+   * - instances
+     - 49,791
+     - 50,669
+     - 50,283
+     - 51,622, 1,007 of them spares
+
+The spares' power is all in the clock pins of their flip-flops, which hang on the ``clk`` tree as
+ungated sinks. No clock-tree leaf drives spares alone (15 leaves on ASAP7 and 34 on IHP carry them
+among other registers), so the leaves' share for them is not separated. The power targets of
+release 1.1, 17.39 mW and 93.4 mW, stay missed by 4.5 % and 4.9 %.
+
 Hand-off checks on the layouts of release 1.3
 ---------------------------------------------
 

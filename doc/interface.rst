@@ -151,7 +151,7 @@ The neighbours abut the block, so every port is driven by a mid-size buffer (``B
      - 3
      - ``pclk``
      - 50%
-     - ignored
+     - protection type, bit 0 marks a privileged access, bits 2 and 1 are ignored
    * - ``prdata``
      - out
      - 32
@@ -308,9 +308,14 @@ Bits not listed read as 0 and ignore writes.
 Writes take the bytes that ``pstrb`` selects.
 Release 1.1 ignored bits [5:4] of ``SCALE``, which now hold ``EXT_SCALE``, so software written for it must write 0 there to keep its extrinsic values unscaled.
 The timeout rule applies to the 16-bit value after the strobes have been applied, and a read returns the stored value.
-``pprot`` is ignored.
 
-``pslverr`` is 1 for an offset outside the table, for a write to a read-only register and for an address with ``paddr[1:0]`` not 0.
+Only privileged accesses can write the settings.
+A write with ``pprot[0]`` at 0 gets ``pslverr`` at 1 at every offset and with every strobe pattern, and changes nothing: ``CTRL``, ``SCALE`` and ``TIMEOUT`` keep their values and no transfer of the settings starts.
+A write with ``pprot[0]`` at 1, and every read whatever its ``pprot``, behave as the rest of this section states.
+``pprot[2]`` and ``pprot[1]`` are ignored.
+The rule applies from release 1.3.1, and release 1.3 and earlier ignored ``pprot``, so software written for them must make its writes privileged.
+
+``pslverr`` is 1 for an unprivileged write, for an offset outside the table, for a write to a read-only register and for an address with ``paddr[1:0]`` not 0.
 Such a write changes nothing and such a read returns 0.
 
 Every write to ``CTRL``, ``SCALE`` or ``TIMEOUT`` is sent to the ``clk`` side as one set of all the settings.
@@ -341,6 +346,9 @@ Where requests meet
      - The register takes the write at once.
        The transfer in flight carries the values held when it started, and another transfer starts when it has finished, with the values held then.
        Of several writes during one transfer, only the last values are sent, so the ``clk`` side can skip intermediate settings but never sees them out of order.
+   * - unprivileged APB write during a pass or while a configuration transfer is in flight
+     - It gets ``pslverr`` and has no effect.
+       The transfer in flight finishes with the values it started with, and no other transfer follows it because of this write.
    * - writes to two settings in separate APB accesses
      - They can reach the ``clk`` side in separate transfers, and a pass that starts between the loads uses the new first value and the old second one.
        To change several settings for one pass, write them while no pass starts (``llr_valid`` held low) and offer the next step only after the load bound given under Registers.

@@ -59,7 +59,7 @@ ECO_NAME := privileged_writes
 ECO_PATCH := eco/$(ECO_NAME).patch
 ECO_BUILD := $(BUILD)/eco
 ECO_SOURCE := $(ECO_BUILD)/source
-ECO_SOURCE_DIRS := rtl tb model
+ECO_SOURCE_DIRS := rtl tb model tests
 ECO_SOURCE_FILES := $(sort $(foreach dir,$(ECO_SOURCE_DIRS),$(shell find $(dir) -type f)))
 .PHONY: eco-source $(addprefix eco-synth-,$(KITS)) $(addprefix eco-,$(KITS))
 

@@ -1145,6 +1145,132 @@ A later RTL change needs a reason from a sign-off report, a review finding or a 
 Release 1.1, commit 8b6ee84, is the frozen design of the layouts.
 Release 1.2 adds EXT_SCALE (section Output stage) as a change of function on those layouts, without a new run from synthesis (section Engineering change of release 1.2).
 Release 1.3 implements the same RTL again by the whole flow from synthesis, with spare cells (section Spare cells), and its final database is the start of later metal-only changes.
+Release 1.3.1 makes privileged-only settings writes as the first such change (section Engineering change of release 1.3.1).
+
+Engineering change of release 1.3.1
+-----------------------------------
+
+Release 1.3.1 lets only privileged accesses write the settings (Fustian-SOVA ports and registers, section Registers).
+It is a metal-only change on the final layouts of release 1.3, made from that release's spare cells, so that the base layers of 1.3 serve both releases.
+``make`` still rebuilds the 1.3 final database from the checkout, since the 1.3 RTL, testbench, test cases, model and flow scripts stay as they are.
+The RTL, model and testbench changes are one patch (``eco/privileged_writes.patch``), which ``make eco-source`` applies to a copy of the sources under ``build/eco/source``, and the patched RTL is synthesized on its own with the settings of release 1.3 as the reference of the equivalence check.
+
+Function
+^^^^^^^^
+
+``apb_regs`` reads ``pprot[0]`` and adds one term to its error condition, a write with ``pprot[0]`` at 0.
+``pslverr`` is registered from that condition at the edge that ends the setup phase, and the write enable of the access phase already requires ``pslverr`` at 0, so the one term gives the error response, keeps ``CTRL``, ``SCALE`` and ``TIMEOUT`` and starts no settings transfer, at every offset and with every strobe pattern.
+The term holds ``pwrite``, so no read changes, and the read data, which also depends on the error condition, is unchanged for every read.
+In the netlist only the next state of the ``pslverr`` register changes:
+
+.. code-block:: text
+
+   pslverr next = start next state | (psel & pwrite & !pprot[0])
+
+The start next state is the net on the register's data pin in release 1.3 (``u_apb_regs._117_`` on ASAP7, ``u_apb_regs._175_`` on IHP), which already holds ``psel``.
+
+Gates and spares
+^^^^^^^^^^^^^^^^
+
+The change uses five spare cells, the same functions on both kits, in two islands of the north band.
+
+.. list-table::
+   :header-rows: 1
+
+   * - spare
+     - function
+     - inputs
+     - output
+   * - buffer of the island nearest the ``pprot[0]`` pin
+     - port buffer
+     - ``pprot[0]``
+     - ``eco_privileged``
+   * - NAND2 of the island nearest the ``pslverr`` register
+     - write access selected
+     - ``psel`` and ``pwrite`` behind their input buffers
+     - ``eco_write_n``
+   * - NOR2, same island
+     - unprivileged write
+     - ``eco_write_n``, ``eco_privileged``
+     - ``eco_unprivileged_write``
+   * - NOR2, same island
+     - or with the start next state
+     - start next state, ``eco_unprivileged_write``
+     - ``eco_error_n``
+   * - inverter, same island
+     - the new next state, on the register's data pin
+     - ``eco_error_n``
+     - ``eco_error``
+
+Every input port that switches needs a buffer, so ``pprot[0]``, which no cell read in release 1.3, takes the spare buffer next to its pin, as every input buffer stands next to its pin.
+The gates go to the island nearest the register, because the register's data path is the one that carries the decode of ``paddr`` and has the least slack of the paths that the change joins, and because the new load on the start next state and on the buffered ``psel`` and ``pwrite`` then stays within a few micrometres of their present wires.
+The path from ``pprot[0]`` then runs along the north band from one island to the other.
+Both islands lie within the north band's reach of their pins (section Spare cells), and so the change lists name them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, from the change stage on the 1.3 layouts
+     - ASAP7
+     - IHP
+   * - islands used (buffer, gates)
+     - ``spare_north_0_3``, ``spare_north_0_1``
+     - ``spare_north_0_4``, ``spare_north_0_1``
+   * - ``pprot[0]`` pin to its buffer
+     - 6.6 um
+     - 44.7 um
+   * - buffer to its load, the farthest new wire
+     - 37.9 um
+     - 584.0 um
+   * - gates to the register and to the start nets, farthest
+     - 11.3 um
+     - 79.8 um
+   * - setup slack of the ``pslverr`` data path, slow corner
+     - 4,132 ps of 10,000
+     - 8.18 ns of 25
+   * - setup slack from ``pprot[0]``, slow corner
+     - 4,816 ps
+     - 11.11 ns
+   * - hold slack from ``pprot[0]``, fast corner
+     - 14.9 ps
+     - 0.26 ns
+
+The long wire from the IHP buffer loads ``buf_1`` with 0.07 pF, within its limit of 0.3 pF, and gives a slew of 0.47 ns at the slow corner on a path with 11 ns of slack.
+The ASAP7 hold slack from ``pprot[0]`` exceeds the 5 ps that the layout keeps on every path.
+
+Change list and stage
+^^^^^^^^^^^^^^^^^^^^^
+
+The gate-level change of each kit is a list of instance, pin and net (``eco/privileged_writes_asap7.txt`` and ``eco/privileged_writes_ihp.txt``), read by ``flow/eco.tcl`` in the stage ``9_eco`` (``make eco-asap7``, ``make eco-ihp``).
+The stage starts from the 1.3 final database and fails on any line that breaks these rules:
+
+* only a spare cell of the place stage's list gains a connection;
+* a spare input must sit on a tie net, which it leaves, and a spare output must be open;
+* a cell of the design may only have an input moved to another net;
+* every new net has one driver and at least one load;
+* no cell is added, removed, moved or resized.
+
+The dont_touch of the used spares and of the nets that they join is cleared.
+Only the nets whose connections change are routed again, with their wires destroyed and the global and detailed routers run incrementally: the new nets, ``pprot[0]``, the buffered ``psel`` and ``pwrite``, the start next state and the tie nets that lose a pin, 13 nets on ASAP7 and 12 on IHP.
+The fill, the grid and every other wire stay.
+The stage writes the database, DEF, netlist and layout stream of ``9_eco``, the list of routed nets, and timing on the extracted routes at both corners.
+
+Sign-off of the change
+^^^^^^^^^^^^^^^^^^^^^^
+
+Each level has a sign-off configuration of its own for the change, ``sova_asap7-eco`` and ``sova_ihp-eco``, with the locked limits of its level, the constraints and power window of release 1.3, the patched sources and the change layout.
+Its ``[frozen]`` section starts from the 1.3 final DEF and keeps the base layers, clock tree, ports, pin shapes, pin order and outline, and the grid layers with their vias (ASAP7 V7, M8, V8 and M9; IHP TopVia1, TopMetal1, TopVia2 and TopMetal2).
+No exception is listed.
+The change's own targets are goals: no cell added, removed, moved or resized, and at most 15 nets routed again on ASAP7 and 14 on IHP.
+That bound is the 13 and 12 nets of the change lists plus an allowance for neighbours that the router may route again where a new wire meets them.
+In the change of release 1.2 the router routed again 79 nets beyond 2,216 changed ones on ASAP7 and 344 beyond 3,701 on IHP, 3.6% and 9.3%, so the allowance is 10% of the change's nets, rounded up to 2 nets.
+The equivalence check compares the change layout with the resynthesized patched RTL, and the RTL check with the patched RTL.
+``pprot[2:1]`` remain listed as unread inputs.
+
+The patched testbench runs on the patched RTL, on the synthesized netlist and on the change layout's netlist.
+Its new run covers unprivileged writes to every offset with every strobe pattern, between and during passes and while a settings transfer is in flight, and privileged writes and reads with every ``pprot`` value.
+Mutants are drawn on the patched RTL.
+CI runs the change's function checks (lock, design, bench and mutants on the patched copy) beside those of release 1.3.
 
 Engineering change of release 1.2
 ---------------------------------

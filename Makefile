@@ -7,9 +7,12 @@ IMAGE_WIDTH := 600
 FLOORPLAN_IMAGE_WIDTH := 800
 SIGNOFF_HELPERS := /opt/signoff
 BUILD ?= build
-# the layout that sign-off and the hand-off read, and its scan chains
+# the layout that sign-off and the hand-off read, its scan chains and spare list, its sign-off configuration
+# and design, and the folder of its views
 FINAL := 8_final
 FINAL_CHAINS := scan_chains.txt
+FINAL_SPARES := spares.txt
+VIEW_DIR := views
 
 include tools/tools.mk
 
@@ -28,8 +31,9 @@ $(addprefix floorplan-image-,$(KITS)):
 	$(MAKE) --no-print-directory KIT=$(lastword $(subst -, ,$@)) floorplan-image
 
 # every level from its sources to GDS, then the sign-off of each, one level at a time since a whole
-# run takes most of the memory, the hand-off views on sign-off's parasitics, the floorplan targets and
-# the project's own checks; a failure does not stop the rest, and the target fails at the end
+# run takes most of the memory, the hand-off views on sign-off's parasitics, the floorplan targets, the
+# engineering change of release 1.3.1 with its own sign-off and views, and the project's own checks on
+# both layouts; a failure does not stop the rest, and the target fails at the end
 SIGNOFF_OUT ?= $(BUILD)/signoff_full
 # SIGNOFF_FLAGS=--release for a release
 SIGNOFF_FLAGS ?=
@@ -39,9 +43,19 @@ signoff:
 	  signoff run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/sova_$$kit.toml --out $(SIGNOFF_OUT)/$$kit || failed="$$failed $$kit:signoff"; \
 	  $(MAKE) --no-print-directory KIT=$$kit VIEW_SIGNOFF=$(SIGNOFF_OUT)/$$kit handoff || failed="$$failed $$kit:views"; \
 	  $(MAKE) --no-print-directory KIT=$$kit check-floorplan || failed="$$failed $$kit:floorplan"; \
+	  $(MAKE) --no-print-directory eco-$$kit || { failed="$$failed $$kit-eco:flow"; continue; }; \
+	  signoff run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/sova_$${kit}_eco.toml --out $(SIGNOFF_OUT)/$$kit-eco \
+	    || failed="$$failed $$kit-eco:signoff"; \
+	  $(MAKE) --no-print-directory KIT=$$kit $(call eco_views,$${kit}) VIEW_SIGNOFF=$(SIGNOFF_OUT)/$$kit-eco handoff \
+	    || failed="$$failed $$kit-eco:views"; \
 	done; \
 	$(MAKE) --no-print-directory project-checks || failed="$$failed project-checks"; \
+	$(MAKE) --no-print-directory project-checks-eco || failed="$$failed project-checks-eco"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+# the views of the change layout of release 1.3.1, beside those of release 1.3
+eco_views = FINAL=9_eco FINAL_SPARES=9_eco_spares.txt VIEW_DIR=views_eco VIEW_DESIGN=designs/sova_$(1)_eco.json \
+  SIGNOFF_CONFIG=signoff/sova_$(1)_eco.toml
 
 # hand-off views of both kits; a kit's own target is handoff, since views names this one
 views: views-asap7 views-ihp
@@ -60,6 +74,9 @@ ECO_PATCH := eco/$(ECO_NAME).patch
 ECO_BUILD := $(BUILD)/eco
 ECO_SOURCE := $(ECO_BUILD)/source
 ECO_SOURCE_DIRS := rtl tb model tests
+# The change takes the only buffer of one north island, so the band's buffer reach is spent there; every other
+# function keeps its reach (specification, section Engineering change of release 1.3.1).
+ECO_SPENT := buf
 ECO_SOURCE_FILES := $(sort $(foreach dir,$(ECO_SOURCE_DIRS),$(shell find $(dir) -type f)))
 .PHONY: eco-source $(addprefix eco-synth-,$(KITS)) $(addprefix eco-,$(KITS))
 
@@ -92,10 +109,13 @@ include flow/$(KIT)_route.mk
 
 B := $(BUILD)/$(KIT)
 DESIGN_JSON ?= designs/sova_$(KIT).json
+SIGNOFF_CONFIG ?= signoff/sova_$(KIT).toml
+VIEW_DESIGN ?= $(DESIGN_JSON)
 ifeq ($(wildcard $(DESIGN_JSON)),)
 $(error no design file $(DESIGN_JSON))
 endif
-design = $(shell python3 flow/design.py $(DESIGN_JSON) $(1))
+design_of = $(shell python3 flow/design.py $(1) $(2))
+design = $(call design_of,$(DESIGN_JSON),$(1))
 TOP := $(call design,top)
 RTL := $(call design,files)
 INCLUDES := $(call design,includes)
@@ -230,8 +250,8 @@ $(foreach stage,8_final 9_eco,$(eval $(call gds_stage,$(stage))))
 
 # hand-off views: layout, abstract, netlist, scan chains, spare cells, the constraints of each mode, and parasitics and
 # a timing model in each mode for every sign-off corner
-V := $(B)/views
-VIEW_WORK := $(B)/views_work
+V := $(B)/$(VIEW_DIR)
+VIEW_WORK := $(B)/$(VIEW_DIR)_work
 VIEW_MODES := func shift
 VIEW_CORNERS := slow typical fast
 VIEW_JOBS ?= 4
@@ -261,7 +281,7 @@ $(V)/$(TOP)_scan_chains.txt: $(B)/$(FINAL).odb
 	cp $(B)/$(FINAL_CHAINS) $@
 $(V)/$(TOP)_spares.txt: $(B)/$(FINAL).odb
 	mkdir -p $(@D)
-	cp $(B)/spares.txt $@
+	cp $(B)/$(FINAL_SPARES) $@
 $(V)/$(TOP)_%.sdc: constraints/$(KIT)/%.sdc
 	mkdir -p $(@D)
 	cp $< $@
@@ -269,12 +289,12 @@ $(V)/$(TOP)_%.sdc: constraints/$(KIT)/%.sdc
 # Parasitics as sign-off extracts them at each corner. make signoff names the folder of its own run. Otherwise the
 # sign-off command extracts them in a run of the views' own, which empties its folder first, so that run is never
 # started in a folder named from outside.
-VIEW_SIGNOFF ?= $(B)/views_signoff
+VIEW_SIGNOFF ?= $(B)/$(VIEW_DIR)_signoff
 VIEW_SIGNOFF_SPEF := $(foreach corner,$(VIEW_CORNERS),$(VIEW_SIGNOFF)/parasitics/$(SIGNOFF_CORNER_$(corner)).spef)
 ifeq ($(origin VIEW_SIGNOFF),file)
-$(VIEW_SIGNOFF_SPEF) &: $(B)/$(FINAL).def signoff/sova_$(KIT).toml
+$(VIEW_SIGNOFF_SPEF) &: $(B)/$(FINAL).def $(SIGNOFF_CONFIG)
 	mkdir -p $(VIEW_WORK)
-	signoff run -j $(VIEW_JOBS) signoff/sova_$(KIT).toml --only parasitics --out $(VIEW_SIGNOFF) > $(VIEW_WORK)/signoff.log 2>&1 \
+	signoff run -j $(VIEW_JOBS) $(SIGNOFF_CONFIG) --only parasitics --out $(VIEW_SIGNOFF) > $(VIEW_WORK)/signoff.log 2>&1 \
 	  || { tail -5 $(VIEW_WORK)/signoff.log; exit 1; }
 	grep "parasitics" $(VIEW_WORK)/signoff.log | tail -1
 endif

@@ -170,6 +170,23 @@ def read_list(path):
     return spares
 
 
+def read_changes(path, spares):
+    # instance, pin and net of each connection that an engineering change makes, spares only
+    used = defaultdict(dict)
+    for number, line in enumerate(read_text(path).splitlines(), start=1):
+        words = line.split("#", 1)[0].split()
+        if not words:
+            continue
+        if len(words) != 3:
+            raise Unreadable(f"{path}:{number}: unparsed line {line!r}")
+        instance, pin, net = words
+        if instance in spares:
+            used[instance][pin] = net
+    if not used:
+        raise Unreadable(f"{path}: no spare is used")
+    return used
+
+
 def read_boxes(bands_path, floorplan_path, control_names):
     try:
         bands = {name: [float(value) for value in entry["box"]]
@@ -331,7 +348,7 @@ def axis(low, high, step, extra):
     return sorted(values)
 
 
-def check_reach(spares, final, masters, core, bands, control_names, reach, control_reach, step):
+def check_reach(spares, final, masters, core, bands, control_names, reach, control_reach, step, used, spent):
     # the band edges join the grid, so that every band corner is a point of it
     points_x = axis(core[0], core[2], step, [box[index] for box in bands.values() for index in (0, 2)])
     points_y = axis(core[1], core[3], step, [box[index] for box in bands.values() for index in (1, 3)])
@@ -346,7 +363,7 @@ def check_reach(spares, final, masters, core, bands, control_names, reach, contr
     by_function = defaultdict(list)
     for name, spare in spares.items():
         component = final["components"].get(name)
-        if component is None or component[2] is None or is_tie(spare, component[0]):
+        if component is None or component[2] is None or is_tie(spare, component[0]) or name in used:
             continue
         by_function[spare["function"]].append(centre(final, masters, name))
 
@@ -356,7 +373,9 @@ def check_reach(spares, final, masters, core, bands, control_names, reach, contr
     worst_core = 0.0
     worst_control = 0.0
     faults = []
+    excused = []
     for function, sources in by_function.items():
+        found = excused if function in spent else faults
         core_distance, core_point = farthest(points_x, points_y, sources, in_core)
         control_distance, control_point = farthest(points_x, points_y, sources, in_control)
         worst_core = max(worst_core, core_distance)
@@ -366,21 +385,29 @@ def check_reach(spares, final, masters, core, bands, control_names, reach, contr
         print(f"{function:10}{len(sources):>7}{core_distance:>10.2f}  {core_at:20}{control_distance:>12.2f}  "
               f"{control_at}")
         if core_distance > reach + 1e-6:
-            faults.append(f"{function} is {core_distance:.2f} um from {core_at}, over {reach:g} um")
+            found.append(f"{function} is {core_distance:.2f} um from {core_at}, over {reach:g} um")
         if control_distance > control_reach + 1e-6:
-            faults.append(f"{function} is {control_distance:.2f} um from {control_at} in the control bands, "
-                          f"over {control_reach:g} um")
+            found.append(f"{function} is {control_distance:.2f} um from {control_at} in the control bands, "
+                         f"over {control_reach:g} um")
     if not by_function:
         faults.append("no placed spare other than ties")
 
     print(f"FIGURE spare_reach_core_um {worst_core:.2f}")
     print(f"FIGURE spare_reach_control_um {worst_control:.2f}")
-    print_details(faults)
+    print_details(faults + excused)
     bands_named = " ".join(control_names)
+    if excused:
+        # a change may spend the reach of the functions that it names, and no other
+        print(f"NOTE reach: after the change, {plural(len(excused), 'figure')} of {', '.join(sorted(spent))}, which the "
+              f"change spends, over the reach")
     if faults:
         print(f"FAIL reach: {plural(len(faults), 'figure')} over the reach of {reach:g} um over the core or "
               f"{control_reach:g} um over the bands {bands_named}")
         return False
+    if excused:
+        print(f"PASS reach: every function but {', '.join(sorted(spent))} within {reach:g} um over the core and "
+              f"{control_reach:g} um over the bands {bands_named}")
+        return True
     print(f"PASS reach: every function within {worst_core:.2f} um over the core (reach {reach:g} um) and "
           f"{worst_control:.2f} um over the bands {bands_named} (reach {control_reach:g} um)")
     return True
@@ -415,14 +442,16 @@ def clock_trace(final, masters, net, clock_port, root_allowed):
     return f"loops at net {net}"
 
 
-def check_tie_off(spares, final, masters, clock_port, clock_pin, tie_fanout, root_allowed):
+def check_tie_off(spares, final, masters, clock_port, clock_pin, tie_fanout, root_allowed, used):
     off_tie = []
     off_tree = []
     loaded = []
     tie_faults = []
+    off_change = []
     input_count = 0
     clock_count = 0
     tie_count = 0
+    change_count = 0
     for name, spare in sorted(spares.items()):
         if name not in final["components"]:
             continue
@@ -440,7 +469,17 @@ def check_tie_off(spares, final, masters, clock_port, clock_pin, tie_fanout, roo
                     tie_faults.append(f"{name} drives {', '.join(foreign[:3])}, outside its island")
             continue
 
+        for pin in signal_pins(masters, master, "INPUT", "OUTPUT", "INOUT"):
+            if pin not in used.get(name, {}):
+                continue
+            net = final["pin_net"].get((name, pin))
+            change_count += 1
+            if net != used[name][pin]:
+                off_change.append(f"{name} {pin} on {net}, the change connects it to {used[name][pin]}")
+
         for pin in signal_pins(masters, master, "INPUT"):
+            if pin in used.get(name, {}):
+                continue
             net = final["pin_net"].get((name, pin))
             if pin == clock_pin:
                 clock_count += 1
@@ -465,6 +504,8 @@ def check_tie_off(spares, final, masters, clock_port, clock_pin, tie_fanout, roo
                 off_tie.append(f"{name} {pin} on {net}, tied by {instance}, not a spare tie of {spare['island']}")
 
         for pin in signal_pins(masters, master, "OUTPUT", "INOUT"):
+            if pin in used.get(name, {}):
+                continue
             net = final["pin_net"].get((name, pin))
             if net is not None and len(final["nets"][net]) > 1:
                 others = [show(*other) for other in final["nets"][net] if other != (name, pin)]
@@ -474,14 +515,19 @@ def check_tie_off(spares, final, masters, clock_port, clock_pin, tie_fanout, roo
     print(f"FIGURE spare_inputs_off_tie {len(off_tie)}")
     print(f"FIGURE spare_clocks_off_tree {len(off_tree)}")
     print(f"FIGURE spare_outputs_loaded {len(loaded)}")
-    print_details(off_tie + off_tree + loaded + tie_faults)
-    if off_tie or off_tree or loaded or tie_faults:
+    if used:
+        print(f"FIGURE spare_pins_changed {change_count}")
+    print_details(off_tie + off_tree + loaded + tie_faults + off_change)
+    listed = sum(len(pins) for pins in used.values())
+    if off_tie or off_tree or loaded or tie_faults or off_change or change_count != listed:
         print(f"FAIL tie-off: {len(off_tie)} of {input_count} inputs off their island's ties, {len(off_tree)} of "
               f"{clock_count} clock pins off the {clock_port} tree, {plural(len(loaded), 'output')} loaded, "
-              f"{plural(len(tie_faults), 'tie fault')}")
+              f"{plural(len(tie_faults), 'tie fault')}, {len(off_change)} of {listed} changed pins off their nets"
+              f"{'' if change_count == listed else f', {listed - change_count} changed pins not found'}")
         return False
+    changed = f", {change_count} pins of {len(used)} used spares on the nets of the change" if used else ""
     print(f"PASS tie-off: {input_count} inputs on {tie_count} ties of their islands, at most {tie_fanout} pins a tie, "
-          f"{clock_count} clock pins on the {clock_port} tree, every output open")
+          f"{clock_count} clock pins on the {clock_port} tree, every output open{changed}")
     return True
 
 
@@ -553,6 +599,8 @@ def main():
     parser.add_argument("--clock-port", default="clk")
     parser.add_argument("--clock-pin", default="CLK")
     parser.add_argument("--before-tree", action="store_true", help="the layout has no clock tree yet, so a clock may sit on the root net")
+    parser.add_argument("--changes", help="change list of an engineering change, whose spare pins are held to its nets")
+    parser.add_argument("--spent", nargs="*", default=[], help="functions whose reach the change may spend")
     arguments = parser.parse_args()
 
     try:
@@ -561,6 +609,9 @@ def main():
         masters = read_lefs(arguments.lef)
         spares = read_list(arguments.list)
         core, bands = read_boxes(arguments.bands, arguments.floorplan, arguments.control_bands)
+        used = read_changes(arguments.changes, spares) if arguments.changes else {}
+        if arguments.spent and not used:
+            raise Unreadable("--spent applies only with --changes")
         final = read_def(arguments.final)
         placed = read_def(arguments.placed)
         for layout in (final, placed):
@@ -577,9 +628,10 @@ def main():
     results = {
         "content": check_content(spares, final),
         "reach": check_reach(spares, final, masters, core, bands, arguments.control_bands, arguments.reach_um,
-                             arguments.reach_um * arguments.control_fraction, arguments.step_um),
+                             arguments.reach_um * arguments.control_fraction, arguments.step_um, used,
+                             set(arguments.spent)),
         "tie-off": check_tie_off(spares, final, masters, arguments.clock_port, arguments.clock_pin,
-                                 arguments.tie_fanout, arguments.before_tree),
+                                 arguments.tie_fanout, arguments.before_tree, used),
         "placement": check_placement(spares, placed, final),
     }
     failed = [part for part, good in results.items() if not good]

@@ -256,7 +256,7 @@ A typical bring-up is as follows.
 
 1. Start ``clk`` and ``pclk`` and hold both resets for the length above.
 2. Release the resets.
-3. Write ``CTRL``, ``SCALE`` (with ``EXT_SCALE`` in bits [5:4]) and ``TIMEOUT``.
+3. Write ``CTRL``, ``SCALE`` (with ``EXT_SCALE`` in bits [5:4]) and ``TIMEOUT`` with privileged accesses (``pprot[0]`` at 1).
 4. Wait until the settings have been loaded on the ``clk`` side, which takes at most the time given in the document Fustian-SOVA ports and registers, section Registers.
 5. Start the stream when ``llr_ready`` is high.
 
@@ -266,6 +266,11 @@ The outcomes of a reset during a transfer are given in the document Fustian-SOVA
 
 ``EXT_SCALE`` scales the extrinsic values by 8, 7, 6 or 5 eighths for the passes that start after it is loaded (Fustian-SOVA specification, section Output stage).
 Release 1.1 ignored bits [5:4] of ``SCALE``, so a driver written for it must write 0 there to keep the extrinsic values of release 1.1.
+
+From release 1.3.1 only privileged accesses write the settings.
+A write with ``pprot[0]`` at 0 gets ``pslverr`` and changes nothing, and no settings transfer starts, so a driver written for release 1.3 or earlier, which may leave ``pprot[0]`` at 0, must make its writes privileged, or the decoder keeps its reset settings.
+Reads answer whatever their ``pprot``, and ``pprot[2:1]`` are ignored.
+The bus fabric must therefore pass ``pprot[0]`` to the block, and the chip's protection scheme decides which masters issue privileged accesses.
 
 Port timing
 -----------
@@ -546,12 +551,15 @@ The spare flip-flops are ungated sinks of the ``clk`` tree, with their data, sca
 
 A metal-only change uses them as follows.
 The change starts from the final database of this release, which ``make`` rebuilds from the release's own files.
-It takes the spares of the nearest island with the functions that the fix needs.
+Each gate takes the island with the least wire to its pins among the islands that keep a spare of its function after the change, so that the band keeps its reach for every function of which an island holds two, and only where the slack of the path allows the longer wire.
 It moves each used input from its tie net to the logic that drives it and joins each used output to its loads, in the metal and via layers only.
-A used flip-flop keeps its clock, which the tree already balances, so only its data input and output change.
+A used flip-flop that serves as a register of ``clk`` keeps its clock, which the tree already balances, so only its data input and output change.
+A register of ``pclk`` moves the flip-flop's clock pin to a ``pclk`` leaf within reach that has room under the IHP fanout limit of 8 and whose buffer stands within 60 um, after which the leaf's slew and the register's arrival are checked and sign-off's frozen clock tree lists the moved sink as an exception (Fustian-SOVA specification, section Spare cells).
 A register that the design resets takes its synchronous reset through a gate at its data input, as the design's own registers do, because the flip-flop's reset pin is held inactive.
 A used flip-flop stays out of the scan chains unless the change also reroutes a chain through it, in which case the chain file of the views changes with it.
-Cells, their places and the base layers stay as they are, so the change is signed off against this release's layout with a ``[frozen]`` table that keeps placement, as any engineering change is.
+Cells, their places and the base layers stay as they are, so the change is signed off against this release's layout with a ``[frozen]`` table that keeps the base layers, as any engineering change is.
+Release 1.3.1 is such a change (Fustian-SOVA specification, section Engineering change of release 1.3.1).
+It uses five spares of three north islands, and its views list in ``sova_spares.txt`` only the spares that are left.
 
 Power
 -----

@@ -907,7 +907,7 @@ Each band must absorb the fixes that a metal-only change can make there, one at 
      - islands, ASAP7 / IHP
    * - north (``apb_regs``, ``config_sync``)
      - a read-data select bit, a write-enable qualifier, or one more synchronized control bit
-     - 3 to 6 gates, 1 or 2 flip-flops
+     - 3 to 6 gates, 1 or 2 flip-flops, of ``pclk`` as below
      - 6 / 7
    * - west (``llr_input``, ``branch_metric``, ``pass_control``)
      - a pass-state condition or a count compare
@@ -951,6 +951,52 @@ A tied clock would save their clock power, but a later connection to a leaf woul
 They do not carry dont_touch, because the tree builder refuses a dont_touch sink.
 Their data, scan and scan-enable inputs are tied low, and they stand in no scan chain, so the chains and their lengths are those of the design, and the scan shift check shifts every chain as before.
 A used spare flip-flop joins a chain only through the change that uses it.
+
+The registers of the north band, those of ``apb_regs`` and the ``pclk`` side of ``config_sync``, run on ``pclk``.
+A spare flip-flop becomes a register of ``pclk`` when its clock pin moves in metal from its ``clk`` leaf to a ``pclk`` leaf within reach.
+On IHP the leaf must have room under the Liberty fanout limit of 8, and its buffer must stand within 60 um of the flip-flop, the distance at which the engineering change of release 1.2 kept the clock-pin slew under 150 ps after a farther buffer had given 208 ps.
+The moved pin's slew at the typical corner must stay under sign-off's 150 ps (ASAP7 60 ps), and its arrival within the spread that sign-off allows the registers of the ports.
+The change stage (section Engineering change of release 1.3.1) allows this one move of a spare clock pin, from a clock net to another clock net, and sign-off's frozen clock tree then lists the moved sink as an exception with its reason.
+On the 1.3 layouts every ASAP7 north island has a ``pclk`` leaf buffer within 1 to 8 um, and every IHP north island but one has a leaf with room within 60 um.
+
+.. list-table:: Nearest ``pclk`` leaf with room to each IHP north island's flip-flop, release 1.3
+   :header-rows: 1
+
+   * - island
+     - leaf
+     - sinks
+     - distance to its buffer
+   * - ``spare_north_0_0``
+     - ``clknet_leaf_0_pclk``
+     - 7
+     - 30 um
+   * - ``spare_north_0_1``
+     - ``clknet_leaf_2_pclk``
+     - 5
+     - 38 um
+   * - ``spare_north_0_2``
+     - ``clknet_leaf_4_pclk``
+     - 7
+     - 28 um
+   * - ``spare_north_0_3``
+     - ``clknet_leaf_6_pclk``
+     - 6
+     - 33 um
+   * - ``spare_north_0_4``
+     - ``clknet_leaf_6_pclk``, since leaves 8 and 9 nearby hold 8
+     - 6
+     - 227 um, too far
+   * - ``spare_north_0_5``
+     - ``clknet_leaf_11_pclk``
+     - 7
+     - 50 um
+   * - ``spare_north_0_6``
+     - ``clknet_leaf_13_pclk``
+     - 7
+     - 9 um
+
+A ``pclk`` register near ``spare_north_0_4`` therefore takes the flip-flop of ``spare_north_0_3`` or ``spare_north_0_5``, and the IHP ``pclk`` leaves have room for 10 more sinks in all, so the band can take the one or two registers of a fix, not many more.
+A trial move on the 1.3 layouts, outside the release, hung ``spare_north_0_1_flop_0`` on ``clknet_leaf_1_pclk`` (ASAP7) and ``clknet_leaf_2_pclk`` (IHP): two nets were routed again without a violation, and the moved pin had a slew of 20.8 ps and 49 ps at the slow corner and an arrival within 1 ps of the other registers of its leaf.
 By the Liberty's internal power at the typical corner a spare flip-flop draws about 0.8 uW on ASAP7 and 4.8 uW on IHP at full clock rate, so the 40 and 53 of them draw about 0.03 mW (0.2% of the block) and 0.25 mW (0.3%).
 The leaves of the tree that drive them add to this, and the measured figures are in the run record of the spare cells.
 
@@ -1172,7 +1218,7 @@ The start next state is the net on the register's data pin in release 1.3 (``u_a
 Gates and spares
 ^^^^^^^^^^^^^^^^
 
-The change uses five spare cells, the same functions on both kits, in two islands of the north band.
+The change uses five spare cells, the same functions on both kits, from three islands of the north band.
 
 .. list-table::
    :header-rows: 1
@@ -1181,31 +1227,33 @@ The change uses five spare cells, the same functions on both kits, in two island
      - function
      - inputs
      - output
-   * - buffer of the island nearest the ``pprot[0]`` pin
+   * - buffer, ``spare_north_0_3`` (ASAP7), ``spare_north_0_4`` (IHP)
      - port buffer
      - ``pprot[0]``
      - ``eco_privileged``
-   * - NAND2 of the island nearest the ``pslverr`` register
+   * - NAND2, ``spare_north_0_1``
      - write access selected
      - ``psel`` and ``pwrite`` behind their input buffers
      - ``eco_write_n``
-   * - NOR2, same island
+   * - NOR2, ``spare_north_0_2``
      - unprivileged write
      - ``eco_write_n``, ``eco_privileged``
      - ``eco_unprivileged_write``
-   * - NOR2, same island
+   * - NOR2, ``spare_north_0_1``
      - or with the start next state
      - start next state, ``eco_unprivileged_write``
      - ``eco_error_n``
-   * - inverter, same island
+   * - inverter, ``spare_north_0_1``
      - the new next state, on the register's data pin
      - ``eco_error_n``
      - ``eco_error``
 
-Every input port that switches needs a buffer, so ``pprot[0]``, which no cell read in release 1.3, takes the spare buffer next to its pin, as every input buffer stands next to its pin.
-The gates go to the island nearest the register, because the register's data path is the one that carries the decode of ``paddr`` and has the least slack of the paths that the change joins, and because the new load on the start next state and on the buffered ``psel`` and ``pwrite`` then stays within a few micrometres of their present wires.
-The path from ``pprot[0]`` then runs along the north band from one island to the other.
-Both islands lie within the north band's reach of their pins (section Spare cells), and so the change lists name them.
+Every input port that switches needs a buffer, so ``pprot[0]``, which no cell read in release 1.3, takes the buffer of the island nearest its pin, as every input buffer stands next to its pin.
+Each gate then takes, from the register back, the island with the least wire to its pins among the islands that keep a spare of its function after the change.
+An island holds two NAND2, two NOR2 and two inverters, so the band keeps its reach for each of them, and only the buffer, of which an island holds one, is gone from its island.
+That rule puts the inverter and the second NOR2 next to the register, and the NAND2 there as well, next to the input buffers of ``psel`` and ``pwrite``.
+The first NOR2 would have emptied ``spare_north_0_1`` of NOR2, so it goes to ``spare_north_0_2``, which lies between that island and the buffer.
+The paths that the change joins have over 4 ns of slack at ``pclk``, so the longer wires cost nothing that matters, and the choice is held to the reach and not to the shortest path.
 
 .. list-table::
    :header-rows: 1
@@ -1213,30 +1261,30 @@ Both islands lie within the north band's reach of their pins (section Spare cell
    * - figure, from the change stage on the 1.3 layouts
      - ASAP7
      - IHP
-   * - islands used (buffer, gates)
-     - ``spare_north_0_3``, ``spare_north_0_1``
-     - ``spare_north_0_4``, ``spare_north_0_1``
    * - ``pprot[0]`` pin to its buffer
      - 6.6 um
      - 44.7 um
-   * - buffer to its load, the farthest new wire
-     - 37.9 um
-     - 584.0 um
-   * - gates to the register and to the start nets, farthest
+   * - longest new wire, from a spare to the farthest pin of its net
+     - 19.1 um
+     - 390.1 um
+   * - start nets to the NAND2 and NOR2, farthest
      - 11.3 um
      - 79.8 um
    * - setup slack of the ``pslverr`` data path, slow corner
-     - 4,132 ps of 10,000
-     - 8.18 ns of 25
+     - 4,135 ps of 10,000
+     - 8.17 ns of 25
    * - setup slack from ``pprot[0]``, slow corner
-     - 4,816 ps
-     - 11.11 ns
+     - 4,795 ps
+     - 10.99 ns
    * - hold slack from ``pprot[0]``, fast corner
-     - 14.9 ps
-     - 0.26 ns
+     - 20.6 ps
+     - 0.29 ns
 
-The long wire from the IHP buffer loads ``buf_1`` with 0.07 pF, within its limit of 0.3 pF, and gives a slew of 0.47 ns at the slow corner on a path with 11 ns of slack.
-The ASAP7 hold slack from ``pprot[0]`` exceeds the 5 ps that the layout keeps on every path.
+The IHP buffer drives 0.05 pF of wire, within the 0.3 pF limit of ``buf_1``, at a slew of 0.27 ns at the slow corner.
+After the change the farthest point of the north band from a spare buffer lies 19.3 um (ASAP7) and 203 um (IHP) away, beyond the band's reach of 12.5 and 125 um, around the island whose buffer is used.
+Every other function keeps the band's reach, and the project's spare check on the change layout fails if any function but the buffer leaves it.
+The north band can therefore take a second fix of the size in section Spare cells, except that a new port buffer near ``pprot`` comes from the next island: a change that reads ``pprot[1]`` would find its nearest buffer 19.1 um (ASAP7) or 177 um (IHP) from the pin.
+The views of release 1.3.1 list the spares that are left.
 
 Change list and stage
 ^^^^^^^^^^^^^^^^^^^^^
@@ -1251,7 +1299,7 @@ The stage starts from the 1.3 final database and fails on any line that breaks t
 * no cell is added, removed, moved or resized.
 
 The dont_touch of the used spares and of the nets that they join is cleared.
-Only the nets whose connections change are routed again, with their wires destroyed and the global and detailed routers run incrementally: the new nets, ``pprot[0]``, the buffered ``psel`` and ``pwrite``, the start next state and the tie nets that lose a pin, 13 nets on ASAP7 and 12 on IHP.
+Only the nets whose connections change are routed again, with their wires destroyed and the global and detailed routers run incrementally: the new nets, ``pprot[0]``, the buffered ``psel`` and ``pwrite``, the start next state and the tie nets that lose a pin, 14 nets on ASAP7 and 13 on IHP.
 The fill, the grid and every other wire stay.
 The stage writes the database, DEF, netlist and layout stream of ``9_eco``, the list of routed nets, and timing on the extracted routes at both corners.
 
@@ -1261,9 +1309,9 @@ Sign-off of the change
 Each level has a sign-off configuration of its own for the change, ``sova_asap7-eco`` and ``sova_ihp-eco``, with the locked limits of its level, the constraints and power window of release 1.3, the patched sources and the change layout.
 Its ``[frozen]`` section starts from the 1.3 final DEF and keeps the base layers, clock tree, ports, pin shapes, pin order and outline, and the grid layers with their vias (ASAP7 V7, M8, V8 and M9; IHP TopVia1, TopMetal1, TopVia2 and TopMetal2).
 No exception is listed.
-The change's own targets are goals: no cell added, removed, moved or resized, and at most 15 nets routed again on ASAP7 and 14 on IHP.
-That bound is the 13 and 12 nets of the change lists plus an allowance for neighbours that the router may route again where a new wire meets them.
-In the change of release 1.2 the router routed again 79 nets beyond 2,216 changed ones on ASAP7 and 344 beyond 3,701 on IHP, 3.6% and 9.3%, so the allowance is 10% of the change's nets, rounded up to 2 nets.
+The change's own targets are goals: no cell added, removed, moved or resized, and at most 16 nets routed again on ASAP7 and 15 on IHP.
+That bound is the 14 and 13 nets of the change lists plus an allowance for neighbours that the router may route again where a new wire meets them.
+In the change of release 1.2 the router routed again 79 nets beyond 2,137 changed ones on ASAP7 and 344 beyond 3,357 on IHP, 3.7% and 10.2%, so the allowance is 11% of the change's nets, rounded up to 2 nets.
 The equivalence check compares the change layout with the resynthesized patched RTL, and the RTL check with the patched RTL.
 ``pprot[2:1]`` remain listed as unread inputs.
 

@@ -55,7 +55,8 @@ foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
 global_route -start_incremental
 
 # Only spare cells gain connections. A spare input leaves its tie net and a spare output must be open; a
-# cell of the design may only have an input moved to another net.
+# cell of the design may only have an input moved to another net. A spare flip-flop's clock pin may move
+# from its leaf to a leaf of another clock, to make a register of that clock.
 set touched [dict create]
 set new_nets {}
 set used_spares [dict create]
@@ -72,7 +73,12 @@ foreach change $changes {
   set old [$iterm getNet]
   if {[dict exists $spares $name]} {
     dict set used_spares $name 1
-    if {[$iterm isInputSignal] && ($old eq "NULL" || ![is_tie $old])} {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      set target [$block findNet $net_name]
+      if {$old eq "NULL" || [$old getSigType] ne "CLOCK" || $target eq "NULL" || [$target getSigType] ne "CLOCK"} {
+        error "change list: spare clock pin $name/$pin may only move from one clock leaf to another"
+      }
+    } elseif {[$iterm isInputSignal] && ($old eq "NULL" || ![is_tie $old])} {
       error "change list: spare input $name/$pin is not on a tie net"
     }
     if {[$iterm isOutputSignal] && $old ne "NULL" && [llength [$old getITerms]] > 1} {
@@ -175,6 +181,20 @@ if {$differing > 0 || [llength [$block getInsts]] != [dict size $start_cells]} {
 }
 
 save_stage 9_eco
+
+# the spares left for a later change
+set spare_file [open $build/spares.txt]
+set left [open $build/9_eco_spares.txt w]
+foreach line [split [string trimright [read $spare_file] "\n"] "\n"] {
+  if {[string match "#*" $line]} {
+    puts $left $line
+    puts $left "# left after release 1.3.1, which uses [lsort [dict keys $used_spares]]"
+  } elseif {![dict exists $used_spares [lindex $line 2]]} {
+    puts $left $line
+  }
+}
+close $spare_file
+close $left
 
 # checks of the routed layout
 detailed_route -check_only -output_drc $build/9_eco.drc.rpt

@@ -156,8 +156,7 @@ Release 1.2).
      -
 
 The ordinary flow ran once on each kit (``make flow-gds-KIT``) and was judged by sign-off's slack and
-power checks with ``-D layout=8_final`` (folders ``/var/cache/so_flow_asap7``, ``so_flow_power_asap7``
-and ``so_flow_ihp``). Its IHP layout draws 1.6 mW less than the change, mostly because the patch's
+power checks with ``-D layout=8_final``, each run with an output folder of its own. Its IHP layout draws 1.6 mW less than the change, mostly because the patch's
 copies of the output stage's difference cones and its 179 fanout buffers and 39 clock buffers come
 on top of cells that the full flow would size and place together. The change keeps every start
 cell of release 1.1 where it was, which is what it is for.

@@ -15,7 +15,7 @@ includes the level's sign-off configuration and sets ``extra_rules = true`` in `
 
 .. code-block:: text
 
-   signoff run runs/ihp_extra_drc.toml --only drc -j 4 --out /var/cache/hoh/ihp_extra_drc -v
+   signoff run runs/ihp_extra_drc.toml --only drc -j 4 --out build/signoff_extra_drc -v
 
 The level's configuration named the layout ``8_final`` when the run started, and the run's exported
 DEF equals the release's. The configuration now names the layout of release 1.2, and the layout of
@@ -29,7 +29,7 @@ LU.d and LU.d1, and the metal, via, fill and slit rules) and found no marker.
    PASS  drc          3 of 3 items passed, 1350 s
            pass gds/wires: 0 shapes of the database are missing from the GDS
            pass gds/cells: 0 cells differ between the GDS and the database
-           pass deck: ran 862 KLayout rules; markers in /var/cache/hoh/ihp_extra_drc/drc
+           pass deck: ran 862 KLayout rules; markers in the run's drc folder
            note: density was not checked
    figures: drc_violations=0
 
@@ -58,18 +58,16 @@ Power-grid current density
 ``checks/em_ihp.py`` holds every grid wire and via of the sign-off command's static analysis
 against the SG13G2 Process Specification, section Maximum Current Densities (11 years at 105 C).
 ``make check-em`` runs it, and ``make project-checks`` runs it with the other IHP checks. Here it
-read the analysis of the release run and wrote its log outside ``build/``.
+read the analysis of the release run and wrote its log to a work folder of its own.
 
 .. code-block:: text
 
-   make check-em KIT=ihp CHECK_STAGE=8_final EM_SIGNOFF=/var/cache/sova-release-11b/signoff_full/ihp \
-     CHECK_WORK=/var/cache/hoh/checks/ihp
-   make check-em-doctored KIT=ihp CHECK_STAGE=8_final EM_SIGNOFF=/var/cache/sova-release-11b/signoff_full/ihp \
-     CHECK_WORK=/var/cache/hoh/checks/ihp
+   make check-em KIT=ihp CHECK_STAGE=8_final EM_SIGNOFF=build/signoff_full/ihp CHECK_WORK=build/checks/ihp_handoff
+   make check-em-doctored KIT=ihp CHECK_STAGE=8_final EM_SIGNOFF=build/signoff_full/ihp CHECK_WORK=build/checks/ihp_handoff
 
 The analysis runs at the typical corner. With the release's full-load activity and extracted
-parasitics, ``checks/power.tcl`` gave the standard-cell power of each corner (work folder
-``/var/cache/hoh/em_power``, about two minutes each):
+parasitics, ``checks/power.tcl`` gave the standard-cell power of each corner (in a work folder of its
+own, about two minutes each):
 
 .. list-table::
    :header-rows: 1
@@ -160,7 +158,7 @@ planted fault while the other models and the netlist passed.
 The views in ``build/`` predate the release's layouts. Their IHP models carry the earlier margin of
 25 ps, where the flow now gives 45 ps, and their netlist is not the release's. The same target was
 therefore also run on the release's views, with ``V`` pointing at them and ``VIEW_WORK`` at a copy
-of the release's flat timing in ``/var/cache/hoh/views_work_11_KIT``. It passed for both kits.
+of the release's flat timing (``build/KIT/views_work`` of the release run). It passed for both kits.
 
 .. code-block:: text
 

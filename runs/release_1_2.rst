@@ -51,8 +51,8 @@ The record check compared every main figure with ``runs/signoff.csv``, written b
 with ``--record`` at commit 1c3601c, and passed on both levels. The static drop on the typical
 supply was 1.94 % (VDD) and 1.87 % (VSS) on ASAP7 and 0.18 % and 0.16 % on IHP.
 
-After the release, sign-off's drc with the kit's extra rules on (``runs/ihp_extra_drc.toml``, folder
-``/var/cache/so_extra_drc_12``) ran 862 KLayout rules on the IHP change layout in 1,451 s and found
+After the release, sign-off's drc with the kit's extra rules on (``runs/ihp_extra_drc.toml``, in an
+output folder of its own) ran 862 KLayout rules on the IHP change layout in 1,451 s and found
 no marker, as it had on the layout of release 1.1 (record: Hand-off checks on release 1.1). The
 doctored view check failed on its planted faults and passed otherwise on the views of both kits.
 

@@ -48,7 +48,7 @@ The record check compared every main figure with ``runs/signoff.csv``, written b
 with ``--record`` at commit 8298205, and passed on both levels (24 of 24 items). The static drop on
 the typical supply was 2.43 % (VDD) and 2.73 % (VSS) on ASAP7 and 0.19 % and 0.21 % on IHP. Both
 final DEFs and the ASAP7 spare list were byte-equal to those of the ``--record`` runs. The run's
-log is ``/var/cache/release-13.log``, its build ``/var/cache/sova-release-13``.
+log and its ``build/`` folder were kept beside the clone.
 
 Against earlier releases
 ------------------------
@@ -143,7 +143,7 @@ Hand-off checks on the layouts of release 1.3
 ---------------------------------------------
 
 These ran on the final layouts of the whole runs with ``--record``, which the release run rebuilt
-byte for byte, in ``/work/main`` at commits 8298205 to 1185aea.
+byte for byte, in the working checkout at commits 8298205 to 1185aea.
 
 .. list-table::
    :header-rows: 1
@@ -152,7 +152,7 @@ byte for byte, in ``/work/main`` at commits 8298205 to 1185aea.
      - run
      - result
    * - IHP extra DRC rules
-     - ``signoff run runs/ihp_extra_drc.toml --only drc -j 4 --out /var/cache/so_extra_drc_13``
+     - ``signoff run runs/ihp_extra_drc.toml --only drc -j 4 --out build/signoff_extra_drc``
      - 862 KLayout rules ran in 1,465 s and found no marker, as on the layouts of releases 1.1 and 1.2
    * - static drop with the top straps fed at the die edge
      - ``make KIT=asap7 ir-edge-feed`` and ``make KIT=ihp ir-edge-feed``

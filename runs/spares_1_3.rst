@@ -16,14 +16,11 @@ Runs
 
    * - run
      - what was run
-     - folder
    * - with spares
-     - ``make KIT=KIT gds`` at commit 8298205, then ``signoff run --record`` on each level
-     - ``/var/cache/so13_asap7``, ``/var/cache/so13_ihp``
+     - ``make KIT=KIT gds`` at commit 8298205, then ``signoff run signoff/sova_KIT.toml --record --out build/signoff_record/KIT``
    * - without spares
      - ``make KIT=KIT flow-gds`` at commit e742eff, the ordinary flow of the 1.2 RTL, whose netlist is the same, then
-       ``signoff run -D layout=8_final --only size,slack,power``
-     - ``/var/cache/so_nospare_asap7``, ``/var/cache/so_nospare_ihp``
+       ``signoff run signoff/sova_KIT.toml -D layout=8_final --only size,slack,power --out build/signoff_flow/KIT``
 
 The runs without spares gave sign-off's slack and power figures of the earlier runs of that flow
 again to the last digit (record: Engineering change of release 1.2), so the layout was rebuilt

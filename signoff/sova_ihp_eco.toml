@@ -36,7 +36,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 14
+max = 15
 
 # power and the static drop over the sustained decode of the workload run, the bench's load window,
 # so that they are those of full load and not an average with the idle part that follows

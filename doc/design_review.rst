@@ -9,6 +9,8 @@ The move of the LLR store into the east band for release 1.1 was reviewed in the
 The extrinsic scaling of release 1.2 and the plan to add it by an engineering change on the layouts of release 1.1 were reviewed in the same way before the RTL changed, and six findings (E1 to E6) were shown.
 The spare cells of release 1.3 were reviewed in the same way, against the requirements, the request for the release, the record of the engineering change of release 1.2 and the plan at commit 530cf39, and four findings (M1 to M4) were shown.
 That review came after the place stage with the spares had been committed and run, so it read the plan together with its first layouts.
+The plan of release 1.3.1, privileged-only settings writes as a metal-only change on the layouts of release 1.3, was reviewed in the same way, against the requirements, the request for the release, the specification's sections Spare cells and Engineering change of release 1.3.1, and the record of the engineering change of release 1.2, and seven findings (R1 to R7) were shown.
+The change stage had been written and run once on both kits before that review, so it read the plan with its first change layouts.
 Bench runs are named by their plusarg (``+test=NAME``).
 
 .. list-table::
@@ -254,3 +256,44 @@ Bench runs are named by their plusarg (``+test=NAME``).
        By the Liberty at the typical corner they draw about 0.03 mW on ASAP7 and 0.25 mW on IHP, and of the 23 ASAP7 and 37 IHP clock leaves that drive spares, 2 and 7 drive nothing else.
      - The specification gives the estimate, and the run record gives the measured share of the spares in leakage and clock power.
      - The specification, section Spare flip-flops, and the run record Spare cells of release 1.3.
+   * - R1
+     - serious
+     - The north band was sized for fixes with one or two flip-flops, but every spare flip-flop is a sink of ``clk`` and the APB registers run on ``pclk``.
+       The change stage refused any spare input that did not leave a tie net, so it could not move a clock pin, and on IHP ``spare_north_0_4`` has no ``pclk`` leaf with room under the fanout limit of 8 nearer than 227 um (leaves 8 and 9 nearby hold 8 sinks).
+     - The specification states how a ``pclk`` register is built from a spare: its clock pin moves to a ``pclk`` leaf within reach that has room and, on IHP, a buffer within 60 um, the slew and arrival are checked, and sign-off's frozen clock tree lists the moved sink.
+       The change stage allows that one move of a spare clock pin, and the specification lists the nearest leaf with room for each IHP north island.
+     - A trial move on both kits outside the release (specification, section Spare flip-flops): two nets routed without a violation, slew 20.8 ps and 49 ps, arrival within 1 ps of the leaf.
+   * - R2
+     - serious
+     - The integration notes never mentioned ``pprot``, so a driver that follows their bring-up and leaves ``pprot[0]`` at 0 would have its settings refused with ``pslverr`` and run on the reset values.
+       The notes also told a change to take the spares of the nearest island, which the change no longer does.
+     - The bring-up and the APB text of the integration notes require privileged writes, and the spare text gives the rule by reach and slack.
+     - The integration notes, sections Resets and Spare cells.
+   * - R3
+     - minor
+     - The allowance for nets routed again took release 1.2's 2,216 and 3,701 as the changed nets, but those counts already held the 79 and 344 neighbours, so the IHP share was 10.2% and not 9.3%, above the 10% that the plan derived.
+     - The allowance is 11% of the change's nets, rounded up, which still gives 2 nets on each kit.
+     - The goal ``nets_rerouted`` of each change configuration.
+   * - R4
+     - minor
+     - The first change list took both NOR2 of ``spare_north_0_1``, which left points of the north band 18.9 um (ASAP7) and 202 um (IHP) from a NOR2, over the band's reach, and the spare check on the change layout would have passed it, since it only reported reach after a change.
+     - The first NOR2 comes from ``spare_north_0_2``, so only the buffer's reach is spent, and the spare check fails on any function over its reach but those that the change names.
+       The specification states what the north band can still take.
+     - ``make check-spares`` with the change list on the change layouts, in ``make signoff``; on the first change list it fails (run record Engineering change of release 1.3.1).
+   * - R5
+     - minor
+     - The four-state reset check ran only on the 1.3 sources, and its copy drives ``pprot`` at 0 and ignores ``pslverr``, so on the patched RTL its writes would be refused unseen.
+       The new bench run also left out an unprivileged write in the first cycle after each reset.
+     - The patched copy of the reset check writes with ``pprot[0]`` at 1 and fails on ``pslverr``, and it runs on the patched sources in CI and ``make signoff``.
+       The bench adds the writes after each reset.
+     - ``make xcheck-eco`` and ``make xcheck-eco-doctored``, and ``+test=privilege``.
+   * - R6
+     - minor
+     - CI ran no check of the patched sources, and the change's design file names files that only ``make eco-source`` creates.
+     - CI applies the patch first and runs the change's function checks beside those of release 1.3.
+     - ``.ci/run``.
+   * - R7
+     - minor
+     - Run records of releases 1.1 to 1.3 named folders of one machine, and the change had no run record of its own.
+     - The records name make targets and folders relative to the checkout, and the change has its record.
+     - The run records, and the run record Engineering change of release 1.3.1.

@@ -1,0 +1,88 @@
+Engineering change of release 1.3.1
+===================================
+
+Release 1.3.1 lets only privileged accesses write the settings (Fustian-SOVA ports and registers,
+section Registers) by a change in the metal layers alone on the final layouts of release 1.3
+(Fustian-SOVA specification, section Engineering change of release 1.3.1). The change stage is
+``flow/eco.tcl``, run by ``make eco-asap7`` and ``make eco-ihp`` on the change lists
+``eco/privileged_writes_asap7.txt`` and ``eco/privileged_writes_ihp.txt``, and sign-off holds its
+result against the 1.3 layout in the configurations ``signoff/sova_asap7_eco.toml`` and
+``signoff/sova_ihp_eco.toml``.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what was run
+   * - change stage
+     - ``make eco-asap7`` and ``make eco-ihp`` on the 1.3 final databases, which ``make`` had rebuilt unchanged
+   * - layout checks of the change
+     - ``signoff run signoff/sova_KIT_eco.toml --only`` every layout and logic check ``--out build/signoff_eco/KIT``
+   * - spare check of the change
+     - ``make check-spares KIT=KIT FINAL=9_eco SPARE_CHANGES=eco/privileged_writes_KIT.txt SPARE_SPENT=buf``
+   * - clock move, trial outside the release
+     - ``flow/eco.tcl`` with a one-line change list that moves ``spare_north_0_1_flop_0/CLK`` to a ``pclk`` leaf, in a
+       scratch build folder
+
+The change stage takes 22 s on each kit at 4 threads. It routes again the 14 (ASAP7) and 13 (IHP) nets
+of the change and no other: the final DEF differs from the 1.3 DEF in exactly those nets and in no
+component.
+
+Faults and fixes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - seen
+     - cause
+     - fix
+   * - ``[ERROR ODB-0370] Attempt to disconnect term A of dont_touch instance spare_north_0_3_buf_0``
+     - the place stage marks combinational spares dont_touch, and the database refuses to change their pins
+     - the stage clears dont_touch on each used spare and on the nets that it joins before it moves a pin
+   * - the first change list took both NOR2 of ``spare_north_0_1``, which left points of the north band 18.87 um
+       (ASAP7) and 202.02 um (IHP) from a NOR2, and the spare check only reported the reach after a change
+       (review finding R4)
+     - the list took the gates from the island nearest the register alone
+     - each gate takes the island with the least wire among those that keep a spare of its function, so the first
+       NOR2 comes from ``spare_north_0_2``; the spare check fails on any function over its reach but the buffer that
+       the change spends, and on the first list it fails with ``nor2 is 18.87 um from (31.16 81.27) in the control
+       bands, over 12.5 um``
+   * - a ``pclk`` register could not be made from a spare flip-flop, whose clock pin is on a ``clk`` leaf (R1)
+     - the stage took every spare input for a tied one
+     - the stage lets a spare clock pin move from one clock net to another; a trial on both kits routed two nets with
+       no violation, slew 20.8 ps (ASAP7) and 49 ps (IHP) at the slow corner, arrival within 1 ps of the leaf
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ASAP7
+     - IHP
+   * - spares used, islands
+     - 5, ``spare_north_0_1``, ``_0_2``, ``_0_3``
+     - 5, ``spare_north_0_1``, ``_0_2``, ``_0_4``
+   * - nets routed again, of them neighbours
+     - 14, 0
+     - 13, 0
+   * - detailed-route violations, antenna violations
+     - 0, no antenna rules
+     - 0, 0
+   * - setup slack of the ``pslverr`` data path, the stage's timing
+     - 4,134.6 ps
+     - 8.17 ns
+   * - hold slack from ``pprot[0]``, the stage's timing
+     - 20.6 ps
+     - 0.29 ns
+   * - longest new wire
+     - 19.1 um
+     - 390.1 um
+   * - north band reach of a buffer after the change
+     - 19.32 um, over 12.5 um
+     - 202.93 um, over 125 um

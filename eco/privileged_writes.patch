@@ -153,6 +153,51 @@
      .pwdata           (pwdata[15:0]),
      .pstrb            (pstrb[1:0]),
      .prdata           (prdata),
+--- a/tb/README.rst
++++ b/tb/README.rst
+@@ -9,6 +9,7 @@
+ 
+ Inputs are driven and outputs sampled at the falling clock edge, which stands for the rising edge that follows.
+ Both resets start every run together at their minimum length, ``presetn`` for 8 ``pclk`` cycles and ``rst_n`` for 8 ``clk`` cycles and through the first ``clk`` edge after the fourth ``pclk`` edge (specification, section Resets).
++Writes are privileged (``pprot[0]`` at 1) with ``pprot[2:1]`` drawn at random, and reads draw all of ``pprot``, except where the ``privilege`` run sets it.
+ A run is chosen with ``+test=NAME``; ``+seed=N`` seeds the random gaps and ready patterns, ``+period_ns`` sets the ``clk`` period and ``+pclk_ns`` the ``pclk`` period (by default 10 ns below a 2.5 ns ``clk`` period and 25 ns above).
+ ``+verbose`` prints every APB transfer and pass start.
+ A watchdog ends a run after 400,000 cycles (``+limit_cycles``).
+@@ -37,7 +38,7 @@
+    * - credits, drain
+      - no more than DEPTH steps hold credits, every credit is taken with the outputs stopped, and no step is accepted while both drain registers are busy
+    * - clk reset, pclk reset, apb
+-     - ``llr_ready``, ``ext_valid`` and ``mac_valid`` are low in the ``clk`` reset, ``pready`` is low in the ``pclk`` reset and high otherwise, accesses take no wait states, ``prdata`` and ``pslverr`` of every access match the register map
++     - ``llr_ready``, ``ext_valid`` and ``mac_valid`` are low in the ``clk`` reset, ``pready`` is low in the ``pclk`` reset and high otherwise, accesses take no wait states, ``prdata`` and ``pslverr`` of every access match the register map and the privilege rule
+    * - status
+      - ``PASSES``, ``TIMED_OUT``, ``BUSY`` and ``CONFIGURED`` match the bench's own pass count after the crossing has settled
+    * - both resets
+@@ -50,8 +51,14 @@
+      - every app - L from -29 to 29 was met on each coded bit at each ``EXT_SCALE``, so every rounding tie and the start of saturation were checked in both signs
+    * - write in drain (``ext_scale`` run)
+      - each ``SCALE`` write timed into a drain ends while the pass before is open and the last step of the pass before that has not yet left
++   * - short load bound (``privilege`` run)
++     - each timed pass is accepted within three ``clk`` cycles after the short load bound of its rate write, so that the pass shows whether the load came within that bound
++   * - unprivileged writes (``privilege`` run)
++     - every offset class (each of the five registers, outside the table, unaligned) was met with all 16 strobe patterns between passes, during passes and in the two accesses that follow a settings write back to back, which end before its transfer can have finished
++   * - pprot values (``privilege`` run)
++     - every ``pprot`` value was met by writes and by reads at every offset class
+    * - test plan
+-     - every pass runs with the settings its case data were made for (rate, SCALE, EXT_SCALE), which the bench tracks from its own APB writes and resets; a write counts from the edge that ends its access phase
++     - every pass runs with the settings its case data were made for (rate, SCALE, EXT_SCALE), which the bench tracks from its own APB writes and resets; a write counts from the edge that ends its access phase, and a write that the ``privilege`` run times counts as loaded after the short bound (2 ``pclk`` and 4 ``clk`` cycles), which requires that no settings write or reset came within twice the long bound (8 ``pclk`` and 12 ``clk`` cycles) before it
+ 
+ Runs
+ ----
+@@ -95,6 +102,9 @@
+    * - ``ext_scale``
+      - the ext_scale case: every ``EXT_SCALE`` at both rates back to back at full rate, the settings of each pass written just after the pass before it has started, while the tail of the pass before that still drains, and loaded while the running pass keeps its own (``SCALE`` 0x34 among them); the same passes with gaps of 1 to 12 cycles and random ready, and back to back with a few gaps, so that steps of every ``EXT_SCALE`` drain and leave from positions 0 to 5; short passes whose settings change in a pause halfway through, so that both drain registers hold tails of different ``EXT_SCALE`` at once
+      - E6
++   * - ``privilege``
++     - reads of every offset class with every ``pprot`` and privileged writes of random data and strobes with each privileged ``pprot``; between passes, unprivileged writes of every offset class with every strobe pattern, each read back, and a pass at the privileged settings after each group; nine timed rate writes, each behind an unprivileged write to a setting and with two more behind it, with the pass at the new rate offered in the first cycle after the short load bound, and unprivileged writes to the settings at least every 4 ``pclk`` cycles between them, so that an extra transfer, started by one of them or following the transfer in flight, would hold back the next load and that pass would run at the old rate; passes with gaps and a pause of 1,200 cycles under unprivileged writes, each read back, with the next pass's settings written at each pass start and two unprivileged writes behind them; 56 privileged writes of a setting's own value, each followed back to back by two unprivileged writes; a timeout of 64 kept against unprivileged writes of 0 and 65,535 over two passes that end by it
++     - privilege rule (Fustian-SOVA ports and registers, section Registers)
+ 
+ R7 and R8 are timing findings. They are covered by the placed timing runs at the slow corner, not by the bench.
+ The four-state reset simulation that R4 also names is ``tb/reset_xcheck.sv``.
 --- a/tb/reset_xcheck.sv
 +++ b/tb/reset_xcheck.sv
 @@ -39,7 +39,8 @@
@@ -393,7 +438,7 @@
      read_info();
      apb_read(ADDR_CTRL, value);
      apb_read(ADDR_SCALE, value);
-@@ -1839,6 +1906,202 @@
+@@ -1839,6 +1906,205 @@
      check_status(1'b0);
    endtask
  
@@ -408,15 +453,15 @@
 +    endcase
 +  endfunction
 +
-+  // unprivileged write number k: offset class k % 7 and strobes k % 16, so that 112 consecutive numbers meet
-+  // every pair, pprot 0, 2, 4 and 6 in turn, and data that would change the setting aimed at
++  // unprivileged write number k: offset class k % 7 unless given and strobes k % 16, so that 112 consecutive
++  // numbers meet every pair, pprot 0, 2, 4 and 6 in turn, and data that would change the setting aimed at
 +  int unprivileged_count = 0;
 +
-+  task automatic unprivileged_write(int number, bit chain = 1'b0);
++  task automatic unprivileged_write(int number, bit chain = 1'b0, int place = -1);
 +    logic [11:0] addr;
 +    logic [31:0] data;
 +    logic [15:0] timeout;
-+    addr = address_in(number % 7);
++    addr = address_in((place < 0) ? number % 7 : place);
 +    data = $urandom;
 +    case (addr[4:2])
 +      3'd0: data[0] = !reg_rate;
@@ -489,9 +534,10 @@
 +    wait_outputs();
 +
 +    // timed rate writes: each follows an unprivileged write to a setting back to back and has two more behind
-+    // it, and its pass starts just after the short load bound. Unprivileged writes go on back to back until the
-+    // next rate write, so that a transfer started by any of them, or one that follows the transfer in flight, is
-+    // still running then and holds back that write's load past its pass start.
++    // it, and its pass starts just after the short load bound. Unprivileged writes to the settings go on at
++    // least every 4 pclk cycles until the next rate write, so that every transfer meets one, and a transfer
++    // started by any of them, or one that follows the transfer in flight, is still running then and holds back
++    // that write's load past its pass start.
 +    for (int j = 0; j < 4; j++) timed[j] = case_pass("extreme", j);
 +    for (int j = 0; j < 3; j++) timed[4 + j] = case_pass("ties", j);
 +    timed[7] = case_pass("random", 0);
@@ -500,11 +546,13 @@
 +    apb_write(ADDR_CTRL, 32'd1);
 +    first = passes.size();
 +    flight = 0;
++    number = 0;
 +    for (int j = 0; j < 9; j++) begin
 +      forever begin
-+        unprivileged_write(number++, 1'b1);
++        unprivileged_write(number, 1'b1, number % 3);
++        number++;
 +        if ($realtime + pclk_ns >= settings_sent + quiet_time() && passes.size() == first + j
-+            && (j == 0 || !passes[first + j - 1].open) && (number - 1) % 7 < 3) break;
++            && (j == 0 || !passes[first + j - 1].open)) break;
 +        if (number % 2 == 0) apb_read(12'(4 * (number / 2 % 3)), value, 0, -1, 1'b1);
 +      end
 +      apb_write(ADDR_CTRL, {31'($urandom) << 1, c_rate[pass_line[timed[j]]]}, 4'hf, 0, -1, 1'b1, 1'b1);
@@ -596,7 +644,7 @@
    task automatic run_test(string name);
      case (name)
        "workload": test_workload();
-@@ -1852,6 +2115,7 @@
+@@ -1852,6 +2118,7 @@
        "reset_clk": test_reset_clk();
        "reset_apb": test_reset_apb();
        "ext_scale": test_ext_scale();

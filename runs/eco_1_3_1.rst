@@ -86,3 +86,59 @@ Results
    * - north band reach of a buffer after the change
      - 19.32 um, over 12.5 um
      - 202.93 um, over 125 um
+   * - sign-off, whole runs with ``--record`` (``signoff run signoff/sova_KIT_eco.toml --record``)
+     - SIGNOFF PASS, 28 checks
+     - SIGNOFF PASS, 29 checks
+
+The whole runs with ``--record`` read the change layouts and the patched sources at commit 7aa5f63,
+whose testbench was an earlier state of the one described below; the release run reads the final one.
+Their IHP run still took the power window of release 1.3 (608 to 9,571 ns), while the patched
+bench's workload run loads from 624 to 9,587 ns. The start-up reads wait a random one or two
+``pclk`` cycles, and the patched RTL or the patched bench alone moves the random stream, so the
+change configuration now takes the new window.
+
+Testbench
+---------
+
+The patch turns every ordinary write of the bench into a privileged one (``pprot[2:1]`` still
+random), keeps reads at a random ``pprot``, and expects ``pslverr`` and no change for any
+unprivileged write. Its run ``+test=privilege`` reads every offset class (the five registers,
+outside the table, unaligned) with all eight ``pprot`` values, writes 112 unprivileged accesses
+between passes (every class with all 16 strobe patterns), writes two more behind every settings write
+during the ``ext_scale`` passes and in 56 rounds while a transfer is in flight, and times nine rate
+writes so that any extra transfer would delay the load past the next pass start. It checks the
+read-back of ``CTRL``, ``SCALE`` and ``TIMEOUT`` after each, and the decoded outputs of every pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - all 12 runs on the patched RTL, both kits
+     - BENCH PASS, 4.1 to 5.4 s of simulation wall time in all
+   * - ``+test=privilege`` on the 1.3 RTL
+     - BENCH FAIL: 1,089 of 11,097 APB checks (first ``write 000 prot 000: pslverr 0, expected 1``) and every pass
+       after an unprivileged write decoded with the wrong settings
+   * - four scratch RTL variants: a transfer started by an unprivileged write, another transfer chained to the
+       one in flight, the rule on ``pprot[1]``, the error term without ``pwrite``
+     - each fails the run (the chained transfer in 5 of the 9 timed passes)
+   * - mutants on the patched RTL (ASAP7 level)
+     - 29 of 30 and 18 of 20, the three survivors of release 1.3 (``tb/README.rst``); none was drawn in the new term,
+       which the variants above stand in for
+
+Not covered or weak
+-------------------
+
+* No run makes an unprivileged write in the first cycle after ``presetn`` or ``rst_n`` ends, or while
+  the ``pclk`` side sends its settings again after ``rst_n`` (review finding R5).
+* The ports and registers document bounds the load of a write but gives no length of a transfer,
+  so that no other transfer follows an unprivileged write is seen only through the short load bound
+  of the nine timed rate writes, and no ``SCALE`` or ``TIMEOUT`` write is timed that way.
+* An extra transfer of unchanged values is invisible at the ports outside those timed writes.
+* The rule rests on the write enable's use of the registered ``pslverr`` and on ``pprot`` being
+  stable from the setup phase to the access phase, as APB requires; a later change to when
+  ``pslverr`` is registered would break it unseen by the equivalence check, which compares against
+  the RTL.
+* After the change the north band's buffer reach near the ``pprot`` pins is 19.32 um (ASAP7) and
+  202.93 um (IHP), over the band's 12.5 and 125 um.
+* The moves of a spare clock pin to a ``pclk`` leaf ran only as a trial, outside the release.

@@ -39,10 +39,11 @@ figure = "nets_rerouted"
 max = 15
 
 # power and the static drop over the sustained decode of the workload run, the bench's load window,
-# so that they are those of full load and not an average with the idle part that follows
+# so that they are those of full load and not an average with the idle part that follows; the patched
+# bench's workload run starts its load 16 ns later than the 1.3 bench's on IHP (bench_load_from_ns)
 [power]
-from_ns = 608
-to_ns = 9571
+from_ns = 624
+to_ns = 9587
 
 [[mode]]
 name = "func"

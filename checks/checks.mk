@@ -90,6 +90,10 @@ project-checks-doctored:
 	  check-spares-doctored || status=1; \
 	$(MAKE) -k --no-print-directory KIT=ihp check-scan-shift-doctored check-tm2-spacing-doctored check-em-doctored \
 	  check-idle-power-doctored check-spares-doctored || status=1; \
+	$(MAKE) --no-print-directory xcheck-eco-doctored || status=1; \
+	for kit in asap7 ihp; do \
+	  $(MAKE) --no-print-directory KIT=$$kit SPARE_CHANGES=eco/$(ECO_NAME)_$$kit.txt check-spares-changes-doctored || status=1; \
+	done; \
 	exit $$status
 
 ifdef KIT

@@ -32,6 +32,8 @@ Hand-off views
 ``make signoff`` builds them too, after the sign-off command of each kit, from the parasitics of that run.
 The files are placed in ``build/KIT/views/``, and the logs, the constraints used for the models and the flat timing that checks them in ``build/KIT/views_work/``.
 The last step reads the views back with ``checks/views.py`` and fails the target when a model does not follow its corner, a model is optimistic against flat timing of the layout, or a pin differs from the RTL.
+The views of release 1.3.1 come from its change layout, and ``make signoff`` writes them to ``build/KIT/views_eco/`` with the same check.
+They differ from those of release 1.3 in the layout and netlist of the change, the parasitics of its nets, the spare list, which leaves out the five spares that the change uses, and the setup and hold arcs of ``pprot[0]``, which release 1.3 did not read.
 
 .. list-table::
    :header-rows: 1

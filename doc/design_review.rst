@@ -285,8 +285,8 @@ Bench runs are named by their plusarg (``+test=NAME``).
      - The four-state reset check ran only on the 1.3 sources, and its copy drives ``pprot`` at 0 and ignores ``pslverr``, so on the patched RTL its writes would be refused unseen.
        The new bench run also left out an unprivileged write in the first cycle after each reset.
      - The patched copy of the reset check writes with ``pprot[0]`` at 1 and fails on ``pslverr``, and it runs on the patched sources in CI and ``make signoff``.
-       The bench is to add an unprivileged write in the first cycle after each reset.
-     - ``make xcheck-eco`` and ``make xcheck-eco-doctored``; the bench part is open (run record Engineering change of release 1.3.1).
+       The bench's ``privilege`` run adds an unprivileged write at each of the first three ``pclk`` edges after ``presetn`` and after ``rst_n`` alone, each read back, with the passes after it checked, and after ``presetn`` a timed write that shows any transfer started by it.
+     - ``make xcheck-eco`` and ``make xcheck-eco-doctored``, and ``+test=privilege`` (run record Engineering change of release 1.3.1).
    * - R6
      - minor
      - CI ran no check of the patched sources, and the change's design file names files that only ``make eco-source`` creates.

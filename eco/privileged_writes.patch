@@ -172,29 +172,33 @@
     * - status
       - ``PASSES``, ``TIMED_OUT``, ``BUSY`` and ``CONFIGURED`` match the bench's own pass count after the crossing has settled
     * - both resets
-@@ -50,8 +51,14 @@
+@@ -50,8 +51,16 @@
       - every app - L from -29 to 29 was met on each coded bit at each ``EXT_SCALE``, so every rounding tie and the start of saturation were checked in both signs
     * - write in drain (``ext_scale`` run)
       - each ``SCALE`` write timed into a drain ends while the pass before is open and the last step of the pass before that has not yet left
 +   * - short load bound (``privilege`` run)
-+     - each timed pass is accepted within three ``clk`` cycles after the short load bound of its rate write, so that the pass shows whether the load came within that bound
++     - each timed pass is accepted within three ``clk`` cycles after the short load bound of its rate write (``SCALE`` write after ``presetn``), so that the pass shows whether the load came within that bound
 +   * - unprivileged writes (``privilege`` run)
 +     - every offset class (each of the five registers, outside the table, unaligned) was met with all 16 strobe patterns between passes, during passes and in the two accesses that follow a settings write back to back, which end before its transfer can have finished
 +   * - pprot values (``privilege`` run)
 +     - every ``pprot`` value was met by writes and by reads at every offset class
++   * - write after reset (``privilege`` run)
++     - the first write after ``presetn`` had its setup phase in the cycle before the edge at which ``pready`` rises, in the cycle that ends at that edge and in the first cycle with ``pready`` high, and ``llr_ready`` rose within 12 ``pclk`` and 12 ``clk`` cycles of each ``rst_n`` that an unprivileged write followed
     * - test plan
 -     - every pass runs with the settings its case data were made for (rate, SCALE, EXT_SCALE), which the bench tracks from its own APB writes and resets; a write counts from the edge that ends its access phase
-+     - every pass runs with the settings its case data were made for (rate, SCALE, EXT_SCALE), which the bench tracks from its own APB writes and resets; a write counts from the edge that ends its access phase, and a write that the ``privilege`` run times counts as loaded after the short bound (2 ``pclk`` and 4 ``clk`` cycles), which requires that no settings write or reset came within twice the long bound (8 ``pclk`` and 12 ``clk`` cycles) before it
++     - every pass runs with the settings its case data were made for (rate, SCALE, EXT_SCALE), which the bench tracks from its own APB writes and resets; a write counts from the edge that ends its access phase, and a write that the ``privilege`` run times counts as loaded after the short bound (2 ``pclk`` and 4 ``clk`` cycles), which requires that no settings write or reset came within twice the long bound (8 ``pclk`` and 12 ``clk`` cycles) before it, or after ``presetn`` alone that it ends at least 7 ``pclk`` and 8 ``clk`` cycles after the edge at which ``pready`` rises, because the reset values leave at the next edge and a transfer ends its four phases within the long bound less the short one
  
  Runs
  ----
-@@ -95,6 +102,9 @@
+@@ -95,6 +104,11 @@
     * - ``ext_scale``
       - the ext_scale case: every ``EXT_SCALE`` at both rates back to back at full rate, the settings of each pass written just after the pass before it has started, while the tail of the pass before that still drains, and loaded while the running pass keeps its own (``SCALE`` 0x34 among them); the same passes with gaps of 1 to 12 cycles and random ready, and back to back with a few gaps, so that steps of every ``EXT_SCALE`` drain and leave from positions 0 to 5; short passes whose settings change in a pause halfway through, so that both drain registers hold tails of different ``EXT_SCALE`` at once
       - E6
 +   * - ``privilege``
-+     - reads of every offset class with every ``pprot`` and privileged writes of random data and strobes with each privileged ``pprot``; between passes, unprivileged writes of every offset class with every strobe pattern, each read back, and a pass at the privileged settings after each group; nine timed rate writes, each behind an unprivileged write to a setting and with two more behind it, with the pass at the new rate offered in the first cycle after the short load bound, and unprivileged writes to the settings at least every 4 ``pclk`` cycles between them, so that an extra transfer, started by one of them or following the transfer in flight, would hold back the next load and that pass would run at the old rate; passes with gaps and a pause of 1,200 cycles under unprivileged writes, each read back, with the next pass's settings written at each pass start and two unprivileged writes behind them; 56 privileged writes of a setting's own value, each followed back to back by two unprivileged writes; a timeout of 64 kept against unprivileged writes of 0 and 65,535 over two passes that end by it
++     - reads of every offset class with every ``pprot`` and privileged writes of random data and strobes with each privileged ``pprot``; between passes, unprivileged writes of every offset class with every strobe pattern, each read back, and a pass at the privileged settings after each group; nine timed rate writes, each behind an unprivileged write to a setting and with two more behind it, with the pass at the new rate offered in the first cycle after the short load bound, and unprivileged writes to the settings at least every 4 ``pclk`` cycles between them, so that an extra transfer, started by one of them or following the transfer in flight, would hold back the next load and that pass would run at the old rate; passes with gaps and a pause of 1,200 cycles under unprivileged writes, each read back, with the next pass's settings written at each pass start and two unprivileged writes behind them; 56 privileged writes of a setting's own value, each followed back to back by two unprivileged writes; a timeout of 64 kept against unprivileged writes of 0 and 65,535 over two passes that end by it; ``presetn`` alone and ``rst_n`` alone between passes, each followed by an unprivileged write to each setting as the first access, its setup phase starting at the first, second or third falling ``pclk`` edge after the pin rises, and read back at once, with the passes after ``presetn`` at the reset values, or at a new ``SCALE`` alone where a timed write follows, and those after ``rst_n`` at the settings held before, the first step offered in the first cycle after ``rst_n``; that ``SCALE`` write is timed as soon as the reset values' transfer has ended, with its pass offered after the short load bound, so that a transfer started by the unprivileged write would hold back that load
 +     - privilege rule (Fustian-SOVA ports and registers, section Registers)
++
++After ``rst_n`` the ports bound neither the start nor the number of the transfers that send the settings again, so no write can be timed against them, and a transfer started by an unprivileged write just after ``rst_n`` is not checked.
  
  R7 and R8 are timing findings. They are covered by the placed timing runs at the slow corner, not by the bench.
  The four-state reset simulation that R4 also names is ``tb/reset_xcheck.sv``.
@@ -438,7 +442,7 @@
      read_info();
      apb_read(ADDR_CTRL, value);
      apb_read(ADDR_SCALE, value);
-@@ -1839,6 +1906,205 @@
+@@ -1839,6 +1906,328 @@
      check_status(1'b0);
    endtask
  
@@ -457,7 +461,7 @@
 +  // numbers meet every pair, pprot 0, 2, 4 and 6 in turn, and data that would change the setting aimed at
 +  int unprivileged_count = 0;
 +
-+  task automatic unprivileged_write(int number, bit chain = 1'b0, int place = -1);
++  task automatic unprivileged_write(int number, bit chain = 1'b0, int place = -1, int start_wait = 0);
 +    logic [11:0] addr;
 +    logic [31:0] data;
 +    logic [15:0] timeout;
@@ -479,7 +483,7 @@
 +      end
 +      default: ;
 +    endcase
-+    apb_write(addr, data, 4'(number), 0, 2 * (unprivileged_count % 4), chain);
++    apb_write(addr, data, 4'(number), start_wait, 2 * (unprivileged_count % 4), chain);
 +    unprivileged_count++;
 +  endtask
 +
@@ -493,6 +497,119 @@
 +  // the first step of the pass is offered in the first clk cycle after the load bound
 +  task automatic plan_after_load(int pass_number);
 +    plan_pass(pass_number, 0, $rtoi((change_end - $realtime) / period_ns) + 1);
++  endtask
++
++  // the reset values leave at the first pclk edge out of reset at the latest, and a transfer with none in
++  // flight ends its four phases within the long load bound less the short one
++  function automatic realtime reset_transfer_end(realtime released);
++    return released + 7.0 * pclk_ns + 8.0 * period_ns;
++  endfunction
++
++  // setup phase of the first write after presetn against the edge at which pready rises: one cycle before
++  // it (wait states), ending at it, and in the first cycle with pready high
++  bit [2:0] presetn_setup_seen = '0;
++
++  // presetn alone between passes, then an unprivileged write to setting `place`, whose setup phase starts at
++  // the `delay`-th falling pclk edge after the pin rises, read back at once. With `timed`, a privileged SCALE
++  // write follows as soon as the reset values' transfer has ended, and its pass starts just after the short
++  // load bound, so that a transfer started by the unprivileged write would hold back that load.
++  task automatic write_after_presetn(int delay, int place, bit timed, int number);
++    int timed_pass = case_pass("settings", 2);
++    logic [11:0] address = 12'(4 * place);
++    logic [31:0] value;
++    realtime released;
++    realtime setup_end;
++    realtime bound;
++    int cycles;
++    int waits;
++
++    // settings apart from the reset values, and no transfer in flight
++    apb_write(ADDR_CTRL, 32'd1);
++    apb_write(ADDR_SCALE, 32'h0000_0039);
++    apb_write(ADDR_TIMEOUT, 32'd300);
++    while ($realtime < settings_sent + quiet_time()) @(posedge pclk);
++
++    fork
++      pulse_presetn(8);
++      begin
++        @(posedge presetn);
++        fork
++          begin
++            @(posedge psel);
++            setup_end = $realtime + 0.5 * pclk_ns;
++          end
++          begin
++            @(negedge pclk iff pready);
++            released = $realtime - 0.5 * pclk_ns;
++          end
++        join
++      end
++      begin
++        @(posedge presetn);
++        unprivileged_write(number, 1'b1, place, delay);
++        apb_read(address, value, 0);
++      end
++    join
++    cycles = $rtoi((setup_end - released) / pclk_ns + 1.5) - 1;
++    if (cycles >= -1 && cycles <= 1) presetn_setup_seen[cycles + 1] = 1'b1;
++
++    if (timed) begin
++      // counted as sent so that the reset values' transfer has ended a quiet time later
++      settings_sent = reset_transfer_end(released) - quiet_time();
++      waits = $rtoi($ceil((reset_transfer_end(released) - released) / pclk_ns))
++              - $rtoi(($realtime - released) / pclk_ns) - 2;
++      check("test plan", waits >= 1, "no room for the timed write after presetn");
++      apb_write(ADDR_SCALE, {26'($urandom), c_ext[pass_line[timed_pass]], c_scale[pass_line[timed_pass]]}, 4'hf,
++                waits, -1, 1'b1, 1'b1);
++      bound = change_end;
++      plan_after_load(timed_pass);
++      read_settings();
++      wait_plan();
++      check("short load bound", passes[passes.size() - 1].start_time > bound
++                                && passes[passes.size() - 1].start_time <= bound + 2.5 * period_ns,
++            $sformatf("pass after presetn started %0.3f ns after its load bound",
++                      passes[passes.size() - 1].start_time - bound));
++    end else begin
++      read_settings();
++      wait_settled();
++      plan_pass(case_pass("settings", 0), 0);
++      wait_plan();
++    end
++    wait_outputs();
++  endtask
++
++  // rst_n alone between passes, `phase` clk cycles after a pclk edge, with the first step of a pass at the
++  // settings held before offered in the first cycle after it, and an unprivileged write to setting `place`,
++  // whose setup phase starts at the `delay`-th falling pclk edge after the pin rises, read back at once while
++  // the pclk side sends the settings again
++  task automatic write_after_rst_n(int phase, int delay, int place, int pass_number, int number);
++    logic [31:0] value;
++    realtime released;
++    set_pass_settings(pass_number);
++    while ($realtime < settings_sent + quiet_time()) @(posedge pclk);
++    @(posedge pclk);
++    wait_clk(phase);
++    fork
++      pulse_rst_n(8, 1'b1);
++      begin
++        wait (clk_reset_history[0]);
++        @(posedge clk);
++        plan_pass(pass_number, 0);
++      end
++      begin
++        @(posedge rst_n);
++        unprivileged_write(number, 1'b1, place, delay);
++        apb_read(12'(4 * place), value, 0);
++      end
++      begin
++        @(posedge rst_n);
++        released = $realtime;
++        while (!llr_ready && $realtime < released + settle_time()) @(negedge clk);
++        check("write after reset", llr_ready, "llr_ready still low a settling time after rst_n");
++      end
++    join
++    wait_plan();
++    wait_outputs();
 +  endtask
 +
 +  // unprivileged writes at every offset with every strobe pattern, between passes, during passes and while a
@@ -639,12 +756,22 @@
 +            $sformatf("offset class %0d, pprot values met by writes %08b, by reads %08b", place,
 +                      write_protections[place], read_protections[place]));
 +    end
++
++    // the first write after each reset alone, unprivileged, at each setting
++    for (int i = 0; i < 12; i++) write_after_presetn(1 + i % 3, (i < 9) ? i / 3 : (i + 1) % 3, i < 9, 16 * i + 15);
++    check("write after reset", &presetn_setup_seen,
++          $sformatf("setup phases after presetn met %03b (first cycle with pready high, ending where it rises, before)",
++                    presetn_setup_seen));
++    for (int i = 0; i < 12; i++) begin
++      write_after_rst_n(i, 1 + i % 3, (i / 3) % 3, case_pass("ext_scale", (i % 2) ? 7 : 5), 16 * i + 15);
++    end
++    check_status(1'b0);
 +  endtask
 +
    task automatic run_test(string name);
      case (name)
        "workload": test_workload();
-@@ -1852,6 +2118,7 @@
+@@ -1852,6 +2241,7 @@
        "reset_clk": test_reset_clk();
        "reset_apb": test_reset_apb();
        "ext_scale": test_ext_scale();

@@ -126,11 +126,48 @@ read-back of ``CTRL``, ``SCALE`` and ``TIMEOUT`` after each, and the decoded out
      - 29 of 30 and 18 of 20, the three survivors of release 1.3 (``tb/README.rst``); none was drawn in the new term,
        which the variants above stand in for
 
+Writes after a reset
+--------------------
+
+Review finding R5 asked for unprivileged writes right after each reset, and the bench's
+``privilege`` run took them on after the release run had started. After ``presetn`` alone, 12 times
+between passes with settings other than the reset values held before it, the first access is an
+unprivileged write to ``CTRL``, ``SCALE`` or ``TIMEOUT`` whose setup phase starts at the first,
+second or third falling ``pclk`` edge after the pin. It must get ``pslverr``, and the read-back
+and the passes after it must show the reset values. Nine of these resets are followed by a
+privileged write timed just after the transfer of the reset values, whose pass starts after the
+short load bound, so a transfer started by the unprivileged write would hold back its load. After
+``rst_n`` alone, at 12 phases against ``pclk``, an unprivileged write at the same edges must get
+``pslverr`` and change nothing, the pass offered in the first cycle must run at the settings held
+before, and ``llr_ready`` must rise within 12 ``pclk`` and 12 ``clk`` cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - all 12 runs on the patched RTL, both kits
+     - BENCH PASS, 5.7 s (ASAP7) and 5.5 s (IHP) of simulation wall time in all, load windows unchanged
+   * - the privilege term ignored until the first access after ``presetn``
+     - BENCH FAIL, 33 APB and 4,488 output mismatches
+   * - the privilege term ignored while ``CONFIGURED`` reads 0, after ``rst_n``
+     - BENCH FAIL, 19 APB and 2,756 output mismatches
+   * - the first write after ``presetn`` starts a transfer although refused
+     - BENCH FAIL, the 9 timed passes ran at the old ``SCALE`` (4,176 output mismatches)
+   * - mutants on the patched RTL (ASAP7 level)
+     - 29 of 30 and 18 of 20, the same three survivors
+
 Not covered or weak
 -------------------
 
-* No run makes an unprivileged write in the first cycle after ``presetn`` or ``rst_n`` ends, or while
-  the ``pclk`` side sends its settings again after ``rst_n`` (review finding R5).
+* The release run's bench, at commit a8fbb3b, made no unprivileged write in the first cycles after a
+  reset (review finding R5). The bench of the patch gained those cases after that run (below), so
+  the release run did not run them.
+* After ``rst_n`` the ports bound neither the start nor the number of the ``pclk`` side's resends, so
+  a transfer started by an unprivileged write in the first cycle after ``rst_n`` cannot be timed, and
+  after ``presetn`` the timed write rests on the bench's own reading that the transfer of the reset
+  values starts at the first ``pclk`` edge out of reset, which the ports and registers document does
+  not state.
 * The ports and registers document bounds the load of a write but gives no length of a transfer,
   so that no other transfer follows an unprivileged write is seen only through the short load bound
   of the nine timed rate writes, and no ``SCALE`` or ``TIMEOUT`` write is timed that way.

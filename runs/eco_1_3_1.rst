@@ -156,6 +156,9 @@ before, and ``llr_ready`` must rise within 12 ``pclk`` and 12 ``clk`` cycles.
      - BENCH FAIL, the 9 timed passes ran at the old ``SCALE`` (4,176 output mismatches)
    * - mutants on the patched RTL (ASAP7 level)
      - 29 of 30 and 18 of 20, the same three survivors
+   * - the bench on the resynthesized patched RTL and on the change layout's netlist, from three random starts and
+       from all ones (``signoff run signoff/sova_KIT_eco.toml --only design,bench,gatesim`` at efdbef8)
+     - gatesim 24 of 24 items passed on each kit
 
 Not covered or weak
 -------------------

@@ -16,8 +16,8 @@ clock-domain crossings), ``release_1_0_1.rst`` (release 1.0.1), ``power_recovery
 and area by unit and class), ``acs_repair_gap.rst`` (IHP ACS paths from synthesis to layout) and
 ``release_1_1.rst`` (release 1.1), ``handoff_1_1.rst`` (hand-off checks on release 1.1),
 ``eco_1_2.rst`` (engineering change of release 1.2), ``release_1_2.rst`` (release 1.2),
-``spares_1_3.rst`` (spare cells of release 1.3), ``release_1_3.rst`` (release 1.3) and
-``eco_1_3_1.rst`` (engineering change of release 1.3.1).
+``spares_1_3.rst`` (spare cells of release 1.3), ``release_1_3.rst`` (release 1.3),
+``eco_1_3_1.rst`` (engineering change of release 1.3.1) and ``release_1_3_1.rst`` (release 1.3.1).
 
 .. list-table::
    :header-rows: 1
@@ -655,6 +655,24 @@ and area by unit and class), ``acs_repair_gap.rst`` (IHP ACS paths from synthesi
    * - change of release 1.3.1 on the 1.3 layout, sign-off's layout and logic checks: all passed, 13 nets routed again (the same record)
      - IHP
      - 9_eco
+     - +0.049 ns (sign-off)
+     - 0
+     - +0.058 ns (sign-off)
+     -
+     - 0
+     - 765,815 um2
+   * - release 1.3.1 at a8fbb3b on a clean clone, ``--release``: SIGNOFF PASS on ``sova_asap7`` and ``sova_asap7-eco``, record checks passed, views and project checks passed (record: Release 1.3.1)
+     - ASAP7
+     - whole run, 9_eco
+     - +17.2 ps (sign-off)
+     - 0
+     - +6.2 ps (sign-off)
+     -
+     - 0
+     - 5,021 um2
+   * - release 1.3.1 at a8fbb3b on a clean clone, ``--release``: SIGNOFF PASS on ``sova_ihp`` and ``sova_ihp-eco`` (the same record)
+     - IHP
+     - whole run, 9_eco
      - +0.049 ns (sign-off)
      - 0
      - +0.058 ns (sign-off)

@@ -91,7 +91,8 @@ Results
      - SIGNOFF PASS, 29 checks
 
 The whole runs with ``--record`` read the change layouts and the patched sources at commit 7aa5f63,
-whose testbench was an earlier state of the one described below; the release run reads the final one.
+whose testbench was an earlier state of the one described below. The release run (record: Release
+1.3.1) read the testbench of a8fbb3b, which lacked only the writes after a reset.
 Their IHP run still took the power window of release 1.3 (608 to 9,571 ns), while the patched
 bench's workload run loads from 624 to 9,587 ns. The start-up reads wait a random one or two
 ``pclk`` cycles, and the patched RTL or the patched bench alone moves the random stream, so the

@@ -31,9 +31,8 @@ $(addprefix floorplan-image-,$(KITS)):
 	$(MAKE) --no-print-directory KIT=$(lastword $(subst -, ,$@)) floorplan-image
 
 # every level from its sources to GDS, then the sign-off of each, one level at a time since a whole
-# run takes most of the memory, the hand-off views on sign-off's parasitics, the floorplan targets, the
-# engineering change of release 1.3.1 with its own sign-off and views, and the project's own checks on
-# both layouts; a failure does not stop the rest, and the target fails at the end
+# run takes most of the memory, the hand-off views on sign-off's parasitics, the floorplan targets and the
+# project's own checks; a failure does not stop the rest, and the target fails at the end
 SIGNOFF_OUT ?= $(BUILD)/signoff_full
 # SIGNOFF_FLAGS=--release for a release
 SIGNOFF_FLAGS ?=
@@ -43,19 +42,9 @@ signoff:
 	  signoff run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/sova_$$kit.toml --out $(SIGNOFF_OUT)/$$kit || failed="$$failed $$kit:signoff"; \
 	  $(MAKE) --no-print-directory KIT=$$kit VIEW_SIGNOFF=$(SIGNOFF_OUT)/$$kit handoff || failed="$$failed $$kit:views"; \
 	  $(MAKE) --no-print-directory KIT=$$kit check-floorplan || failed="$$failed $$kit:floorplan"; \
-	  $(MAKE) --no-print-directory eco-$$kit || { failed="$$failed $$kit-eco:flow"; continue; }; \
-	  signoff run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/sova_$${kit}_eco.toml --out $(SIGNOFF_OUT)/$$kit-eco \
-	    || failed="$$failed $$kit-eco:signoff"; \
-	  $(MAKE) --no-print-directory KIT=$$kit $(call eco_views,$${kit}) VIEW_SIGNOFF=$(SIGNOFF_OUT)/$$kit-eco handoff \
-	    || failed="$$failed $$kit-eco:views"; \
 	done; \
 	$(MAKE) --no-print-directory project-checks || failed="$$failed project-checks"; \
-	$(MAKE) --no-print-directory project-checks-eco || failed="$$failed project-checks-eco"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
-
-# the views of the change layout of release 1.3.1, beside those of release 1.3
-eco_views = FINAL=9_eco FINAL_SPARES=9_eco_spares.txt VIEW_DIR=views_eco VIEW_DESIGN=designs/sova_$(1)_eco.json \
-  SIGNOFF_CONFIG=signoff/sova_$(1)_eco.toml
 
 # hand-off views of both kits; a kit's own target is handoff, since views names this one
 views: views-asap7 views-ihp
@@ -64,42 +53,6 @@ $(addprefix views-,$(KITS)):
 
 $(foreach kit,$(KITS),$(addsuffix -$(kit),$(STAGES))):
 	$(MAKE) --no-print-directory KIT=$(lastword $(subst -, ,$@)) $(firstword $(subst -, ,$@))
-
-# Release 1.3.1, privileged-only settings writes, is an engineering change on the final layouts of release 1.3
-# (specification, section Engineering change of release 1.3.1). Its RTL, model and testbench changes are a
-# patch, applied to a copy of the sources, and the patched RTL is synthesized on its own as the reference for
-# equivalence.
-ECO_NAME := privileged_writes
-ECO_PATCH := eco/$(ECO_NAME).patch
-ECO_BUILD := $(BUILD)/eco
-ECO_SOURCE := $(ECO_BUILD)/source
-ECO_SOURCE_DIRS := rtl tb model tests
-# The change takes the only buffer of one north island, so the band's buffer reach is spent there; every other
-# function keeps its reach (specification, section Engineering change of release 1.3.1).
-ECO_SPENT := buf
-ECO_SOURCE_FILES := $(sort $(foreach dir,$(ECO_SOURCE_DIRS),$(shell find $(dir) -type f)))
-.PHONY: eco-source $(addprefix eco-synth-,$(KITS)) $(addprefix eco-,$(KITS))
-
-eco-source: $(ECO_SOURCE)/patched
-$(ECO_BUILD)/source.inputs: $(ECO_PATCH) $(ECO_SOURCE_FILES) FORCE
-	@mkdir -p $(@D)
-	@sha256sum $(ECO_PATCH) $(ECO_SOURCE_FILES) > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "eco source: inputs changed"; fi
-$(ECO_SOURCE)/patched: $(ECO_BUILD)/source.inputs
-	rm -rf $(ECO_SOURCE)
-	mkdir -p $(ECO_SOURCE)
-	cp -r $(ECO_SOURCE_DIRS) $(ECO_SOURCE)/
-	patch -p1 --no-backup-if-mismatch -s -d $(ECO_SOURCE) < $(ECO_PATCH)
-	touch $@
-
-$(addprefix eco-synth-,$(KITS)): eco-source
-	$(MAKE) --no-print-directory KIT=$(lastword $(subst -, ,$@)) BUILD=$(ECO_BUILD) \
-	  DESIGN_JSON=designs/sova_$(lastword $(subst -, ,$@))_eco.json synth
-
-# the change on the final layout, and its stream
-$(addprefix eco-,$(KITS)):
-	$(MAKE) --no-print-directory eco-synth-$(lastword $(subst -, ,$@))
-	$(MAKE) --no-print-directory KIT=$(lastword $(subst -, ,$@)) eco
 
 ifdef KIT
 include flow/$(KIT).mk
@@ -130,7 +83,7 @@ export FLOW_BUILD := $(B)
 export TOP SDC PLACE_DENSITY SCAN_CHAINS
 export NETLIST := $(B)/synth/netlist.v
 
-.PHONY: synth floorplan place scan detail cts groute route final gds eco image floorplan-image handoff cell-breakdown \
+.PHONY: synth floorplan place scan detail cts groute route final gds image floorplan-image handoff cell-breakdown \
   cell-breakdown-doctored ir-edge-feed
 
 synth: $(B)/synth/netlist.v
@@ -143,7 +96,6 @@ groute: $(B)/6_groute.odb
 route: $(B)/7_route.odb
 final: $(B)/8_final.odb
 gds: $(B)/$(FINAL).gds
-eco: $(B)/9_eco.gds
 image: doc/layout_$(KIT).png
 floorplan-image: doc/floorplan_$(KIT).png
 
@@ -227,16 +179,8 @@ $(eval $(call inputs,final,$(B)/7_route.odb $(LAYOUT_INPUTS) flow/final.tcl flow
 $(B)/8_final.odb: $(B)/final.inputs
 	STAGE_INPUT=$(B)/7_route.odb $(ON_TREE) $(call LAYOUT,$(B)/8_final.log) flow/final.tcl > /dev/null
 
-# the engineering change of release 1.3.1: the change list connects spare cells of the final layout, and
-# only the nets that it changes are routed again
-ECO_CHANGES := eco/$(ECO_NAME)_$(KIT).txt
-$(eval $(call inputs,eco,$(B)/8_final.odb $(LAYOUT_INPUTS) flow/eco.tcl flow/extraction.tcl $(ECO_CHANGES),$(ROUTING_ADJUSTMENTS) $(RCX_RULES) $(CUT_RESISTANCE) $(CAPACITANCE_FACTORS)))
-$(B)/9_eco.odb: $(B)/eco.inputs
-	ECO_CHANGES=$(ECO_CHANGES) STAGE_INPUT=$(B)/8_final.odb $(ON_TREE) $(call LAYOUT,$(B)/9_eco.log) flow/eco.tcl > /dev/null
-	grep -E "^(change|spare|routed)" $(B)/9_eco.log
-
 # each stage's DEF and netlist come with its database
-$(foreach stage,1_floorplan 2_place 3_scan 4_detail 5_cts 6_groute 7_route 8_final 9_eco,$(eval $(B)/$(stage).def $(B)/$(stage).v: $(B)/$(stage).odb))
+$(foreach stage,1_floorplan 2_place 3_scan 4_detail 5_cts 6_groute 7_route 8_final,$(eval $(B)/$(stage).def $(B)/$(stage).v: $(B)/$(stage).odb))
 
 # layout stream, from a final DEF with the cells' own layouts
 define gds_stage
@@ -246,7 +190,7 @@ $$(B)/$(1).gds: $$(B)/$(1)_gds.inputs
 	  -rd cells='$$(CELL_GDS)' -rd layout_def=$$(B)/$(1).def -rd out=$$@ > $$(B)/$(1).gds.log 2>&1 || { tail -5 $$(B)/$(1).gds.log; exit 1; }
 	tail -1 $$(B)/$(1).gds.log
 endef
-$(foreach stage,8_final 9_eco,$(eval $(call gds_stage,$(stage))))
+$(eval $(call gds_stage,8_final))
 
 # hand-off views: layout, abstract, netlist, scan chains, spare cells, the constraints of each mode, and parasitics and
 # a timing model in each mode for every sign-off corner

@@ -1,6 +1,6 @@
 # project checks, included by the Makefile
 
-.PHONY: xcheck xcheck-doctored xcheck-eco xcheck-eco-doctored check-floorplan check-floorplan-doctored
+.PHONY: xcheck xcheck-doctored check-floorplan check-floorplan-doctored
 
 # four-state reset simulation on each kit's wrappers, with the kit's cell models
 PDK_ROOT ?= /opt/pdk
@@ -15,27 +15,13 @@ xcheck:
 	  grep -q "XCHECK PASS" build/checks/xcheck_$(kit).log || exit 1; \
 	  echo "$(kit): $$(tail -1 build/checks/xcheck_$(kit).log)";)
 
-# the same check must fail when it judges the outputs before reset has acted
+# the same check must fail when it judges the outputs before reset has acted, and when its writes are unprivileged
 xcheck-doctored:
 	mkdir -p build/checks
 	! $(call SIM4,1,reset_xcheck) +check_in_reset $(call xcheck_files,asap7) > build/checks/xcheck_doctored.log 2>&1
 	grep -m 2 "unknown clk control output" build/checks/xcheck_doctored.log
-
-# the same on the patched sources of release 1.3.1, whose writes must be privileged, and its failure when they are not
-xcheck_eco_files = $(shell python3 flow/design.py designs/sova_$(1)_eco.json files) $(XCHECK_MODELS_$(1)) \
-  $(ECO_SOURCE)/tb/reset_xcheck.sv
-
-xcheck-eco: eco-source
-	mkdir -p build/checks
-	$(foreach kit,asap7 ihp,$(call SIM4,1,reset_xcheck) $(call xcheck_eco_files,$(kit)) > build/checks/xcheck_eco_$(kit).log 2>&1 \
-	  || { tail -20 build/checks/xcheck_eco_$(kit).log; exit 1; }; \
-	  grep -q "XCHECK PASS" build/checks/xcheck_eco_$(kit).log || exit 1; \
-	  echo "$(kit): $$(tail -1 build/checks/xcheck_eco_$(kit).log)";)
-
-xcheck-eco-doctored: eco-source
-	mkdir -p build/checks
-	! $(call SIM4,1,reset_xcheck) +unprivileged $(call xcheck_eco_files,asap7) > build/checks/xcheck_eco_doctored.log 2>&1
-	grep -m 2 "refused with pslverr 1" build/checks/xcheck_eco_doctored.log
+	! $(call SIM4,1,reset_xcheck) +unprivileged $(call xcheck_files,asap7) > build/checks/xcheck_unprivileged.log 2>&1
+	grep -m 2 "refused with pslverr 1" build/checks/xcheck_unprivileged.log
 
 ifdef KIT
 PLACED_DEF ?= build/$(KIT)/3_scan.def
@@ -58,7 +44,7 @@ check-floorplan-doctored: $(PLACED_DEF)
 	grep "^FAIL" build/checks/doctored_$(KIT).log
 endif
 
-.PHONY: project-checks project-checks-eco project-checks-doctored
+.PHONY: project-checks project-checks-doctored
 
 # the project's own sign-off scripts on both kits, every one of them run even after a failure
 project-checks:
@@ -68,21 +54,6 @@ project-checks:
 	  || status=1; \
 	exit $$status
 
-# the same checks on the change layouts of release 1.3.1, with the patched design, the spares that the change
-# uses and the change's sign-off run
-eco_checks = CHECK_STAGE=9_eco FINAL=9_eco FINAL_STAGE=9_eco CHECK_WORK=$(BUILD)/checks/$(1)-eco \
-  CHECK_DESIGN=designs/sova_$(1)_eco.json SPARE_CHANGES=eco/$(ECO_NAME)_$(1).txt SPARE_SPENT='$(ECO_SPENT)' \
-  EM_SIGNOFF=$(SIGNOFF_OUT)/$(1)-eco
-
-project-checks-eco:
-	status=0; \
-	$(MAKE) --no-print-directory xcheck-eco || status=1; \
-	$(MAKE) -k --no-print-directory KIT=asap7 $(call eco_checks,asap7) check-scan-shift check-vt-mix check-idle-power \
-	  check-spares || status=1; \
-	$(MAKE) -k --no-print-directory KIT=ihp $(call eco_checks,ihp) check-scan-shift check-tm2-spacing check-idle-power \
-	  check-em check-spares || status=1; \
-	exit $$status
-
 # each of them must fail on its planted fault
 project-checks-doctored:
 	status=0; \
@@ -90,17 +61,13 @@ project-checks-doctored:
 	  check-spares-doctored || status=1; \
 	$(MAKE) -k --no-print-directory KIT=ihp check-scan-shift-doctored check-tm2-spacing-doctored check-em-doctored \
 	  check-idle-power-doctored check-spares-doctored || status=1; \
-	$(MAKE) --no-print-directory xcheck-eco-doctored || status=1; \
-	for kit in asap7 ihp; do \
-	  $(MAKE) --no-print-directory KIT=$$kit SPARE_CHANGES=eco/$(ECO_NAME)_$$kit.txt check-spares-changes-doctored || status=1; \
-	done; \
 	exit $$status
 
 ifdef KIT
 .PHONY: check-scan-shift check-scan-shift-doctored check-vt-mix check-vt-mix-doctored
 .PHONY: check-idle-power check-idle-power-doctored check-tm2-spacing check-tm2-spacing-doctored
 .PHONY: check-em check-em-doctored
-.PHONY: check-spares check-spares-doctored check-spares-changes-doctored
+.PHONY: check-spares check-spares-doctored
 
 # The checks read the final layout (the stage that the sign-off configuration names) once it exists, else
 # the placed one. They name no prerequisite, so that they never start a layout stage, and fail when a file
@@ -206,7 +173,7 @@ check-em-doctored:
 # idle against full-load power, from the workload run on the netlist, at the typical corner
 # A stage for which the flow wrote a SPEF is routed, and the check extracts it again with the kit's rules.
 # From the clock-tree stage on, the clocks run through the tree.
-TREE_STAGES := 5_cts 6_groute 7_route 8_final 9_eco
+TREE_STAGES := 5_cts 6_groute 7_route 8_final
 IDLE_POWER = python3 checks/idle_power.py --design $(CHECK_DESIGN) --netlist $(B)/$(CHECK_STAGE).v \
   --models $(CHECK_WORK)/cells.v --def $(B)/$(CHECK_STAGE).def $(if $(wildcard $(B)/$(CHECK_STAGE).spef),--rcx-rules $(RCX_RULES)) \
   $(if $(filter $(TREE_STAGES),$(CHECK_STAGE)),--clock-tree) \
@@ -237,15 +204,7 @@ SPARES_CHECK = python3 checks/spares.py --placed $(PLACED_DEF) --list $(B)/spare
 # before the clock tree the flip-flops' clocks sit on the root net
 check-spares:
 	mkdir -p $(CHECK_WORK)
-	$(SPARES_CHECK) --final $(B)/$(FINAL).def $(if $(filter $(TREE_STAGES),$(FINAL)),,--before-tree) \
-	  $(if $(SPARE_CHANGES),--changes $(SPARE_CHANGES) --spent $(SPARE_SPENT)) > $(CHECK_WORK)/spares.log; status=$$?; cat $(CHECK_WORK)/spares.log; exit $$status
-
-# the change list held against the layout before the change, where every pin that it names is still tied or open
-check-spares-changes-doctored:
-	mkdir -p $(CHECK_WORK)
-	! $(SPARES_CHECK) --final $(B)/8_final.def --changes $(SPARE_CHANGES) > $(CHECK_WORK)/spares_unchanged.log
-	grep "^FAIL tie-off: 0 of [0-9]* inputs off .*, [1-9][0-9]* of [0-9]* changed pins off their nets" \
-	  $(CHECK_WORK)/spares_unchanged.log
+	$(SPARES_CHECK) --final $(B)/$(FINAL).def $(if $(filter $(TREE_STAGES),$(FINAL)),,--before-tree) > $(CHECK_WORK)/spares.log; status=$$?; cat $(CHECK_WORK)/spares.log; exit $$status
 
 # the first spare of the final DEF moved by one site, then one NAND2 input moved from its tie to the first logic net
 SPARE_REWIRED_PIN := spare_datapath_0_0_nand2_0 A

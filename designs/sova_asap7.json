@@ -67,7 +67,8 @@
       "+test=drain +seed=5",
       "+test=reset_clk +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
       "+test=reset_apb +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=ext_scale +seed=8"
+      "+test=ext_scale +seed=8",
+      "+test=privilege +seed=9"
     ]
   },
   "spec": "doc/spec.rst",

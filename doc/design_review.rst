@@ -279,19 +279,20 @@ Bench runs are named by their plusarg (``+test=NAME``).
      - The first change list took both NOR2 of ``spare_north_0_1``, which left points of the north band 18.9 um (ASAP7) and 202 um (IHP) from a NOR2, over the band's reach, and the spare check on the change layout would have passed it, since it only reported reach after a change.
      - The first NOR2 comes from ``spare_north_0_2``, so only the buffer's reach is spent, and the spare check fails on any function over its reach but those that the change names.
        The specification states what the north band can still take.
-     - ``make check-spares`` with the change list on the change layouts, in ``make signoff``; on the first change list it fails (run record Engineering change of release 1.3.1).
+     - ``make check-spares`` with the change list on the change layouts, in ``make signoff`` of release 1.3.1; on the first change list it fails (run record Engineering change of release 1.3.1).
    * - R5
      - minor
      - The four-state reset check ran only on the 1.3 sources, and its copy drives ``pprot`` at 0 and ignores ``pslverr``, so on the patched RTL its writes would be refused unseen.
        The new bench run also left out an unprivileged write in the first cycle after each reset.
      - The patched copy of the reset check writes with ``pprot[0]`` at 1 and fails on ``pslverr``, and it runs on the patched sources in CI and ``make signoff``.
        The bench's ``privilege`` run adds an unprivileged write at each of the first three ``pclk`` edges after ``presetn`` and after ``rst_n`` alone, each read back, with the passes after it checked, and after ``presetn`` a timed write that shows any transfer started by it.
-     - ``make xcheck-eco`` and ``make xcheck-eco-doctored``, and ``+test=privilege`` (run record Engineering change of release 1.3.1).
+     - ``make xcheck-eco`` and ``make xcheck-eco-doctored`` in release 1.3.1, and ``+test=privilege`` (run record Engineering change of release 1.3.1).
+       From release 1.4 the sources hold the change, and ``make xcheck`` and ``make xcheck-doctored`` run the same checks.
    * - R6
      - minor
      - CI ran no check of the patched sources, and the change's design file names files that only ``make eco-source`` creates.
      - CI applies the patch first and runs the change's function checks beside those of release 1.3.
-     - ``.ci/run``.
+     - ``.ci/run`` at commit a8fbb3b. From release 1.4 the sources hold the change, and CI runs their checks alone.
    * - R7
      - minor
      - Run records of releases 1.1 to 1.3 named folders of one machine, and the change had no run record of its own.

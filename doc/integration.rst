@@ -19,7 +19,7 @@ The figures come from the final layouts of release 1.3, a full implementation of
      - what was run
      - layout
    * - release 1.3 run
-     - ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of the release commit: the whole sign-off of both levels, with power and static drop over the bench's load windows (233 to 2,026 ns on ASAP7, 608 to 9,571 ns on IHP), the hand-off views on sign-off's parasitics with their check against flat timing, and the project's own checks (run record Release 1.3)
+     - ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of the release commit: the whole sign-off of both levels, with power and static drop over the bench's load windows (233 to 2,026 ns on ASAP7, 624 to 9,587 ns on IHP), the hand-off views on sign-off's parasitics with their check against flat timing, and the project's own checks (run record Release 1.3)
      - the final layouts of release 1.3, a full implementation of the release 1.2 RTL with spare cells
    * - edge-feed analysis
      - the power and static-drop checks of sign-off with each net fed only at the die-edge ends of its top straps (run record Static drop with die-edge feeds, section Layouts of release 1.3)
@@ -32,8 +32,7 @@ Hand-off views
 ``make signoff`` builds them too, after the sign-off command of each kit, from the parasitics of that run.
 The files are placed in ``build/KIT/views/``, and the logs, the constraints used for the models and the flat timing that checks them in ``build/KIT/views_work/``.
 The last step reads the views back with ``checks/views.py`` and fails the target when a model does not follow its corner, a model is optimistic against flat timing of the layout, or a pin differs from the RTL.
-The views of release 1.3.1 come from its change layout, and ``make signoff`` writes them to ``build/KIT/views_eco/`` with the same check.
-They differ from those of release 1.3 in the layout and netlist of the change, the parasitics of its nets, the spare list, which leaves out the five spares that the change uses, and the setup and hold arcs of ``pprot[0]``, which release 1.3 did not read.
+The views of release 1.4 have setup and hold arcs on ``pprot[0]``, which release 1.3 did not read, and their spare list holds every spare of the place stage, the five that release 1.3.1 used among them.
 
 .. list-table::
    :header-rows: 1
@@ -560,8 +559,7 @@ A register of ``pclk`` moves the flip-flop's clock pin to a ``pclk`` leaf within
 A register that the design resets takes its synchronous reset through a gate at its data input, as the design's own registers do, because the flip-flop's reset pin is held inactive.
 A used flip-flop stays out of the scan chains unless the change also reroutes a chain through it, in which case the chain file of the views changes with it.
 Cells, their places and the base layers stay as they are, so the change is signed off against this release's layout with a ``[frozen]`` table that keeps the base layers, as any engineering change is.
-Release 1.3.1 is such a change (Fustian-SOVA specification, section Engineering change of release 1.3.1).
-It uses five spares of three north islands, and its views list in ``sova_spares.txt`` only the spares that are left.
+Release 1.3.1 was such a change (Fustian-SOVA specification, section Engineering change of release 1.3.1), and release 1.4 takes it into the RTL, so its layouts hold all their spares again.
 
 Power
 -----

@@ -1192,133 +1192,32 @@ Release 1.1, commit 8b6ee84, is the frozen design of the layouts.
 Release 1.2 adds EXT_SCALE (section Output stage) as a change of function on those layouts, without a new run from synthesis (section Engineering change of release 1.2).
 Release 1.3 implements the same RTL again by the whole flow from synthesis, with spare cells (section Spare cells), and its final database is the start of later metal-only changes.
 Release 1.3.1 makes privileged-only settings writes as the first such change (section Engineering change of release 1.3.1).
+Release 1.4 takes that change into the RTL and implements both kits again by the whole flow, with a new ASAP7 power grid (section Power grid).
+
+Metal-only changes
+------------------
+
+The flow of release 1.4 holds no change stage.
+The next metal-only change starts from the final database of release 1.4 with the change stage and the make targets of commit a8fbb3b, a change list for this release's netlist, its RTL and testbench changes as a patch that make applies to a copy of the sources, and a sign-off configuration of its own with a ``[frozen]`` section and its goals, as the requirements ask.
+The spares of release 1.4 are listed in its hand-off views (section Spare cells).
 
 Engineering change of release 1.3.1
 -----------------------------------
 
-Release 1.3.1 lets only privileged accesses write the settings (Fustian-SOVA ports and registers, section Registers).
-It is a metal-only change on the final layouts of release 1.3, made from that release's spare cells, so that the base layers of 1.3 serve both releases.
-``make`` still rebuilds the 1.3 final database from the checkout, since the 1.3 RTL, testbench, test cases, model and flow scripts stay as they are.
-The RTL, model and testbench changes are one patch (``eco/privileged_writes.patch``), which ``make eco-source`` applies to a copy of the sources under ``build/eco/source``, and the patched RTL is synthesized on its own with the settings of release 1.3 as the reference of the equivalence check.
-
-Function
-^^^^^^^^
+Release 1.3.1 let only privileged accesses write the settings (Fustian-SOVA ports and registers, section Registers).
+It was a metal-only change on the final layouts of release 1.3, made from that release's spare cells, and it is a stage of the flow at commit a8fbb3b, which ``make signoff`` at that commit runs after rebuilding release 1.3.
+Release 1.4 takes its RTL, model and testbench changes into the sources and replaces its layouts by a full implementation, in which the five spares that the change used are spares again.
 
 ``apb_regs`` reads ``pprot[0]`` and adds one term to its error condition, a write with ``pprot[0]`` at 0.
 ``pslverr`` is registered from that condition at the edge that ends the setup phase, and the write enable of the access phase already requires ``pslverr`` at 0, so the one term gives the error response, keeps ``CTRL``, ``SCALE`` and ``TIMEOUT`` and starts no settings transfer, at every offset and with every strobe pattern.
 The term holds ``pwrite``, so no read changes, and the read data, which also depends on the error condition, is unchanged for every read.
-In the netlist only the next state of the ``pslverr`` register changes:
+The rule therefore depends on ``pslverr`` being registered before the access phase, and a later change to that timing must keep the write enable behind it.
 
-.. code-block:: text
-
-   pslverr next = start next state | (psel & pwrite & !pprot[0])
-
-The start next state is the net on the register's data pin in release 1.3 (``u_apb_regs._117_`` on ASAP7, ``u_apb_regs._175_`` on IHP), which already holds ``psel``.
-
-Gates and spares
-^^^^^^^^^^^^^^^^
-
-The change uses five spare cells, the same functions on both kits, from three islands of the north band.
-
-.. list-table::
-   :header-rows: 1
-
-   * - spare
-     - function
-     - inputs
-     - output
-   * - buffer, ``spare_north_0_3`` (ASAP7), ``spare_north_0_4`` (IHP)
-     - port buffer
-     - ``pprot[0]``
-     - ``eco_privileged``
-   * - NAND2, ``spare_north_0_1``
-     - write access selected
-     - ``psel`` and ``pwrite`` behind their input buffers
-     - ``eco_write_n``
-   * - NOR2, ``spare_north_0_2``
-     - unprivileged write
-     - ``eco_write_n``, ``eco_privileged``
-     - ``eco_unprivileged_write``
-   * - NOR2, ``spare_north_0_1``
-     - or with the start next state
-     - start next state, ``eco_unprivileged_write``
-     - ``eco_error_n``
-   * - inverter, ``spare_north_0_1``
-     - the new next state, on the register's data pin
-     - ``eco_error_n``
-     - ``eco_error``
-
-Every input port that switches needs a buffer, so ``pprot[0]``, which no cell read in release 1.3, takes the buffer of the island nearest its pin, as every input buffer stands next to its pin.
-Each gate then takes, from the register back, the island with the least wire to its pins among the islands that keep a spare of its function after the change.
-An island holds two NAND2, two NOR2 and two inverters, so the band keeps its reach for each of them, and only the buffer, of which an island holds one, is gone from its island.
-That rule puts the inverter and the second NOR2 next to the register, and the NAND2 there as well, next to the input buffers of ``psel`` and ``pwrite``.
-The first NOR2 would have emptied ``spare_north_0_1`` of NOR2, so it goes to ``spare_north_0_2``, which lies between that island and the buffer.
-The paths that the change joins have over 4 ns of slack at ``pclk``, so the longer wires cost nothing that matters, and the choice is held to the reach and not to the shortest path.
-
-.. list-table::
-   :header-rows: 1
-
-   * - figure, from the change stage on the 1.3 layouts
-     - ASAP7
-     - IHP
-   * - ``pprot[0]`` pin to its buffer
-     - 6.6 um
-     - 44.7 um
-   * - longest new wire, from a spare to the farthest pin of its net
-     - 19.1 um
-     - 390.1 um
-   * - start nets to the NAND2 and NOR2, farthest
-     - 11.3 um
-     - 79.8 um
-   * - setup slack of the ``pslverr`` data path, slow corner
-     - 4,135 ps of 10,000
-     - 8.17 ns of 25
-   * - setup slack from ``pprot[0]``, slow corner
-     - 4,795 ps
-     - 10.99 ns
-   * - hold slack from ``pprot[0]``, fast corner
-     - 20.6 ps
-     - 0.29 ns
-
-The IHP buffer drives 0.05 pF of wire, within the 0.3 pF limit of ``buf_1``, at a slew of 0.27 ns at the slow corner.
-After the change the farthest point of the north band from a spare buffer lies 19.3 um (ASAP7) and 203 um (IHP) away, beyond the band's reach of 12.5 and 125 um, around the island whose buffer is used.
-Every other function keeps the band's reach, and the project's spare check on the change layout fails if any function but the buffer leaves it.
-The north band can therefore take a second fix of the size in section Spare cells, except that a new port buffer near ``pprot`` comes from the next island: a change that reads ``pprot[1]`` would find its nearest buffer 19.1 um (ASAP7) or 177 um (IHP) from the pin.
-The views of release 1.3.1 list the spares that are left.
-
-Change list and stage
-^^^^^^^^^^^^^^^^^^^^^
-
-The gate-level change of each kit is a list of instance, pin and net (``eco/privileged_writes_asap7.txt`` and ``eco/privileged_writes_ihp.txt``), read by ``flow/eco.tcl`` in the stage ``9_eco`` (``make eco-asap7``, ``make eco-ihp``).
-The stage starts from the 1.3 final database and fails on any line that breaks these rules:
-
-* only a spare cell of the place stage's list gains a connection;
-* a spare input must sit on a tie net, which it leaves, and a spare output must be open;
-* a cell of the design may only have an input moved to another net;
-* every new net has one driver and at least one load;
-* no cell is added, removed, moved or resized.
-
-The dont_touch of the used spares and of the nets that they join is cleared.
-Only the nets whose connections change are routed again, with their wires destroyed and the global and detailed routers run incrementally: the new nets, ``pprot[0]``, the buffered ``psel`` and ``pwrite``, the start next state and the tie nets that lose a pin, 14 nets on ASAP7 and 13 on IHP.
-The fill, the grid and every other wire stay.
-The stage writes the database, DEF, netlist and layout stream of ``9_eco``, the list of routed nets, and timing on the extracted routes at both corners.
-
-Sign-off of the change
-^^^^^^^^^^^^^^^^^^^^^^
-
-Each level has a sign-off configuration of its own for the change, ``sova_asap7-eco`` and ``sova_ihp-eco``, with the locked limits of its level, the constraints and power window of release 1.3, the patched sources and the change layout.
-Its ``[frozen]`` section starts from the 1.3 final DEF and keeps the base layers, clock tree, ports, pin shapes, pin order and outline, and the grid layers with their vias (ASAP7 V7, M8, V8 and M9; IHP TopVia1, TopMetal1, TopVia2 and TopMetal2).
-No exception is listed.
-The change's own targets are goals: no cell added, removed, moved or resized, and at most 16 nets routed again on ASAP7 and 15 on IHP.
-That bound is the 14 and 13 nets of the change lists plus an allowance for neighbours that the router may route again where a new wire meets them.
-In the change of release 1.2 the router routed again 79 nets beyond 2,137 changed ones on ASAP7 and 344 beyond 3,357 on IHP, 3.7% and 10.2%, so the allowance is 11% of the change's nets, rounded up to 2 nets.
-The equivalence check compares the change layout with the resynthesized patched RTL, and the RTL check with the patched RTL.
-``pprot[2:1]`` remain listed as unread inputs.
-
-The patched testbench runs on the patched RTL, on the synthesized netlist and on the change layout's netlist.
-Its new run covers unprivileged writes to every offset with every strobe pattern, between and during passes and while a settings transfer is in flight, and privileged writes and reads with every ``pprot`` value.
-Mutants are drawn on the patched RTL.
-CI runs the change's function checks (lock, design, bench and mutants on the patched copy) beside those of release 1.3.
+In the 1.3 netlist only the next state of the ``pslverr`` register changed, to the start next state or ``psel & pwrite & !pprot[0]``.
+The change connected five spares of three north islands on each kit: the port buffer nearest the ``pprot`` pins, a NAND2, two NOR2 and an inverter.
+A change list of instance, pin and net for each kit was read by the change stage, which failed on any connection that was not a spare's or a moved input of a design cell, and routed again only the nets of the change (14 on ASAP7 and 13 on IHP), with no cell added, removed, moved or resized.
+The change had a sign-off configuration of its own on each level, with the locked limits, a ``[frozen]`` section that kept the base layers, clock tree, ports, pins, pin order, outline and the grid layers, and goals of 0 cells changed and at most 16 and 15 nets routed again.
+The run record Engineering change of release 1.3.1 gives its figures and faults.
 
 Engineering change of release 1.2
 ---------------------------------

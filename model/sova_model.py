@@ -226,3 +226,59 @@ def decode_pass(trellis, steps, rate, scale, terminated, edges=None, ext_scale=0
         last_flags[-1] = 1
     outputs = output_stage(selected, rows, rate, last_flags, ext_scale)
     return rows, selected, outputs
+
+
+# register map, as APB sees it
+OFFSET_CTRL = 0x000
+OFFSET_SCALE = 0x004
+OFFSET_TIMEOUT = 0x008
+OFFSET_STATUS = 0x00C
+OFFSET_INFO = 0x010
+TIMEOUT_MINIMUM = 64
+
+
+class Registers:
+    def __init__(self, window=DEFAULT_WINDOW, depth=32):
+        self.rate = 0
+        self.scale = 4
+        self.ext_scale = 0
+        self.timeout = 0
+        self.info = (depth << 8) | window
+        self.transfers = 0
+
+    def error(self, offset, write, prot):
+        if offset not in (OFFSET_CTRL, OFFSET_SCALE, OFFSET_TIMEOUT, OFFSET_STATUS, OFFSET_INFO):
+            return True
+        if write and offset in (OFFSET_STATUS, OFFSET_INFO):
+            return True
+        # only a privileged access writes the settings
+        return write and not prot & 1
+
+    def write(self, offset, data, strobes, prot):
+        if self.error(offset, True, prot):
+            return True
+        if offset == OFFSET_CTRL and strobes & 1:
+            self.rate = data & 1
+        if offset == OFFSET_SCALE and strobes & 1:
+            self.scale = data & 0xF
+            self.ext_scale = (data >> 4) & 3
+        if offset == OFFSET_TIMEOUT:
+            low = data & 0xFF if strobes & 1 else self.timeout & 0xFF
+            high = data & 0xFF00 if strobes & 2 else self.timeout & 0xFF00
+            value = high | low
+            self.timeout = TIMEOUT_MINIMUM if 0 < value < TIMEOUT_MINIMUM else value
+        # every accepted write to a setting sends all of them to the clk side
+        self.transfers += 1
+        return False
+
+    def read(self, offset, prot, status=0):
+        if self.error(offset, False, prot):
+            return 0, True
+        values = {
+            OFFSET_CTRL: self.rate,
+            OFFSET_SCALE: (self.ext_scale << 4) | self.scale,
+            OFFSET_TIMEOUT: self.timeout,
+            OFFSET_STATUS: status,
+            OFFSET_INFO: self.info,
+        }
+        return values[offset], False

@@ -249,6 +249,37 @@ def test_case_files_match_generator():
     assert result.returncode == 0, result.stdout
 
 
+def settings(registers):
+    return (registers.rate, registers.scale, registers.ext_scale, registers.timeout, registers.transfers)
+
+
+def test_unprivileged_writes_change_nothing():
+    generator = random.Random(31)
+    registers = sova_model.Registers()
+    registers.write(sova_model.OFFSET_TIMEOUT, 0x1234, 3, 1)
+    offsets = [4 * index for index in range(8)] + [1, 2, 3, 0x7FC, 0xFFF]
+    for offset in offsets:
+        for strobes in range(16):
+            for prot in (0, 2, 4, 6):
+                before = settings(registers)
+                assert registers.write(offset, generator.getrandbits(32), strobes, prot), (offset, strobes, prot)
+                assert settings(registers) == before, (offset, strobes, prot)
+
+
+def test_privileged_writes_and_every_read():
+    registers = sova_model.Registers(window=12, depth=32)
+    for prot in range(8):
+        error = registers.write(sova_model.OFFSET_SCALE, 0x20 | prot, 1, prot)
+        assert error == (not prot & 1), prot
+        for offset, expected in ((sova_model.OFFSET_CTRL, 0), (sova_model.OFFSET_INFO, 0x200C)):
+            assert registers.read(offset, prot) == (expected, False), (offset, prot)
+        assert registers.read(0x014, prot) == (0, True), prot
+    assert (registers.scale, registers.ext_scale, registers.transfers) == (7, 2, 4)
+    assert registers.write(sova_model.OFFSET_TIMEOUT, 0x0005, 1, 1) is False
+    assert registers.timeout == sova_model.TIMEOUT_MINIMUM
+    assert registers.write(sova_model.OFFSET_STATUS, 0, 15, 1) is True
+
+
 def main():
     failures = 0
     for name, function in sorted(globals().items()):

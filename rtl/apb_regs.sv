@@ -7,6 +7,7 @@ module apb_regs
   input  logic                   psel,
   input  logic                   penable,
   input  logic                   pwrite,
+  input  logic                   pprivileged,
   input  logic [15:0]            pwdata,
   input  logic [1:0]             pstrb,
   output logic [31:0]            prdata,
@@ -46,7 +47,8 @@ module apb_regs
   assign hit_timeout = (paddr == ADDRESS_TIMEOUT);
   assign hit_status = (paddr == ADDRESS_STATUS);
   assign hit_info = (paddr == ADDRESS_INFO);
-  assign error = !(hit_ctrl | hit_scale | hit_timeout | hit_status | hit_info) | (pwrite & (hit_status | hit_info));
+  assign error = !(hit_ctrl | hit_scale | hit_timeout | hit_status | hit_info) | (pwrite & (hit_status | hit_info)) |
+                 (pwrite & !pprivileged);
 
   always_comb begin
     read_value = '0;

@@ -28,7 +28,8 @@ module sova
   input  logic                   penable,
   input  logic                   pwrite,
   /* verilator lint_off UNUSEDSIGNAL */
-  // upper data bits and strobes select no field, pprot is ignored, scan ports are stitched after placement
+  // upper data bits and strobes select no field, only the privileged bit of pprot is read, scan ports are
+  // stitched after placement
   input  logic [31:0]            pwdata,
   input  logic [3:0]             pstrb,
   input  logic [2:0]             pprot,
@@ -137,6 +138,7 @@ module sova
     .psel             (psel),
     .penable          (penable),
     .pwrite           (pwrite),
+    .pprivileged      (pprot[0]),
     .pwdata           (pwdata[15:0]),
     .pstrb            (pstrb[1:0]),
     .prdata           (prdata),

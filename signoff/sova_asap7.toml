@@ -70,8 +70,8 @@ reason = "test_mode holds both synchronized resets released in shift, so the pin
 # inputs that the specification leaves unused
 [[allow]]
 what = "unread_input"
-names = ["pprot"]
-reason = "the specification ignores pprot"
+names = ["pprot[1]", "pprot[2]"]
+reason = "the specification reads only bit 0 of pprot, which marks a privileged access"
 
 [[allow]]
 what = "unread_input"

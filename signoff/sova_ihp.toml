@@ -11,10 +11,11 @@ def = "build/ihp/$layout.def"
 gds = "build/ihp/$layout.gds"
 
 # power and the static drop over the sustained decode of the workload run, the bench's load window,
-# so that they are those of full load and not an average with the idle part that follows
+# so that they are those of full load and not an average with the idle part that follows; the bench's
+# workload run starts its load at 624 ns on IHP (bench_load_from_ns)
 [power]
-from_ns = 608
-to_ns = 9571
+from_ns = 624
+to_ns = 9587
 
 [[mode]]
 name = "func"
@@ -70,8 +71,8 @@ reason = "test_mode holds both synchronized resets released in shift, so the pin
 # inputs that the specification leaves unused
 [[allow]]
 what = "unread_input"
-names = ["pprot"]
-reason = "the specification ignores pprot"
+names = ["pprot[1]", "pprot[2]"]
+reason = "the specification reads only bit 0 of pprot, which marks a privileged access"
 
 [[allow]]
 what = "unread_input"

@@ -39,7 +39,8 @@ module reset_xcheck;
   logic pwrite = 0;
   logic [31:0] pwdata = '0;
   logic [3:0] pstrb = '0;
-  logic [2:0] pprot = '0;
+  // settings are written by privileged accesses only
+  logic [2:0] pprot = 3'b001;
   logic [31:0] prdata;
   logic pready;
   logic pslverr;
@@ -100,16 +101,23 @@ module reset_xcheck;
     while (pready !== 1'b1) begin
       @(posedge pclk);
     end
+    if (pslverr !== 1'b0) begin
+      $error("write to %03h refused with pslverr %b", address, pslverr);
+    end
     psel <= 0;
     penable <= 0;
     pwrite <= 0;
   endtask
 
-  // +check_in_reset judges the outputs before reset has acted, where they must be unknown and the check must fail
+  // +check_in_reset judges the outputs before reset has acted, where they must be unknown and the check must fail,
+  // and +unprivileged writes with pprot[0] at 0, which the decoder must refuse
   initial begin
     if ($test$plusargs("check_in_reset")) begin
       clk_checking = 1;
       pclk_checking = 1;
+    end
+    if ($test$plusargs("unprivileged")) begin
+      pprot = 3'b000;
     end
   end
 

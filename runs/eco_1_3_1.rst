@@ -89,6 +89,12 @@ Results
    * - sign-off, whole runs with ``--record`` (``signoff run signoff/sova_KIT_eco.toml --record``)
      - SIGNOFF PASS, 28 checks
      - SIGNOFF PASS, 29 checks
+   * - static drop at full load, typical corner, VDD and VSS, change layout against release 1.3
+       (``signoff run -j 4 signoff/sova_asap7_eco.toml --only power,ir`` beside ``signoff/sova_asap7.toml``
+       on the 1.3 layout, at 57ab677; record: Static drop of the ASAP7 grid on the layouts of release 1.3.1)
+     - 2.43 % (17.0 mV) and 2.73 % (19.1 mV), both at ``clkbuf_2_2__f_clk``, against 2.43 % and 2.73 % at the
+       same buffer on 1.3
+     - not run
 
 The whole runs with ``--record`` read the change layouts and the patched sources at commit 7aa5f63,
 whose testbench was an earlier state of the one described below. The release run (record: Release

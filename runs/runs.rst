@@ -17,7 +17,8 @@ and area by unit and class), ``acs_repair_gap.rst`` (IHP ACS paths from synthesi
 ``release_1_1.rst`` (release 1.1), ``handoff_1_1.rst`` (hand-off checks on release 1.1),
 ``eco_1_2.rst`` (engineering change of release 1.2), ``release_1_2.rst`` (release 1.2),
 ``spares_1_3.rst`` (spare cells of release 1.3), ``release_1_3.rst`` (release 1.3),
-``eco_1_3_1.rst`` (engineering change of release 1.3.1) and ``release_1_3_1.rst`` (release 1.3.1).
+``eco_1_3_1.rst`` (engineering change of release 1.3.1), ``release_1_3_1.rst`` (release 1.3.1) and
+``ir_grid_1_3_1.rst`` (static drop of the ASAP7 grid on the layouts of release 1.3.1).
 
 .. list-table::
    :header-rows: 1

@@ -2,8 +2,11 @@
 
 THREADS ?= 8
 
-# synthesis
-SYNTH_EFFORT ?= medium
+# synthesis; on ASAP7 the longer search, which also builds at medium and keeps the better, since the
+# medium build of release 1.4 came out 0.3% larger and took the placed utilization past 54%
+SYNTH_EFFORT_asap7 := high
+SYNTH_EFFORT_ihp := medium
+SYNTH_EFFORT = $(SYNTH_EFFORT_$(KIT))
 SYNTH = gatesyn tools/synth.tcl
 SYNTH_VERSION = gatesyn --version
 SYNTH_SUMMARY = grep -E 'FLOW-040|clock gates kept' $(1)

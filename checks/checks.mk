@@ -49,7 +49,8 @@ endif
 # the project's own sign-off scripts on both kits, every one of them run even after a failure
 project-checks:
 	status=0; \
-	$(MAKE) -k --no-print-directory KIT=asap7 check-scan-shift check-vt-mix check-idle-power check-spares || status=1; \
+	$(MAKE) -k --no-print-directory KIT=asap7 check-scan-shift check-vt-mix check-idle-power check-spares check-v1-spacing \
+	  || status=1; \
 	$(MAKE) -k --no-print-directory KIT=ihp check-scan-shift check-tm2-spacing check-idle-power check-em check-spares \
 	  || status=1; \
 	exit $$status
@@ -66,7 +67,7 @@ project-checks-doctored:
 ifdef KIT
 .PHONY: check-scan-shift check-scan-shift-doctored check-vt-mix check-vt-mix-doctored
 .PHONY: check-idle-power check-idle-power-doctored check-tm2-spacing check-tm2-spacing-doctored
-.PHONY: check-em check-em-doctored
+.PHONY: check-em check-em-doctored check-v1-spacing
 .PHONY: check-spares check-spares-doctored
 
 # The checks read the final layout (the stage that the sign-off configuration names) once it exists, else
@@ -141,6 +142,13 @@ check-tm2-spacing-doctored:
 	$(if $(filter $(FINAL_STAGE),$(CHECK_STAGE)),$(PYTHON_EXE) checks/doctor_inputs.py close-strap-gds $(B)/$(CHECK_STAGE).gds \
 	  $(CHECK_WORK)/close_strap.gds && ! $(TM2_SPACING) --gds $(CHECK_WORK)/close_strap.gds > $(CHECK_WORK)/tm2_spacing_gds_doctored.log \
 	  && grep "^FAIL TM2.bR" $(CHECK_WORK)/tm2_spacing_gds_doctored.log)
+
+# ASAP7 V1 corner spacing at the rail stacks over the whole die, since the deck checks it in a sample of windows
+check-v1-spacing:
+	@test $(KIT) = asap7 || { echo "the V1 corner spacing of the rail stacks applies to ASAP7 only"; exit 1; }
+	mkdir -p $(CHECK_WORK)
+	$(PYTHON_EXE) runs/v1_stack_spacing.py $(B)/$(FINAL).gds > $(CHECK_WORK)/v1_spacing.log; status=$$?; \
+	  cat $(CHECK_WORK)/v1_spacing.log; exit $$status
 
 # IHP grid current density, on the currents of the sign-off command's static analysis at the typical corner. The
 # fast corner draws the most, so the currents are scaled by the ratio of its full-load power to the typical

@@ -11,6 +11,7 @@ The spare cells of release 1.3 were reviewed in the same way, against the requir
 That review came after the place stage with the spares had been committed and run, so it read the plan together with its first layouts.
 The plan of release 1.3.1, privileged-only settings writes as a metal-only change on the layouts of release 1.3, was reviewed in the same way, against the requirements, the request for the release, the specification's sections Spare cells and Engineering change of release 1.3.1, and the record of the engineering change of release 1.2, and seven findings (R1 to R7) were shown.
 The change stage had been written and run once on both kits before that review, so it read the plan with its first change layouts.
+The ASAP7 power grid of release 1.4 was reviewed in the same way before its first layout run, against the requirements, the specification's section Power grid, the record Static drop of the ASAP7 grid on the layouts of release 1.3.1 and the grid script, whose floorplan stage had been run once to check the strap positions, and six findings (G1 to G6) were shown.
 Bench runs are named by their plusarg (``+test=NAME``).
 
 .. list-table::
@@ -298,3 +299,34 @@ Bench runs are named by their plusarg (``+test=NAME``).
      - Run records of releases 1.1 to 1.3 named folders of one machine, and the change had no run record of its own.
      - The records name make targets and folders relative to the checkout, and the change has its record.
      - The run records, and the run record Engineering change of release 1.3.1.
+   * - G1
+     - serious
+     - The plan gave each stack column about 0.4 um of blocked vertical track and 11% in all, and let M2, M4 and M6 pass between the rails.
+       With the wide-metal spacing of 72 nm around the 54 nm pads on M5 to M7, a column blocks 0.42, 0.53 and 0.55 um on M3, M5 and M7, 12.0%, 15.1% and 15.6% of those tracks, and 42 to 43% of the M6 tracks and 16 to 18% of the M4 tracks where it stands, so the row nets from the ACS column to the slices jog at 22 columns instead of 11.
+     - The specification gives these figures and judges the grid on the routed layout against release 1.3 (overflow, router markers, wire and vias on M4 and M6, setup of the row update and ACS paths), with a fallback that closes up the stacks only where the line model needs them.
+     - The first layout with the grid, in the run record Power grid of release 1.4.
+   * - G2
+     - minor
+     - Under a single 53 uA buffer the rail's drop grows with the distance, so at a rail end 3.6 um beyond the last stack the plan's first strap order gave 16.5 to 17.0 mV, twice the 8.9 to 9.3 mV midway between two stacks, and its estimate table held no row for the grid as built.
+     - The straps are 0.8 um wide, in pairs 1.32 um apart, so every rail end lies within 1.74 um, a quarter of the pitch, of a stack of its net, and the specification states the point-load case.
+     - Sign-off's drop check and its goal of 1.5% on the routed layouts, in the run record Power grid of release 1.4.
+   * - G3
+     - minor
+     - The script set no strap order, so the grid started with VSS on the west edge, the reverse of the plan, and put the long rail end of VDD under the west band's leaf buffers (6.0 mV against 2.6 mV at ``clkbuf_leaf_45_clk`` on the 1.3 placement).
+     - The straps start with VDD on the west edge.
+     - The floorplan DEF: VDD at 2.56 um, VSS at 114.22 um.
+   * - G4
+     - minor
+     - The first reserve, a second follow-pin rail on M2, is supply metal on a signal layer, which the requirements' layer rule does not allow, and V5 with three cuts saves about 0.3 mV on the new grid, not 0.5 mV.
+     - The M2 rail is no reserve, and the reserves are a smaller pitch where the model reads highest and V5 with three cuts at 0.3 mV.
+     - The specification, section Power grid.
+   * - G5
+     - minor
+     - The chip can feed an M9 strap only where a Pad-layer line of its net crosses it, since that layer runs east to west, and the strap's drop between crossings belongs to neither level, while the integration notes still described the straps of release 1.3.
+     - The specification and the integration notes give the crossing pitch that the chip must use and the strap's drop at that pitch as part of the chip's share, and describe the straps of release 1.4.
+     - The integration notes, section Power, and ``make KIT=asap7 ir-edge-feed`` on the 1.4 layout.
+   * - G6
+     - minor
+     - A drop judged before detailed routing lacks the clock wires, which carry most of the clock tree's power, and the whole-die V1 count, run by hand at each release, had not run on a grid with twice the stacks.
+     - The drop is judged on the routed layout, and ``make project-checks`` runs the whole-die V1 count (``check-v1-spacing``).
+     - ``make project-checks`` in ``make signoff``.

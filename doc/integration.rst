@@ -568,8 +568,9 @@ The block has one supply pair, VDD and VSS, with no power switch and no second d
 Sign-off feeds each net as an ideal supply along the whole length of every top strap, and takes the static drop as a percentage of the typical corner's supply, 0.7 V on ASAP7 and 1.2 V on IHP.
 Every figure of drop below is on that basis.
 
-On ASAP7 the abstract blocks M1 to M9 and leaves V9 and the Pad layer free, so the chip connects to every M9 strap along its length, with V9 vias from a grid on the Pad layer.
-A connection at the strap ends alone is not allowed, because the straps themselves then add 7 to 9 mV and the block's own drop exceeds the limit.
+On ASAP7 the abstract blocks M1 to M9 and leaves V9 and the Pad layer free, so the chip connects to every M9 strap with V9 vias from a grid on the Pad layer.
+The Pad layer runs east to west, so the chip feeds a strap where one of its Pad lines of that net crosses it, and the strap carries the current between two crossings.
+The crossings of each net must be at most 20 um apart along every strap, which adds about 0.5 mV of strap drop to the chip's share, and a connection at the strap ends alone is not allowed (Fustian-SOVA specification, section Power grid).
 On IHP TopMetal2 is the top layer and the abstract blocks it over the whole outline, so the chip connects to the TopMetal2 straps at their ends, where they meet the west and east die edges.
 
 .. list-table:: Supply connection points in the abstract
@@ -580,15 +581,15 @@ On IHP TopMetal2 is the top layer and the abstract blocks it over the whole outl
      - VDD
      - VSS
    * - ASAP7
-     - M9, vertical straps 1.6 um wide, connected along their length
-     - 8 straps with left edges at x = 6.96 um and every 15 um to 111.96 um, from y = 2.151 um to 81.310 um
-     - 8 straps with left edges at x = 3.36 um and every 15 um to 108.36 um, from y = 2.120 um to 81.279 um
+     - M9, vertical straps 0.8 um wide, connected at Pad-layer crossings at most 20 um apart
+     - 16 straps with left edges at x = 2.160 um and every 7.356 um to 112.500 um, from y = 2.151 um to 81.310 um
+     - 16 straps with left edges at x = 3.480 um and every 7.356 um to 113.820 um, from y = 2.151 um to 81.310 um
    * - IHP
      - TopMetal2, horizontal straps 6.0 um wide, connected at both ends
      - 13 straps with lower edges at y = 59.74 um and every 75.6 um to 966.94 um, from the west die edge at x = 0 to the east edge at x = 1,381.44 um
      - 13 straps with lower edges at y = 21.94 um and every 75.6 um to 929.14 um, from x = 0 to 1,381.44 um
 
-On ASAP7 the left edges of each VSS strap and the VDD strap to its right are 3.6 um apart.
+On ASAP7 the left edges of each VDD strap and the VSS strap to its right are 1.32 um apart.
 On IHP neighbouring TopMetal2 straps are 31.8 um apart, and chip-level TopMetal2 lines over 5 um wide near them must keep the kit's TM2.bR spacing of 5 um where they run side by side for more than 50 um.
 The abstract also lists the TopMetal1 straps of the IHP grid under the supply pins, and a short pin shape at each end of every TopMetal2 strap.
 The abstract blocks every layer that the block uses over the whole outline, so chip-level signals are routed around the block.

@@ -1031,19 +1031,69 @@ Power grid
 
 On ASAP7, M8 runs along the M1 rails, so only M9 crosses them.
 Each rail is tapped by a via stack at every M9 strap of its net.
-A rail carries about 1.5 uA per um at full load.
+A rail carries about 1.6 uA per um at full load, and 70 ohm per um.
 Sign-off computes power and the static drop at the typical corner and takes the percentage of that corner's supply, so the limit is 21.0 mV at 0.7 V on ASAP7 and 24.0 mV at 1.2 V on IHP.
-The drop between two taps grows with the square of their distance, and with the stack it is about 19 mV at a 30 um pitch and reaches the limit near 35 um.
-That estimate spreads the current evenly along the rail, but a leaf clock buffer draws several times the average from a short stretch of rail.
-With the M9 straps of each net 20 um apart, sign-off read 3.28% at full load, at a leaf clock buffer halfway between two taps.
-The grid therefore uses 1.6 um M9 straps in VDD and VSS pairs at 15 um for each net, which cuts the rail resistance from a point halfway between two taps to its stacks by a quarter, and narrow M8 straps that tie them together.
+The chip's mesh is allowed 3% from its bumps to a cell, and it needs a share of its own for three instances of the block, so the block holds its own drop to 1.5% (10.5 mV) per rail, which the sign-off configuration states as a goal.
 Power and the drop are judged over the sustained decode of the workload run, since an average over the whole run, with its idle part, halves the current.
-The stacks are counted as routing blockage on M2 to M7.
+
+Sign-off feeds each net as an ideal supply along the whole length of its M9 straps, so the straps and the M8 ties carry no current in that analysis, and the drop lies in the rails and the stacks.
+On the layouts of release 1.3, with the M9 pairs 15 um apart for each net, the worst point of both rails was a second-level ``clk`` buffer (BUFx16f, 53 uA) between two stacks, 17.0 mV on VDD and 19.1 mV on VSS.
+The M1 rail took 86% and 90% of that, the whole stack under 2.5 mV, and V5, the only level with one cut, a third of the stack's part (record: Static drop of the ASAP7 grid on the layouts of release 1.3.1).
+The rail's part grows with the square of the distance between the stacks of a net, so the grid closes them up rather than adding cuts, which could save at most 2 mV.
+A line model of each rail, which reproduced sign-off within 0.06 mV on the 1.3 placement, gives these estimates.
+
+.. list-table:: Estimated worst drop on the 1.3 placement, mV
+   :header-rows: 1
+
+   * - grid
+     - VDD
+     - VSS
+   * - M9 pairs every 15 um (release 1.3, sign-off 17.0 and 19.1)
+     - 16.97
+     - 19.02
+   * - stacks every 7.5 um
+     - 10.42
+     - 8.61
+   * - stacks every 7.5 um, and a stack within 3.75 um of each rail end
+     - 8.53
+     - 8.61
+   * - twice the cuts on every via of the stack
+     - 16.00
+     - 18.15
+   * - every clock buffer and gate 1.8 um from a stack
+     - 13.83
+     - 11.28
+   * - a second rail on M2 over M1, one V1 cut every 2 um
+     - 8.86
+     - 9.60
+
+The grid of release 1.4 therefore closes up the stacks of each net to at most 7.5 um, which gives 16 pairs at 7.356 um over the ASAP7 core of 112.482 um.
+Under a single large cell the rail's drop grows with the distance, and at a rail end beyond the last stack it is twice that of the same cell midway between two stacks, so the first and last stack of each net must stand within a quarter of the pitch of the core edges.
+The M9 straps are therefore 0.8 um wide, in VDD and VSS pairs 1.32 um apart, centre to centre, with 0.52 um between them, above the 0.5 um that M9 needs beside a line over 0.5 um wide.
+The first VDD strap lies on the west core edge and the last VSS strap on the east one, so the rail ends lie 0.40 and 1.72 um (west) and 1.74 and 0.42 um (east) from their last stacks, within 1.84 um, a quarter of the pitch.
+The script derives the count and the pitch from the core's width.
+A line model of one rail with the 53 uA buffer of release 1.3 midway between two stacks at this pitch gives 8.9 to 9.3 mV, 1.2 mV inside the goal, with the background current of release 1.3 around it.
+The stacks rise from 2,352 to 4,704, 16 on each of the 147 rails of each net.
+
+A column of stacks stands on every rail of its net, 0.54 um apart.
+Its landing pads on M5 to M7 are 54 nm wide, so the wide-metal spacing of 72 nm applies around them, and a column blocks 0.42 um of M3, 0.53 um of M5 and 0.55 um of M7.
+The 32 columns take 12.0%, 15.1% and 15.6% of the vertical tracks on those layers, against 6.0%, 7.5% and 7.8% with the 16 columns of release 1.3, and 13.6% in the band of the register exchange.
+Along the horizontal layers each column blocks 42 to 43% of the M6 tracks and 16 to 18% of the M4 tracks locally, and the rail's own track on M2, so the row nets that run from the ACS column to the slices cross 22 columns instead of 11 and jog at most of them.
+The straps cover 23% of M9, which carries no signal, and M8 keeps its narrow ties 21.06 um apart.
+No supply metal is added below M8 beyond the cells' rails and the stacks, as the requirements put the grid on M8 and M9.
+The grid is judged on the routed layout against release 1.3: global-route overflow, router markers after detailed routing, wire and vias on M4 and M6, and setup of the row update and ACS paths, and then sign-off's power and drop checks on the routed DEF, since the clock wires carry most of the clock tree's power.
+Should routing fail, the fallback keeps the pitch of release 1.3 in the slice band and closes up the stacks only where the line model needs them.
+
+Two fixes stay in reserve, should the first miss 1.5%: a smaller pitch in the bands where the model reads highest, and V5 with three cuts, which fit the present M5 pad and save about 0.3 mV.
+A second follow-pin rail on M2 would halve the rail's resistance, but it is supply metal on a signal layer, which the requirements do not allow.
+Clock buffers and gates placed beside a stack were left out, because the grid is built before placement and the tree builder places the buffers, and smaller clock leaves change nothing at a buffer of the second level.
+
 The scan flops and clock gates hold V1 cuts of their own 27 nm from the rail, and the grid is built before they are placed.
 Before detailed routing, each stack's M1 to M2 via is therefore moved along its rail, by at most one site, so that its cuts keep 30 nm corner to corner from every such cut (the kit's V1.S.3), and V1 is blocked for the router 40 nm around them.
-Sign-off feeds each net as an ideal supply along the whole length of its top straps.
+The stacks are counted as routing blockage on M2 to M7.
 The M9 straps have the layer above them free, so the chip connects to them along their length, and the drop that sign-off judges is then the block's own.
-Fed only at their ends at the die edge, the straps themselves add 7 to 9 mV, which takes the block over its limit, so a connection at the ends alone is not allowed.
+The Pad layer above M9 runs east to west, so the chip feeds each strap where one of its Pad lines of that net crosses it, and the strap carries the current between those crossings.
+A strap of 0.8 um carries about 1.64 mA over its 79 um at full load, at 0.5 ohm per um, so crossings at most 20 um apart for each net add about 0.5 mV, which is part of the chip's share.
 The drop limit covers the whole supply path of each rail, so the chip's grid above the M9 straps may add only what the block leaves.
 
 On IHP, TopMetal2 lines wider than 5 um that run side by side for more than 50 um are kept 5 um apart, as the kit's rule TM2.bR requires.

@@ -77,3 +77,9 @@ reason = "the specification reads only bit 0 of pprot, which marks a privileged 
 what = "unread_input"
 names = ["pwdata[16]", "pwdata[17]", "pwdata[18]", "pwdata[19]", "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]", "pstrb[2]", "pstrb[3]"]
 reason = "no writable register field lies above bit 15, so the upper write bytes and their strobes are never stored"
+
+# the block's own share of the chip's drop, half the limit, so that the chip's mesh keeps the rest
+# (specification, section Power grid)
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.5

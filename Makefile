@@ -137,7 +137,7 @@ $(B)/1_floorplan.odb: $(B)/floorplan.inputs
 # global placement in the bands of the data flow, then the spare islands
 PLACE_SCRIPTS := flow/bands.py flow/netlist.py flow/place.tcl flow/spares.py flow/spares.tcl
 # STATE_ORDER=rotated on the command line places the rotated order of the comparison run
-$(eval $(call inputs,place,$(B)/1_floorplan.odb $(LAYOUT_INPUTS) $(PLACE_SCRIPTS),$(PLACE_DENSITY) $(SPARE_CELLS) $(SPARE_REACH_UM) $(SPARE_ROWS) $(SPARE_TIE_FANOUT) $(SPARE_TIE_HIGH_PINS)$(if $(STATE_ORDER), $(STATE_ORDER))))
+$(eval $(call inputs,place,$(B)/1_floorplan.odb $(LAYOUT_INPUTS) $(PLACE_SCRIPTS),$(PLACE_DENSITY) $(SPARE_CELLS) $(SPARE_REACH_UM) $(SPARE_ROWS) $(SPARE_TIE_FANOUT) $(SPARE_TIE_HIGH_PINS) $(SPARE_FLOP_CLOCKS)$(if $(STATE_ORDER), $(STATE_ORDER))))
 $(B)/2_place.odb: $(B)/place.inputs
 	python3 flow/bands.py --netlist $(NETLIST) $(if $(STATE_ORDER),--state-order $(STATE_ORDER)) \
 	  --lef $(TECH_LEF) $(CELL_LEFS) --floorplan $(B)/floorplan.json --json $(B)/bands.json --tcl $(B)/bands.tcl

@@ -35,7 +35,7 @@ check-floorplan: $(PLACED_DEF)
 # moved by one site
 check-floorplan-doctored: $(PLACED_DEF)
 	mkdir -p build/checks
-	python3 checks/doctor_def.py $(PLACED_DEF) build/checks/doctored_$(KIT).def
+	python3 checks/doctor_def.py floorplan $(PLACED_DEF) build/checks/doctored_$(KIT).def
 	! $(FLOORPLAN_TARGETS) --def build/checks/doctored_$(KIT).def > build/checks/doctored_$(KIT).log
 	grep -q "^FAIL outline" build/checks/doctored_$(KIT).log
 	grep -q "llr_a\[0\] on the east edge" build/checks/doctored_$(KIT).log
@@ -201,21 +201,33 @@ check-idle-power-doctored:
 	! $(IDLE_POWER) --reuse --idle load_from_ns load_to_ns > $(CHECK_WORK)/idle_power_doctored.log
 	grep "^FAIL idle power [0-9.]* % of full load" $(CHECK_WORK)/idle_power_doctored.log
 
-# spare cells of the final layout: content, reach, tie-off, and the placement of the placed DEF kept
+# spare cells of the final layout: content, reach, tie-off, the placement of the placed DEF kept, and a register of
+# pclk in every north island, from its spare flop or from a pclk leaf with room within the leaf reach; ASAP7 sets no
+# fanout limit
 SPARE_STEP_UM_asap7 := 0.5
 SPARE_STEP_UM_ihp := 5
+SPARE_LEAF_REACH_UM_asap7 := 12.5
+SPARE_LEAF_REACH_UM_ihp := 60
+SPARE_LEAF_FANOUT_asap7 := 0
+SPARE_LEAF_FANOUT_ihp := 8
 SPARES_CHECK = python3 checks/spares.py --placed $(PLACED_DEF) --list $(B)/spares.txt --bands $(B)/bands.json \
   --floorplan $(B)/floorplan.json --lef $(TECH_LEF) $(CELL_LEFS) --reach-um $(SPARE_REACH_UM) \
   --control-bands west east mac north --control-fraction 0.5 --step-um $(SPARE_STEP_UM_$(KIT)) \
-  --tie-fanout $(SPARE_TIE_FANOUT)
+  --tie-fanout $(SPARE_TIE_FANOUT) --flop-clocks $(SPARE_FLOP_CLOCKS) --leaf-fanout $(SPARE_LEAF_FANOUT_$(KIT)) \
+  --leaf-reach-um $(SPARE_LEAF_REACH_UM_$(KIT))
 
 # before the clock tree the flip-flops' clocks sit on the root net
 check-spares:
 	mkdir -p $(CHECK_WORK)
 	$(SPARES_CHECK) --final $(B)/$(FINAL).def $(if $(filter $(TREE_STAGES),$(FINAL)),,--before-tree) > $(CHECK_WORK)/spares.log; status=$$?; cat $(CHECK_WORK)/spares.log; exit $$status
 
-# the first spare of the final DEF moved by one site, then one NAND2 input moved from its tie to the first logic net
+# the first spare of the final DEF moved by one site, then one NAND2 input moved from its tie to the first logic net,
+# then the flop of one north island moved onto the clk leaf of the nearest clk spare flop, with every pclk tree buffer
+# moved south by four leaf reaches, so that the island has neither a pclk flop nor a pclk leaf in reach
 SPARE_REWIRED_PIN := spare_datapath_0_0_nand2_0 A
+SPARE_REGISTER_ISLAND := spare_north_0_4
+SPARE_CLOCK_SHIFT_UM_asap7 := 50
+SPARE_CLOCK_SHIFT_UM_ihp := 240
 check-spares-doctored:
 	mkdir -p $(CHECK_WORK)
 	awk '/^ROW / && !step { for (i = 1; i < NF; i++) if ($$i == "STEP") step = $$(i + 1) } \
@@ -233,6 +245,14 @@ check-spares-doctored:
 	! $(SPARES_CHECK) --final $(CHECK_WORK)/spare_rewired.def > $(CHECK_WORK)/spares_rewired.log
 	grep -q "^  $(SPARE_REWIRED_PIN) on .*, not a tie$$" $(CHECK_WORK)/spares_rewired.log
 	grep "^FAIL tie-off: 1 of [0-9]* inputs off their island's ties" $(CHECK_WORK)/spares_rewired.log
+	python3 checks/doctor_def.py spare-clock $(B)/$(FINAL).def $(CHECK_WORK)/spare_clock.def --island $(SPARE_REGISTER_ISLAND) \
+	  --clock pclk --other-clock clk --shift-um $(SPARE_CLOCK_SHIFT_UM_$(KIT)) --lef $(TECH_LEF) $(CELL_LEFS)
+	! $(SPARES_CHECK) --final $(CHECK_WORK)/spare_clock.def > $(CHECK_WORK)/spares_clock.log
+	grep -q "^  $(SPARE_REGISTER_ISLAND)_flop_0 CLK traces to port clk, not on the pclk tree$$" $(CHECK_WORK)/spares_clock.log
+	grep -q "^FAIL tie-off: 0 of [0-9]* inputs off their island's ties, 1 of [0-9]* clock pins off" $(CHECK_WORK)/spares_clock.log
+	grep -q "^  $(SPARE_REGISTER_ISLAND) has no spare flop of pclk, and " $(CHECK_WORK)/spares_clock.log
+	grep -q "^FAIL spares: tie-off, registers$$" $(CHECK_WORK)/spares_clock.log
+	grep "^FAIL registers: 1 of [0-9]* islands" $(CHECK_WORK)/spares_clock.log
 endif
 
 ifdef KIT

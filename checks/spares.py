@@ -209,6 +209,18 @@ def is_tie(spare, master):
     return spare["function"] in TIE_FUNCTIONS or bool(TIE_MASTER.search(master))
 
 
+def region_of(island):
+    # islands are named spare_REGION_ROW_COLUMN
+    return island[len(SPARE_PREFIX):].rsplit("_", 2)[0]
+
+
+def flop_clock(spare, masters, clocks):
+    """The clock port of a spare flop, by the region of its island, or None for a cell without a clock."""
+    if clocks["pin"] not in masters.get(spare["master"], {"pins": {}})["pins"]:
+        return None
+    return clocks["by_region"].get(region_of(spare["island"]), clocks["default"])
+
+
 def signal_pins(masters, master, *directions):
     return [pin for pin, (direction, use) in masters[master]["pins"].items()
             if use not in SUPPLY_USES and direction.startswith(directions)]
@@ -348,47 +360,74 @@ def axis(low, high, step, extra):
     return sorted(values)
 
 
-def check_reach(spares, final, masters, core, bands, control_names, reach, control_reach, step, used, spent):
+def check_reach(spares, final, masters, core, bands, control_names, reach, control_reach, step, used, spent, clocks):
     # the band edges join the grid, so that every band corner is a point of it
     points_x = axis(core[0], core[2], step, [box[index] for box in bands.values() for index in (0, 2)])
     points_y = axis(core[1], core[3], step, [box[index] for box in bands.values() for index in (1, 3)])
-    control = [bands[name] for name in control_names]
 
-    def in_core(x, y):
-        return True
+    def inside(names):
+        boxes = [bands[name] for name in names]
+        return lambda x, y: any(box[0] <= x <= box[2] and box[1] <= y <= box[3] for box in boxes)
 
-    def in_control(x, y):
-        return any(box[0] <= x <= box[2] and box[1] <= y <= box[3] for box in control)
-
+    # A flop of another clock serves only the bands of its own islands, and the flops of the default clock serve
+    # the rest of the core
+    other_bands = sorted(clocks["by_region"])
+    in_other = inside(other_bands)
     by_function = defaultdict(list)
+    areas = {}
     for name, spare in spares.items():
         component = final["components"].get(name)
         if component is None or component[2] is None or is_tie(spare, component[0]) or name in used:
             continue
-        by_function[spare["function"]].append(centre(final, masters, name))
+        clock = flop_clock(spare, masters, clocks)
+        label = spare["function"] if clock is None else f"{spare['function']} {clock}"
+        by_function[label].append(centre(final, masters, name))
+        if clock is None:
+            areas[label] = (spare["function"], lambda x, y: True, control_names)
+        elif clock == clocks["default"]:
+            areas[label] = (spare["function"], lambda x, y: not in_other(x, y),
+                            [band for band in control_names if band not in other_bands])
+        else:
+            areas[label] = (spare["function"], None,
+                            [band for band, port in clocks["by_region"].items() if port == clock])
 
     print(f"reach on a grid of {len(points_x)} x {len(points_y)} points, as |dx| + |dy| to the centre of the "
           f"nearest spare")
-    print(f"{'function':10}{'spares':>7}{'core um':>10}  {'at':20}{'control um':>12}  at")
+    if other_bands:
+        print(f"flops of {' '.join(sorted(set(clocks['by_region'].values())))} over the bands of their islands "
+              f"({' '.join(other_bands)}) alone, flops of {clocks['default']} over the rest of the core and the other "
+              f"bands")
+    print(f"{'function':12}{'spares':>7}{'core um':>10}  {'at':20}{'control um':>12}  at")
     worst_core = 0.0
     worst_control = 0.0
     faults = []
     excused = []
-    for function, sources in by_function.items():
+    notes = []
+    for label, sources in by_function.items():
+        function, in_core, control = areas[label]
         found = excused if function in spent else faults
-        core_distance, core_point = farthest(points_x, points_y, sources, in_core)
-        control_distance, control_point = farthest(points_x, points_y, sources, in_control)
-        worst_core = max(worst_core, core_distance)
-        worst_control = max(worst_control, control_distance)
-        core_at = f"({core_point[0]:.2f} {core_point[1]:.2f})"
+        control_distance, control_point = farthest(points_x, points_y, sources, inside(control))
         control_at = f"({control_point[0]:.2f} {control_point[1]:.2f})"
-        print(f"{function:10}{len(sources):>7}{core_distance:>10.2f}  {core_at:20}{control_distance:>12.2f}  "
-              f"{control_at}")
-        if core_distance > reach + 1e-6:
-            found.append(f"{function} is {core_distance:.2f} um from {core_at}, over {reach:g} um")
+        worst_control = max(worst_control, control_distance)
+        if in_core is None:
+            print(f"{label:12}{len(sources):>7}{'-':>10}  {'':20}{control_distance:>12.2f}  {control_at}")
+        else:
+            core_distance, core_point = farthest(points_x, points_y, sources, in_core)
+            core_at = f"({core_point[0]:.2f} {core_point[1]:.2f})"
+            worst_core = max(worst_core, core_distance)
+            print(f"{label:12}{len(sources):>7}{core_distance:>10.2f}  {core_at:20}{control_distance:>12.2f}  "
+                  f"{control_at}")
+            if core_distance > reach + 1e-6:
+                found.append(f"{label} is {core_distance:.2f} um from {core_at}, over {reach:g} um")
         if control_distance > control_reach + 1e-6:
-            found.append(f"{function} is {control_distance:.2f} um from {control_at} in the control bands, "
+            found.append(f"{label} is {control_distance:.2f} um from {control_at} in the bands {' '.join(control)}, "
                          f"over {control_reach:g} um")
+        if other_bands and label == f"{function} {clocks['default']}":
+            distance, point = farthest(points_x, points_y, sources, in_other)
+            notes.append(f"{label} is up to {distance:.2f} um from points of the bands {' '.join(other_bands)}, at "
+                         f"({point[0]:.2f} {point[1]:.2f}), where the flops of their own clock serve")
+    for note in notes:
+        print(note)
     if not by_function:
         faults.append("no placed spare other than ties")
 
@@ -442,14 +481,15 @@ def clock_trace(final, masters, net, clock_port, root_allowed):
     return f"loops at net {net}"
 
 
-def check_tie_off(spares, final, masters, clock_port, clock_pin, tie_fanout, root_allowed, used):
+def check_tie_off(spares, final, masters, clocks, tie_fanout, root_allowed, used):
+    clock_pin = clocks["pin"]
     off_tie = []
     off_tree = []
     loaded = []
     tie_faults = []
     off_change = []
     input_count = 0
-    clock_count = 0
+    clock_count = Counter()
     tie_count = 0
     change_count = 0
     for name, spare in sorted(spares.items()):
@@ -482,10 +522,11 @@ def check_tie_off(spares, final, masters, clock_port, clock_pin, tie_fanout, roo
                 continue
             net = final["pin_net"].get((name, pin))
             if pin == clock_pin:
-                clock_count += 1
+                clock_port = flop_clock(spare, masters, clocks)
+                clock_count[clock_port] += 1
                 reason = "unconnected" if net is None else clock_trace(final, masters, net, clock_port, root_allowed)
                 if reason:
-                    off_tree.append(f"{name} {pin} {reason}")
+                    off_tree.append(f"{name} {pin} {reason}, not on the {clock_port} tree")
                 continue
             input_count += 1
             if net is None:
@@ -519,15 +560,16 @@ def check_tie_off(spares, final, masters, clock_port, clock_pin, tie_fanout, roo
         print(f"FIGURE spare_pins_changed {change_count}")
     print_details(off_tie + off_tree + loaded + tie_faults + off_change)
     listed = sum(len(pins) for pins in used.values())
+    trees = " and ".join(f"{count} on the {port} tree" for port, count in sorted(clock_count.items()))
     if off_tie or off_tree or loaded or tie_faults or off_change or change_count != listed:
         print(f"FAIL tie-off: {len(off_tie)} of {input_count} inputs off their island's ties, {len(off_tree)} of "
-              f"{clock_count} clock pins off the {clock_port} tree, {plural(len(loaded), 'output')} loaded, "
+              f"{sum(clock_count.values())} clock pins off their clock's tree, {plural(len(loaded), 'output')} loaded, "
               f"{plural(len(tie_faults), 'tie fault')}, {len(off_change)} of {listed} changed pins off their nets"
               f"{'' if change_count == listed else f', {listed - change_count} changed pins not found'}")
         return False
     changed = f", {change_count} pins of {len(used)} used spares on the nets of the change" if used else ""
     print(f"PASS tie-off: {input_count} inputs on {tie_count} ties of their islands, at most {tie_fanout} pins a tie, "
-          f"{clock_count} clock pins on the {clock_port} tree, every output open{changed}")
+          f"clock pins {trees}, every output open{changed}")
     return True
 
 
@@ -583,6 +625,135 @@ def check_placement(spares, placed, final):
     return True
 
 
+# part 5: a register of the band's clock in each island of a band whose flops take another clock
+
+def clock_tree(final, masters, port):
+    """Each net of the port's buffer tree, from the root net, with its driver."""
+    root = final["pin_net"].get(("PIN", port))
+    if root is None:
+        return {}
+    tree = {root: ("PIN", port)}
+    pending = [root]
+    while pending:
+        net = pending.pop()
+        for instance, pin in final["nets"][net]:
+            master = final["components"].get(instance, ("",))[0]
+            if instance == "PIN" or master not in masters or TIE_MASTER.search(master) or \
+                    not TREE_MASTER.search(master):
+                continue
+            if signal_pins(masters, master, "INPUT") != [pin]:
+                continue
+            for output in signal_pins(masters, master, "OUTPUT"):
+                following = final["pin_net"].get((instance, output))
+                if following is not None and following not in tree:
+                    tree[following] = (instance, output)
+                    pending.append(following)
+    return tree
+
+
+def distance(first, second):
+    return abs(first[0] - second[0]) + abs(first[1] - second[1])
+
+
+def check_registers(spares, final, masters, clocks, leaf_fanout, leaf_reach, root_allowed, used):
+    clock_pin = clocks["pin"]
+    room_rule = f"holds fewer than {leaf_fanout} sinks" if leaf_fanout else \
+        "may hold any number of sinks, as no fanout limit is set"
+    faults = []
+    island_count = 0
+    by_flop = 0
+    for port in sorted(set(clocks["by_region"].values())):
+        regions = sorted(region for region, clock in clocks["by_region"].items() if clock == port)
+        tree = clock_tree(final, masters, port)
+        if not tree:
+            faults.append(f"no net on port {port}")
+            continue
+
+        # a leaf is a net of the tree driven by a buffer that drives no other buffer of the tree
+        buffers = {driver[0] for driver in tree.values()}
+        leaves = {}
+        sinks = 0
+        for net, driver in tree.items():
+            loads = [pin for pin in final["nets"][net] if pin != driver]
+            sinks += sum(1 for instance, _ in loads if instance not in buffers)
+            if driver[0] != "PIN" and loads and not any(instance in buffers for instance, _ in loads):
+                leaves[net] = (len(loads), centre(final, masters, driver[0]))
+        fanouts = sorted((fanout for fanout, _ in leaves.values()), reverse=True)
+        print(f"{port} tree: {sinks} sinks, {len(leaves)} {'leaf' if len(leaves) == 1 else 'leaves'}"
+              + (f" of {' '.join(str(fanout) for fanout in fanouts)} sinks" if fanouts else ""))
+        print(f"FIGURE {port}_tree_sinks {sinks}")
+        print(f"FIGURE {port}_leaves {len(leaves)}")
+        if leaf_fanout:
+            room = sum(max(0, leaf_fanout - fanout) for fanout in fanouts)
+            print(f"FIGURE {port}_leaf_room {room}")
+        with_room = [(net, fanout, point) for net, (fanout, point) in leaves.items()
+                     if not leaf_fanout or fanout < leaf_fanout]
+
+        print(f"registers of {port} in the {' '.join(regions)} islands: a spare flop of {port}, or else a {port} leaf "
+              f"whose buffer stands within {leaf_reach:g} um of the island's flop (centres, |dx| + |dy|) and that "
+              f"{room_rule}")
+        print(f"{'island':20}{port + ' flop':12}{'its leaf':24}{'sinks':>6}{'um':>8}  {'nearest leaf with room':24}"
+              f"{'sinks':>6}{'um':>8}")
+        flop_count = 0
+        islands = sorted({spare["island"] for spare in spares.values() if region_of(spare["island"]) in regions})
+        if not islands:
+            faults.append(f"no island in {' '.join(regions)}")
+        for island in islands:
+            island_count += 1
+            members = [name for name, spare in sorted(spares.items()) if spare["island"] == island
+                       and name in final["components"] and final["components"][name][2] is not None]
+            flops = [name for name in members if clock_pin in masters[final["components"][name][0]]["pins"]]
+            if flops:
+                point = centre(final, masters, flops[0])
+            elif members:
+                points = [centre(final, masters, name) for name in members]
+                point = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+            else:
+                faults.append(f"{island} has no placed cell")
+                continue
+
+            own = []
+            for flop in flops:
+                if flop in used:
+                    continue
+                net = final["pin_net"].get((flop, clock_pin))
+                if net not in tree or clock_trace(final, masters, net, port, root_allowed):
+                    continue
+                driver = tree[net][0]
+                fanout = len(final["nets"][net]) - 1
+                reach = None if driver == "PIN" else \
+                    distance(centre(final, masters, driver), centre(final, masters, flop))
+                own.append((flop, net, fanout, reach))
+            nearest = min(((distance(leaf_point, point), net, fanout) for net, fanout, leaf_point in with_room),
+                          default=None)
+
+            if own:
+                flop, net, fanout, reach = own[0]
+                flop_count += 1
+                own_text = (f"{flop[len(island) + 1:]:12}{net:24}{fanout:>6}"
+                            + (f"{'root':>8}" if reach is None else f"{reach:>8.1f}"))
+            else:
+                own_text = f"{'-':12}{'-':24}{'-':>6}{'-':>8}"
+            near_text = "-" if nearest is None else f"{nearest[1]:24}{nearest[2]:>6}{nearest[0]:>8.1f}"
+            print(f"{island:20}{own_text}  {near_text}")
+            if not own and (nearest is None or nearest[0] > leaf_reach + 1e-6):
+                beyond = "no leaf with room" if nearest is None else \
+                    f"its nearest leaf with room, {nearest[1]}, {nearest[0]:.1f} um away"
+                faults.append(f"{island} has no spare flop of {port}, and {beyond}")
+        print(f"FIGURE spare_{port}_flops {flop_count}")
+        by_flop += flop_count
+
+    print(f"FIGURE spare_islands_without_register {len(faults)}")
+    print_details(faults)
+    if faults:
+        print(f"FAIL registers: {len(faults)} of {island_count} islands without a spare flop of their band's clock "
+              f"or a leaf of it with room within {leaf_reach:g} um")
+        return False
+    print(f"PASS registers: each of {island_count} islands takes a register of its band's clock, {by_flop} from a "
+          f"spare flop of that clock and {island_count - by_flop} from a leaf of it with room within {leaf_reach:g} um")
+    return True
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--final", required=True, help="DEF of the final layout")
@@ -596,16 +767,28 @@ def main():
     parser.add_argument("--control-fraction", type=float, required=True, help="of the reach, in the control bands")
     parser.add_argument("--step-um", type=float, required=True, help="pitch of the grid of the reach")
     parser.add_argument("--tie-fanout", type=int, required=True)
-    parser.add_argument("--clock-port", default="clk")
+    parser.add_argument("--clock-port", default="clk", help="clock of the spare flops but for those of --flop-clocks")
     parser.add_argument("--clock-pin", default="CLK")
+    parser.add_argument("--flop-clocks", nargs="+", required=True, metavar="REGION:PORT",
+                        help="clock of the spare flops of the islands of a region, which is also a control band")
+    parser.add_argument("--leaf-fanout", type=int, default=0, help="fanout limit of a clock leaf, 0 for none")
+    parser.add_argument("--leaf-reach-um", type=float, required=True,
+                        help="from the island's flop to the buffer of a leaf with room")
     parser.add_argument("--before-tree", action="store_true", help="the layout has no clock tree yet, so a clock may sit on the root net")
     parser.add_argument("--changes", help="change list of an engineering change, whose spare pins are held to its nets")
     parser.add_argument("--spent", nargs="*", default=[], help="functions whose reach the change may spend")
     arguments = parser.parse_args()
 
     try:
-        if min(arguments.step_um, arguments.reach_um, arguments.control_fraction, arguments.tie_fanout) <= 0:
-            raise Unreadable("the step, reach, control fraction and tie fanout must be positive")
+        if min(arguments.step_um, arguments.reach_um, arguments.control_fraction, arguments.tie_fanout,
+               arguments.leaf_reach_um) <= 0 or arguments.leaf_fanout < 0:
+            raise Unreadable("the step, reaches, control fraction and tie fanout must be positive")
+        clocks = {"pin": arguments.clock_pin, "default": arguments.clock_port, "by_region": {}}
+        for word in arguments.flop_clocks:
+            region, _, port = word.partition(":")
+            if not port or region not in arguments.control_bands:
+                raise Unreadable(f"--flop-clocks {word}: not REGION:PORT with a control band as the region")
+            clocks["by_region"][region] = port
         masters = read_lefs(arguments.lef)
         spares = read_list(arguments.list)
         core, bands = read_boxes(arguments.bands, arguments.floorplan, arguments.control_bands)
@@ -629,10 +812,11 @@ def main():
         "content": check_content(spares, final),
         "reach": check_reach(spares, final, masters, core, bands, arguments.control_bands, arguments.reach_um,
                              arguments.reach_um * arguments.control_fraction, arguments.step_um, used,
-                             set(arguments.spent)),
-        "tie-off": check_tie_off(spares, final, masters, arguments.clock_port, arguments.clock_pin,
-                                 arguments.tie_fanout, arguments.before_tree, used),
+                             set(arguments.spent), clocks),
+        "tie-off": check_tie_off(spares, final, masters, clocks, arguments.tie_fanout, arguments.before_tree, used),
         "placement": check_placement(spares, placed, final),
+        "registers": check_registers(spares, final, masters, clocks, arguments.leaf_fanout, arguments.leaf_reach_um,
+                                     arguments.before_tree, used),
     }
     failed = [part for part, good in results.items() if not good]
     if failed:

@@ -804,7 +804,7 @@ Content
 
 A metal-only fix on this block rewires select and decode logic, a register's next state, or a few bits of a stored word.
 The engineering change of release 1.2 shows the mix: read-data select in ``apb_regs``, the entry select of ``llr_store``, the scaling and select logic of ``output_stage`` and a few registers in each.
-An island therefore holds the gates from which such logic is built, and one scan flip-flop of ``clk``.
+An island therefore holds the gates from which such logic is built, and one scan flip-flop, of ``pclk`` in the north band and of ``clk`` elsewhere.
 
 .. list-table::
    :header-rows: 1
@@ -841,7 +841,7 @@ An island therefore holds the gates from which such logic is built, and one scan
      - none in the kit
      - 1 ``mux2_1``
      - a select in one cell
-   * - scan flip-flop of ``clk``
+   * - scan flip-flop, of ``pclk`` in the north islands and of ``clk`` in the others
      - 1 ``SDFHx1``
      - 1 ``sdfrbpq_1``
      - a new register or a pipeline stage
@@ -945,68 +945,116 @@ Outputs are left open.
 Spare flip-flops
 """"""""""""""""
 
-The spare flip-flops are ungated sinks of ``clk``.
-Their clock pins join the root net in the place stage, so the tree builder balances them with the other registers, and a metal-only change that uses one touches only its data input and output.
+The registers of the north band, those of ``apb_regs``, the ``pclk`` side of ``config_sync`` and the ``pclk`` reset synchronizer, run on ``pclk``.
+The spare flip-flop of each north island is therefore an ungated sink of ``pclk``, and those of the other islands are ungated sinks of ``clk``.
+Their clock pins join the root net of their clock in the place stage, so the tree builder gives each of them a leaf and balances it with the other registers, and a metal-only change that uses one touches only its data input and output.
 A tied clock would save their clock power, but a later connection to a leaf would change that leaf's load and skew, and on IHP, whose leaves are built to the Liberty fanout of 8, it could break the limit.
 They do not carry dont_touch, because the tree builder refuses a dont_touch sink.
 Their data, scan and scan-enable inputs are tied low, and they stand in no scan chain, so the chains and their lengths are those of the design, and the scan shift check shifts every chain as before.
 A used spare flip-flop joins a chain only through the change that uses it.
 
-The registers of the north band, those of ``apb_regs`` and the ``pclk`` side of ``config_sync``, run on ``pclk``.
-A spare flip-flop becomes a register of ``pclk`` when its clock pin moves in metal from its ``clk`` leaf to a ``pclk`` leaf within reach.
+A new ``pclk`` register in the north band takes the flip-flop of the nearest north island.
+A second one in the same place, or a register of the other clock, is made from a spare flip-flop by moving its clock pin in metal to a leaf of the wanted clock within reach.
 On IHP the leaf must have room under the Liberty fanout limit of 8, and its buffer must stand within 60 um of the flip-flop, the distance at which the engineering change of release 1.2 kept the clock-pin slew under 150 ps after a farther buffer had given 208 ps.
+The ASAP7 Liberty sets no fanout limit, so any leaf has room, and its buffer must stand within the north band's reach of 12.5 um, which adds about 2 fF of wire (section Size).
+Both distances are taken between the centres of the buffer and the flip-flop, as a wire runs.
 The moved pin's slew at the typical corner must stay under sign-off's 150 ps (ASAP7 60 ps), and its arrival within the spread that sign-off allows the registers of the ports.
-The change stage (section Engineering change of release 1.3.1) allows this one move of a spare clock pin, from a clock net to another clock net, and sign-off's frozen clock tree then lists the moved sink as an exception with its reason.
-On the 1.3 layouts every ASAP7 north island has a ``pclk`` leaf buffer within 1 to 8 um, and every IHP north island but one has a leaf with room within 60 um.
+The change stage of commit a8fbb3b (section Metal-only changes) allows this one move of a spare clock pin, from a clock net to another clock net, and sign-off's frozen clock tree then lists the moved sink as an exception with its reason.
+A trial move on the 1.3 layouts, outside the release, hung ``spare_north_0_1_flop_0`` on ``clknet_leaf_1_pclk`` (ASAP7, 5.3 um away) and ``clknet_leaf_2_pclk`` (IHP, 43.1 um away): two nets were routed again without a violation, and the moved pin had a slew of 20.8 ps and 49 ps at the slow corner and an arrival within 1 ps of the other registers of its leaf.
 
-.. list-table:: Nearest ``pclk`` leaf with room to each IHP north island's flip-flop, release 1.3
+With every spare flip-flop on ``clk``, a ``pclk`` register could only be made by such a move, and the IHP tree left little room for it.
+In release 1.3 island ``spare_north_0_4`` had no ``pclk`` leaf with room within 60 um, since the nearest, ``clknet_leaf_6_pclk``, stood 232.7 um away, and the ``pclk`` leaves had room for 10 more sinks in all.
+With the RTL of release 1.3.1 taken into the sources, the same flow left room for 2, and six of the seven IHP north islands had no such leaf.
+With the north flip-flops on ``pclk`` every north island holds a ``pclk`` register of its own on both kits.
+The figures below were printed by ``make check-spares`` on the final layouts of ``make final`` at commit 5e9417f, with the north flip-flops on ``pclk`` and without, and those of release 1.3 on a rebuild of commit 57ab677.
+
+.. list-table:: The ``pclk`` tree on the final layouts
+   :header-rows: 1
+
+   * - figure
+     - ASAP7, all spare flip-flops on ``clk``
+     - ASAP7, north flip-flops on ``pclk``
+     - IHP, all spare flip-flops on ``clk``
+     - IHP, north flip-flops on ``pclk``
+   * - sinks
+     - 110
+     - 116
+     - 110
+     - 117
+   * - leaves
+     - 6
+     - 5
+     - 14
+     - 15
+   * - sinks of the leaves
+     - 20, 20, 18, 18, 17, 17
+     - 24, 24, 23, 23, 22
+     - 8 on thirteen leaves, 6
+     - 8 on fourteen leaves, 5
+   * - room under the fanout limit of 8
+     - no limit
+     - no limit
+     - 2
+     - 3
+
+.. list-table:: Leaf of each north island's ``pclk`` flip-flop with its sinks and the distance to its buffer, and on IHP with all spare flip-flops on ``clk`` the nearest ``pclk`` leaf with room
    :header-rows: 1
 
    * - island
-     - leaf
-     - sinks
-     - distance to its buffer
+     - ASAP7
+     - IHP
+     - IHP, all on ``clk``
    * - ``spare_north_0_0``
-     - ``clknet_leaf_0_pclk``
-     - 7
-     - 30 um
+     - ``clknet_leaf_0_pclk``, 24, 5.3 um
+     - ``clknet_leaf_0_pclk``, 5, 21.2 um
+     - ``clknet_leaf_0_pclk``, 6, 45.4 um
    * - ``spare_north_0_1``
-     - ``clknet_leaf_2_pclk``
-     - 5
-     - 38 um
+     - ``clknet_leaf_0_pclk``, 24, 14.6 um
+     - ``clknet_leaf_2_pclk``, 8, 17.9 um
+     - ``clknet_leaf_0_pclk``, 6, 148.6 um
    * - ``spare_north_0_2``
-     - ``clknet_leaf_4_pclk``
-     - 7
-     - 28 um
+     - ``clknet_leaf_1_pclk``, 24, 9.5 um
+     - ``clknet_leaf_5_pclk``, 8, 40.0 um
+     - ``clknet_leaf_0_pclk``, 6, 342.5 um
    * - ``spare_north_0_3``
-     - ``clknet_leaf_6_pclk``
-     - 6
-     - 33 um
+     - ``clknet_leaf_2_pclk``, 23, 5.2 um
+     - ``clknet_leaf_7_pclk``, 8, 40.0 um
+     - ``clknet_leaf_0_pclk``, 6, 536.9 um
    * - ``spare_north_0_4``
-     - ``clknet_leaf_6_pclk``, since leaves 8 and 9 nearby hold 8
-     - 6
-     - 227 um, too far
+     - ``clknet_leaf_3_pclk``, 23, 4.8 um
+     - ``clknet_leaf_9_pclk``, 8, 18.0 um
+     - ``clknet_leaf_0_pclk``, 6, 730.8 um
    * - ``spare_north_0_5``
-     - ``clknet_leaf_11_pclk``
-     - 7
-     - 50 um
+     - ``clknet_leaf_4_pclk``, 22, 4.8 um
+     - ``clknet_leaf_10_pclk``, 8, 69.2 um
+     - ``clknet_leaf_0_pclk``, 6, 924.7 um
    * - ``spare_north_0_6``
-     - ``clknet_leaf_13_pclk``
-     - 7
-     - 9 um
+     - no such island
+     - ``clknet_leaf_13_pclk``, 8, 8.3 um
+     - ``clknet_leaf_0_pclk``, 6, 1,118.6 um
 
-A ``pclk`` register near ``spare_north_0_4`` therefore takes the flip-flop of ``spare_north_0_3`` or ``spare_north_0_5``, and the IHP ``pclk`` leaves have room for 10 more sinks in all, so the band can take the one or two registers of a fix, not many more.
-A trial move on the 1.3 layouts, outside the release, hung ``spare_north_0_1_flop_0`` on ``clknet_leaf_1_pclk`` (ASAP7) and ``clknet_leaf_2_pclk`` (IHP): two nets were routed again without a violation, and the moved pin had a slew of 20.8 ps and 49 ps at the slow corner and an arrival within 1 ps of the other registers of its leaf.
-By the Liberty's internal power at the typical corner a spare flip-flop draws about 0.8 uW on ASAP7 and 4.8 uW on IHP at full clock rate, so the 40 and 53 of them draw about 0.03 mW (0.2% of the block) and 0.25 mW (0.3%).
-The leaves of the tree that drive them add to this, and the measured figures are in the run record of the spare cells.
+On ASAP7 the tree builder hangs each north flip-flop on a leaf whose buffer stands 4.8 to 14.6 um away, and the nearest ``pclk`` leaf buffer stands 4.8 to 10.3 um from each island's flip-flop, within the 12.5 um reach, so a second ``pclk`` register can be made by a clock move in every north island.
+The IHP tree builder fills 14 of the 15 leaves to the limit of 8, so only ``spare_north_0_0`` keeps a leaf with room within 60 um.
+A second ``pclk`` register near another IHP north island takes the flip-flop of the next island, one grid pitch of 194 um away.
+The band holds six (ASAP7) or seven (IHP) ``pclk`` flip-flops, more than twice the two of its fix (section Size).
+The flip-flops of ``clk`` cover the rest of the core within 22.90 um (ASAP7) and 232.07 um (IHP), within its reach, and stand up to 24.42 um and 250.97 um from points of the north band, which the ``pclk`` flip-flops cover within 11.29 um and 112.35 um.
+A ``clk`` register in the north band therefore takes a ``clk`` flip-flop at up to that distance, or a north flip-flop whose clock pin moves to a ``clk`` leaf.
+On these layouts sign-off's slack, clock and electrical checks passed on both kits.
+
+By the Liberty's internal power at the typical corner a spare flip-flop draws about 0.8 uW on ASAP7 and 4.8 uW on IHP at the rate of ``clk``, so the 40 and 53 of them draw at most about 0.03 mW (0.2% of the block) and 0.25 mW (0.3%).
+Each of the six and seven on ``pclk`` draws about a tenth (ASAP7) or a fifth (IHP) of that, at the rate of ``pclk``.
+The leaves of the tree that drive them add to this, and the measured figures of release 1.3 are in the run record of the spare cells.
 
 Check
 """""
 
 ``make check-spares``, one of the project checks of ``make signoff``, reads the final DEF, the placed DEF and the flow's spare list (``build/KIT/spares.txt``).
 It counts spares by function and island, and finds for each function the core point farthest from a spare of that function, over the whole core and over the control bands, against the reach above.
-It confirms that every spare input is on a tie net of its island, but for a flip-flop's clock, which must be on the ``clk`` tree, that every spare output is unloaded, and that each spare of the placed DEF stands in the final one with the same cell, place and orientation.
-CI runs the same check on the placed layout, where the spares already stand fixed, so a grid that misses its reach fails before any routing.
+It holds the flip-flops of ``clk`` to the reach over the core outside the north band and over the west, east and mac bands, and those of ``pclk`` over the north band.
+It confirms that every spare input is on a tie net of its island, but for a flip-flop's clock, which must be on the tree of its island's clock, that every spare output is unloaded, and that each spare of the placed DEF stands in the final one with the same cell, place and orientation.
+For each north island it gives the ``pclk`` flip-flop with its leaf, the leaf's sinks and the distance to the leaf's buffer, and the nearest ``pclk`` leaf with room, and it fails an island that has neither a spare flip-flop on the ``pclk`` tree nor a ``pclk`` leaf with room within the reach above.
+With every spare flip-flop on ``clk`` it fails ``spare_north_0_4`` on the IHP layout of release 1.3, and six north islands on the IHP layout of commit 5e9417f.
+CI runs the same check on the placed layout, where the spares already stand fixed and the flip-flops' clocks are on the root nets, so a grid that misses its reach fails before any routing.
 The floorplan check also holds every listed spare at its place in the placed DEF and counts the spares in the placed utilization.
 Sign-off needs no entry for the spares or their ties, and its configuration lists none: equivalence, structure and the electrical checks pass with them as they stand.
 

@@ -56,6 +56,8 @@ export SPARE_REACH_UM := 25
 export SPARE_ROWS := 2
 export SPARE_TIE_FANOUT := 8
 export SPARE_TIE_HIGH_PINS :=
+# the flops of the north islands on pclk, which clocks that band's registers, the others on clk
+export SPARE_FLOP_CLOCKS := north:pclk
 
 # the library times in picoseconds
 export TIME_UNIT_NS := 0.001

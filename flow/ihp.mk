@@ -48,6 +48,8 @@ export SPARE_REACH_UM := 250
 export SPARE_ROWS := 3
 export SPARE_TIE_FANOUT := 8
 export SPARE_TIE_HIGH_PINS := RESET_B
+# the flops of the north islands on pclk, which clocks that band's registers, the others on clk
+export SPARE_FLOP_CLOCKS := north:pclk
 
 # picture: pins and the top straps
 export IMAGE_LAYERS := Metal2 Metal3 TopMetal2

@@ -104,7 +104,7 @@ def main():
             handle.write(f"  {{{function} {master} {count}}}\n")
         handle.write("}\nset spare_islands {\n")
         for island in islands:
-            handle.write(f"  {{{island['name']} {island['x']} {island['y']}}}\n")
+            handle.write(f"  {{{island['name']} {island['x']} {island['y']} {island['region']}}}\n")
         handle.write("}\n")
     for region in regions:
         print(f"spares: {region['region']} {region['columns']} x {region['rows']} islands, pitch "

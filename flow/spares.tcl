@@ -1,14 +1,25 @@
 # Spare cells for metal-only changes, placed after global placement in the islands that spares.py lays
 # out. Every cell is fixed where it stands, so that legalization moves the logic round it. Combinational
 # spares and the ties keep dont_touch. The flops do not, since the tree builder refuses a dont_touch
-# sink. They hang on the clk root as ungated sinks, outside the scan chains.
+# sink. They hang as ungated sinks on the root of their region's clock, outside the scan chains.
 source $build/spares_plan.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set db [ord::get_db]
 set tie_fanout $::env(SPARE_TIE_FANOUT)
 set tie_high_pins $::env(SPARE_TIE_HIGH_PINS)
-set clock_net [[$block findBTerm clk] getNet]
+
+# flop clock by region, clk where none is named
+set flop_clocks {}
+foreach word $::env(SPARE_FLOP_CLOCKS) {
+  lassign [split $word :] region port
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL"} {
+    error "no clock port $port for the spare flops of $region"
+  }
+  dict set flop_clocks $region [$bterm getNet]
+}
+set default_clock [[$block findBTerm clk] getNet]
 
 # rows by their lower edge, and the fixed cells that each row already holds
 set rows {}
@@ -66,8 +77,10 @@ puts $list_file "# island function instance master x_um y_um orient"
 set island_count 0
 set cell_count 0
 set spare_area 0.0
+set flop_count {}
 foreach island $spare_islands {
-  lassign $island island_name x_um y_um
+  lassign $island island_name x_um y_um region
+  set clock_net [expr {[dict exists $flop_clocks $region] ? [dict get $flop_clocks $region] : $default_clock}]
 
   # the island's cells, widest first, shared out over its rows
   set members {}
@@ -132,7 +145,7 @@ foreach island $spare_islands {
     }
   }
 
-  # inputs on the island's ties, at most tie_fanout each, flops' clocks on clk
+  # inputs on the island's ties, at most tie_fanout each, flops' clocks on the region's clock
   set low_ties {}
   set high_ties {}
   set low_pins {}
@@ -154,6 +167,7 @@ foreach island $spare_islands {
       }
       if {[$mterm getName] eq "CLK"} {
         $iterm connect $clock_net
+        dict incr flop_count [$clock_net getName]
       } elseif {[$mterm getName] in $tie_high_pins} {
         lappend high_pins $iterm
       } else {
@@ -193,3 +207,6 @@ foreach island $spare_islands {
 close $list_file
 connect_supplies
 puts [format "spares: %d islands, %d cells, %.2f um2" $island_count $cell_count $spare_area]
+dict for {clock count} $flop_count {
+  puts "spares: $count flops on $clock"
+}

@@ -79,8 +79,18 @@ def window(vcd, target, start_ns, end_ns):
     scale_ns = None
     values = {}
     header = []
+    dropped = set()
     with open(vcd) as source, open(target, "w") as out:
         for line in source:
+            # The bench's real variables carry no power, and the power tool takes an identifier that starts with
+            # '#' after a real or vector value for a timestamp, so they are left out, and such a vector fails.
+            fields = line.split()
+            if len(fields) >= 4 and fields[0] == "$var":
+                if fields[1] in ("real", "realtime"):
+                    dropped.add(fields[3])
+                    continue
+                if fields[3].startswith("#") and fields[2] != "1":
+                    raise Unreadable(f"{vcd}: vector {fields[4]} has the identifier {fields[3]}, which reads as a timestamp")
             header.append(line)
             if line.startswith("$timescale"):
                 block = line
@@ -123,6 +133,8 @@ def window(vcd, target, start_ns, end_ns):
                 code = parts[1]
             else:
                 code = text[1:]
+            if code in dropped:
+                continue
             if started:
                 out.write(line)
             values[code] = text
@@ -250,9 +262,10 @@ def main():
             window(vcd, os.path.join(arguments.work, f"{name}.vcd"), *windows[name])
         # the whole run, which is the window of the sign-off command's power figure
         windows["workload"] = (0.0, end_ns(vcd))
+        window(vcd, os.path.join(arguments.work, "workload.vcd"), *windows["workload"])
         results = {}
         for name in windows:
-            process, log_path = power(arguments, vcd if name == "workload" else os.path.join(arguments.work, f"{name}.vcd"), name)
+            process, log_path = power(arguments, os.path.join(arguments.work, f"{name}.vcd"), name)
             if process.wait(timeout=1800) != 0:
                 raise Unreadable(f"OpenROAD failed, see {log_path}")
             results[name] = read_power(log_path)

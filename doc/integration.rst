@@ -544,18 +544,19 @@ Every spare is fixed in place, and the combinational spares and their ties carry
 
 ASAP7 has 40 islands of 16 cells and IHP 53 islands of 19 cells.
 Every function lies within 25 um (ASAP7) or 250 um (IHP) of any point of the core, counted as the sum of the x and y distances, and within half of that in the west, east, MAC and north bands.
-``make check-spares`` measures this on the final layout (ASAP7 23.2 um and 11.7 um, IHP 235.5 um and 116.8 um at worst).
+``make check-spares`` measures this on the final layout (release 1.4: ASAP7 23.2 um and 11.7 um, IHP 236.1 um and 116.3 um at worst).
 
 Every spare input is tied to a tie cell of its own island, low except the reset of an IHP flip-flop, which is tied high.
 Outputs are open.
-The spare flip-flops are ungated sinks of the ``clk`` tree, with their data, scan and scan-enable inputs tied low, and they stand in no scan chain.
+The spare flip-flop of each north island is an ungated sink of the ``pclk`` tree, since the north band's registers run on ``pclk``, and those of the other islands are ungated sinks of the ``clk`` tree.
+Their data, scan and scan-enable inputs are tied low, and they stand in no scan chain.
 
 A metal-only change uses them as follows.
 The change starts from the final database of this release, which ``make`` rebuilds from the release's own files.
 Each gate takes the island with the least wire to its pins among the islands that keep a spare of its function after the change, so that the band keeps its reach for every function of which an island holds two, and only where the slack of the path allows the longer wire.
 It moves each used input from its tie net to the logic that drives it and joins each used output to its loads, in the metal and via layers only.
-A used flip-flop that serves as a register of ``clk`` keeps its clock, which the tree already balances, so only its data input and output change.
-A register of ``pclk`` moves the flip-flop's clock pin to a ``pclk`` leaf within reach that has room under the IHP fanout limit of 8 and whose buffer stands within 60 um, after which the leaf's slew and the register's arrival are checked and sign-off's frozen clock tree lists the moved sink as an exception (Fustian-SOVA specification, section Spare cells).
+A used flip-flop that serves as a register of its own clock keeps that clock, which the tree already balances, so only its data input and output change, and a new ``pclk`` register in the north band takes the flip-flop of the nearest north island.
+A second such register, or a register of the other clock, moves the flip-flop's clock pin to a leaf of the wanted clock within reach that has room under the IHP fanout limit of 8 and whose buffer stands within 60 um (IHP) or 12.5 um (ASAP7), after which the leaf's slew and the register's arrival are checked and sign-off's frozen clock tree lists the moved sink as an exception (Fustian-SOVA specification, section Spare cells).
 A register that the design resets takes its synchronous reset through a gate at its data input, as the design's own registers do, because the flip-flop's reset pin is held inactive.
 A used flip-flop stays out of the scan chains unless the change also reroutes a chain through it, in which case the chain file of the views changes with it.
 Cells, their places and the base layers stay as they are, so the change is signed off against this release's layout with a ``[frozen]`` table that keeps the base layers, as any engineering change is.

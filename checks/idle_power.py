@@ -74,23 +74,29 @@ def read_run(log_path, returncode):
     return figures, passed, failing, log_path
 
 
+# identifiers for those that start with '#', longer than any that a simulator gives to under 78 million variables
+RENAMED_PREFIX = "~~~~"
+
+
 def window(vcd, target, start_ns, end_ns):
     """The part of the VCD between two times, rebased to start at 0, with every value as it stands at the start."""
     scale_ns = None
     values = {}
     header = []
     dropped = set()
+    renamed = {}
     with open(vcd) as source, open(target, "w") as out:
         for line in source:
-            # The bench's real variables carry no power, and the power tool takes an identifier that starts with
-            # '#' after a real or vector value for a timestamp, so they are left out, and such a vector fails.
+            # The bench's real variables carry no power, and the power tool can take an identifier that starts
+            # with '#' for a timestamp, so the real variables are left out and such identifiers renamed.
             fields = line.split()
             if len(fields) >= 4 and fields[0] == "$var":
                 if fields[1] in ("real", "realtime"):
                     dropped.add(fields[3])
                     continue
-                if fields[3].startswith("#") and fields[2] != "1":
-                    raise Unreadable(f"{vcd}: vector {fields[4]} has the identifier {fields[3]}, which reads as a timestamp")
+                if fields[3].startswith("#"):
+                    code = renamed.setdefault(fields[3], f"{RENAMED_PREFIX}{len(renamed)}")
+                    line = line.replace(f" {fields[3]} ", f" {code} ", 1)
             header.append(line)
             if line.startswith("$timescale"):
                 block = line
@@ -135,6 +141,9 @@ def window(vcd, target, start_ns, end_ns):
                 code = text[1:]
             if code in dropped:
                 continue
+            if code in renamed:
+                text = text[:len(text) - len(code)] + renamed[code]
+                line = text + "\n"
             if started:
                 out.write(line)
             values[code] = text

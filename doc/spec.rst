@@ -1150,7 +1150,7 @@ The grid uses 2.2 um TopMetal1 straps and 6.0 um TopMetal2 straps at 75.6 um for
 TopMetal2 is the top layer, so the chip can reach the straps only at their ends, and they run to the west and east die edges.
 Fed at both ends only, the block's drop roughly doubles but stays within a quarter of the limit, and the chip's grid may add the rest.
 
-.. list-table:: Static drop at full load on the typical supply, the block's and the chip's share (release 1.3 layouts)
+.. list-table:: Static drop at full load on the typical supply, the block's and the chip's share (release 1.4 layouts)
    :header-rows: 1
 
    * - kit and rail
@@ -1160,26 +1160,27 @@ Fed at both ends only, the block's drop roughly doubles but stays within a quart
      - block's drop, fed at the die edge only (analysis)
    * - ASAP7 VDD
      - 3%, 21.0 mV of 0.7 V
-     - 2.43%, 17.0 mV
-     - 0.57%, 4.0 mV
-     - 3.75%, 26.3 mV, over the limit
+     - 0.75%, 5.24 mV
+     - 2.25%, 15.8 mV
+     - 2.21%, 15.5 mV, over the block's share of 1.5%
    * - ASAP7 VSS
      - 3%, 21.0 mV
-     - 2.73%, 19.1 mV
-     - 0.27%, 1.9 mV
-     - 3.72%, 26.0 mV, over the limit
+     - 0.72%, 5.01 mV
+     - 2.28%, 16.0 mV
+     - 2.18%, 15.3 mV, over the block's share of 1.5%
    * - IHP VDD
      - 2%, 24.0 mV of 1.2 V
-     - 0.19%, 2.31 mV
-     - 1.81%, 21.7 mV, or 1.60%, 19.2 mV at the die edge
-     - 0.40%, 4.83 mV
+     - 0.19%, 2.27 mV
+     - 1.81%, 21.7 mV, or 1.65%, 19.8 mV at the die edge
+     - 0.35%, 4.24 mV
    * - IHP VSS
      - 2%, 24.0 mV
-     - 0.21%, 2.48 mV
-     - 1.79%, 21.5 mV, or 1.58%, 19.0 mV at the die edge
-     - 0.42%, 4.99 mV
+     - 0.15%, 1.82 mV
+     - 1.85%, 22.2 mV, or 1.65%, 19.9 mV at the die edge
+     - 0.35%, 4.15 mV
 
-The chip connects along the M9 straps on ASAP7 and at the die edge on IHP, so the chip's share is the fourth column on ASAP7 and the smaller figure of that column on IHP.
+On the layouts of release 1.3 the ASAP7 block dropped 2.43% on VDD and 2.73% on VSS fed along its straps, and 3.75% and 3.72% fed at the die edge.
+The chip connects at Pad-layer crossings along the M9 straps on ASAP7, whose strap drop at a crossing pitch of 20 um comes out of the fourth column, and at the die edge on IHP, so the chip's share is the smaller figure of that column on IHP.
 
 Threshold voltage
 -----------------

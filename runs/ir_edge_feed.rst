@@ -314,6 +314,60 @@ near that buffer and not in the straps. It stays within the limit. The conclusio
 fed at the die edge, so the chip connects along the M9 straps, and the IHP block fed at both ends
 leaves 1.58 % (19.0 mV) of the worse rail to the chip.
 
+Layouts of release 1.4
+----------------------
+
+The same analysis ran on the final layouts of release 1.4, with ``make KIT=asap7 ir-edge-feed`` and
+``make KIT=ihp ir-edge-feed`` at commit c06c16c on the layouts of d99ea77. The ASAP7 grid now has 16
+M9 straps of 0.8 um for each net (specification, section Power grid), so each strap carries half
+the current of release 1.3 at twice the resistance per um. Feeding at both ends adds 1.46 % on each
+rail, against 1.32 % and 0.99 % on release 1.3, while the grid below the straps now takes far less.
+
+.. code-block:: text
+
+   asap7 both  VDD: 2.2131 % (at most 3), 15.5 mV at u_acs_array.metric_gate[13].u_gate.u_cell (36.18, 47.79)
+               VSS: 2.184 % (at most 3), 15.3 mV at clkbuf_0_clk (59.13, 44.82)
+   asap7 one   VDD: 5.9889 % (at most 3), 41.9 mV at clkbuf_leaf_5_clk (37.044, 69.39)
+               VSS: 6.0279 % (at most 3), 42.2 mV at clkbuf_leaf_5_clk (37.044, 69.66)
+   ihp both    VDD: 0.35342 % (at most 2), 4.24 mV at clkbuf_4_1__f_clk (707.28, 552.387)
+               VSS: 0.34558 % (at most 2), 4.15 mV at _4884_ (604.91, 472.252)
+   ihp one     VDD: 0.86033 % (at most 2), 10.3 mV at clkbuf_2_1__f_u_rea_array_slice_4__u_column__0003_ (1061.74, 317.096)
+               VSS: 0.84258 % (at most 2), 10.1 mV at clkbuf_leaf_66_clk (1290.9, 540.845)
+
+.. list-table:: Worst drop, along the straps (whole runs with ``--record``) / fed at both ends / at one end, release 1.4
+   :header-rows: 1
+
+   * - kit
+     - rail
+     - along the straps
+     - both ends
+     - one end
+   * - ASAP7
+     - VDD
+     - 0.75 %
+     - 2.21 %
+     - 5.99 %
+   * - ASAP7
+     - VSS
+     - 0.72 %
+     - 2.18 %
+     - 6.03 %
+   * - IHP
+     - VDD
+     - 0.19 %
+     - 0.35 %
+     - 0.86 %
+   * - IHP
+     - VSS
+     - 0.15 %
+     - 0.35 %
+     - 0.84 %
+
+Fed at both ends the ASAP7 block now stays under the 3 % limit, but above its own share of 1.5 %,
+and leaves the chip 0.8 %, so the chip still connects along the M9 straps, at Pad-layer crossings at
+most 20 um apart (integration notes, section Power). The IHP block fed at both ends leaves 1.65 % of
+the worse rail to the chip.
+
 Not run
 -------
 

@@ -17,8 +17,9 @@ and area by unit and class), ``acs_repair_gap.rst`` (IHP ACS paths from synthesi
 ``release_1_1.rst`` (release 1.1), ``handoff_1_1.rst`` (hand-off checks on release 1.1),
 ``eco_1_2.rst`` (engineering change of release 1.2), ``release_1_2.rst`` (release 1.2),
 ``spares_1_3.rst`` (spare cells of release 1.3), ``release_1_3.rst`` (release 1.3),
-``eco_1_3_1.rst`` (engineering change of release 1.3.1), ``release_1_3_1.rst`` (release 1.3.1) and
-``ir_grid_1_3_1.rst`` (static drop of the ASAP7 grid on the layouts of release 1.3.1).
+``eco_1_3_1.rst`` (engineering change of release 1.3.1), ``release_1_3_1.rst`` (release 1.3.1),
+``ir_grid_1_3_1.rst`` (static drop of the ASAP7 grid on the layouts of release 1.3.1), ``grid_1_4.rst``
+(power grid of release 1.4) and ``release_1_4.rst`` (release 1.4).
 
 .. list-table::
    :header-rows: 1
@@ -680,3 +681,30 @@ and area by unit and class), ``acs_repair_gap.rst`` (IHP ACS paths from synthesi
      -
      - 0
      - 765,815 um2
+   * - ASAP7 grid of release 1.4, first attempt: stacks at 7.356 um for each net, drop 0.816% and 0.755% (record: Power grid of release 1.4)
+     - ASAP7
+     - 8_final
+     - +12.5 ps (flow)
+     - 0
+     - +9.8 ps (flow)
+     - 0
+     - 0
+     -
+   * - release 1.4 layouts at d99ea77, whole sign-off with ``--record``: SIGNOFF PASS, goal of 1.5% met, drop 0.749% (the same record)
+     - ASAP7
+     - whole run
+     - +24.3 ps (sign-off)
+     - 0
+     - +7.6 ps (sign-off)
+     - 0
+     - 0
+     - 4,969 um2
+   * - release 1.4 layouts at d99ea77, whole sign-off with ``--record``: SIGNOFF PASS, drop 0.19%
+     - IHP
+     - whole run
+     - +0.133 ns (sign-off)
+     - 0
+     - +0.090 ns (sign-off)
+     - 0
+     - 0
+     - 766,010 um2

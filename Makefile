@@ -261,11 +261,12 @@ $(VIEW_WORK)/%.sdc: constraints/$(KIT)/%.sdc
 
 # each model as the layout tool writes it, then with the kit's margin on its port arcs
 define view_model
-$(V)/$(TOP)_$(1)_$(2).lib: $(B)/$(FINAL).odb $(V)/$(TOP)_$(2).spef $(VIEW_WORK)/$(1).sdc flow/views.tcl flow/model_margin.py \
+$(V)/$(TOP)_$(1)_$(2).lib: $(B)/$(FINAL).odb $(V)/$(TOP)_$(2).spef $(VIEW_WORK)/$(1).sdc flow/views.tcl flow/model_margin.py flow/$(KIT)_route.mk \
   $(filter $(VIEW_LIBERTY)/%,$(VIEW_LIBS_$(2)))
 	VIEW_LIBS='$(VIEW_LIBS_$(2))' VIEW_INPUT=$(B)/$(FINAL).odb VIEW_SPEF=$(V)/$(TOP)_$(2).spef VIEW_SDC=$(VIEW_WORK)/$(1).sdc \
 	  VIEW_NAME=$(TOP)_$(KIT)_$(1)_$(2) VIEW_LIB=$(VIEW_WORK)/$(1)_$(2).lib $$(call LAYOUT,$(VIEW_WORK)/$(1)_$(2).log) flow/views.tcl > /dev/null
-	python3 flow/model_margin.py --margin-ns $(VIEW_MARGIN_NS) $(VIEW_WORK)/$(1)_$(2).lib $$@
+	python3 flow/model_margin.py --margin-ns $(VIEW_MARGIN_NS) --late-output-margin-ns $(VIEW_LATE_OUTPUT_MARGIN_NS) \
+	  $(VIEW_WORK)/$(1)_$(2).lib $$@
 endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_model,$(mode),$(corner)))))
 

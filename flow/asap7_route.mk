@@ -48,6 +48,7 @@ SIGNOFF_CORNER_fast := FF
 # The layout tool's models missed flat timing on sign-off's parasitics by up to 3.5 ps on the optimistic side, so
 # every port arc is moved by about half a percent of the clock period to the pessimistic side.
 VIEW_MARGIN_NS := 0.005
+VIEW_LATE_OUTPUT_MARGIN_NS := $(VIEW_MARGIN_NS)
 # Sign-off times with copies of the sequential libraries in which the clock arc of an enabled clock gate has no
 # condition, since the timer otherwise passes no edge through a gate whose test enable is held at 1. The views'
 # models and their check read the same copies.

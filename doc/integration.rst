@@ -10,7 +10,7 @@ Each instance sits between the radio's iterative MIMO demapper and its MAC inter
 Every figure in this document was measured on the routed layout of the block itself.
 The block has no macros, so no figure rests on an abstract or on a typical-only model.
 The chip's own analyses that read the abstract or the timing models do rest on them, as the view table states.
-The figures come from the final layouts of release 1.3, a full implementation of the release 1.2 RTL from synthesis with spare cells, and every run below read the ASAP7 clock period of 1.0416 ns.
+The figures come from the final layouts of release 1.4, a full implementation of the release 1.4 RTL from synthesis with spare cells, and every run below read the ASAP7 clock period of 1.0416 ns.
 
 .. list-table:: Runs that the figures come from
    :header-rows: 1
@@ -18,12 +18,15 @@ The figures come from the final layouts of release 1.3, a full implementation of
    * - run
      - what was run
      - layout
-   * - release 1.3 run
-     - ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of the release commit: the whole sign-off of both levels, with power and static drop over the bench's load windows (233 to 2,026 ns on ASAP7, 624 to 9,587 ns on IHP), the hand-off views on sign-off's parasitics with their check against flat timing, and the project's own checks (run record Release 1.3)
-     - the final layouts of release 1.3, a full implementation of the release 1.2 RTL with spare cells
+   * - release 1.4 run
+     - ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` on a clean checkout of commit ffba65a: the whole sign-off of both levels, with power and static drop over the bench's load windows (233 to 2,026 ns on ASAP7, 624 to 9,587 ns on IHP), and the hand-off views on sign-off's parasitics with their check against flat timing, which failed on one IHP arc (run record Release 1.4)
+     - the final layouts of release 1.4, a full implementation of the release 1.4 RTL with spare cells
+   * - whole runs with ``--record``
+     - the whole sign-off of both levels with ``--record`` at commit d99ea77, over the same load windows, and the project's own checks on their layouts (run record Power grid of release 1.4, section Layouts of release 1.4)
+     - the layouts of commit d99ea77, whose DEFs the release 1.4 run rebuilt unchanged
    * - edge-feed analysis
-     - the power and static-drop checks of sign-off with each net fed only at the die-edge ends of its top straps (run record Static drop with die-edge feeds, section Layouts of release 1.3)
-     - the final layouts of release 1.3
+     - the power and static-drop checks of sign-off with each net fed only at the die-edge ends of its top straps (run record Static drop with die-edge feeds, section Layouts of release 1.4)
+     - the layouts of commit d99ea77
 
 Hand-off views
 --------------
@@ -121,24 +124,33 @@ The models carry no power data, so the chip's power analysis takes the figures u
 Each model's setup and hold at every input and its latest and earliest clock-to-output at every output are checked against flat timing of the hand-off netlist on the same parasitics and Liberty, with the same constraints, at each corner and mode.
 The check reads both at 20 ps (ASAP7) or 0.1 ns (IHP) of input and clock slew and at 4 fF or 10 fF of output load, and takes the inputs from the clock's edge at the block's clock port.
 A model may be later than flat timing by the tolerance below on any arc, and never earlier.
-The layout tool's own models missed flat timing on the optimistic side by up to 4.3 ps on ASAP7 and by up to 48.6 ps on IHP (the latest clock-to-output of ``pready`` at the slow corner), so every port arc carries a margin of about half a percent of the clock period on ASAP7 and about one percent on IHP.
+On the layouts of release 1.3 the layout tool's own models missed flat timing on the optimistic side by up to 4.3 ps on ASAP7 and by up to 48.6 ps on IHP (the latest clock-to-output of ``pready`` at the slow corner), so every port arc carries a margin of about half a percent of the clock period on ASAP7 and about one percent on IHP.
+On the IHP layout of release 1.4 that arc was 73.9 ps early before the margin, and the latest clock-to-output of ``llr_ready`` 53.8 ps, both counted with the late derate of 1.05 that the chip's timer applies to a model.
+Both paths, from the reset synchronizers of ``pclk`` and ``clk``, pass a NAND2 whose other input ``test_mode`` holds at 1 in ``func``, on a net with a slew of 0.59 ns at the slow corner.
+Sign-off's timer, like flat timing, takes that input's slew into the gate's output slew (0.22 ns on the path of ``pready``); the timer of the layout tool, which writes the models, leaves it out (0.12 ns), and the difference grows along the following buffers.
+The latest clock-to-output of the IHP models therefore carries a larger margin than the other arcs.
 
 .. list-table::
    :header-rows: 1
 
    * - kit
-     - margin on every port arc
+     - margin on setup, hold and the earliest clock-to-output
+     - margin on the latest clock-to-output
      - tolerance over flat timing
    * - ASAP7
+     - 5 ps
      - 5 ps
      - 25 ps
    * - IHP
      - 55 ps
+     - 85 ps
      - 100 ps
 
 The margin makes setup, hold and the latest clock-to-output later and the earliest clock-to-output earlier.
-The tolerance covers the margin and the pessimism of the layout tool's models on inputs of high fanout, which reached 17 ps on ASAP7 and 41 ps on IHP.
+The tolerance covers the margin and the pessimism of the layout tool's models on inputs of high fanout, which reached 17 ps on ASAP7 and 40 ps on IHP on the layouts of release 1.4.
+On those layouts every ASAP7 arc is 1.1 to 22.4 ps and every IHP arc 15.3 to 95.1 ps later than flat timing (setup, hold and latest clock-to-output) or earlier (earliest clock-to-output); the least IHP pessimism is that of ``pready``.
 Chip timing read through the models therefore rests on sign-off's extraction of the block and, at the check's slew and load, is pessimistic by at most the tolerance.
+A chip that times the block flat with a timer that, like the layout tool's, leaves out the slew of a pin held by case analysis sees ``pready`` up to 74 ps and ``llr_ready`` up to 54 ps earlier than sign-off does; their output budgets leave 8.75 ns and 0.88 ns of slack at the slow corner.
 Chip routing and IR analysis with the abstract see only the pins, so the block's own drop given under Power must be added to the chip's.
 
 The SDC files source a script of the sign-off command (``/opt/signoff/sdc.tcl``), which places the port budgets at the mean clock arrival at the block's registers once ``clock_tree_built`` is set.
@@ -178,7 +190,7 @@ The uncertainty in the block's constraints is 31 ps for setup and 8 ps for hold 
 The timing models give the insertion delay of each clock from its port to the block's registers.
 The neighbours' clock trees must be balanced to it, because the port budgets count from the mean arrival at the block's registers.
 
-.. list-table:: Clock insertion and shortest internal period in ``func`` (release 1.3 run, views)
+.. list-table:: Clock insertion and shortest internal period in ``func`` (release 1.4 run, views)
    :header-rows: 1
 
    * - kit
@@ -189,37 +201,37 @@ The neighbours' clock trees must be balanced to it, because the port budgets cou
    * - ASAP7
      - slow
      - 0.167 to 0.211 ns
-     - 1.029 ns
-     - 0.082 to 0.094 ns
+     - 1.019 ns
+     - 0.070 to 0.083 ns
    * - ASAP7
      - typical
-     - 0.121 to 0.152 ns
-     - 0.737 ns
-     - 0.061 to 0.070 ns
+     - 0.122 to 0.149 ns
+     - 0.736 ns
+     - 0.052 to 0.061 ns
    * - ASAP7
      - fast
-     - 0.095 to 0.119 ns
-     - 0.589 ns
-     - 0.048 to 0.056 ns
+     - 0.095 to 0.116 ns
+     - 0.585 ns
+     - 0.041 to 0.049 ns
    * - IHP
      - slow
-     - 1.235 to 1.458 ns
-     - 5.161 ns
-     - 0.537 to 0.559 ns
+     - 1.163 to 1.322 ns
+     - 5.076 ns
+     - 0.450 to 0.481 ns
    * - IHP
      - typical
-     - 0.798 to 0.933 ns
-     - 3.093 ns
-     - 0.375 to 0.380 ns
+     - 0.729 to 0.830 ns
+     - 3.082 ns
+     - 0.305 to 0.334 ns
    * - IHP
      - fast
-     - 0.541 to 0.632 ns
-     - 2.067 ns
-     - 0.265 to 0.279 ns
+     - 0.484 to 0.560 ns
+     - 2.063 ns
+     - 0.230 to 0.252 ns
 
 The shortest period is the model's minimum period of ``clk``, the period less the worst setup slack inside the block.
-The views carry sign-off's extraction, on which that slack is +12.2 ps on ASAP7 and +0.048 ns on IHP in the models.
-Sign-off measured +17.2 ps of setup and +6.2 ps of hold on ASAP7, and +0.049 ns and +0.058 ns on IHP (release 1.3 run).
+The views carry sign-off's extraction, on which that slack is +23.0 ps on ASAP7 and +0.132 ns on IHP in the models.
+Sign-off measured +24.3 ps of setup and +7.6 ps of hold on ASAP7, and +0.133 ns and +0.090 ns on IHP (release 1.4 run).
 
 Resets
 ------
@@ -319,7 +331,7 @@ Every stream and APB output comes from flip-flops through at most one gate, and 
 The models give the block's side of each budget, from the clock pin.
 The figures are the largest over the ports of each clock, read at 20 ps (ASAP7) or 100 ps (IHP) of input and clock slew and at the port load above.
 
-.. list-table:: Port timing of the models in ``func``, from the clock pin (release 1.3 run, views)
+.. list-table:: Port timing of the models in ``func``, from the clock pin (release 1.4 run, views)
    :header-rows: 1
 
    * - kit
@@ -332,56 +344,56 @@ The figures are the largest over the ports of each clock, read at 20 ps (ASAP7) 
      - ``pclk`` hold
    * - ASAP7
      - slow
-     - 0.628 ns
-     - 0.358 ns
-     - 0.119 ns
-     - 0.650 ns
-     - 0.917 ns
-     - 0.033 ns
+     - 0.622 ns
+     - 0.343 ns
+     - 0.139 ns
+     - 0.458 ns
+     - 0.691 ns
+     - 0.024 ns
    * - ASAP7
      - typical
-     - 0.436 ns
-     - 0.231 ns
-     - 0.092 ns
-     - 0.438 ns
-     - 0.593 ns
-     - 0.029 ns
+     - 0.422 ns
+     - 0.226 ns
+     - 0.104 ns
+     - 0.313 ns
+     - 0.457 ns
+     - 0.024 ns
    * - ASAP7
      - fast
-     - 0.325 ns
-     - 0.170 ns
-     - 0.076 ns
-     - 0.321 ns
-     - 0.414 ns
-     - 0.025 ns
+     - 0.311 ns
+     - 0.166 ns
+     - 0.083 ns
+     - 0.233 ns
+     - 0.329 ns
+     - 0.022 ns
    * - IHP
      - slow
-     - 2.811 ns
-     - 1.172 ns
-     - 1.050 ns
-     - 4.689 ns
-     - 5.525 ns
-     - 0.053 ns
+     - 3.044 ns
+     - 1.302 ns
+     - 0.965 ns
+     - 4.070 ns
+     - 4.614 ns
+     - -0.049 ns
    * - IHP
      - typical
-     - 1.786 ns
-     - 0.742 ns
-     - 0.680 ns
-     - 2.850 ns
-     - 3.230 ns
-     - 0.084 ns
+     - 1.912 ns
+     - 0.835 ns
+     - 0.618 ns
+     - 2.501 ns
+     - 2.653 ns
+     - 0.023 ns
    * - IHP
      - fast
-     - 1.195 ns
-     - 0.475 ns
-     - 0.493 ns
-     - 1.832 ns
-     - 1.946 ns
-     - 0.110 ns
+     - 1.263 ns
+     - 0.542 ns
+     - 0.438 ns
+     - 1.625 ns
+     - 1.609 ns
+     - 0.072 ns
 
 Each figure contains the clock insertion, so a neighbour whose registers see ``clk`` at the block's insertion delay gets the budgets of the table above.
 A neighbour clocked earlier loses the difference on outputs and gains it on inputs, and its hold margin into the block shrinks by it.
-On IHP at the slow corner the ``clk`` hold of 1.05 ns at the pin is met only where the neighbour's launching registers follow the block's insertion delay.
+On IHP at the slow corner the ``clk`` hold of 0.965 ns at the pin is met only where the neighbour's launching registers follow the block's insertion delay.
 The ``shift`` models give the same for the scan ports and ``scan_en``.
 
 Abutment
@@ -406,7 +418,7 @@ Scan
 
 The block has 9 scan chains, stitched by location in the layout, so that no chain changes clock.
 
-.. list-table:: Scan chains of the final layouts (``sova_scan_chains.txt`` of the release 1.3 run)
+.. list-table:: Scan chains of the final layouts (``sova_scan_chains.txt`` of the release 1.4 run)
    :header-rows: 1
 
    * - chain
@@ -463,7 +475,7 @@ The block has 9 scan chains, stitched by location in the layout, so that no chai
 A bit shifted in at ``scan_in[i]`` appears at ``scan_out[i]`` after as many shift cycles as the chain has flip-flops.
 The ASAP7 scan flip-flops shift through their inverting output, so on ASAP7 the chains of odd length (2 and 6) return the complement of the pattern, and the others return it as it was shifted in.
 The IHP chains do not invert.
-Every chain has passed a shift simulation on the final netlist of its kit (project checks of the release 1.3 run, 9 of 9 chains and 5,308 flip-flops on each kit).
+Every chain has passed a shift simulation on the final netlist of its kit (project checks of the whole runs with ``--record``, 9 of 9 chains and 5,308 flip-flops on each kit).
 
 The chip's test controller holds ``test_mode`` at 1 for the whole test, drives ``scan_en`` high to shift and low to capture, and runs both clocks at the shift frequency (100 MHz on ASAP7, 50 MHz on IHP).
 With ``test_mode`` at 1 the clock gates pass the clock and both synchronized resets stay released.
@@ -598,7 +610,7 @@ The abstract blocks every layer that the block uses over the whole outline, so c
 The limit on static drop is 3% (21.0 mV) on ASAP7 and 2% (24.0 mV) on IHP for each rail.
 The chip's drop between its supply and the block's straps adds to the block's own, so the chip may add at most the rest of the limit.
 
-.. list-table:: Static drop of one instance at full load, fed along the straps as sign-off assumes, typical corner (release 1.3 run)
+.. list-table:: Static drop of one instance at full load, fed along the straps as sign-off assumes, typical corner (release 1.4, whole runs with ``--record``)
    :header-rows: 1
 
    * - kit
@@ -608,32 +620,33 @@ The chip's drop between its supply and the block's straps adds to the block's ow
      - left for the chip
    * - ASAP7
      - VDD
-     - 2.43%, 17.0 mV
+     - 0.75%, 5.24 mV
      - 3%, 21.0 mV
-     - 0.57%, 4.0 mV
+     - 2.25%, 15.8 mV
    * - ASAP7
      - VSS
-     - 2.73%, 19.1 mV
+     - 0.72%, 5.01 mV
      - 3%, 21.0 mV
-     - 0.27%, 1.9 mV
+     - 2.28%, 16.0 mV
    * - IHP
      - VDD
-     - 0.19%, 2.31 mV
+     - 0.19%, 2.27 mV
      - 2%, 24.0 mV
      - 1.81%, 21.7 mV
    * - IHP
      - VSS
-     - 0.21%, 2.48 mV
+     - 0.15%, 1.82 mV
      - 2%, 24.0 mV
-     - 1.79%, 21.5 mV
+     - 1.85%, 22.2 mV
 
-Sign-off computes the drop from its power over the bench's sustained decode window (18.17 mW on ASAP7, 97.95 mW on IHP), so the figures above are those of full load.
+Sign-off computes the drop from its power over the bench's sustained decode window (18.31 mW on ASAP7, 98.03 mW on IHP), so the figures above are those of full load.
+The ASAP7 block holds its own drop to 1.5% of each rail, so that the chip keeps at least half of the limit, of which the M9 straps between two Pad-layer crossings 20 um apart take about 0.5 mV.
 
-The same checks were run again as an analysis, not as a limit, with each net fed only at the die-edge ends of its top straps (run record Static drop with die-edge feeds).
+The same checks were run again as an analysis, not as a limit, with each net fed only at the die-edge ends of its top straps (run record Static drop with die-edge feeds, section Layouts of release 1.4).
 On IHP, where that is the connection, the chip keeps most of the limit.
-On ASAP7 the block alone then exceeds it, which is why the M9 straps must be connected along their length.
+On ASAP7 the block alone then drops more than its share of 1.5%, which is why the M9 straps must be connected along their length.
 
-.. list-table:: Static drop of one instance at full load with the top straps fed only at the die edge, typical corner (analysis)
+.. list-table:: Static drop of one instance at full load with the top straps fed only at the die edge, typical corner (analysis, release 1.4)
    :header-rows: 1
 
    * - kit
@@ -643,24 +656,24 @@ On ASAP7 the block alone then exceeds it, which is why the M9 straps must be con
      - one end fed (south or west)
    * - ASAP7
      - VDD
-     - 3.75%, 26.3 mV
-     - none
-     - 8.09%, 56.6 mV
+     - 2.21%, 15.5 mV
+     - 0.79%, 5.5 mV
+     - 5.99%, 41.9 mV
    * - ASAP7
      - VSS
-     - 3.72%, 26.0 mV
-     - none
-     - 8.07%, 56.5 mV
+     - 2.18%, 15.3 mV
+     - 0.82%, 5.7 mV
+     - 6.03%, 42.2 mV
    * - IHP
      - VDD
-     - 0.40%, 4.83 mV
-     - 1.60%, 19.2 mV
-     - 0.87%, 10.4 mV
+     - 0.35%, 4.24 mV
+     - 1.65%, 19.8 mV
+     - 0.86%, 10.3 mV
    * - IHP
      - VSS
-     - 0.42%, 4.99 mV
-     - 1.58%, 19.0 mV
-     - 0.85%, 10.2 mV
+     - 0.35%, 4.15 mV
+     - 1.65%, 19.9 mV
+     - 0.84%, 10.1 mV
 
 Area and power
 --------------
@@ -681,27 +694,27 @@ Leakage at the slow corner was not measured.
    * - die outline
      - 116.802 x 83.430 um, 9,744.8 um2
      - 1,381.440 x 986.580 um, 1,362,901 um2 (1.363 mm2)
-     - release 1.3 run
+     - release 1.4 run
    * - standard-cell area
-     - 5,020.9 um2
-     - 765,815 um2
-     - release 1.3 run
+     - 4,969.0 um2
+     - 766,009 um2
+     - release 1.4 run
    * - placed cells, without filler, decap and tap cells
-     - 34,044
-     - 51,622
-     - release 1.3 run
+     - 32,841
+     - 51,484
+     - release 1.4 run
    * - power in sustained decode
-     - 18.17 mW, 0.028 mW of it leakage
-     - 97.95 mW, 0.010 mW of it leakage
-     - release 1.3 run
+     - 18.31 mW, 0.026 mW of it leakage
+     - 98.03 mW, 0.010 mW of it leakage
+     - release 1.4 run
    * - spare cells, counted in the figures above
-     - 640 cells, 67.7 um2, 0.047 mW
-     - 1,007 cells, 11,828 um2, 0.436 mW
-     - release 1.3 run, sign-off's power of each instance
+     - 640 cells, 67.7 um2, 0.041 mW
+     - 1,007 cells, 11,828 um2, 0.390 mW
+     - release 1.4 run, sign-off's power of each instance
    * - idle power, clock running
-     - 1.45 mW, 7.96% of the check's 18.19 mW in sustained decode
-     - 6.65 mW, 6.79% of the check's 97.95 mW in sustained decode
-     - release 1.3 run, project checks
+     - 1.50 mW, 8.16% of the check's 18.33 mW in sustained decode
+     - 6.89 mW, 7.02% of the check's 98.05 mW in sustained decode
+     - project checks of the whole runs with ``--record``
 
 .. list-table:: Instances on each chip, from the figures of one instance
    :header-rows: 1
@@ -715,15 +728,15 @@ Leakage at the slow corner was not measured.
    * - mesh router
      - 3 x ``sova_asap7``
      - 29,234 um2 (0.029 mm2)
-     - 15,063 um2
-     - 54.51 mW
-     - 4.34 mW
+     - 14,907 um2
+     - 54.92 mW
+     - 4.49 mW
    * - 802.11ah gateway
      - 1 x ``sova_ihp``
      - 1,362,901 um2 (1.363 mm2)
-     - 765,815 um2
-     - 97.95 mW
-     - 6.65 mW
+     - 766,009 um2
+     - 98.03 mW
+     - 6.89 mW
 
 The mesh chip's figures assume all three radios decode at once, each at the full rate of one information bit per cycle.
 Its idle figure holds while all three wait between packets with their clocks running.

@@ -53,11 +53,12 @@ SIGNOFF_CORNER_fast := fast_1p32V_m40C
 # clock period, to the pessimistic side. Their largest pessimism, 95.1 ps on a hold arc at the slow corner of release
 # 1.4, stays within the view check's tolerance of 0.1 ns.
 VIEW_MARGIN_NS := 0.055
-# The latest clock-to-output of pready at the slow corner is 71.2 ps earlier in the layout tool's model than in flat
-# timing on the layout of release 1.4. Its path passes a NAND2 whose other input test_mode holds at 1 in func, on a net
-# with a 0.59 ns slew: sign-off's timer takes that pin's slew into the gate's output slew, as flat timing does, and the
-# layout tool's timer, which writes the model, leaves it out (0.22 against 0.12 ns at the NAND2 output). Every latest
-# clock-to-output therefore carries 85 ps; on that layout those arcs then lie 15.3 to 90.7 ps on the pessimistic side.
+# The latest clock-to-output of pready at the slow corner is 73.9 ps earlier in the layout tool's model, derated as the
+# chip derates it, than in flat timing on the layout of release 1.4, and that of llr_ready 53.8 ps. Both paths pass a
+# NAND2 whose other input test_mode holds at 1 in func, on a net with a 0.59 ns slew: sign-off's timer takes that pin's
+# slew into the gate's output slew, as flat timing does, and the layout tool's timer, which writes the model, leaves it
+# out (0.22 against 0.12 ns at the NAND2 of pready). Every latest clock-to-output therefore carries 85 ps; on that layout
+# those arcs then lie 15.3 to 90.7 ps on the pessimistic side.
 VIEW_LATE_OUTPUT_MARGIN_NS := 0.085
 
 # picture of the routed layout: the two top signal layers and the top straps

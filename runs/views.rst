@@ -233,3 +233,72 @@ On the IHP layout of release 1.1 the layout tool's model gave the latest clock-t
 view check failed that arc. From commit 8b6ee84 every IHP port arc carries 45 ps and the tolerance
 is 100 ps. On that layout every IHP model then lies 11.4 to 83.3 ps on the pessimistic side
 (record: Release 1.1).
+
+Release 1.4
+-----------
+
+The release 1.4 run at commit ffba65a failed the IHP view check on one arc: the latest
+clock-to-output of ``pready`` from ``pclk`` at the slow corner in ``func`` was 4.1016 ns in the
+model, as the check reads it (margin of 55 ps included, times the late derate of 1.05 that the chip's
+timer applies), against 4.1178 ns in flat timing. The layout, rebuilt from the same commit in the
+main build folder, gave the same figures.
+
+The path was traced on that layout with the check's constraints, slew (0.1 ns) and load (10 fF), once
+in the standalone timer of flat timing (``sta``), once in ``openroad``, the tool in which sign-off
+times, reading the DEF, and once in the layout tool, which writes the models. It runs from the
+``pclk`` reset synchronizer through a NAND2 (``_3817_``), an inverter, eight buffers and inverters of
+the reset tree, and an inverter that drives 94 fF to the output buffer of ``pready``. The NAND2's
+other input is held at 1 in ``func`` by ``test_mode`` through an inverter (``_3816_``) on a net of
+163 fF, whose slew is 0.59 ns at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - timer
+     - slew at the NAND2 output, rising
+     - arrival at ``pready``, rising
+   * - ``sta`` (flat timing)
+     - 0.222 ns
+     - 4.1178 ns
+   * - ``openroad`` (sign-off's timer)
+     - 0.222 ns
+     - 4.1178 ns
+   * - the layout tool
+     - 0.122 ns
+     - 4.0439 ns
+
+The first two take the slew of the held input into the gate's output slew; the layout tool leaves it
+out, since the arc from a constant input does not switch. The difference, 63 ps after the next
+inverter, grows to 74 ps at the port. The model, written by the same timer, gives 3.8513 ns before
+the margin, which the chip's derate of 1.05 makes 4.0439 ns, the layout tool's own flat arrival, and
+so 73.9 ps earlier than flat timing.
+
+The held net ``_2683_`` feeds a second NAND2 (``_3822_``) on the path of ``llr_ready`` from the
+``clk`` reset synchronizer, whose output slew is 0.142 ns in ``sta`` and 0.065 ns in the layout tool:
+that model arc is 53.8 ps early before the margin, and passed with 4.0 ps to spare under 55 ps. With
+that margin the falling arc of ``pready`` lay 9.7 ps above flat timing, and every other latest
+clock-to-output arc of the slow ``func`` model at least 57 ps.
+
+A larger margin on every arc would take the largest pessimism, 95.1 ps on a hold arc, past the
+check's tolerance of 0.1 ns. From commit 59e28cd the latest clock-to-output of every IHP model carries
+85 ps, and setup, hold and the earliest clock-to-output keep 55 ps (``flow/model_margin.py``
+``--late-output-margin-ns``). On the 1.4 layout every IHP arc then lies 15.3 to 95.1 ps on the
+pessimistic side, ``pready`` at 15.3 ps and ``llr_ready`` at 35.5 ps the least:
+
+.. code-block:: text
+
+   pass func slow: ... setup 122 arcs +0.0508 to +0.0631; hold 118 arcs +0.0461 to +0.0951;
+     clock to output max 110 arcs +0.0153 to +0.0907; clock to output min 110 arcs +0.0517 to +0.0533 ns
+   pass shift slow: ... setup 126 arcs +0.0436 to +0.0631; hold 122 arcs +0.0352 to +0.0951;
+     clock to output max 126 arcs +0.0798 to +0.0907; clock to output min 126 arcs +0.0517 to +0.0533 ns
+   views: 0 missed
+
+``make KIT=ihp check-views-doctored`` still failed on its planted faults with the new margin. The
+timing models that ``openroad`` writes were tried as well: they carry no earliest clock-to-output and
+only scalar setup and hold, and gave ``pready`` 3.87 ns at the check's load, so they were not taken.
+
+Left open: the gap on ``pready`` has grown from release to release (34.6 ps on release 1.1 and
+48.6 ps on release 1.3, as the check then counted it), with the slew of the ``test_mode`` net, which
+no timing repair looks at since it is held in both modes. A slew limit on the nets that
+``test_mode`` holds would remove the cause; it was not tried in this release, since it changes the
+layouts.

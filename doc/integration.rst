@@ -19,7 +19,7 @@ The figures come from the final layouts of release 1.4, a full implementation of
      - what was run
      - layout
    * - release 1.4 run
-     - ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` on a clean checkout of commit ffba65a: the whole sign-off of both levels, with power and static drop over the bench's load windows (233 to 2,026 ns on ASAP7, 624 to 9,587 ns on IHP), and the hand-off views on sign-off's parasitics with their check against flat timing, which failed on one IHP arc (run record Release 1.4)
+     - ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` on a clean checkout of commit 59e28cd: the whole sign-off of both levels, with power and static drop over the bench's load windows (233 to 2,026 ns on ASAP7, 624 to 9,587 ns on IHP), and the hand-off views on sign-off's parasitics with their check against flat timing, which passed on both kits (run record Release 1.4)
      - the final layouts of release 1.4, a full implementation of the release 1.4 RTL with spare cells
    * - whole runs with ``--record``
      - the whole sign-off of both levels with ``--record`` at commit d99ea77, over the same load windows, and the project's own checks on their layouts (run record Power grid of release 1.4, section Layouts of release 1.4)

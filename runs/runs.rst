@@ -708,3 +708,30 @@ and area by unit and class), ``acs_repair_gap.rst`` (IHP ACS paths from synthesi
      - 0
      - 0
      - 766,010 um2
+   * - release 1.4 at ffba65a on a clean clone, ``--release``: SIGNOFF PASS on both levels, IHP view check failed on ``pready``, run cut off in the IHP project checks (record: Release 1.4)
+     - both
+     - whole run
+     - as above
+     - 0
+     - as above
+     - 0
+     - 0
+     - as above
+   * - release 1.4 at 59e28cd on a clean clone, ``--release``: SIGNOFF PASS on both levels, views and floorplan targets 0 missed, project checks passed on both layouts (the same record)
+     - ASAP7
+     - whole run
+     - +24.3 ps (sign-off)
+     - 0
+     - +7.6 ps (sign-off)
+     - 0
+     - 0
+     - 4,969 um2
+   * - release 1.4 at 59e28cd on a clean clone, ``--release``: SIGNOFF PASS (the same record)
+     - IHP
+     - whole run
+     - +0.133 ns (sign-off)
+     - 0
+     - +0.090 ns (sign-off)
+     - 0
+     - 0
+     - 766,010 um2

@@ -298,7 +298,7 @@ timing models that ``openroad`` writes were tried as well: they carry no earlies
 only scalar setup and hold, and gave ``pready`` 3.87 ns at the check's load, so they were not taken.
 
 Left open: the gap on ``pready`` has grown from release to release (34.6 ps on release 1.1 and
-48.6 ps on release 1.3, as the check then counted it), with the slew of the ``test_mode`` net, which
-no timing repair looks at since it is held in both modes. A slew limit on the nets that
-``test_mode`` holds would remove the cause; it was not tried in this release, since it changes the
-layouts.
+48.6 ps on release 1.3, as the check then counted it) with the slew of the ``test_mode`` net. The
+electrical repair takes that tree with ``test_mode`` free, but only to the kit's slew limit, which a
+slew of 0.59 ns meets. A tighter slew bound on the nets that ``test_mode`` holds would remove the
+cause; it was not tried in this release, since it changes the layouts.

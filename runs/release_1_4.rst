@@ -61,8 +61,8 @@ CI ran on a clean clone of 9c0f4a4, whose later commits change only documents, b
 minutes of the release run (its idle power checks), and passed 15 of 15 steps in 20 min 33 s, 841 s
 of it in the function steps of both levels side by side. Run again alone on a clean clone of
 56cfcd6, with nothing else on the machine, it passed 15 of 15 steps in 22 min 13 s: 959 s in the
-function steps, of which the bench check took 815 s on ASAP7 and 810 s on IHP, most of it in one
-compiler process of the simulator's build of the bench; the flow through scan stitching took 117 s
+function steps, of which the bench check took 815 s on ASAP7 and 810 s on IHP, most of it in the
+compiler processes of the simulator's build of the bench; the flow through scan stitching took 117 s
 and the early sign-off 132 s (ASAP7) and 60 s (IHP). An earlier CI run at 74f2971, beside one layout
 run, had taken 15 min 9 s; the difference lies in the function steps and was not traced.
 

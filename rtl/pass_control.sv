@@ -32,7 +32,9 @@ module pass_control
   localparam int DEADLINE = WINDOW + 7;
   localparam logic [INDEX_WIDTH-1:0] WINDOW_INDEX = INDEX_WIDTH'(WINDOW);
   localparam logic [DEPTH_WIDTH-1:0] NORMAL_DEPTH = DEPTH_WIDTH'(WINDOW - 1);
-  localparam logic [INDEX_WIDTH-1:0] CREDITS = INDEX_WIDTH'(BUFFER_DEPTH);
+  // W + 11 credits cover the round trip at full rate, and with every credit held a step waits CREDITS - 3
+  // cycles, so W + 13 keeps both the full rate and the W + 12 bound (specification, section Flow control)
+  localparam logic [INDEX_WIDTH-1:0] CREDITS = INDEX_WIDTH'(WINDOW + 13);
 
   localparam logic [1:0] SOURCE_BEST = 2'd0;
   localparam logic [1:0] SOURCE_ZERO = 2'd1;
@@ -46,6 +48,8 @@ module pass_control
   logic [15:0]            pass_timeout;
   logic                   timeout_on;
   logic [15:0]            remaining;
+  logic                   pass_ended;
+  logic                   pass_expired;
 
   logic [DEADLINE:1]      step_line;
   logic [COPY_STAGE:1]    last_line;
@@ -94,6 +98,8 @@ module pass_control
       pass_open <= 1'b0;
       timeout_on <= 1'b0;
       remaining <= '0;
+      pass_ended <= 1'b0;
+      pass_expired <= 1'b0;
       status_passes <= '0;
       status_timed_out <= 1'b0;
     end else begin
@@ -112,9 +118,13 @@ module pass_control
       end else if (idle_cycle) begin
         remaining <= remaining - 1'b1;
       end
-      if (end_by_last | expire) begin
+      // the status word is the state after the previous edge, so that BUSY can take in the credit of a
+      // step whose last output transferred at that edge
+      pass_ended <= end_by_last | expire;
+      pass_expired <= expire;
+      if (pass_ended) begin
         status_passes <= status_passes + 1'b1;
-        status_timed_out <= expire;
+        status_timed_out <= pass_expired;
       end
     end
   end
@@ -264,7 +274,7 @@ module pass_control
       free <= free - INDEX_WIDTH'(accept) + INDEX_WIDTH'(credit_return);
       drains_pending <= drains_pending + 2'(end_by_last) - 2'(term_pop);
       ready_register <= config_valid & credit_ok & drain_ok;
-      status_busy <= pass_open | (free != CREDITS);
+      status_busy <= pass_open | (free != CREDITS - INDEX_WIDTH'(credit_return));
     end
   end
 

@@ -83,7 +83,7 @@ Bench runs are named by their plusarg (``+test=NAME``).
    * - R9
      - minor
      - Buffers sized to the steps in flight gave 23/25 of the rate, because a credit returns only after the output transfer.
-     - Buffer depth of the credit round trip (specification, section Flow control).
+     - W + 13 credits, two above the credit round trip, and buffers at least that deep (specification, section Flow control).
      - ``+test=workload`` at one step a cycle, with the measured information rate held by sign-off to one bit a cycle.
    * - R10
      - minor

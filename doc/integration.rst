@@ -183,6 +183,7 @@ Clocks
 
 ``clk`` must be the clock of the demapper and of the MAC interface, because the three streams are synchronous to it and their budgets assume no crossing.
 ``pclk`` may be any clock up to its frequency in the table, and is asynchronous to ``clk``.
+It may stop once the settings are loaded, and the decoder goes on with them, but ``STATUS`` is then not refreshed.
 The configuration and status crossings need a ``pclk`` period of at least four and a half ``clk`` periods and the spreads of both clocks' insertion, 4.9 ns on ASAP7 and 24.2 ns on IHP (Fustian-SOVA specification, section Clock-domain crossings), which both products meet.
 When the chip derives either clock by division, the block's port receives that divided clock or its phase at the boundary, and the chip's constraints define it there as a generated clock.
 The uncertainty in the block's constraints is 31 ps for setup and 8 ps for hold on ASAP7, and 156 ps and 50 ps on IHP.
@@ -263,7 +264,8 @@ They may be asserted and released in any order, and either may be asserted alone
 
 The cycle counts for both resets together hold at the ``pclk`` frequencies of the Clocks table.
 A slower ``pclk`` needs ``rst_n`` held for 4 ``pclk`` cycles, 1 ``clk`` cycle and the allowance from the fall of ``presetn``.
-While ``rst_n`` is low ``llr_ready`` is low, and while ``presetn`` is low ``pready`` is low, so no port accepts a transfer into logic in reset.
+Each reset is asserted through its synchronizer, so ``llr_ready`` falls two or three ``clk`` cycles after ``rst_n`` falls, and ``pready`` two or three ``pclk`` cycles after ``presetn`` falls.
+A step or an APB access at the edges before that completes, and the reset then clears it, so no port accepts a transfer into logic in reset.
 
 A typical bring-up is as follows.
 
@@ -274,6 +276,7 @@ A typical bring-up is as follows.
 5. Start the stream when ``llr_ready`` is high.
 
 After ``rst_n`` alone, nothing needs writing again, because the ``pclk`` side sends its settings to the ``clk`` side by itself.
+This needs ``pclk`` running with ``presetn`` released, and ``llr_ready`` can stay low until then.
 After ``presetn`` alone, the registers hold their reset values, which are also sent to the ``clk`` side, so software must write its settings again before the next pass.
 The outcomes of a reset during a transfer are given in the document Fustian-SOVA ports and registers, section Where requests meet.
 
@@ -411,7 +414,8 @@ Where it cannot be, the extrinsic pairs travel across the block's width (116.8 u
 The chip's timing must then be checked on that wire, and a register on the chip's side near the east edge adds a cycle that the demapper's fixed symbol hold time must allow for.
 
 ``llr_ready`` falls for lack of credits only when an output is held back.
-While ``ext_ready`` and ``mac_ready`` stay high, every step leaves within W + 12 cycles of its acceptance, which is 24 cycles at W = 12.
+The input holds W + 13 credits, 25 at W = 12, so the outputs of every step are presented within W + 12 cycles of its acceptance, which is 24 cycles at W = 12, when ``ext_ready`` and ``mac_ready`` are high at every edge after its acceptance until then (Fustian-SOVA specification, section Flow control).
+A step whose outputs are held back after its acceptance waits longer in the buffer.
 
 Scan
 ----

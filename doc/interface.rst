@@ -207,6 +207,7 @@ No path runs from an input port to an output port, because the budgets leave too
 
 A stream transfers at a rising edge of ``clk`` at which its valid and ready are both high.
 ``llr_a``, ``llr_b``, the erase flags and ``llr_last`` are read only at such an edge.
+``llr_valid`` may fall, and these inputs change, before a transfer.
 ``llr_ready`` is low while the credits are used up, while both drain registers are busy, in reset, and after a ``clk`` reset until the settings are loaded.
 Once ``ext_valid`` or ``mac_valid`` is high, it stays high with its data unchanged until its transfer.
 While ``ext_valid`` is low every ``ext_`` data and flag output is 0, and the same holds for ``mac_``.
@@ -221,13 +222,15 @@ Reset lengths
 ``rst_n`` is held low for at least 8 rising edges of ``clk``, and ``presetn`` for at least 8 rising edges of ``pclk``, while the clock runs.
 When ``presetn`` falls while ``rst_n`` is low, as at power-up, ``rst_n`` also stays low at the first ``clk`` edge after the fourth ``pclk`` edge at which ``presetn`` is low, and for 1.2 ns (ASAP7) or 5.9 ns (IHP) after it, which cover the block's own paths from the pins.
 That is 4 ``pclk`` cycles, 1 ``clk`` cycle and that allowance from the fall of ``presetn``, met by 41 ``clk`` cycles on ASAP7 and 22 on IHP.
+When ``rst_n`` falls while ``presetn`` is already low, each reset needs only its own length and acts as if alone.
+The ``clk`` side may then load the word of the transfer in flight first, and passes that start after the last load use the reset values.
 The specification derives both lengths (section Resets) and shows that neither reset alone can change a word while the other side captures it (section Clock-domain crossings).
 
 Latency
 ^^^^^^^
 
-The latency of every step, from its acceptance edge to the presentation of its outputs, and its bound are given in the specification, sections Output selection and Pipeline and latency.
-The bound applies while both outputs are ready, because a step that is held back waits in the buffer.
+The latency of every step, from its acceptance edge to the presentation of its outputs, and its bound are given in the specification, sections Output selection, Flow control and Pipeline and latency.
+The bound applies to a step when both outputs are ready at every edge after its acceptance until its outputs are presented, and a step whose outputs are held back after its acceptance waits in the buffer.
 
 Registers
 ---------
@@ -285,7 +288,7 @@ Bits not listed read as 0 and ignore writes.
      -
      -
      - [17]
-     - ``BUSY``, a pass is open or an accepted step has not left on both outputs
+     - ``BUSY``, a pass is open or an accepted step has not transferred on both outputs (see below)
    * -
      -
      -
@@ -321,10 +324,14 @@ Such a write changes nothing and such a read returns 0.
 Every write to ``CTRL``, ``SCALE`` or ``TIMEOUT`` is sent to the ``clk`` side as one set of all the settings.
 The settings are used from the first pass whose first step is accepted after the ``clk`` side has loaded them (specification, section Settings of a pass).
 The load comes at most 8 ``pclk`` cycles plus 12 ``clk`` cycles after the edge that ends the write's access phase.
-Without a transfer in flight it comes within 2 ``pclk`` cycles plus 4 ``clk`` cycles.
-The longer bound covers a transfer that started at that edge with the earlier values, which must finish its four phases before the next one starts.
+The bound covers a transfer that started at that edge with the earlier values, which must finish its four phases before the next one starts.
+The load comes within 2 ``pclk`` cycles plus 4 ``clk`` cycles when no other settings write and no release of either reset pin came in the 19 ``pclk`` cycles plus 16 ``clk`` cycles before that edge, since no transfer is then in flight.
+After ``rst_n`` alone, the current settings are loaded within 8 ``pclk`` cycles plus 12 ``clk`` cycles of the release of its pin, with ``pclk`` running and ``presetn`` released, and that time replaces a write's bound when ``rst_n`` comes before the write's load.
+After ``presetn`` alone, the reset values are loaded within 4 ``pclk`` cycles plus 4 ``clk`` cycles of the release of its pin.
 
-``PASSES``, ``TIMED_OUT`` and ``BUSY`` are a copy of the ``clk`` side's status, refreshed without pause by the status crossing, and all three come from one transfer.
+``PASSES``, ``TIMED_OUT`` and ``BUSY`` are a copy of the ``clk`` side's status after one ``clk`` edge, and all three come from one transfer of the status crossing, which refreshes the copy without pause.
+After that edge ``PASSES`` counts the passes that have ended, ``TIMED_OUT`` is 1 when the last of them ended by the idle timeout, and ``BUSY`` is 1 when a pass is open or an accepted step has not transferred on both outputs.
+A read returns the status after a ``clk`` edge at most 13 ``pclk`` cycles plus 10 ``clk`` cycles before the edge that ends its setup phase, when both clocks run and neither reset is applied in between.
 ``presetn`` clears this copy, and ``rst_n`` clears the ``clk`` side's fields, which the next transfer brings over.
 ``CONFIGURED`` is the ``clk`` side's configured flag through a level synchronizer and has no reset of its own.
 It reads 0 after ``rst_n`` until the settings are loaded again, and keeps its value through ``presetn`` alone.
@@ -363,7 +370,7 @@ Where requests meet
      - The other stream goes on.
        The held stream's buffer fills, and credits for its steps return only when both outputs have transferred, so ``llr_ready`` falls once every credit is held.
        The trellis never stalls, the idle counter does not count while ``llr_ready`` is low, and no data is lost or reordered.
-       The latency bound holds again once both outputs are ready.
+       While both outputs then stay ready, every step accepted at or after the last edge at which the held output was not ready meets the latency bound.
    * - ``rst_n`` during a stream transfer
      - ``llr_ready`` falls when the synchronized reset rises, two or three cycles after the pin, and ``ext_valid`` and ``mac_valid`` fall at the next edge.
        Steps accepted before that and not yet transferred are dropped, and the open pass ends without ``ext_last``.
@@ -371,10 +378,10 @@ Where requests meet
      - The ``clk`` side clears its configured flag and its acknowledge.
        After the reset it loads the word of the transfer in flight if the request is still high.
        The ``pclk`` side, seeing ``CONFIGURED`` = 0, then sends the current settings again without another APB write.
-       ``llr_ready`` rises only after a load.
+       ``llr_ready`` rises only after a load, which comes within the time given under Registers.
    * - ``presetn`` during a configuration transfer
      - The APB registers return to their reset values and the handshake restarts.
-       The reset values are then sent, and the ``clk`` side may load the earlier values first.
+       The reset values are then sent and loaded within the time given under Registers, and the ``clk`` side may load the earlier values first.
        Passes that start after the last load use the reset values.
    * - ``rst_n`` during a status transfer
      - Only the status request is cleared.
@@ -386,10 +393,13 @@ Where requests meet
    * - ``presetn`` during a status transfer
      - ``PASSES``, ``TIMED_OUT`` and ``BUSY`` read 0 until the next transfer completes, and the ``clk`` side waits for the acknowledge to fall before it starts one.
    * - APB access during ``presetn``
-     - ``pready`` is low and no access completes.
-   * - APB access in the first cycle after ``presetn`` ends
-     - It completes without wait states.
-       The response registers are loaded during reset as well, so a setup phase in that cycle gets a correct response.
+     - ``pready`` falls two or three ``pclk`` cycles after ``presetn`` falls.
+       An access that completes before then is answered and takes effect, and the reset then returns the registers to their reset values.
+       While ``pready`` is low no access completes.
+   * - APB access in the first cycle with ``pready`` high after ``presetn`` ends
+     - ``pready`` rises two or three ``pclk`` cycles after ``presetn`` rises.
+       An access set up in that cycle completes without wait states, because the response registers are loaded during reset as well.
+       An access whose access phase meets ``pready`` low completes, with its response and its effect, at the first edge with ``pready`` high.
    * - step offered in the first cycle after ``rst_n`` ends
      - It waits, because ``llr_ready`` stays low until the settings have been loaded again.
    * - APB read of ``STATUS`` while a status transfer completes

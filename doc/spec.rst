@@ -262,7 +262,8 @@ Drain registers
 A pass that ends with ``llr_last`` at step m leaves its last steps reading the terminated row after the next pass has started to overwrite the array.
 The terminated row is therefore copied into one of two drain registers while step m is in the array, and the remaining steps of the pass read from it.
 A drain register is taken when the step with ``llr_last`` is accepted and freed at the edge that schedules the read of step m, one edge before its read edge and so at a_m + W + 8 at the latest.
-``llr_ready`` can therefore rise two edges before step m is read, and a step accepted then may end a third pass. This is safe because that pass copies its row into the freed register no earlier than six edges after its own last step is accepted.
+``llr_ready`` can therefore rise at that edge, one edge before step m is read, and a step accepted at the read edge may end a third pass.
+This is safe because that pass copies its row into the freed register no earlier than six edges after its own last step is accepted.
 While both drain registers hold steps still to be read, ``llr_ready`` is low, so a third pass cannot end before one of them is free.
 A pass ended by the idle timeout needs no drain register, as shown under Idle timeout.
 
@@ -389,19 +390,25 @@ Flow control
 ------------
 
 Each output stream has its own buffer of DEPTH entries, with DEPTH = 32 for W up to 19 and 64 above.
+The input holds C = W + 13 credits, 25 at W = 12.
 A credit is taken when a step is accepted and returned when both outputs of that step have transferred.
 The outputs therefore never stall the trellis, whose pipeline has no enable from the output side.
+A buffer never holds more than C entries, so DEPTH >= W + 13 is the sizing rule of the buffers, and 32 entries meet it up to W = 19.
 
 ``llr_ready`` comes from a register.
 It is high when the ``clk`` side is configured, out of reset, holds a free credit and has a drain register free.
 
-The depth covers the credit round trip at full rate.
-A credit is taken at edge a and the step is presented after edge a + W + 8.
-It transfers at edge a + W + 9 when both outputs are ready.
+A credit returns two edges after the transfer that frees it.
+At full rate a credit is taken at edge a, the step is presented after edge a + W + 8, and it transfers at edge a + W + 9 when both outputs are ready.
 The transfer is registered at that edge, enters the free-credit count and the ``llr_ready`` register at edge a + W + 10, and lets a step be accepted at edge a + W + 11.
-At one step a cycle, W + 11 steps therefore hold credits at once.
-The rule DEPTH >= W + 13 keeps two entries of margin, and 32 entries meet it up to W = 19.
-Above W = 19 the next power of two, 64, is used.
+At one step a cycle, W + 11 steps therefore hold credits at once, and C keeps two credits above that round trip.
+
+The credit count also bounds the wait of a step behind earlier entries.
+Step k, accepted at edge a_k, needs the credit of step k - C back, so step k - C has transferred on both outputs by edge a_k - 2, and only the C - 1 steps from k - C + 1 to k - 1 can be ahead of step k.
+While both outputs are ready, each buffer transfers one entry a cycle and presents the next in the cycle after (section Pipeline and latency).
+With both outputs ready at every edge after a_k, step k is therefore presented at most C - 1 cycles after its acceptance, or after edge R_k + 3 if that is later.
+When both outputs were also ready at edges a_k - 1 and a_k, the entries ahead can transfer from edge a_k - 1 on, and step k is presented at most C - 3 cycles after its acceptance, or after edge R_k + 3 if that is later.
+Since C - 1 = W + 12, this wait stays within the latency bound (section Pipeline and latency).
 
 Pipeline and latency
 --------------------
@@ -447,10 +454,12 @@ Step k is accepted at edge a and read at edge R, as given under Output selection
      - buffer entry written with the scaled extrinsic pair and presented at the ports
      - ``output_stage``, ``stream_fifo``
 
-The outputs of step k are presented after edge R_k + 3 when the buffers were empty, or earlier for the tail of a terminated pass.
-Since R_k is at most a_k + W + 9, the latency is at most W + 12, which is the specification's bound, and W + 8 at full rate.
-At W = 12 these are 24 and 20 cycles.
-The bound holds while both outputs are ready.
+Each output of step k is presented after edge R + 3, where R is the edge at which the step is read, or in the cycle after the transfer of the entry ahead of it in its buffer, whichever is later.
+R is R_k, or earlier for the tail of a terminated pass, and R_k is at most a_k + W + 9.
+With the wait behind earlier entries bounded under Flow control, the latency is at most W + 12, which is the specification's bound, while both outputs are ready at every edge after the step's acceptance.
+It is W + 8 at full rate with the buffers empty, and C - 3 = W + 10 in the steady state after an output stall with the source at full rate, in which each step is accepted two edges after the transfer that frees its credit.
+At W = 12 these are 24, 20 and 22 cycles.
+A step whose outputs are held back after its acceptance can wait in the buffer beyond the bound.
 
 In the cycle before edge R pass control raises a registered read request.
 It carries the depth n_k - k, the source (live best row, live row of state 0, drain register 0 or drain register 1) and whether positions 0 to 5 carry reliability 7 or 0.
@@ -538,6 +547,9 @@ With a shorter ``rst_n`` the ``clk`` side leaves reset while the request of a dr
 It would then load a word that the reset has dropped or that was never written and raise ``llr_ready`` before ``presetn`` has ended.
 With the rule it loads only the reset values, which the ``pclk`` side sends after its reset, so the first pass after both resets always uses them.
 
+When ``rst_n`` falls while ``presetn`` is already low, each reset needs only its own length and acts as if alone.
+The ``clk`` side may then load the word of the transfer in flight first, and passes that start after the last load use the reset values.
+
 No port accepts a transfer while the logic behind it is in reset.
 
 Clock-domain crossings
@@ -568,7 +580,8 @@ Only handshake signals and the configured level cross, and the data of a transfe
 The configuration is held in a ``pclk`` register loaded when a transfer starts.
 An APB write during a transfer changes the APB register at once and starts another transfer when the current one has finished.
 
-Status transfers follow one another without pause, so the ``pclk`` copy is refreshed every few ``pclk`` cycles.
+The ``clk`` side registers its status word at the edge after the one whose status it gives, so that ``BUSY`` already counts a step whose last output transferred at that edge as done.
+Status transfers follow one another without pause, and the age of the status that a read returns is bounded in the document Fustian-SOVA ports and registers, section Registers.
 The status data is held without reset on the ``clk`` side.
 It is loaded only while the status request and the synchronized acknowledge are both low, and a ``clk`` reset clears only the request.
 The ``pclk`` side acknowledges when it first sees the synchronized request high and captures the data one ``pclk`` cycle later.

@@ -269,8 +269,10 @@ VIEW_CELL_LIBERTY_ihp = $(TYPICAL_LIBS)
 VIEW_SUPPLY_LAYER_asap7 := M9
 VIEW_SUPPLY_LAYER_ihp := TopMetal2
 # A model may be later than flat timing by this much on any arc, and never earlier: the kit's margin and the largest
-# pessimism of the layout tool's own models, on the inputs of high fanout, with a few picoseconds to spare.
-VIEW_TOLERANCE_NS_asap7 := 0.025
+# pessimism of the layout tool's own models, on the inputs of high fanout, with a few picoseconds to spare. On ASAP7
+# that pessimism reached 20.8 ps on the hold of ext_ready, whose path ends in AO32x1 cells with A2 and A3 on one net,
+# where the layout tool's timer gives half the fall delay that sign-off's timer and flat timing give.
+VIEW_TOLERANCE_NS_asap7 := 0.03
 VIEW_TOLERANCE_NS_ihp := 0.1
 view_models = $(foreach mode,$(VIEW_MODES),--models $(mode) $(VIEW_CORNERS:%=$(1)/$(TOP)_$(mode)_%.lib))
 VIEW_FLAT := $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(VIEW_WORK)/flat_$(mode)_%.tsv))

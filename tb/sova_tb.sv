@@ -283,6 +283,7 @@ module sova_tb;
   pass_record passes[$];
   int window = 16;
   int depth = 32;
+  int credits = 29;
   int passes_ended = 0;
   bit last_timed_out = 1'b0;
   int ext_next = 0;
@@ -293,6 +294,17 @@ module sova_tb;
   longint mac_free_at = 0;
   int worst_latency = 0;
   int latency_checked = 0;
+  longint ready_low_at = -1;
+
+  // status after every clk edge as the bench sees it, one record for each run of edges with the same word
+  logic [17:0] status_words[$];
+  realtime status_from[$];
+  realtime status_to[$];
+  int status_edges[$];
+  int status_dropped = 0;
+  int status_returned = -1;
+  int status_single_reads = 0;
+  realtime status_reset_at = 0.0;
 
   // configuration as the bench knows it
   bit reg_rate = 1'b0;
@@ -602,7 +614,7 @@ module sova_tb;
     p.idle = 0;
     steps.push_back(s);
     accepted++;
-    check("credits", steps.size() - retired - flushed <= depth,
+    check("credits", steps.size() - retired - flushed <= credits,
           $sformatf("step accepted with %0d steps holding credits", steps.size() - retired - flushed - 1));
     if (s.last) begin
       p.open = 1'b0;
@@ -628,6 +640,18 @@ module sova_tb;
       measure_last = cycle;
       measure_steps++;
     end
+  endfunction
+
+  // a step that met ext_ready and mac_ready high at every edge from its acceptance to its last transfer
+  function automatic void check_latency(step_record s);
+    if (ready_low_at >= s.accept) return;
+    check("latency", s.ext_at - s.accept <= window + 12,
+          $sformatf("ext stream step %0d of pass %0d latency %0d", s.index, s.pass_id, s.ext_at - s.accept));
+    check("latency", s.mac_at - s.accept <= window + 12,
+          $sformatf("mac stream step %0d of pass %0d latency %0d", s.index, s.pass_id, s.mac_at - s.accept));
+    if (s.ext_at - s.accept > worst_latency) worst_latency = int'(s.ext_at - s.accept);
+    if (s.mac_at - s.accept > worst_latency) worst_latency = int'(s.mac_at - s.accept);
+    latency_checked += 2;
   endfunction
 
   // one output stream at one sample
@@ -658,12 +682,6 @@ module sova_tb;
                         s.pass_id, presented - s.accept,
                         ((s.read_edge + 3 > free_at) ? s.read_edge + 3 : free_at) - s.accept));
       end
-      if (free_at <= s.accept + window + 12) begin
-        check("latency", presented - s.accept <= window + 12,
-              $sformatf("%s step %0d of pass %0d latency %0d", name, s.index, s.pass_id, presented - s.accept));
-        if (presented - s.accept > worst_latency) worst_latency = int'(presented - s.accept);
-        latency_checked++;
-      end
     end
     if (s.terminal) group = "select terminated";
     else if (s.depth == window - 1) group = "select normal";
@@ -690,7 +708,10 @@ module sova_tb;
         mac_next++;
         mac_free_at = cycle;
       end
-      if (s.ext_done && s.mac_done) retired++;
+      if (s.ext_done && s.mac_done) begin
+        retired++;
+        check_latency(s);
+      end
     end
   endfunction
 
@@ -715,6 +736,7 @@ module sova_tb;
     reset_now = !clk_sync2;
     clk_reset_history = {clk_reset_history[2:0], reset_now};
     if (reset_now) clk_started = 1'b1;
+    if (!rst_n || clk_reset_history != '0) status_reset_at = $realtime;
     clk_sync2 = clk_sync1;
     clk_sync1 = rst_n;
 
@@ -753,6 +775,7 @@ module sova_tb;
     end
     ext_ready = ready_value(ext_mode);
     mac_ready = ready_value(mac_mode);
+    if (!ext_ready || !mac_ready) ready_low_at = cycle;
     scan_in = 9'($urandom);
     accepted_before = 1'b0;
 
@@ -823,6 +846,7 @@ module sova_tb;
         ext_stalled = 1'b0;
         mac_stalled = 1'b0;
       end
+      note_status();
     end
   end
 
@@ -844,6 +868,7 @@ module sova_tb;
     reset_now = !pclk_sync2;
     pclk_reset_history = {pclk_reset_history[2:0], reset_now};
     if (reset_now) pclk_started = 1'b1;
+    if (!presetn || pclk_reset_history != '0) status_reset_at = $realtime;
     pclk_sync2 = pclk_sync1;
     pclk_sync1 = presetn;
     if (pclk_started) begin
@@ -905,6 +930,9 @@ module sova_tb;
   // a chained access leaves psel high, so that the next one starts its setup phase at once
   bit apb_chained = 1'b0;
 
+  // edge that ends the setup phase of the last access
+  realtime access_setup_end = 0.0;
+
   task automatic apb_access(bit write, logic [11:0] addr, logic [31:0] data, logic [3:0] strb,
                             output logic [31:0] rdata, output bit error, input int start_wait = -1,
                             input int prot = -1, input bit chain = 1'b0);
@@ -915,6 +943,7 @@ module sova_tb;
     else if (start_wait == 0) @(negedge pclk);
     else repeat (start_wait) @(negedge pclk);
     started_clean = (pclk_reset_history == 4'b0000) && presetn;
+    access_setup_end = $realtime + 0.5 * pclk_ns;
     psel = 1'b1;
     penable = 1'b0;
     paddr = addr;
@@ -1011,7 +1040,8 @@ module sova_tb;
     read_protections[offset_class(addr)][pprot] = 1'b1;
     check("apb", error == expect_error, $sformatf("read %03h: pslverr %0d, expected %0d", addr, error, expect_error));
     if (expect_error) check("apb", rdata == 32'd0, $sformatf("read %03h with error returned %08h", addr, rdata));
-    else if (addr != ADDR_STATUS && !(addr == ADDR_INFO && info_value < 0))
+    else if (addr == ADDR_STATUS) check_status_word(rdata, access_setup_end);
+    else if (!(addr == ADDR_INFO && info_value < 0))
       check("apb", rdata == register_value(addr), $sformatf("read %03h returned %08h, expected %08h", addr, rdata,
                                                                register_value(addr)));
   endtask
@@ -1022,6 +1052,9 @@ module sova_tb;
     info_value = int'(value);
     window = int'(value[7:0]);
     depth = int'(value[15:8]);
+
+    // the input holds fewer credits than the buffers have entries (specification, section Flow control)
+    credits = window + 13;
     check("apb", window >= 12 && window <= 24 && value[31:16] == 16'd0, $sformatf("INFO %08h", value));
     check("apb", depth == ((window > 19) ? 64 : 32), $sformatf("INFO depth %0d for window %0d", depth, window));
     check("case data", window == case_window,
@@ -1035,6 +1068,63 @@ module sova_tb;
     if (reg_scale != c_scale[line] || reg_ext_scale != c_ext[line])
       apb_write(ADDR_SCALE, {26'($urandom), c_ext[line], c_scale[line]}, 4'hf, start_wait);
   endtask
+
+  // a STATUS word is the status after the clk edge two before the clk side holds it, and the pclk side shows it
+  // until the next word arrives: one round trip through four synchronizers of up to three edges, each followed
+  // by a register, and five pclk edges from the next hold to the STATUS copy.
+  function automatic realtime status_age();
+    return 13.0 * pclk_ns + 10.0 * period_ns;
+  endfunction
+
+  function automatic void note_status();
+    logic [17:0] word;
+    realtime at;
+    bit busy;
+    busy = (passes.size() > 0 && passes[passes.size() - 1].open) || steps.size() - retired - flushed > 0;
+    word = {busy, last_timed_out, 16'(passes_ended)};
+    at = $realtime + 0.5 * period_ns;
+    if (status_words.size() > 0 && status_words[status_words.size() - 1] == word) begin
+      status_to[status_to.size() - 1] = at;
+      status_edges[status_edges.size() - 1]++;
+    end else begin
+      status_words.push_back(word);
+      status_from.push_back(at);
+      status_to.push_back(at);
+      status_edges.push_back(1);
+    end
+    while (status_words.size() > 2 && status_to[0] < at - 2.0 * status_age()) begin
+      void'(status_words.pop_front());
+      void'(status_from.pop_front());
+      void'(status_to.pop_front());
+      void'(status_edges.pop_front());
+      status_dropped++;
+    end
+  endfunction
+
+  // a word read at `read_at`, the edge that ends the setup phase; reads whose window meets a reset are left to
+  // the checks after reset
+  function automatic void check_status_word(logic [31:0] value, realtime read_at);
+    int found = -1;
+    int start;
+    if (read_at - status_age() <= status_reset_at || status_words.size() == 0) begin
+      status_returned = -1;
+      return;
+    end
+    start = (status_returned < status_dropped) ? 0 : status_returned - status_dropped;
+    for (int i = start; i < status_words.size() && status_from[i] < read_at; i++) begin
+      if (status_to[i] >= read_at - status_age() && status_words[i] == value[17:0]) begin
+        found = i;
+        break;
+      end
+    end
+    check("status word", found >= 0,
+          $sformatf("STATUS %08h is the status after no clk edge within %0.1f ns before the read and not before the previous read's (status now %05h)",
+                    value, status_age(), status_words[status_words.size() - 1]));
+    if (found >= 0) begin
+      status_returned = status_dropped + found;
+      if (found < status_words.size() - 1 && status_edges[found] == 1) status_single_reads++;
+    end
+  endfunction
 
   task automatic check_status(bit busy);
     logic [31:0] value;
@@ -1309,6 +1399,8 @@ module sova_tb;
   // pauses of 1 to 12 cycles and of thousands, every latency checked
   task automatic test_pauses();
     int base = case_pass("pauses", 0);
+    int started;
+    int first;
     logic [31:0] value;
     set_pass_settings(base);
     wait_settled();
@@ -1340,7 +1432,41 @@ module sova_tb;
     plan[120].gap = 6000;
     wait_plan();
     wait_outputs();
+
+    // mac_ready and then ext_ready low for 100 cycles in passes back to back, with the source offering a step
+    // in every cycle, so the steps accepted after each stall meet the backlog of every credit
+    base = case_pass("sustained", 0);
+    set_pass_settings(base);
+    wait_settled();
+    started = passes.size();
+    first = steps.size();
+    for (int i = 0; i < 6; i++) plan_pass(base + i, 0);
+    fork
+      for (int i = 1; i < 6; i++) settings_after_start(base + i, started + i);
+    join_none
+    while (steps.size() < first + 500) @(posedge clk);
+    stall_output(1'b0);
+    while (steps.size() < first + 1100) @(posedge clk);
+    stall_output(1'b1);
+    wait_plan();
+    wait_outputs();
     check_status(1'b0);
+  endtask
+
+  // one output held low for 100 cycles; the held stream's buffer keeps every credit, so llr_ready falls
+  task automatic stall_output(bit is_ext);
+    int low_cycles = 0;
+    if (is_ext) ext_mode = 2;
+    else mac_mode = 2;
+    repeat (100) begin
+      @(posedge clk);
+      if (!llr_ready) low_cycles++;
+    end
+    check("credits", low_cycles > 0 && steps.size() - retired - flushed == credits,
+          $sformatf("%s held low: llr_ready low in %0d of 100 cycles, %0d steps hold credits, %0d credits",
+                    is_ext ? "ext_ready" : "mac_ready", low_cycles, steps.size() - retired - flushed, credits));
+    ext_mode = 0;
+    mac_mode = 0;
   endtask
 
   // decision reliability at position 6, guesses, terminated rows and the read edge
@@ -1519,10 +1645,11 @@ module sova_tb;
     mac_mode = 2;
     wait_clk(2);
     outstanding = steps.size() - retired - flushed;
-    plan_lines(line + 60, depth - outstanding, 0, 0);
+    plan_lines(line + 60, credits - outstanding, 0, 0);
     wait_clk(40);
-    check("credits", plan.size() == 0 && !presenting && steps.size() - retired - flushed == depth,
-          $sformatf("%0d steps hold credits with the outputs stopped, depth %0d", steps.size() - retired - flushed, depth));
+    check("credits", plan.size() == 0 && !presenting && steps.size() - retired - flushed == credits,
+          $sformatf("%0d steps hold credits with the outputs stopped, %0d credits", steps.size() - retired - flushed,
+                    credits));
     wait_plan();
     low_cycles = 0;
     repeat (300) begin
@@ -1530,10 +1657,17 @@ module sova_tb;
       if (!llr_ready) low_cycles++;
     end
     check("credits", low_cycles >= 295, $sformatf("llr_ready low in %0d of 300 cycles with every credit taken", low_cycles));
+
+    // one more step waits for a credit
+    plan_lines(line + 60 + credits - outstanding, 1, 0, 0);
+    wait_clk(40);
+    check("credits", presenting && steps.size() - retired - flushed == credits,
+          $sformatf("%0d steps hold credits with the outputs stopped and a step offered, %0d credits",
+                    steps.size() - retired - flushed, credits));
     ext_mode = 0;
     mac_mode = 0;
     wait_clk(8);
-    plan_lines(line + 60 + depth - outstanding, pass_length[base] - 60 - depth + outstanding, 0, 0);
+    plan_lines(line + 61 + credits - outstanding, pass_length[base] - 61 - credits + outstanding, 0, 0);
     wait_plan();
     check("timeout", passes[passes.size() - 1].open && passes[passes.size() - 1].count == pass_length[base],
           "pass did not stay open across back-pressure");
@@ -1566,6 +1700,52 @@ module sova_tb;
     wait_pass_closed();
     wait_outputs();
     check_status(1'b0);
+    status_around_pass_ends();
+    check_status(1'b0);
+  endtask
+
+  // back-to-back STATUS reads around one-step passes and passes that end by the timeout of 64, each followed at
+  // the next edge by a one-step pass or a new pass. The crossing samples the clk side at a rate of its own, so
+  // the rounds go on until reads have returned a state that lasted one edge, which is where a word mixed from
+  // two edges would show.
+  task automatic status_around_pass_ends();
+    int base = case_pass("short_after_long", 0);
+    int single = pass_line[base + 2];
+    int long_line = pass_line[base];
+    bit reading = 1'b1;
+    int rounds = 0;
+    logic [31:0] value;
+    set_pass_settings(base);
+    wait_settled();
+    status_single_reads = 0;
+    fork
+      begin
+        while (reading) apb_read(ADDR_STATUS, value, 0, -1, 1'b1);
+        apb_read(ADDR_STATUS, value, 0);
+      end
+      begin
+        while (rounds < 24 || (status_single_reads < 3 && rounds < 160)) begin
+          // a one-step pass from idle, and at the next edge 120 steps that time out
+          plan_lines(single, 1, 0, 1 + rounds % 5);
+          plan_lines(long_line, 120, 0, 0, 1'b0);
+
+          // passes of 1 to 4 steps that time out, each followed at the next edge by a one-step pass
+          for (int i = 0; i < 8; i++) begin
+            plan_lines(long_line, 1 + (rounds + i) % 4, 0, (i == 0) ? 64 : 0, 1'b0);
+            plan_lines(single, 1, 0, 64);
+          end
+          plan_lines(long_line, 120, 0, 0, 1'b0);
+          wait_plan();
+          wait_pass_closed();
+          rounds++;
+        end
+        wait_outputs();
+        wait_clk(200);
+        reading = 1'b0;
+      end
+    join
+    check("status word", status_single_reads >= 3,
+          $sformatf("%0d reads in %0d rounds returned a state that lasted one clk edge", status_single_reads, rounds));
   endtask
 
   // short passes after long ones, pauses while a tail drains

@@ -10,7 +10,7 @@ Each instance sits between the radio's iterative MIMO demapper and its MAC inter
 Every figure in this document was measured on the routed layout of the block itself.
 The block has no macros, so no figure rests on an abstract or on a typical-only model.
 The chip's own analyses that read the abstract or the timing models do rest on them, as the view table states.
-The figures come from the final layouts of release 1.4, a full implementation of the release 1.4 RTL from synthesis with spare cells, and every run below read the ASAP7 clock period of 1.0416 ns.
+The figures come from the final layouts of release 1.5, a full implementation of the release 1.5 RTL from synthesis with spare cells, except those that the text gives for the layouts of release 1.4, and every run below read the ASAP7 clock period of 1.0416 ns.
 
 .. list-table:: Runs that the figures come from
    :header-rows: 1
@@ -18,15 +18,15 @@ The figures come from the final layouts of release 1.4, a full implementation of
    * - run
      - what was run
      - layout
-   * - release 1.4 run
-     - ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` on a clean checkout of commit 59e28cd: the whole sign-off of both levels, with power and static drop over the bench's load windows (233 to 2,026 ns on ASAP7, 624 to 9,587 ns on IHP), and the hand-off views on sign-off's parasitics with their check against flat timing, which passed on both kits (run record Release 1.4)
-     - the final layouts of release 1.4, a full implementation of the release 1.4 RTL with spare cells
+   * - release 1.5 run
+     - ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` on a clean checkout of commit e9974f2: the whole sign-off of both levels, with power and static drop over the bench's load windows (233 to 2,026 ns on ASAP7, 624 to 9,587 ns on IHP), and the hand-off views on sign-off's parasitics with their check against flat timing (run record Release 1.5)
+     - the final layouts of release 1.5, a full implementation of the release 1.5 RTL with spare cells, byte-equal rebuilds of those of the whole runs with ``--record``
    * - whole runs with ``--record``
-     - the whole sign-off of both levels with ``--record`` at commit d99ea77, over the same load windows, and the project's own checks on their layouts (run record Power grid of release 1.4, section Layouts of release 1.4)
-     - the layouts of commit d99ea77, whose DEFs the release 1.4 run rebuilt unchanged
+     - the whole sign-off of both levels with ``--record`` on the layouts of commit 3127add, over the same load windows, the hand-off views on their parasitics, and the project's own checks on their layouts (run record Release 1.5, section Layouts and sign-off with ``--record``). Their bench was that of release 1.4, whose credit check failed in its ``timeout`` run on the release 1.5 RTL, and with it the function checks of sign-off, while its workload run, which gives the activity for power and drop, passed.
+     - the layouts of commit 3127add
    * - edge-feed analysis
      - the power and static-drop checks of sign-off with each net fed only at the die-edge ends of its top straps (run record Static drop with die-edge feeds, section Layouts of release 1.4)
-     - the layouts of commit d99ea77
+     - the layouts of release 1.4, commit d99ea77
 
 Hand-off views
 --------------
@@ -35,7 +35,7 @@ Hand-off views
 ``make signoff`` builds them too, after the sign-off command of each kit, from the parasitics of that run.
 The files are placed in ``build/KIT/views/``, and the logs, the constraints used for the models and the flat timing that checks them in ``build/KIT/views_work/``.
 The last step reads the views back with ``checks/views.py`` and fails the target when a model does not follow its corner, a model is optimistic against flat timing of the layout, or a pin differs from the RTL.
-The views of release 1.4 have setup and hold arcs on ``pprot[0]``, which release 1.3 did not read, and their spare list holds every spare of the place stage, the five that release 1.3.1 used among them.
+The views of release 1.5 have setup and hold arcs on ``pprot[0]``, which release 1.3 did not read, and their spare list holds every spare of the place stage, the five that release 1.3.1 used among them.
 
 .. list-table::
    :header-rows: 1
@@ -140,17 +140,18 @@ The latest clock-to-output of the IHP models therefore carries a larger margin t
    * - ASAP7
      - 5 ps
      - 5 ps
-     - 25 ps
+     - 30 ps
    * - IHP
      - 55 ps
      - 85 ps
      - 100 ps
 
 The margin makes setup, hold and the latest clock-to-output later and the earliest clock-to-output earlier.
-The tolerance covers the margin and the pessimism of the layout tool's models on inputs of high fanout, which reached 17 ps on ASAP7 and 40 ps on IHP on the layouts of release 1.4.
-On those layouts every ASAP7 arc is 1.1 to 22.4 ps and every IHP arc 15.3 to 95.1 ps later than flat timing (setup, hold and latest clock-to-output) or earlier (earliest clock-to-output); the least IHP pessimism is that of ``pready``.
+The tolerance covers the margin and the pessimism of the layout tool's models on inputs of high fanout, which reached 40 ps on IHP on the layouts of release 1.4 and 20.8 ps on ASAP7 on the layout of release 1.5.
+The ASAP7 case is the hold of ``ext_ready``, whose paths end in AO32x1 cells with A2 and A3 on one net, for which the layout tool's timer gives half the fall delay that sign-off's timer and flat timing give.
+On the layouts of release 1.5 every ASAP7 arc is 3.0 to 25.8 ps and every IHP arc 35.9 to 95.2 ps later than flat timing (setup, hold and latest clock-to-output) or earlier (earliest clock-to-output), and every latest clock-to-output of the IHP models at least 77.4 ps later.
 Chip timing read through the models therefore rests on sign-off's extraction of the block and, at the check's slew and load, is pessimistic by at most the tolerance.
-A chip that times the block flat with a timer that, like the layout tool's, leaves out the slew of a pin held by case analysis sees ``pready`` up to 74 ps and ``llr_ready`` up to 54 ps earlier than sign-off does; their output budgets leave 8.75 ns and 0.88 ns of slack at the slow corner.
+A chip that times the block flat with a timer that, like the layout tool's, leaves out the slew of a pin held by case analysis sees ``pready`` up to 9.0 ps and ``llr_ready`` up to 1.6 ps earlier than sign-off does on the IHP layout of release 1.5, against 74 ps and 54 ps on release 1.4, and their output budgets leave 8.33 ns and 1.20 ns of slack at the slow corner.
 Chip routing and IR analysis with the abstract see only the pins, so the block's own drop given under Power must be added to the chip's.
 
 The SDC files source a script of the sign-off command (``/opt/signoff/sdc.tcl``), which places the port budgets at the mean clock arrival at the block's registers once ``clock_tree_built`` is set.
@@ -191,7 +192,7 @@ The uncertainty in the block's constraints is 31 ps for setup and 8 ps for hold 
 The timing models give the insertion delay of each clock from its port to the block's registers.
 The neighbours' clock trees must be balanced to it, because the port budgets count from the mean arrival at the block's registers.
 
-.. list-table:: Clock insertion and shortest internal period in ``func`` (release 1.4 run, views)
+.. list-table:: Clock insertion and shortest internal period in ``func`` (release 1.5 run, views)
    :header-rows: 1
 
    * - kit
@@ -201,38 +202,38 @@ The neighbours' clock trees must be balanced to it, because the port budgets cou
      - ``pclk`` insertion, min to max
    * - ASAP7
      - slow
-     - 0.167 to 0.211 ns
-     - 1.019 ns
-     - 0.070 to 0.083 ns
+     - 0.187 to 0.229 ns
+     - 1.021 ns
+     - 0.087 to 0.095 ns
    * - ASAP7
      - typical
-     - 0.122 to 0.149 ns
-     - 0.736 ns
-     - 0.052 to 0.061 ns
+     - 0.134 to 0.167 ns
+     - 0.734 ns
+     - 0.064 to 0.071 ns
    * - ASAP7
      - fast
-     - 0.095 to 0.116 ns
-     - 0.585 ns
-     - 0.041 to 0.049 ns
+     - 0.103 to 0.133 ns
+     - 0.580 ns
+     - 0.051 to 0.057 ns
    * - IHP
      - slow
-     - 1.163 to 1.322 ns
-     - 5.076 ns
-     - 0.450 to 0.481 ns
+     - 1.137 to 1.309 ns
+     - 5.126 ns
+     - 0.435 to 0.451 ns
    * - IHP
      - typical
-     - 0.729 to 0.830 ns
-     - 3.082 ns
-     - 0.305 to 0.334 ns
+     - 0.735 to 0.845 ns
+     - 3.092 ns
+     - 0.311 to 0.319 ns
    * - IHP
      - fast
-     - 0.484 to 0.560 ns
-     - 2.063 ns
-     - 0.230 to 0.252 ns
+     - 0.502 to 0.581 ns
+     - 2.058 ns
+     - 0.234 to 0.239 ns
 
 The shortest period is the model's minimum period of ``clk``, the period less the worst setup slack inside the block.
-The views carry sign-off's extraction, on which that slack is +23.0 ps on ASAP7 and +0.132 ns on IHP in the models.
-Sign-off measured +24.3 ps of setup and +7.6 ps of hold on ASAP7, and +0.133 ns and +0.090 ns on IHP (release 1.4 run).
+The views carry sign-off's extraction, on which that slack is +20.6 ps on ASAP7 and +0.082 ns on IHP in the models.
+Sign-off measured +17.7 ps of setup and +6.2 ps of hold on ASAP7, and +0.081 ns and +0.090 ns on IHP (release 1.5 run).
 
 Resets
 ------
@@ -334,7 +335,7 @@ Every stream and APB output comes from flip-flops through at most one gate, and 
 The models give the block's side of each budget, from the clock pin.
 The figures are the largest over the ports of each clock, read at 20 ps (ASAP7) or 100 ps (IHP) of input and clock slew and at the port load above.
 
-.. list-table:: Port timing of the models in ``func``, from the clock pin (release 1.4 run, views)
+.. list-table:: Port timing of the models in ``func``, from the clock pin (release 1.5 run, views)
    :header-rows: 1
 
    * - kit
@@ -347,56 +348,56 @@ The figures are the largest over the ports of each clock, read at 20 ps (ASAP7) 
      - ``pclk`` hold
    * - ASAP7
      - slow
-     - 0.622 ns
-     - 0.343 ns
-     - 0.139 ns
-     - 0.458 ns
-     - 0.691 ns
-     - 0.024 ns
+     - 0.633 ns
+     - 0.352 ns
+     - 0.150 ns
+     - 0.467 ns
+     - 0.690 ns
+     - 0.029 ns
    * - ASAP7
      - typical
-     - 0.422 ns
-     - 0.226 ns
-     - 0.104 ns
-     - 0.313 ns
-     - 0.457 ns
-     - 0.024 ns
+     - 0.431 ns
+     - 0.238 ns
+     - 0.112 ns
+     - 0.320 ns
+     - 0.453 ns
+     - 0.029 ns
    * - ASAP7
      - fast
-     - 0.311 ns
-     - 0.166 ns
-     - 0.083 ns
-     - 0.233 ns
-     - 0.329 ns
-     - 0.022 ns
+     - 0.317 ns
+     - 0.178 ns
+     - 0.090 ns
+     - 0.239 ns
+     - 0.324 ns
+     - 0.026 ns
    * - IHP
      - slow
-     - 3.044 ns
-     - 1.302 ns
-     - 0.965 ns
-     - 4.070 ns
-     - 4.614 ns
-     - -0.049 ns
+     - 3.035 ns
+     - 1.249 ns
+     - 0.867 ns
+     - 4.354 ns
+     - 5.810 ns
+     - -0.190 ns
    * - IHP
      - typical
-     - 1.912 ns
-     - 0.835 ns
-     - 0.618 ns
-     - 2.501 ns
-     - 2.653 ns
-     - 0.023 ns
+     - 1.885 ns
+     - 0.706 ns
+     - 0.569 ns
+     - 2.650 ns
+     - 3.312 ns
+     - -0.069 ns
    * - IHP
      - fast
-     - 1.263 ns
-     - 0.542 ns
-     - 0.438 ns
-     - 1.625 ns
-     - 1.609 ns
-     - 0.072 ns
+     - 1.236 ns
+     - 0.434 ns
+     - 0.412 ns
+     - 1.725 ns
+     - 1.980 ns
+     - 0.010 ns
 
 Each figure contains the clock insertion, so a neighbour whose registers see ``clk`` at the block's insertion delay gets the budgets of the table above.
 A neighbour clocked earlier loses the difference on outputs and gains it on inputs, and its hold margin into the block shrinks by it.
-On IHP at the slow corner the ``clk`` hold of 0.965 ns at the pin is met only where the neighbour's launching registers follow the block's insertion delay.
+On IHP at the slow corner the ``clk`` hold of 0.867 ns at the pin is met only where the neighbour's launching registers follow the block's insertion delay.
 The ``shift`` models give the same for the scan ports and ``scan_en``.
 
 Abutment
@@ -422,7 +423,7 @@ Scan
 
 The block has 9 scan chains, stitched by location in the layout, so that no chain changes clock.
 
-.. list-table:: Scan chains of the final layouts (``sova_scan_chains.txt`` of the release 1.4 run)
+.. list-table:: Scan chains of the final layouts (``sova_scan_chains.txt`` of the release 1.5 run)
    :header-rows: 1
 
    * - chain
@@ -443,8 +444,8 @@ The block has 9 scan chains, stitched by location in the layout, so that no chai
    * - 2
      - ``scan_in[2]``, ``scan_out[2]``
      - ``clk``
-     - 649
-     - 649
+     - 650
+     - 650
    * - 3
      - ``scan_in[3]``, ``scan_out[3]``
      - ``clk``
@@ -463,8 +464,8 @@ The block has 9 scan chains, stitched by location in the layout, so that no chai
    * - 6
      - ``scan_in[6]``, ``scan_out[6]``
      - ``clk``
-     - 649
-     - 649
+     - 650
+     - 650
    * - 7
      - ``scan_in[7]``, ``scan_out[7]``
      - ``clk``
@@ -477,9 +478,9 @@ The block has 9 scan chains, stitched by location in the layout, so that no chai
      - 110
 
 A bit shifted in at ``scan_in[i]`` appears at ``scan_out[i]`` after as many shift cycles as the chain has flip-flops.
-The ASAP7 scan flip-flops shift through their inverting output, so on ASAP7 the chains of odd length (2 and 6) return the complement of the pattern, and the others return it as it was shifted in.
+The ASAP7 scan flip-flops shift through their inverting output, and every chain holds an even number of them, so each returns the pattern as it was shifted in.
 The IHP chains do not invert.
-Every chain has passed a shift simulation on the final netlist of its kit (project checks of the whole runs with ``--record``, 9 of 9 chains and 5,308 flip-flops on each kit).
+Every chain has passed a shift simulation on the final netlist of its kit (project checks of the whole runs with ``--record``, 9 of 9 chains and 5,310 flip-flops on each kit).
 
 The chip's test controller holds ``test_mode`` at 1 for the whole test, drives ``scan_en`` high to shift and low to capture, and runs both clocks at the shift frequency (100 MHz on ASAP7, 50 MHz on IHP).
 With ``test_mode`` at 1 the clock gates pass the clock and both synchronized resets stay released.
@@ -529,7 +530,7 @@ Every spare is fixed in place, and the combinational spares and their ties carry
      - 4 ``TIELOx1_ASAP7_75t_R``
      - 4 ``sg13g2_tielo``, 1 ``sg13g2_tiehi``
 
-.. list-table:: Island centres in um, by region of the floorplan
+.. list-table:: Island centres in um, by region of the floorplan (release 1.5 run)
    :header-rows: 1
 
    * - region
@@ -538,29 +539,29 @@ Every spare is fixed in place, and the combinational spares and their ties carry
      - IHP x
      - IHP y
    * - datapath (ACS column, best state, register exchange)
-     - 20.6, 50.8, 81.0
+     - 20.5, 50.8, 81.0
      - 9.9, 25.5, 41.0, 56.5, 72.1
-     - 190.4, 461.1, 731.8, 1,002.5
-     - 105.9, 295.0, 484.2, 673.3, 862.4
+     - 186.7, 458.2, 729.6, 1,001.0
+     - 105.9, 295.0, 484.2, 673.3, 862.5
    * - west band
      - 3.8
      - 9.9, 25.5, 41.0, 56.5, 72.1
-     - 33.3
+     - 31.3
      - 90.1, 247.8, 405.4, 563.0, 720.6, 878.2
    * - east band with the MAC buffer
-     - 100.7, 110.0
+     - 100.8, 110.0
      - 7.7, 18.8, 29.9, 41.0, 52.1, 63.2, 74.3
-     - 1,195.9, 1,311.9
+     - 1,195.1, 1,311.6
      - 58.6 and every 94.57 to 909.7
    * - north strip
      - 11.5 and every 18.75 to 105.3
-     - 80.6
+     - 80.5
      - 108.5 and every 194.06 to 1,272.9
      - 966.1
 
 ASAP7 has 40 islands of 16 cells and IHP 53 islands of 19 cells.
 Every function lies within 25 um (ASAP7) or 250 um (IHP) of any point of the core, counted as the sum of the x and y distances, and within half of that in the west, east, MAC and north bands.
-``make check-spares`` measures this on the final layout (release 1.4: ASAP7 23.2 um and 11.7 um, IHP 236.1 um and 116.3 um at worst).
+``make check-spares`` measures this on the final layout (release 1.5 run: ASAP7 23.2 um and 11.7 um, IHP 235.7 um and 117.3 um at worst).
 
 Every spare input is tied to a tie cell of its own island, low except the reset of an IHP flip-flop, which is tied high.
 Outputs are open.
@@ -600,7 +601,7 @@ On IHP TopMetal2 is the top layer and the abstract blocks it over the whole outl
    * - ASAP7
      - M9, vertical straps 0.8 um wide, connected at Pad-layer crossings at most 20 um apart
      - 16 straps with left edges at x = 2.160 um and every 7.356 um to 112.500 um, from y = 2.151 um to 81.310 um
-     - 16 straps with left edges at x = 3.480 um and every 7.356 um to 113.820 um, from y = 2.151 um to 81.310 um
+     - 16 straps with left edges at x = 3.480 um and every 7.356 um to 113.820 um, from y = 2.120 um to 81.279 um
    * - IHP
      - TopMetal2, horizontal straps 6.0 um wide, connected at both ends
      - 13 straps with lower edges at y = 59.74 um and every 75.6 um to 966.94 um, from the west die edge at x = 0 to the east edge at x = 1,381.44 um
@@ -614,7 +615,7 @@ The abstract blocks every layer that the block uses over the whole outline, so c
 The limit on static drop is 3% (21.0 mV) on ASAP7 and 2% (24.0 mV) on IHP for each rail.
 The chip's drop between its supply and the block's straps adds to the block's own, so the chip may add at most the rest of the limit.
 
-.. list-table:: Static drop of one instance at full load, fed along the straps as sign-off assumes, typical corner (release 1.4, whole runs with ``--record``)
+.. list-table:: Static drop of one instance at full load, fed along the straps as sign-off assumes, typical corner (release 1.5, whole runs with ``--record``)
    :header-rows: 1
 
    * - kit
@@ -624,33 +625,33 @@ The chip's drop between its supply and the block's straps adds to the block's ow
      - left for the chip
    * - ASAP7
      - VDD
-     - 0.75%, 5.24 mV
+     - 1.04%, 7.30 mV
      - 3%, 21.0 mV
-     - 2.25%, 15.8 mV
+     - 1.96%, 13.7 mV
    * - ASAP7
      - VSS
-     - 0.72%, 5.01 mV
+     - 0.89%, 6.20 mV
      - 3%, 21.0 mV
-     - 2.28%, 16.0 mV
+     - 2.11%, 14.8 mV
    * - IHP
      - VDD
-     - 0.19%, 2.27 mV
+     - 0.15%, 1.77 mV
      - 2%, 24.0 mV
-     - 1.81%, 21.7 mV
+     - 1.85%, 22.2 mV
    * - IHP
      - VSS
-     - 0.15%, 1.82 mV
+     - 0.15%, 1.77 mV
      - 2%, 24.0 mV
      - 1.85%, 22.2 mV
 
-Sign-off computes the drop from its power over the bench's sustained decode window (18.31 mW on ASAP7, 98.03 mW on IHP), so the figures above are those of full load.
+Sign-off computes the drop from its power over the bench's sustained decode window (18.36 mW on ASAP7, 98.31 mW on IHP), so the figures above are those of full load.
 The ASAP7 block holds its own drop to 1.5% of each rail, so that the chip keeps at least half of the limit, of which the M9 straps between two Pad-layer crossings 20 um apart take about 0.5 mV.
 
-The same checks were run again as an analysis, not as a limit, with each net fed only at the die-edge ends of its top straps (run record Static drop with die-edge feeds, section Layouts of release 1.4).
+The same checks were run again as an analysis, not as a limit, with each net fed only at the die-edge ends of its top straps, on the layouts of release 1.4 and not on those of release 1.5 (run record Static drop with die-edge feeds, section Layouts of release 1.4).
 On IHP, where that is the connection, the chip keeps most of the limit.
 On ASAP7 the block alone then drops more than its share of 1.5%, which is why the M9 straps must be connected along their length.
 
-.. list-table:: Static drop of one instance at full load with the top straps fed only at the die edge, typical corner (analysis, release 1.4)
+.. list-table:: Static drop of one instance at full load with the top straps fed only at the die edge, typical corner (analysis, release 1.4 layouts)
    :header-rows: 1
 
    * - kit
@@ -698,26 +699,26 @@ Leakage at the slow corner was not measured.
    * - die outline
      - 116.802 x 83.430 um, 9,744.8 um2
      - 1,381.440 x 986.580 um, 1,362,901 um2 (1.363 mm2)
-     - release 1.4 run
+     - release 1.5 run
    * - standard-cell area
-     - 4,969.0 um2
-     - 766,009 um2
-     - release 1.4 run
+     - 4,979.9 um2
+     - 767,996 um2
+     - release 1.5 run
    * - placed cells, without filler, decap and tap cells
-     - 32,841
-     - 51,484
-     - release 1.4 run
+     - 33,004
+     - 51,710
+     - release 1.5 run
    * - power in sustained decode
-     - 18.31 mW, 0.026 mW of it leakage
-     - 98.03 mW, 0.010 mW of it leakage
-     - release 1.4 run
+     - 18.36 mW, 0.028 mW of it leakage
+     - 98.31 mW, 0.010 mW of it leakage
+     - release 1.5 run
    * - spare cells, counted in the figures above
-     - 640 cells, 67.7 um2, 0.041 mW
-     - 1,007 cells, 11,828 um2, 0.390 mW
-     - release 1.4 run, sign-off's power of each instance
+     - 640 cells, 67.7 um2, 0.040 mW
+     - 1,007 cells, 11,828 um2, 0.391 mW
+     - release 1.5 run, sign-off's power of each instance
    * - idle power, clock running
-     - 1.50 mW, 8.16% of the check's 18.33 mW in sustained decode
-     - 6.89 mW, 7.02% of the check's 98.05 mW in sustained decode
+     - 1.48 mW, 8.05% of the check's 18.39 mW in sustained decode
+     - 6.62 mW, 6.73% of the check's 98.34 mW in sustained decode
      - project checks of the whole runs with ``--record``
 
 .. list-table:: Instances on each chip, from the figures of one instance
@@ -732,15 +733,15 @@ Leakage at the slow corner was not measured.
    * - mesh router
      - 3 x ``sova_asap7``
      - 29,234 um2 (0.029 mm2)
-     - 14,907 um2
-     - 54.92 mW
-     - 4.49 mW
+     - 14,940 um2
+     - 55.09 mW
+     - 4.44 mW
    * - 802.11ah gateway
      - 1 x ``sova_ihp``
      - 1,362,901 um2 (1.363 mm2)
-     - 766,009 um2
-     - 98.03 mW
-     - 6.89 mW
+     - 767,996 um2
+     - 98.31 mW
+     - 6.62 mW
 
 The mesh chip's figures assume all three radios decode at once, each at the full rate of one information bit per cycle.
 Its idle figure holds while all three wait between packets with their clocks running.

@@ -1163,7 +1163,7 @@ The grid uses 2.2 um TopMetal1 straps and 6.0 um TopMetal2 straps at 75.6 um for
 TopMetal2 is the top layer, so the chip can reach the straps only at their ends, and they run to the west and east die edges.
 Fed at both ends only, the block's drop roughly doubles but stays within a quarter of the limit, and the chip's grid may add the rest.
 
-.. list-table:: Static drop at full load on the typical supply, the block's and the chip's share (release 1.4 layouts)
+.. list-table:: Static drop at full load on the typical supply, the block's and the chip's share (release 1.5 layouts, die-edge feeds on the release 1.4 layouts)
    :header-rows: 1
 
    * - kit and rail
@@ -1173,22 +1173,22 @@ Fed at both ends only, the block's drop roughly doubles but stays within a quart
      - block's drop, fed at the die edge only (analysis)
    * - ASAP7 VDD
      - 3%, 21.0 mV of 0.7 V
-     - 0.75%, 5.24 mV
-     - 2.25%, 15.8 mV
+     - 1.04%, 7.30 mV
+     - 1.96%, 13.7 mV
      - 2.21%, 15.5 mV, over the block's share of 1.5%
    * - ASAP7 VSS
      - 3%, 21.0 mV
-     - 0.72%, 5.01 mV
-     - 2.28%, 16.0 mV
+     - 0.89%, 6.20 mV
+     - 2.11%, 14.8 mV
      - 2.18%, 15.3 mV, over the block's share of 1.5%
    * - IHP VDD
      - 2%, 24.0 mV of 1.2 V
-     - 0.19%, 2.27 mV
-     - 1.81%, 21.7 mV, or 1.65%, 19.8 mV at the die edge
+     - 0.15%, 1.77 mV
+     - 1.85%, 22.2 mV, or 1.65%, 19.8 mV at the die edge
      - 0.35%, 4.24 mV
    * - IHP VSS
      - 2%, 24.0 mV
-     - 0.15%, 1.82 mV
+     - 0.15%, 1.77 mV
      - 1.85%, 22.2 mV, or 1.65%, 19.9 mV at the die edge
      - 0.35%, 4.15 mV
 
@@ -1305,13 +1305,14 @@ Release 1.2 adds EXT_SCALE (section Output stage) as a change of function on tho
 Release 1.3 implements the same RTL again by the whole flow from synthesis, with spare cells (section Spare cells), and its final database is the start of later metal-only changes.
 Release 1.3.1 makes privileged-only settings writes as the first such change (section Engineering change of release 1.3.1).
 Release 1.4 takes that change into the RTL and implements both kits again by the whole flow, with a new ASAP7 power grid (section Power grid).
+Release 1.5 gives the input W + 13 credits and registers the status word one edge later (sections Flow control and Clock-domain crossings), for two faults at the ports that failing tests show, and implements both kits again by the whole flow.
 
 Metal-only changes
 ------------------
 
-The flow of release 1.4 holds no change stage.
-The next metal-only change starts from the final database of release 1.4 with the change stage and the make targets of commit a8fbb3b, a change list for this release's netlist, its RTL and testbench changes as a patch that make applies to a copy of the sources, and a sign-off configuration of its own with a ``[frozen]`` section and its goals, as the requirements ask.
-The spares of release 1.4 are listed in its hand-off views (section Spare cells).
+The flow of release 1.5 holds no change stage.
+The next metal-only change starts from the final database of release 1.5 with the change stage and the make targets of commit a8fbb3b, a change list for this release's netlist, its RTL and testbench changes as a patch that make applies to a copy of the sources, and a sign-off configuration of its own with a ``[frozen]`` section and its goals, as the requirements ask.
+The spares of release 1.5 are listed in its hand-off views (section Spare cells).
 
 Engineering change of release 1.3.1
 -----------------------------------

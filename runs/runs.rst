@@ -19,7 +19,7 @@ and area by unit and class), ``acs_repair_gap.rst`` (IHP ACS paths from synthesi
 ``spares_1_3.rst`` (spare cells of release 1.3), ``release_1_3.rst`` (release 1.3),
 ``eco_1_3_1.rst`` (engineering change of release 1.3.1), ``release_1_3_1.rst`` (release 1.3.1),
 ``ir_grid_1_3_1.rst`` (static drop of the ASAP7 grid on the layouts of release 1.3.1), ``grid_1_4.rst``
-(power grid of release 1.4) and ``release_1_4.rst`` (release 1.4).
+(power grid of release 1.4), ``release_1_4.rst`` (release 1.4) and ``release_1_5.rst`` (release 1.5).
 
 .. list-table::
    :header-rows: 1
@@ -735,3 +735,39 @@ and area by unit and class), ``acs_repair_gap.rst`` (IHP ACS paths from synthesi
      - 0
      - 0
      - 766,010 um2
+   * - release 1.5 layouts of 3127add, whole sign-off with ``--record`` and the bench of 1.4: every check passed but bench, coverage and gatesim, which failed on that bench's credit check; drop 1.04% (record: Release 1.5)
+     - ASAP7
+     - whole run
+     - +17.7 ps (sign-off)
+     - 0
+     - +6.2 ps (sign-off)
+     - 0
+     - 0
+     - 4,979.9 um2
+   * - release 1.5 layouts of 3127add, whole sign-off with ``--record`` and the bench of 1.4: as ASAP7, and mutants failed on the same check; drop 0.15%; global routing left 9 tracks of overflow on 9 gcell edges, which detailed routing cleared
+     - IHP
+     - whole run
+     - +0.081 ns (sign-off)
+     - 0
+     - +0.090 ns (sign-off)
+     - 9
+     - 0
+     - 767,996 um2
+   * - release 1.5 at e9974f2 on a clean clone, ``--release``: SIGNOFF PASS on both levels, views and floorplan targets 0 missed, project checks passed on both layouts (the same record, DEFs byte-equal)
+     - ASAP7
+     - whole run
+     - +17.7 ps (sign-off)
+     - 0
+     - +6.2 ps (sign-off)
+     - 0
+     - 0
+     - 4,979.9 um2
+   * - release 1.5 at e9974f2 on a clean clone, ``--release``: SIGNOFF PASS (the same record)
+     - IHP
+     - whole run
+     - +0.081 ns (sign-off)
+     - 0
+     - +0.090 ns (sign-off)
+     - 9
+     - 0
+     - 767,996 um2

@@ -25,8 +25,8 @@ The figures come from the final layouts of release 1.5, a full implementation of
      - the whole sign-off of both levels with ``--record`` on the layouts of commit 3127add, over the same load windows, the hand-off views on their parasitics, and the project's own checks on their layouts (run record Release 1.5, section Layouts and sign-off with ``--record``). Their bench was that of release 1.4, whose credit check failed in its ``timeout`` run on the release 1.5 RTL, and with it the function checks of sign-off, while its workload run, which gives the activity for power and drop, passed.
      - the layouts of commit 3127add
    * - edge-feed analysis
-     - the power and static-drop checks of sign-off with each net fed only at the die-edge ends of its top straps (run record Static drop with die-edge feeds, section Layouts of release 1.4)
-     - the layouts of release 1.4, commit d99ea77
+     - the power and static-drop checks of sign-off with each net fed only at the die-edge ends of its top straps (run record Static drop with die-edge feeds, section Layouts of release 1.5)
+     - the layouts of commit 3127add, those of release 1.5
 
 Hand-off views
 --------------
@@ -647,11 +647,11 @@ The chip's drop between its supply and the block's straps adds to the block's ow
 Sign-off computes the drop from its power over the bench's sustained decode window (18.36 mW on ASAP7, 98.31 mW on IHP), so the figures above are those of full load.
 The ASAP7 block holds its own drop to 1.5% of each rail, so that the chip keeps at least half of the limit, of which the M9 straps between two Pad-layer crossings 20 um apart take about 0.5 mV.
 
-The same checks were run again as an analysis, not as a limit, with each net fed only at the die-edge ends of its top straps, on the layouts of release 1.4 and not on those of release 1.5 (run record Static drop with die-edge feeds, section Layouts of release 1.4).
+The same checks were run again as an analysis, not as a limit, with each net fed only at the die-edge ends of its top straps, on the layouts of release 1.5 (run record Static drop with die-edge feeds, section Layouts of release 1.5).
 On IHP, where that is the connection, the chip keeps most of the limit.
 On ASAP7 the block alone then drops more than its share of 1.5%, which is why the M9 straps must be connected along their length.
 
-.. list-table:: Static drop of one instance at full load with the top straps fed only at the die edge, typical corner (analysis, release 1.4 layouts)
+.. list-table:: Static drop of one instance at full load with the top straps fed only at the die edge, typical corner (analysis, release 1.5 layouts)
    :header-rows: 1
 
    * - kit
@@ -661,24 +661,24 @@ On ASAP7 the block alone then drops more than its share of 1.5%, which is why th
      - one end fed (south or west)
    * - ASAP7
      - VDD
-     - 2.21%, 15.5 mV
-     - 0.79%, 5.5 mV
-     - 5.99%, 41.9 mV
+     - 2.45%, 17.1 mV
+     - 0.55%, 3.9 mV
+     - 5.94%, 41.6 mV
    * - ASAP7
      - VSS
-     - 2.18%, 15.3 mV
-     - 0.82%, 5.7 mV
-     - 6.03%, 42.2 mV
+     - 2.25%, 15.7 mV
+     - 0.75%, 5.3 mV
+     - 5.90%, 41.3 mV
    * - IHP
      - VDD
-     - 0.35%, 4.24 mV
+     - 0.35%, 4.15 mV
      - 1.65%, 19.8 mV
      - 0.86%, 10.3 mV
    * - IHP
      - VSS
-     - 0.35%, 4.15 mV
-     - 1.65%, 19.9 mV
-     - 0.84%, 10.1 mV
+     - 0.36%, 4.32 mV
+     - 1.64%, 19.7 mV
+     - 0.86%, 10.3 mV
 
 Area and power
 --------------

@@ -1163,7 +1163,7 @@ The grid uses 2.2 um TopMetal1 straps and 6.0 um TopMetal2 straps at 75.6 um for
 TopMetal2 is the top layer, so the chip can reach the straps only at their ends, and they run to the west and east die edges.
 Fed at both ends only, the block's drop roughly doubles but stays within a quarter of the limit, and the chip's grid may add the rest.
 
-.. list-table:: Static drop at full load on the typical supply, the block's and the chip's share (release 1.5 layouts, die-edge feeds on the release 1.4 layouts)
+.. list-table:: Static drop at full load on the typical supply, the block's and the chip's share (release 1.5 layouts)
    :header-rows: 1
 
    * - kit and rail
@@ -1175,22 +1175,22 @@ Fed at both ends only, the block's drop roughly doubles but stays within a quart
      - 3%, 21.0 mV of 0.7 V
      - 1.04%, 7.30 mV
      - 1.96%, 13.7 mV
-     - 2.21%, 15.5 mV, over the block's share of 1.5%
+     - 2.45%, 17.1 mV, over the block's share of 1.5%
    * - ASAP7 VSS
      - 3%, 21.0 mV
      - 0.89%, 6.20 mV
      - 2.11%, 14.8 mV
-     - 2.18%, 15.3 mV, over the block's share of 1.5%
+     - 2.25%, 15.7 mV, over the block's share of 1.5%
    * - IHP VDD
      - 2%, 24.0 mV of 1.2 V
      - 0.15%, 1.77 mV
      - 1.85%, 22.2 mV, or 1.65%, 19.8 mV at the die edge
-     - 0.35%, 4.24 mV
+     - 0.35%, 4.15 mV
    * - IHP VSS
      - 2%, 24.0 mV
      - 0.15%, 1.77 mV
-     - 1.85%, 22.2 mV, or 1.65%, 19.9 mV at the die edge
-     - 0.35%, 4.15 mV
+     - 1.85%, 22.2 mV, or 1.64%, 19.7 mV at the die edge
+     - 0.36%, 4.32 mV
 
 On the layouts of release 1.3 the ASAP7 block dropped 2.43% on VDD and 2.73% on VSS fed along its straps, and 3.75% and 3.72% fed at the die edge.
 The chip connects at Pad-layer crossings along the M9 straps on ASAP7, whose strap drop at a crossing pitch of 20 um comes out of the fourth column, and at the die edge on IHP, so the chip's share is the smaller figure of that column on IHP.

@@ -368,6 +368,59 @@ and leaves the chip 0.8 %, so the chip still connects along the M9 straps, at Pa
 most 20 um apart (integration notes, section Power). The IHP block fed at both ends leaves 1.65 % of
 the worse rail to the chip.
 
+Layouts of release 1.5
+----------------------
+
+The analysis ran again on the final layouts of release 1.5, with ``make KIT=asap7 ir-edge-feed`` and
+``make KIT=ihp ir-edge-feed`` at commit 1f734d5 on the layouts of 3127add, which the release run
+rebuilt unchanged. The grid is that of release 1.4. Fed at both ends the ASAP7 block drops 1.41 %
+more on VDD and 1.36 % more on VSS than fed along its straps, about what it added on release 1.4,
+and its worst VDD point is the same clock buffer as along the straps.
+
+.. code-block:: text
+
+   asap7 both  VDD: 2.4491 % (at most 3), 17.1 mV at clkbuf_4_3__f_clk (29.052, 52.11)
+               VSS: 2.2463 % (at most 3), 15.7 mV at u_acs_array.metric_gate[16].u_gate.u_cell (37.368, 35.64)
+   asap7 one   VDD: 5.9386 % (at most 3), 41.6 mV at u_acs_array.metric_gate[3].u_gate.u_cell (48.924, 74.25)
+               VSS: 5.9044 % (at most 3), 41.3 mV at clkbuf_leaf_55_clk (51.516, 68.58)
+   ihp both    VDD: 0.34592 % (at most 2), 4.15 mV at clkbuf_0_u_acs_array__0279_ (475.637, 551.427)
+               VSS: 0.35983 % (at most 2), 4.32 mV at _4797_ (638.99, 585.652)
+   ihp one     VDD: 0.85842 % (at most 2), 10.3 mV at clkbuf_3_4__f_clk (1176.24, 582.627)
+               VSS: 0.85958 % (at most 2), 10.3 mV at clkbuf_3_4__f_clk (1176.24, 585.51)
+
+.. list-table:: Worst drop, along the straps (whole runs with ``--record``) / fed at both ends / at one end, release 1.5
+   :header-rows: 1
+
+   * - kit
+     - rail
+     - along the straps
+     - both ends
+     - one end
+   * - ASAP7
+     - VDD
+     - 1.04 %
+     - 2.45 %
+     - 5.94 %
+   * - ASAP7
+     - VSS
+     - 0.89 %
+     - 2.25 %
+     - 5.90 %
+   * - IHP
+     - VDD
+     - 0.15 %
+     - 0.35 %
+     - 0.86 %
+   * - IHP
+     - VSS
+     - 0.15 %
+     - 0.36 %
+     - 0.86 %
+
+Fed at both ends the ASAP7 block stays under the 3 % limit but leaves the chip 0.55 % of VDD, so
+the chip connects along the M9 straps as before. The IHP block fed at both ends leaves 1.64 % of
+the worse rail to the chip.
+
 Not run
 -------
 

@@ -270,7 +270,8 @@ Not run and weaknesses
 - Not run in the release run: IHP's extra DRC rules, last run on the layout of release 1.4
   (record: Release 1.4), IHP's metal density, since the block carries no metal fill, the ASAP7 deck
   outside its 36 sampled windows, where the project's whole-die V1 count stands in for the rail
-  stacks, and the die-edge-fed drop, last run on the layouts of release 1.4.
+  stacks. The die-edge-fed drop ran again after the release run on the same layouts (record:
+  Static drop with die-edge feeds, section Layouts of release 1.5).
 
 - Each output buffer keeps 32 entries, of which at most W + 13 = 25 ever hold a step.
 - The status word check cannot tell a ``BUSY`` that falls one edge late from a correct one, and

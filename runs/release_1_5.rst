@@ -267,8 +267,9 @@ min 13 s for release 1.4 alone on the machine. The bench's twelve runs take 3.8 
 Not run and weaknesses
 ----------------------
 
-- Not run in the release run: IHP's extra DRC rules, last run on the layout of release 1.4
-  (record: Release 1.4), IHP's metal density, since the block carries no metal fill, the ASAP7 deck
+- Not run in the release run: IHP's extra DRC rules, which passed after it in a sign-off drc run
+  of their own on the same layout (``signoff run runs/ihp_extra_drc.toml --only drc -j 2``, DRC
+  passed, 3 of 3 items, in 30 minutes), IHP's metal density, since the block carries no metal fill, the ASAP7 deck
   outside its 36 sampled windows, where the project's whole-die V1 count stands in for the rail
   stacks. The die-edge-fed drop ran again after the release run on the same layouts (record:
   Static drop with die-edge feeds, section Layouts of release 1.5).

@@ -368,7 +368,7 @@ Where requests meet
        No step is lost and only throughput suffers.
    * - back-pressure on one output only
      - The other stream goes on.
-       The held stream's buffer fills, and credits for its steps return only when both outputs have transferred, so ``llr_ready`` falls once every credit is held.
+       The held stream's buffer takes one entry for each credit (specification, section Flow control), and credits for its steps return only when both outputs have transferred, so ``llr_ready`` falls once every credit is held.
        The trellis never stalls, the idle counter does not count while ``llr_ready`` is low, and no data is lost or reordered.
        While both outputs then stay ready, every step accepted at or after the last edge at which the held output was not ready meets the latency bound.
    * - ``rst_n`` during a stream transfer
